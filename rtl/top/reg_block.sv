@@ -145,7 +145,7 @@ module reg_block (
           end
         end
         START: begin
-          if (to_partition) begin
+          if (to_partition && init_done) begin
             access_req <= 8'd1 << access_addr[8:6];
             state <= GATE;
           end
@@ -271,9 +271,9 @@ module reg_block (
 
   always_ff @(posedge core_clk) begin
     if ((state == START) && !to_partition) begin
-      core_rdata <= top_rdata;
+      core_rdata <= access_we ? 32'd0 : top_rdata;
     end else if (state == WAIT) begin
-      core_rdata <= part_rdata;
+      core_rdata <= access_we ? 32'd0 : part_rdata;
     end
   end
 
