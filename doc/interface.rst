@@ -325,7 +325,8 @@ The register port is a four-phase request/acknowledge port in ``cfg_clk``:
 4. The unit lowers ``cfg_ack``. The next access may raise ``cfg_req`` in
    any cycle after ``cfg_ack`` has been seen low.
 
-``cfg_ack`` rises at most 16 ``cfg_clk`` cycles after the cycle in which
+An access is open from the cycle in which ``cfg_req`` rises until
+``cfg_ack`` has fallen. ``cfg_ack`` rises at most 16 ``cfg_clk`` cycles after the cycle in which
 ``cfg_req`` is first high, and falls at most 8 ``cfg_clk`` cycles after the
 cycle in which ``cfg_req`` is first low again. There are two exceptions. An
 access made while the core is in reset waits until the core leaves reset,
@@ -610,9 +611,9 @@ goes on receiving, and its cells are committed and then discarded by the
 flush. Every cell whose first word reaches its link port 560 or more core
 cycles after ``core_rst_n`` rises is carried, if its flow has been enabled
 again by then. Earlier cells may be discarded without any error count. A
-register access in progress is held and served after the reset. Its write may
-be carried out before the reset, which then clears it, or after the reset,
-and ``cfg_ack`` rises once in either case.
+register access that is open is held and served after the reset. Its write
+may be carried out before the reset, which then clears it, after the reset,
+or both, and ``cfg_ack`` rises once in every case.
 
 A cfg reset alone touches only the register port. The core and the links go
 on. An access that it cuts short is abandoned. A write cut short this way may
@@ -660,9 +661,10 @@ Requests that meet
    * - cfg reset during an access
      - The access is abandoned. A write may or may not be carried out. The
        next access after the reset is served normally.
-   * - core reset during an access
+   * - core reset during an open access
      - The access is held and served after the reset. A write may land
-       before the reset (and is cleared) or after it. ``cfg_ack`` rises once.
+       before the reset (and is cleared), after it, or both. ``cfg_ack``
+       rises once.
    * - counter at 0xFFFFFFFF
      - It stays at 0xFFFFFFFF until a core reset. It never wraps.
    * - read of a counter while it counts
