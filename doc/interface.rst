@@ -591,12 +591,14 @@ testbench uses exactly these figures.
        the release.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles
-     - ``cfg_ack`` is 0 and ``cfg_req`` is ignored
+     - from the 5th rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls,
+       ``cfg_ack`` is 0 and ``cfg_req`` is ignored
      - a ``cfg_req`` that is high in the first ``cfg_clk`` cycle after the
        release, or later, is served
    * - ``lkX_rst_n``
      - 8 ``lkX_clk`` cycles
-     - the link's words are dropped
+     - from the 5th rising edge of ``lkX_clk`` after ``lkX_rst_n`` falls,
+       the link's words are dropped
      - a word sampled at the 5th rising edge of ``lkX_clk`` after the
        release, or later, is taken
 
