@@ -31,7 +31,8 @@ module reg_block (
   output logic [5:0]        rg_addr,
   output logic [31:0]       rg_wdata,
   input  logic [7:0]        rg_ack,
-  input  logic [8*32-1:0]   rg_rdata
+  input  logic [8*32-1:0]   rg_rdata,
+  input  logic              scan_en
 );
 
   localparam logic [31:0] ID_VALUE = 32'h484D_5501;
@@ -125,8 +126,9 @@ module reg_block (
   assign to_partition = (access_addr[11:9] == 3'b100);
   assign finish = ((state == START) && !to_partition) || ((state == WAIT) && |(rg_ack & access_req));
 
-  // A request that disappears before it is served comes from a cfg reset: the
-  // access still completes, but it is not acknowledged.
+  // A request that disappears before it is served comes from a cfg reset. A
+  // partition access not yet sent is dropped, so that it cannot hold the port
+  // until the init pass ends, and any other access completes unacknowledged.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= IDLE;
@@ -145,7 +147,9 @@ module reg_block (
           end
         end
         START: begin
-          if (to_partition && init_done) begin
+          if (to_partition && (withdrawn || !req_seen)) begin
+            state <= IDLE;
+          end else if (to_partition && init_done) begin
             access_req <= 8'd1 << access_addr[8:6];
             state <= GATE;
           end
@@ -216,18 +220,30 @@ module reg_block (
     end
   end
 
+  // Each enable word loads through its own clock gate, which also opens in
+  // reset to clear it, so the 1,024 flops need no hold or reset logic.
+  logic [31:0] flow_wdata;
+
+  assign flow_wdata = access_wdata & {32{core_rst_n}};
+
   for (genvar i = 0; i < 32; i++) begin : g_flow_word
-    logic word_write;
+    logic        word_write;
+    logic        word_clk;
+    logic [31:0] word;
 
     assign word_write = flow_write && (access_addr[4:0] == i);
-    assign learn_set[32*i +: 32] = {32{word_write}} & access_wdata & ~flow_enable[32*i +: 32];
+    assign flow_enable[32*i +: 32] = word;
+    assign learn_set[32*i +: 32] = {32{word_write}} & access_wdata & ~word;
 
-    always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
-        flow_enable[32*i +: 32] <= 32'd0;
-      end else if (word_write) begin
-        flow_enable[32*i +: 32] <= access_wdata;
-      end
+    clock_gate u_word_gate (
+      .clk     (core_clk),
+      .en      (word_write | ~core_rst_n),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= flow_wdata;
     end
   end
 
