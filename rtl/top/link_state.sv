@@ -78,9 +78,6 @@ module link_state #(
               phase_next = OFF;
             end
           end
-          default: begin
-            phase_next = STOPPING;
-          end
         endcase
       end
     end
