@@ -2,9 +2,9 @@
 //
 // We check the IEEE 802.3 CRC by its residue: the reflected register, run
 // from FFFFFFFF over all 128 bytes including the trailer, ends at DEBB20E3
-// for a good cell. Stage one folds each lane into a 32-bit contribution,
-// stage two advances the running state by one link word and adds them, and
-// stage three compares the state with the residue.
+// for a good cell. Stage one folds each half lane into a 32-bit
+// contribution, stage two advances the running state by one link word and
+// adds them, and stage three compares the state with the residue.
 module link_crc32 #(
   parameter int LANES = 4
 ) (
@@ -84,17 +84,19 @@ module link_crc32 #(
     end
   end
 
-  // Lane contributions
-  logic                 part_valid;
-  logic                 part_first;
-  logic [LANES-1:0][31:0] part;
+  // Half-lane contributions
+  localparam int PARTS = 2 * LANES;
+
+  logic                   part_valid;
+  logic                   part_first;
+  logic [PARTS-1:0][31:0] part;
 
   always_ff @(posedge clk) begin
     part_valid <= word_valid;
     part_first <= word_first;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int half = 0; half < PARTS; half++) begin
       for (int i = 0; i < 32; i++) begin
-        part[lane][i] <= ^(data_used[64*lane +: 64] & DATA_ROWS[i][64*lane +: 64]);
+        part[half][i] <= ^(data_used[32*half +: 32] & DATA_ROWS[i][32*half +: 32]);
       end
     end
   end
@@ -106,8 +108,8 @@ module link_crc32 #(
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       state_next[i] = part_first ? FIRST_STATE[i] : ^(state & STATE_ROWS[i]);
-      for (int lane = 0; lane < LANES; lane++) begin
-        state_next[i] = state_next[i] ^ part[lane][i];
+      for (int half = 0; half < PARTS; half++) begin
+        state_next[i] = state_next[i] ^ part[half][i];
       end
     end
   end

@@ -108,6 +108,7 @@ module link_ebuf #(
 
   // Write decision and sequencer
   logic [4:0] wr_bin;
+  logic [4:0] wr_bin_next;
   logic [4:0] wr_gray;
   logic       full;
   logic       take;
@@ -117,7 +118,6 @@ module link_ebuf #(
   logic       write_buffer;
   logic       commit;
 
-  assign full = (wr_bin[4] != rd_sync_bin[4]) && (wr_bin[3:0] == rd_sync_bin[3:0]);
   assign take = verdict_valid & verdict_good & accept_sync;
   assign start = take & !full;
   assign commit = write_active & (write_entry == 2'd3);
@@ -138,14 +138,19 @@ module link_ebuf #(
   end
 
   // A link reset alone keeps the write pointer, so only the joint hold clears it.
-  always_ff @(posedge wr_clk) begin
+  always_comb begin
+    wr_bin_next = wr_bin;
     if (pointer_clear) begin
-      wr_bin <= 5'd0;
-      wr_gray <= 5'd0;
+      wr_bin_next = 5'd0;
     end else if (commit) begin
-      wr_bin <= wr_bin + 5'd1;
-      wr_gray <= to_gray(wr_bin + 5'd1);
+      wr_bin_next = wr_bin + 5'd1;
     end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    wr_bin <= wr_bin_next;
+    wr_gray <= to_gray(wr_bin_next);
+    full <= (wr_bin_next[4] != rd_sync_bin[4]) && (wr_bin_next[3:0] == rd_sync_bin[3:0]);
   end
 
   always_ff @(posedge wr_clk) begin
@@ -186,18 +191,23 @@ module link_ebuf #(
 
   // Read pointer
   logic [4:0] rd_bin;
+  logic [4:0] rd_bin_next;
 
-  always_ff @(posedge rd_clk) begin
+  always_comb begin
+    rd_bin_next = rd_bin;
     if (read_hold) begin
-      rd_bin <= from_gray(wr_gray_sync);
-      rd_gray <= wr_gray_sync;
+      rd_bin_next = from_gray(wr_gray_sync);
     end else if (read_pop) begin
-      rd_bin <= rd_bin + 5'd1;
-      rd_gray <= to_gray(rd_bin + 5'd1);
+      rd_bin_next = rd_bin + 5'd1;
     end
   end
 
-  assign cell_ready = !read_hold && (rd_gray != wr_gray_sync);
+  // cell_ready is a register, so a new commit shows one cycle later.
+  always_ff @(posedge rd_clk) begin
+    rd_bin <= rd_bin_next;
+    rd_gray <= to_gray(rd_bin_next);
+    cell_ready <= !read_hold && (to_gray(rd_bin_next) != wr_gray_sync);
+  end
 
   // Macros, one 64-bit slice of every entry each
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice

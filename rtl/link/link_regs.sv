@@ -44,24 +44,26 @@ module link_regs #(
   logic [3:0] reset_count;
   logic [3:0] hold_count;
   logic       idle;
+  logic       flush_seen;
 
   always_ff @(posedge clk) begin
+    flush_seen <= flush;
     core_reset_flag <= !rst_n;
-    core_hold_flag <= !rst_n | flush;
+    core_hold_flag <= !rst_n | flush_seen;
     if (!rst_n) begin
       reset_count <= STRETCH;
     end else if (reset_count != 4'd0) begin
       reset_count <= reset_count - 4'd1;
     end
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_seen) begin
       hold_count <= STRETCH;
     end else if (hold_count != 4'd0) begin
       hold_count <= hold_count - 4'd1;
     end
   end
 
-  assign idle = (reset_count != 4'd0);
-  assign read_hold = flush | (hold_count != 4'd0);
+  assign idle = !rst_n | (reset_count != 4'd0);
+  assign read_hold = !rst_n | flush_seen | (hold_count != 4'd0);
 
   // Link status
   logic up_sync;
@@ -108,12 +110,16 @@ module link_regs #(
   end
 
   // Counters
+  //
+  // A step is at most three, so a counter below FFFFFFFC adds it without
+  // overflow and only the top four values need the saturating sum. This
+  // keeps the carry out of the select path.
   logic [COUNTERS-1:0][31:0] count;
-  logic [COUNTERS-1:0][32:0] sum;
+  logic [COUNTERS-1:0][2:0]  top_sum;
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      sum[i] = {1'b0, count[i]} + {31'd0, step[i]};
+      top_sum[i] = {1'b0, count[i][1:0]} + {1'b0, step[i]};
     end
   end
 
@@ -121,10 +127,10 @@ module link_regs #(
     for (int i = 0; i < COUNTERS; i++) begin
       if (idle) begin
         count[i] <= 32'd0;
-      end else if (sum[i][32]) begin
-        count[i] <= 32'hFFFFFFFF;
+      end else if (&count[i][31:2]) begin
+        count[i][1:0] <= top_sum[i][2] ? 2'b11 : top_sum[i][1:0];
       end else begin
-        count[i] <= sum[i][31:0];
+        count[i] <= count[i] + {30'd0, step[i]};
       end
     end
   end
@@ -150,7 +156,7 @@ module link_regs #(
   always_comb begin
     read_value = 32'd0;
     if (address == ADDR_STATUS) begin
-      read_value = {30'd0, flush, up_sync};
+      read_value = {30'd0, flush_seen, up_sync};
     end
     if (address == ADDR_CONFIG) begin
       read_value = {31'd0, accept};
