@@ -1,0 +1,22 @@
+# Tool commands for the flow. Every other make fragment reaches the tools
+# through these variables only.
+
+SYNTH_EXE ?= $(shell command -v gatesyn)
+PNR_EXE   ?= $(shell command -v laypnr)
+SIM_EXE   ?= $(shell command -v poppy)
+EQUIV_EXE ?= $(shell command -v eqcheck)
+
+# synthesis
+SYNTH_THREADS ?= 8
+SYNTH = $(SYNTH_EXE) tools/synth.tcl
+
+# place and route, through OpenROAD-flow-scripts
+FLOW_HOME ?= /opt/orfs/flow
+PNR_THREADS ?= 8
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
+PNR = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
+
+# simulation and equivalence
+SIM = $(SIM_EXE)
+EQUIV = $(EQUIV_EXE)
