@@ -111,6 +111,7 @@ module link_ebuf #(
   logic [4:0] wr_bin_next;
   logic [4:0] wr_gray;
   logic       full;
+  logic       no_room;
   logic       take;
   logic       start;
   logic       write_active;
@@ -118,8 +119,11 @@ module link_ebuf #(
   logic       write_buffer;
   logic       commit;
 
+  // While the core side is held it discards every cell, and the read pointer
+  // it returns may be caught mid-jump, so we ignore full then.
+  assign no_room = full & !core_hold_sync;
   assign take = verdict_valid & verdict_good & accept_sync;
-  assign start = take & !full;
+  assign start = take & !no_room;
   assign commit = write_active & (write_entry == 2'd3);
 
   always_ff @(posedge wr_clk) begin
@@ -160,7 +164,7 @@ module link_ebuf #(
       refused_event <= 1'b0;
     end else begin
       good_event <= commit;
-      full_event <= take & full;
+      full_event <= take & no_room;
       refused_event <= verdict_valid & verdict_good & !accept_sync;
     end
   end
