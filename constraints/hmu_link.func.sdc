@@ -52,18 +52,24 @@ set_output_delay {*}$outside -max 480 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # scan ports
-# With scan_en at 0 nothing captures from scan_in, and scan_out follows the last
+# The scan inputs stay timed with scan_en at 0, and scan_out follows the last
 # flop of its chain. Chains 0 and 1 hold the core_clk flops and chains 2 and 3
-# the lnk_clk flops, so each output is timed against its own clock, with the
-# core side's budget.
+# the lnk_clk flops, so each chain's ports are timed against its own clock, with
+# the core side's budget.
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 480 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 480 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1]}]
+set core_chains [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$outside -max 480 $core_chains
+set_input_delay {*}$outside -min 0 $core_chains
+set core_chains [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$outside -max 480 $core_chains
+set_output_delay {*}$outside -min 0 $core_chains
 set outside [at_mean_arrival lnk_clk]
-set_output_delay {*}$outside -max 480 [get_ports {scan_out[2] scan_out[3]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[2] scan_out[3]}]
+set link_chains [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}$outside -max 480 $link_chains
+set_input_delay {*}$outside -min 0 $link_chains
+set link_chains [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}$outside -max 480 $link_chains
+set_output_delay {*}$outside -min 0 $link_chains
 
 # asynchronous inputs
 # lnk_up and both resets land only on sync_bit first stages. Half a core period
