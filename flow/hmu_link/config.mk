@@ -1,0 +1,40 @@
+# hmu_link on ASAP7, slow corner
+
+HMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HMU_LINK := $(HMU_ROOT)/flow/hmu_link
+
+export PLATFORM = asap7
+export DESIGN_NAME = hmu_link
+export DESIGN_NICKNAME = hmu_link
+
+# netlist from synthesis, copied in place of the flow's own
+export VERILOG_FILES = $(HMU_ROOT)/build/synth/hmu_link.v
+export SDC_FILE = $(HMU_ROOT)/constraints/hmu_link.func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# floorplan
+# Synthesis gives 2,700 um2 of cells, 3,067 with the scan flops, and the four
+# register files take 936 um2. At 64% that is 6,255 um2, laid out at 1.5:1 like
+# the plan: 1,794 sites by 240 rows, 96.876 x 64.8 um, with 1.08 um to the die.
+export CORE_AREA = 1.08 1.08 97.956 65.88
+export DIE_AREA = 0 0 99.036 66.96
+export FOOTPRINT_TCL = $(HMU_LINK)/pins.tcl
+export POST_FLOORPLAN_TCL = $(HMU_LINK)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HMU_LINK)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 2.0 1.08
+export TAPCELL_TCL = $(HMU_LINK)/tapcell.tcl
+export PDN_TCL = $(HMU_LINK)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(HMU_LINK)/scan_stitch.tcl

@@ -1,0 +1,115 @@
+# Scan chains, stitched by location after global placement
+
+# Each chain stays in one clock domain, so that shifting never crosses between
+# the core and link clock trees and needs no lock-up latch. Chains 0 and 1 take
+# the core_clk flops and chains 2 and 3 the lnk_clk flops, as the constraints
+# assume. Each domain's flops are cut into vertical strips of equal count, one a
+# chain, and walked up and down in bands.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {int(5.0 * $dbu)}]
+set shares {core_clk 2 lnk_clk 2}
+
+# flops by clock net
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match {SDFH*} [[$inst getMaster] getName]]} continue
+  set clock [[[$inst findITerm CLK] getNet] getName]
+  if {![dict exists $shares $clock]} {
+    error "[$inst getName] is clocked by $clock, which has no chain"
+  }
+  dict lappend domains $clock $inst
+}
+
+# Orders flops up one band and down the next.
+proc serpentine {flops band} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# The driver of a net, or NULL.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  string match {BUF*} [[$inst getMaster] getName]
+}
+
+# Removes a tie cell that drives nothing any more.
+proc drop_tie {net} {
+  set tie [driver $net]
+  if {$tie eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} return
+  odb::dbInst_destroy [$tie getInst]
+  odb::dbNet_destroy $net
+}
+
+# Connects scan_in[chain], the flops in order, and scan_out[chain]. A port
+# buffer, where placement put one, stays at its port.
+proc stitch {chain flops} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $previous
+  }
+  set loads [$previous getITerms]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties scan_out low, so that tie goes and the last flop takes its place.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  set source [expr {$net eq "NULL" ? "NULL" : [driver $net]}]
+  if {$source ne "NULL" && [is_buffer [$source getInst]]} {
+    set input [[$source getInst] findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set old $net
+    $port disconnect
+    $port connect $previous
+  }
+  if {$old ne "NULL"} {
+    drop_tie $old
+  }
+}
+
+set chain 0
+dict for {clock share} $shares {
+  set flops [lsort -integer -index 1 [lmap inst [dict get $domains $clock] { list $inst [lindex [$inst getLocation] 0] }]]
+  set flops [lmap entry $flops { lindex $entry 0 }]
+  set count [llength $flops]
+  for {set strip 0} {$strip < $share} {incr strip} {
+    set first [expr {$strip * $count / $share}]
+    set last [expr {($strip + 1) * $count / $share - 1}]
+    set ordered [serpentine [lrange $flops $first $last] $band]
+    stitch $chain $ordered
+    puts "scan: chain $chain on $clock, [llength $ordered] flops"
+    incr chain
+  }
+}
