@@ -73,7 +73,12 @@
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/hmu_link/config.mk",
+    "sdc": [
+      "constraints/hmu_link.func.sdc"
+    ]
+  },
   "goal": {
     "figure": null,
     "claimed": null
