@@ -21,15 +21,15 @@ module link_out (
   output logic          sent
 );
 
-  logic             reading;
-  logic [1:0]       entry;
-  logic             captured;
-  logic [1:0]       captured_entry;
-  logic             pending;
-  logic             load;
-  logic             begin_cell;
+  logic              reading;
+  logic [1:0]        entry;
+  logic              captured;
+  logic [1:0]        captured_entry;
+  logic              pending;
+  logic              load;
+  logic              begin_cell;
   logic [2:0][255:0] assembly;
-  logic [15:0]      stamp;
+  logic [15:0]       stamp;
 
   assign load = pending & (!cl_valid | cl_ready);
   assign begin_cell = cell_ready & !reading & (!pending | load);
