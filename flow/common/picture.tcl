@@ -13,4 +13,4 @@ gui::set_display_controls "Nets/Ground" visible false
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-save_image -area $area -width 1600 $::env(IMAGE_FILE)
+save_image -area $area -width 1000 $::env(IMAGE_FILE)

@@ -17,11 +17,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # floorplan
-# Synthesis gives 2,700 um2 of cells, 3,067 with the scan flops, and the four
-# register files take 936 um2. At 64% that is 6,255 um2, laid out at 1.5:1 like
-# the plan: 1,794 sites by 240 rows, 96.876 x 64.8 um, with 1.08 um to the die.
-export CORE_AREA = 1.08 1.08 97.956 65.88
-export DIE_AREA = 0 0 99.036 66.96
+# Synthesis gives 2,787 um2 of cells, 3,164 with the scan flops, and the four
+# register files take 936 um2. At 64% that is 6,407 um2, laid out at 1.5:1 like
+# the plan: 1,816 sites by 242 rows, 98.064 x 65.34 um, with 1.08 um to the die.
+export CORE_AREA = 1.08 1.08 99.144 66.42
+export DIE_AREA = 0 0 100.224 67.5
 export FOOTPRINT_TCL = $(HMU_LINK)/pins.tcl
 export POST_FLOORPLAN_TCL = $(HMU_LINK)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HMU_LINK)/macros.tcl
