@@ -196,6 +196,7 @@ module link_ebuf #(
   // Read pointer
   logic [4:0] rd_bin;
   logic [4:0] rd_bin_next;
+  logic [4:0] rd_gray_step;
 
   always_comb begin
     rd_bin_next = rd_bin;
@@ -206,11 +207,13 @@ module link_ebuf #(
     end
   end
 
+  assign rd_gray_step = to_gray(rd_bin + 5'd1);
+
   // cell_ready is a register, so a new commit shows one cycle later.
   always_ff @(posedge rd_clk) begin
     rd_bin <= rd_bin_next;
     rd_gray <= to_gray(rd_bin_next);
-    cell_ready <= !read_hold && (to_gray(rd_bin_next) != wr_gray_sync);
+    cell_ready <= !read_hold && ((read_pop ? rd_gray_step : rd_gray) != wr_gray_sync);
   end
 
   // Macros, one 64-bit slice of every entry each
