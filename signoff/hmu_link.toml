@@ -55,6 +55,11 @@ name = ["scan_out*", "cl_valid", "cl_data*", "cl_time*", "rg_ack", "rg_rdata*"]
 modes = ["shift"]
 output_ns = [0.0, 1.0]
 
+[[allow]]
+what = "unread_input"
+names = ["rg_wdata"]
+reason = "LINK_CONFIG bit 0 is the partition's only writable bit, while the port keeps the register port's 32 bits"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"

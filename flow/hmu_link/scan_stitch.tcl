@@ -93,6 +93,11 @@ proc stitch {chain flops} {
     set old $net
     $port disconnect
     $port connect $previous
+    # A tie net that keeps other loads must not keep the port's name, or the
+    # written netlist joins it to the port again.
+    if {$old ne "NULL" && [$old getName] eq [$port getName]} {
+      $old rename "scan_out_tie_$chain"
+    }
   }
   if {$old ne "NULL"} {
     drop_tie $old
