@@ -5,7 +5,7 @@
 // writes could overflow the queue, and eg_ready reaches only the output
 // register's clock gate and the occupancy count.
 module egress #(
-  parameter int DEPTH = 3
+  parameter int DEPTH = 2
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -67,7 +67,7 @@ module egress #(
 
   // The macro output holds the engine's cell until the next read of any way
   assign drain_block = drain_pending & ~drain_take;
-  assign drain_room = (count <= COUNT_BITS'(1)) & ~drain_pending;
+  assign drain_room = (count <= COUNT_BITS'(1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,9 +178,15 @@ module egress #(
     .gclk    (out_clk)
   );
 
+  // The output register holds the cell inverted, so that the port is driven
+  // straight from the flops' inverted outputs.
+  logic [1023:0] out_inverted;
+
   always_ff @(posedge out_clk) begin
-    eg_data <= skid_valid ? skid : up_cell;
+    out_inverted <= ~(skid_valid ? skid : up_cell);
   end
+
+  assign eg_data = ~out_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

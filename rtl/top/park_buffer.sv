@@ -19,6 +19,7 @@ module park_buffer (
 
   // Parks, decided late in the compare cycle, with the cells one cycle later
   input  logic [1:0]          park,
+  input  logic [1:0]          park_near,      // a copy just ahead of the engine's E
   input  logic [1:0][9:0]     park_flow,
   input  logic [1:0][9:0]     park_seq,
   input  logic [1:0][1023:0]  park_cell,
@@ -29,8 +30,6 @@ module park_buffer (
   input  logic [9:0]          look_seq,
   input  logic [7:0]          look_set,
   output logic                found,
-  output logic                found_void,     // a park of the key was still in flight
-  output logic [2:0]          found_copies,
 
   // Take of the copies found: read one and free all, or free all
   input  logic                take_read,
@@ -75,6 +74,9 @@ module park_buffer (
   logic                         access_take;
   logic [3:0][5:0]              access_row;
   logic [3:0][3:0]              access_mask;
+  logic [1:0]                   access_extra;
+  logic [1:0][7:0]              access_extra_set;
+  logic [1:0][1:0]              access_extra_way;
 
   logic [1:0]                   read_way;
   logic [3:0][8:0]              way_count;
@@ -126,53 +128,79 @@ module park_buffer (
     end
   end
 
-  // Engine's read way for the same edge as this cycle's parks
+  // Engine's read way for the same edge as this cycle's parks. Besides the
+  // tag hits, a lookup finds the copies of its key that were still parks in
+  // flight, by their slots, so that no late copy is left behind by the take.
   logic [3:0][3:0] found_mask;
   logic [3:0][5:0] found_row;
   logic [3:0]      found_ways;
   logic [1:0]      plan_way;
   logic [3:0]      plan_avoid;
-  logic [1:0]      plan_bank;
+  logic [7:0]      plan_set;
+  logic [1:0]      extra;
+  logic [1:0][7:0] extra_set;
+  logic [1:0][1:0] extra_way;
+
+  // With two copies found, read the one whose way no park depends on
+  logic [3:0] single_a;
+  logic [3:0] single_b;
+  logic [3:0] spare_ways;
+  logic [1:0] hit_way;
+  logic [1:0] hit_bank;
+
+  function automatic logic [3:0] only_way(input logic [3:0] ways);
+    only_way = (ways != 4'd0) && ((ways & (ways - 4'd1)) == 4'd0) ? ways : 4'd0;
+  endfunction
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       found_ways[w] = found_mask[0][w] | found_mask[1][w] | found_mask[2][w] | found_mask[3][w];
     end
-    plan_way = lowest(found_ways);
-    plan_bank = lowest({found_mask[3][plan_way], found_mask[2][plan_way],
-                               found_mask[1][plan_way], found_mask[0][plan_way]});
+    single_a = only_way(free_way[0]);
+    single_b = only_way(free_way[1]);
+    spare_ways = found_ways & ~single_a & ~single_b;
+    hit_way = lowest((spare_ways != 4'd0) ? spare_ways : found_ways);
+    hit_bank = lowest({found_mask[3][hit_way], found_mask[2][hit_way], found_mask[1][hit_way], found_mask[0][hit_way]});
+    plan_way = (found_ways != 4'd0) ? hit_way : extra_way[0];
+    plan_set = (found_ways != 4'd0) ? {found_row[hit_bank], hit_bank} : extra_set[0];
     plan_avoid = take_read ? (4'd1 << plan_way) : 4'd0;
   end
 
-  // Way choice. A leaves plane B's only way to B when it has another, and both
-  // stay off the read way unless nothing else is free. The read then waits a
-  // cycle, which costs less than a dropped cell.
+  // Way choice. A park stays off the read way unless nothing else is free,
+  // and A leaves plane B's only way to B when it can. A copy of the drained
+  // flow just ahead of E never takes the read way and is refused instead: it
+  // is nearly always the trailing plane's second copy, and near a full buffer
+  // such copies would otherwise win the read way every cycle and stall the
+  // engine behind the trailing plane for good.
   logic [3:0] a_ways;
   logic [3:0] b_after_ways;
   logic [3:0] b_alone_ways;
   logic [1:0] a_way;
   logic [1:0] b_after_way;
   logic [1:0] b_alone_way;
-  logic       b_single;
 
   function automatic logic [3:0] prefer(input logic [3:0] ways, input logic [3:0] avoid);
     prefer = ((ways & ~avoid) != 4'd0) ? (ways & ~avoid) : ways;
   endfunction
 
-  assign b_single = (free_way[1] != 4'd0) && ((free_way[1] & (free_way[1] - 4'd1)) == 4'd0);
+
+  logic [1:0][3:0] usable_ways;
 
   always_comb begin
-    a_ways = prefer(prefer(free_way[0], b_single ? free_way[1] : 4'd0), plan_avoid);
+    for (int p = 0; p < 2; p++) begin
+      usable_ways[p] = park_near[p] ? (free_way[p] & ~plan_avoid) : free_way[p];
+    end
+    a_ways = prefer(prefer(usable_ways[0], plan_avoid), only_way(usable_ways[1]));
     a_way = lowest(a_ways);
-    b_after_ways = prefer(free_way[1] & ~(4'd1 << a_way), plan_avoid);
+    b_after_ways = prefer(usable_ways[1] & ~(4'd1 << a_way), plan_avoid);
     b_after_way = lowest(b_after_ways);
-    b_alone_ways = prefer(free_way[1], plan_avoid);
+    b_alone_ways = prefer(usable_ways[1], plan_avoid);
     b_alone_way = lowest(b_alone_ways);
   end
 
-  assign place_a = (free_way[0] != 4'd0);
+  assign place_a = (usable_ways[0] != 4'd0);
   assign place_b_after = (b_after_ways != 4'd0);
-  assign place_b_alone = (free_way[1] != 4'd0);
+  assign place_b_alone = (usable_ways[1] != 4'd0);
 
   // Parks of this cycle
   logic [1:0]      park_go;
@@ -180,9 +208,9 @@ module park_buffer (
   logic [1:0][1:0] park_offset;
 
   assign park_go[0] = park[0] & place_a;
-  assign park_go[1] = park[1] & (park[0] ? place_b_after : place_b_alone);
+  assign park_go[1] = park[1] & (park_go[0] ? place_b_after : place_b_alone);
   assign park_way[0] = a_way;
-  assign park_way[1] = park[0] ? b_after_way : b_alone_way;
+  assign park_way[1] = park_go[0] ? b_after_way : b_alone_way;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -246,12 +274,15 @@ module park_buffer (
         end else if (park_go[0] && (park_way[0] == 2'(w))) begin
           access_addr[w] <= place_set[0] + 8'(park_offset[0]);
         end else begin
-          access_addr[w] <= {found_row[plan_bank], plan_bank};
+          access_addr[w] <= plan_set;
         end
       end
       access_read_way <= plan_way;
       access_row <= found_row;
       access_mask <= found_mask;
+      access_extra <= extra;
+      access_extra_set <= extra_set;
+      access_extra_way <= extra_way;
     end
   end
 
@@ -282,7 +313,7 @@ module park_buffer (
 
   // Copies freed at the access edge
   always_comb begin
-    take_copies = 3'd0;
+    take_copies = {2'd0, access_extra[0]} + {2'd0, access_extra[1]};
     for (int b = 0; b < 4; b++) begin
       for (int w = 0; w < 4; w++) begin
         take_copies = take_copies + {2'd0, access_mask[b][w]};
@@ -291,14 +322,18 @@ module park_buffer (
   end
 
   // Lookup. The key and the rows are registered with the answer, so the take
-  // in the next cycle frees exactly the copies that were found.
+  // in the next cycle frees exactly the copies that were found. A copy of the
+  // key that is a park still in flight, in this cycle or the next, is found by
+  // its slot. A cell has at most two copies, so two such slots suffice.
   logic [3:0][5:0] look_rows;
   logic [3:0][3:0] look_hit;
-  logic            look_pend;
-  logic            found_pend;
+  logic [1:0]      look_pend;
+  logic [1:0]      found_pend;
+  logic [1:0][7:0] found_pend_set;
+  logic [1:0][1:0] found_pend_way;
   logic [9:0]      found_flow;
   logic [9:0]      found_seq;
-  logic            found_late;
+  logic [1:0]      found_late;
 
   assign look_rows = bank_rows(look_set);
 
@@ -311,16 +346,15 @@ module park_buffer (
                          & (tag[{look_rows[b], 2'(b)}][w] == {look_flow, offset, look_seq[9:8]});
       end
     end
-    look_pend = 1'b0;
     for (int q = 0; q < 2; q++) begin
-      look_pend = look_pend | (look & pend[q] & (pend_flow[q] == look_flow) & (pend_seq[q] == look_seq));
+      look_pend[q] = look & pend[q] & (pend_flow[q] == look_flow) & (pend_seq[q] == look_seq);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found_mask <= '0;
-      found_pend <= 1'b0;
+      found_pend <= 2'b00;
     end else if (advance) begin
       found_mask <= look_hit;
       found_pend <= look_pend;
@@ -332,27 +366,38 @@ module park_buffer (
       found_row <= look_rows;
       found_flow <= look_flow;
       found_seq <= look_seq;
+      found_pend_set <= pend_set;
+      found_pend_way <= pend_way;
     end
   end
 
   always_comb begin
-    found_late = 1'b0;
     for (int q = 0; q < 2; q++) begin
-      found_late = found_late | (pend[q] & (pend_flow[q] == found_flow) & (pend_seq[q] == found_seq));
+      found_late[q] = pend[q] & (pend_flow[q] == found_flow) & (pend_seq[q] == found_seq);
+    end
+    extra = 2'b00;
+    extra_set = found_pend_set;
+    extra_way = found_pend_way;
+    if (found_pend[0]) begin
+      extra[0] = 1'b1;
+      extra[1] = found_pend[1] | found_late[0] | found_late[1];
+      extra_set[1] = found_pend[1] ? found_pend_set[1] : found_late[0] ? pend_set[0] : pend_set[1];
+      extra_way[1] = found_pend[1] ? found_pend_way[1] : found_late[0] ? pend_way[0] : pend_way[1];
+    end else if (found_pend[1]) begin
+      extra[0] = 1'b1;
+      extra_set[0] = found_pend_set[1];
+      extra_way[0] = found_pend_way[1];
+      extra[1] = found_late[0] | found_late[1];
+      extra_set[1] = found_late[0] ? pend_set[0] : pend_set[1];
+      extra_way[1] = found_late[0] ? pend_way[0] : pend_way[1];
+    end else begin
+      extra = found_late;
+      extra_set = pend_set;
+      extra_way = pend_way;
     end
   end
 
-  assign found = (found_ways != 4'd0);
-  assign found_void = found_pend | found_late;
-
-  always_comb begin
-    found_copies = 3'd0;
-    for (int b = 0; b < 4; b++) begin
-      for (int w = 0; w < 4; w++) begin
-        found_copies = found_copies + {2'd0, found_mask[b][w]};
-      end
-    end
-  end
+  assign found = (found_ways != 4'd0) | (extra != 2'b00);
 
   // Valid bits: set by the pending parks, cleared by a committed take
   logic [255:0][3:0] slot_set;
@@ -366,6 +411,10 @@ module park_buffer (
           slot_set[s][w] = slot_set[s][w] | (advance & pend[q] & (pend_set[q] == 8'(s)) & (pend_way[q] == 2'(w)));
         end
         slot_clear[s][w] = free_go & access_mask[s % 4][w] & (access_row[s % 4] == 6'(s / 4));
+        for (int q = 0; q < 2; q++) begin
+          slot_clear[s][w] = slot_clear[s][w]
+                             | (free_go & access_extra[q] & (access_extra_set[q] == 8'(s)) & (access_extra_way[q] == 2'(w)));
+        end
       end
     end
   end
@@ -421,6 +470,9 @@ module park_buffer (
       way_freed[w] = 3'd0;
       for (int b = 0; b < 4; b++) begin
         way_freed[w] = way_freed[w] + {2'd0, free_go & access_mask[b][w]};
+      end
+      for (int q = 0; q < 2; q++) begin
+        way_freed[w] = way_freed[w] + {2'd0, free_go & access_extra[q] & (access_extra_way[q] == 2'(w))};
       end
     end
     total_added = {1'b0, advance & pend[0]} + {1'b0, advance & pend[1]};
