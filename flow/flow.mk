@@ -17,8 +17,10 @@ ASAP7_SS_LIBS = $(foreach vt,$(ASAP7_VTS), \
 ASAP7_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# DFFHQx4 has no scan twin, and the scan flops come in only after the floorplan.
+# DFFHQx4 has no scan twin, and the scan flops come in only after the floorplan,
+# by the swap. From then on the layout may size them like any other cell.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 SYNTH_EFFORT ?= medium
 
@@ -85,11 +87,11 @@ LINK_HOOKS = $(wildcard flow/hmu_link/*.tcl)
 LINK_DIR = $(BUILD)/link
 LINK_RESULTS = $(LINK_DIR)/orfs/results/asap7/hmu_link/base
 LINK_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(LINK_CONFIG)) WORK_HOME=$(abspath $(LINK_DIR)/orfs) \
-	DONT_USE_CELLS="$(DONT_USE)"
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
 
 $(LINK_DIR)/floorplan.digest: $(LINK_NETLIST) FORCE
-	$(call digest,$(LINK_NETLIST) $(LINK_CONFIG) $(LINK_HOOKS) constraints/hmu_link.func.sdc,$(DONT_USE))
+	$(call digest,$(LINK_NETLIST) $(LINK_CONFIG) $(LINK_HOOKS) constraints/hmu_link.func.sdc,$(LAYOUT_DONT_USE))
 
 $(LINK_DIR)/floorplan.def: $(LINK_DIR)/floorplan.digest
 	rm -rf $(LINK_RESULTS)
@@ -100,7 +102,7 @@ $(LINK_DIR)/floorplan.def: $(LINK_DIR)/floorplan.digest
 	$(call write_def,$(LINK_RESULTS)/2_floorplan.odb,$@)
 
 $(LINK_DIR)/place.digest: $(LINK_DIR)/floorplan.def FORCE
-	$(call digest,$(LINK_DIR)/floorplan.def $(LINK_CONFIG) $(LINK_HOOKS) constraints/hmu_link.func.sdc,$(DONT_USE))
+	$(call digest,$(LINK_DIR)/floorplan.def $(LINK_CONFIG) $(LINK_HOOKS) constraints/hmu_link.func.sdc,$(LAYOUT_DONT_USE))
 
 $(LINK_DIR)/placed.def: $(LINK_DIR)/place.digest
 	rm -f $(LINK_RESULTS)/3_*
@@ -111,9 +113,22 @@ $(LINK_DIR)/placed.def: $(LINK_DIR)/place.digest
 	grep '^summary' $(LINK_DIR)/place.timing.txt
 	$(call write_def,$(LINK_RESULTS)/3_place.odb,$@)
 
-.PHONY: floorplan-link place-link place
+$(LINK_DIR)/cts.digest: $(LINK_DIR)/placed.def FORCE
+	$(call digest,$(LINK_DIR)/placed.def $(LINK_CONFIG) $(LINK_HOOKS) constraints/hmu_link.func.sdc,$(LAYOUT_DONT_USE))
+
+$(LINK_DIR)/cts.def: $(LINK_DIR)/cts.digest
+	rm -f $(LINK_RESULTS)/4_*
+	$(LINK_ORFS) do-cts
+	ODB_FILE=$(LINK_RESULTS)/4_cts.odb SDC_FILE=constraints/hmu_link.func.sdc FLOW_HOME=$(FLOW_HOME) \
+	CLOCK_TREE_BUILT=1 LIB_FILES="$(ASAP7_SS_LIBS) $(LINK_MACRO_LIBS)" \
+	$(PNR) flow/common/report_timing.tcl > $(LINK_DIR)/cts.timing.txt 2>&1
+	grep '^summary' $(LINK_DIR)/cts.timing.txt
+	$(call write_def,$(LINK_RESULTS)/4_cts.odb,$@)
+
+.PHONY: floorplan-link place-link cts-link place
 floorplan-link: $(LINK_DIR)/floorplan.def
 place-link: $(LINK_DIR)/placed.def
+cts-link: $(LINK_DIR)/cts.def
 place: place-link
 
 # picture of the placed partition

@@ -4,9 +4,15 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
+set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  report_clock_skew
+  report_clock_latency
+}
 
 # Worst slack, total negative slack and failing endpoints of one path group.
 proc group_figures {group delay} {

@@ -38,3 +38,8 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HMU_LINK)/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HMU_LINK_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(HMU_LINK)/post_cts.tcl

@@ -4,7 +4,9 @@
 # the core and link clock trees and needs no lock-up latch. Chains 0 and 1 take
 # the core_clk flops and chains 2 and 3 the lnk_clk flops, as the constraints
 # assume. Each domain's flops are cut into vertical strips of equal count, one a
-# chain, and walked up and down in bands.
+# chain. A chain climbs the west half of its strip and comes down the east half,
+# both in bands, so that its head and tail lie near the scan pins on the south
+# edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(5.0 * $dbu)}]
@@ -21,12 +23,12 @@ foreach inst [$block getInsts] {
   dict lappend domains $clock $inst
 }
 
-# Orders flops up one band and down the next.
-proc serpentine {flops band} {
+# Orders flops band by band, east and west in turn, upward or downward.
+proc serpentine {flops band direction} {
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
+    set row [expr {$direction * ($y / $band)}]
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list $row $along $inst]
   }
@@ -90,9 +92,20 @@ proc stitch {chain flops} {
     $input disconnect
     $input connect $previous
   } else {
+    # Placement buffered the ports before the chains existed, so this one gets
+    # its buffer here, at the pin, and the tail's wire counts on the flop side.
     set old $net
     $port disconnect
-    $port connect $previous
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_out_buffer_$chain"]
+    set output [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
+    $port connect $output
+    set pin [$port getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}] \
+      [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+    $buffer setPlacementStatus PLACED
     # A tie net that keeps other loads must not keep the port's name, or the
     # written netlist joins it to the port again.
     if {$old ne "NULL" && [$old getName] eq [$port getName]} {
@@ -112,9 +125,14 @@ dict for {clock share} $shares {
   for {set strip 0} {$strip < $share} {incr strip} {
     set first [expr {$strip * $count / $share}]
     set last [expr {($strip + 1) * $count / $share - 1}]
-    set ordered [serpentine [lrange $flops $first $last] $band]
+    set middle [expr {($first + $last) / 2}]
+    set ordered [concat [serpentine [lrange $flops $first $middle] $band 1] \
+      [serpentine [lrange $flops [expr {$middle + 1}] $last] $band -1]]
     stitch $chain $ordered
     puts "scan: chain $chain on $clock, [llength $ordered] flops"
     incr chain
   }
 }
+
+# supplies of the new buffers
+global_connect
