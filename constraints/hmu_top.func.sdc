@@ -67,15 +67,16 @@ set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
 # partition scan chains
 # Chains 4k and 4k+1 run on partition k's core clock and chains 4k+2 and 4k+3 on
 # its link clock, so each scan port is timed against the clock of its chain. The
-# partition takes 480 ps at its own pins, and 240 ps outside leave the other 240
-# for the wire across the top.
+# ports stand on the south edge, up to 600 um from their partitions, so the wire
+# across the top takes most of the cycle and 100 ps are left outside. The chains
+# carry nothing in this mode, since scan_en is 0.
 foreach link $links k {0 1 2 3 4 5 6 7} {
   foreach offset {0 1 2 3} clock [list core_clk core_clk ${link}_clk ${link}_clk] {
     set chain [expr {4 * $k + $offset}]
     set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 240 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max 240 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
   }
 }
