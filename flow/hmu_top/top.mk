@@ -1,7 +1,7 @@
 # hmu_top layout: floorplan, placement, trial trunk and pictures
 
 TOP_CONFIG = flow/hmu_top/config.mk
-TOP_HOOKS = $(wildcard flow/hmu_top/*.tcl)
+TOP_HOOKS = $(addprefix flow/hmu_top/,outline.tcl macros.tcl pins.tcl pdn.tcl)
 TOP_DIR = $(BUILD)/top
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/hmu_top/base
 
