@@ -486,9 +486,10 @@ proc balance_trunk {} {
   puts [format "trunk: kept the build with %.1f ps from earliest to latest tap" [lindex $best 0]]
 }
 
-# A tap still more than 10 ps ahead of the latest gets a trim buffer in front of
-# its pins, slow (RVT) for a large lead and fast (SLVT) for a small one, for
-# three rounds at most.
+# A tap still more than 22 ps ahead of the latest gets a trim buffer in front of
+# its pins, slow (RVT) for a lead over 35 ps and fast (SLVT) below, for three
+# rounds at most. Only the early outliers are trimmed, because every trim adds
+# latency and the taps need only lie within 30 ps of each other.
 proc trim_trunk {} {
   global taps trunk_latencies block
   set masters [list [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]]
@@ -498,8 +499,8 @@ proc trim_trunk {} {
     foreach tap $taps {
       lassign $tap name x y pins
       set lead [expr {$latest - [lindex [dict get $trunk_latencies $name] 1]}]
-      if {$lead <= 10.0} continue
-      set master [lindex $masters [expr {$lead > 25.0}]]
+      if {$lead <= 22.0} continue
+      set master [lindex $masters [expr {$lead > 35.0}]]
       set net [[lindex $pins 0] getNet]
       set trim [odb::dbInst_create $block $master trunk_trim_${name}_$round]
       place_near $trim $x [expr {$y + 1.5}]
