@@ -170,7 +170,12 @@
     "fakeregfile_64x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/hmu_top/config.mk",
+    "sdc": [
+      "constraints/hmu_top.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_egress_cells_per_1000_cycles",
     "claimed": null
