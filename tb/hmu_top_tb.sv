@@ -1,0 +1,2431 @@
+// Self-checking testbench of hmu_top
+module hmu_top_tb;
+
+  import hmu_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int     LINKS = 8;
+  localparam int     FLOWS = 1024;
+  localparam longint CORE_PS = 800;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int     MAX_ERRORS = 12;
+
+  // kinds of one plane's copy
+  localparam int K_GOOD = 0;
+  localparam int K_LOST = 1;
+  localparam int K_HDR = 2;
+  localparam int K_FLOW = 3;
+  localparam int K_CRC32 = 4;
+  localparam int K_HDR_FLOW = 5;
+  localparam int K_FLOW_CRC32 = 6;
+  localparam int K_SHORT = 7;
+  localparam int K_ORPHAN = 8;
+
+  // fate of a word at a link port
+  localparam int F_ACCEPT = 0;
+  localparam int F_DROP = 1;
+  localparam int F_UNKNOWN = 2;
+
+  // state of one plane's copy as seen by the merge logic
+  localparam logic [1:0] C_NONE = 2'd0;
+  localparam logic [1:0] C_MAYBE = 2'd1;
+  localparam logic [1:0] C_CERTAIN = 2'd2;
+
+  // eg_ready patterns
+  localparam int R_HIGH = 0;
+  localparam int R_LOW = 1;
+  localparam int R_RANDOM = 2;
+  localparam int R_ALTERNATE = 3;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and the unit
+  // ---------------------------------------------------------------------------
+
+  logic          core_clk = 1'b0;
+  logic          cfg_clk = 1'b0;
+  logic          scan_clk = 1'b0;
+  logic          lk_clk [LINKS];
+  logic          core_rst_n = 1'b0;
+  logic          cfg_rst_n = 1'b0;
+  logic          lk_rst_n [LINKS];
+  logic          lk_up [LINKS];
+  logic          lk_valid [LINKS];
+  logic          lk_sop [LINKS];
+  logic [255:0]  lk_data [LINKS];
+  logic          eg_valid;
+  logic          eg_ready = 1'b0;
+  logic [1023:0] eg_data;
+  logic          cfg_req = 1'b0;
+  logic          cfg_we = 1'b0;
+  logic [11:0]   cfg_addr = '0;
+  logic [31:0]   cfg_wdata = '0;
+  logic          cfg_ack;
+  logic [31:0]   cfg_rdata;
+  logic [39:0]   scan_out;
+
+  always #0.4 core_clk = ~core_clk;
+  always #2.0 cfg_clk = ~cfg_clk;
+  always #2.5 scan_clk = ~scan_clk;
+
+  // Half periods of 427, 426, 427, 426 and 427 ps average 853.2 ps a cycle,
+  // the fast end of the link tolerance.
+  for (genvar k = 0; k < LINKS; k++) begin : g_link_clock
+    initial begin
+      lk_clk[k] = 1'b0;
+      #((13 + 97 * k) / 1000.0);
+      forever begin
+        for (int h = 0; h < 5; h++) begin
+          #(((h % 2) == 1 ? 426 : 427) / 1000.0);
+          lk_clk[k] = ~lk_clk[k];
+        end
+      end
+    end
+  end
+
+  hmu_top dut (
+    .lka0_clk   (lk_clk[0]),
+    .lka0_rst_n (lk_rst_n[0]),
+    .lka0_up    (lk_up[0]),
+    .lka0_valid (lk_valid[0]),
+    .lka0_sop   (lk_sop[0]),
+    .lka0_data  (lk_data[0]),
+    .lka1_clk   (lk_clk[1]),
+    .lka1_rst_n (lk_rst_n[1]),
+    .lka1_up    (lk_up[1]),
+    .lka1_valid (lk_valid[1]),
+    .lka1_sop   (lk_sop[1]),
+    .lka1_data  (lk_data[1]),
+    .lka2_clk   (lk_clk[2]),
+    .lka2_rst_n (lk_rst_n[2]),
+    .lka2_up    (lk_up[2]),
+    .lka2_valid (lk_valid[2]),
+    .lka2_sop   (lk_sop[2]),
+    .lka2_data  (lk_data[2]),
+    .lka3_clk   (lk_clk[3]),
+    .lka3_rst_n (lk_rst_n[3]),
+    .lka3_up    (lk_up[3]),
+    .lka3_valid (lk_valid[3]),
+    .lka3_sop   (lk_sop[3]),
+    .lka3_data  (lk_data[3]),
+    .lkb0_clk   (lk_clk[4]),
+    .lkb0_rst_n (lk_rst_n[4]),
+    .lkb0_up    (lk_up[4]),
+    .lkb0_valid (lk_valid[4]),
+    .lkb0_sop   (lk_sop[4]),
+    .lkb0_data  (lk_data[4]),
+    .lkb1_clk   (lk_clk[5]),
+    .lkb1_rst_n (lk_rst_n[5]),
+    .lkb1_up    (lk_up[5]),
+    .lkb1_valid (lk_valid[5]),
+    .lkb1_sop   (lk_sop[5]),
+    .lkb1_data  (lk_data[5]),
+    .lkb2_clk   (lk_clk[6]),
+    .lkb2_rst_n (lk_rst_n[6]),
+    .lkb2_up    (lk_up[6]),
+    .lkb2_valid (lk_valid[6]),
+    .lkb2_sop   (lk_sop[6]),
+    .lkb2_data  (lk_data[6]),
+    .lkb3_clk   (lk_clk[7]),
+    .lkb3_rst_n (lk_rst_n[7]),
+    .lkb3_up    (lk_up[7]),
+    .lkb3_valid (lk_valid[7]),
+    .lkb3_sop   (lk_sop[7]),
+    .lkb3_data  (lk_data[7]),
+    .eg_valid   (eg_valid),
+    .eg_ready   (eg_ready),
+    .eg_data    (eg_data),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_ack    (cfg_ack),
+    .cfg_rdata  (cfg_rdata),
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_clk   (scan_clk),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (40'd0),
+    .scan_out   (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+
+  string  test_name = "workload";
+  int     seed = 1;
+  int     errors = 0;
+  int     cycle = 0;
+  int     watchdog_cycles = 40000;
+  bit     debug = 0;
+  int     debug_flow = -1;
+  Random  rng;
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic int ps_to_cycles(longint t);
+    return int'(t / CORE_PS);
+  endfunction
+
+  function automatic void end_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= MAX_ERRORS) end_run();
+  endfunction
+
+  initial begin
+    #1;
+    while (cycle < watchdog_cycles) #1000;
+    fail($sformatf("watchdog: run %s still going after %0d core cycles", test_name, watchdog_cycles));
+    end_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cell stream shared by both planes
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic            is_cell;
+    logic            exempt;
+    logic            stray;
+    logic [15:0]     idle_len;
+    logic [9:0]      flow;
+    logic [15:0]     seq;
+    logic [1:0][3:0] kind;
+    logic [5:0]      gaps;
+  } item_t;
+
+  typedef struct packed {
+    logic [1:0][1:0]  copy;
+    logic [1:0][63:0] copy_ps;
+    logic             sent_any;
+    logic             en_certain;
+    logic             dis_certain;
+    logic [63:0]      gen_ps;
+    logic [63:0]      first_ps;
+    logic [63:0]      later_ps;
+    logic [31:0]      hold_floor;
+    logic [31:0]      hold_ceiling;
+    logic             timed;
+    logic [31:0]      epoch;
+    logic [31:0]      released_epoch;
+    logic [31:0]      release_cycle;
+  } record_t;
+
+  item_t   items [$];
+  cell_t   item_data [$];
+  record_t records [$];
+  int      index_of [logic [25:0]];
+
+  // traffic profile
+  bit          traffic_on = 0;
+  bit          plane_run [2];
+  int          plane_next [2];
+  int          traffic_flows [$];
+  int          main_flow = -1;
+  int          main_per_mille = 0;
+  int          slow_flow = -1;
+  int          slow_period = 0;
+  longint      slow_last_ps = 0;
+  int          idle_per_mille = 0;
+  int          idle_max = 4;
+  int          loss_per_mille = 0;
+  bit          loss_alternate = 0;
+  int          loss_plane = 0;
+  int          gap_per_mille = 0;
+  int          error_per_mille [2];
+  int          short_per_mille = 0;
+  int          orphan_per_mille = 0;
+  bit          junk_idle = 0;
+  int          next_seq [FLOWS];
+  int          lose_pending [2][FLOWS];
+  longint      lose_stretch_until [2][FLOWS];
+  int          lose_flow = -1;
+  int          lose_from [2];
+  int          lose_to [2];
+  longint      exempt_until [FLOWS];
+  logic [31:0] salt = 32'h0;
+  item_t       inject [$];
+  cell_t       inject_data [$];
+  int          epoch = 0;
+
+  // hold times the model relies on, in core cycles
+  int          hold_max_value = 822;
+  int          hold_margin_value = 32;
+  int          plane_lag = 0;
+  int          hold_floor = 32;
+  int          hold_ceiling = 822;
+  bit          expiry_timing = 1;
+
+  function automatic void add_item(item_t item, cell_t data);
+    record_t r;
+    r = '0;
+    r.dis_certain = 1'b1;
+    r.gen_ps = now_ps();
+    r.first_ps = NEVER;
+    r.later_ps = NEVER;
+    r.copy_ps[0] = NEVER;
+    r.copy_ps[1] = NEVER;
+    r.hold_floor = hold_floor;
+    r.hold_ceiling = hold_ceiling;
+    r.timed = expiry_timing;
+    r.epoch = epoch;
+    r.released_epoch = 32'hFFFF_FFFF;
+    items.push_back(item);
+    item_data.push_back(data);
+    records.push_back(r);
+    if (item.is_cell && !item.stray) index_of[{item.flow, item.seq}] = items.size() - 1;
+  endfunction
+
+  function automatic int pick_flow();
+    if (main_flow >= 0 && rng.chance(main_per_mille)) return main_flow;
+    if (traffic_flows.size() == 0) return -1;
+    return traffic_flows[rng.range(0, traffic_flows.size() - 1)];
+  endfunction
+
+  function automatic int error_kind();
+    case (rng.range(0, 4))
+      0: return K_HDR;
+      1: return K_FLOW;
+      2: return K_CRC32;
+      3: return K_HDR_FLOW;
+      default: return K_FLOW_CRC32;
+    endcase
+  endfunction
+
+  function automatic void generate_item();
+    item_t item;
+    cell_t data;
+    int    f;
+    int    p;
+    item = '0;
+    if (inject.size() > 0) begin
+      item = inject.pop_front();
+      data = inject_data.pop_front();
+      add_item(item, data);
+      return;
+    end
+    if (orphan_per_mille > 0 && rng.chance(orphan_per_mille)) begin
+      item.idle_len = 4;
+      item.kind[rng.range(0, 1)] = 4'(K_ORPHAN);
+      add_item(item, {4{rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()}});
+      return;
+    end
+    if (slow_flow >= 0 && slow_period > 0 && now_ps() - slow_last_ps >= slow_period * CORE_PS) begin
+      slow_last_ps = now_ps();
+      f = slow_flow;
+    end else begin
+      f = (idle_per_mille > 0 && rng.chance(idle_per_mille)) ? -1 : pick_flow();
+    end
+    if (f < 0) begin
+      item.idle_len = 16'(rng.range(1, idle_max));
+      add_item(item, '0);
+      return;
+    end
+    item.is_cell = 1'b1;
+    item.flow = 10'(f);
+    item.seq = 16'(next_seq[f]);
+    next_seq[f] = (next_seq[f] + 1) & 'hFFFF;
+    item.exempt = now_ps() < exempt_until[f];
+    if (flow_jump[f] && flow_jump_ps[f] == NEVER) flow_jump_ps[f] = now_ps();
+    else if (!flow_jump[f]) count_stale(f);
+    if (!flow_jump[f]) flow_last_ps[f] = now_ps();
+    flow_last_item[f] = items.size();
+    for (int q = 0; q < 2; q++) begin
+      if (lose_pending[q][f] > 0) begin
+        item.kind[q] = 4'(K_LOST);
+        lose_pending[q][f]--;
+      end
+      if (now_ps() < lose_stretch_until[q][f]) item.kind[q] = 4'(K_LOST);
+      if (f == lose_flow && ((int'(item.seq) - lose_from[q]) & 'hFFFF) <= ((lose_to[q] - lose_from[q]) & 'hFFFF)) item.kind[q] = 4'(K_LOST);
+    end
+    if (loss_per_mille > 0 && item.kind == '0 && rng.chance(loss_per_mille)) begin
+      p = loss_alternate ? loss_plane : rng.range(0, 1);
+      loss_plane = 1 - loss_plane;
+      item.kind[p] = 4'(K_LOST);
+    end
+    for (int q = 0; q < 2; q++) begin
+      if (item.kind == '0 && error_per_mille[q] > 0 && rng.chance(error_per_mille[q])) item.kind[q] = 4'(error_kind());
+      if (item.kind == '0 && short_per_mille > 0 && rng.chance(short_per_mille)) item.kind[q] = 4'(K_SHORT);
+    end
+    if (gap_per_mille > 0 && rng.chance(gap_per_mille)) item.gaps = 6'(rng.range(1, 63));
+    data = make_cell(16'(f), item.seq, salt);
+    add_item(item, data);
+  endfunction
+
+  // A flow quiet for longer than HOLD_MAX after its last duplicate was
+  // rejected relearns at its next header
+  function automatic void count_stale(int f);
+    int      quiet;
+    record_t r;
+    if (flow_last_item[f] < 0 || flow_last_item[f] >= items.size()) return;
+    r = records[flow_last_item[f]];
+    if (r.epoch != epoch || r.released_epoch != epoch || !enabled_certain(f, now_ps())) return;
+    quiet = ps_to_cycles(now_ps() - flow_last_ps[f]);
+    if (quiet > hold_max_value + plane_lag + 100 && r.copy[0] == C_CERTAIN && r.copy[1] == C_CERTAIN) begin
+      relearn_lo++;
+      relearn_hi++;
+    end else if (quiet > hold_max_value - 100) begin
+      relearn_hi++;
+    end
+  endfunction
+
+  function automatic int pull_item(int p);
+    if (!plane_run[p]) return -1;
+    if (plane_next[p] >= items.size()) begin
+      if (!traffic_on) return -1;
+      generate_item();
+    end
+    plane_next[p]++;
+    return plane_next[p] - 1;
+  endfunction
+
+  function automatic cell_t corrupt(cell_t data, int kind);
+    int bit_index;
+    case (kind)
+      K_HDR: begin
+        bit_index = rng.range(0, 127);
+        data[bit_index] = ~data[bit_index];
+      end
+      K_FLOW: begin
+        data[7:2] = 6'(rng.range(1, 63));
+        data = seal_cell(data);
+      end
+      K_CRC32: begin
+        bit_index = rng.range(128, 1023);
+        data[bit_index] = ~data[bit_index];
+      end
+      K_HDR_FLOW: begin
+        data[7:2] = 6'(rng.range(1, 63));
+      end
+      K_FLOW_CRC32: begin
+        data[7:2] = 6'(rng.range(1, 63));
+        data = seal_cell(data);
+        bit_index = rng.range(128, 1023);
+        data[bit_index] = ~data[bit_index];
+      end
+      default: ;
+    endcase
+    return data;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Flow enable state as the bench has written it
+  // ---------------------------------------------------------------------------
+
+  bit     flow_en [FLOWS];
+  longint flow_req_ps [FLOWS];
+  longint flow_ack_ps [FLOWS];
+  bit     flow_jump [FLOWS];
+  longint flow_jump_ps [FLOWS];
+  longint flow_last_ps [FLOWS];
+  longint flow_stop_ps [FLOWS];
+  int     flow_last_item [FLOWS];
+  int     relearn_lo = 0;
+  int     relearn_hi = 0;
+
+  function automatic bit enabled_certain(int f, longint t);
+    return flow_en[f] && t >= flow_ack_ps[f];
+  endfunction
+
+  function automatic bit disabled_certain(int f, longint t);
+    return !flow_en[f] && t >= flow_ack_ps[f];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Link drivers and the reference framer of each partition
+  // ---------------------------------------------------------------------------
+
+  // driver
+  int     ld_item [LINKS];
+  int     ld_kind [LINKS];
+  int     ld_word [LINKS];
+  int     ld_words [LINKS];
+  int     ld_wait [LINKS];
+  int     ld_idle [LINKS];
+  cell_t  ld_data [LINKS];
+  int     ld_start_edge [LINKS];
+  bit     ld_abort [LINKS];
+  bit     ld_alternate [LINKS];
+  bit     ld_odd [LINKS];
+  int     ld_burst [LINKS];
+  int     lk_edge [LINKS];
+  longint last_word_ps = 0;
+
+  // resets and link up, as the partition will see them
+  int     rst_request [LINKS];
+  int     rst_left [LINKS];
+  bit     rst_active [LINKS];
+  int     rst_trigger_edge [LINKS];
+  int     rst_fall_edge [LINKS];
+  int     rst_rise_edge [LINKS];
+  longint up_fall_ps [LINKS];
+  longint up_rise_ps [LINKS];
+  longint flush_lookback [LINKS];
+
+  // accept bit of LINK_CONFIG
+  bit     acc_now [LINKS];
+  bit     acc_prev [LINKS];
+  longint acc_req_ps [LINKS];
+  longint acc_ack_ps [LINKS];
+
+  // framer
+  localparam int S_CLOSED = 0;
+  localparam int S_OPEN = 1;
+  int     fr_state [LINKS];
+  int     fr_words [LINKS];
+  cell_t  fr_data [LINKS];
+  int     fr_item [LINKS];
+  bit     fr_doubt [LINKS];
+  bit     fr_state_doubt [LINKS];
+  bit     fr_orphan [LINKS];
+  bit     fr_orphan_gap [LINKS];
+  longint fr_first_ps [LINKS];
+
+  // expected counters of each partition, as ranges
+  int     cnt_lo [LINKS][P_COUNTERS];
+  int     cnt_hi [LINKS][P_COUNTERS];
+  int     store_lo [LINKS];
+  int     store_hi [LINKS];
+  bit     full_possible = 0;
+
+  // expected counters of the top
+  int     disabled_lo = 0;
+  int     disabled_hi = 0;
+  int     window_lo = 0;
+  int     window_hi = 0;
+  longint core_discard_until = 0;
+  longint count_doubt_from = 0;
+  longint count_doubt_until = 0;
+
+  typedef struct packed {
+    logic [3:0]  link;
+    logic [31:0] item;
+    logic [31:0] edge_index;
+    logic [63:0] done_ps;
+    logic [3:0]  cls;
+    logic        cls_certain;
+    logic        sent_certain;
+    logic        copy_certain;
+    logic        dis_certain;
+    logic        stray_certain;
+  } completion_t;
+
+  completion_t recent [$];
+
+  for (genvar k = 0; k < LINKS; k++) begin : g_link
+    initial begin
+      lk_rst_n[k] = 1'b0;
+      lk_up[k] = 1'b1;
+      lk_valid[k] = 1'b0;
+      lk_sop[k] = 1'b0;
+      lk_data[k] = '0;
+    end
+
+    always @(posedge lk_clk[k]) link_step(k);
+  end
+
+  // Events near a core reset may land before or after the counters clear
+  function automatic bit counter_doubt();
+    return now_ps() >= count_doubt_from && now_ps() < count_doubt_until;
+  endfunction
+
+  function automatic void count_class(int k, int cls, bit certain);
+    cnt_hi[k][cls]++;
+    if (certain && !counter_doubt()) cnt_lo[k][cls]++;
+  endfunction
+
+  function automatic int word_fate(int k, int e, longint t);
+    if (rst_fall_edge[k] > 0) begin
+      if (rst_rise_edge[k] < rst_fall_edge[k]) begin
+        if (e >= rst_fall_edge[k] + 4) return F_DROP;
+        if (e >= rst_fall_edge[k] - 1) return F_UNKNOWN;
+      end else begin
+        if (e >= rst_fall_edge[k] - 1 && e < rst_fall_edge[k] + 4) return F_UNKNOWN;
+        if (e >= rst_fall_edge[k] + 4 && e < rst_rise_edge[k]) return F_DROP;
+        if (e >= rst_rise_edge[k] && e < rst_rise_edge[k] + 4) return F_UNKNOWN;
+      end
+    end
+    if (up_fall_ps[k] > up_rise_ps[k]) begin
+      if (t < up_fall_ps[k] + 6 * 854) return F_UNKNOWN;
+      return F_DROP;
+    end
+    if (t < up_rise_ps[k] + 32 * CORE_PS) return F_UNKNOWN;
+    return F_ACCEPT;
+  endfunction
+
+  // Accept bit for a cell: 1, 0, or 2 when either value may apply
+  function automatic int accept_for(int k, longint first_ps, longint done_ps);
+    if (first_ps >= acc_ack_ps[k]) return acc_now[k];
+    if (done_ps < acc_req_ps[k] - 20 * CORE_PS) return acc_prev[k];
+    return (acc_now[k] == acc_prev[k]) ? acc_now[k] : 2;
+  endfunction
+
+  function automatic void record_copy(int k, int i, bit certain, longint first_ps, longint done_ps, int e);
+    record_t     r;
+    completion_t c;
+    int          p = k / 4;
+    int          f;
+    bit          sent_certain;
+    r = records[i];
+    f = items[i].flow;
+    sent_certain = certain && first_ps >= core_discard_until;
+    c = '0;
+    c.link = 4'(k);
+    c.item = i;
+    c.edge_index = e;
+    c.done_ps = done_ps;
+    c.cls = 4'(P_CNT_GOOD);
+    c.cls_certain = certain;
+    c.sent_certain = sent_certain;
+    cnt_hi[k][P_CNT_SENT]++;
+    if (sent_certain) cnt_lo[k][P_CNT_SENT]++;
+    if (items[i].stray) begin
+      if (enabled_certain(f, first_ps)) begin
+        window_hi++;
+        if (sent_certain) begin
+          window_lo++;
+          c.stray_certain = 1'b1;
+        end
+      end else if (!disabled_certain(f, first_ps)) begin
+        window_hi++;
+        disabled_hi++;
+      end else begin
+        disabled_hi++;
+        if (sent_certain) begin
+          disabled_lo++;
+          c.dis_certain = 1'b1;
+        end
+      end
+    end else begin
+      if (r.copy[p] != C_CERTAIN) r.copy[p] = sent_certain ? C_CERTAIN : C_MAYBE;
+      if (r.copy_ps[p] > first_ps) r.copy_ps[p] = first_ps;
+      if (r.first_ps > first_ps) r.first_ps = first_ps;
+      r.sent_any = 1'b1;
+      if (sent_certain && enabled_certain(f, first_ps)) r.en_certain = 1'b1;
+      if (!disabled_certain(f, first_ps)) r.dis_certain = 1'b0;
+      c.copy_certain = sent_certain;
+      if (disabled_certain(f, first_ps)) begin
+        disabled_hi++;
+        if (sent_certain) begin
+          disabled_lo++;
+          c.dis_certain = 1'b1;
+        end
+      end else if (!enabled_certain(f, first_ps)) begin
+        disabled_hi++;
+      end
+      records[i] = r;
+    end
+    recent.push_back(c);
+    if (recent.size() > 512) void'(recent.pop_front());
+  endfunction
+
+  // Classifies a cell of four words the way the partition must
+  function automatic void complete_cell(int k, bit certain, longint done_ps, int e);
+    cell_t       d = fr_data[k];
+    int          cls;
+    int          accept;
+    completion_t c;
+    if (counter_doubt()) certain = 0;
+    if (!header_crc_good(d)) cls = P_CNT_HDR_CRC;
+    else if (cell_flow_field(d)[15:10] != 0) cls = P_CNT_FLOW_ID;
+    else if (!crc32_good(d)) cls = P_CNT_CRC32;
+    else cls = P_CNT_GOOD;
+    if (cls != P_CNT_GOOD) begin
+      count_class(k, cls, certain);
+      c = '0;
+      c.link = 4'(k);
+      c.item = 32'hFFFF_FFFF;
+      c.edge_index = e;
+      c.done_ps = done_ps;
+      c.cls = 4'(cls);
+      c.cls_certain = certain;
+      recent.push_back(c);
+      if (recent.size() > 512) void'(recent.pop_front());
+      return;
+    end
+    accept = accept_for(k, fr_first_ps[k], done_ps);
+    if (debug && accept != 1) $display("DEBUG link %0d cell item %0d first %0d done %0d accept %0d (req %0d ack %0d)", k, fr_item[k],
+      ps_to_cycles(fr_first_ps[k]), ps_to_cycles(done_ps), accept, ps_to_cycles(acc_req_ps[k]), ps_to_cycles(acc_ack_ps[k]));
+    if (accept != 1) begin
+      count_class(k, P_CNT_REFUSED, certain && accept == 0);
+      if (accept == 0) return;
+      certain = 0;
+    end
+    store_hi[k]++;
+    if (certain && !counter_doubt()) store_lo[k]++;
+    if (full_possible) begin
+      cnt_hi[k][P_CNT_FULL]++;
+      cnt_hi[k][P_CNT_GOOD]++;
+      certain = 0;
+    end else begin
+      count_class(k, P_CNT_GOOD, certain);
+    end
+    if (fr_item[k] >= 0 && items[fr_item[k]].flow == debug_flow)
+      $display("DEBUG cycle %0d link %0d completes flow %0d seq %0d item %0d, certain %0d, data %s", cycle, k, items[fr_item[k]].flow,
+               items[fr_item[k]].seq, fr_item[k], certain, d == item_data[fr_item[k]] ? "as sent" : "different");
+    if (fr_item[k] >= 0 && d == item_data[fr_item[k]]) record_copy(k, fr_item[k], certain, fr_first_ps[k], done_ps, e);
+  endfunction
+
+  // One word as the partition's framer sees it
+  function automatic void frame_word(int k, int e, bit valid, bit sop, logic [255:0] word, int item);
+    longint t = now_ps();
+    int     fate;
+    if (!valid) begin
+      if (fr_orphan[k]) fr_orphan_gap[k] = 1'b1;
+      return;
+    end
+    fate = word_fate(k, e, t);
+    last_word_ps = t;
+    if (fate == F_DROP) begin
+      fr_state[k] = S_CLOSED;
+      fr_state_doubt[k] = 1'b0;
+      fr_orphan[k] = 1'b0;
+      fr_orphan_gap[k] = 1'b0;
+      return;
+    end
+    if (sop) begin
+      if (fr_state[k] == S_OPEN || fr_state_doubt[k]) count_class(k, P_CNT_FRAMING, fate == F_ACCEPT && !fr_doubt[k] && !fr_state_doubt[k]);
+      fr_state[k] = S_OPEN;
+      fr_words[k] = 1;
+      fr_data[k] = '0;
+      fr_data[k][255:0] = word;
+      fr_item[k] = item;
+      fr_doubt[k] = fate != F_ACCEPT;
+      fr_state_doubt[k] = fate != F_ACCEPT;
+      fr_orphan[k] = 1'b0;
+      fr_orphan_gap[k] = 1'b0;
+      fr_first_ps[k] = t;
+      return;
+    end
+    if (fr_state[k] == S_OPEN) begin
+      fr_data[k][256*fr_words[k] +: 256] = word;
+      fr_words[k]++;
+      if (fate != F_ACCEPT) begin
+        fr_doubt[k] = 1'b1;
+        fr_state_doubt[k] = 1'b1;
+      end
+      if (fr_words[k] == 4) begin
+        complete_cell(k, !fr_doubt[k], t, e);
+        fr_state[k] = S_CLOSED;
+      end
+      return;
+    end
+    // valid words outside a cell
+    if (!fr_orphan[k]) begin
+      count_class(k, P_CNT_FRAMING, fate == F_ACCEPT && !fr_state_doubt[k]);
+      fr_orphan[k] = 1'b1;
+      fr_orphan_gap[k] = 1'b0;
+    end else if (fr_orphan_gap[k]) begin
+      cnt_hi[k][P_CNT_FRAMING]++;
+      fr_orphan_gap[k] = 1'b0;
+    end
+    if (fate != F_ACCEPT) fr_state_doubt[k] = 1'b1;
+  endfunction
+
+  // Completions that the partition may not have finished before a reset or
+  // a link drop are taken back to "maybe".
+  function automatic void doubt_recent(int k, longint since_ps, bit keep_class);
+    completion_t c;
+    record_t     r;
+    for (int n = 0; n < recent.size(); n++) begin
+      c = recent[n];
+      if ((k >= 0 && c.link != k) || c.done_ps < since_ps) continue;
+      if (!keep_class && c.cls_certain) begin
+        cnt_lo[c.link][c.cls]--;
+        if (c.cls == P_CNT_GOOD) store_lo[c.link]--;
+        c.cls_certain = 1'b0;
+      end
+      if (c.sent_certain) begin
+        cnt_lo[c.link][P_CNT_SENT]--;
+        c.sent_certain = 1'b0;
+      end
+      if (c.dis_certain) begin
+        disabled_lo--;
+        c.dis_certain = 1'b0;
+      end
+      if (c.stray_certain) begin
+        window_lo--;
+        c.stray_certain = 1'b0;
+      end
+      if (c.copy_certain) begin
+        r = records[c.item];
+        if (r.copy[c.link / 4] == C_CERTAIN) r.copy[c.link / 4] = C_MAYBE;
+        records[c.item] = r;
+        c.copy_certain = 1'b0;
+      end
+      recent[n] = c;
+    end
+  endfunction
+
+  function automatic void start_item(int k, int e);
+    int p = k / 4;
+    int i;
+    int kind;
+    int other;
+    int tries = 0;
+    item_t item;
+    forever begin
+      i = pull_item(p);
+      if (i < 0) return;
+      item = items[i];
+      if (item.is_cell || ld_start_edge[k] != e || tries > 8) break;
+      tries++;
+    end
+    kind = item.kind[p];
+    other = item.kind[1 - p];
+    if (item.is_cell && kind == K_GOOD && other == K_GOOD) begin
+      if (ld_burst[k] > 0) begin
+        ld_burst[k]--;
+        kind = error_kind();
+      end else if (ld_alternate[k]) begin
+        ld_odd[k] = !ld_odd[k];
+        if (ld_odd[k]) kind = error_kind();
+      end
+      item.kind[p] = 4'(kind);
+      items[i] = item;
+    end
+    if (!item.is_cell) begin
+      if (kind == K_ORPHAN) begin
+        ld_item[k] = i;
+        ld_kind[k] = K_ORPHAN;
+        ld_data[k] = item_data[i];
+        ld_word[k] = 0;
+        ld_words[k] = 4;
+        ld_wait[k] = 0;
+      end else begin
+        ld_idle[k] = item.idle_len;
+      end
+      return;
+    end
+    if (kind == K_LOST) begin
+      ld_idle[k] = 4 + item.gaps[1:0] + item.gaps[3:2] + item.gaps[5:4];
+      return;
+    end
+    ld_item[k] = i;
+    ld_kind[k] = kind;
+    ld_data[k] = corrupt(item_data[i], kind);
+    ld_word[k] = 0;
+    ld_words[k] = kind == K_SHORT ? rng.range(1, 3) : 4;
+    ld_wait[k] = 0;
+  endfunction
+
+  function automatic void link_step(int k);
+    int           e;
+    bit           valid = 0;
+    bit           sop = 0;
+    logic [255:0] word = '0;
+    int           item = -1;
+    lk_edge[k]++;
+    e = lk_edge[k] + 1;
+
+    // reset requests
+    if (rst_trigger_edge[k] == e) begin
+      rst_trigger_edge[k] = 0;
+      rst_left[k] = rst_request[k];
+    end
+    if (rst_left[k] > 0) begin
+      if (!rst_active[k]) begin
+        lk_rst_n[k] <= 1'b0;
+        rst_active[k] = 1'b1;
+        rst_fall_edge[k] = e;
+        doubt_recent(k, now_ps() - 16 * 854, 0);
+      end
+      rst_left[k]--;
+    end else if (rst_active[k]) begin
+      lk_rst_n[k] <= 1'b1;
+      rst_active[k] = 1'b0;
+      rst_rise_edge[k] = e;
+    end
+
+    if (ld_abort[k]) begin
+      ld_abort[k] = 0;
+      ld_item[k] = -1;
+      ld_idle[k] = 0;
+      ld_wait[k] = 0;
+    end
+
+    if (junk_idle) begin
+      word = {rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next(), rng.next()};
+      sop = rng.chance(100);
+    end
+
+    if (ld_idle[k] > 0) begin
+      ld_idle[k]--;
+    end else if (ld_item[k] >= 0 && ld_wait[k] > 0) begin
+      ld_wait[k]--;
+    end else begin
+      if (ld_item[k] < 0 && ld_start_edge[k] <= e) begin
+        start_item(k, e);
+        ld_start_edge[k] = 0;
+        if (ld_idle[k] > 0) ld_idle[k]--;
+      end
+      if (ld_item[k] >= 0) begin
+        valid = 1;
+        item = ld_item[k];
+        sop = ld_word[k] == 0 && ld_kind[k] != K_ORPHAN;
+        word = ld_data[k][256*ld_word[k] +: 256];
+        ld_word[k]++;
+        if (ld_word[k] == ld_words[k]) begin
+          ld_item[k] = -1;
+          ld_idle[k] = 4 - ld_words[k];
+        end else begin
+          ld_wait[k] = items[item].gaps[2*(ld_word[k]-1) +: 2];
+        end
+      end
+    end
+
+    frame_word(k, e, valid, valid && sop, word, items.size() > 0 && item >= 0 && items[item].is_cell ? item : -1);
+    lk_valid[k] <= valid;
+    lk_sop[k] <= sop;
+    lk_data[k] <= word;
+  endfunction
+
+  function automatic bit links_idle();
+    for (int k = 0; k < LINKS; k++)
+      if (ld_item[k] >= 0 || ld_idle[k] > 0) return 0;
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Egress: eg_ready patterns, monitor and scoreboard
+  // ---------------------------------------------------------------------------
+
+  int     ready_mode = R_HIGH;
+  int     ready_per_mille = 1000;
+  bit     ready_phase = 0;
+  int     core_low_edges = 0;
+  bit     eg_quiet = 0;
+  bit     eg_prev_valid = 0;
+  bit     eg_prev_ready = 0;
+  cell_t  eg_prev_data = '0;
+  int     egress_lo = 0;
+  int     egress_hi = 0;
+  bit     measure_on = 0;
+  int     measure_count = 0;
+  int     fl_last [FLOWS];
+  bit     fl_has_last [FLOWS];
+  int     last_egress_cycle = 0;
+  bit     checks_off = 0;
+
+  always @(posedge core_clk) begin
+    egress_step();
+    eg_ready <= ready_next();
+  end
+
+  function automatic bit ready_next();
+    case (ready_mode)
+      R_LOW: return 1'b0;
+      R_RANDOM: return rng.chance(ready_per_mille);
+      R_ALTERNATE: begin
+        ready_phase = !ready_phase;
+        return ready_phase;
+      end
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void egress_step();
+    if (!core_rst_n) begin
+      core_low_edges++;
+      if (core_low_edges >= 8) eg_quiet = 1'b1;
+    end else begin
+      core_low_edges = 0;
+    end
+    if (eg_quiet && eg_valid) begin
+      fail("eg_valid is high while the unit is in reset or before any flow was enabled after it");
+    end else if (eg_prev_valid && !eg_prev_ready && core_rst_n) begin
+      if (!eg_valid) fail("eg_valid fell before its cell was taken");
+      else if (eg_data != eg_prev_data) fail("eg_data changed while its cell waited for eg_ready");
+    end
+    if (eg_valid && eg_ready) take_cell(eg_data);
+    eg_prev_valid = eg_valid;
+    eg_prev_ready = eg_ready;
+    eg_prev_data = eg_data;
+  endfunction
+
+  function automatic void take_cell(cell_t data);
+    logic [15:0] field = cell_flow_field(data);
+    logic [15:0] seq = cell_seq(data);
+    int          f = int'(field[9:0]);
+    int          i;
+    int          d;
+    int          jump_cycle;
+    int          stop_cycle;
+    int          earliest;
+    int          latest;
+    record_t     r;
+    egress_hi++;
+    if (core_rst_n) egress_lo++;
+    if (measure_on) measure_count++;
+    last_egress_cycle = cycle;
+    if (checks_off) return;
+    if (field[15:10] != 0 || !index_of.exists({field[9:0], seq})) begin
+      fail($sformatf("egress carries flow field %0d sequence %0d, which was never sent", field, seq));
+      return;
+    end
+    i = index_of[{field[9:0], seq}];
+    r = records[i];
+    if (data != item_data[i]) begin
+      fail($sformatf("egress cell of flow %0d sequence %0d differs from the cell sent", f, seq));
+      return;
+    end
+    if (!r.sent_any) fail($sformatf("flow %0d sequence %0d (item %0d) left before any good copy of it was received", f, seq, i));
+    if (r.released_epoch == epoch) fail($sformatf("flow %0d sequence %0d left twice", f, seq));
+    if (r.dis_certain && !flow_en[f] && flow_ack_ps[f] != NEVER) fail($sformatf("flow %0d sequence %0d left although its flow was disabled for every copy", f, seq));
+    if (r.dis_certain && debug) $display("DEBUG flow %0d seq %0d copies %0d %0d at %0d %0d, enable req %0d ack %0d", f, seq, r.copy[0], r.copy[1],
+      ps_to_cycles(r.copy_ps[0]), ps_to_cycles(r.copy_ps[1]), ps_to_cycles(flow_req_ps[f]), ps_to_cycles(flow_ack_ps[f]));
+    if (fl_has_last[f]) begin
+      d = (int'(seq) - fl_last[f]) & 'hFFFF;
+      if (d != 0 && d >= 1024 && flow_jump[f]) begin
+        // rejections start after the last accepted header, at most one plane lag after the old range stopped
+        flow_jump[f] = 0;
+        jump_cycle = ps_to_cycles(flow_jump_ps[f]);
+        stop_cycle = ps_to_cycles(flow_stop_ps[f]);
+        earliest = stop_cycle + hold_max_value > jump_cycle ? stop_cycle + hold_max_value : jump_cycle;
+        latest = stop_cycle + plane_lag + hold_max_value > jump_cycle ? stop_cycle + plane_lag + hold_max_value : jump_cycle;
+        if (cycle < earliest)
+          fail($sformatf("flow %0d relearned at cycle %0d, before HOLD_MAX (%0d) had passed since its old sequence stopped at cycle %0d",
+                         f, cycle, hold_max_value, stop_cycle));
+        if (cycle > latest + 400)
+          fail($sformatf("flow %0d relearned at cycle %0d, long after its new sequence started at cycle %0d and HOLD_MAX (%0d) passed",
+                         f, cycle, jump_cycle, hold_max_value));
+      end else if (d == 0 || d >= 1024) begin
+        fail($sformatf("flow %0d sequence %0d left after sequence %0d", f, seq, fl_last[f]));
+      end
+    end
+    if (f == debug_flow) $display("DEBUG cycle %0d flow %0d seq %0d left (item %0d)", cycle, f, seq, i);
+    fl_has_last[f] = 1'b1;
+    fl_last[f] = int'(seq);
+    r.released_epoch = epoch;
+    r.release_cycle = cycle;
+    records[i] = r;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Register port
+  // ---------------------------------------------------------------------------
+
+  bit     cfg_busy = 0;
+  bit     cfg_skip_edge = 0;
+  longint core_fall_ps = 0;
+  longint core_rise_ps = 0;
+  int     cfg_fall_edges = 0;
+  bit     cfg_prev_req = 0;
+  bit     cfg_prev_ack = 0;
+  bit     cfg_open = 0;
+
+  // The unit may hold an access while the core is in reset or not yet ready
+  function automatic bit cfg_excused(logic [11:0] addr);
+    if (!core_rst_n) return 1;
+    if (now_ps() < core_rise_ps + 8 * CORE_PS + 4000) return 1;
+    if (addr >= 12'h800 && now_ps() < core_rise_ps + 560 * CORE_PS + 4000) return 1;
+    return 0;
+  endfunction
+
+  // cfg_ack rises only for an open request and is low in cfg reset
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_fall_edges++;
+    else cfg_fall_edges = 0;
+    if (cfg_fall_edges >= 5 && cfg_ack) fail("cfg_ack is high during cfg reset");
+    if (cfg_prev_req) cfg_open = 1;
+    if (cfg_ack && !cfg_prev_ack && !cfg_open && cfg_rst_n) fail("cfg_ack rose without a request");
+    if (!cfg_ack && cfg_prev_ack) cfg_open = 0;
+    if (!cfg_rst_n) cfg_open = 0;
+    cfg_prev_req = cfg_req;
+    cfg_prev_ack = cfg_ack;
+  end
+
+  // One process drives every access, so that each caller only posts its
+  // request and waits.
+  bit          cfg_go = 0;
+  bit          cfg_go_we;
+  logic [11:0] cfg_go_addr;
+  logic [31:0] cfg_go_wdata;
+  int          cfg_go_cut = -1;
+  int          cfg_go_reset = 0;
+  logic [31:0] cfg_got_data;
+  longint      cfg_got_req_ps;
+  longint      cfg_got_ack_ps;
+
+  initial begin : cfg_driver
+    int counted;
+    int waited;
+    forever begin
+      wait (cfg_go);
+      if (cfg_skip_edge) cfg_skip_edge = 0;
+      else @(posedge cfg_clk);
+      cfg_req <= 1'b1;
+      cfg_we <= cfg_go_we;
+      cfg_addr <= cfg_go_addr;
+      cfg_wdata <= cfg_go_wdata;
+      cfg_got_req_ps = now_ps();
+      if (cfg_go_cut >= 0) begin
+        // cut short by a cfg reset
+        repeat (cfg_go_cut) @(posedge cfg_clk);
+        cfg_rst_n <= 1'b0;
+        cfg_req <= 1'b0;
+        repeat (cfg_go_reset) @(posedge cfg_clk);
+        cfg_rst_n <= 1'b1;
+        cfg_go_cut = -1;
+        cfg_go = 0;
+        continue;
+      end
+      counted = 0;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+        if (!cfg_excused(cfg_go_addr)) counted++;
+        if (waited > 4000) begin
+          fail($sformatf("register access to 0x%03h never acknowledged", cfg_go_addr));
+          end_run();
+        end
+      end while (!cfg_ack);
+      if (counted > 18)
+        fail($sformatf("register access to 0x%03h acknowledged %0d cfg_clk cycles after the request", cfg_go_addr, counted - 2));
+      cfg_got_ack_ps = now_ps();
+      cfg_got_data = cfg_rdata;
+      if (cfg_go_we && cfg_got_data != 0)
+        fail($sformatf("write to 0x%03h acknowledged with cfg_rdata 0x%08h", cfg_go_addr, cfg_got_data));
+      cfg_req <= 1'b0;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+        if (cfg_ack && cfg_rdata != cfg_got_data) fail($sformatf("cfg_rdata of 0x%03h changed while cfg_ack was high", cfg_go_addr));
+        if (waited > 10) begin
+          fail($sformatf("cfg_ack of 0x%03h stayed high %0d cycles after the request fell", cfg_go_addr, waited));
+          end_run();
+        end
+      end while (cfg_ack);
+      cfg_go = 0;
+    end
+  end
+
+  task automatic cfg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output longint req_ps, output longint ack_ps);
+    while (cfg_busy) @(posedge cfg_clk);
+    cfg_busy = 1;
+    cfg_go_we = we;
+    cfg_go_addr = addr;
+    cfg_go_wdata = wdata;
+    cfg_go = 1;
+    wait (!cfg_go);
+    rdata = cfg_got_data;
+    req_ps = cfg_got_req_ps;
+    ack_ps = cfg_got_ack_ps;
+    cfg_busy = 0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    longint req_ps;
+    longint ack_ps;
+    cfg_access(1'b0, addr, 32'h0, data, req_ps, ack_ps);
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    longint      req_ps;
+    longint      ack_ps;
+    cfg_access(1'b1, addr, data, rdata, req_ps, ack_ps);
+  endtask
+
+  task automatic expect_reg(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value) fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", what, addr, data, value));
+  endtask
+
+  task automatic read_partition(input int k, input int r, output logic [31:0] data);
+    reg_read(partition_addr(k, r), data);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Flows, holds, resets and link events as the model tracks them
+  // ---------------------------------------------------------------------------
+
+  function automatic void set_hold_model();
+    int floor_value = plane_lag - 8 < 0 ? hold_margin_value : plane_lag - 8 + hold_margin_value;
+    hold_floor = floor_value < hold_max_value ? floor_value : hold_max_value;
+    hold_ceiling = hold_max_value;
+  endfunction
+
+  function automatic void exempt_items(int f, longint since_ps);
+    record_t r;
+    item_t   item;
+    for (int i = items.size() - 1; i >= 0; i--) begin
+      r = records[i];
+      if (r.gen_ps < since_ps) break;
+      item = items[i];
+      if (item.is_cell && (f < 0 || item.flow == f)) begin
+        item.exempt = 1'b1;
+        items[i] = item;
+      end
+    end
+  endfunction
+
+  // Copies still inside the unit when a flow changes state may see either state
+  function automatic void doubt_flow(int f, longint since_ps, bit enabling);
+    completion_t c;
+    record_t     r;
+    for (int n = 0; n < recent.size(); n++) begin
+      c = recent[n];
+      if (c.done_ps < since_ps || c.item == 32'hFFFF_FFFF || items[c.item].flow != f) continue;
+      r = records[c.item];
+      if (enabling) begin
+        if (c.dis_certain) begin
+          disabled_lo--;
+          c.dis_certain = 1'b0;
+        end
+        r.dis_certain = 1'b0;
+      end else begin
+        r.en_certain = 1'b0;
+        disabled_hi++;
+      end
+      records[c.item] = r;
+      recent[n] = c;
+    end
+  endfunction
+
+  task automatic write_flow_enable(input int r, input logic [31:0] value);
+    logic [31:0] rdata;
+    longint      req_ps;
+    longint      ack_ps;
+    int          f;
+    for (int j = 0; j < 32; j++) begin
+      f = 32 * r + j;
+      if (value[j] != flow_en[f] && traffic_on) begin
+        exempt_items(f, now_ps() - (plane_lag + 100) * CORE_PS);
+        exempt_until[f] = NEVER;
+      end
+    end
+    // the write lands at an edge before cfg_ack, so the state is unknown until then
+    for (int j = 0; j < 32; j++)
+      if (value[j] != flow_en[32 * r + j]) flow_ack_ps[32 * r + j] = NEVER;
+    if (value != 0) eg_quiet = 1'b0;
+    cfg_access(1'b1, REG_FLOW_ENABLE + 12'(r), value, rdata, req_ps, ack_ps);
+    for (int j = 0; j < 32; j++) begin
+      f = 32 * r + j;
+      if (value[j] != flow_en[f]) begin
+        flow_en[f] = value[j];
+        flow_req_ps[f] = req_ps;
+        flow_ack_ps[f] = ack_ps;
+        if (value[j]) fl_has_last[f] = 1'b0;
+        doubt_flow(f, req_ps - 200 * CORE_PS, value[j]);
+        exempt_until[f] = traffic_on ? ack_ps + (plane_lag + 300) * CORE_PS : 0;
+      end
+    end
+  endtask
+
+  task automatic enable_flows(input int flows [$]);
+    logic [31:0] value [32];
+    bit          touched [32];
+    for (int r = 0; r < 32; r++) begin
+      touched[r] = 0;
+      for (int j = 0; j < 32; j++) value[r][j] = flow_en[32 * r + j];
+    end
+    foreach (flows[n]) begin
+      value[flows[n] / 32][flows[n] % 32] = 1'b1;
+      touched[flows[n] / 32] = 1;
+    end
+    for (int r = 0; r < 32; r++)
+      if (touched[r]) write_flow_enable(r, value[r]);
+  endtask
+
+  // While the writes land the model takes the shorter floor and the longer ceiling
+  task automatic set_hold(input int hold_max, input int hold_margin);
+    int floor_before;
+    int ceiling_before;
+    int floor_after;
+    int ceiling_after;
+    floor_before = hold_floor;
+    ceiling_before = hold_ceiling;
+    hold_max_value = hold_max;
+    hold_margin_value = hold_margin;
+    set_hold_model();
+    floor_after = hold_floor;
+    ceiling_after = hold_ceiling;
+    hold_floor = floor_before < floor_after ? floor_before : floor_after;
+    hold_ceiling = ceiling_before > ceiling_after ? ceiling_before : ceiling_after;
+    reg_write(REG_HOLD_MAX, hold_max);
+    reg_write(REG_HOLD_MARGIN, hold_margin);
+    set_hold_model();
+  endtask
+
+  // The flow restarts far from its expected sequence and must relearn once
+  // its headers have been rejected for HOLD_MAX
+  function automatic void jump_sequence(int f, int delta);
+    next_seq[f] = (next_seq[f] + delta) & 'hFFFF;
+    flow_jump[f] = 1'b1;
+    flow_jump_ps[f] = NEVER;
+    flow_stop_ps[f] = flow_last_ps[f];
+    exempt_until[f] = now_ps() + (hold_max_value + plane_lag + 400) * CORE_PS;
+    relearn_lo++;
+    relearn_hi++;
+  endfunction
+
+  function automatic void inject_stray(int f, int plane_mask);
+    item_t item;
+    item = '0;
+    item.is_cell = 1'b1;
+    item.stray = 1'b1;
+    item.exempt = 1'b1;
+    item.flow = 10'(f);
+    item.seq = 16'((next_seq[f] + 20000) & 'hFFFF);
+    item.kind[0] = plane_mask[0] ? 4'(K_GOOD) : 4'(K_LOST);
+    item.kind[1] = plane_mask[1] ? 4'(K_GOOD) : 4'(K_LOST);
+    inject.push_back(item);
+    inject_data.push_back(make_cell(16'(f), item.seq, salt ^ 32'h5A5A));
+  endfunction
+
+  // Link up and down, asynchronous to every clock
+  task automatic set_link_up(input int k, input bit up);
+    if (up == lk_up[k]) return;
+    lk_up[k] = up;
+    if (up) begin
+      up_rise_ps[k] = now_ps();
+    end else begin
+      up_fall_ps[k] = now_ps();
+      doubt_recent(k, now_ps() - 12 * 854, 0);
+      doubt_recent(k, now_ps() - flush_lookback[k], 1);
+    end
+  endtask
+
+  // Link reset of the given length in link clock cycles, starting at an edge
+  task automatic link_reset(input int k, input int cycles, input int at_edge);
+    rst_request[k] = cycles;
+    rst_trigger_edge[k] = at_edge > 0 ? at_edge : lk_edge[k] + 2;
+    while (rst_trigger_edge[k] != 0 || rst_left[k] > 0 || rst_active[k]) @(posedge lk_clk[k]);
+  endtask
+
+  function automatic void core_reset_model(longint fall_ps);
+    epoch++;
+    core_fall_ps = fall_ps;
+    core_discard_until = NEVER;
+    count_doubt_from = fall_ps - 24 * CORE_PS;
+    count_doubt_until = NEVER;
+    for (int k = 0; k < LINKS; k++) begin
+      for (int c = 0; c < P_COUNTERS; c++) begin
+        cnt_lo[k][c] = 0;
+        cnt_hi[k][c] = 0;
+      end
+      store_lo[k] = 0;
+      store_hi[k] = 0;
+      acc_prev[k] = acc_now[k];
+      acc_now[k] = 1'b1;
+      acc_req_ps[k] = fall_ps;
+      acc_ack_ps[k] = NEVER;
+    end
+    foreach (recent[n]) begin
+      if (recent[n].done_ps >= fall_ps - 24 * CORE_PS) begin
+        cnt_hi[recent[n].link][recent[n].cls]++;
+        if (recent[n].cls == P_CNT_GOOD) begin
+          store_hi[recent[n].link]++;
+          cnt_hi[recent[n].link][P_CNT_SENT]++;
+        end
+      end
+    end
+    recent.delete();
+    for (int f = 0; f < FLOWS; f++) begin
+      flow_en[f] = 1'b0;
+      flow_req_ps[f] = fall_ps;
+      flow_ack_ps[f] = fall_ps;
+      fl_has_last[f] = 1'b0;
+      flow_jump[f] = 1'b0;
+      exempt_until[f] = 0;
+    end
+    disabled_lo = 0;
+    disabled_hi = 0;
+    window_lo = 0;
+    window_hi = 0;
+    egress_lo = 0;
+    egress_hi = 0;
+    relearn_lo = 0;
+    relearn_hi = 0;
+    hold_max_value = 822;
+    hold_margin_value = 32;
+    set_hold_model();
+  endfunction
+
+  function automatic void core_release_model(longint rise_ps);
+    core_rise_ps = rise_ps;
+    core_discard_until = rise_ps + 560 * CORE_PS;
+    count_doubt_until = rise_ps + 24 * CORE_PS;
+    for (int k = 0; k < LINKS; k++) acc_ack_ps[k] = rise_ps;
+  endfunction
+
+  // Core reset of the given length in core cycles
+  task automatic core_reset(input int cycles);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    core_reset_model(now_ps());
+    repeat (cycles) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    core_release_model(now_ps());
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] data;
+    longint      req_ps;
+    longint      ack_ps;
+    forever begin
+      cfg_access(1'b0, REG_STATUS, 32'h0, data, req_ps, ack_ps);
+      if (data[0]) break;
+      if (req_ps > core_rise_ps + 560 * CORE_PS)
+        fail($sformatf("STATUS bit 0 still 0 at %0d core cycles after the core reset ended", ps_to_cycles(req_ps - core_rise_ps)));
+      if (data[23:16] != 8'hFF) fail($sformatf("STATUS bits 23:16 read 0x%02h before the unit is ready", data[23:16]));
+      if (data[31:24] != 0 || data[7:1] != 0) fail($sformatf("STATUS reads 0x%08h, with unused bits set", data));
+    end
+    if (data[31:24] != 0 || data[7:1] != 0) fail($sformatf("STATUS reads 0x%08h, with unused bits set", data));
+  endtask
+
+  // Power-up: every reset together, links released after the core
+  task automatic power_up();
+    core_reset_model(0);
+    for (int k = 0; k < LINKS; k++) begin
+      rst_active[k] = 1'b1;
+      rst_fall_edge[k] = 1;
+      rst_left[k] = 1 << 30;
+    end
+    repeat (10) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    core_release_model(now_ps());
+    repeat (4) @(posedge core_clk);
+    for (int k = 0; k < LINKS; k++) rst_left[k] = 0;
+    wait_ready();
+  endtask
+
+  task automatic start_traffic(input int lead, input int lag);
+    plane_lag = lag;
+    set_hold_model();
+    traffic_on = 1;
+    plane_run[lead] = 1;
+    repeat (lag) @(posedge core_clk);
+    plane_run[1 - lead] = 1;
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // Stop the source and let both planes and the unit drain, then wait until
+  // the counters are final.
+  task automatic quiesce();
+    logic [31:0] data;
+    int          start = cycle;
+    traffic_on = 0;
+    ready_mode = R_HIGH;
+    while (!(links_idle() && (plane_next[0] >= items.size() || !plane_run[0])
+             && (plane_next[1] >= items.size() || !plane_run[1]))) wait_cycles(16);
+    forever begin
+      reg_read(REG_OCCUPANCY, data);
+      if (data[10:0] == 0) break;
+      if (cycle - start > 30000) begin
+        fail($sformatf("OCCUPANCY still reads %0d parked cells long after traffic stopped", data[10:0]));
+        break;
+      end
+      wait_cycles(64);
+    end
+    while (now_ps() < last_word_ps + 2000 * CORE_PS) wait_cycles(32);
+    expect_reg(REG_OCCUPANCY, data & 32'h07FF_0000, "OCCUPANCY after the drain");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // End-of-run checks
+  // ---------------------------------------------------------------------------
+
+  int expired_lo = 0;
+  int expired_hi = 0;
+  bit window_loose = 0;
+  bit no_way_allowed = 0;
+  int delay_min = 0;
+  int peak_occupancy = 0;
+  bit all_partitions = 0;
+  bit full_zero = 0;
+  bit report_peak = 0;
+
+  function automatic longint certain_ps(record_t r);
+    longint t = NEVER;
+    for (int p = 0; p < 2; p++)
+      if (r.copy[p] == C_CERTAIN && r.copy_ps[p] < t) t = r.copy_ps[p];
+    return t;
+  endfunction
+
+  // Every cell with a good copy that reached the merge logic in time must
+  // have left. A copy is in time when it came no later than the hold time
+  // after the first copy of a later cell of its flow.
+  function automatic void check_delivery();
+    longint  later [FLOWS];
+    int      learned [FLOWS];
+    record_t r;
+    item_t   item;
+    longint  lateness;
+    bit      must;
+    int      lost = 0;
+    int      cells = 0;
+    int      required = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      later[f] = NEVER;
+      learned[f] = -1;
+    end
+    for (int i = 0; i < items.size(); i++)
+      if (items[i].is_cell && !items[i].stray && records[i].epoch == epoch && records[i].released_epoch == epoch && learned[items[i].flow] < 0)
+        learned[items[i].flow] = i;
+    for (int i = items.size() - 1; i >= 0; i--) begin
+      item = items[i];
+      if (!item.is_cell || item.stray) continue;
+      r = records[i];
+      if (r.epoch != epoch) break;
+      r.later_ps = later[item.flow];
+      records[i] = r;
+      must = !item.exempt && r.en_certain && (r.copy[0] == C_CERTAIN || r.copy[1] == C_CERTAIN);
+      if (must && later[item.flow] != NEVER) begin
+        lateness = certain_ps(r) - later[item.flow];
+        if (lateness > longint'(int'(r.hold_floor) - 16) * CORE_PS) must = 0;
+      end
+
+      // cells ahead of the one the flow learned first may be dropped, if they came no earlier
+      if (must && learned[item.flow] >= 0 && i < learned[item.flow]) begin
+        must = 0;
+        if (certain_ps(r) + 64 * CORE_PS < records[learned[item.flow]].first_ps)
+          fail($sformatf("flow %0d learned sequence %0d although sequence %0d came %0d cycles earlier", item.flow,
+                         items[learned[item.flow]].seq, item.seq, ps_to_cycles(records[learned[item.flow]].first_ps - certain_ps(r))));
+      end
+      cells++;
+      if (must) required++;
+      if (must && r.released_epoch != epoch) begin
+        lost++;
+        if (lost <= 4)
+          fail($sformatf("flow %0d sequence %0d never left; copies A %0d B %0d, first good copy at cycle %0d",
+                         item.flow, item.seq, r.copy[0], r.copy[1], ps_to_cycles(certain_ps(r))));
+      end
+      if (r.first_ps < later[item.flow]) later[item.flow] = r.first_ps;
+    end
+    if (lost > 4) fail($sformatf("%0d cells in all never left", lost));
+    $display("cells generated %0d, required at the egress %0d, left %0d", cells, required, egress_lo);
+  endfunction
+
+  // Each run of missing sequences followed by a released one is one expired
+  // gap, and its release comes one hold time after the gap opened.
+  function automatic void check_gaps();
+    int      run_len [FLOWS];
+    bit      run_clean [FLOWS];
+    int      run_last [FLOWS];
+    bit      seen [FLOWS];
+    record_t r;
+    record_t gap;
+    item_t   item;
+    int      f;
+    int      open_cycle;
+    for (int n = 0; n < FLOWS; n++) begin
+      run_len[n] = 0;
+      run_clean[n] = 1;
+      seen[n] = 0;
+    end
+    for (int i = 0; i < items.size(); i++) begin
+      item = items[i];
+      r = records[i];
+      if (!item.is_cell || item.stray || r.epoch != epoch) continue;
+      f = item.flow;
+      if (r.released_epoch == epoch) begin
+        if (seen[f] && run_len[f] > 0) begin
+          if (run_clean[f]) begin
+            expired_lo++;
+            expired_hi++;
+            gap = records[run_last[f]];
+            open_cycle = ps_to_cycles(gap.later_ps);
+            if (debug) $display("DEBUG expired gap of flow %0d before sequence %0d: opened at %0d, released at %0d, hold %0d to %0d, timed %0d",
+                                f, item.seq, open_cycle, r.release_cycle, gap.hold_floor, gap.hold_ceiling, gap.timed);
+            if (gap.timed && r.release_cycle < open_cycle + int'(gap.hold_floor))
+              fail($sformatf("flow %0d sequence %0d left at cycle %0d, before the hold time (at least %0d) of the gap opened at cycle %0d",
+                             f, item.seq, r.release_cycle, gap.hold_floor, open_cycle));
+            if (gap.timed && r.release_cycle > open_cycle + int'(gap.hold_ceiling) + 150 + run_len[f])
+              fail($sformatf("flow %0d sequence %0d left at cycle %0d, after the hold time (at most %0d) of the gap opened at cycle %0d",
+                             f, item.seq, r.release_cycle, gap.hold_ceiling, open_cycle));
+          end else begin
+            expired_hi++;
+          end
+        end
+        seen[f] = 1;
+        run_len[f] = 0;
+        run_clean[f] = 1;
+      end else if (seen[f]) begin
+        run_len[f]++;
+        run_last[f] = i;
+        if (item.exempt || r.copy != 0) run_clean[f] = 0;
+      end
+    end
+  endfunction
+
+  task automatic check_range(input string what, input int value, input int low, input int high);
+    if (value < low || value > high)
+      fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
+  endtask
+
+  task automatic check_partition(input int k);
+    logic [31:0] data;
+    string       name = $sformatf("partition %0d ", k);
+    int          good;
+    int          full;
+    read_partition(k, P_LINK_STATUS, data);
+    if (data != {30'b0, !lk_up[k], lk_up[k]})
+      fail($sformatf("%sLINK_STATUS reads 0x%08h with the link %s", name, data, lk_up[k] ? "up" : "down"));
+    read_partition(k, P_LINK_CONFIG, data);
+    if (data != {31'b0, acc_now[k]}) fail($sformatf("%sLINK_CONFIG reads 0x%08h", name, data));
+    for (int c = P_CNT_GOOD; c < P_COUNTERS; c++) begin
+      read_partition(k, c, data);
+      if (c == P_CNT_GOOD) good = data;
+      if (c == P_CNT_FULL) full = data;
+      check_range($sformatf("%scounter %0d", name, c), data, cnt_lo[k][c], cnt_hi[k][c]);
+    end
+    check_range({name, "CNT_GOOD + CNT_FULL"}, good + full, store_lo[k], store_hi[k]);
+  endtask
+
+  task automatic check_counters(input bit every_partition);
+    logic [31:0] v [9];
+    logic [31:0] data;
+    int          sent = 0;
+    for (int n = 0; n < 9; n++) reg_read(REG_CNT_DISABLED + 12'(n), v[n]);
+    peak_occupancy = v[8][26:16];
+    check_range("CNT_EGRESS", v[6], egress_lo, egress_hi);
+    check_range("CNT_DISABLED", v[0], disabled_lo, disabled_hi);
+    if (!window_loose) check_range("CNT_WINDOW", v[1], window_lo, window_hi);
+    if (!no_way_allowed) check_range("CNT_NO_WAY", v[3], 0, 0);
+    check_range("CNT_EXPIRED", v[4], expired_lo, expired_hi);
+    check_range("CNT_RELEARN", v[5], relearn_lo, relearn_hi);
+    check_range("CNT_DELAY", v[7], delay_min, v[2]);
+    check_range("OCCUPANCY bits 10:0", v[8][10:0], 0, 0);
+    if (v[8][31:27] != 0 || v[8][15:11] != 0) fail($sformatf("OCCUPANCY reads 0x%08h, with unused bits set", v[8]));
+    for (int k = 0; k < LINKS; k++) begin
+      if (every_partition) check_partition(k);
+      read_partition(k, P_CNT_SENT, data);
+      check_range($sformatf("partition %0d CNT_SENT", k), data, cnt_lo[k][P_CNT_SENT], cnt_hi[k][P_CNT_SENT]);
+      sent += data;
+    end
+    if (sent != v[6] + v[0] + v[1] + v[2] + v[3])
+      fail($sformatf("partitions sent %0d cells, but egress %0d, disabled %0d, window %0d, duplicate %0d and no-way %0d add to %0d",
+                     sent, v[6], v[0], v[1], v[2], v[3], v[6] + v[0] + v[1] + v[2] + v[3]));
+  endtask
+
+  task automatic finish_checks(input bit every_partition);
+    quiesce();
+    check_delivery();
+    check_gaps();
+    check_counters(every_partition);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Setup
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [63:0] name_hash(string text);
+    logic [63:0] h = 64'hCBF29CE484222325;
+    for (int n = 0; n < text.len(); n++) h = (h ^ 64'(text[n])) * 64'h100000001B3;
+    return h;
+  endfunction
+
+  task automatic setup();
+    rng = new(name_hash(test_name) ^ (64'(seed) << 17));
+    salt = rng.next();
+    for (int k = 0; k < LINKS; k++) begin
+      ld_item[k] = -1;
+      ld_idle[k] = 0;
+      ld_wait[k] = 0;
+      ld_start_edge[k] = 0;
+      ld_abort[k] = 0;
+      ld_alternate[k] = 0;
+      ld_odd[k] = 0;
+      ld_burst[k] = 0;
+      rst_trigger_edge[k] = 0;
+      rst_request[k] = 0;
+      rst_rise_edge[k] = 0;
+      up_fall_ps[k] = 0;
+      up_rise_ps[k] = 0;
+      flush_lookback[k] = 64 * CORE_PS;
+      acc_now[k] = 1'b1;
+      acc_prev[k] = 1'b1;
+      acc_req_ps[k] = 0;
+      acc_ack_ps[k] = 0;
+      fr_state[k] = S_CLOSED;
+      fr_item[k] = -1;
+      fr_doubt[k] = 0;
+      fr_state_doubt[k] = 0;
+      fr_orphan[k] = 0;
+      fr_orphan_gap[k] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      plane_run[p] = 0;
+      plane_next[p] = 0;
+      error_per_mille[p] = 0;
+      for (int f = 0; f < FLOWS; f++) begin
+        lose_pending[p][f] = 0;
+        lose_stretch_until[p][f] = 0;
+      end
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      next_seq[f] = rng.range(0, 65535);
+      flow_en[f] = 1'b0;
+      flow_last_item[f] = -1;
+    end
+    power_up();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Helpers of the runs
+  // ---------------------------------------------------------------------------
+
+  task automatic write_link_config(input int k, input logic [31:0] value);
+    logic [31:0] rdata;
+    longint      req_ps;
+    longint      ack_ps;
+    acc_prev[k] = acc_now[k];
+    acc_now[k] = value[0];
+    acc_req_ps[k] = now_ps();
+    acc_ack_ps[k] = NEVER;
+    cfg_access(1'b1, partition_addr(k, P_LINK_CONFIG), value, rdata, req_ps, ack_ps);
+    acc_ack_ps[k] = ack_ps;
+  endtask
+
+  // An access cut short by a cfg reset of the given length after some cycles
+  task automatic cfg_access_cut(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                                input int cut_after, input int reset_cycles);
+    while (cfg_busy) @(posedge cfg_clk);
+    cfg_busy = 1;
+    cfg_go_we = we;
+    cfg_go_addr = addr;
+    cfg_go_wdata = wdata;
+    cfg_go_cut = cut_after;
+    cfg_go_reset = reset_cycles;
+    cfg_go = 1;
+    wait (!cfg_go);
+    cfg_busy = 0;
+  endtask
+
+  task automatic cfg_reset(input int cycles);
+    while (cfg_busy) @(posedge cfg_clk);
+    @(posedge cfg_clk);
+    cfg_rst_n <= 1'b0;
+    repeat (cycles) @(posedge cfg_clk);
+    cfg_rst_n <= 1'b1;
+  endtask
+
+  function automatic void inject_burst(int f, int count);
+    item_t item;
+    for (int n = 0; n < count; n++) begin
+      item = '0;
+      item.is_cell = 1'b1;
+      item.flow = 10'(f);
+      item.seq = 16'(next_seq[f]);
+      next_seq[f] = (next_seq[f] + 1) & 'hFFFF;
+      inject.push_back(item);
+      inject_data.push_back(make_cell(16'(f), item.seq, salt));
+    end
+  endfunction
+
+  task automatic check_full_zero();
+    logic [31:0] data;
+    for (int k = 0; k < LINKS; k++) begin
+      read_partition(k, P_CNT_FULL, data);
+      if (data != 0) fail($sformatf("partition %0d dropped %0d good cells with its elastic buffer full", k, data));
+    end
+  endtask
+
+  // Stop the source and check delivery of this epoch without waiting for
+  // the counters
+  task automatic mid_checks();
+    traffic_on = 0;
+    while (!(links_idle() && plane_next[0] >= items.size() && plane_next[1] >= items.size())) wait_cycles(16);
+    wait_cycles(500);
+    check_delivery();
+  endtask
+
+  function automatic void set_lag(int lag);
+    plane_lag = lag;
+    set_hold_model();
+  endfunction
+
+  function automatic void flow_range(ref int flows [$], input int first, input int count);
+    for (int f = first; f < first + count; f++) flows.push_back(f);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Full load on both planes with a small delay and occasional single-plane
+  // losses, for the throughput figure and the power activity
+  task automatic run_workload();
+    int flows [$];
+    watchdog_cycles = 12000;
+    setup();
+    flow_range(flows, 0, 32);
+    flow_range(flows, 992, 32);
+    enable_flows(flows);
+    traffic_flows = flows;
+    loss_per_mille = 3;
+    start_traffic(0, 40);
+    wait_cycles(600);
+    measure_count = 0;
+    measure_on = 1;
+    wait_cycles(2400);
+    measure_on = 0;
+    $display("FIGURE egress_cells_per_1000_cycles %0d", (measure_count * 1000 + 1200) / 2400);
+    delay_min = 1;
+  endtask
+
+  // 600 ns between the planes at full load, one flow carrying nearly all of
+  // it, and one loss on the leading plane
+  task automatic run_gap_full_load();
+    int     flows [$];
+    watchdog_cycles = 14000;
+    setup();
+    flows = '{5, 100, 600};
+    enable_flows(flows);
+    main_flow = 5;
+    main_per_mille = 970;
+    traffic_flows = '{100, 600};
+    start_traffic(0, 750);
+    wait_cycles(150);
+    lose_pending[0][5] = 1;
+    wait_cycles(1000);
+    report_peak = 1;
+  endtask
+
+  // Near-zero delay, losses alternating between planes, the lead changing
+  // once
+  task automatic run_alternating_loss();
+    int flows [$];
+    watchdog_cycles = 12000;
+    setup();
+    flow_range(flows, 0, 32);
+    flow_range(flows, 64, 16);
+    enable_flows(flows);
+    traffic_flows = flows;
+    loss_per_mille = 60;
+    loss_alternate = 1;
+    start_traffic(0, 4);
+    wait_cycles(1200);
+    plane_run[0] = 0;
+    wait_cycles(8);
+    plane_run[0] = 1;
+    wait_cycles(1200);
+    delay_min = 1;
+  endtask
+
+  // A slow flow with 250 cycles between the planes, marker aliasing on a
+  // fast flow, and a long eg_ready stall while a gap is open
+  task automatic run_slow_flow();
+    int     flows [$];
+    longint from_ps;
+    int     first;
+    watchdog_cycles = 16000;
+    setup();
+    flow_range(flows, 256, 16);
+    flows.push_back(300);
+    flows.push_back(301);
+    flow_range(flows, 320, 40);
+    enable_flows(flows);
+    slow_flow = 300;
+    slow_period = 100;
+    main_flow = 301;
+    main_per_mille = 900;
+    flow_range(traffic_flows, 256, 16);
+    start_traffic(0, 250);
+    wait_cycles(600);
+
+    // The trailing plane loses a stretch of flow 301, so one marker never
+    // sees its duplicate; 1,024 sequences later that marker must take the
+    // new time. A second stretch then keeps the next marker from measuring,
+    // so a wrong delay would stay and show in the hold of a gap after it.
+    first = next_seq[301];
+    lose_from[1] = first;
+    lose_to[1] = (first + 260) & 'hFFFF;
+    lose_flow = 301;
+    while (((next_seq[301] - first) & 'hFFFF) < 1290) wait_cycles(8);
+    lose_from[1] = (first + 1290) & 'hFFFF;
+    lose_to[1] = (first + 1900) & 'hFFFF;
+    while (((next_seq[301] - first) & 'hFFFF) < 1600) wait_cycles(8);
+    hold_ceiling = plane_lag + 8 + hold_margin_value;
+    lose_pending[0][301] = 1;
+    lose_pending[1][301] = 1;
+    while (lose_pending[0][301] != 0) wait_cycles(1);
+    set_hold_model();
+    wait_cycles(400);
+    lose_pending[0][301] = 1;
+    wait_cycles(400);
+
+    // light load, then a loss of the slow flow on the leading plane
+    main_flow = -1;
+    traffic_flows.delete();
+    idle_per_mille = 1000;
+    idle_max = 4;
+    wait_cycles(400);
+    lose_pending[0][300] = 1;
+    while (lose_pending[0][300] != 0) wait_cycles(1);
+    from_ps = slow_last_ps;
+    while (slow_last_ps == from_ps) wait_cycles(1);
+    wait_cycles(40);
+
+    // One first cell from each of 40 new flows cuts through in any order and
+    // fills the egress FIFO, so that the time base stops. The trailing
+    // plane's copy of the lost cell then waits in its partition.
+    expiry_timing = 0;
+    for (int f = 320; f < 360; f++) inject_burst(f, 1);
+    ready_mode = R_LOW;
+    wait_cycles(1200);
+    ready_mode = R_HIGH;
+    wait_cycles(400);
+    delay_min = 2;
+    full_zero = 1;
+  endtask
+
+  // Errors in alternate cells of the leading plane, error bursts on the
+  // other, framing errors and idle words inside cells
+  task automatic run_crc_errors();
+    int          flows [$];
+    logic [1023:0] golden [24];
+    item_t       item;
+    int          f;
+    watchdog_cycles = 16000;
+    setup();
+    $readmemh("tests/cases/cells_golden.txt", golden);
+    for (int n = 0; n < 6; n++) begin
+      if (make_cell(golden[4*n][15:0], golden[4*n+1][15:0], golden[4*n+2][31:0]) != golden[4*n+3])
+        fail($sformatf("golden cell %0d differs from the bench's cell generator", n));
+      if (!cell_good(golden[4*n+3])) fail($sformatf("golden cell %0d fails the bench's CRC check", n));
+      f = int'(golden[4*n][9:0]);
+      item = '0;
+      item.is_cell = 1'b1;
+      item.flow = 10'(f);
+      item.seq = golden[4*n+1][15:0];
+      inject.push_back(item);
+      inject_data.push_back(golden[4*n+3]);
+      next_seq[f] = (int'(item.seq) + 1) & 'hFFFF;
+      flows.push_back(f);
+    end
+    flow_range(flows, 32, 32);
+    enable_flows(flows);
+    traffic_flows = flows;
+    for (int k = 0; k < 4; k++) ld_alternate[k] = 1;
+    error_per_mille[1] = 30;
+    short_per_mille = 15;
+    orphan_per_mille = 15;
+    gap_per_mille = 100;
+    junk_idle = 1;
+    start_traffic(0, 8);
+    repeat (14) begin
+      wait_cycles(150);
+      ld_burst[4 + rng.range(0, 3)] = rng.range(3, 8);
+    end
+    delay_min = 1;
+    all_partitions = 1;
+  endtask
+
+  // Link down with cells buffered, an access meeting a link going down,
+  // and each link reset alone in mid-traffic
+  task automatic run_link_events();
+    int          flows [$];
+    logic [31:0] data;
+    watchdog_cycles = 16000;
+    setup();
+    flow_range(flows, 0, 32);
+    flow_range(flows, 480, 16);
+    enable_flows(flows);
+    traffic_flows = flows;
+    idle_per_mille = 286;
+    start_traffic(0, 20);
+    wait_cycles(300);
+    read_partition(2, P_CNT_GOOD, data);
+    if (data == 0) fail("partition 2 counted no good cell in mid-traffic");
+
+    // cells buffered in partition 1 when its link goes down
+    idle_per_mille = 850;
+    expiry_timing = 0;
+    ready_mode = R_LOW;
+    wait_cycles(100);
+    flush_lookback[1] = 300 * CORE_PS;
+    set_link_up(1, 0);
+    wait_cycles(40);
+    ready_mode = R_HIGH;
+    idle_per_mille = 286;
+    wait_cycles(60);
+    reg_read(REG_STATUS, data);
+    if (data[9] || data[17]) fail($sformatf("STATUS reads 0x%08h with link 1 down", data));
+    read_partition(1, P_LINK_STATUS, data);
+    if (data != 32'h2) fail($sformatf("partition 1 LINK_STATUS reads 0x%08h with its link down", data));
+    read_partition(1, P_CNT_GOOD, data);
+    if (data == 0) fail("partition 1 lost its CNT_GOOD through the flush");
+    wait_cycles(200);
+    set_link_up(1, 1);
+    wait_cycles(100);
+    expiry_timing = 1;
+
+    // an access to partition 6 while its link goes down
+    fork
+      read_partition(6, P_CNT_GOOD, data);
+      begin
+        @(posedge cfg_clk);
+        @(posedge cfg_clk);
+        set_link_up(6, 0);
+      end
+    join
+    if (data == 0) fail("partition 6 answered 0 for CNT_GOOD while its link went down");
+    wait_cycles(150);
+    set_link_up(6, 1);
+    wait_cycles(100);
+
+    // each link reset alone; even links start a cell at the first edge that takes words
+    for (int k = 0; k < LINKS; k++) begin
+      if (k % 2 == 0) ld_start_edge[k] = 1 << 30;
+      link_reset(k, 8, 0);
+      if (k % 2 == 0) begin
+        ld_abort[k] = 1;
+        ld_start_edge[k] = rst_rise_edge[k] + 4;
+      end
+      wait_cycles(60);
+    end
+    wait_cycles(300);
+    delay_min = 1;
+    all_partitions = 1;
+  endtask
+
+  // Core reset alone in mid-traffic with an access open and a partition
+  // whose link is down, then the same flows again with no loss
+  task automatic run_core_reset();
+    int          flows [$];
+    logic [31:0] data;
+    watchdog_cycles = 14000;
+    setup();
+    flow_range(flows, 0, 32);
+    flow_range(flows, 600, 32);
+    enable_flows(flows);
+    set_hold(900, 40);
+    write_link_config(5, 32'h0);
+    traffic_flows = flows;
+    loss_per_mille = 20;
+    start_traffic(0, 100);
+    wait_cycles(800);
+    set_link_up(3, 0);
+    wait_cycles(100);
+
+    fork
+      begin
+        reg_read(REG_ID, data);
+        if (data != ID_VALUE) fail($sformatf("ID read across a core reset returned 0x%08h", data));
+      end
+      begin
+        repeat (2) @(posedge cfg_clk);
+        core_reset(16);
+      end
+    join
+    cfg_skip_edge = 1;
+    expect_reg(REG_HOLD_MAX, 822, "HOLD_MAX just after the core reset");
+    wait_ready();
+    expect_reg(REG_HOLD_MARGIN, 32, "HOLD_MARGIN after the core reset");
+    expect_reg(REG_FLOW_ENABLE, 0, "FLOW_ENABLE0 after the core reset");
+    expect_reg(REG_CNT_EGRESS, 0, "CNT_EGRESS after the core reset");
+    expect_reg(REG_OCCUPANCY, 0, "OCCUPANCY after the core reset");
+    expect_reg(partition_addr(3, P_CNT_GOOD), 0, "CNT_GOOD of partition 3, link down through the core reset");
+    expect_reg(partition_addr(3, P_CNT_SENT), 0, "CNT_SENT of partition 3, link down through the core reset");
+    expect_reg(partition_addr(3, P_LINK_STATUS), 2, "LINK_STATUS of partition 3, link down");
+    expect_reg(partition_addr(5, P_LINK_CONFIG), 1, "LINK_CONFIG of partition 5 after the core reset");
+
+    enable_flows(flows);
+    set_link_up(3, 1);
+    wait_cycles(1200);
+    delay_min = 1;
+  endtask
+
+  // Register map, cfg reset during an access, accesses meeting on one
+  // register, and flow enables during traffic
+  task automatic run_cfg_access();
+    int          flows [$];
+    int          more [$];
+    logic [31:0] data;
+    logic [31:0] rdata;
+    longint      req_ps;
+    longint      ack_ps;
+    int          low;
+    int          high;
+    logic [11:0] unused [8] = '{12'h004, 12'h00F, 12'h019, 12'h01F, 12'h040, 12'h7FF, 12'hA00, 12'hFFF};
+    watchdog_cycles = 16000;
+    setup();
+
+    // register map
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_HOLD_MAX, 822, "HOLD_MAX at reset");
+    expect_reg(REG_HOLD_MARGIN, 32, "HOLD_MARGIN at reset");
+    reg_read(REG_STATUS, data);
+    if (data != 32'h00FF_FF01) fail($sformatf("STATUS reads 0x%08h with every link up", data));
+    reg_write(REG_HOLD_MAX, 32'hFFFF_FFFF);
+    expect_reg(REG_HOLD_MAX, 32'h0000_0FFF, "HOLD_MAX after writing ones");
+    reg_write(REG_HOLD_MARGIN, 32'hFFFF_FFFF);
+    expect_reg(REG_HOLD_MARGIN, 32'h0000_03FF, "HOLD_MARGIN after writing ones");
+    reg_write(REG_HOLD_MAX, 822);
+    reg_write(REG_HOLD_MARGIN, 32);
+    reg_write(REG_ID, 0);
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(REG_CNT_EGRESS, 32'h1234);
+    expect_reg(REG_CNT_EGRESS, 0, "CNT_EGRESS after a write");
+    reg_write(REG_FLOW_ENABLE + 31, 32'hFFFF_FFFF);
+    expect_reg(REG_FLOW_ENABLE + 31, 32'hFFFF_FFFF, "FLOW_ENABLE31");
+    reg_write(REG_FLOW_ENABLE + 31, 32'h0);
+    foreach (unused[n]) begin
+      reg_write(unused[n], 32'hFFFF_FFFF);
+      expect_reg(unused[n], 0, "unused address");
+    end
+    expect_reg(partition_addr(7, 'h0A), 0, "partition 7 register 0x0A");
+    expect_reg(partition_addr(0, 'h3F), 0, "partition 0 register 0x3F");
+    write_link_config(7, 32'hFFFF_FFFE);
+    expect_reg(partition_addr(7, P_LINK_CONFIG), 0, "LINK_CONFIG of partition 7 after writing 0xFFFFFFFE");
+    write_link_config(7, 32'hFFFF_FFFF);
+    expect_reg(partition_addr(7, P_LINK_CONFIG), 1, "LINK_CONFIG of partition 7 after writing ones");
+    write_link_config(7, 32'h1);
+    reg_write(partition_addr(7, P_CNT_GOOD), 32'h55);
+    expect_reg(partition_addr(7, P_CNT_GOOD), 0, "CNT_GOOD of partition 7 after a write");
+
+    // half the flows enabled, the others counted as disabled
+    flow_range(flows, 0, 16);
+    enable_flows(flows);
+    flow_range(traffic_flows, 0, 32);
+    loss_per_mille = 10;
+    start_traffic(0, 30);
+    wait_cycles(400);
+
+    // counter read while it counts
+    low = egress_lo;
+    cfg_access(1'b0, REG_CNT_EGRESS, 0, data, req_ps, ack_ps);
+    high = egress_hi;
+    check_range("CNT_EGRESS read while cells leave", data, low - 16, high);
+
+    // enable during traffic, 1 over 1, and a disable
+    flow_range(more, 16, 8);
+    enable_flows(more);
+    wait_cycles(200);
+    write_flow_enable(0, 32'h00FF_FFFF);
+    wait_cycles(200);
+    write_flow_enable(0, 32'h00FF_F0FF);
+    wait_cycles(200);
+
+    // a lower HOLD_MAX while gaps are open
+    set_hold(700, 32);
+    wait_cycles(200);
+
+    // accept off on one partition during traffic
+    write_link_config(2, 32'h0);
+    wait_cycles(300);
+    write_link_config(2, 32'h1);
+    wait_cycles(100);
+
+    // cfg reset during a write, then an access in its first cycle after
+    cfg_access_cut(1'b1, REG_HOLD_MARGIN, 50, 3, 8);
+    cfg_skip_edge = 1;
+    reg_read(REG_HOLD_MARGIN, data);
+    if (data != 32 && data != 50) fail($sformatf("HOLD_MARGIN reads %0d after a write cut by a cfg reset", data));
+    if (data == 50) begin
+      hold_margin_value = 50;
+      set_hold_model();
+    end
+    cfg_reset(8);
+    cfg_skip_edge = 1;
+    expect_reg(REG_ID, ID_VALUE, "ID in the first cycle after a cfg reset");
+    wait_cycles(400);
+    delay_min = 1;
+  endtask
+
+  // Random, alternating and long-low eg_ready at full and reduced load
+  task automatic run_egress_ready();
+    int flows [$];
+    watchdog_cycles = 14000;
+    setup();
+    flow_range(flows, 0, 32);
+    flow_range(flows, 128, 16);
+    enable_flows(flows);
+    traffic_flows = flows;
+    loss_per_mille = 5;
+    expiry_timing = 0;
+    start_traffic(0, 10);
+    ready_mode = R_RANDOM;
+    ready_per_mille = 970;
+    wait_cycles(1200);
+    ready_mode = R_ALTERNATE;
+    wait_cycles(100);
+    ready_mode = R_HIGH;
+    wait_cycles(300);
+    idle_per_mille = 600;
+    ready_mode = R_ALTERNATE;
+    wait_cycles(600);
+    idle_per_mille = 900;
+    ready_mode = R_LOW;
+    wait_cycles(150);
+    idle_per_mille = 600;
+    ready_mode = R_RANDOM;
+    ready_per_mille = 500;
+    wait_cycles(600);
+    ready_mode = R_HIGH;
+    delay_min = 1;
+    full_zero = 1;
+  endtask
+
+  // Random state, then every reset at its minimum length together and
+  // alone, swept over one register access and one cell's crossing
+  task automatic run_reset_min();
+    int          flows [$];
+    logic [31:0] data;
+    logic [31:0] rdata;
+    longint      req_ps;
+    longint      ack_ps;
+    int          k;
+    int          start_edge;
+    watchdog_cycles = 40000;
+    setup();
+
+    // random start state through the ports
+    checks_off = 1;
+    flow_range(flows, 0, 64);
+    traffic_flows = flows;
+    error_per_mille[0] = 50;
+    error_per_mille[1] = 50;
+    short_per_mille = 20;
+    orphan_per_mille = 20;
+    gap_per_mille = 200;
+    junk_idle = 1;
+    loss_per_mille = 50;
+    start_traffic(rng.range(0, 1), rng.range(0, 200));
+    repeat (12) begin
+      ready_mode = rng.range(0, 3);
+      ready_per_mille = rng.range(300, 1000);
+      write_flow_enable(rng.range(0, 1), rng.next());
+      reg_write(REG_HOLD_MAX, rng.range(1, 2047));
+      write_link_config(rng.range(0, 7), rng.next() | 32'h1);
+      k = rng.range(0, 7);
+      set_link_up(k, 0);
+      wait_cycles(rng.range(10, 100));
+      set_link_up(k, 1);
+      link_reset(rng.range(0, 7), rng.range(8, 20), 0);
+    end
+
+    // every reset together at its minimum length
+    for (int n = 0; n < LINKS; n++) begin
+      rst_request[n] = 8;
+      rst_trigger_edge[n] = lk_edge[n] + 2;
+    end
+    fork
+      core_reset(16);
+      cfg_reset(8);
+    join
+    wait_cycles(20);
+    checks_off = 0;
+    ready_mode = R_HIGH;
+    error_per_mille[0] = 0;
+    error_per_mille[1] = 0;
+    short_per_mille = 0;
+    orphan_per_mille = 0;
+    loss_per_mille = 10;
+    junk_idle = 0;
+    wait_ready();
+    flows.delete();
+    flow_range(flows, 0, 32);
+    traffic_flows = flows;
+    enable_flows(flows);
+    set_lag(plane_lag);
+
+    // cfg reset swept over one register access
+    for (int j = 0; j < 12; j++) begin
+      cfg_access_cut(1'b1, REG_HOLD_MARGIN, 40 + j, j, 8);
+      cfg_skip_edge = 1;
+      reg_read(REG_HOLD_MARGIN, data);
+      if (data != 32 && data != 40 + j && data != 40 + j - 1)
+        fail($sformatf("HOLD_MARGIN reads %0d after a write cut by a cfg reset in cycle %0d", data, j));
+      reg_write(REG_HOLD_MARGIN, 32);
+    end
+
+    // link reset swept over one cell's crossing
+    for (int j = 0; j < 16; j++) begin
+      k = j % LINKS;
+      start_edge = lk_edge[k] + 12;
+      ld_start_edge[k] = start_edge;
+      link_reset(k, 8, start_edge + j);
+      wait_cycles(20);
+    end
+    mid_checks();
+
+    // core reset swept over one register access
+    traffic_on = 1;
+    for (int j = 0; j < 40; j++) begin
+      fork
+        begin
+          cfg_access(1'b1, REG_HOLD_MARGIN, 64 + j, rdata, req_ps, ack_ps);
+          reg_read(REG_HOLD_MARGIN, data);
+          if (data != 32 && data != 64 + j)
+            fail($sformatf("HOLD_MARGIN reads %0d after a write met a core reset %0d cycles into the access", data, j));
+        end
+        begin
+          @(posedge cfg_clk);
+          repeat (j) @(posedge core_clk);
+          core_reset(16);
+        end
+      join
+    end
+
+    // core reset swept over one cell's crossing
+    for (int j = 0; j < 16; j++) begin
+      k = 4 + j % 4;
+      start_edge = lk_edge[k] + 12;
+      ld_start_edge[k] = start_edge;
+      while (lk_edge[k] < start_edge + 3) @(posedge lk_clk[k]);
+      repeat (j) @(posedge core_clk);
+      core_reset(16);
+    end
+
+    // normal operation after all of it
+    wait_ready();
+    hold_margin_value = 32;
+    enable_flows(flows);
+    set_lag(plane_lag);
+    wait_cycles(800);
+    delay_min = 1;
+    all_partitions = 1;
+  endtask
+
+  // Both plane orders, parks into an empty buffer, stray cells, and stale
+  // flows relearning after a sequence jump and after a long outage
+  task automatic run_plane_order();
+    int flows [$];
+    watchdog_cycles = 16000;
+    setup();
+    flow_range(flows, 0, 32);
+    flows.push_back(40);
+    flows.push_back(41);
+    enable_flows(flows);
+    set_hold(500, 32);
+    traffic_flows = flows;
+    window_loose = 1;
+    start_traffic(0, 300);
+    wait_cycles(700);
+
+    // the buffer has been empty so far: this loss parks into an empty way
+    lose_pending[0][3] = 1;
+    wait_cycles(500);
+    inject_stray(5, 3);
+    inject_stray(6, 1);
+
+    // flow 40 jumps while it runs, flow 41 after an outage
+    traffic_flows.delete();
+    flow_range(traffic_flows, 0, 32);
+    traffic_flows.push_back(40);
+    jump_sequence(40, 3000);
+    wait_cycles(800);
+    jump_sequence(41, 40000);
+    traffic_flows.push_back(41);
+    wait_cycles(700);
+
+    // B takes the lead
+    set_lag(0);
+    plane_run[0] = 0;
+    wait_cycles(600);
+    plane_run[0] = 1;
+    wait_cycles(900);
+    set_lag(300);
+    lose_pending[1][7] = 1;
+    wait_cycles(500);
+    delay_min = 1;
+  endtask
+
+  // A long gap drained beside cut-through traffic, then the leading plane
+  // returning over every flow at once
+  task automatic run_drain_priority();
+    int flows [$];
+    watchdog_cycles = 16000;
+    setup();
+    flow_range(flows, 0, 64);
+    enable_flows(flows);
+    traffic_flows = flows;
+    main_flow = 9;
+    main_per_mille = 400;
+    idle_per_mille = 300;
+    start_traffic(0, 400);
+    wait_cycles(900);
+    lose_pending[0][9] = 1;
+    wait_cycles(700);
+    foreach (flows[n]) lose_stretch_until[0][flows[n]] = now_ps() + 300 * CORE_PS;
+    wait_cycles(1300);
+    delay_min = 1;
+    full_zero = 1;
+  endtask
+
+  // Peak occupancy against the cells that waited behind the gap
+  function automatic void check_peak();
+    int     lost = -1;
+    int     parked = 0;
+    longint from_ps;
+    longint to_ps;
+    for (int i = 0; i < items.size(); i++)
+      if (items[i].is_cell && items[i].flow == 5 && items[i].kind[0] == K_LOST) lost = i;
+    if (lost < 0) begin
+      fail("the loss on the leading plane was never sent");
+    end else begin
+      from_ps = records[lost].gen_ps;
+      to_ps = records[lost].copy_ps[1];
+      for (int i = lost + 1; i < items.size(); i++)
+        if (items[i].is_cell && items[i].flow == 5 && records[i].copy_ps[0] > from_ps && records[i].copy_ps[0] < to_ps) parked++;
+      $display("cells of flow 5 behind the gap: %0d", parked);
+      if (peak_occupancy < parked - 40) fail($sformatf("peak occupancy %0d is below the %0d cells that waited behind the gap", peak_occupancy, parked));
+    end
+    $display("FIGURE peak_occupancy %0d", peak_occupancy);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    void'($value$plusargs("debug_flow=%d", debug_flow));
+    $display("run %s seed %0d", test_name, seed);
+    case (test_name)
+      "workload":         run_workload();
+      "gap_full_load":    run_gap_full_load();
+      "alternating_loss": run_alternating_loss();
+      "slow_flow":        run_slow_flow();
+      "crc_errors":       run_crc_errors();
+      "link_events":      run_link_events();
+      "core_reset":       run_core_reset();
+      "cfg_access":       run_cfg_access();
+      "egress_ready":     run_egress_ready();
+      "reset_min":        run_reset_min();
+      "plane_order":      run_plane_order();
+      "drain_priority":   run_drain_priority();
+      default:            fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_checks(all_partitions);
+    if (full_zero) check_full_zero();
+    if (report_peak) check_peak();
+    end_run();
+  end
+
+endmodule
