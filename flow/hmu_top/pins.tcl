@@ -87,13 +87,24 @@ place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$corner - 6.0}] 
 place_pin -pin_name scan_clk -layer M5 -location [list [expr {$corner + 6.0}] $south]
 place_pin -pin_name test_mode -layer M5 -location [list [expr {$corner + 9.0}] $south]
 place_pin -pin_name scan_en -layer M5 -location [list [expr {$corner + 12.0}] $south]
-set scan {}
-foreach in [bits scan_in 0 39] out [bits scan_out 0 39] {
-  lappend scan $in $out
-}
-pin_row $scan {M5 M7} horizontal $south [expr {$corner + 18.0}] 1.0
 
 # register port
 set register [concat cfg_clk cfg_rst_n cfg_req cfg_we [bits cfg_addr 0 11] [bits cfg_wdata 0 31] \
   cfg_ack [bits cfg_rdata 0 31]]
-pin_row $register {M5 M7} horizontal $south [expr {$corner - 20.0 - [llength $register]}] 1.0
+set register_start [expr {$corner - 20.0 - [llength $register]}]
+pin_row $register {M5 M7} horizontal $south $register_start 1.0
+
+# scan chains
+# Plane A's chains (0 to 15) come in west of the register port, under plane A,
+# and plane B's and the top's own (16 to 39) east of core_clk, so that no chain
+# crosses the die to reach its partition.
+proc chain_pins {first last} {
+  set names {}
+  foreach in [bits scan_in $first $last] out [bits scan_out $first $last] {
+    lappend names $in $out
+  }
+  return $names
+}
+set plane_a [chain_pins 0 15]
+pin_row $plane_a {M5 M7} horizontal $south [expr {$register_start - 10.0 - [llength $plane_a]}] 1.0
+pin_row [chain_pins 16 39] {M5 M7} horizontal $south [expr {$corner + 18.0}] 1.0
