@@ -1,0 +1,201 @@
+=====================
+Core clock trunk plan
+=====================
+
+``core_clk`` enters on the south edge at x = 489.6 um, right below the inner
+corner of the L. The root mux ``u_clocks.u_mux_core`` stands at the pin and
+drives only the first trunk buffer beside it. From there a tree of placed
+buffers runs on M6 and M7, at twice the width and spacing of those layers, to
+seventeen taps: the twelve regional clock gates and the five ungated regions of
+the top's own logic. Each tap gets the same planned latency, and the region
+trees below the taps are built by the tree builder, one tap net at a time.
+
+The trunk buffers are SLVT ``BUFx16f``. On the first outline (850 x 531 um, with
+a stand-in for the top's logic) RVT buffers of the same size reached the taps at
+435 to 480 ps, against 305 to 340 ps with SLVT, so the trunk is the one part of
+the clock where we spend SLVT.
+
+Taps
+====
+
+A partition gate stands 3 um below its partition's ``core_clk`` pin, in the
+channel, so that the gated clock has almost no wire to the partition. A way gate
+stands in the middle of its way's row, between the two pairs of slice columns.
+The enable register of each gate and the cells between it and the gate's enable
+pin stand beside the gate and hang on the gate's own tap. An ungated region's
+tap is a buffer at the centre of that region's registers, counting those behind
+its clock gates, so its place follows the placement.
+
+The planned latency is 373 ps at every tap: the latest rising arrival at SS
+(0.63 V, 100 C) with the 5% late derate, from the ``core_clk`` port with its
+``BUFx4`` driver. The early arrival is about 47 ps less. Every tap must stay
+within 15 ps of the plan. In the trial the taps lay between 364.4 and 381.9 ps,
+so the plan is the middle of that range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 12 12 10 10
+
+   * - tap
+     - clock pin
+     - x (um)
+     - y (um)
+     - plan (ps)
+     - trial (ps)
+   * - part0 (u_lka0)
+     - u_clocks.u_gate_part0.u_icg/CLK
+     - 423.0
+     - 427.5
+     - 373
+     - 379.4
+   * - part1 (u_lka1)
+     - u_clocks.u_gate_part1.u_icg/CLK
+     - 423.0
+     - 348.0
+     - 373
+     - 369.1
+   * - part2 (u_lka2)
+     - u_clocks.u_gate_part2.u_icg/CLK
+     - 310.8
+     - 427.5
+     - 373
+     - 364.4
+   * - part3 (u_lka3)
+     - u_clocks.u_gate_part3.u_icg/CLK
+     - 310.8
+     - 348.0
+     - 373
+     - 379.0
+   * - part4 (u_lkb0)
+     - u_clocks.u_gate_part4.u_icg/CLK
+     - 749.3
+     - 198.0
+     - 373
+     - 381.9
+   * - part5 (u_lkb1)
+     - u_clocks.u_gate_part5.u_icg/CLK
+     - 637.1
+     - 198.0
+     - 373
+     - 378.9
+   * - part6 (u_lkb2)
+     - u_clocks.u_gate_part6.u_icg/CLK
+     - 749.3
+     - 118.5
+     - 373
+     - 371.9
+   * - part7 (u_lkb3)
+     - u_clocks.u_gate_part7.u_icg/CLK
+     - 637.1
+     - 118.5
+     - 373
+     - 365.4
+   * - way0
+     - u_clocks.u_gate_way0.u_icg/CLK
+     - 155.5
+     - 117.0
+     - 373
+     - 371.9
+   * - way1
+     - u_clocks.u_gate_way1.u_icg/CLK
+     - 155.5
+     - 209.0
+     - 373
+     - 374.7
+   * - way2
+     - u_clocks.u_gate_way2.u_icg/CLK
+     - 155.5
+     - 301.0
+     - 373
+     - 374.3
+   * - way3
+     - u_clocks.u_gate_way3.u_icg/CLK
+     - 155.5
+     - 393.0
+     - 373
+     - 375.1
+   * - merge core
+     - trunk_tap_merge/A
+     - 362.8
+     - 172.7
+     - 373
+     - 377.5
+   * - register block
+     - trunk_tap_register/A
+     - 453.4
+     - 162.6
+     - 373
+     - 377.4
+   * - egress
+     - trunk_tap_egress/A
+     - 104.2
+     - 232.3
+     - 373
+     - 374.1
+   * - collection B
+     - trunk_tap_collection_b/A
+     - 535.5
+     - 136.9
+     - 373
+     - 378.9
+   * - collection A
+     - trunk_tap_collection_a/A
+     - 254.0
+     - 377.6
+     - 373
+     - 375.5
+
+The trial figures come from placement estimates on the placed top (M6 and M7
+values with the double-width rule, no leaf trees yet), with the partition as an
+abstract of its placed but unrouted database. They are estimates, and they are
+measured again once the partition's own abstract and the routed top exist.
+
+How the tree is built
+=====================
+
+``flow/hmu_top/trunk.tcl`` splits the taps in halves along the longer side of
+their spread, again and again, and joins each pair of halves at the point of
+the L-shaped path between them where both sides have the same delay. The delay
+model is 0.24 ps per um of repeated line and 16 ps a buffer. Lines longer than
+150 um get evenly spaced repeaters, and no buffer stands on a macro or in the
+notch. The model's error is taken out by measurement: the tree is rebuilt with
+half of each tap's lateness against the mean as an offset, six times at most,
+and the best build is kept (27.4 to 54.2 ps from earliest to latest tap in the
+trial). Then a tap more than 22 ps ahead of the latest gets a trim buffer in
+front of its pins. In the trial three taps got one, which brought the spread to
+17.5 ps with 27 buffers in all.
+
+Trimming every tap to within 10 ps of the latest, as a first version of the
+script did, gave 15 ps of spread but 20 ps more latency, since each trim
+buffer overshoots. We keep the looser aim, which fits the 15 ps allowed on each
+side of the plan.
+
+Budget
+======
+
+The requirements give ``core_clk`` 650 ps of insertion delay at SS. The plan
+had 330 ps for the trunk, and the trial needs 373 ps on the 816 x 510 um outline
+(review finding R13). The partition's core tree therefore gets what is left
+after the trunk, the gate and the margin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item (latest arrival at SS, 5% derate)
+     - ps
+   * - insertion delay limit
+     - 650
+   * - trunk, port to gate clock pin (plan)
+     - 373
+   * - partition gate and its wire to the partition's ``core_clk`` pin
+     - 25
+   * - margin
+     - 40
+   * - partition core tree, ``core_clk`` pin to register clock pins
+     - 212
+
+We give the partition 210 ps for its core tree, and the top's region trees
+below the ungated taps are matched to the partition's tree within 30 ps. The
+gate's 25 ps is an allowance until the gate is timed with the partition's real
+``core_clk`` pin load.
