@@ -1,0 +1,229 @@
+====================================================
+hmu_top: first floorplan, placement and trial trunk
+====================================================
+
+``make floorplan-top place-top trunk-top pictures-top`` takes the synthesized
+top through the L outline, partition and SRAM placement, pins, power grid,
+timing-driven global placement (8 threads), repair and detailed placement, and
+then builds the trial ``core_clk`` trunk on the placed top at SS. The top was
+synthesized from the RTL of the working tree while ``hmu_core``, ``merge_pipe``
+and ``release_engine`` were still being written, so every figure below is a
+first look, not a result of frozen RTL. The flow is that of 3c4198f with the
+scan pin order of the next commit.
+
+The partition is not hardened yet. In its place the run used an abstract that
+we wrote from the partition's own placed database (``build/link``, 100.224 x
+67.5 um, its real pins and M5 straps, no clock tree, no routing). That abstract
+is a floorplan stand-in: it is not committed, and nothing here is signed off
+with it. Its Liberty view comes from a design without a clock tree, so the
+top's paths into the partitions are estimates too.
+
+.. image:: top_placed.png
+   :width: 700
+
+Floorplan
+=========
+
+The outline was first fitted with the plan's 107 x 71 um partition at 850 x
+531.25 um. Redone with the partition's 100.224 x 67.5 um, the binding
+constraint is plane A's inner column against the park buffer array: the array
+(four slice columns of 33.25 um, two 24 um pin channels and a 10 um spine,
+from x = 60 um) ends at 251 um, and plane A's inner column must start at least
+12 um east of it, at 0.6 W - 2 x 100.224 - 2 x 12. That gives W >= 812 um, and
+we took W = 816 um, H = W / 1.6 = 510 um. The notch is 326.4 x 229.5 um::
+
+    notch: x >= 489.624 um, y >= 280.5 um
+
+Every row that reached into the notch was cut back to its edge, and a placement
+blockage and routing obstructions on all metals cover it. After the grid was
+built, a query of the floorplan DEF found no supply shape, row or instance of
+ours in the notch. pdngen cut the straps at the obstructions by itself.
+
+.. image:: top_floorplan.png
+   :width: 700
+
+The partitions stand two deep, 12 um apart and from the edges, unrotated:
+plane A west of the notch's vertical edge, plane B south of its horizontal
+edge. The reader-A flow-table copies form one row of eight face-to-face pairs
+under plane A, the reader-B copies a block of four by four beside plane B, and
+the park buffer array stands west of the merge core with ways as rows. The
+egress pins take 200 um of the west edge, centred on the array, in the mapper's
+order. ``rtl_macro_placer`` found every macro fixed and placed nothing::
+
+    [INFO MPL-0017] No unfixed macros.
+
+Placement
+=========
+
+Synthesis gave 113,794 cells, 38,703 of them registers, and missed 800 ps by
+1,528 ps on the path from ``u_merge.c_flow`` to ``u_engine.key_set`` (about 70
+levels). After port buffering and repair the placed top holds 172,160 cells
+besides 37,641 taps, and global placement ended at an overflow of 0.0997. The
+RTL engineers have the synthesis figures, since the locked limits plan 70,000
+cells and sign-off allows 1.5 times that in the synthesized netlist.
+
+The first placement with the partitions' scan ports timed in func showed the
+chains of the far partitions failing at the south edge, where all 80 scan pins
+then stood east of ``core_clk``::
+
+    summary lka2_clk          -87.2    -122.6      2      149.0       0.0      0
+        216.3 ^ u_lka2/scan_out[2] (hmu_link)
+      -240.0  589.2   output external delay
+     -87.2   slack (VIOLATED)
+
+The wire from plane A's north-west corner to those pins crosses about 600 um.
+Two changes followed. Plane A's chains now enter west of the register port,
+under plane A, and plane B's and the top's east of ``core_clk``. And the scan
+ports keep 100 ps outside the top in func instead of 240, since the wire takes
+most of the cycle and the chains carry nothing while ``scan_en`` is 0.
+
+Timing at SS with 5% OCV and the specified uncertainty, ideal clocks, from
+``build/top/place.timing.txt`` (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - all scan pins east, 240 ps
+     - chains by plane, 100 ps
+     - change
+   * - core_clk setup WNS
+     - -1252.1
+     - -1267.4
+     - RTL, unchanged
+   * - worst link clock setup WNS
+     - -87.2 (lka2)
+     - 24.0 (lka3)
+     - +111.2
+   * - resets, link-up flags, register port crossings
+     - 109.9
+     - 116.8
+     - +6.9
+   * - hold WNS (ideal clocks)
+     - 35.0
+     - 35.6
+     -
+   * - failing core_clk endpoints
+     - 7,471
+     - 8,268
+     - RTL, unchanged
+
+The ``core_clk`` misses are the synthesis misses above. A few nets keep slews
+over the 320 ps limit, up to 412 ps. Among them ``test_mode`` reaches the
+partitions with 380 ps, because repair leaves an input under case analysis
+unbuffered. It needs a buffer tree of its own, like ``scan_en``.
+
+``signoff run --early`` on this placement, from a configuration outside the
+repository that names the stand-in abstract, failed first on a clock group::
+
+    fail paths: 1 of 16 exceptions match no path in any mode: set_clock_groups at constraints/hmu_top.func.sdc:34
+    fail input_delay/func: 32 inputs have no set_input_delay: scan_in[0], scan_in[10], ...
+    fail input_delay/shift: cfg_addr[0], ...: no [[timing.port]] gives input_ns
+
+A link clock reaches only its own partition at this level, so the group cut
+nothing and was removed. The partitions' scan ports got delays on their
+chains' clocks, and the shift budgets got their [[timing.port]] entries. The
+same check also asked for 10% derates on the partitions, because the
+stand-in configuration gave them one Liberty file for every corner.
+
+Trial trunk
+===========
+
+The trunk on the final placement reached the 17 taps with 54.2 ps between the
+earliest and the latest. Rebuilding with half of each tap's lateness as an
+offset gave 42.2, 30.2, 27.4, 41.9 and 45.7 ps, so the offsets alone did not
+settle below 27 ps. One round of trims in front of the three earliest taps then
+gave::
+
+    trunk: kept the build with 27.4 ps from earliest to latest tap
+    trunk: trim round 1, 3 taps, 17.5 ps from earliest to latest tap
+    spread 17.5 ps, from 364.4 to 381.9 ps
+
+.. image:: top_trunk.png
+   :width: 700
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - trunk build (latest arrival at SS, ps)
+     - earliest tap
+     - latest tap
+     - spread
+   * - RVT BUFx16f, first outline, stand-in logic
+     - 435.0
+     - 479.7
+     - 44.7
+   * - SLVT BUFx16f, first outline, stand-in logic
+     - 305.4
+     - 340.1
+     - 34.7
+   * - SLVT BUFx24, real placement, every tap trimmed
+     - 441.7
+     - 454.1
+     - 12.4
+   * - SLVT BUFx16f, real placement, every tap trimmed
+     - 393.6
+     - 408.7
+     - 15.0
+   * - SLVT BUFx16f, real placement, early outliers trimmed
+     - 364.4
+     - 381.9
+     - 17.5
+
+We kept SLVT ``BUFx16f`` with only the outliers trimmed and planned 373 ps at
+every tap. That is 43 ps over the plan's 330 ps for the trunk, so the
+partition's core tree gets 210 ps (the trunk plan has the sums). The
+partition's own tree trial reads 155 to 196 ps for ``core_clk``, inside it.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 10 10 8 14 12
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - top placed, all scan pins east
+     - -1252.1
+     - -2404.1
+     - 35.0
+     - 0.0986
+     - not routed
+     - 132,968
+     - 173,925
+   * - top placed, chains by plane
+     - -1267.4
+     - -2167.6
+     - 35.6
+     - 0.0997
+     - not routed
+     - 132,565
+     - 172,160
+
+Area is the placer's design area with the macros and partitions, at 32% of the
+core. Hold is with ideal clocks.
+
+Not run or not checked
+======================
+
+- No clock tree below the taps, no global or detailed routing, no extraction:
+  the trunk figures are placement estimates with M6 and M7 values under the
+  double-width rule. The gates' own delay into the partitions is an allowance
+  of 25 ps, since the stand-in partition has no tree and so shows its whole
+  clock net as the load of its ``core_clk`` pin.
+- The configuration in the repository does not name the partition among the
+  macros yet, so ``signoff run --early`` on the top fails there until the
+  partition's abstract exists.
+- The top's own scan chains are not stitched, the empty rows are not yet
+  filled with decap, and ``scan_en`` and ``test_mode`` have no buffer trees.
+- IR drop of the grid is not analysed. The M5 and M6 straps at 5.4 um and the
+  M7 straps at 10.8 um are the first guess.
