@@ -123,9 +123,17 @@ repository that names the stand-in abstract, failed first on a clock group::
 
 A link clock reaches only its own partition at this level, so the group cut
 nothing and was removed. The partitions' scan ports got delays on their
-chains' clocks, and the shift budgets got their [[timing.port]] entries. The
-same check also asked for 10% derates on the partitions, because the
-stand-in configuration gave them one Liberty file for every corner.
+chains' clocks, and the shift budgets got their [[timing.port]] entries. On the
+final placement the same check then gave::
+
+    PASS  exceptions   3 of 3 items passed, 390 s
+    PASS  constrained  19 of 19 items passed, 391 s
+    FAIL  sdc          28 of 30 items passed, 393 s
+            fail derate/func: u_lka0, u_lka1, u_lka2 and 5 more: derated 5%, with a typical view only (at least 10% each way)
+
+The last item comes from the stand-in configuration, which gives the partition
+one Liberty file for every corner. The partition's own views by corner take
+it away.
 
 Trial trunk
 ===========
