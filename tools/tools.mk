@@ -8,6 +8,7 @@ EQUIV_EXE ?= $(shell command -v eqcheck)
 
 # synthesis
 SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
 SYNTH = $(SYNTH_EXE) tools/synth.tcl
 
 # place and route, through OpenROAD-flow-scripts
