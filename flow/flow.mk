@@ -1,4 +1,5 @@
-# Physical flow: synthesis of both levels, floorplan and placement of hmu_link.
+# Physical flow: synthesis of both levels, floorplan, placement and clock tree of
+# hmu_link.
 # Each stage reruns only when the content of its inputs changes.
 
 PYTHON ?= python3
@@ -21,8 +22,6 @@ ASAP7_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # by the swap. From then on the layout may size them like any other cell.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
-
-SYNTH_EFFORT ?= medium
 
 # RTL files of a level, from its design description; the macro models are for
 # simulation only
