@@ -31,7 +31,7 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f for f in
 # that make sees a new time stamp only then.
 define digest
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(2); sha256sum $(1); } > $@.new
+	@{ printf '%s\n' '$(2)'; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
