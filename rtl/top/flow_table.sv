@@ -14,6 +14,8 @@ module flow_table (
 );
 
   logic [1023:0]                 live;
+  logic [1:0][31:0]              live_word;
+  logic [1:0][4:0]               live_bit;
   logic [1:0]                    live_sel;
   logic [1:0][2:0]               bank_sel;
   logic [1:0][1:0][7:0][63:0]    copy_data;
@@ -29,15 +31,20 @@ module flow_table (
     live <= written[1] | (live & ~written[0]);
   end
 
-  // Copy select, held while no read is made
+  // Copy select, held while no read is made. The live-value word is taken
+  // at the read edge and its bit while the macros are read, which splits the
+  // 1,024-way selection over two cycles. A write at the read edge or later
+  // makes the word stale, and the reader forwards such writes anyway.
   for (genvar r = 0; r < 2; r++) begin : g_select
     always_ff @(posedge clk) begin
       if (rd_en[r]) begin
-        live_sel[r] <= live[rd_flow[r]];
+        live_word[r] <= live[32*rd_flow[r][9:5] +: 32];
+        live_bit[r] <= rd_flow[r][4:0];
         bank_sel[r] <= rd_flow[r][9:7];
       end
     end
 
+    assign live_sel[r] = live_word[r][live_bit[r]];
     assign rd_data[r] = copy_data[live_sel[r]][r][bank_sel[r]];
   end
 

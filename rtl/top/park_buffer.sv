@@ -390,10 +390,14 @@ module park_buffer (
       extra[1] = found_late[0] | found_late[1];
       extra_set[1] = found_late[0] ? pend_set[0] : pend_set[1];
       extra_way[1] = found_late[0] ? pend_way[0] : pend_way[1];
-    end else begin
-      extra = found_late;
+    end else if (found_late[0]) begin
+      extra = {found_late[1], 1'b1};
       extra_set = pend_set;
       extra_way = pend_way;
+    end else begin
+      extra = {1'b0, found_late[1]};
+      extra_set[0] = pend_set[1];
+      extra_way[0] = pend_way[1];
     end
   end
 
