@@ -75,7 +75,7 @@ set ram_h [microns [$ram getHeight]]
 set egress_band 60.0
 set ram_channel 24.0
 set spine 10.0
-set way_gap 8.0
+set way_gap 16.0
 set array_h [expr {4 * $ram_h + 3 * $way_gap}]
 set array_y [expr {round(([microns [$die yMax]] - $array_h) / 2.0)}]
 set column_x [list $egress_band \
@@ -99,6 +99,7 @@ set file_w [microns [$file getWidth]]
 set file_h [microns [$file getHeight]]
 set file_channel 10.0
 set pair_gap 2.0
+set level_gap 12.0
 set pair_w [expr {2 * $file_w + $file_channel}]
 
 set row_y [expr {$lower_y - $channel - $file_h}]
@@ -118,7 +119,7 @@ foreach inst $files {
   } else {
     set level [expr {$bank / 2}]
     set x [expr {$block_x + $writer * ($pair_w + $pair_gap) + $member * ($file_w + $file_channel)}]
-    set y [expr {$block_top - ($level + 1) * $file_h - $level * 4.0}]
+    set y [expr {$block_top - ($level + 1) * $file_h - $level * $level_gap}]
     place $inst $x $y $orient
   }
 }
