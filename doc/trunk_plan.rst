@@ -26,10 +26,10 @@ pin stand beside the gate and hang on the gate's own tap. An ungated region's
 tap is a buffer at the centre of that region's registers, counting those behind
 its clock gates, so its place follows the placement.
 
-The planned latency is 373 ps at every tap: the latest rising arrival at SS
+The planned latency is 390 ps at every tap: the latest rising arrival at SS
 (0.63 V, 100 C) with the 5% late derate, from the ``core_clk`` port with its
-``BUFx4`` driver. The early arrival is about 47 ps less. Every tap must stay
-within 15 ps of the plan. In the trial the taps lay between 364.4 and 381.9 ps,
+``BUFx4`` driver. The early arrival is about 48 ps less. Every tap must stay
+within 15 ps of the plan. In the trial the taps lay between 379.5 and 400.1 ps,
 so the plan is the middle of that range.
 
 .. list-table::
@@ -46,104 +46,104 @@ so the plan is the middle of that range.
      - u_clocks.u_gate_part0.u_icg/CLK
      - 423.0
      - 427.5
-     - 373
-     - 379.4
+     - 390
+     - 380.4
    * - part1 (u_lka1)
      - u_clocks.u_gate_part1.u_icg/CLK
      - 423.0
      - 348.0
-     - 373
-     - 369.1
+     - 390
+     - 391.2
    * - part2 (u_lka2)
      - u_clocks.u_gate_part2.u_icg/CLK
      - 310.8
      - 427.5
-     - 373
-     - 364.4
+     - 390
+     - 382.8
    * - part3 (u_lka3)
      - u_clocks.u_gate_part3.u_icg/CLK
      - 310.8
      - 348.0
-     - 373
-     - 379.0
+     - 390
+     - 393.5
    * - part4 (u_lkb0)
      - u_clocks.u_gate_part4.u_icg/CLK
      - 749.3
      - 198.0
-     - 373
-     - 381.9
+     - 390
+     - 379.5
    * - part5 (u_lkb1)
      - u_clocks.u_gate_part5.u_icg/CLK
      - 637.1
      - 198.0
-     - 373
-     - 378.9
+     - 390
+     - 391.8
    * - part6 (u_lkb2)
      - u_clocks.u_gate_part6.u_icg/CLK
      - 749.3
      - 118.5
-     - 373
-     - 371.9
+     - 390
+     - 390.2
    * - part7 (u_lkb3)
      - u_clocks.u_gate_part7.u_icg/CLK
      - 637.1
      - 118.5
-     - 373
-     - 365.4
+     - 390
+     - 400.1
    * - way0
      - u_clocks.u_gate_way0.u_icg/CLK
      - 155.5
-     - 117.0
-     - 373
-     - 371.9
+     - 105.0
+     - 390
+     - 386.0
    * - way1
      - u_clocks.u_gate_way1.u_icg/CLK
      - 155.5
-     - 209.0
-     - 373
-     - 374.7
+     - 205.0
+     - 390
+     - 387.5
    * - way2
      - u_clocks.u_gate_way2.u_icg/CLK
      - 155.5
-     - 301.0
-     - 373
-     - 374.3
+     - 305.0
+     - 390
+     - 386.7
    * - way3
      - u_clocks.u_gate_way3.u_icg/CLK
      - 155.5
-     - 393.0
-     - 373
-     - 375.1
+     - 405.0
+     - 390
+     - 388.0
    * - merge core
      - trunk_tap_merge/A
-     - 362.8
-     - 172.7
-     - 373
-     - 377.5
+     - 366.7
+     - 179.3
+     - 390
+     - 380.5
    * - register block
      - trunk_tap_register/A
-     - 453.4
-     - 162.6
-     - 373
-     - 377.4
+     - 454.2
+     - 163.9
+     - 390
+     - 380.4
    * - egress
      - trunk_tap_egress/A
      - 104.2
-     - 232.3
-     - 373
-     - 374.1
+     - 243.2
+     - 390
+     - 387.0
    * - collection B
      - trunk_tap_collection_b/A
-     - 535.5
-     - 136.9
-     - 373
-     - 378.9
+     - 574.2
+     - 146.7
+     - 390
+     - 390.8
    * - collection A
      - trunk_tap_collection_a/A
      - 254.0
-     - 377.6
-     - 373
-     - 375.5
+     - 374.3
+     - 390
+     - 393.0
 
 The trial figures come from placement estimates on the placed top (M6 and M7
 values with the double-width rule, no leaf trees yet), with the partition as an
@@ -160,10 +160,10 @@ model is 0.24 ps per um of repeated line and 16 ps a buffer. Lines longer than
 150 um get evenly spaced repeaters, and no buffer stands on a macro or in the
 notch. The model's error is taken out by measurement: the tree is rebuilt with
 half of each tap's lateness against the mean as an offset, six times at most,
-and the best build is kept (27.4 to 54.2 ps from earliest to latest tap in the
+and the best build is kept (23.6 to 58.6 ps from earliest to latest tap in the
 trial). Then a tap more than 22 ps ahead of the latest gets a trim buffer in
-front of its pins. In the trial three taps got one, which brought the spread to
-17.5 ps with 27 buffers in all.
+front of its pins. In the trial two taps got one, which brought the spread to
+20.5 ps with 29 buffers in all.
 
 Trimming every tap to within 10 ps of the latest, as a first version of the
 script did, gave 15 ps of spread but 20 ps more latency, since each trim
@@ -174,7 +174,7 @@ Budget
 ======
 
 The requirements give ``core_clk`` 650 ps of insertion delay at SS. The plan
-had 330 ps for the trunk, and the trial needs 373 ps on the 816 x 510 um outline
+had 330 ps for the trunk, and the trial needs 390 ps on the 816 x 510 um outline
 (review finding R13). The partition's core tree therefore gets what is left
 after the trunk, the gate and the margin:
 
@@ -187,15 +187,15 @@ after the trunk, the gate and the margin:
    * - insertion delay limit
      - 650
    * - trunk, port to gate clock pin (plan)
-     - 373
+     - 390
    * - partition gate and its wire to the partition's ``core_clk`` pin
      - 25
    * - margin
      - 40
    * - partition core tree, ``core_clk`` pin to register clock pins
-     - 212
+     - 195
 
-We give the partition 210 ps for its core tree, and the top's region trees
+We give the partition 195 ps for its core tree, and the top's region trees
 below the ungated taps are matched to the partition's tree within 30 ps. The
 gate's 25 ps is an allowance until the gate is timed with the partition's real
 ``core_clk`` pin load.

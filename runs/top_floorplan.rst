@@ -8,8 +8,7 @@ timing-driven global placement (8 threads), repair and detailed placement, and
 then builds the trial ``core_clk`` trunk on the placed top at SS. The top was
 synthesized from the RTL of the working tree while ``hmu_core``, ``merge_pipe``
 and ``release_engine`` were still being written, so every figure below is a
-first look, not a result of frozen RTL. The flow is that of 3c4198f with the
-scan pin order of the next commit.
+first look, not a result of frozen RTL. The flow is that of 37a840c.
 
 The partition is not hardened yet. In its place the run used an abstract that
 we wrote from the partition's own placed database (``build/link``, 100.224 x
@@ -52,15 +51,53 @@ order. ``rtl_macro_placer`` found every macro fixed and placed nothing::
 
     [INFO MPL-0017] No unfixed macros.
 
+A global route of the placed top (no tree yet, M2 to M7, adjustment 0.25)
+showed where the first macro spacing was too tight. The overflow lay in the
+park buffer array and in the reader-B block, whose macros block M1 to M4, so
+that data crossing them eastward or westward had only M6::
+
+    M6             5329826       1677343           31.47%             2 /  0 / 5377
+    Total         38527001       9353659           24.28%             7 /  6 / 7159
+    [INFO GRT-9011] Tightest area (217.7, 232.6) (220.0, 234.8) um: 120% of what detailed routing can fill
+
+With 8 um between way rows, the write data from the merge core and the read
+data toward the egress crossed the array over the macros. We opened the gaps
+between way rows from 8 to 16 um and between the reader-B levels from 4 to
+12 um, so that M2 and M4 run through them as well:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - global route
+     - first spacing
+     - wider gaps
+   * - overflow, all layers (tracks)
+     - 7,159
+     - 1,843
+   * - overflow on M6 (tracks)
+     - 5,377
+     - 1,082
+   * - congested gcells in the park array
+     - 3,788
+     - 1,213
+   * - congested gcells at the reader-B block
+     - 2,003
+     - 172
+   * - wire length (um)
+     - 5,893,186
+     - 5,782,767
+
 Placement
 =========
 
 Synthesis gave 113,794 cells, 38,703 of them registers, and missed 800 ps by
 1,528 ps on the path from ``u_merge.c_flow`` to ``u_engine.key_set`` (about 70
-levels). After port buffering and repair the placed top holds 172,160 cells
-besides 37,641 taps, and global placement ended at an overflow of 0.0997. The
-RTL engineers have the synthesis figures, since the locked limits plan 70,000
-cells and sign-off allows 1.5 times that in the synthesized netlist.
+levels). After port buffering and repair the placed top holds 175,201 cells
+besides 37,699 taps with the wider gaps, and global placement ended at an
+overflow of 0.0994. The RTL engineers have the synthesis figures, since the
+locked limits plan 70,000 cells and sign-off allows 1.5 times that in the
+synthesized netlist.
 
 The first placement with the partitions' scan ports timed in func showed the
 chains of the far partitions failing at the south edge, where all 80 scan pins
@@ -82,32 +119,37 @@ Timing at SS with 5% OCV and the specified uncertainty, ideal clocks, from
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - figure
      - all scan pins east, 240 ps
      - chains by plane, 100 ps
-     - change
+     - and wider macro gaps
    * - core_clk setup WNS
      - -1252.1
      - -1267.4
-     - RTL, unchanged
+     - -1286.0
    * - worst link clock setup WNS
      - -87.2 (lka2)
      - 24.0 (lka3)
-     - +111.2
+     - -43.1 (lka3)
    * - resets, link-up flags, register port crossings
      - 109.9
      - 116.8
-     - +6.9
+     - 87.5
    * - hold WNS (ideal clocks)
      - 35.0
      - 35.6
-     -
+     - 35.2
    * - failing core_clk endpoints
      - 7,471
      - 8,268
-     - RTL, unchanged
+     - 7,518
+
+The last column's link miss is again a scan output, ``scan_out[14]`` of
+``u_lka3``, where placement repair left the final 350 ps of wire to the pin
+behind one ``BUFx3`` (1,063 ps of slew at the port). That is a repair that the
+later stages redo, not a route that cannot be met, and it is left for them.
 
 The ``core_clk`` misses are the synthesis misses above. A few nets keep slews
 over the 320 ps limit, up to 412 ps. Among them ``test_mode`` reaches the
@@ -124,7 +166,7 @@ repository that names the stand-in abstract, failed first on a clock group::
 A link clock reaches only its own partition at this level, so the group cut
 nothing and was removed. The partitions' scan ports got delays on their
 chains' clocks, and the shift budgets got their [[timing.port]] entries. On the
-final placement the same check then gave::
+placement with the chains by plane the same check then gave::
 
     PASS  exceptions   3 of 3 items passed, 390 s
     PASS  constrained  19 of 19 items passed, 391 s
@@ -138,15 +180,15 @@ it away.
 Trial trunk
 ===========
 
-The trunk on the final placement reached the 17 taps with 54.2 ps between the
+The trunk on the final placement reached the 17 taps with 58.6 ps between the
 earliest and the latest. Rebuilding with half of each tap's lateness as an
-offset gave 42.2, 30.2, 27.4, 41.9 and 45.7 ps, so the offsets alone did not
-settle below 27 ps. One round of trims in front of the three earliest taps then
-gave::
+offset gave 38.2, 33.7, 32.2, 23.6 and 41.2 ps, so the offsets alone do not
+settle. One round of trims in front of the two earliest taps of the best build
+then gave::
 
-    trunk: kept the build with 27.4 ps from earliest to latest tap
-    trunk: trim round 1, 3 taps, 17.5 ps from earliest to latest tap
-    spread 17.5 ps, from 364.4 to 381.9 ps
+    trunk: kept the build with 23.6 ps from earliest to latest tap
+    trunk: trim round 1, 2 taps, 20.6 ps from earliest to latest tap
+    spread 20.5 ps, from 379.5 to 400.1 ps
 
 .. image:: top_trunk.png
    :width: 700
@@ -179,11 +221,18 @@ gave::
      - 364.4
      - 381.9
      - 17.5
+   * - the same, wider macro gaps (kept)
+     - 379.5
+     - 400.1
+     - 20.5
 
-We kept SLVT ``BUFx16f`` with only the outliers trimmed and planned 373 ps at
-every tap. That is 43 ps over the plan's 330 ps for the trunk, so the
-partition's core tree gets 210 ps (the trunk plan has the sums). The
-partition's own tree trial reads 155 to 196 ps for ``core_clk``, inside it.
+We kept SLVT ``BUFx16f`` with only the outliers trimmed and planned 390 ps at
+every tap, the middle of the last trial. That is 60 ps over the plan's 330 ps
+for the trunk, so the partition's core tree gets 195 ps (the trunk plan has the
+sums). The partition's own tree trial reads 155 to 196 ps for ``core_clk``, at
+the edge of it. The 17 ps between the last two builds come from the balancing
+rounds, which settle on a different best build when the taps move, so the
+plan is restated from each trial until the outline is frozen.
 
 Runs
 ====
@@ -216,6 +265,14 @@ Runs
      - not routed
      - 132,565
      - 172,160
+   * - top placed, wider macro gaps
+     - -1286.0
+     - -2118.1
+     - 35.2
+     - 0.0994 (route 1,843 tracks)
+     - not routed
+     - 132,654
+     - 175,201
 
 Area is the placer's design area with the macros and partitions, at 32% of the
 core. Hold is with ideal clocks.
@@ -223,11 +280,12 @@ core. Hold is with ideal clocks.
 Not run or not checked
 ======================
 
-- No clock tree below the taps, no global or detailed routing, no extraction:
-  the trunk figures are placement estimates with M6 and M7 values under the
-  double-width rule. The gates' own delay into the partitions is an allowance
-  of 25 ps, since the stand-in partition has no tree and so shows its whole
-  clock net as the load of its ``core_clk`` pin.
+- No clock tree below the taps, no detailed routing, no extraction: the trunk
+  figures are placement estimates with M6 and M7 values under the double-width
+  rule, and the global routes above serve only as congestion figures. The
+  gates' own delay into the partitions is an allowance of 25 ps, since the
+  stand-in partition has no tree and so shows its whole clock net as the load
+  of its ``core_clk`` pin.
 - The configuration in the repository does not name the partition among the
   macros yet, so ``signoff run --early`` on the top fails there until the
   partition's abstract exists.
