@@ -62,3 +62,15 @@ floorplan-top: $(TOP_DIR)/floorplan.def
 place-top: $(TOP_DIR)/placed.def
 trunk-top: $(TOP_DIR)/trunk.rpt
 pictures-top: $(TOP_DIR)/floorplan.png $(TOP_DIR)/placed.png $(TOP_DIR)/trunk.png
+
+# floorplan targets on the placed top; the bad case must fail first
+TOP_CHECK = $(PYTHON) scripts/check_top_floorplan.py --config $(TOP_CONFIG) \
+	--lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP_DIR)/placed.def
+	! $(TOP_CHECK) --lef tests/cases/check_top_floorplan_sizes.lef --def tests/cases/check_top_floorplan_bad.def \
+		> $(TOP_DIR)/check_floorplan_bad.txt
+	grep -q "u_lka0 is rotated" $(TOP_DIR)/check_floorplan_bad.txt
+	grep -q "rows start in the PCS notch" $(TOP_DIR)/check_floorplan_bad.txt
+	$(TOP_CHECK) --lef $(HMU_LINK_LEF) --def $<
