@@ -5,16 +5,16 @@ TOP_HOOKS = $(addprefix flow/hmu_top/,outline.tcl macros.tcl pins.tcl pdn.tcl)
 TOP_DIR = $(BUILD)/top
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/hmu_top/base
 
-# The partition's abstract from its own flow.
-HMU_LINK_LEF ?= $(abspath $(LINK_DIR)/hmu_link.lef)
-HMU_LINK_LIB ?= $(abspath $(LINK_DIR)/hmu_link_ss.lib)
+# The partition's abstract from its own flow, which make builds first.
+HMU_LINK_LEF ?= $(LINK_DIR)/hmu_link.lef
+HMU_LINK_LIB ?= $(LINK_DIR)/hmu_link_ss.lib
 
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_DIR)/orfs) \
-	DONT_USE_CELLS="$(DONT_USE)" HMU_LINK_LEF=$(HMU_LINK_LEF) HMU_LINK_LIB=$(HMU_LINK_LIB)
+	DONT_USE_CELLS="$(DONT_USE)" HMU_LINK_LEF=$(abspath $(HMU_LINK_LEF)) HMU_LINK_LIB=$(abspath $(HMU_LINK_LIB))
 TOP_LEFS = $(ASAP7_LEFS) $(TOP_MACRO_LEFS) $(HMU_LINK_LEF)
 TOP_LIBS = $(ASAP7_SS_LIBS) $(TOP_MACRO_LIBS) $(HMU_LINK_LIB)
 
-$(TOP_DIR)/floorplan.digest: FORCE
+$(TOP_DIR)/floorplan.digest: $(TOP_NETLIST) $(HMU_LINK_LEF) $(HMU_LINK_LIB) FORCE
 	$(call digest,$(TOP_NETLIST) $(TOP_CONFIG) $(TOP_HOOKS) $(HMU_LINK_LEF) constraints/hmu_top.func.sdc,$(DONT_USE))
 
 $(TOP_DIR)/floorplan.def: $(TOP_DIR)/floorplan.digest
