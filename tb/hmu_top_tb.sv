@@ -49,11 +49,7 @@ module hmu_top_tb;
   logic          lk_clk [LINKS];
   logic          core_rst_n = 1'b0;
   logic          cfg_rst_n = 1'b0;
-  logic          lk_rst_n [LINKS];
   logic          lk_up [LINKS];
-  logic          lk_valid [LINKS];
-  logic          lk_sop [LINKS];
-  logic [255:0]  lk_data [LINKS];
   logic          eg_valid;
   logic          eg_ready = 1'b0;
   logic [1023:0] eg_data;
@@ -67,7 +63,6 @@ module hmu_top_tb;
 
   always #0.4 core_clk = ~core_clk;
   always #2.0 cfg_clk = ~cfg_clk;
-  always #2.5 scan_clk = ~scan_clk;
 
   // Half periods of 427, 426, 427, 426 and 427 ps average 853.2 ps a cycle,
   // the fast end of the link tolerance.
@@ -86,53 +81,53 @@ module hmu_top_tb;
 
   hmu_top dut (
     .lka0_clk   (lk_clk[0]),
-    .lka0_rst_n (lk_rst_n[0]),
+    .lka0_rst_n (g_link[0].rst_n_q),
     .lka0_up    (lk_up[0]),
-    .lka0_valid (lk_valid[0]),
-    .lka0_sop   (lk_sop[0]),
-    .lka0_data  (lk_data[0]),
+    .lka0_valid (g_link[0].valid_q),
+    .lka0_sop   (g_link[0].sop_q),
+    .lka0_data  (g_link[0].data_q),
     .lka1_clk   (lk_clk[1]),
-    .lka1_rst_n (lk_rst_n[1]),
+    .lka1_rst_n (g_link[1].rst_n_q),
     .lka1_up    (lk_up[1]),
-    .lka1_valid (lk_valid[1]),
-    .lka1_sop   (lk_sop[1]),
-    .lka1_data  (lk_data[1]),
+    .lka1_valid (g_link[1].valid_q),
+    .lka1_sop   (g_link[1].sop_q),
+    .lka1_data  (g_link[1].data_q),
     .lka2_clk   (lk_clk[2]),
-    .lka2_rst_n (lk_rst_n[2]),
+    .lka2_rst_n (g_link[2].rst_n_q),
     .lka2_up    (lk_up[2]),
-    .lka2_valid (lk_valid[2]),
-    .lka2_sop   (lk_sop[2]),
-    .lka2_data  (lk_data[2]),
+    .lka2_valid (g_link[2].valid_q),
+    .lka2_sop   (g_link[2].sop_q),
+    .lka2_data  (g_link[2].data_q),
     .lka3_clk   (lk_clk[3]),
-    .lka3_rst_n (lk_rst_n[3]),
+    .lka3_rst_n (g_link[3].rst_n_q),
     .lka3_up    (lk_up[3]),
-    .lka3_valid (lk_valid[3]),
-    .lka3_sop   (lk_sop[3]),
-    .lka3_data  (lk_data[3]),
+    .lka3_valid (g_link[3].valid_q),
+    .lka3_sop   (g_link[3].sop_q),
+    .lka3_data  (g_link[3].data_q),
     .lkb0_clk   (lk_clk[4]),
-    .lkb0_rst_n (lk_rst_n[4]),
+    .lkb0_rst_n (g_link[4].rst_n_q),
     .lkb0_up    (lk_up[4]),
-    .lkb0_valid (lk_valid[4]),
-    .lkb0_sop   (lk_sop[4]),
-    .lkb0_data  (lk_data[4]),
+    .lkb0_valid (g_link[4].valid_q),
+    .lkb0_sop   (g_link[4].sop_q),
+    .lkb0_data  (g_link[4].data_q),
     .lkb1_clk   (lk_clk[5]),
-    .lkb1_rst_n (lk_rst_n[5]),
+    .lkb1_rst_n (g_link[5].rst_n_q),
     .lkb1_up    (lk_up[5]),
-    .lkb1_valid (lk_valid[5]),
-    .lkb1_sop   (lk_sop[5]),
-    .lkb1_data  (lk_data[5]),
+    .lkb1_valid (g_link[5].valid_q),
+    .lkb1_sop   (g_link[5].sop_q),
+    .lkb1_data  (g_link[5].data_q),
     .lkb2_clk   (lk_clk[6]),
-    .lkb2_rst_n (lk_rst_n[6]),
+    .lkb2_rst_n (g_link[6].rst_n_q),
     .lkb2_up    (lk_up[6]),
-    .lkb2_valid (lk_valid[6]),
-    .lkb2_sop   (lk_sop[6]),
-    .lkb2_data  (lk_data[6]),
+    .lkb2_valid (g_link[6].valid_q),
+    .lkb2_sop   (g_link[6].sop_q),
+    .lkb2_data  (g_link[6].data_q),
     .lkb3_clk   (lk_clk[7]),
-    .lkb3_rst_n (lk_rst_n[7]),
+    .lkb3_rst_n (g_link[7].rst_n_q),
     .lkb3_up    (lk_up[7]),
-    .lkb3_valid (lk_valid[7]),
-    .lkb3_sop   (lk_sop[7]),
-    .lkb3_data  (lk_data[7]),
+    .lkb3_valid (g_link[7].valid_q),
+    .lkb3_sop   (g_link[7].sop_q),
+    .lkb3_data  (g_link[7].data_q),
     .eg_valid   (eg_valid),
     .eg_ready   (eg_ready),
     .eg_data    (eg_data),
@@ -226,14 +221,18 @@ module hmu_top_tb;
     logic [31:0]      hold_floor;
     logic [31:0]      hold_ceiling;
     logic             timed;
+    logic [31:0]      hold_max;
     logic [31:0]      epoch;
     logic [31:0]      released_epoch;
     logic [31:0]      release_cycle;
   } record_t;
 
+  // A second item of the same flow and sequence in one epoch (an early copy
+  // on one plane) gives its copies to the record of the first.
   item_t   items [$];
   cell_t   item_data [$];
   record_t records [$];
+  int      owner [$];
   int      index_of [logic [25:0]];
 
   // traffic profile
@@ -288,12 +287,19 @@ module hmu_top_tb;
     r.hold_floor = hold_floor;
     r.hold_ceiling = hold_ceiling;
     r.timed = expiry_timing;
+    r.hold_max = hold_max_value;
     r.epoch = epoch;
     r.released_epoch = 32'hFFFF_FFFF;
     items.push_back(item);
     item_data.push_back(data);
     records.push_back(r);
-    if (item.is_cell && !item.stray) index_of[{item.flow, item.seq}] = items.size() - 1;
+    owner.push_back(items.size() - 1);
+    if (item.is_cell && !item.stray) begin
+      if (index_of.exists({item.flow, item.seq}) && records[index_of[{item.flow, item.seq}]].epoch == epoch)
+        owner[items.size() - 1] = index_of[{item.flow, item.seq}];
+      else
+        index_of[{item.flow, item.seq}] = items.size() - 1;
+    end
   endfunction
 
   function automatic int pick_flow();
@@ -346,9 +352,14 @@ module hmu_top_tb;
     item.seq = 16'(next_seq[f]);
     next_seq[f] = (next_seq[f] + 1) & 'hFFFF;
     item.exempt = now_ps() < exempt_until[f];
-    if (flow_jump[f] && flow_jump_ps[f] == NEVER) flow_jump_ps[f] = now_ps();
-    else if (!flow_jump[f]) count_stale(f);
-    if (!flow_jump[f]) flow_last_ps[f] = now_ps();
+    if (flow_jump[f] && flow_jump_ps[f] == NEVER) begin
+      flow_jump_ps[f] = now_ps();
+      flow_jumped_ps[f] = now_ps();
+    end
+    if (!flow_jump[f]) begin
+      flow_prev_ps[f] = flow_last_ps[f];
+      flow_last_ps[f] = now_ps();
+    end
     flow_last_item[f] = items.size();
     for (int q = 0; q < 2; q++) begin
       if (lose_pending[q][f] > 0) begin
@@ -370,23 +381,6 @@ module hmu_top_tb;
     if (gap_per_mille > 0 && rng.chance(gap_per_mille)) item.gaps = 6'(rng.range(1, 63));
     data = make_cell(16'(f), item.seq, salt);
     add_item(item, data);
-  endfunction
-
-  // A flow quiet for longer than HOLD_MAX after its last duplicate was
-  // rejected relearns at its next header
-  function automatic void count_stale(int f);
-    int      quiet;
-    record_t r;
-    if (flow_last_item[f] < 0 || flow_last_item[f] >= items.size()) return;
-    r = records[flow_last_item[f]];
-    if (r.epoch != epoch || r.released_epoch != epoch || !enabled_certain(f, now_ps())) return;
-    quiet = ps_to_cycles(now_ps() - flow_last_ps[f]);
-    if (quiet > hold_max_value + plane_lag + 100 && r.copy[0] == C_CERTAIN && r.copy[1] == C_CERTAIN) begin
-      relearn_lo++;
-      relearn_hi++;
-    end else if (quiet > hold_max_value - 100) begin
-      relearn_hi++;
-    end
   endfunction
 
   function automatic int pull_item(int p);
@@ -438,6 +432,8 @@ module hmu_top_tb;
   bit     flow_jump [FLOWS];
   longint flow_jump_ps [FLOWS];
   longint flow_last_ps [FLOWS];
+  longint flow_prev_ps [FLOWS];
+  longint flow_jumped_ps [FLOWS];
   longint flow_stop_ps [FLOWS];
   int     flow_last_item [FLOWS];
   int     relearn_lo = 0;
@@ -532,16 +528,23 @@ module hmu_top_tb;
 
   completion_t recent [$];
 
+  // The link ports are driven from one block per link
   for (genvar k = 0; k < LINKS; k++) begin : g_link
-    initial begin
-      lk_rst_n[k] = 1'b0;
-      lk_up[k] = 1'b1;
-      lk_valid[k] = 1'b0;
-      lk_sop[k] = 1'b0;
-      lk_data[k] = '0;
-    end
+    logic         rst_n_q = 1'b0;
+    logic         valid_q = 1'b0;
+    logic         sop_q = 1'b0;
+    logic [255:0] data_q = '0;
+    logic         valid_next;
+    logic         sop_next;
+    logic [255:0] data_next;
 
-    always @(posedge lk_clk[k]) link_step(k);
+    always @(posedge lk_clk[k]) begin
+      link_step(k, valid_next, sop_next, data_next);
+      rst_n_q <= !rst_active[k];
+      valid_q <= valid_next;
+      sop_q <= sop_next;
+      data_q <= data_next;
+    end
   end
 
   // Events near a core reset may land before or after the counters clear
@@ -586,6 +589,7 @@ module hmu_top_tb;
     int          p = k / 4;
     int          f;
     bit          sent_certain;
+    i = owner[i];
     r = records[i];
     f = items[i].flow;
     sent_certain = certain && first_ps >= core_discard_until;
@@ -829,12 +833,12 @@ module hmu_top_tb;
     ld_wait[k] = 0;
   endfunction
 
-  function automatic void link_step(int k);
+  function automatic void link_step(input int k, output logic valid, output logic sop, output logic [255:0] word);
     int           e;
-    bit           valid = 0;
-    bit           sop = 0;
-    logic [255:0] word = '0;
     int           item = -1;
+    valid = 0;
+    sop = 0;
+    word = '0;
     lk_edge[k]++;
     e = lk_edge[k] + 1;
 
@@ -845,14 +849,12 @@ module hmu_top_tb;
     end
     if (rst_left[k] > 0) begin
       if (!rst_active[k]) begin
-        lk_rst_n[k] <= 1'b0;
         rst_active[k] = 1'b1;
         rst_fall_edge[k] = e;
         doubt_recent(k, now_ps() - 16 * 854, 0);
       end
       rst_left[k]--;
     end else if (rst_active[k]) begin
-      lk_rst_n[k] <= 1'b1;
       rst_active[k] = 1'b0;
       rst_rise_edge[k] = e;
     end
@@ -895,9 +897,6 @@ module hmu_top_tb;
     end
 
     frame_word(k, e, valid, valid && sop, word, items.size() > 0 && item >= 0 && items[item].is_cell ? item : -1);
-    lk_valid[k] <= valid;
-    lk_sop[k] <= sop;
-    lk_data[k] <= word;
   endfunction
 
   function automatic bit links_idle();
@@ -1473,12 +1472,63 @@ module hmu_top_tb;
     return t;
   endfunction
 
+  // Stale relearn. Take a flow's cells in the order of their first copies.
+  // When the next first copy comes more than HOLD_MAX after a duplicate that
+  // followed the previous one, the flow may relearn there, and the cells
+  // before it whose first copy comes later may be dropped. With two such
+  // duplicates one of them is surely not the marker, and the relearn is
+  // certain.
+  function automatic void find_stale(ref bit skip [int]);
+    int      cells [FLOWS][$];
+    int      order [$];
+    longint  dups [$];
+    record_t r;
+    record_t next;
+    longint  r1;
+    longint  r2;
+    int      prev;
+    int      hold;
+    int      d;
+    for (int i = 0; i < items.size(); i++) begin
+      if (!items[i].is_cell || items[i].stray || owner[i] != i || records[i].epoch != epoch || records[i].first_ps == NEVER) continue;
+      cells[items[i].flow].push_back(i);
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      if (cells[f].size() < 2) continue;
+      order = cells[f];
+      dups.delete();
+      foreach (order[m]) begin
+        r = records[order[m]];
+        if (r.copy[0] != C_NONE && r.copy[1] != C_NONE)
+          dups.push_back(r.copy_ps[0] > r.copy_ps[1] ? r.copy_ps[0] : r.copy_ps[1]);
+      end
+      order.sort() with (records[item].first_ps);
+      dups.sort();
+      d = 0;
+      for (int n = 1; n < order.size(); n++) begin
+        prev = order[n - 1];
+        next = records[order[n]];
+        while (d < dups.size() && dups[d] <= records[prev].first_ps) d++;
+        if (flow_jumped_ps[f] != 0 && records[prev].first_ps < flow_jumped_ps[f] && next.first_ps >= flow_jumped_ps[f]) continue;
+        r1 = (d < dups.size() && dups[d] < next.first_ps) ? dups[d] : NEVER;
+        r2 = (d + 1 < dups.size() && dups[d + 1] < next.first_ps) ? dups[d + 1] : NEVER;
+        hold = int'(next.hold_max);
+        if (r1 == NEVER || longint'(next.first_ps) - r1 <= longint'(hold - 24) * CORE_PS) continue;
+        relearn_hi++;
+        if (r2 != NEVER && longint'(next.first_ps) - r2 > longint'(hold + 24) * CORE_PS) relearn_lo++;
+        for (int m = 0; m < cells[f].size(); m++)
+          if (cells[f][m] < order[n] && records[cells[f][m]].first_ps > next.first_ps) skip[cells[f][m]] = 1;
+      end
+    end
+  endfunction
+
   // Every cell with a good copy that reached the merge logic in time must
   // have left. A copy is in time when it came no later than the hold time
   // after the first copy of a later cell of its flow.
   function automatic void check_delivery();
     longint  later [FLOWS];
     int      learned [FLOWS];
+    bit      stale_skip [int];
     record_t r;
     item_t   item;
     longint  lateness;
@@ -1493,9 +1543,10 @@ module hmu_top_tb;
     for (int i = 0; i < items.size(); i++)
       if (items[i].is_cell && !items[i].stray && records[i].epoch == epoch && records[i].released_epoch == epoch && learned[items[i].flow] < 0)
         learned[items[i].flow] = i;
+    find_stale(stale_skip);
     for (int i = items.size() - 1; i >= 0; i--) begin
       item = items[i];
-      if (!item.is_cell || item.stray) continue;
+      if (!item.is_cell || item.stray || owner[i] != i) continue;
       r = records[i];
       if (r.epoch != epoch) break;
       r.later_ps = later[item.flow];
@@ -1505,6 +1556,8 @@ module hmu_top_tb;
         lateness = certain_ps(r) - later[item.flow];
         if (lateness > longint'(int'(r.hold_floor) - 16) * CORE_PS) must = 0;
       end
+
+      if (stale_skip.exists(i)) must = 0;
 
       // cells ahead of the one the flow learned first may be dropped, if they came no earlier
       if (must && learned[item.flow] >= 0 && i < learned[item.flow]) begin
@@ -1547,7 +1600,7 @@ module hmu_top_tb;
     for (int i = 0; i < items.size(); i++) begin
       item = items[i];
       r = records[i];
-      if (!item.is_cell || item.stray || r.epoch != epoch) continue;
+      if (!item.is_cell || item.stray || r.epoch != epoch || owner[i] != i) continue;
       f = item.flow;
       if (r.released_epoch == epoch) begin
         if (seen[f] && run_len[f] > 0) begin
@@ -1650,6 +1703,7 @@ module hmu_top_tb;
     rng = new(name_hash(test_name) ^ (64'(seed) << 17));
     salt = rng.next();
     for (int k = 0; k < LINKS; k++) begin
+      lk_up[k] = 1'b1;
       ld_item[k] = -1;
       ld_idle[k] = 0;
       ld_wait[k] = 0;
@@ -1688,6 +1742,7 @@ module hmu_top_tb;
       next_seq[f] = rng.range(0, 65535);
       flow_en[f] = 1'b0;
       flow_last_item[f] = -1;
+      flow_jumped_ps[f] = 0;
     end
     power_up();
   endtask
@@ -1743,6 +1798,34 @@ module hmu_top_tb;
       inject_data.push_back(make_cell(16'(f), item.seq, salt));
     end
   endfunction
+
+  function automatic void inject_cell(int f, int seq, int kind_a, int kind_b);
+    item_t item;
+    item = '0;
+    item.is_cell = 1'b1;
+    item.flow = 10'(f);
+    item.seq = 16'(seq & 'hFFFF);
+    item.kind[0] = 4'(kind_a);
+    item.kind[1] = 4'(kind_b);
+    inject.push_back(item);
+    inject_data.push_back(make_cell(16'(f), item.seq, salt));
+  endfunction
+
+  function automatic void remove_flow(int f);
+    foreach (traffic_flows[n]) begin
+      if (traffic_flows[n] == f) begin
+        traffic_flows.delete(n);
+        return;
+      end
+    end
+  endfunction
+
+  // Pause one plane so that the other leads by the given number of cycles more
+  task automatic shift_planes(input int lagging, input int cycles);
+    plane_run[lagging] = 0;
+    wait_cycles(cycles);
+    plane_run[lagging] = 1;
+  endtask
 
   task automatic check_full_zero();
     logic [31:0] data;
@@ -1804,12 +1887,18 @@ module hmu_top_tb;
     flows = '{5, 100, 600};
     enable_flows(flows);
     main_flow = 5;
-    main_per_mille = 970;
+    main_per_mille = 880;
     traffic_flows = '{100, 600};
     start_traffic(0, 750);
     wait_cycles(150);
     lose_pending[0][5] = 1;
-    wait_cycles(1000);
+
+    // From here the leading plane loses every cell of flow 600. For 750
+    // cycles only rejected duplicates arrive, and the stale clock must not
+    // fire before the trailing plane's first copy comes with d = 0.
+    wait_cycles(100);
+    lose_stretch_until[0][600] = NEVER;
+    wait_cycles(900);
     report_peak = 1;
   endtask
 
@@ -1826,11 +1915,48 @@ module hmu_top_tb;
     loss_per_mille = 60;
     loss_alternate = 1;
     start_traffic(0, 4);
-    wait_cycles(1200);
-    plane_run[0] = 0;
-    wait_cycles(8);
-    plane_run[0] = 1;
-    wait_cycles(1200);
+    wait_cycles(1000);
+    shift_planes(0, 8);
+    wait_cycles(1000);
+
+    // Races with a short hold. B leads by about the hold time and both
+    // planes lose a cell of flow 7, so B's next copy parks and A's arrives
+    // as the gap expires; then A leads and loses a cell whose B copy meets
+    // the expiry search. Only flow 7 runs, at full load, because a flow
+    // quiet for longer than so short a hold would relearn on a duplicate.
+    loss_per_mille = 0;
+    main_flow = 7;
+    main_per_mille = 1000;
+    expiry_timing = 0;
+    set_hold(40, 32);
+    shift_planes(0, 32);
+    for (int d = 36; d <= 52; d += 2) begin
+      set_lag(d);
+      lose_pending[0][7] = 1;
+      lose_pending[1][7] = 1;
+      wait_cycles(100);
+      shift_planes(0, 2);
+    end
+    shift_planes(1, 54 + 36);
+    for (int d = 36; d <= 52; d += 2) begin
+      set_lag(d);
+      lose_pending[0][7] = 1;
+      wait_cycles(100);
+      shift_planes(1, 2);
+    end
+
+    // A very short hold with parks on many flows, so that the engine meets
+    // copies whose park is still being written
+    set_hold(16, 32);
+    shift_planes(0, 54);
+    set_lag(2);
+    main_per_mille = 300;
+    loss_per_mille = 120;
+    repeat (8) begin
+      lose_pending[0][7] = 1;
+      lose_pending[1][7] = 1;
+      wait_cycles(60);
+    end
     delay_min = 1;
   endtask
 
@@ -2358,10 +2484,12 @@ module hmu_top_tb;
   // returning over every flow at once
   task automatic run_drain_priority();
     int flows [$];
+    int first;
     watchdog_cycles = 16000;
     setup();
     flow_range(flows, 0, 64);
     enable_flows(flows);
+    set_hold(822, 96);
     traffic_flows = flows;
     main_flow = 9;
     main_per_mille = 400;
@@ -2369,7 +2497,22 @@ module hmu_top_tb;
     start_traffic(0, 400);
     wait_cycles(900);
     lose_pending[0][9] = 1;
-    wait_cycles(700);
+
+    // While flow 9 drains, flow 50 gets a cut-through whose next cells must
+    // wait for the engine: B's early copy of e + 1 parks, then A's e cuts
+    // through and A's e + 1 to e + 3 follow.
+    remove_flow(50);
+    wait_cycles(80);
+    first = next_seq[50];
+    inject_cell(50, first + 1, K_LOST, K_GOOD);
+    wait_cycles(420);
+    inject_cell(50, first, K_GOOD, K_LOST);
+    inject_cell(50, first + 1, K_GOOD, K_LOST);
+    inject_cell(50, first + 2, K_GOOD, K_GOOD);
+    inject_cell(50, first + 3, K_GOOD, K_GOOD);
+    next_seq[50] = (first + 4) & 'hFFFF;
+    traffic_flows.push_back(50);
+    wait_cycles(200);
     foreach (flows[n]) lose_stretch_until[0][flows[n]] = now_ps() + 300 * CORE_PS;
     wait_cycles(1300);
     delay_min = 1;
