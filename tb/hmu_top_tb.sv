@@ -157,8 +157,7 @@ module hmu_top_tb;
   int     errors = 0;
   int     cycle = 0;
   int     watchdog_cycles = 40000;
-  bit     debug = 0;
-  int     debug_flow = -1;
+  int     trace_flow = -1;
   Random  rng;
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -668,8 +667,6 @@ module hmu_top_tb;
       return;
     end
     accept = accept_for(k, fr_first_ps[k], done_ps);
-    if (debug && accept != 1) $display("DEBUG link %0d cell item %0d first %0d done %0d accept %0d (req %0d ack %0d)", k, fr_item[k],
-      ps_to_cycles(fr_first_ps[k]), ps_to_cycles(done_ps), accept, ps_to_cycles(acc_req_ps[k]), ps_to_cycles(acc_ack_ps[k]));
     if (accept != 1) begin
       count_class(k, P_CNT_REFUSED, certain && accept == 0);
       if (accept == 0) return;
@@ -684,8 +681,8 @@ module hmu_top_tb;
     end else begin
       count_class(k, P_CNT_GOOD, certain);
     end
-    if (fr_item[k] >= 0 && items[fr_item[k]].flow == debug_flow)
-      $display("DEBUG cycle %0d link %0d completes flow %0d seq %0d item %0d, certain %0d, data %s", cycle, k, items[fr_item[k]].flow,
+    if (fr_item[k] >= 0 && items[fr_item[k]].flow == trace_flow)
+      $display("TRACE cycle %0d link %0d completes flow %0d seq %0d item %0d, certain %0d, data %s", cycle, k, items[fr_item[k]].flow,
                items[fr_item[k]].seq, fr_item[k], certain, d == item_data[fr_item[k]] ? "as sent" : "different");
     if (fr_item[k] >= 0 && d == item_data[fr_item[k]]) record_copy(k, fr_item[k], certain, fr_first_ps[k], done_ps, e);
   endfunction
@@ -991,8 +988,6 @@ module hmu_top_tb;
     if (!r.sent_any) fail($sformatf("flow %0d sequence %0d (item %0d) left before any good copy of it was received", f, seq, i));
     if (r.released_epoch == epoch) fail($sformatf("flow %0d sequence %0d left twice", f, seq));
     if (r.dis_certain && !flow_en[f] && flow_ack_ps[f] != NEVER) fail($sformatf("flow %0d sequence %0d left although its flow was disabled for every copy", f, seq));
-    if (r.dis_certain && debug) $display("DEBUG flow %0d seq %0d copies %0d %0d at %0d %0d, enable req %0d ack %0d", f, seq, r.copy[0], r.copy[1],
-      ps_to_cycles(r.copy_ps[0]), ps_to_cycles(r.copy_ps[1]), ps_to_cycles(flow_req_ps[f]), ps_to_cycles(flow_ack_ps[f]));
     if (fl_has_last[f]) begin
       d = (int'(seq) - fl_last[f]) & 'hFFFF;
       if (d != 0 && d >= 1024 && flow_jump[f]) begin
@@ -1012,7 +1007,7 @@ module hmu_top_tb;
         fail($sformatf("flow %0d sequence %0d left after sequence %0d", f, seq, fl_last[f]));
       end
     end
-    if (f == debug_flow) $display("DEBUG cycle %0d flow %0d seq %0d left (item %0d)", cycle, f, seq, i);
+    if (f == trace_flow) $display("TRACE cycle %0d flow %0d seq %0d left (item %0d)", cycle, f, seq, i);
     fl_has_last[f] = 1'b1;
     fl_last[f] = int'(seq);
     r.released_epoch = epoch;
@@ -1609,8 +1604,6 @@ module hmu_top_tb;
             expired_hi++;
             gap = records[run_last[f]];
             open_cycle = ps_to_cycles(gap.later_ps);
-            if (debug) $display("DEBUG expired gap of flow %0d before sequence %0d: opened at %0d, released at %0d, hold %0d to %0d, timed %0d",
-                                f, item.seq, open_cycle, r.release_cycle, gap.hold_floor, gap.hold_ceiling, gap.timed);
             if (gap.timed && r.release_cycle < open_cycle + int'(gap.hold_floor))
               fail($sformatf("flow %0d sequence %0d left at cycle %0d, before the hold time (at least %0d) of the gap opened at cycle %0d",
                              f, item.seq, r.release_cycle, gap.hold_floor, open_cycle));
@@ -2547,8 +2540,7 @@ module hmu_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    debug = $test$plusargs("debug");
-    void'($value$plusargs("debug_flow=%d", debug_flow));
+    void'($value$plusargs("trace_flow=%d", trace_flow));
     $display("run %s seed %0d", test_name, seed);
     case (test_name)
       "workload":         run_workload();

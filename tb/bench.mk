@@ -1,0 +1,64 @@
+# Testbench targets, included by the top Makefile
+
+TB_BUILD        := $(BUILD)/tb
+VERILATOR       ?= verilator
+TB_JOBS         ?= 4
+KIT_CELL_MODELS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+                     asap7sc7p5t_AO_RVT_TT_201020.v \
+                     asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                     asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+# Files and runs come from the design description, so that the bench runs
+# here exactly as in sign-off.
+TOP_DESIGN  := designs/hmu_top.json
+TOP_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['files']))")
+TOP_BENCH   := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['bench']['files']))")
+TOP_RUNS    := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(TOP_DESIGN)'))['bench']['plusargs']))")
+MACRO_RTL   := $(wildcard rtl/models/*.sv)
+CORE_RTL    := $(filter-out rtl/link/% %/hmu_top.sv,$(TOP_RTL))
+CORE_BENCH  := tb/hmu_tb_pkg.sv tb/hmu_core_tb.sv
+
+TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(TB_JOBS) \
+                      --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+                      $(addprefix -v ,$(KIT_CELL_MODELS))
+
+.PHONY: bench core-bench
+
+$(TB_BUILD)/top/Vhmu_top_tb: $(TOP_RTL) $(MACRO_RTL) $(TOP_BENCH) $(TOP_DESIGN)
+	@mkdir -p $(TB_BUILD)
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) --top-module hmu_top_tb -Mdir $(TB_BUILD)/top \
+	  $(TOP_RTL) $(MACRO_RTL) $(TOP_BENCH) > $(TB_BUILD)/top_build.log 2>&1 \
+	  || (grep -m 20 Error $(TB_BUILD)/top_build.log; exit 1)
+
+$(TB_BUILD)/core/Vhmu_core_tb: $(CORE_RTL) $(MACRO_RTL) $(CORE_BENCH)
+	@mkdir -p $(TB_BUILD)
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) --top-module hmu_core_tb -Mdir $(TB_BUILD)/core \
+	  $(CORE_RTL) $(MACRO_RTL) $(CORE_BENCH) > $(TB_BUILD)/core_build.log 2>&1 \
+	  || (grep -m 20 Error $(TB_BUILD)/core_build.log; exit 1)
+
+# A run passes when its last line, the simulator's own report aside, is BENCH PASS
+bench: $(TB_BUILD)/top/Vhmu_top_tb
+	@failed=0; \
+	for run in $(TOP_RUNS); do \
+	  name=$$(echo $$run | tr -d '+' | tr ',=' '__'); \
+	  start=$$(date +%s.%N); \
+	  $< $$(echo $$run | tr ',' ' ') > $(TB_BUILD)/$$name.log 2>&1; \
+	  took=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	  if [ "$$(grep -v '^- ' $(TB_BUILD)/$$name.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    printf 'PASS  %-22s %6.1f s\n' $$run $$took; \
+	  else \
+	    printf 'FAIL  %-22s %6.1f s  %s\n' $$run $$took "$$(grep -m 1 ERROR $(TB_BUILD)/$$name.log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+core-bench: $(TB_BUILD)/core/Vhmu_core_tb
+	@$< > $(TB_BUILD)/core.log 2>&1; \
+	grep 'cut-through latency' $(TB_BUILD)/core.log | sort | uniq -c; \
+	if [ "$$(grep -v '^- ' $(TB_BUILD)/core.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS  hmu_core unit bench"; \
+	else \
+	  echo "FAIL  hmu_core unit bench: $$(grep -m 1 ERROR $(TB_BUILD)/core.log)"; \
+	  exit 1; \
+	fi
