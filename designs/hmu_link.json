@@ -65,6 +65,9 @@
     "instance": "dut.u_lka0",
     "plusargs": [
       "+test=workload"
+    ],
+    "data": [
+      "tests/cases/cells_golden.txt"
     ]
   },
   "spec": "doc/spec.rst",

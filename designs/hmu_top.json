@@ -160,6 +160,9 @@
       "+test=reset_min",
       "+test=plane_order",
       "+test=drain_priority"
+    ],
+    "data": [
+      "tests/cases/cells_golden.txt"
     ]
   },
   "spec": "doc/spec.rst",
