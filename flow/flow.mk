@@ -1,20 +1,23 @@
-# Physical flow: synthesis of both levels, floorplan, placement and clock tree of
-# hmu_link.
+# Physical flow: synthesis of both levels, and hmu_link from the floorplan to
+# GDS and its views for the top.
 # Each stage reruns only when the content of its inputs changes.
 
 PYTHON ?= python3
 BUILD ?= build
 
-# ASAP7 views, slow corner
+# ASAP7 views by corner
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 ASAP7_VTS = RVT LVT SLVT
-ASAP7_SS_LIBS = $(foreach vt,$(ASAP7_VTS), \
-	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+asap7_libs = $(foreach vt,$(ASAP7_VTS), \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+ASAP7_SS_LIBS = $(call asap7_libs,SS)
+ASAP7_FF_LIBS = $(call asap7_libs,FF)
+ASAP7_TT_LIBS = $(call asap7_libs,TT)
 ASAP7_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -82,58 +85,141 @@ synth-top: $(TOP_NETLIST)
 # hmu_link layout
 
 LINK_CONFIG = flow/hmu_link/config.mk
-LINK_HOOKS = $(wildcard flow/hmu_link/*.tcl)
+LINK_SDC = constraints/hmu_link.func.sdc
 LINK_DIR = $(BUILD)/link
 LINK_RESULTS = $(LINK_DIR)/orfs/results/asap7/hmu_link/base
+LINK_REPORTS = $(LINK_DIR)/orfs/reports/asap7/hmu_link/base
+LINK_LOGS = $(LINK_DIR)/orfs/logs/asap7/hmu_link/base
 LINK_ORFS = $(ORFS) DESIGN_CONFIG=$(abspath $(LINK_CONFIG)) WORK_HOME=$(abspath $(LINK_DIR)/orfs) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(PNR) $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1
 
+# Timing of a saved stage at one corner (SS or FF), with placement estimates or
+# with the parasitics given as the last argument.
+link_timing = ODB_FILE=$(1) SDC_FILE=$(LINK_SDC) FLOW_HOME=$(FLOW_HOME) CLOCK_TREE_BUILT=1 \
+	SPEF_FILE=$(4) LIB_FILES="$(ASAP7_$(3)_LIBS) $(LINK_MACRO_LIBS)" \
+	$(PNR) flow/common/report_timing.tcl > $(2) 2>&1 && grep '^summary' $(2)
+
+# floorplan
+LINK_FLOORPLAN_HOOKS = $(addprefix flow/hmu_link/,pins.tcl macros.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
+
 $(LINK_DIR)/floorplan.digest: $(LINK_NETLIST) FORCE
-	$(call digest,$(LINK_NETLIST) $(LINK_CONFIG) $(LINK_HOOKS) constraints/hmu_link.func.sdc,$(LAYOUT_DONT_USE))
+	$(call digest,$(LINK_NETLIST) $(LINK_CONFIG) $(LINK_FLOORPLAN_HOOKS) $(LINK_SDC),$(LAYOUT_DONT_USE))
 
 $(LINK_DIR)/floorplan.def: $(LINK_DIR)/floorplan.digest
 	rm -rf $(LINK_RESULTS)
 	mkdir -p $(LINK_RESULTS)
 	cp $(LINK_NETLIST) $(LINK_RESULTS)/1_2_yosys.v
-	cp constraints/hmu_link.func.sdc $(LINK_RESULTS)/1_2_yosys.sdc
+	cp $(LINK_SDC) $(LINK_RESULTS)/1_2_yosys.sdc
 	$(LINK_ORFS) do-1_synth do-floorplan
 	$(call write_def,$(LINK_RESULTS)/2_floorplan.odb,$@)
 
+# placement
 $(LINK_DIR)/place.digest: $(LINK_DIR)/floorplan.def FORCE
-	$(call digest,$(LINK_DIR)/floorplan.def $(LINK_CONFIG) $(LINK_HOOKS) constraints/hmu_link.func.sdc,$(LAYOUT_DONT_USE))
+	$(call digest,$(LINK_DIR)/floorplan.def $(LINK_CONFIG) flow/hmu_link/scan_stitch.tcl $(LINK_SDC),$(LAYOUT_DONT_USE))
 
 $(LINK_DIR)/placed.def: $(LINK_DIR)/place.digest
 	rm -f $(LINK_RESULTS)/3_*
 	$(LINK_ORFS) do-place
-	ODB_FILE=$(LINK_RESULTS)/3_place.odb SDC_FILE=constraints/hmu_link.func.sdc FLOW_HOME=$(FLOW_HOME) \
+	ODB_FILE=$(LINK_RESULTS)/3_place.odb SDC_FILE=$(LINK_SDC) FLOW_HOME=$(FLOW_HOME) \
 	LIB_FILES="$(ASAP7_SS_LIBS) $(LINK_MACRO_LIBS)" \
 	$(PNR) flow/common/report_timing.tcl > $(LINK_DIR)/place.timing.txt 2>&1
 	grep '^summary' $(LINK_DIR)/place.timing.txt
 	$(call write_def,$(LINK_RESULTS)/3_place.odb,$@)
 
+# clock tree, with repair at both corners
 $(LINK_DIR)/cts.digest: $(LINK_DIR)/placed.def FORCE
-	$(call digest,$(LINK_DIR)/placed.def $(LINK_CONFIG) $(LINK_HOOKS) constraints/hmu_link.func.sdc,$(LAYOUT_DONT_USE))
+	$(call digest,$(LINK_DIR)/placed.def $(LINK_CONFIG) flow/hmu_link/post_cts.tcl $(LINK_SDC),$(LAYOUT_DONT_USE))
 
 $(LINK_DIR)/cts.def: $(LINK_DIR)/cts.digest
-	rm -f $(LINK_RESULTS)/4_*
+	rm -f $(LINK_RESULTS)/4_* $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*
 	$(LINK_ORFS) do-cts
-	ODB_FILE=$(LINK_RESULTS)/4_cts.odb SDC_FILE=constraints/hmu_link.func.sdc FLOW_HOME=$(FLOW_HOME) \
-	CLOCK_TREE_BUILT=1 LIB_FILES="$(ASAP7_SS_LIBS) $(LINK_MACRO_LIBS)" \
-	$(PNR) flow/common/report_timing.tcl > $(LINK_DIR)/cts.timing.txt 2>&1
-	grep '^summary' $(LINK_DIR)/cts.timing.txt
+	$(call link_timing,$(LINK_RESULTS)/4_cts.odb,$(LINK_DIR)/cts.ss.txt,SS,)
+	$(call link_timing,$(LINK_RESULTS)/4_cts.odb,$(LINK_DIR)/cts.ff.txt,FF,)
 	$(call write_def,$(LINK_RESULTS)/4_cts.odb,$@)
 
-.PHONY: floorplan-link place-link cts-link place
+# global route
+# The router stops on overflow, and the overflow table and the repair at global
+# route are read from its log before detailed routing starts.
+$(LINK_DIR)/grt.def: $(LINK_DIR)/cts.def
+	rm -f $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*
+	$(LINK_ORFS) do-5_1_grt
+	grep -A12 'Final congestion report' $(LINK_LOGS)/5_1_grt.log | tail -n 11
+	$(call write_def,$(LINK_RESULTS)/5_1_grt.odb,$@)
+
+# detailed route and fill
+$(LINK_DIR)/route.def: $(LINK_DIR)/grt.def
+	rm -f $(LINK_RESULTS)/5_2_* $(LINK_RESULTS)/5_3_* $(LINK_RESULTS)/5_route.* $(LINK_RESULTS)/6_*
+	$(LINK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,$(LINK_RESULTS)/5_route.odb,$@)
+
+# final database, extraction and timing
+$(LINK_DIR)/final.def: $(LINK_DIR)/route.def
+	rm -f $(LINK_RESULTS)/6_*
+	$(LINK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call link_timing,$(LINK_RESULTS)/6_final.odb,$(LINK_DIR)/final.ss.txt,SS,$(LINK_RESULTS)/6_final.spef)
+	$(call link_timing,$(LINK_RESULTS)/6_final.odb,$(LINK_DIR)/final.ff.txt,FF,$(LINK_RESULTS)/6_final.spef)
+	cp $(LINK_RESULTS)/6_final.def $@
+
+# GDS
+# The stream carries pin shapes on their own datatype, which the DRC deck does
+# not read as metal, so they are copied onto the drawn layers too.
+$(LINK_DIR)/final.gds: $(LINK_DIR)/final.def flow/hmu_link/pin_shapes.py
+	rm -f $(LINK_RESULTS)/6_final.gds $(LINK_RESULTS)/6_1_merged.gds
+	$(LINK_ORFS) do-gds
+	klayout -b -r flow/hmu_link/pin_shapes.py -rd input=$(LINK_RESULTS)/6_final.gds -rd output=$@ \
+		> $@.log 2>&1
+	tail -n 2 $@.log
+
+# views for the top
+# Each corner's timing view is written in a session of its own, from
+# constraints without the input driver, which the top times itself.
+LINK_VIEWS = $(LINK_DIR)/hmu_link.lef $(LINK_DIR)/hmu_link_ss.lib $(LINK_DIR)/hmu_link_ff.lib \
+	$(LINK_DIR)/hmu_link_tt.lib
+link_view = ODB_FILE=$(LINK_RESULTS)/6_final.odb SPEF_FILE=$(LINK_RESULTS)/6_final.spef \
+	SDC_FILE=$(LINK_DIR)/views.sdc LIB_FILES="$(ASAP7_$(1)_LIBS) $(LINK_MACRO_LIBS)" \
+	VIEW_NAME=hmu_link_$(2) VIEW_LIB=$(LINK_DIR)/hmu_link_$(2).lib VIEW_LEF=$(3) \
+	$(PNR) flow/hmu_link/views.tcl > $(LINK_DIR)/hmu_link_$(2).log 2>&1
+
+$(LINK_DIR)/views.sdc: $(LINK_SDC)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(LINK_DIR)/views.stamp: $(LINK_DIR)/final.def $(LINK_DIR)/views.sdc flow/hmu_link/views.tcl
+	$(call link_view,SS,ss,$(LINK_DIR)/hmu_link.lef)
+	$(call link_view,FF,ff,)
+	$(call link_view,TT,tt,)
+	touch $@
+
+$(LINK_VIEWS): $(LINK_DIR)/views.stamp
+
+# routed design held to its constraints, the router's checks and the pending list
+$(LINK_DIR)/route.check: $(LINK_DIR)/final.def flow/hmu_link/check_route.tcl FORCE
+	CORNER=SS ODB_FILE=$(LINK_RESULTS)/6_final.odb SPEF_FILE=$(LINK_RESULTS)/6_final.spef SDC_FILE=$(LINK_SDC) \
+	LIB_FILES="$(ASAP7_SS_LIBS) $(LINK_MACRO_LIBS)" DRC_REPORT=$(LINK_REPORTS)/5_route_drc.rpt \
+	PENDING=signoff/pending LEVEL=hmu_link $(PNR) flow/hmu_link/check_route.tcl > $@.ss.log 2>&1 \
+	|| { grep '^check' $@.ss.log; exit 1; }
+	CORNER=FF ODB_FILE=$(LINK_RESULTS)/6_final.odb SPEF_FILE=$(LINK_RESULTS)/6_final.spef SDC_FILE=$(LINK_SDC) \
+	LIB_FILES="$(ASAP7_FF_LIBS) $(LINK_MACRO_LIBS)" DRC_REPORT=$(LINK_REPORTS)/5_route_drc.rpt \
+	PENDING=signoff/pending LEVEL=hmu_link $(PNR) flow/hmu_link/check_route.tcl > $@.ff.log 2>&1 \
+	|| { grep '^check' $@.ff.log; exit 1; }
+	grep -h '^check' $@.ss.log $@.ff.log | tee $@
+
+.PHONY: floorplan-link place-link cts-link grt-link route-link final-link gds-link abstract-link check-route-link
 floorplan-link: $(LINK_DIR)/floorplan.def
 place-link: $(LINK_DIR)/placed.def
 cts-link: $(LINK_DIR)/cts.def
+grt-link: $(LINK_DIR)/grt.def
+route-link: $(LINK_DIR)/route.def
+final-link: $(LINK_DIR)/final.def
+gds-link: $(LINK_DIR)/final.gds
+abstract-link: $(LINK_VIEWS)
+check-route-link: $(LINK_DIR)/route.check
 place: place-link
 
-# picture of the placed partition
+# pictures of the placed and the routed partition
 .PHONY: picture-link
-picture-link: $(LINK_DIR)/placed.png
+picture-link: $(LINK_DIR)/placed.png $(LINK_DIR)/final.png
 
-$(LINK_DIR)/placed.png: $(LINK_DIR)/placed.def
+$(LINK_DIR)/%.png: $(LINK_DIR)/%.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(ASAP7_LEFS) $(LINK_MACRO_LEFS)" \
 	openroad -no_init -gui -exit flow/common/picture.tcl > $@.log 2>&1

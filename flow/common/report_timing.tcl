@@ -1,4 +1,4 @@
-# Timing of a saved stage at the slow corner, with ideal clocks before the tree
+# Timing of a saved stage at one corner, with ideal clocks before the tree
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -6,7 +6,11 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(ODB_FILE)
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)}]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -placement
+}
 read_sdc $::env(SDC_FILE)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]

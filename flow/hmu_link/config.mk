@@ -1,4 +1,4 @@
-# hmu_link on ASAP7, slow corner
+# hmu_link on ASAP7
 
 HMU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 HMU_LINK := $(HMU_ROOT)/flow/hmu_link
@@ -15,6 +15,14 @@ export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# corners
+# Setup is repaired at SS and hold at FF in one session. The register file has
+# a single typical view, so the same file stands in at both corners, and the
+# constraints derate it by 10%.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # Synthesis gives 2,787 um2 of cells, 3,164 with the scan flops, and the four
@@ -43,3 +51,15 @@ export POST_GLOBAL_PLACE_TCL = $(HMU_LINK)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HMU_LINK_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(HMU_LINK)/post_cts.tcl
+
+# repair, at every stage from the tree on
+# Sign-off extracts its own parasitics and the top times the partition flat,
+# which read hold a few ps worse than the flow does, so hold keeps 10 ps in hand.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+# Plain fillers of each threshold, since the filler placer matches a gap's
+# implant, and no decaps, because decaps placed after routing can break spacing
+# to wires. The platform appends its decaps unless this list overrides it.
+override export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

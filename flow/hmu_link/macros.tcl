@@ -24,17 +24,47 @@ if {[dict size $macros] != 4} {
 }
 
 # The read side (cell reader, output bank, registers) has about 40% of the
-# logic area in synthesis, so it gets that share of the height below the row.
-set read_share 0.4
+# logic area, but the read data of lanes 0 to 2 must also pass under the row
+# to the west pins, since the macros block every horizontal layer. With 40% of
+# the height below the row, global routing ran out of tracks there first, so
+# the read side gets half.
+set read_share 0.5
 
-set macro_width [[[dict get $macros 0] getMaster] getWidth]
-set macro_height [[[dict get $macros 0] getMaster] getHeight]
+# Pins on tracks
+# The pins are M4 stubs on the west edge. Each must lie on an M4 track, and the
+# via onto it from M5 on an M5 track, or the router finds no access point. The
+# macro's corner therefore moves down and left to the first place where its
+# first pin meets both track grids and x stays on the site grid.
+set tech [[ord::get_db] getTech]
+set master [[dict get $macros 0] getMaster]
+set pin [lindex [[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+
+# The first value at or below the given one whose pin lands on the track grid
+# and which keeps the given step from the base.
+proc snap {value pin tracks base step} {
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  for {set v [expr {$base + (($value - $base) / $step) * $step}]} {$v > $base} {set v [expr {$v - $step}]} {
+    if {($v + $pin - $origin) % $pitch == 0} {
+      return $v
+    }
+  }
+  error "no place on the track grid below $value"
+}
+
+set macro_width [$master getWidth]
+set macro_height [$master getHeight]
 set gap [expr {([$core dx] - 4 * $macro_width) / 4}]
 set y [expr {[$core yMin] + int($read_share * ([$core dy] - $macro_height) / $row_height) * $row_height}]
+set y [snap $y $pin_y $m4_tracks [$core yMin] 1]
 foreach lane [lsort -integer [dict keys $macros]] {
   set inst [dict get $macros $lane]
   set x [expr {[$core xMax] - ($lane + 1) * $macro_width - $lane * $gap}]
-  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set x [snap $x $pin_x $m5_tracks [$core xMin] $site_width]
   $inst setOrient R0
   $inst setLocation $x $y
   $inst setPlacementStatus LOCKED
