@@ -21,3 +21,5 @@ PNR = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 # simulation and equivalence
 SIM = $(SIM_EXE)
 EQUIV = $(EQUIV_EXE)
+EQUIV_THREADS ?= 8
+EQUIV_CHECK = SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) EQUIV_THREADS=$(EQUIV_THREADS) tools/eqcheck.sh
