@@ -106,9 +106,11 @@ LINK_FLOORPLAN_HOOKS = $(addprefix flow/hmu_link/,pins.tcl macros.tcl tapcell.tc
 $(LINK_DIR)/floorplan.digest: $(LINK_NETLIST) FORCE
 	$(call digest,$(LINK_NETLIST) $(LINK_CONFIG) $(LINK_FLOORPLAN_HOOKS) $(LINK_SDC),$(LAYOUT_DONT_USE))
 
+# Later stages keep their results until their own digests change, so a
+# floorplan that comes out the same leaves them as they are.
 $(LINK_DIR)/floorplan.def: $(LINK_DIR)/floorplan.digest
-	rm -rf $(LINK_RESULTS)
 	mkdir -p $(LINK_RESULTS)
+	rm -f $(LINK_RESULTS)/1_* $(LINK_RESULTS)/2_*
 	cp $(LINK_NETLIST) $(LINK_RESULTS)/1_2_yosys.v
 	cp $(LINK_SDC) $(LINK_RESULTS)/1_2_yosys.sdc
 	$(LINK_ORFS) do-1_synth do-floorplan
@@ -204,7 +206,16 @@ $(LINK_DIR)/route.check: $(LINK_DIR)/final.def flow/hmu_link/check_route.tcl FOR
 	|| { grep '^check' $@.ff.log; exit 1; }
 	grep -h '^check' $@.ss.log $@.ff.log | tee $@
 
-.PHONY: floorplan-link place-link cts-link grt-link route-link final-link gds-link abstract-link check-route-link
+# equivalence of the last netlist with the RTL, in functional mode without the
+# scan outputs
+$(LINK_DIR)/eqcheck.pass: $(LINK_DIR)/final.def $(LINK_RTL) tools/eqcheck.sh
+	rm -f $@
+	$(EQUIV_CHECK) hmu_link $(LINK_RESULTS)/6_final.v $(LINK_DIR)/eqcheck \
+		"$(ASAP7_SS_LIBS) $(LINK_MACRO_LIBS)" "core_clk lnk_clk" scan_out $(LINK_RTL)
+	touch $@
+
+.PHONY: floorplan-link place-link cts-link grt-link route-link final-link gds-link abstract-link check-route-link \
+	eqcheck-link route eqcheck
 floorplan-link: $(LINK_DIR)/floorplan.def
 place-link: $(LINK_DIR)/placed.def
 cts-link: $(LINK_DIR)/cts.def
@@ -214,7 +225,10 @@ final-link: $(LINK_DIR)/final.def
 gds-link: $(LINK_DIR)/final.gds
 abstract-link: $(LINK_VIEWS)
 check-route-link: $(LINK_DIR)/route.check
+eqcheck-link: $(LINK_DIR)/eqcheck.pass
 place: place-link
+route: check-route-link
+eqcheck: eqcheck-link
 
 # pictures of the placed and the routed partition
 .PHONY: picture-link
