@@ -101,10 +101,6 @@ class Parser:
         self.position += 1
         return item
 
-    def skip_to(self, symbol):
-        while self.take() != symbol:
-            pass
-
     def range(self):
         self.take("[")
         msb = int(self.take())
