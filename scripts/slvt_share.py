@@ -7,6 +7,8 @@ import re
 import sys
 from collections import Counter
 
+# The reader sits beside this script, and no bytecode is left in the checkout.
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import verilog_netlist  # noqa: E402
 
