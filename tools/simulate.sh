@@ -12,7 +12,7 @@ top=$2
 seed=$3
 kind=${4:-rtl}
 
-arguments=(sim -f "$file_list" --top "$top" --seed "$seed" --threads "${SIM_THREADS:-4}" --timescale 1ps/1ps)
+arguments=(sim -f "$file_list" --top "$top" --seed "$seed" --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" --timescale 1ps/1ps)
 
 # Gate-level runs start from X and take the kit's cell models without their
 # timing, so the specify blocks are dropped.
