@@ -131,7 +131,7 @@ $(LINK_DIR)/placed.def: $(LINK_DIR)/place.digest
 
 # clock tree, with repair at both corners
 $(LINK_DIR)/cts.digest: $(LINK_DIR)/placed.def FORCE
-	$(call digest,$(LINK_DIR)/placed.def $(LINK_CONFIG) flow/hmu_link/post_cts.tcl $(LINK_SDC),$(LAYOUT_DONT_USE))
+	$(call digest,$(LINK_DIR)/placed.def $(LINK_CONFIG) flow/hmu_link/post_cts.tcl $(LINK_SDC) constraints/hmu_link.shift.sdc,$(LAYOUT_DONT_USE))
 
 $(LINK_DIR)/cts.def: $(LINK_DIR)/cts.digest
 	rm -f $(LINK_RESULTS)/4_* $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*

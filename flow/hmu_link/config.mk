@@ -50,6 +50,7 @@ export POST_GLOBAL_PLACE_TCL = $(HMU_LINK)/scan_stitch.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export HMU_LINK_SDC = $(SDC_FILE)
+export HMU_LINK_SHIFT_SDC = $(HMU_ROOT)/constraints/hmu_link.shift.sdc
 export POST_CTS_TCL = $(HMU_LINK)/post_cts.tcl
 
 # repair, at every stage from the tree on
@@ -57,6 +58,10 @@ export POST_CTS_TCL = $(HMU_LINK)/post_cts.tcl
 # which read hold a few ps worse than the flow does, so hold keeps 10 ps in hand.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Sign-off's extraction read 9% more slew than the flow's on a long inverter
+# fan-out, so slew and capacitance are repaired to 80% of their limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # routing
 # Plain fillers of each threshold, since the filler placer matches a gap's
