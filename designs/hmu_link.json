@@ -73,7 +73,9 @@
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram7_256x256",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {
