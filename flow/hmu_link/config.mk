@@ -56,8 +56,10 @@ export POST_CTS_TCL = $(HMU_LINK)/post_cts.tcl
 # repair, at every stage from the tree on
 # Sign-off extracts its own parasitics and the top times the partition flat,
 # which read hold a few ps worse than the flow does, so hold keeps 10 ps in hand.
+# Setup keeps 20 ps, since a small change elsewhere, such as the strap width,
+# moved the worst counter path by 35 ps through placement alone.
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 # Sign-off's extraction read 9% more slew than the flow's on a long inverter
 # fan-out, so slew and capacitance are repaired to 80% of their limits.
 export SLEW_MARGIN = 20
