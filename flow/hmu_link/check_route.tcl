@@ -11,7 +11,7 @@ proc check {name passed detail} {
   }
 }
 
-# Open rows of signoff/pending as NAME:CHECK:ITEM patterns, in which only * is
+# Open rows of the pending list as NAME:CHECK:ITEM patterns, in which only * is
 # special, since item names hold brackets. A row without an item covers the
 # whole check.
 set pending {}
