@@ -64,7 +64,11 @@
     "inc": [],
     "instance": "dut.u_lka0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=crc_errors",
+      "+test=link_events",
+      "+test=reset_min",
+      "+test=cfg_access"
     ],
     "data": [
       "tests/cases/cells_golden.txt"
