@@ -144,7 +144,10 @@ module hmu_core (
   logic [1:0]         ft_wr_en;
   logic [1:0][9:0]    ft_wr_flow;
   logic [1:0][63:0]   ft_wr_data;
-  logic [1:0][7:0]    place_set;
+  logic [1:0]         ft_rd_enabled;
+  logic [1:0]         ft_rd_learning;
+  logic [1:0]         ft_wr_learned;
+  logic [1:0][7:0]    probe_set;
   logic               place_a;
   logic               place_b_after;
   logic               place_b_alone;
@@ -158,11 +161,9 @@ module hmu_core (
   logic               eng_owns;
   logic [9:0]         eng_flow;
   logic [63:0]        eng_entry;
-  logic               eng_found;
-  logic               eng_found_next;
-  logic               eng_handoff_ok;
-  logic               own_update;
-  logic [63:0]        own_entry;
+  logic               eng_taking;
+  logic               own_measure;
+  logic [6:0]         own_delay;
   logic [1:0]         own_parks;
   logic               own_park_expect;
   logic               start;
@@ -185,11 +186,9 @@ module hmu_core (
     .rst_n           (core_reset_n),
     .advance         (~hold),
     .scan_en         (scan_en),
-    .tm_now          (tm_now[11:0]),
+    .now_units       (tm_now[11:2]),
     .hold_max        (hold_max),
     .hold_margin     (hold_margin),
-    .flow_enable     (flow_enable),
-    .learn_set       (learn_set),
     .init_done       (init_done),
     .in_valid        (plane_valid),
     .in_ready        (plane_ready),
@@ -198,10 +197,13 @@ module hmu_core (
     .ft_rd_en        (ft_rd_en),
     .ft_rd_flow      (ft_rd_flow),
     .ft_rd_data      (ft_rd_data),
+    .ft_rd_enabled   (ft_rd_enabled),
+    .ft_rd_learning  (ft_rd_learning),
     .ft_wr_en        (ft_wr_en),
     .ft_wr_flow      (ft_wr_flow),
     .ft_wr_data      (ft_wr_data),
-    .place_set       (place_set),
+    .ft_wr_learned   (ft_wr_learned),
+    .probe_set       (probe_set),
     .place_a         (place_a),
     .place_b_after   (place_b_after),
     .place_b_alone   (place_b_alone),
@@ -215,11 +217,9 @@ module hmu_core (
     .eng_owns        (eng_owns),
     .eng_flow        (eng_flow),
     .eng_entry       (eng_entry),
-    .eng_found       (eng_found),
-    .eng_found_next  (eng_found_next),
-    .eng_handoff_ok  (eng_handoff_ok),
-    .own_update      (own_update),
-    .own_entry       (own_entry),
+    .eng_taking      (eng_taking),
+    .own_measure     (own_measure),
+    .own_delay       (own_delay),
     .own_parks       (own_parks),
     .own_park_expect (own_park_expect),
     .start           (start),
@@ -239,13 +239,19 @@ module hmu_core (
   );
 
   flow_table u_table (
-    .clk     (core_clk),
-    .rd_en   (ft_rd_en),
-    .rd_flow (ft_rd_flow),
-    .rd_data (ft_rd_data),
-    .wr_en   (ft_wr_en),
-    .wr_flow (ft_wr_flow),
-    .wr_data (ft_wr_data)
+    .clk         (core_clk),
+    .rst_n       (core_reset_n),
+    .rd_en       (ft_rd_en),
+    .rd_flow     (ft_rd_flow),
+    .rd_data     (ft_rd_data),
+    .rd_enabled  (ft_rd_enabled),
+    .rd_learning (ft_rd_learning),
+    .wr_en       (ft_wr_en),
+    .wr_flow     (ft_wr_flow),
+    .wr_data     (ft_wr_data),
+    .wr_learned  (ft_wr_learned),
+    .flow_enable (flow_enable),
+    .learn_set   (learn_set)
   );
 
   // Park buffer and release engine
@@ -272,7 +278,7 @@ module hmu_core (
     .advance       (~hold),
     .scan_en       (scan_en),
     .way_clk       (way_clk),
-    .place_set     (place_set),
+    .probe_set     (probe_set),
     .place_a       (place_a),
     .place_b_after (place_b_after),
     .place_b_alone (place_b_alone),
@@ -303,7 +309,7 @@ module hmu_core (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
     .advance         (~hold),
-    .tm_now          (tm_now[11:0]),
+    .now_units       (tm_now[11:2]),
     .hold_max        (hold_max),
     .hold_margin     (hold_margin),
     .start           (start),
@@ -314,11 +320,9 @@ module hmu_core (
     .owns            (eng_owns),
     .flow            (eng_flow),
     .entry           (eng_entry),
-    .found_expect    (eng_found),
-    .found_next      (eng_found_next),
-    .handoff_ok      (eng_handoff_ok),
-    .own_update      (own_update),
-    .own_entry       (own_entry),
+    .taking_expect   (eng_taking),
+    .own_measure     (own_measure),
+    .own_delay       (own_delay),
     .own_parks       (own_parks),
     .own_park_expect (own_park_expect),
     .look            (look),

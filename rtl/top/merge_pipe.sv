@@ -1,20 +1,19 @@
 // Merge pipeline, one header per plane a cycle. The read stage takes each
 // flow's entry from the flow table, forwards the writes still in flight and
-// reads the flow's enable and learn flags. The compare stage judges both
-// headers against that entry at once and merges their updates when they carry
-// one flow; the landing stage hands the cells to the egress and the park
-// buffer. The release engine's working state stands in for the entry of the
-// flow it owns. After a core reset every entry is first written to learn.
+// decides from registered flows where the compare stage will take the entry:
+// the release engine's working state, the handback register, last cycle's
+// results or the table. The compare stage judges both headers at once, merges
+// their updates when they carry one flow, and the landing stage hands the cells
+// to the egress and the park buffer. After a core reset every entry is first
+// written to learn.
 module merge_pipe (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               advance,
   input  logic               scan_en,
-  input  logic [11:0]        tm_now,
+  input  logic [9:0]         now_units,      // tm_now in units of four ticks
   input  logic [11:0]        hold_max,
   input  logic [9:0]         hold_margin,
-  input  logic [1023:0]      flow_enable,
-  input  logic [1023:0]      learn_set,
   output logic               init_done,
 
   // Collection trees
@@ -23,16 +22,19 @@ module merge_pipe (
   input  logic [1:0][1023:0] in_cell,
   input  logic [1:0][15:0]   in_time,
 
-  // Flow table
+  // Flow table and flow flags
   output logic [1:0]         ft_rd_en,
   output logic [1:0][9:0]    ft_rd_flow,
   input  logic [1:0][63:0]   ft_rd_data,
+  input  logic [1:0]         ft_rd_enabled,
+  input  logic [1:0]         ft_rd_learning,
   output logic [1:0]         ft_wr_en,
   output logic [1:0][9:0]    ft_wr_flow,
   output logic [1:0][63:0]   ft_wr_data,
+  output logic [1:0]         ft_wr_learned,
 
-  // Park buffer placement and parks
-  output logic [1:0][7:0]    place_set,
+  // Park buffer: probe in the read stage, parks in the compare stage
+  output logic [1:0][7:0]    probe_set,
   input  logic               place_a,
   input  logic               place_b_after,
   input  logic               place_b_alone,
@@ -50,17 +52,15 @@ module merge_pipe (
   input  logic               eng_owns,
   input  logic [9:0]         eng_flow,
   input  logic [63:0]        eng_entry,
-  input  logic               eng_found,
-  input  logic               eng_found_next,
-  input  logic               eng_handoff_ok,
-  output logic               own_update,
-  output logic [63:0]        own_entry,
+  input  logic               eng_taking,
+  output logic               own_measure,
+  output logic [6:0]         own_delay,
   output logic [1:0]         own_parks,
   output logic               own_park_expect,
   output logic               start,
   output logic               start_search,
   output logic [9:0]         start_flow,
-  output logic [63:0]        start_entry,
+  output logic [63:0]        start_entry,    // in the cycle after the start
   input  logic               handback,
   input  logic [9:0]         handback_flow,
   input  logic [63:0]        handback_entry,
@@ -166,6 +166,8 @@ module merge_pipe (
     end
   end
 
+  assign probe_set = r_set;
+
   // Writes in flight: W holds the results of the last compare cycle, W2
   // those written at the read edge, which reads old data, and the handback
   // register the engine's last working state until it reaches the table.
@@ -174,6 +176,7 @@ module merge_pipe (
   logic [1:0][9:0]         w_flow;
   flow_entry_t [1:0]       w_entry;
   logic [1:0]              w2_valid;
+  logic [1:0]              w2_learned;
   logic [1:0][9:0]         w2_flow;
   flow_entry_t [1:0]       w2_entry;
   logic                    hb_valid;
@@ -181,54 +184,79 @@ module merge_pipe (
   flow_entry_t             hb_entry;
 
   flow_entry_t [1:0] r_entry;
+  logic [1:0]        r_learning;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       r_entry[p] = ft_rd_data[p];
-      if (w2_valid[0] && (w2_flow[0] == r_flow[p])) begin
-        r_entry[p] = w2_entry[0];
+      r_learning[p] = ft_rd_learning[p];
+      for (int q = 0; q < 2; q++) begin
+        if (w2_valid[q] && (w2_flow[q] == r_flow[p])) begin
+          r_entry[p] = w2_entry[q];
+          r_learning[p] = r_learning[p] & ~w2_learned[q];
+        end
       end
-      if (w2_valid[1] && (w2_flow[1] == r_flow[p])) begin
-        r_entry[p] = w2_entry[1];
-      end
-      if (w_valid[0] && (w_flow[0] == r_flow[p])) begin
-        r_entry[p] = w_entry[0];
-      end
-      if (w_valid[1] && (w_flow[1] == r_flow[p])) begin
-        r_entry[p] = w_entry[1];
+      for (int q = 0; q < 2; q++) begin
+        if (w_valid[q] && (w_flow[q] == r_flow[p])) begin
+          r_entry[p] = w_entry[q];
+          r_learning[p] = r_learning[p] & ~w_learned[q];
+        end
       end
     end
   end
 
-  // Per-flow flags, read a stage ahead of their use
-  logic [1023:0] learn;
-  logic [1:0]    r_enabled;
-  logic [1:0]    r_learning;
+  // Where the compare stage takes each entry from, decided here from
+  // registered flows so that the compare stage starts from flops: the
+  // engine's state if the engine owns the flow, else the handback register,
+  // else this cycle's result (in W by then), else the table. A flow that the
+  // engine takes at this edge is owned from then on, but its entry still
+  // comes from W or the table for one cycle, while the engine loads it.
+  logic [1:0]        c_valid;
+  logic [1:0][9:0]   c_flow;
+  logic [1:0]        result_write;
+  logic [1:0]        flush;
+  logic              hb_keep;
+  logic              start_a;
+  logic [1:0]        owned_next;
+  logic [1:0]        from_engine;
+  logic [1:0]        from_hb;
+  logic [1:0][1:0]   from_result;
+  logic [1:0][1:0]   result_match;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      r_enabled[p] = flow_enable[r_flow[p]];
-      r_learning[p] = learn[r_flow[p]];
+      logic eq_engine;
+      logic eq_hb;
+      logic [1:0] eq_c;
+      eq_engine = (r_flow[p] == eng_flow);
+      eq_hb = (r_flow[p] == hb_flow);
+      eq_c[0] = (r_flow[p] == c_flow[0]);
+      eq_c[1] = (r_flow[p] == c_flow[1]);
+      from_engine[p] = eng_owns & ~handback & eq_engine;
+      owned_next[p] = from_engine[p] | (start & (start_a ? eq_c[0] : eq_c[1]));
+      from_hb[p] = ~from_engine[p] & (handback ? eq_engine : (hb_keep & eq_hb));
+      for (int q = 0; q < 2; q++) begin
+        result_match[p][q] = result_write[q] & (flush[q] ? eq_hb : eq_c[q]);
+      end
+      from_result[p][1] = ~from_engine[p] & ~from_hb[p] & result_match[p][1];
+      from_result[p][0] = ~from_engine[p] & ~from_hb[p] & ~result_match[p][1] & result_match[p][0];
     end
   end
 
-  // Compare stage registers. The entry also takes the results of the
-  // compare cycle that ends at the same edge, so no forwarding from the
-  // previous cycle remains in the compare stage itself.
-  logic [1:0]         c_valid;
+  // Compare stage registers
   logic [1:0]         c_sweep;
-  logic [1:0][9:0]    c_flow;
   logic [1:0][15:0]   c_seq;
   logic [1:0][15:0]   c_time;
-  logic [1:0][7:0]    c_set;
   flow_entry_t [1:0]  c_entry;
   logic [1:0]         c_enabled;
   logic [1:0]         c_learning;
+  logic               c_same;
+  logic [1:0]         c_owned;
+  logic [1:0]         c_from_engine;
+  logic [1:0]         c_from_hb;
+  logic [1:0][1:0]    c_from_result;
+  logic [1:0][1:0]    c_result_match;
   logic [1:0][1023:0] c_cell;
-  logic [1:0]         result_write;
-  logic [1:0][9:0]    result_flow;
-  flow_entry_t [1:0]  result_entry;
-  logic [1:0]         result_learned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,23 +272,15 @@ module merge_pipe (
       c_flow <= r_flow;
       c_seq <= r_seq;
       c_time <= r_time;
-      c_set <= r_set;
-      c_enabled <= r_enabled;
-      for (int p = 0; p < 2; p++) begin
-        c_entry[p] <= r_entry[p];
-        c_learning[p] <= r_learning[p];
-        for (int q = 0; q < 2; q++) begin
-          if (result_write[q] && (result_flow[q] == r_flow[p])) begin
-            c_entry[p] <= result_entry[q];
-            c_learning[p] <= r_learning[p] & ~result_learned[q];
-          end
-        end
-        for (int q = 0; q < 2; q++) begin
-          if (w_valid[q] && w_learned[q] && (w_flow[q] == r_flow[p])) begin
-            c_learning[p] <= 1'b0;
-          end
-        end
-      end
+      c_entry <= r_entry;
+      c_enabled <= ft_rd_enabled;
+      c_learning <= r_learning;
+      c_same <= r_valid[0] & r_valid[1] & (r_flow[0] == r_flow[1]);
+      c_owned <= owned_next;
+      c_from_engine <= from_engine;
+      c_from_hb <= from_hb;
+      c_from_result <= from_result;
+      c_result_match <= result_match;
     end
   end
 
@@ -312,20 +332,28 @@ module merge_pipe (
     assign land_cell[p] = ~landed;
   end
 
-  // Time arithmetic, in ticks of tm_now
-  logic [9:0] now_units;
-  logic [9:0] hold_units;
+  // Time arithmetic. Deadlines and stamps count units of four ticks. A new
+  // deadline lies one unit past now plus the hold time rounded up, which is
+  // never earlier than the exact one.
+  logic [9:0]  hold_units;
+  logic [10:0] max_units;
+  logic [8:0]  margin_units;
+  logic [9:0]  deadline_max;
+  logic [9:0]  deadline_margin;
 
-  assign now_units = tm_now[11:2];
   assign hold_units = hold_max[11:2];
+  assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
+  assign margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
+  assign deadline_max = now_units + max_units[9:0] + 10'd1;
+  assign deadline_margin = now_units + {1'b0, margin_units} + 10'd1;
 
-  function automatic logic [11:0] hold_time(input logic [6:0] delay);
-    logic [11:0] measured_hold;
-    measured_hold = {1'b0, delay, 4'd0} + {2'd0, hold_margin};
-    if ((delay == NO_DELAY) || (measured_hold > hold_max)) begin
-      hold_time = hold_max;
+  function automatic logic [9:0] new_deadline(input logic [6:0] delay);
+    logic [10:0] measured;
+    measured = {2'd0, delay, 2'd0} + {2'd0, margin_units};
+    if ((delay == NO_DELAY) || (measured > max_units)) begin
+      new_deadline = deadline_max;
     end else begin
-      hold_time = measured_hold;
+      new_deadline = deadline_margin + {1'b0, delay, 2'd0};
     end
   endfunction
 
@@ -337,176 +365,238 @@ module merge_pipe (
     passed = (past < 10'd511);
   endfunction
 
-  function automatic logic [9:0] deadline_from_now(input logic [6:0] delay);
-    logic [11:0] hold;
-    hold = hold_time(delay);
-    deadline_from_now = now_units + hold[11:2] + (({8'd0, tm_now[1:0]} + {8'd0, hold[1:0]} + 10'd3) >> 2);
-  endfunction
+  // Compare stage. Each header is classified against every source of its
+  // entry at once, and the registered one-hot select then picks the answer,
+  // so no multiplexed entry stands in front of the arithmetic.
+  localparam int SOURCES = 5;
 
-  // Compare stage: the entry each header is judged against
-  logic [1:0]        header;
-  logic [1:0]        owned;
-  logic              same_flow;
-  flow_entry_t [1:0] base;
-
-  assign same_flow = c_valid[0] & c_valid[1] & (c_flow[0] == c_flow[1]);
+  logic [1:0]                      header;
+  logic [1:0]                      owned;
+  logic [1:0]                      learning;
+  logic [1:0][SOURCES-1:0]         select;
+  flow_entry_t [1:0][SOURCES-1:0]  candidate;
+  flow_entry_t [1:0]               base;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       header[p] = c_valid[p] & ~c_sweep[p];
-      owned[p] = eng_owns & (eng_flow == c_flow[p]);
-      base[p] = c_entry[p];
-      if (hb_valid && (hb_flow == c_flow[p])) begin
-        base[p] = hb_entry;
+      owned[p] = c_owned[p];
+      select[p][4] = c_from_engine[p];
+      select[p][3] = c_from_hb[p];
+      select[p][2] = c_from_result[p][1];
+      select[p][1] = c_from_result[p][0];
+      select[p][0] = ~c_from_engine[p] & ~c_from_hb[p] & ~c_from_result[p][0] & ~c_from_result[p][1];
+      candidate[p][4] = eng_entry;
+      candidate[p][3] = hb_entry;
+      candidate[p][2] = w_entry[1];
+      candidate[p][1] = w_entry[0];
+      candidate[p][0] = c_entry[p];
+      base[p] = '0;
+      for (int i = 0; i < SOURCES; i++) begin
+        base[p] = base[p] | ({64{select[p][i]}} & candidate[p][i]);
       end
-      if (owned[p]) begin
-        base[p] = eng_entry;
-      end
+      learning[p] = c_learning[p] & ~(c_result_match[p][0] & w_learned[0])
+                    & ~(c_result_match[p][1] & w_learned[1]);
     end
   end
 
-  // Each header alone. When both carry one flow and A learns, B is judged
-  // against the sequence after A's, as it would be once A is released.
-  logic [1:0]        learned;
-  logic [1:0]        relearn;
-  logic [1:0]        cut_alone;
-  logic [1:0]        park_alone;
-  logic [1:0]        window;
-  logic [1:0]        behind;
-  logic [1:0]        at_expect;
-  logic [1:0]        taken;
-  logic [1:0]        marker_hit;
-  logic [1:0]        rejected;
-  logic [1:0][7:0]   elapsed;
-  logic [1:0][15:0]  judged_expected;
+  // Classes of each header against each source. A stale flow relearns only
+  // at a header that would be rejected again, so a flow that merely paused
+  // keeps waiting for the cells it misses.
+  logic [1:0] at_expect;
+  logic [1:0] window;
+  logic [1:0] behind;
+  logic [1:0] marker_hit;
+  logic [1:0] reject_class;
+  logic [1:0] stale;
+  logic [1:0] quiet;
+  logic [1:0] taken;
+  logic [1:0][7:0] elapsed;
+  logic [1:0][6:0] measured_delay;
 
-  for (genvar p = 0; p < 2; p++) begin : g_judge
-    logic [15:0] seq;
-    logic [15:0] distance;
-    logic [15:0] table_distance;
-    logic        reject_class;
-    logic        stale;
-    logic        learn_now;
+  for (genvar p = 0; p < 2; p++) begin : g_class
+    logic [SOURCES-1:0]      source_at;
+    logic [SOURCES-1:0]      source_hit;
+    logic [SOURCES-1:0]      source_stale;
+    logic [SOURCES-1:0]      source_quiet;
+    logic [SOURCES-1:0][5:0] source_high;
+    logic [5:0]              high;
 
-    assign seq = c_seq[p];
-    assign judged_expected[p] = ((p == 1) && same_flow && learned[0]) ? c_seq[0] + 16'd1 : base[p].expected;
-    assign table_distance = seq - judged_expected[p];
-    assign reject_class = (table_distance[15:10] != 6'd0)
-                          & ~(table_distance[15] & base[p].marked & (base[p].mark_seq == seq[9:0]));
+    always_comb begin
+      for (int i = 0; i < SOURCES; i++) begin
+        logic [15:0] expected;
+        logic [9:0]  rejected_for;
+        expected = candidate[p][i].expected;
+        rejected_for = now_units - candidate[p][i].stamp;
+        source_at[i] = (c_seq[p] == expected);
+        source_high[i] = c_seq[p][15:10] - expected[15:10] - {5'd0, c_seq[p][9:0] < expected[9:0]};
+        source_hit[i] = candidate[p][i].marked & (candidate[p][i].mark_seq == c_seq[p][9:0]);
+        source_stale[i] = candidate[p][i].rejecting & (candidate[p][i].parked == 10'd0) & (rejected_for > hold_units);
+        source_quiet[i] = ~candidate[p][i].pending & (candidate[p][i].parked == 10'd0);
+      end
+      high = '0;
+      for (int i = 0; i < SOURCES; i++) begin
+        high = high | ({6{select[p][i]}} & source_high[i]);
+      end
+    end
 
-    // A stale flow relearns only at a header that would be rejected again,
-    // so a flow that merely paused keeps waiting for the cells it misses.
-    assign stale = ~owned[p] & base[p].rejecting & (base[p].parked == 10'd0)
-                   & ((now_units - base[p].stamp) > hold_units) & reject_class;
-    assign relearn[p] = header[p] & c_enabled[p] & ~c_learning[p] & stale
-                        & ~((p == 1) && same_flow && learned[0]);
-    // A flow learns only once nothing of it is parked or waiting for the
-    // engine, because copies left from before could never be found again
-    // from a new E. Until then its headers are judged against the old E.
-    assign learn_now = header[p] & c_enabled[p] & ~owned[p]
-                       & ((c_learning[p] & ~base[p].pending & (base[p].parked == 10'd0)
-                           & ~((p == 1) && same_flow && learned[0]))
-                          | relearn[p]);
-    assign learned[p] = learn_now;
-    assign distance = learn_now ? 16'd0 : table_distance;
-    assign at_expect[p] = (distance == 16'd0);
-    assign window[p] = ~at_expect[p] & (distance[15:10] == 6'd0);
-    assign behind[p] = distance[15];
-    assign taken[p] = owned[p] & ((at_expect[p] & eng_found) | ((distance == 16'd1) & eng_found_next));
-    assign marker_hit[p] = base[p].marked & (base[p].mark_seq == seq[9:0]);
+    assign at_expect[p] = |(select[p] & source_at);
+    assign marker_hit[p] = |(select[p] & source_hit);
+    assign stale[p] = |(select[p] & source_stale);
+    assign quiet[p] = |(select[p] & source_quiet);
+    assign window[p] = ~at_expect[p] & (high == 6'd0);
+    assign behind[p] = high[5];
+    assign reject_class[p] = (high != 6'd0) & ~(behind[p] & marker_hit[p]);
+    assign taken[p] = owned[p] & at_expect[p] & eng_taking;
     assign elapsed[p] = c_time[p][11:4] - base[p].mark_time;
-    assign rejected[p] = header[p] & c_enabled[p] & ~learn_now & reject_class;
-
-    // Owned flow: a copy of a cell that the engine reads now is a duplicate,
-    // the expected cell goes out when the engine has no read in flight, and
-    // everything else ahead parks for the engine. A flow waiting for the
-    // engine parks even its expected cell, so no copy is left behind.
-    assign cut_alone[p] = header[p] & c_enabled[p] & at_expect[p] & ~taken[p]
-                          & (owned[p] ? eng_handoff_ok : ~base[p].pending);
-    assign park_alone[p] = header[p] & c_enabled[p] & ~taken[p]
-                           & (window[p] | (at_expect[p] & (owned[p] ? ~eng_handoff_ok : base[p].pending)));
+    assign measured_delay[p] = (elapsed[p] > 8'd125) ? 7'd126 : 7'(elapsed[p] + 8'd1);
   end
 
-  // Merge of the two. When both carry one flow, B's copy of the cell that A
-  // releases or parks is a duplicate. B is judged against the entry before
-  // A, so the cell right after the one A releases parks and the engine
-  // releases it, except after A learned, where B already saw A's sequence.
-  logic [1:0] cut_now;
-  logic [1:0] park_want;
-  logic [1:0] placed;
-  logic [1:0] drop_disabled;
-  logic [1:0] drop_window;
-  logic [1:0] drop_duplicate;
-  logic [1:0] measured;
-  logic       b_copy;
+  // Learning. A header of a learning flow is learnt only once nothing of it
+  // is parked or waiting for the engine, because copies left from before
+  // could never be found from a new E; until then it is judged against the
+  // old E. When both planes carry one flow, A does the learning.
+  logic [1:0] enabled_header;
+  logic [1:0] may_learn;
+  logic [1:0] learn_quiet;
+  logic [1:0] relearn;
+  logic [1:0] learn_now;
+  logic       a_leads_pair;
 
-  assign b_copy = same_flow & (c_seq[1] == c_seq[0]) & (cut_alone[0] | park_alone[0]);
+  assign a_leads_pair = c_same & header[0];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      cut_now[p] = cut_alone[p];
-      park_want[p] = park_alone[p];
-      drop_disabled[p] = header[p] & ~c_enabled[p];
-      drop_window[p] = rejected[p] & ~behind[p];
-      drop_duplicate[p] = header[p] & c_enabled[p] & ~learned[p] & (behind[p] | taken[p]);
-      measured[p] = header[p] & c_enabled[p] & ~learned[p] & behind[p] & marker_hit[p];
+      enabled_header[p] = header[p] & c_enabled[p];
+      may_learn[p] = enabled_header[p] & ~owned[p] & ~((p == 1) && a_leads_pair);
+      learn_quiet[p] = may_learn[p] & learning[p] & quiet[p];
+      relearn[p] = may_learn[p] & ~learning[p] & stale[p] & reject_class[p];
+      learn_now[p] = learn_quiet[p] | (may_learn[p] & stale[p] & reject_class[p]);
     end
-    if (b_copy) begin
-      cut_now[1] = 1'b0;
-      park_want[1] = 1'b0;
-      drop_window[1] = 1'b0;
-      drop_duplicate[1] = 1'b1;
+  end
+
+  // B against the sequence after A's, for a pair in which A learns, and B's
+  // copy of A's own cell
+  logic [15:0] pair_distance;
+  logic        pair_at;
+  logic        pair_window;
+  logic        pair_behind;
+  logic        same_seq;
+
+  assign pair_distance = c_seq[1] - c_seq[0] - 16'd1;
+  assign pair_at = (pair_distance == 16'd0);
+  assign pair_window = ~pair_at & (pair_distance[15:10] == 6'd0);
+  assign pair_behind = pair_distance[15];
+  assign same_seq = c_same & (c_seq[1] == c_seq[0]);
+
+  // Outcome of each header. A flow owned by the engine, or waiting for it,
+  // parks every cell from E on, E included, so no copy is left behind; a
+  // copy of E that the engine takes at this edge is a duplicate. A rejected
+  // header that relearns is cut through as a learnt one.
+  logic [1:0] cut_now;
+  logic [1:0] park_want;
+  logic [1:0] rejected;
+  logic [1:0] out_of_window;
+  logic [1:0] duplicate;
+  logic [1:0] measured;
+  logic       a_learns;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic waits;
+      waits = owned[p] | base[p].pending;
+      cut_now[p] = enabled_header[p] & (learn_now[p] | (at_expect[p] & ~waits));
+      park_want[p] = enabled_header[p] & ~learn_quiet[p] & ~taken[p] & (window[p] | (at_expect[p] & waits));
+      rejected[p] = enabled_header[p] & ~learn_now[p] & reject_class[p];
+      out_of_window[p] = rejected[p] & ~behind[p];
+      duplicate[p] = enabled_header[p] & ~learn_quiet[p] & (behind[p] | taken[p]) & ~(stale[p] & reject_class[p] & may_learn[p]);
+      measured[p] = enabled_header[p] & ~learn_quiet[p] & behind[p] & marker_hit[p];
+    end
+
+    a_learns = a_leads_pair & learn_now[0];
+    if (a_learns) begin
+      cut_now[1] = enabled_header[1] & pair_at;
+      park_want[1] = enabled_header[1] & pair_window;
+      rejected[1] = enabled_header[1] & ~pair_at & ~pair_window & ~pair_behind;
+      out_of_window[1] = rejected[1];
+      duplicate[1] = enabled_header[1] & pair_behind;
       measured[1] = 1'b0;
     end
+
+    // B's copy of A's cell takes A's class, so it is a duplicate whenever A
+    // is accepted and rejected with A otherwise
+    if (same_seq) begin
+      cut_now[1] = 1'b0;
+      park_want[1] = 1'b0;
+      measured[1] = 1'b0;
+      duplicate[1] = enabled_header[1] & (cut_now[0] | park_want[0] | duplicate[0] | measured[0]);
+      rejected[1] = rejected[0];
+      out_of_window[1] = out_of_window[0];
+    end
+
     // A marker cleared by A's measurement is gone for B
-    if (same_flow && measured[0]) begin
+    if (c_same && measured[0]) begin
       measured[1] = 1'b0;
     end
   end
 
   // Placement: B's slot depends on whether A parks
-  assign place_set = c_set;
+  logic [1:0] placed;
+
   assign placed[0] = park_want[0] & place_a;
   assign placed[1] = park_want[1] & (placed[0] ? place_b_after : place_b_alone);
   assign park = park_want;
   assign park_flow = c_flow;
 
+  // The engine's E is the low field of its entry
+  logic [15:0] engine_expected;
+
+  assign engine_expected = eng_entry[15:0];
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      logic [15:0] ahead;
+      ahead = c_seq[p] - engine_expected;
       park_seq[p] = c_seq[p][9:0];
-      park_near[p] = owned[p] & ((c_seq[p] - base[p].expected) < 16'd64);
+      park_near[p] = owned[p] & (ahead < 16'd64);
     end
   end
 
-  // New entry of each flow judged, B's over A's when they carry one flow
+  // New entry of each flow judged. When both carry one flow, B's entry
+  // takes both updates and A's is not written.
   flow_entry_t [1:0] entry_out;
 
   for (genvar p = 0; p < 2; p++) begin : g_update
-    flow_entry_t start_entry_p;
     logic [1:0]  parks_in;
     logic        cuts_in;
     logic        accepted;
     logic        rejects;
-    logic [9:0]  parked_now;
+    logic        any_relearn;
+    logic [9:0]  parked_one;
+    logic [9:0]  parked_two;
+    logic [9:0]  gap_deadline;
+
+    assign parked_one = base[p].parked + 10'd1;
+    assign parked_two = base[p].parked + 10'd2;
+    assign gap_deadline = new_deadline(base[p].delay);
 
     always_comb begin
-      // Contributions: this plane, and for B also A's when they share a flow
-      if ((p == 1) && same_flow) begin
-        start_entry_p = base[0];
+      if ((p == 1) && c_same) begin
         parks_in = {1'b0, placed[0]} + {1'b0, placed[1]};
         cuts_in = cut_now[0] | cut_now[1];
         accepted = cut_now[0] | cut_now[1] | placed[0] | placed[1] | measured[0] | measured[1];
         rejects = rejected[0] | rejected[1];
+        any_relearn = relearn[0];
       end else begin
-        start_entry_p = base[p];
         parks_in = {1'b0, placed[p]};
         cuts_in = cut_now[p];
         accepted = cut_now[p] | placed[p] | measured[p];
         rejects = rejected[p];
+        any_relearn = relearn[p];
       end
 
-      entry_out[p] = start_entry_p;
-      if (relearn[p] || ((p == 1) && same_flow && relearn[0])) begin
+      entry_out[p] = base[p];
+      if (any_relearn) begin
         entry_out[p].marked = 1'b0;
         entry_out[p].rejecting = 1'b0;
       end
@@ -514,41 +604,62 @@ module merge_pipe (
       // Expected sequence
       if (cut_now[p]) begin
         entry_out[p].expected = c_seq[p] + 16'd1;
-      end else if ((p == 1) && same_flow && cut_now[0]) begin
+      end else if ((p == 1) && c_same && cut_now[0]) begin
         entry_out[p].expected = c_seq[0] + 16'd1;
       end
 
-      // Marker, A's change first
-      for (int q = 0; q < 2; q++) begin
-        if ((q == p) || ((p == 1) && same_flow)) begin
-          if (cut_now[q]) begin
-            if (!entry_out[p].marked) begin
-              entry_out[p].marked = 1'b1;
-              entry_out[p].mark_seq = c_seq[q][9:0];
-              entry_out[p].mark_time = c_time[q][11:4];
-            end else if (entry_out[p].mark_seq == c_seq[q][9:0]) begin
-              entry_out[p].mark_time = c_time[q][11:4];
-            end
+      // Marker. A cut-through sets it when none is pending and replaces
+      // the first-copy time when it has the marker's sequence; a
+      // measurement clears it. A's change comes first, and B's cut counts
+      // only when A did not cut, since both cut only when A learns.
+      begin
+        logic       marked_before;
+        logic       b_cuts;
+        marked_before = base[p].marked & ~any_relearn;
+        b_cuts = (p == 1) && cut_now[1] && !(c_same && cut_now[0]);
+        if ((p == 0 || c_same) && cut_now[0]) begin
+          if (!marked_before) begin
+            entry_out[p].marked = 1'b1;
+            entry_out[p].mark_seq = c_seq[0][9:0];
+            entry_out[p].mark_time = c_time[0][11:4];
+          end else if (base[p].mark_seq == c_seq[0][9:0]) begin
+            entry_out[p].mark_time = c_time[0][11:4];
           end
-          if (measured[q]) begin
-            entry_out[p].marked = 1'b0;
-            entry_out[p].delay = (elapsed[q] > 8'd125) ? 7'd126 : 7'(elapsed[q] + 8'd1);
+        end
+        if ((p == 0 || c_same) && measured[0]) begin
+          entry_out[p].marked = 1'b0;
+          entry_out[p].delay = measured_delay[0];
+        end
+        if (b_cuts) begin
+          if (!marked_before || (c_same && measured[0])) begin
+            entry_out[p].marked = 1'b1;
+            entry_out[p].mark_seq = c_seq[1][9:0];
+            entry_out[p].mark_time = c_time[1][11:4];
+          end else if (base[p].mark_seq == c_seq[1][9:0]) begin
+            entry_out[p].mark_time = c_time[1][11:4];
           end
+        end
+        if ((p == 1) && measured[1]) begin
+          entry_out[p].marked = 1'b0;
+          entry_out[p].delay = measured_delay[1];
         end
       end
 
       // Parked copies, a new gap, a drain wanted, the stale clock
-      parked_now = start_entry_p.parked + 10'(parks_in);
-      entry_out[p].parked = parked_now;
-      if (cuts_in && (parked_now != 10'd0) && !owned[p]) begin
+      case (parks_in)
+        2'd1: entry_out[p].parked = parked_one;
+        2'd2: entry_out[p].parked = parked_two;
+        default: entry_out[p].parked = base[p].parked;
+      endcase
+      if (cuts_in && ((base[p].parked != 10'd0) || (parks_in != 2'd0)) && !owned[p]) begin
         entry_out[p].pending = 1'b1;
       end
-      if ((parks_in != 2'd0) && !cuts_in && (start_entry_p.parked == 10'd0) && !owned[p]) begin
-        entry_out[p].stamp = deadline_from_now(start_entry_p.delay);
+      if ((parks_in != 2'd0) && !cuts_in && (base[p].parked == 10'd0) && !owned[p]) begin
+        entry_out[p].stamp = gap_deadline;
       end
       if (accepted) begin
         entry_out[p].rejecting = 1'b0;
-      end else if (rejects && (start_entry_p.parked == 10'd0) && !start_entry_p.rejecting) begin
+      end else if (rejects && (base[p].parked == 10'd0) && !base[p].rejecting) begin
         entry_out[p].rejecting = 1'b1;
         entry_out[p].stamp = now_units;
       end
@@ -560,51 +671,74 @@ module merge_pipe (
   logic [1:0] want_drain;
   logic [1:0] want_search;
   logic [1:0] owned_header;
-  logic       start_a;
+  logic [1:0] learned;
+  logic [1:0] cuts;
   logic       start_b;
+
+  // A drain is started for a cut-through over parked copies or for a flow
+  // that waits; a flow that only now gains its first copy beside a
+  // cut-through waits for its next header or the sweep.
+  assign cuts[0] = cut_now[0];
+  assign cuts[1] = cut_now[1] | (c_same & cut_now[0]);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      owned_header[p] = header[p] & c_enabled[p] & owned[p];
-      want_drain[p] = c_valid[p] & ~owned[p] & entry_out[p].pending;
-      want_search[p] = c_valid[p] & ~owned[p] & ~entry_out[p].pending & (entry_out[p].parked != 10'd0)
+      owned_header[p] = enabled_header[p] & owned[p];
+      want_drain[p] = c_valid[p] & ~owned[p] & (base[p].pending | (cuts[p] & (base[p].parked != 10'd0)));
+      want_search[p] = c_valid[p] & ~owned[p] & ~base[p].pending & ~cuts[p]
                        & (base[p].parked != 10'd0) & passed(base[p].stamp);
     end
-    write[1] = header[1] & c_enabled[1] & ~owned[1];
-    write[0] = header[0] & c_enabled[0] & ~owned[0] & ~(same_flow & write[1]);
+    write[1] = enabled_header[1] & ~owned[1];
+    write[0] = enabled_header[0] & ~owned[0] & ~(c_same & write[1]);
+    learned[0] = learn_now[0];
+    learned[1] = learn_now[1] | (c_same & learn_now[0]);
   end
 
-  assign own_update = advance & (owned_header[0] | owned_header[1]);
-  assign own_entry = owned_header[1] ? entry_out[1] : entry_out[0];
-  assign own_parks = {1'b0, owned_header[0] & placed[0]} + {1'b0, owned_header[1] & placed[1]};
-  assign own_park_expect = advance & ((owned_header[0] & placed[0]) | (owned_header[1] & placed[1]));
+  // An owned header changes only the parked count and, by a measurement,
+  // the marker and the delay
+  logic [1:0] own_measured;
 
-  assign start_a = (want_drain[0] | want_search[0]) & ~same_flow;
+  assign own_measured = owned_header & measured;
+  assign own_measure = advance & (|own_measured);
+  assign own_delay = own_measured[0] ? measured_delay[0] : measured_delay[1];
+  assign own_parks = {1'b0, owned_header[0] & placed[0]} + {1'b0, owned_header[1] & placed[1]};
+  assign own_park_expect = advance & ((owned_header[0] & placed[0] & at_expect[0])
+                                      | (owned_header[1] & placed[1] & at_expect[1]));
+
+  assign start_a = (want_drain[0] | want_search[0]) & ~c_same;
   assign start_b = want_drain[1] | want_search[1];
   assign start = advance & eng_idle & (start_a | start_b);
   assign start_search = start_a ? ~want_drain[0] : ~want_drain[1];
   assign start_flow = start_a ? c_flow[0] : c_flow[1];
-  assign start_entry = start_a ? entry_out[0] : entry_out[1];
+
+  // The started flow's entry, for the engine's first cycle
+  flow_entry_t [1:0] started;
+  logic              started_b;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      started <= entry_out;
+      started_b <= ~start_a;
+    end
+  end
+
+  assign start_entry = started_b ? started[1] : started[0];
 
   // Handback register: written to the table in a free writer slot, and
   // dropped as soon as a newer result of its flow is written
-  logic [1:0] flush;
-  logic       superseded;
+  logic superseded;
 
   assign superseded = (write[0] & (c_flow[0] == hb_flow)) | (write[1] & (c_flow[1] == hb_flow));
   assign flush[0] = hb_valid & ~superseded & ~write[0];
   assign flush[1] = hb_valid & ~superseded & write[0] & ~write[1];
+  assign hb_keep = hb_valid & ~superseded & ~flush[0] & ~flush[1];
   assign handback_free = ~hb_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hb_valid <= 1'b0;
     end else if (advance) begin
-      if (handback) begin
-        hb_valid <= 1'b1;
-      end else if (superseded || (|flush)) begin
-        hb_valid <= 1'b0;
-      end
+      hb_valid <= handback | hb_keep;
     end
   end
 
@@ -615,17 +749,20 @@ module merge_pipe (
     end
   end
 
-  // Results as the next compare stage and the write registers see them
+  // Write registers, and the init pass through them
+  logic [1:0][9:0]   result_flow;
+  flow_entry_t [1:0] result_entry;
+  logic [1:0]        result_learned;
+
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       result_write[p] = write[p] | flush[p];
       result_flow[p] = flush[p] ? hb_flow : c_flow[p];
       result_entry[p] = flush[p] ? hb_entry : entry_out[p];
-      result_learned[p] = ~flush[p] & (learned[p] | ((p == 1) & same_flow & learned[0]));
+      result_learned[p] = ~flush[p] & learned[p];
     end
   end
 
-  // Write registers, and the init pass through them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid <= 2'b00;
@@ -651,12 +788,14 @@ module merge_pipe (
       end
       w2_flow <= w_flow;
       w2_entry <= w_entry;
+      w2_learned <= w_learned;
     end
   end
 
   assign ft_wr_en = advance ? w_valid : 2'b00;
   assign ft_wr_flow = w_flow;
   assign ft_wr_data = w_entry;
+  assign ft_wr_learned = w_learned;
 
   // Landing stage
   assign land_load = {2{advance}} & header;
@@ -666,22 +805,6 @@ module merge_pipe (
       cut <= 2'b00;
     end else if (advance) begin
       cut <= cut_now;
-    end
-  end
-
-  // Learn flags, set by reset and by an enable rising, cleared as the result
-  // that learned is written to the table
-  logic [1:0][1023:0] written;
-
-  for (genvar p = 0; p < 2; p++) begin : g_written
-    assign written[p] = {1023'd0, advance & w_valid[p] & w_learned[p]} << w_flow[p];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      learn <= '1;
-    end else begin
-      learn <= (learn | learn_set) & ~written[0] & ~written[1];
     end
   end
 
@@ -744,9 +867,9 @@ module merge_pipe (
 
   // Events
   for (genvar p = 0; p < 2; p++) begin : g_events
-    assign ev_disabled[p] = advance & drop_disabled[p];
-    assign ev_window[p] = advance & drop_window[p];
-    assign ev_duplicate[p] = advance & drop_duplicate[p];
+    assign ev_disabled[p] = advance & header[p] & ~c_enabled[p];
+    assign ev_window[p] = advance & out_of_window[p];
+    assign ev_duplicate[p] = advance & duplicate[p];
     assign ev_no_way[p] = advance & park_want[p] & ~placed[p];
     assign ev_relearn[p] = advance & relearn[p];
     assign ev_delay[p] = advance & measured[p];

@@ -11,8 +11,8 @@ module park_buffer (
   input  logic                scan_en,
   input  logic [3:0]          way_clk,
 
-  // Placement, in the compare cycle
-  input  logic [1:0][7:0]     place_set,
+  // Placement: free slots probed in the read stage, chosen in the compare stage
+  input  logic [1:0][7:0]     probe_set,
   output logic                place_a,        // plane A has a slot
   output logic                place_b_after,  // plane B has a slot beside A's
   output logic                place_b_alone,  // plane B has a slot when A does not park
@@ -34,7 +34,7 @@ module park_buffer (
   // Take of the copies found: read one and free all, or free all
   input  logic                take_read,
   input  logic                take_free,
-  output logic                take_granted,   // late; a park forced into the read way wins
+  output logic                take_granted,   // a park forced into the read way wins
   input  logic                drain_block,    // the egress still holds the last cell read
   output logic                take_commit,    // the take acts at the next edge
   output logic [2:0]          take_copies,
@@ -74,11 +74,10 @@ module park_buffer (
   logic                         access_take;
   logic [3:0][5:0]              access_row;
   logic [3:0][3:0]              access_mask;
-  logic [1:0]                   access_extra;
-  logic [1:0][7:0]              access_extra_set;
-  logic [1:0][1:0]              access_extra_way;
+  logic [9:0]                   access_flow;
+  logic [9:0]                   access_seq;
 
-  logic [1:0]                   read_way;
+  logic [3:0][3:0]              read_select;
   logic [3:0][8:0]              way_count;
   logic [10:0]                  total_count;
 
@@ -98,29 +97,54 @@ module park_buffer (
     end
   endfunction
 
-  // Free slots of each plane's four sets, by offset and way
+  // Free slots of each plane's four sets, by offset and way. The probe in
+  // the read stage sees the valid bits and the parks about to set theirs;
+  // the compare stage then takes out the slots of the parks decided in the
+  // cycle before. A slot freed meanwhile stays taken for that one cycle.
+  function automatic logic pend_hits(input logic [7:0] set, input logic [1:0] way,
+                                     input logic [1:0] pending, input logic [1:0][7:0] pending_set,
+                                     input logic [1:0][1:0] pending_way);
+    pend_hits = (pending[0] & (pending_set[0] == set) & (pending_way[0] == way))
+                | (pending[1] & (pending_set[1] == set) & (pending_way[1] == way));
+  endfunction
+
+  logic [1:0][3:0][3:0] probe_free;
+  logic [1:0][3:0][7:0] held_set;
   logic [1:0][3:0][3:0] free_slot;
   logic [1:0][3:0]      free_way;
 
   for (genvar p = 0; p < 2; p++) begin : g_free
     logic [3:0][5:0] rows;
-    logic [3:0][3:0] bank_free;
+    logic [3:0][3:0] probed;
 
-    assign rows = bank_rows(place_set[p]);
+    assign rows = bank_rows(probe_set[p]);
 
     always_comb begin
-      for (int b = 0; b < 4; b++) begin
+      for (int o = 0; o < 4; o++) begin
+        logic [1:0] bank;
+        logic [7:0] set;
+        bank = probe_set[p][1:0] + 2'(o);
+        set = probe_set[p] + 8'(o);
         for (int w = 0; w < 4; w++) begin
-          bank_free[b][w] = ~valid[{rows[b], 2'(b)}][w];
-          for (int q = 0; q < 2; q++) begin
-            if (pend[q] && (pend_set[q] == {rows[b], 2'(b)}) && (pend_way[q] == 2'(w))) begin
-              bank_free[b][w] = 1'b0;
-            end
-          end
+          probed[o][w] = ~valid[{rows[bank], bank}][w] & ~pend_hits(set, 2'(w), pend, pend_set, pend_way);
         end
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        probe_free[p] <= probed;
+        for (int o = 0; o < 4; o++) begin
+          held_set[p][o] <= probe_set[p] + 8'(o);
+        end
+      end
+    end
+
+    always_comb begin
       for (int o = 0; o < 4; o++) begin
-        free_slot[p][o] = bank_free[2'(place_set[p][1:0] + 2'(o))];
+        for (int w = 0; w < 4; w++) begin
+          free_slot[p][o][w] = probe_free[p][o][w] & ~pend_hits(held_set[p][o], 2'(w), pend, pend_set, pend_way);
+        end
       end
       for (int w = 0; w < 4; w++) begin
         free_way[p][w] = free_slot[p][0][w] | free_slot[p][1][w] | free_slot[p][2][w] | free_slot[p][3][w];
@@ -128,94 +152,182 @@ module park_buffer (
     end
   end
 
-  // Engine's read way for the same edge as this cycle's parks. Besides the
-  // tag hits, a lookup finds the copies of its key that were still parks in
-  // flight, by their slots, so that no late copy is left behind by the take.
+  // Lookup. A lookup answers in the next cycle with a mask of the copies of
+  // its key in the four banks. Besides the tag hits, it finds by their slots
+  // the copies that are parks in flight, decided in the cycle before the
+  // lookup or in the lookup cycle, since their valid bits and tags are not
+  // yet set. A park of a key decided in the cycle of the answer is absorbed
+  // by the take that follows, so no copy is ever left behind.
+  logic [3:0][5:0] look_rows;
+  logic [3:0][3:0] look_hit;
   logic [3:0][3:0] found_mask;
+  logic [3:0][3:0] found_all;
   logic [3:0][5:0] found_row;
-  logic [3:0]      found_ways;
-  logic [1:0]      plan_way;
-  logic [3:0]      plan_avoid;
-  logic [7:0]      plan_set;
-  logic [1:0]      extra;
-  logic [1:0][7:0] extra_set;
-  logic [1:0][1:0] extra_way;
+  logic [9:0]      found_flow;
+  logic [9:0]      found_seq;
 
-  // With two copies found, read the one whose way no park depends on
-  logic [3:0] single_a;
-  logic [3:0] single_b;
-  logic [3:0] spare_ways;
-  logic [1:0] hit_way;
-  logic [1:0] hit_bank;
+  function automatic logic [3:0][3:0] pend_slots(input logic [1:0] hits, input logic [1:0][7:0] pending_set,
+                                                 input logic [1:0][1:0] pending_way);
+    pend_slots = '0;
+    for (int q = 0; q < 2; q++) begin
+      if (hits[q]) begin
+        pend_slots[pending_set[q][1:0]][pending_way[q]] = 1'b1;
+      end
+    end
+  endfunction
+
+  assign look_rows = bank_rows(look_set);
+
+  always_comb begin
+    logic [1:0] look_pend;
+    for (int b = 0; b < 4; b++) begin
+      logic [1:0] offset;
+      offset = 2'(b) - look_set[1:0];
+      for (int w = 0; w < 4; w++) begin
+        look_hit[b][w] = valid[{look_rows[b], 2'(b)}][w]
+                         & (tag[{look_rows[b], 2'(b)}][w] == {look_flow, offset, look_seq[9:8]});
+      end
+    end
+    for (int q = 0; q < 2; q++) begin
+      look_pend[q] = pend[q] & (pend_flow[q] == look_flow) & (pend_seq[q] == look_seq);
+    end
+    look_hit = {16{look}} & (look_hit | pend_slots(look_pend, pend_set, pend_way));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_mask <= '0;
+    end else if (advance) begin
+      found_mask <= look_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      found_row <= look_rows;
+      found_flow <= look_flow;
+      found_seq <= look_seq;
+    end
+  end
+
+  // Parks of the lookup cycle that match its key, registered with the answer
+  logic [1:0] look_late;
+  logic [1:0] found_late;
+  logic [1:0] park_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found_late <= 2'b00;
+    end else if (advance) begin
+      found_late <= look_late;
+    end
+  end
+
+  assign found_all = found_mask | pend_slots(found_late, pend_set, pend_way);
+  assign found = (found_all != '0);
+
+  // Slot to read: the lowest way with a copy. Parks stay off that way
+  // whether or not the engine reads it.
+  logic [3:0] found_ways;
+  logic [1:0] plan_way;
+  logic [1:0] plan_bank;
+  logic [7:0] plan_set;
+  logic [3:0] plan_avoid;
 
   function automatic logic [3:0] only_way(input logic [3:0] ways);
     only_way = (ways != 4'd0) && ((ways & (ways - 4'd1)) == 4'd0) ? ways : 4'd0;
   endfunction
 
+  function automatic logic [3:0] first_way(input logic [3:0] ways);
+    first_way = ways & (~ways + 4'd1);
+  endfunction
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      found_ways[w] = found_mask[0][w] | found_mask[1][w] | found_mask[2][w] | found_mask[3][w];
+      found_ways[w] = found_all[0][w] | found_all[1][w] | found_all[2][w] | found_all[3][w];
     end
-    single_a = only_way(free_way[0]);
-    single_b = only_way(free_way[1]);
-    spare_ways = found_ways & ~single_a & ~single_b;
-    hit_way = lowest((spare_ways != 4'd0) ? spare_ways : found_ways);
-    hit_bank = lowest({found_mask[3][hit_way], found_mask[2][hit_way], found_mask[1][hit_way], found_mask[0][hit_way]});
-    plan_way = (found_ways != 4'd0) ? hit_way : extra_way[0];
-    plan_set = (found_ways != 4'd0) ? {found_row[hit_bank], hit_bank} : extra_set[0];
-    plan_avoid = take_read ? (4'd1 << plan_way) : 4'd0;
+    plan_way = lowest(found_ways);
+    plan_bank = lowest({found_all[3][plan_way], found_all[2][plan_way], found_all[1][plan_way], found_all[0][plan_way]});
+    plan_set = {found_row[plan_bank], plan_bank};
+    plan_avoid = (found_ways != 4'd0) ? (4'd1 << plan_way) : 4'd0;
   end
 
-  // Way choice. A park stays off the read way unless nothing else is free,
-  // and A leaves plane B's only way to B when it can. A copy of the drained
-  // flow just ahead of E never takes the read way and is refused instead: it
-  // is nearly always the trailing plane's second copy, and near a full buffer
-  // such copies would otherwise win the read way every cycle and stall the
-  // engine behind the trailing plane for good.
-  logic [3:0] a_ways;
-  logic [3:0] b_after_ways;
-  logic [3:0] b_alone_ways;
-  logic [1:0] a_way;
-  logic [1:0] b_after_way;
-  logic [1:0] b_alone_way;
+  // Way choice, lowest first. A park stays off the read way unless nothing
+  // else is free, and A then leaves plane B's only way to B when it can; B,
+  // parking beside A, takes its first choice unless A has it. A copy of
+  // the drained flow just ahead of E never takes the way that the engine
+  // reads and is refused instead: it is nearly always the trailing plane's
+  // second copy, and near a full buffer such copies would otherwise win the
+  // read way every cycle and stall the engine behind the trailing plane for
+  // good.
+  logic [1:0][3:0] usable_ways;
+  logic [3:0]      a_pick;
+  logic [3:0]      b_first;
+  logic [3:0]      b_next;
+  logic [3:0]      b_after_pick;
 
   function automatic logic [3:0] prefer(input logic [3:0] ways, input logic [3:0] avoid);
     prefer = ((ways & ~avoid) != 4'd0) ? (ways & ~avoid) : ways;
   endfunction
 
-
-  logic [1:0][3:0] usable_ways;
-
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      usable_ways[p] = park_near[p] ? (free_way[p] & ~plan_avoid) : free_way[p];
+      usable_ways[p] = (park_near[p] & take_read) ? (free_way[p] & ~plan_avoid) : free_way[p];
     end
-    a_ways = prefer(prefer(usable_ways[0], plan_avoid), only_way(usable_ways[1]));
-    a_way = lowest(a_ways);
-    b_after_ways = prefer(usable_ways[1] & ~(4'd1 << a_way), plan_avoid);
-    b_after_way = lowest(b_after_ways);
-    b_alone_ways = prefer(usable_ways[1], plan_avoid);
-    b_alone_way = lowest(b_alone_ways);
+    a_pick = first_way(prefer(prefer(usable_ways[0], plan_avoid), only_way(usable_ways[1])));
+    b_first = first_way(prefer(usable_ways[1], plan_avoid));
+    b_next = first_way(prefer(usable_ways[1] & ~b_first, plan_avoid));
+    b_after_pick = ((b_first & a_pick) != 4'd0) ? b_next : b_first;
   end
 
-  assign place_a = (usable_ways[0] != 4'd0);
-  assign place_b_after = (b_after_ways != 4'd0);
-  assign place_b_alone = (usable_ways[1] != 4'd0);
+  // B misses a slot beside A only when its single way is all that A has
+  // off the read way, or all that A has at all
+  logic [3:0] a_off_read;
+  logic       b_blocked;
 
-  // Parks of this cycle
-  logic [1:0]      park_go;
-  logic [1:0][1:0] park_way;
-  logic [1:0][1:0] park_offset;
+  assign a_off_read = usable_ways[0] & ~plan_avoid;
+  assign b_blocked = (only_way(usable_ways[1]) != 4'd0)
+                     & ((a_off_read == usable_ways[1]) | ((a_off_read == 4'd0) & (usable_ways[0] == usable_ways[1])));
+  assign place_a = (usable_ways[0] != 4'd0);
+  assign place_b_alone = (usable_ways[1] != 4'd0);
+  assign place_b_after = place_b_alone & ~b_blocked;
+
+  // Parks of this cycle. The slot of each way is prepared, so the way choice
+  // and the park decisions only select it.
+  logic [1:0][3:0]      park_pick;
+  logic [1:0][3:0][1:0] way_offset;
+  logic [1:0][3:0][7:0] way_set;
+  logic [1:0][1:0]      park_offset;
+  logic [1:0][7:0]      park_slot_set;
+
+  function automatic logic [9:0] pick_slot(input logic [3:0] pick, input logic [3:0][1:0] offsets,
+                                           input logic [3:0][7:0] sets);
+    pick_slot = 10'd0;
+    for (int w = 0; w < 4; w++) begin
+      pick_slot = pick_slot | ({10{pick[w]}} & {offsets[w], sets[w]});
+    end
+  endfunction
 
   assign park_go[0] = park[0] & place_a;
   assign park_go[1] = park[1] & (park_go[0] ? place_b_after : place_b_alone);
-  assign park_way[0] = a_way;
-  assign park_way[1] = park_go[0] ? b_after_way : b_alone_way;
+  assign park_pick[0] = a_pick;
+  assign park_pick[1] = park_go[0] ? b_after_pick : b_first;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      park_offset[p] = lowest({free_slot[p][3][park_way[p]], free_slot[p][2][park_way[p]],
-                                      free_slot[p][1][park_way[p]], free_slot[p][0][park_way[p]]});
+      for (int w = 0; w < 4; w++) begin
+        way_offset[p][w] = lowest({free_slot[p][3][w], free_slot[p][2][w], free_slot[p][1][w], free_slot[p][0][w]});
+        way_set[p][w] = held_set[p][way_offset[p][w]];
+      end
+    end
+    {park_offset[0], park_slot_set[0]} = pick_slot(a_pick, way_offset[0], way_set[0]);
+    if (park_go[0]) begin
+      {park_offset[1], park_slot_set[1]} = pick_slot(b_after_pick, way_offset[1], way_set[1]);
+    end else begin
+      {park_offset[1], park_slot_set[1]} = pick_slot(b_first, way_offset[1], way_set[1]);
+    end
+    for (int q = 0; q < 2; q++) begin
+      look_late[q] = look & park_go[q] & (park_flow[q] == look_flow) & (park_seq[q] == look_seq);
     end
   end
 
@@ -230,8 +342,8 @@ module park_buffer (
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int p = 0; p < 2; p++) begin
-        pend_set[p] <= place_set[p] + 8'(park_offset[p]);
-        pend_way[p] <= park_way[p];
+        pend_set[p] <= park_slot_set[p];
+        pend_way[p] <= lowest(park_pick[p]);
         pend_tag[p].flow <= park_flow[p];
         pend_tag[p].offset <= park_offset[p];
         pend_tag[p].seq_high <= park_seq[p][9:8];
@@ -244,8 +356,11 @@ module park_buffer (
   // Take: the read yields only to a park that had no other way
   logic take_go;
   logic read_go;
+  logic [1:0][3:0] park_ways;
 
-  assign take_granted = ~(park_go[0] & (park_way[0] == plan_way)) & ~(park_go[1] & (park_way[1] == plan_way));
+  assign park_ways[0] = {4{park_go[0]}} & park_pick[0];
+  assign park_ways[1] = {4{park_go[1]}} & park_pick[1];
+  assign take_granted = ~park_ways[0][plan_way] & ~park_ways[1][plan_way];
   assign read_go = take_read & found & take_granted;
   assign take_go = read_go | (take_free & found);
 
@@ -255,10 +370,7 @@ module park_buffer (
       access_read <= 1'b0;
       access_take <= 1'b0;
     end else if (advance) begin
-      for (int w = 0; w < 4; w++) begin
-        access_ce[w] <= (park_go[0] & (park_way[0] == 2'(w))) | (park_go[1] & (park_way[1] == 2'(w)))
-                        | (read_go & (plan_way == 2'(w)));
-      end
+      access_ce <= park_ways[0] | park_ways[1] | ({4{read_go}} & (4'd1 << plan_way));
       access_read <= read_go;
       access_take <= take_go;
     end
@@ -266,23 +378,22 @@ module park_buffer (
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      access_we <= park_ways[0] | park_ways[1];
+      access_from_b <= park_ways[1];
       for (int w = 0; w < 4; w++) begin
-        access_we[w] <= (park_go[0] & (park_way[0] == 2'(w))) | (park_go[1] & (park_way[1] == 2'(w)));
-        access_from_b[w] <= park_go[1] & (park_way[1] == 2'(w));
-        if (park_go[1] && (park_way[1] == 2'(w))) begin
-          access_addr[w] <= place_set[1] + 8'(park_offset[1]);
-        end else if (park_go[0] && (park_way[0] == 2'(w))) begin
-          access_addr[w] <= place_set[0] + 8'(park_offset[0]);
-        end else begin
+        if (read_go && (plan_way == 2'(w))) begin
           access_addr[w] <= plan_set;
+        end else if (park_go[0] && a_pick[w]) begin
+          access_addr[w] <= way_set[0][w];
+        end else begin
+          access_addr[w] <= way_set[1][w];
         end
       end
       access_read_way <= plan_way;
       access_row <= found_row;
-      access_mask <= found_mask;
-      access_extra <= extra;
-      access_extra_set <= extra_set;
-      access_extra_way <= extra_way;
+      access_mask <= found_all;
+      access_flow <= found_flow;
+      access_seq <= found_seq;
     end
   end
 
@@ -290,6 +401,7 @@ module park_buffer (
   // the previous read, because the macro output is the only copy of it.
   logic       revoke;
   logic       free_go;
+  logic [1:0] absorb;
   logic [3:0] ce_pin;
 
   assign revoke = access_read & drain_block;
@@ -298,6 +410,9 @@ module park_buffer (
   assign read_done = free_go & access_read;
 
   always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      absorb[q] = free_go & pend[q] & (pend_flow[q] == access_flow) & (pend_seq[q] == access_seq);
+    end
     for (int w = 0; w < 4; w++) begin
       ce_pin[w] = advance & access_ce[w] & ~(revoke & (access_read_way == 2'(w)));
     end
@@ -305,15 +420,19 @@ module park_buffer (
 
   assign way_access = access_ce;
 
+  // The read select is kept one-hot per slice, so no select net reaches all
+  // 1,024 output multiplexers.
   always_ff @(posedge clk) begin
     if (read_done) begin
-      read_way <= access_read_way;
+      for (int k = 0; k < 4; k++) begin
+        read_select[k] <= 4'd1 << access_read_way;
+      end
     end
   end
 
-  // Copies freed at the access edge
+  // Copies freed at the access edge, the absorbed parks among them
   always_comb begin
-    take_copies = {2'd0, access_extra[0]} + {2'd0, access_extra[1]};
+    take_copies = {2'd0, absorb[0]} + {2'd0, absorb[1]};
     for (int b = 0; b < 4; b++) begin
       for (int w = 0; w < 4; w++) begin
         take_copies = take_copies + {2'd0, access_mask[b][w]};
@@ -321,104 +440,20 @@ module park_buffer (
     end
   end
 
-  // Lookup. The key and the rows are registered with the answer, so the take
-  // in the next cycle frees exactly the copies that were found. A copy of the
-  // key that is a park still in flight, in this cycle or the next, is found by
-  // its slot. A cell has at most two copies, so two such slots suffice.
-  logic [3:0][5:0] look_rows;
-  logic [3:0][3:0] look_hit;
-  logic [1:0]      look_pend;
-  logic [1:0]      found_pend;
-  logic [1:0][7:0] found_pend_set;
-  logic [1:0][1:0] found_pend_way;
-  logic [9:0]      found_flow;
-  logic [9:0]      found_seq;
-  logic [1:0]      found_late;
-
-  assign look_rows = bank_rows(look_set);
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic [1:0] offset;
-      offset = 2'(b) - look_set[1:0];
-      for (int w = 0; w < 4; w++) begin
-        look_hit[b][w] = look & valid[{look_rows[b], 2'(b)}][w]
-                         & (tag[{look_rows[b], 2'(b)}][w] == {look_flow, offset, look_seq[9:8]});
-      end
-    end
-    for (int q = 0; q < 2; q++) begin
-      look_pend[q] = look & pend[q] & (pend_flow[q] == look_flow) & (pend_seq[q] == look_seq);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      found_mask <= '0;
-      found_pend <= 2'b00;
-    end else if (advance) begin
-      found_mask <= look_hit;
-      found_pend <= look_pend;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      found_row <= look_rows;
-      found_flow <= look_flow;
-      found_seq <= look_seq;
-      found_pend_set <= pend_set;
-      found_pend_way <= pend_way;
-    end
-  end
-
-  always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      found_late[q] = pend[q] & (pend_flow[q] == found_flow) & (pend_seq[q] == found_seq);
-    end
-    extra = 2'b00;
-    extra_set = found_pend_set;
-    extra_way = found_pend_way;
-    if (found_pend[0]) begin
-      extra[0] = 1'b1;
-      extra[1] = found_pend[1] | found_late[0] | found_late[1];
-      extra_set[1] = found_pend[1] ? found_pend_set[1] : found_late[0] ? pend_set[0] : pend_set[1];
-      extra_way[1] = found_pend[1] ? found_pend_way[1] : found_late[0] ? pend_way[0] : pend_way[1];
-    end else if (found_pend[1]) begin
-      extra[0] = 1'b1;
-      extra_set[0] = found_pend_set[1];
-      extra_way[0] = found_pend_way[1];
-      extra[1] = found_late[0] | found_late[1];
-      extra_set[1] = found_late[0] ? pend_set[0] : pend_set[1];
-      extra_way[1] = found_late[0] ? pend_way[0] : pend_way[1];
-    end else if (found_late[0]) begin
-      extra = {found_late[1], 1'b1};
-      extra_set = pend_set;
-      extra_way = pend_way;
-    end else begin
-      extra = {1'b0, found_late[1]};
-      extra_set[0] = pend_set[1];
-      extra_way[0] = pend_way[1];
-    end
-  end
-
-  assign found = (found_ways != 4'd0) | (extra != 2'b00);
-
-  // Valid bits: set by the pending parks, cleared by a committed take
+  // Valid bits: set by the pending parks that were not absorbed, cleared by a
+  // committed take
+  logic [1:0]        settle;
   logic [255:0][3:0] slot_set;
   logic [255:0][3:0] slot_clear;
+
+  assign settle = {2{advance}} & pend & ~absorb;
 
   always_comb begin
     for (int s = 0; s < 256; s++) begin
       for (int w = 0; w < 4; w++) begin
-        slot_set[s][w] = 1'b0;
-        for (int q = 0; q < 2; q++) begin
-          slot_set[s][w] = slot_set[s][w] | (advance & pend[q] & (pend_set[q] == 8'(s)) & (pend_way[q] == 2'(w)));
-        end
+        slot_set[s][w] = (settle[0] & (pend_set[0] == 8'(s)) & (pend_way[0] == 2'(w)))
+                         | (settle[1] & (pend_set[1] == 8'(s)) & (pend_way[1] == 2'(w)));
         slot_clear[s][w] = free_go & access_mask[s % 4][w] & (access_row[s % 4] == 6'(s / 4));
-        for (int q = 0; q < 2; q++) begin
-          slot_clear[s][w] = slot_clear[s][w]
-                             | (free_go & access_extra[q] & (access_extra_set[q] == 8'(s)) & (access_extra_way[q] == 2'(w)));
-        end
       end
     end
   end
@@ -469,18 +504,17 @@ module park_buffer (
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      way_added[w] = {1'b0, advance & pend[0] & (pend_way[0] == 2'(w))}
-                     + {1'b0, advance & pend[1] & (pend_way[1] == 2'(w))};
+      way_added[w] = {1'b0, settle[0] & (pend_way[0] == 2'(w))} + {1'b0, settle[1] & (pend_way[1] == 2'(w))};
       way_freed[w] = 3'd0;
       for (int b = 0; b < 4; b++) begin
         way_freed[w] = way_freed[w] + {2'd0, free_go & access_mask[b][w]};
       end
-      for (int q = 0; q < 2; q++) begin
-        way_freed[w] = way_freed[w] + {2'd0, free_go & access_extra[q] & (access_extra_way[q] == 2'(w))};
-      end
     end
-    total_added = {1'b0, advance & pend[0]} + {1'b0, advance & pend[1]};
-    total_freed = free_go ? take_copies : 3'd0;
+    total_added = {1'b0, settle[0]} + {1'b0, settle[1]};
+    total_freed = 3'd0;
+    for (int w = 0; w < 4; w++) begin
+      total_freed = total_freed + way_freed[w];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -521,6 +555,13 @@ module park_buffer (
     end
   end
 
-  assign read_cell = way_rdata[read_way];
+  for (genvar k = 0; k < 4; k++) begin : g_read
+    always_comb begin
+      read_cell[256*k +: 256] = '0;
+      for (int w = 0; w < 4; w++) begin
+        read_cell[256*k +: 256] = read_cell[256*k +: 256] | (way_rdata[w][256*k +: 256] & {256{read_select[k][w]}});
+      end
+    end
+  end
 
 endmodule

@@ -1,14 +1,13 @@
-// Release engine. It owns one flow at a time and holds its working state, which
-// the compare stage uses in place of the table entry. Lookups stream one a
-// cycle: first over sequences that a hand-off left behind E, whose copies are
-// only freed, then at E, where the copy found is read into the egress and
-// every other copy is freed. An expiry first looks upward from E for the
-// lowest parked sequence. A miss at E with nothing behind hands the state back.
+// Release engine. It owns one flow at a time and holds its working state,
+// which the compare stage uses in place of the table entry. Lookups stream one
+// a cycle at E, where the copy found is read into the egress and every other
+// copy is freed; a drain first frees any copy of E - 1. An expiry looks upward
+// from E for the lowest parked sequence. A miss at E hands the state back.
 module release_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         advance,
-  input  logic [11:0]  tm_now,
+  input  logic [9:0]   now_units,      // tm_now in units of four ticks
   input  logic [11:0]  hold_max,
   input  logic [9:0]   hold_margin,
 
@@ -16,18 +15,16 @@ module release_engine (
   input  logic         start,
   input  logic         start_search,
   input  logic [9:0]   start_flow,
-  input  logic [63:0]  start_entry,
+  input  logic [63:0]  start_entry,    // the flow's entry, in the first cycle after the start
 
   // Working state, to the compare stage
   output logic         idle,
   output logic         owns,
   output logic [9:0]   flow,
   output logic [63:0]  entry,
-  output logic         found_expect,   // a copy of E is being read
-  output logic         found_next,     // a copy of E + 1 is being read
-  output logic         handoff_ok,     // a copy of E may go out as a cut-through
-  input  logic         own_update,
-  input  logic [63:0]  own_entry,
+  output logic         taking_expect,  // copies of E are taken at the next edge
+  input  logic         own_measure,
+  input  logic [6:0]   own_delay,
   input  logic [1:0]   own_parks,
   input  logic         own_park_expect,
 
@@ -79,7 +76,10 @@ module release_engine (
   engine_mode_t mode;
   logic         fresh;         // first cycle after a start, no lookup yet
   flow_entry_t  state;
-  logic [7:0]   flow_hash;
+  flow_entry_t  started;
+  flow_entry_t  current;       // the start entry in the first cycle, then the state
+  logic [15:0]  view_expected; // E as the compare stage sees it
+  logic [7:0]   flow_hash;     // bit-reversed flow, top bits crossed with the high flow bits
   logic [15:0]  behind;        // draining: lowest sequence below E not yet freed; searching: next to look at
   logic [15:0]  key;           // sequence looked up in this cycle
   logic [7:0]   key_set;
@@ -97,10 +97,9 @@ module release_engine (
   assign commit = taking & take_commit;
   assign commit_read = commit & taking_read;
 
-  // Work in hand: copies that a hand-off left behind E first, then E. The
-  // compare stage sees the registered E; during a search it sees the
-  // sequence being looked up, so a late copy of a sequence already passed
-  // counts as a duplicate.
+  // Work in hand: the copy of E - 1 at the start of a drain, then E. The
+  // compare stage sees E, and during a search the sequence being looked up,
+  // so a late copy of a sequence already passed counts as a duplicate.
   logic work_behind;
   logic use_behind;
 
@@ -111,7 +110,7 @@ module release_engine (
 
   always_comb begin
     view = state;
-    view.expected = (mode == SEARCH) ? key : state.expected;
+    view.expected = view_expected;
   end
 
   assign idle = (mode == IDLE);
@@ -146,42 +145,43 @@ module release_engine (
 
   assign take_read = advance & read_now;
   assign take_free = advance & free_now;
-  assign found_expect = (mode == DRAIN)
-                        & ((read_now & ~commit_read) | (taking & taking_read & (taking_seq == state.expected)));
-  assign found_next = (mode == DRAIN) & read_now & commit_read;
+  assign taking_expect = (mode == DRAIN) & taking & taking_read & (taking_seq == state.expected);
 
-  // A copy of E may be released by the compare stage, and the flow handed
-  // back, only when no cell that the engine has read can still reach the
-  // egress after the compare stage's next cut-through. The hand-off also
-  // waits while copies behind E are still to be freed, so at most one
-  // sequence is ever left behind. A hand-off in the cycle of a miss at E
-  // leaves no copy behind, and the handback takes it in.
+  // The flow goes back only when no cell that the engine has read can still
+  // reach the egress after the flow's next cut-through.
   logic read_clear;
 
   assign read_clear = ~(taking & taking_read) & ~drain_block;
-  assign handoff_ok = (mode == DRAIN) & ~fresh & ~read_now & ~work_behind & read_clear;
 
-  // Merged working state for the next edge. A commit moves E; otherwise only
-  // a copy of E released by the compare stage does.
-  flow_entry_t merged;
-  logic [9:0]  parked_left;
-  logic        clear_marker;
+  // Merged working state for the next edge. Only the engine moves E; the
+  // compare stage adds parked copies and measures the delay. The parked
+  // count is prepared for each number of parks.
+  flow_entry_t      merged;
+  logic [9:0]       freed;
+  logic [2:0][9:0]  parked_option;
+  logic             clear_marker;
 
-  assign parked_left = state.parked - (commit ? 10'(take_copies) : 10'd0);
+  assign freed = commit ? 10'(take_copies) : 10'd0;
   assign clear_marker = (commit_read & (state.mark_seq == taking_seq[9:0]))
                         | ((mode == SEARCH) & miss & (state.mark_seq == asked_seq[9:0]));
 
   always_comb begin
-    merged = own_update ? flow_entry_t'(own_entry) : state;
+    for (int k = 0; k < 3; k++) begin
+      parked_option[k] = current.parked + 10'(k) - freed;
+    end
+    merged = current;
+    if (own_measure) begin
+      merged.marked = 1'b0;
+      merged.delay = own_delay;
+    end
     if (commit_read) begin
       merged.expected = taking_next;
-    end else if (!own_update) begin
-      merged.expected = state.expected;
-    end
-    if ((mode == SEARCH) && hit) begin
+    end else if ((mode == SEARCH) && hit) begin
       merged.expected = asked_seq;
+    end else begin
+      merged.expected = current.expected;
     end
-    merged.parked = parked_left + 10'(own_parks);
+    merged.parked = parked_option[own_parks];
     merged.marked = merged.marked & ~clear_marker;
     merged.pending = 1'b0;
   end
@@ -189,27 +189,36 @@ module release_engine (
   // Handback: a gap still open gets a new deadline, taken from the delay
   // before this cycle. A copy of E parked in this very cycle leaves the flow
   // waiting for a drain.
-  logic [11:0] measured_hold;
-  logic [11:0] hold_ticks;
+  // Deadlines count units of four ticks, one unit past now plus the hold
+  // time rounded up, as in the compare stage.
+  logic [10:0] max_units;
+  logic [8:0]  margin_units;
+  logic [10:0] measured_units;
   logic [9:0]  deadline;
   logic        done;
   flow_entry_t returned;
 
   always_comb begin
-    measured_hold = {1'b0, state.delay, 4'd0} + {2'd0, hold_margin};
-    if ((state.delay == NO_DELAY) || (measured_hold > hold_max)) begin
-      hold_ticks = hold_max;
+    max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
+    margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
+    measured_units = {2'd0, state.delay, 2'd0} + {2'd0, margin_units};
+    if ((state.delay == NO_DELAY) || (measured_units > max_units)) begin
+      deadline = now_units + max_units[9:0] + 10'd1;
     end else begin
-      hold_ticks = measured_hold;
+      deadline = now_units + measured_units[9:0] + 10'd1;
     end
-    deadline = tm_now[11:2] + hold_ticks[11:2] + (({8'd0, tm_now[1:0]} + {8'd0, hold_ticks[1:0]} + 10'd3) >> 2);
   end
 
   assign done = (mode == DRAIN) & ~work_behind & miss & read_clear & handback_free;
 
+  logic [2:0] left_option;
+
   always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      left_option[k] = (parked_option[k] != 10'd0);
+    end
     returned = merged;
-    if (merged.parked != 10'd0) begin
+    if (left_option[own_parks]) begin
       returned.stamp = deadline;
     end
     returned.pending = own_park_expect;
@@ -219,29 +228,65 @@ module release_engine (
   assign handback_flow = look_flow;
   assign handback_entry = returned;
 
-  // Next lookup. The sequence in hand for the next cycle is one of a few
-  // candidates, all prepared from registers: the stream goes one ahead of
-  // it when that one is being looked up now, else it restarts there.
-  logic [15:0] target_base;
-  logic [15:0] target_next;
-  logic [15:0] key_next;
+  // Next lookup. The sequence in hand next is a register plus 0 or 1, and
+  // the stream goes one further when that sequence is being looked up now.
+  // Each register's next values and their sets are prepared, so only
+  // selects follow the answer.
+  logic [3:0][15:0]     origin;
+  logic [3:0][2:0][15:0] origin_step;
+  logic [3:0][2:0][7:0] origin_set;
+  logic [15:0]          key_before;
+  logic [1:0]           pick;
+  logic                 step_in;
+  logic [1:0]           step;
+  logic [15:0]          key_next;
+  logic [7:0]           key_set_next;
+
+  assign started = start_entry;
+  assign current = fresh ? started : state;
+  assign origin[0] = behind;
+  assign origin[1] = taking_next;
+  assign origin[2] = current.expected;
+  assign origin[3] = asked_seq;
+  assign key_before = key - 16'd1;
 
   always_comb begin
-    if (use_behind) begin
-      target_base = behind;
-    end else if (commit_read) begin
-      target_base = taking_next;
-    end else begin
-      target_base = state.expected;
+    logic [3:0] at_key;
+    logic [3:0] after_key;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        origin_step[c][k] = origin[c] + 16'(k);
+        origin_set[c][k] = origin[c][7:0] + flow_hash + 8'(k);
+      end
+      at_key[c] = (key == origin[c]);
+      after_key[c] = (key_before == origin[c]);
     end
     if ((mode == SEARCH) && hit) begin
-      target_next = asked_seq + {15'd0, read_now};
+      pick = 2'd3;
+      step_in = read_now;
+    end else if (use_behind) begin
+      pick = 2'd0;
+      step_in = processed;
+    end else if (commit_read) begin
+      pick = 2'd1;
+      step_in = processed;
     end else begin
-      target_next = target_base + {15'd0, processed};
+      pick = 2'd2;
+      step_in = processed;
     end
-    key_next = (key == target_next) ? target_next + 16'd1 : target_next;
-    if (fresh) begin
-      key_next = (mode == SEARCH) ? state.expected : state.expected - 16'd1;
+    if (step_in) begin
+      step = after_key[pick] ? 2'd2 : 2'd1;
+    end else begin
+      step = at_key[pick] ? 2'd1 : 2'd0;
+    end
+    key_next = origin_step[pick][step];
+    key_set_next = origin_set[pick][step];
+    if (fresh && (mode == SEARCH)) begin
+      key_next = current.expected;
+      key_set_next = origin_set[2][0];
+    end else if (fresh) begin
+      key_next = current.expected - 16'd1;
+      key_set_next = origin_set[2][0] - 8'd1;
     end
   end
 
@@ -265,6 +310,19 @@ module release_engine (
     end
   end
 
+  // The flow is taken while idle, so no load waits for the start decision
+  always_ff @(posedge clk) begin
+    if (advance && idle) begin
+      look_flow <= start_flow;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      flow_hash[i] = look_flow[7 - i] ^ ((i >= 6) ? look_flow[i + 2] : 1'b0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       asked_seq <= key;
@@ -272,25 +330,21 @@ module release_engine (
       taking_seq <= asked_seq;
       taking_next <= asked_seq + 16'd1;
       key <= key_next;
-      key_set <= key_next[7:0] + flow_hash;
-      if (start) begin
-        look_flow <= start_flow;
-        state <= start_entry;
-        state.pending <= 1'b0;
-        for (int i = 0; i < 8; i++) begin
-          flow_hash[i] <= start_flow[7 - i] ^ ((i >= 6) ? start_flow[i + 2] : 1'b0);
-        end
+      key_set <= key_set_next;
+      state <= merged;
+      if ((mode == SEARCH) && !hit) begin
+        view_expected <= key_next;
       end else begin
-        state <= merged;
-        if (fresh) begin
-          behind <= key_next;
-        end else if ((mode == SEARCH) && hit) begin
-          behind <= asked_seq;
-        end else if (use_behind && usable) begin
-          behind <= behind + 16'd1;
-        end else if (commit_read && !work_behind) begin
-          behind <= taking_next;
-        end
+        view_expected <= merged.expected;
+      end
+      if (fresh) begin
+        behind <= key_next;
+      end else if ((mode == SEARCH) && hit) begin
+        behind <= asked_seq;
+      end else if (use_behind && usable) begin
+        behind <= origin_step[0][1];
+      end else if (commit_read && !work_behind) begin
+        behind <= taking_next;
       end
     end
   end
