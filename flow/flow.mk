@@ -141,8 +141,8 @@ $(LINK_DIR)/cts.def: $(LINK_DIR)/cts.digest
 	$(call write_def,$(LINK_RESULTS)/4_cts.odb,$@)
 
 # global route
-# The router stops on overflow, and the overflow table and the repair at global
-# route are read from its log before detailed routing starts.
+# The router stops with an error on overflow. Its congestion table is printed
+# here, to be read before detailed routing starts.
 $(LINK_DIR)/grt.def: $(LINK_DIR)/cts.def
 	rm -f $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*
 	$(LINK_ORFS) do-5_1_grt
@@ -195,16 +195,16 @@ $(LINK_DIR)/views.stamp: $(LINK_DIR)/final.def $(LINK_DIR)/views.sdc flow/hmu_li
 $(LINK_VIEWS): $(LINK_DIR)/views.stamp
 
 # routed design held to its constraints, the router's checks and the pending list
-PENDING = $(firstword $(wildcard tb/pending signoff/pending))
+PENDING_LIST = $(firstword $(wildcard tb/pending signoff/pending))
 
 $(LINK_DIR)/route.check: $(LINK_DIR)/final.def flow/hmu_link/check_route.tcl FORCE
 	CORNER=SS ODB_FILE=$(LINK_RESULTS)/6_final.odb SPEF_FILE=$(LINK_RESULTS)/6_final.spef SDC_FILE=$(LINK_SDC) \
 	LIB_FILES="$(ASAP7_SS_LIBS) $(LINK_MACRO_LIBS)" DRC_REPORT=$(LINK_REPORTS)/5_route_drc.rpt \
-	PENDING=$(PENDING) LEVEL=hmu_link $(PNR) flow/hmu_link/check_route.tcl > $@.ss.log 2>&1 \
+	PENDING=$(PENDING_LIST) LEVEL=hmu_link $(PNR) flow/hmu_link/check_route.tcl > $@.ss.log 2>&1 \
 	|| { grep '^check' $@.ss.log; exit 1; }
 	CORNER=FF ODB_FILE=$(LINK_RESULTS)/6_final.odb SPEF_FILE=$(LINK_RESULTS)/6_final.spef SDC_FILE=$(LINK_SDC) \
 	LIB_FILES="$(ASAP7_FF_LIBS) $(LINK_MACRO_LIBS)" DRC_REPORT=$(LINK_REPORTS)/5_route_drc.rpt \
-	PENDING=$(PENDING) LEVEL=hmu_link $(PNR) flow/hmu_link/check_route.tcl > $@.ff.log 2>&1 \
+	PENDING=$(PENDING_LIST) LEVEL=hmu_link $(PNR) flow/hmu_link/check_route.tcl > $@.ff.log 2>&1 \
 	|| { grep '^check' $@.ff.log; exit 1; }
 	grep -h '^check' $@.ss.log $@.ff.log | tee $@
 
