@@ -60,8 +60,8 @@ export POST_CTS_TCL = $(HMU_LINK)/post_cts.tcl
 # moved the worst counter path by 35 ps through placement alone.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
-# Sign-off's extraction read 9% more slew than the flow's on a long inverter
-# fan-out, so slew and capacitance are repaired to 80% of their limits.
+# Slew and capacitance are repaired to 80% of their limits, to keep room
+# against sign-off's own extraction and delay calculation.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
