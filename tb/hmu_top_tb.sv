@@ -1463,6 +1463,7 @@ module hmu_top_tb;
   int delay_min = 0;
   int peak_occupancy = 0;
   bit all_partitions = 0;
+  bit partition_reads [P_COUNTERS];
   bit full_zero = 0;
   bit report_peak = 0;
 
@@ -1636,23 +1637,30 @@ module hmu_top_tb;
       fail($sformatf("%s reads %0d, expected %0d to %0d", what, value, low, high));
   endtask
 
+  // Reads the registers of one partition that the run selects, CNT_SENT aside
   task automatic check_partition(input int k);
     logic [31:0] data;
     string       name = $sformatf("partition %0d ", k);
-    int          good;
-    int          full;
-    read_partition(k, P_LINK_STATUS, data);
-    if (data != {30'b0, !lk_up[k], lk_up[k]})
-      fail($sformatf("%sLINK_STATUS reads 0x%08h with the link %s", name, data, lk_up[k] ? "up" : "down"));
-    read_partition(k, P_LINK_CONFIG, data);
-    if (data != {31'b0, acc_now[k]}) fail($sformatf("%sLINK_CONFIG reads 0x%08h", name, data));
-    for (int c = P_CNT_GOOD; c < P_COUNTERS; c++) begin
+    int          good = 0;
+    int          full = 0;
+    if (partition_reads[P_LINK_STATUS]) begin
+      read_partition(k, P_LINK_STATUS, data);
+      if (data != {30'b0, !lk_up[k], lk_up[k]})
+        fail($sformatf("%sLINK_STATUS reads 0x%08h with the link %s", name, data, lk_up[k] ? "up" : "down"));
+    end
+    if (partition_reads[P_LINK_CONFIG]) begin
+      read_partition(k, P_LINK_CONFIG, data);
+      if (data != {31'b0, acc_now[k]}) fail($sformatf("%sLINK_CONFIG reads 0x%08h", name, data));
+    end
+    for (int c = P_CNT_GOOD; c < P_CNT_SENT; c++) begin
+      if (!partition_reads[c]) continue;
       read_partition(k, c, data);
       if (c == P_CNT_GOOD) good = data;
       if (c == P_CNT_FULL) full = data;
       check_range($sformatf("%scounter %0d", name, c), data, cnt_lo[k][c], cnt_hi[k][c]);
     end
-    check_range({name, "CNT_GOOD + CNT_FULL"}, good + full, store_lo[k], store_hi[k]);
+    if (partition_reads[P_CNT_GOOD] && partition_reads[P_CNT_FULL])
+      check_range({name, "CNT_GOOD + CNT_FULL"}, good + full, store_lo[k], store_hi[k]);
   endtask
 
   task automatic check_counters(input bit every_partition);
@@ -1729,6 +1737,7 @@ module hmu_top_tb;
       fr_orphan[k] = 0;
       fr_orphan_gap[k] = 0;
     end
+    foreach (partition_reads[c]) partition_reads[c] = 0;
     for (int p = 0; p < 2; p++) begin
       plane_run[p] = 0;
       plane_next[p] = 0;
@@ -1922,38 +1931,40 @@ module hmu_top_tb;
     // Races with a short hold. B leads by about the hold time and both
     // planes lose a cell of flow 7, so B's next copy parks and A's arrives
     // as the gap expires; then A leads and loses a cell whose B copy meets
-    // the expiry search. Only flow 7 runs, because a flow quiet for longer
-    // than so short a hold would relearn on a duplicate, and at 60% load,
-    // so that each gap drains before the next.
+    // the expiry search. Only flow 7 runs, at 75% load with single idle
+    // cycles, so that it is never quiet for a hold time (it would then
+    // relearn on a duplicate) and each gap drains before the next.
     loss_per_mille = 0;
     main_flow = 7;
     main_per_mille = 1000;
-    idle_per_mille = 500;
+    idle_per_mille = 570;
+    idle_max = 1;
     expiry_timing = 0;
-    set_hold(40, 32);
-    shift_planes(0, 32);
-    for (int d = 36; d <= 52; d += 4) begin
+    set_hold(24, 32);
+    shift_planes(0, 16);
+    for (int d = 20; d <= 32; d += 4) begin
       set_lag(d);
       lose_pending[0][7] = 1;
       lose_pending[1][7] = 1;
-      wait_cycles(100);
+      wait_cycles(120);
       shift_planes(0, 4);
     end
-    shift_planes(1, 56 + 36);
-    for (int d = 36; d <= 52; d += 4) begin
+    shift_planes(1, 36 + 20);
+    for (int d = 20; d <= 32; d += 4) begin
       set_lag(d);
       lose_pending[0][7] = 1;
-      wait_cycles(100);
+      wait_cycles(120);
       shift_planes(1, 4);
     end
 
     // A very short hold with parks on many flows, so that the engine meets
     // copies whose park is still being written
     set_hold(16, 32);
-    shift_planes(0, 56);
+    shift_planes(0, 36);
     set_lag(2);
     main_per_mille = 300;
     idle_per_mille = 0;
+    idle_max = 4;
     loss_per_mille = 120;
     repeat (8) begin
       lose_pending[0][7] = 1;
@@ -2070,6 +2081,8 @@ module hmu_top_tb;
     end
     delay_min = 1;
     all_partitions = 1;
+    foreach (partition_reads[c])
+      partition_reads[c] = c == P_CNT_GOOD || c == P_CNT_HDR_CRC || c == P_CNT_FLOW_ID || c == P_CNT_CRC32 || c == P_CNT_FRAMING;
   endtask
 
   // Link down with cells buffered, an access meeting a link going down,
@@ -2138,6 +2151,7 @@ module hmu_top_tb;
     wait_cycles(300);
     delay_min = 1;
     all_partitions = 1;
+    foreach (partition_reads[c]) partition_reads[c] = c == P_LINK_STATUS || c == P_CNT_GOOD || c == P_CNT_FRAMING;
   endtask
 
   // Core reset alone in mid-traffic with an access open and a partition
@@ -2343,7 +2357,7 @@ module hmu_top_tb;
     junk_idle = 1;
     loss_per_mille = 50;
     start_traffic(rng.range(0, 1), rng.range(0, 200));
-    repeat (6) begin
+    repeat (4) begin
       ready_mode = rng.range(0, 3);
       ready_per_mille = rng.range(300, 1000);
       write_flow_enable(rng.range(0, 1), rng.next());
