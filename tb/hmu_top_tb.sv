@@ -1464,7 +1464,10 @@ module hmu_top_tb;
   int peak_occupancy = 0;
   bit all_partitions = 0;
   bit partition_reads [P_COUNTERS];
+  logic [LINKS-1:0] partition_mask = '1;
   bit full_zero = 0;
+  bit expect_full = 0;
+  int full_counted = 0;
   bit report_peak = 0;
 
   function automatic longint certain_ps(record_t r);
@@ -1656,7 +1659,10 @@ module hmu_top_tb;
       if (!partition_reads[c]) continue;
       read_partition(k, c, data);
       if (c == P_CNT_GOOD) good = data;
-      if (c == P_CNT_FULL) full = data;
+      if (c == P_CNT_FULL) begin
+        full = data;
+        full_counted += data;
+      end
       check_range($sformatf("%scounter %0d", name, c), data, cnt_lo[k][c], cnt_hi[k][c]);
     end
     if (partition_reads[P_CNT_GOOD] && partition_reads[P_CNT_FULL])
@@ -1679,7 +1685,7 @@ module hmu_top_tb;
     check_range("OCCUPANCY bits 10:0", v[8][10:0], 0, 0);
     if (v[8][31:27] != 0 || v[8][15:11] != 0) fail($sformatf("OCCUPANCY reads 0x%08h, with unused bits set", v[8]));
     for (int k = 0; k < LINKS; k++) begin
-      if (every_partition) check_partition(k);
+      if (every_partition && partition_mask[k]) check_partition(k);
       read_partition(k, P_CNT_SENT, data);
       check_range($sformatf("partition %0d CNT_SENT", k), data, cnt_lo[k][P_CNT_SENT], cnt_hi[k][P_CNT_SENT]);
       sent += data;
@@ -1738,6 +1744,7 @@ module hmu_top_tb;
       fr_orphan_gap[k] = 0;
     end
     foreach (partition_reads[c]) partition_reads[c] = 0;
+    partition_mask = '1;
     for (int p = 0; p < 2; p++) begin
       plane_run[p] = 0;
       plane_next[p] = 0;
@@ -2296,6 +2303,9 @@ module hmu_top_tb;
     expect_reg(REG_ID, ID_VALUE, "ID in the first cycle after a cfg reset");
     wait_cycles(400);
     delay_min = 1;
+    all_partitions = 1;
+    partition_mask = 8'b0000_0100;
+    foreach (partition_reads[c]) partition_reads[c] = c == P_LINK_CONFIG || c == P_CNT_GOOD || c == P_CNT_REFUSED;
   endtask
 
   // Random, alternating and long-low eg_ready at full and reduced load
@@ -2328,8 +2338,23 @@ module hmu_top_tb;
     ready_per_mille = 500;
     wait_cycles(400);
     ready_mode = R_HIGH;
+    wait_cycles(100);
+    check_full_zero();
+
+    // A long stall at full load overfills the elastic buffers. Every good
+    // cell must then be counted either committed or dropped as full.
+    full_possible = 1;
+    idle_per_mille = 0;
+    ready_mode = R_LOW;
+    wait_cycles(200);
+    ready_mode = R_HIGH;
+    idle_per_mille = 800;
+    wait_cycles(400);
+    full_possible = 0;
     delay_min = 1;
-    full_zero = 1;
+    all_partitions = 1;
+    foreach (partition_reads[c]) partition_reads[c] = c == P_CNT_GOOD || c == P_CNT_FULL;
+    expect_full = 1;
   endtask
 
   // Random state, then every reset at its minimum length together and
@@ -2582,6 +2607,7 @@ module hmu_top_tb;
     endcase
     finish_checks(all_partitions);
     if (full_zero) check_full_zero();
+    if (expect_full && full_counted == 0) fail("no partition counted a cell dropped for a full elastic buffer after the long stall");
     if (report_peak) check_peak();
     end_run();
   end
