@@ -1956,7 +1956,14 @@ module hmu_top_tb;
       wait_cycles(120);
       shift_planes(0, 4);
     end
+
+    // While the lead changes, the new leading plane's first copies come only
+    // after a plane delay of duplicates, which would look stale under so
+    // short a hold, so the hold is long for the change.
+    set_hold(822, 32);
     shift_planes(1, 36 + 20);
+    wait_cycles(60);
+    set_hold(24, 32);
     for (int d = 20; d <= 32; d += 4) begin
       set_lag(d);
       lose_pending[0][7] = 1;
@@ -1966,9 +1973,11 @@ module hmu_top_tb;
 
     // A very short hold with parks on many flows, so that the engine meets
     // copies whose park is still being written
-    set_hold(16, 32);
-    shift_planes(0, 36);
+    set_hold(822, 32);
+    shift_planes(0, 34);
     set_lag(2);
+    wait_cycles(60);
+    set_hold(16, 32);
     main_per_mille = 300;
     idle_per_mille = 0;
     idle_max = 4;
