@@ -48,6 +48,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HMU_LINK)/scan_stitch.tcl
 
 # clock tree
+# The top's trial trunk leaves the core tree 195 ps at SS with the late derate.
+# Leaf clusters of at most 15 um took the latest register from 196 to 191 ps
+# after routing, where 10, 12 and 20 um gave 207, 192 and 189 ps.
+export CTS_CLUSTER_DIAMETER = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export HMU_LINK_SDC = $(SDC_FILE)
 export HMU_LINK_SHIFT_SDC = $(HMU_ROOT)/constraints/hmu_link.shift.sdc
