@@ -129,9 +129,12 @@ $(LINK_DIR)/placed.def: $(LINK_DIR)/place.digest
 	grep '^summary' $(LINK_DIR)/place.timing.txt
 	$(call write_def,$(LINK_RESULTS)/3_place.odb,$@)
 
-# clock tree, with repair at both corners
+# clock tree, with repair at both corners and in both modes
+LINK_SHIFT_SDC = constraints/hmu_link.shift.sdc
+LINK_TREE_HOOKS = flow/hmu_link/post_cts.tcl flow/hmu_link/modes.tcl
+
 $(LINK_DIR)/cts.digest: $(LINK_DIR)/placed.def FORCE
-	$(call digest,$(LINK_DIR)/placed.def $(LINK_CONFIG) flow/hmu_link/post_cts.tcl $(LINK_SDC) constraints/hmu_link.shift.sdc,$(LAYOUT_DONT_USE))
+	$(call digest,$(LINK_DIR)/placed.def $(LINK_CONFIG) $(LINK_TREE_HOOKS) $(LINK_SDC) $(LINK_SHIFT_SDC),$(LAYOUT_DONT_USE))
 
 $(LINK_DIR)/cts.def: $(LINK_DIR)/cts.digest
 	rm -f $(LINK_RESULTS)/4_* $(LINK_RESULTS)/5_* $(LINK_RESULTS)/6_*
@@ -194,19 +197,21 @@ $(LINK_DIR)/views.stamp: $(LINK_DIR)/final.def $(LINK_DIR)/views.sdc flow/hmu_li
 
 $(LINK_VIEWS): $(LINK_DIR)/views.stamp
 
-# routed design held to its constraints, the router's checks and the pending list
+# routed design held to its constraints, the router's checks and the pending
+# list, in each mode at SS and at FF
 PENDING_LIST = $(firstword $(wildcard tb/pending signoff/pending))
+link_check = CORNER=$(1) MODE=$(2) SDC_FILE=$(3) ODB_FILE=$(LINK_RESULTS)/6_final.odb \
+	SPEF_FILE=$(LINK_RESULTS)/6_final.spef LIB_FILES="$(ASAP7_$(1)_LIBS) $(LINK_MACRO_LIBS)" \
+	DRC_REPORT=$(LINK_REPORTS)/5_route_drc.rpt PENDING=$(PENDING_LIST) LEVEL=hmu_link \
+	$(PNR) flow/hmu_link/check_route.tcl > $(LINK_DIR)/route.$(2).$(1).log 2>&1 \
+	|| { grep '^check' $(LINK_DIR)/route.$(2).$(1).log; exit 1; }
 
 $(LINK_DIR)/route.check: $(LINK_DIR)/final.def flow/hmu_link/check_route.tcl FORCE
-	CORNER=SS ODB_FILE=$(LINK_RESULTS)/6_final.odb SPEF_FILE=$(LINK_RESULTS)/6_final.spef SDC_FILE=$(LINK_SDC) \
-	LIB_FILES="$(ASAP7_SS_LIBS) $(LINK_MACRO_LIBS)" DRC_REPORT=$(LINK_REPORTS)/5_route_drc.rpt \
-	PENDING=$(PENDING_LIST) LEVEL=hmu_link $(PNR) flow/hmu_link/check_route.tcl > $@.ss.log 2>&1 \
-	|| { grep '^check' $@.ss.log; exit 1; }
-	CORNER=FF ODB_FILE=$(LINK_RESULTS)/6_final.odb SPEF_FILE=$(LINK_RESULTS)/6_final.spef SDC_FILE=$(LINK_SDC) \
-	LIB_FILES="$(ASAP7_FF_LIBS) $(LINK_MACRO_LIBS)" DRC_REPORT=$(LINK_REPORTS)/5_route_drc.rpt \
-	PENDING=$(PENDING_LIST) LEVEL=hmu_link $(PNR) flow/hmu_link/check_route.tcl > $@.ff.log 2>&1 \
-	|| { grep '^check' $@.ff.log; exit 1; }
-	grep -h '^check' $@.ss.log $@.ff.log | tee $@
+	$(call link_check,SS,func,$(LINK_SDC))
+	$(call link_check,FF,func,$(LINK_SDC))
+	$(call link_check,SS,shift,$(LINK_SHIFT_SDC))
+	$(call link_check,FF,shift,$(LINK_SHIFT_SDC))
+	grep -h '^check' $(foreach mode,func shift,$(foreach corner,SS FF,$(LINK_DIR)/route.$(mode).$(corner).log)) | tee $@
 
 # equivalence of the last netlist with the RTL, in functional mode without the
 # scan outputs

@@ -1,11 +1,12 @@
 # Routed partition against its constraints, the router's checks and the pending list
 
 set level $::env(LEVEL)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set failures 0
 
 proc check {name passed detail} {
-  puts "check $::env(CORNER) $name [expr {$passed ? "pass" : "FAIL"}] $detail"
+  puts "check $::env(MODE) $::env(CORNER) $name [expr {$passed ? "pass" : "FAIL"}] $detail"
   if {!$passed} {
     incr ::failures
   }
@@ -44,7 +45,7 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-set sdc_log [file rootname $::env(ODB_FILE)].$corner.sdc.log
+set sdc_log [file rootname $::env(ODB_FILE)].$mode.$corner.sdc.log
 log_begin $sdc_log
 read_sdc $::env(SDC_FILE)
 log_end
@@ -55,7 +56,7 @@ set unmatched [lsearch -all -inline -regexp [split [read $file] "\n"] {not found
 close $file
 check constraints_match [expr {[llength $unmatched] == 0}] "[llength $unmatched] constraints match nothing [lrange $unmatched 0 2]"
 
-set setup_report [file rootname $::env(ODB_FILE)].$corner.setup.txt
+set setup_report [file rootname $::env(ODB_FILE)].$mode.$corner.setup.txt
 check_setup -unconstrained_endpoints -verbose > $setup_report
 set file [open $setup_report]
 set text [read $file]
@@ -128,9 +129,9 @@ if {$corner eq "SS"} {
   set kind hold
   set slack [worst_slack -min]
 }
-set known [listed "$level:slack:$kind/func/$corner"]
-check ${kind}_slack [expr {$slack >= 0 || $known}] "worst $kind slack [format %.1f $slack] ps at $corner[expr {$known ? ", listed as pending" : ""}]"
+set known [listed "$level:slack:$kind/$mode/$corner"]
+check ${kind}_slack [expr {$slack >= 0 || $known}] "worst $kind slack [format %.1f $slack] ps in $mode at $corner[expr {$known ? ", listed as pending" : ""}]"
 
 if {$failures} {
-  error "$failures checks failed at $corner"
+  error "$failures checks failed in $mode at $corner"
 }

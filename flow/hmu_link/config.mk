@@ -57,6 +57,11 @@ export HMU_LINK_SDC = $(SDC_FILE)
 export HMU_LINK_SHIFT_SDC = $(HMU_ROOT)/constraints/hmu_link.shift.sdc
 export POST_CTS_TCL = $(HMU_LINK)/post_cts.tcl
 
+# global route
+# The repair at global route sees both modes too, or shift-mode hold at the
+# link inputs, padded at the tree, came out 4 ps short at sign-off.
+export PRE_GLOBAL_ROUTE_TCL = $(HMU_LINK)/modes.tcl
+
 # repair, at every stage from the tree on
 # Sign-off extracts its own parasitics and the top times the partition flat,
 # which read hold a few ps worse than the flow does, so hold keeps 10 ps in hand.
