@@ -1562,6 +1562,12 @@ module hmu_top_tb;
         if (lateness > longint'(int'(r.hold_floor) - 16) * CORE_PS) must = 0;
       end
 
+      // A copy that races the deadline may expire its gap and still leave,
+      // found by the search, so such a gap may count without a missing cell.
+      if (r.released_epoch == epoch && later[item.flow] != NEVER
+          && longint'(r.first_ps) - later[item.flow] > longint'(int'(r.hold_floor) - 16) * CORE_PS)
+        expired_hi++;
+
       if (stale_skip.exists(i)) must = 0;
 
       // cells ahead of the one the flow learned first may be dropped, if they came no earlier
