@@ -307,15 +307,17 @@ module hmu_core_tb;
     for (int k = 0; k < PORTS; k++) probe(k, k);
     for (int k = 0; k < PORTS; k++) probe(k, 8 + k);
 
-    // both planes carrying the probed flows back to back
+    // Both planes carry the probed flows, each plane's ports in turn at
+    // about the link rate, so that a plane's cells of a flow arrive within a
+    // few cycles of their order and no gap can expire.
     for (int n = 0; n < 400; n++) begin
       f = rng.range(0, 15);
       both = next_cell(f);
-      port_queue[rng.range(0, 3)].push_back(both);
-      port_queue[rng.range(4, 7)].push_back(both);
-      if (n % 8 == 0) wait_cycles(rng.range(2, 6));
+      port_queue[n % 4].push_back(both);
+      port_queue[4 + (n + 1) % 4].push_back(both);
+      wait_cycles(rng.range(1, 2));
     end
-    wait_cycles(600);
+    wait_cycles(300);
 
     // another round of probes after the load
     for (int k = 0; k < PORTS; k++) probe(k, 16 + k);
