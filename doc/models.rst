@@ -4,8 +4,8 @@ Hitless Merge Unit: Protocol Models
 
 The merge of the two planes' copies is a small ordering protocol between the
 merge pipe, the park buffer, the release engine and the egress FIFO. We
-checked it with two Murphi models before ``merge_pipe`` and
-``release_engine`` were written. The message model follows single headers,
+check it with two Murphi models, whose decisions ``merge_pipe``,
+``park_buffer``, ``release_engine`` and ``egress`` follow. The message model follows single headers,
 parks, lookups and releases as atomic steps that interleave in every order.
 The pipeline model follows the merge pipe cycle by cycle with its tables.
 Both are checked with rumur, and ``make model`` runs them outside CI.
@@ -18,17 +18,19 @@ records the choice that decision 4 of the specification leaves open.
 Message model
 =============
 
-``model/merge_messages.m`` holds one flow (a second flow is given under
-"Sizes and run times" below), both planes, the flow's table entry, a park
-buffer, the park write queue, the release engine and the egress FIFO.
+``model/merge_messages.m`` holds both planes, the flows' table entries, a
+park buffer with its write queue, the release engine and the egress FIFO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 25 30 45
 
    * - item
      - model
      - design
+   * - flows
+     - 1, and 2 to a bounded depth
+     - 1,024
    * - sequence
      - 3 bits, modulo 8
      - 16 bits, modulo 65,536
@@ -42,9 +44,9 @@ buffer, the park write queue, the release engine and the egress FIFO.
      - d >= 4
      - d >= 32,768
    * - plane-to-plane lead
-     - 2 cells per plane in flight, a copy is taken before the sender is 3
-       cells further on
-     - 750 cycles plus 72 in the partition and collection
+     - at most 2 copies per plane in flight, and a copy is taken before the
+       sender is 3 cells further on
+     - 750 cycles, plus 72 in the partition and collection
    * - park buffer
      - 2 slots, any slot
      - 1,024 cells, 16 candidate ways
@@ -52,15 +54,19 @@ buffer, the park write queue, the release engine and the egress FIFO.
      - 2 entries
      - a few entries
    * - egress FIFO
-     - 2 cells, drained at any time
-     - FIFO, one cell a cycle out
+     - 2 cells, one leaves at any time
+     - one cell a cycle leaves
 
 The sender gives every cell to both planes, or loses the copy on either
 plane, or on both. Each plane delivers a flow's copies in order, and a
 header is taken from either plane at any time. The merge pipe applies the
-merge rule of the specification to one header in one step. Time is not
-modelled. A deadline may pass, and the stale timeout may end, at any moment
-at which the design allows it, which covers every setting of the hold time.
+merge rule of the specification to one header in one step. The park
+decision reserves a slot and sets its tag at once, and the data follows
+through the write queue. The release engine looks up (F, E), acts on the
+answer in a later step, sends the cell found and frees every copy of
+(F, E). Time is not modelled. A deadline may pass, and the stale time may
+end, at any moment at which the design allows it, which covers every
+setting of the hold time.
 
 The model checks these properties in every reachable state:
 
@@ -79,6 +85,61 @@ The model checks these properties in every reachable state:
   data equals its tag
 * no state is stuck (rumur's deadlock check)
 
+Pipeline model
+==============
+
+``model/merge_pipeline.m`` takes one clock cycle per step. In a cycle each
+plane may present a header at the entrance, ``eg_ready`` may be high or
+low, and the release engine may wait, find a cell or miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - item
+     - model
+     - design
+   * - flows
+     - 2
+     - 1,024
+   * - flow table
+     - four copies (w, r) of 2 entries, live-value table of 2 bits
+     - four copies of 1,024 entries, live-value table of 1,024 bits
+   * - entry
+     - E (1 bit), parked count (0 or 1), drain pending
+     - 64 bits
+   * - egress FIFO
+     - 6 entries, 8 with a landing stage
+     - as the egress gives
+
+A header enters in cycle t and its table read is made at the edge that ends
+t, together with the live-value bit. The macros return the old entry when
+the same edge writes it. The header is in stage 1 in t + 1 and in stage 2 in
+t + 2, where it is judged and its result written through its plane's writer
+at the edge that ends t + 2. Stage 2 takes plane A's header before plane
+B's, then the release engine acts. The engine takes a flow when a header
+leaves it waiting for a drain while the engine is idle, holds its working
+copy, and hands it back through a register that waits for a free writer.
+Cut-through cells and the engine's cells go into the egress FIFO, at most
+two a cycle, and the entrance stops when the FIFO is too full. These are
+the only stall and bypasses of the plan, with the one extra bypass that the
+model showed to be needed.
+
+The model checks:
+
+* every header in stage 2 is judged on the entry that the merge rule gives
+  when it is applied to all headers and engine steps one at a time, in
+  decision order
+* after every cycle the table, read through the live-value table, equals
+  that reference for each flow that the engine does not own and whose
+  handback is not waiting, and the working copy and the handback equal it
+  too
+* a write makes the other writer's copies of that entry dead, so that any
+  read of them stops the check
+* no entry is written by both writers in one cycle
+* the egress FIFO is written in decision order, at most two a cycle, and
+  never overflows
+
 Results
 =======
 
@@ -89,24 +150,47 @@ Results
      - states
      - seconds
      - verdict
-   * - ``merge_messages`` (park while drained)
-     - 11,748,242
-     - 93
+   * - ``merge_messages`` (one flow, park while drained)
+     - 11,125,766
+     - 80
      - no error
    * - ``merge_messages_handoff`` (hand d = 0 to the engine)
      - 20,485,968
-     - 184
+     - 154
      - no error
+   * - ``merge_messages_two_flows`` (two flows, 16 steps deep)
+     - 7,438,946
+     - 60
+     - no error
+   * - ``merge_pipeline``
+     - 2,689,710
+     - 176
+     - no error
+   * - 13 fault runs
+     - 727 to 554,000
+     - 0 to 9
+     - each finds its error
 
-Runs use four threads. The fault runs stop at their first error within a
-second.
+Runs use four threads on a shared machine, so the times vary by about a
+third with its load, and a fault run may find a different trace of the same
+fault each time. Two cut-downs were needed to stay within five minutes.
+Two flows in the message model ran past the limit (more than 46 million
+states after 450 s), so that run is bounded to 16 steps. The pipeline with
+a landing stage (``LANDING=1 DEPTH=8 STOP_ROOM=8``) passed once in 571 s
+with 7,248,758 states, and ``make model`` keeps only its fault run.
 
 Counterexamples
 ===============
 
-We name the planes A and B and give sequence numbers as the model has them
-(modulo 8). Every case below is a fault run of ``make model``, which must
-still find it, so the check is seen to fail on the bad design.
+We name the planes A and B and give sequence numbers as the models have
+them. The first two traces, and the landing stage's, came up while the
+models were written. The others show what each remaining decision guards
+against: the fault run of ``make model`` turns that decision off, and the
+checker finds a trace like the one below. Every fault run must still find
+its error, so each check is seen to fail on a bad design.
+
+Message model
+-------------
 
 Cut-through while waiting for the engine (``model_waiting_cut_through``)
    E = 1. Cell 1 is lost on B and cell 2 comes on both planes. B's 2 arrives
@@ -115,17 +199,28 @@ Cut-through while waiting for the engine (``model_waiting_cut_through``)
    because the flow is not yet being drained. B's parked 2 is now two behind
    E, no lookup reaches it, and it stays parked for ever.
 
+Sequence space overtaken
+   An early version let the sender run a full sequence space ahead of a flow
+   that still had parked copies, and the engine then released an old parked
+   cell after a newer one with the same number. In the design the hold
+   deadline keeps E within 822 cycles of the newest cell, far inside 32,768
+   sequences, so the model now keeps the sender within half the sequence
+   space of E while the flow has parked copies or a drain. This is an
+   assumption about the deadline, not a fault of the merge rule, and needs
+   no bench case.
+
 Stale lookup answer (``model_stale_lookup``)
    E = 2, A has lost 2 and A's 3 has parked. The deadline passes and the
    engine looks up (F, 2), which misses. Before the engine acts on the miss,
    B's 2 arrives, finds d = 0 against the working E and parks. The engine
-   then skips 2 on the old answer, releases 3 and leaves B's 2 orphaned.
+   then steps over 2 on the old answer, releases 3 and leaves B's 2
+   orphaned.
 
 Read before the park write (``model_read_before_write``)
    E = 2, cell 2 is lost on both planes and A's 3 parks. Its tag and valid
    bit are set at the decision, but its data still waits in the write queue.
-   The deadline passes, the engine skips 2, hits 3, sends it and frees the
-   slot. The queued write then lands in a free slot, where it would
+   The deadline passes, the engine steps over 2, hits 3, sends it and frees
+   the slot. The queued write then lands in a free slot, where it would
    overwrite the next cell parked there, and the cell sent was never read.
 
 Hand-off with a copy still to free (``model_handoff_behind``)
@@ -136,7 +231,7 @@ Hand-off with a copy still to free (``model_handoff_behind``)
    too, and the engine's note moves on to 3. B's 2 is orphaned.
 
 Marker kept after its sequence came round (``model_marker_kept``)
-   Cell 2 is sent on B alone, is released and becomes the marker. Its
+   Cell 2 comes on B alone, is released and becomes the marker. Its
    duplicate never comes, so the marker stays pending. Eight cells later the
    next cell with sequence 2 is released, and when its late copy arrives the
    delay is taken from the first cell's first-copy time, eight cells too
@@ -145,26 +240,68 @@ Marker kept after its sequence came round (``model_marker_kept``)
 Hold shorter than the plane delay (``model_short_hold``)
    Cell 0 comes on B alone and cell 1 on both planes. A's 1 is learnt and
    released. B's 0 arrives late as a duplicate, which is rejected and starts
-   the stale clock. If the stale time ends before B's 1 arrives, the flow
+   the stale time. If the stale time ends before B's 1 arrives, the flow
    relearns at B's 1 and releases 1 a second time.
 
-An early version of the model also let the sender run a full sequence space
-ahead of a flow that still had parked copies, and the engine then released
-an old parked cell after a newer one with the same sequence number. In the
-design the hold deadline keeps E within 822 cycles of the newest cell, far
-inside 32,768 sequences, so the model now keeps the sender within half the
-sequence space of E while the flow has parked copies or a drain. This is
-an assumption about the deadline, not a fault of the merge rule.
+Pipeline model
+--------------
+
+Here t is the cycle in which a header enters, so it is judged in t + 2.
+
+Read at the write edge (``model_read_at_write_edge``)
+   B's header of F with E = 0 enters in t and cuts through in t + 2 (E = 1).
+   A's copy enters in t + 2, and its read is made at the edge that writes
+   E = 1, so the macros return E = 0. In t + 3 nothing of F is in stage 2,
+   so the same-cycle bypass has nothing to give, and in t + 4 A's copy is
+   judged on E = 0 and released again. The write made at a header's own
+   read edge must be forwarded to it.
+
+Back-to-back headers of one flow (``model_back_to_back``)
+   A's 1 of F enters in t and A's 0 in t + 1. In t + 2 the 1 parks while the
+   0 is in stage 1. Without the stage-2 bypass the 0 is judged on a parked
+   count of 0 and cuts through without requesting the drain.
+
+Both planes on one flow (``model_same_cycle_planes``)
+   B's 0 enters in t, then A's 0 and B's 0 again in t + 1, so that they
+   reach stage 2 together. A's header parks. If B's header is judged on its
+   own stage-1 entry, it misses A's park, and both results would be written
+   to the same entry by both writers in one cycle.
+
+Handback not forwarded (``model_handback_forward``)
+   The engine takes F, finds nothing and hands F back in the cycle in which
+   F's next header moves into stage 2. The table still holds F's entry from
+   before the drain, since the started entry went to the engine. Judged on
+   it, the header would see the old E and parked count.
+
+Engine first in the FIFO (``model_egress_order``)
+   In one cycle plane A's header of G cuts through and the engine sends F's
+   next cell. If the engine takes the first FIFO port, the FIFO order
+   differs from the decision order.
+
+Engine beside a landing stage (``model_landing_order``)
+   With a landing register between stage 2 and the FIFO, B's 0 of F cuts
+   through in cycle c and the engine takes F. In c + 1 A's header of G cuts
+   through and the engine sends F's 1. Written straight into the FIFO, F's 1
+   overtakes G's cell, which is still in the landing register.
+
+Egress stop too late (``model_egress_stop``)
+   With the entrance stopping only while fewer than four FIFO entries are
+   free, and ``eg_ready`` low, the headers already in the read and compare
+   stages and the two entering overflow the FIFO.
 
 Decisions
 =========
 
-These hold for ``merge_pipe``, ``park_buffer`` and ``release_engine``.
+These hold for ``merge_pipe``, ``park_buffer``, ``release_engine`` and
+``egress``.
+
+Merge and release
+-----------------
 
 1. A flow whose drain has been requested but not yet started counts as
    being drained. Its headers park, d = 0 included, until the engine takes
    the flow, so only the first d = 0 header after a gap cuts through.
-   Requests wait in order while the engine drains another flow.
+   Requests wait while the engine drains another flow.
 2. While the engine owns a flow, a header with d = 0 against the forwarded
    working E parks like any other header of that flow, and the engine finds
    it at its next lookup. We recommend this over the hand-off, which needs
@@ -193,24 +330,72 @@ These hold for ``merge_pipe``, ``park_buffer`` and ``release_engine``.
 8. The marker is replaced when a released cell has the marker's sequence
    (the specification's decision 7), and a stale relearn clears the marker.
    A late copy of a cell that the deadline skipped may still match an older
-   marker. Its measured delay is then too long, never too short, and the
-   hold time stays at most ``HOLD_MAX``.
-9. ``HOLD_MAX`` must exceed the longest plane-to-plane delay including the
-   elastic buffer and the collection (822 against 750 + 72 cycles). The
-   stale relearn is safe only then, because a late copy that arrives after
-   the stale time would otherwise be learnt and released again.
-10. The egress stop at the pipeline's entrance and the engine's use of free
-    FIFO slots never deadlock. A header is taken only while the FIFO has
-    room for the cell that it may release.
+   marker, and so may a new cell that looks like a duplicate after an
+   outage of more than 32,768 sequences. The measured delay is then too
+   long, never too short, and the hold time stays at most ``HOLD_MAX``.
+9. ``HOLD_MAX`` must not be shorter than the longest plane-to-plane delay
+   including the elastic buffer and the collection (the default 822 is
+   750 + 72 cycles). The stale relearn is safe only then, because a late
+   copy that arrives after the stale time would otherwise be learnt and
+   released again.
+
+Pipeline
+--------
+
+10. A header moving from stage 1 to stage 2 takes, newest first: a table
+    write made at that edge (a stage-2 result or a handback), a write made
+    at its own read edge, then the macro data. With a write register
+    between stage 2 and the macros, this cycle's stage-2 results come
+    first, then the write register, then the write made at the read edge.
+11. In stage 2 a header takes, newest first: the entry with which plane A's
+    header of the same flow starts the engine in this cycle, the engine's
+    working copy, plane A's result for plane B's header of the same flow,
+    the handback register, then the entry it brought from stage 1.
+12. Two headers of one flow in stage 2 give one write, plane B's result
+    with both updates, through one writer. Both writers never write one
+    entry in a cycle.
+13. The engine takes a flow in stage 2, when a header leaves the flow
+    waiting for a drain and the engine was idle at the start of the cycle.
+    The started entry goes to the engine and not to the table, and the
+    engine makes no lookup in that cycle. While it owns the flow, that
+    flow's parks update the working copy in the same cycle.
+14. The handback waits in its register for a writer that no stage-2 result
+    uses. A stage-2 result of the same flow replaces it, because that
+    result was computed from it. While the register is full the engine
+    hands back no other flow.
+15. Within a cycle the decision order is plane A, plane B, then the engine.
+    The engine takes a FIFO port only after the merge pipe's cells of its
+    cycle. With a landing stage after stage 2, the engine's cell goes
+    through the landing stage as well, and at most two cells a cycle enter
+    it.
+16. The entrance stops while fewer than six FIFO entries are free (two
+    headers entering, two in stage 1 and two in stage 2), or fewer than
+    eight with a landing stage. The engine uses only the room left after
+    them.
+17. The live-value bit is taken at the read edge together with the macro
+    data, so that both are of the same edge. The model never reads the
+    other writer's copy.
 
 What the models leave out
 =========================
 
 The message model has no time, so it says nothing about whether a deadline
-fires too early or late. It keeps the park buffer fully associative, with
-no sets, ways or single-port conflicts, and it takes a flow's copies in
-order on each plane. It checks one flow. Flow enable and disable, the
-counters and the delay arithmetic are left out.
+fires too early or late. Its park buffer is fully associative, with no
+sets, ways or single-port conflicts, and each plane delivers a flow's
+copies in order. With one flow it leaves out the engine and the park
+buffer shared between flows. Two flows are checked only for traces of up
+to 16 steps. Flow enable and disable, the counters and the delay
+arithmetic are left out.
+
+The pipeline model keeps only the parked count, not the buffer, and knows
+only d = 0 and d = 1, so it has no window, duplicate or learn branch. It
+has no deadlines, sweep tokens or init pass, so a waiting flow is taken
+only when one of its headers passes stage 2. The collection trees, the
+egress output bank and ``eg_ready``'s skid register are left out. Two flows
+are enough for the copies and the live-value table, because every entry
+behaves alike and only the sharing of writers and ports couples them. The
+version with a landing stage is not rerun by ``make model``, so only its
+order fault is checked there.
 
 Running
 =======

@@ -1,39 +1,42 @@
 #!/bin/sh
-# check.sh MODEL BUILD_DIR [NAME CONSTANT=VALUE... EXPECTED_ERROR]
+# check.sh MODEL BUILD_DIR NAME [CONSTANT=VALUE...] [--bound STEPS] [--expect MESSAGE]
 #
-# With only MODEL the checker must finish with no error. With a fault run, the
-# constants are changed in a copy and the checker must stop on EXPECTED_ERROR.
+# Without --expect the checker must finish with no error. With it, the run is
+# a fault run: the constants are changed in a copy of the model and the
+# checker must stop on MESSAGE.
 set -eu
 
 model=$1
 build=$2
+name=$3
+shift 3
+
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_SECONDS:-300}
 source=$(dirname "$0")/$model.m
-
-name=$model
+constants=
+bound=0
 expected=
-if [ $# -gt 2 ]; then
-  name=$3
-  shift 3
-  while [ $# -gt 1 ]; do
-    constants="${constants:-} $1"
-    shift
-  done
-  expected=$1
-fi
+while [ $# -gt 0 ]; do
+  case $1 in
+    --bound) bound=$2; shift 2 ;;
+    --expect) expected=$2; shift 2 ;;
+    *=*) constants="$constants $1"; shift ;;
+    *) echo "$name: unknown argument $1"; exit 1 ;;
+  esac
+done
 
 mkdir -p "$build"
 cp "$source" "$build/$name.m"
-for pair in ${constants:-}; do
+for pair in $constants; do
   key=${pair%%=*}
   value=${pair#*=}
-  grep -q "^  $key: " "$build/$name.m" || { echo "$name: no constant $key in $model.m"; exit 1; }
+  grep -q "^  $key: " "$build/$name.m" || { echo "$name: FAIL, no constant $key in $model.m"; exit 1; }
   sed -i "s/^  $key: [A-Za-z0-9]*;/  $key: $value;/" "$build/$name.m"
 done
 
 # generate and compile
-rumur --quiet --threads "$threads" --deadlock-detection stuck \
+rumur --quiet --threads "$threads" --deadlock-detection stuck --bound "$bound" \
   --output "$build/$name.c" "$build/$name.m"
 cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 

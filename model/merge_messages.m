@@ -373,7 +373,7 @@ ruleset p: plane_t; f: flow_t do
       slot: slot_t;
   begin
     s := channel[p][f].entry[0];
-    for k: 0..LAG-3 do
+    for k: 0..LAG-2 do
       if k + 1 < channel[p][f].count then
         channel[p][f].entry[k] := channel[p][f].entry[k + 1];
       end;
