@@ -5,7 +5,7 @@ hmu_link: clock tree, routing and GDS
 ``make route-link final-link gds-link abstract-link`` takes the placed
 partition through the clock tree, repair, global and detailed routing, fill,
 extraction and the GDS, and writes the views for the top. The figures below
-are from the RTL of 492a5b9 and the flow of a55efb3, on 8 threads. Every stage
+are from the RTL of 492a5b9 and the flow of ff994c2, on 8 threads. Every stage
 runs in seconds, so the whole flow from the floorplan takes about two minutes.
 
 .. image:: hmu_link_routed.png
@@ -17,19 +17,26 @@ Corners and repair
 The flow now loads SS and FF together (``CORNERS = slow fast``), with the one
 typical view of the register file in both, and repairs setup at SS and hold at
 FF in the same session, with 20 ps of setup and 10 ps of hold in hand. After
-the tree the constraints are read again with ``clock_tree_built`` set, so that
-the port budgets count from the mean arrival, and shift mode joins the repair
-as a mode of its own (see ``hmu_link_signoff.rst`` for why). Hold repair at FF
-is the largest cost: 1,215 hold buffers at the tree and 340 more at global
-route, against 287 when hold was repaired at SS only.
+the tree, and again before global routing, the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the mean arrival,
+and shift mode joins the repair as a mode of its own (see
+``hmu_link_signoff.rst`` for why, and for the 25 ps by which the repair moves
+the shift-mode hold budget of the inputs). Hold repair is the largest cost:
+1,865 hold buffers at the tree and 376 more at global route, against 287 when
+hold was repaired at SS only and in functional mode.
 
-The tree stays well inside the budgets. At SS with the 5% derate, core_clk
-reaches its registers at 147 to 196 ps (mean 172 ps) against the 210 ps that
-the top's trial trunk leaves the partition, and lnk_clk at 185 to 231 ps
-against 300 ps::
+The top's trial trunk on its wider outline now leaves the core tree 195 ps
+(latest arrival at SS with the 5% derate, from the core_clk pin), down from
+210 ps. The first routed tree reached 196 ps. Leaf clusters of at most 15 um
+(``CTS_CLUSTER_DIAMETER``) bring it to 191 ps after routing. Clusters of 10, 12
+and 20 um gave 207, 192 and 189 ps, and any cell list given to the tree builder
+(LVT buffers, or only the larger RVT ones) left 120 ps of skew in the core
+tree, so none was kept. At SS with the derate, core_clk now reaches its
+registers at 153 to 191 ps (mean 170 ps), and lnk_clk at 188 to 231 ps (mean
+208 ps) against its 300 ps::
 
-    [INFO CTS-0901]  Latency 175.9 - 188.4 ps, skew 12.5 ps, largest slew at a register 37.7 ps, wire 2528 um
-    [INFO CTS-0901]  Latency 217.6 - 225.4 ps, skew 7.8 ps, largest slew at a register 37.6 ps, wire 3359 um
+    [INFO CTS-0901]  Latency 179.2 - 182.9 ps, skew 3.7 ps, largest slew at a register 38.4 ps, wire 2474 um
+    [INFO CTS-0901]  Latency 225.8 - 227.9 ps, skew 2.1 ps, largest slew at a register 37.9 ps, wire 3391 um
 
 Register file pins off the tracks
 =================================
@@ -67,20 +74,20 @@ half a pitch away from the VDD straps, to spread the via stacks, only moved the
 column to the next strap, and 60% of the height filled the band with more read
 logic and made it worse, so neither was kept. The router ends when no gcell
 edge is short of tracks, and it then reports what is left over the 25% reserve
-of each layer::
+of each layer, first after the route and then after the repairs::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2              116868         35659           30.51%             1 /  0 /  5
-    M4              150125         81813           54.50%             2 /  0 / 27
-    Total           617469        248907           40.31%             3 /  0 / 32
-    [INFO GRT-9010] 28 gcell edges exceed the adjusted capacity by 29 tracks; all have free tracks.
+    M2              116892         37114           31.75%             1 /  0 /  5
+    M4              150125         82943           55.25%             2 /  0 / 26
+    Total           617493        253510           41.05%             3 /  0 / 31
+    [INFO GRT-9010] 28 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
 
 No edge is short of tracks, so there is no overflow, and detailed routing
-clears every marker in five passes::
+clears every marker in six passes::
 
-    [INFO DRT-0199]   Number of violations = 1671.
-    [INFO DRT-0199]   Number of violations = 292.
-    [INFO DRT-0199]   Number of violations = 26.
+    [INFO DRT-0199]   Number of violations = 1706.
+    [INFO DRT-0199]   Number of violations = 299.
+    [INFO DRT-0199]   Number of violations = 19.
     [INFO DRT-0199]   Number of violations = 0.
 
 Fill
@@ -93,7 +100,7 @@ placer matches each gap's implant and stopped on the first LVT gap::
 
 The flow now fills with the plain fillers of all three thresholds and no decaps,
 since decaps placed after routing can break spacing to wires. Every row is
-filled (49,860 fillers) and the 1,362 taps stay.
+filled (48,439 fillers) and the 1,362 taps stay.
 
 Views for the top
 =================
@@ -139,26 +146,26 @@ over the 6,407.5 um2 core.
      - 4,339 (67.7%)
      - 21,032
    * - clock tree and repair
-     - 63.0 / 67.6
-     - 10.0 / 10.1
+     - 38.8 / 30.2
+     - 10.1 / 10.2
      - 0
-     - 4,388 (68.5%)
-     - 22,292
+     - 4,525 (70.6%)
+     - 23,005
    * - global route and repair
-     - 47.0 (both clocks)
-     - 10.2 (both clocks)
+     - 39.2 (both clocks)
+     - 11.7 (both clocks)
      - 0
-     - 4,523 (70.6%)
-     - 22,632
+     - 4,563 (71.2%)
+     - 23,381
    * - detailed route, fill, extraction
-     - 53.1 / 87.2
-     - 9.2 / 11.3
+     - 38.9 / 88.0
+     - 11.6 / 11.5
      - 0
-     - 4,523 (70.6%)
-     - 22,632
+     - 4,563 (71.2%)
+     - 23,381
 
 Against the first routed run (flow c2b7992, functional repair only, straps of
-0.12 um, no setup margin):
+0.12 um, no setup margin, no bound on the leaf clusters):
 
 .. list-table::
    :header-rows: 1
@@ -166,22 +173,28 @@ Against the first routed run (flow c2b7992, functional repair only, straps of
 
    * - figure
      - c2b7992
-     - a55efb3
+     - ff994c2
    * - setup WNS at SS, core_clk / lnk_clk
      - 43.1 / 99.4
-     - 53.1 / 87.2
+     - 38.9 / 88.0
    * - hold WNS at FF, core_clk / lnk_clk
      - 8.4 / 10.3
-     - 9.2 / 11.3
+     - 11.6 / 11.5
+   * - hold WNS in shift at FF
+     - not repaired
+     - 11.5
+   * - core tree, latest arrival at SS
+     - 196 ps
+     - 191 ps
    * - gcell edges over the 25% reserve
      - 42 (45 tracks)
-     - 28 (29 tracks)
+     - 28 (28 tracks)
    * - router violations
      - 0
      - 0
    * - cells, area
      - 22,380, 4,503 um2
-     - 22,632, 4,523 um2
+     - 23,381, 4,563 um2
    * - static drop (flow's own estimate at SS)
      - 1.27%
      - 0.76%
@@ -190,20 +203,20 @@ Check of the routed partition
 =============================
 
 ``make check-route-link`` is the partition's step for CI. It runs the flow
-through detailed routing and extraction and then holds the final database, at
-SS and at FF in separate sessions, to its constraints (no constraint that
+through detailed routing and extraction and then holds the final database, in
+each mode at SS and at FF in separate sessions, to its constraints (no constraint that
 matches nothing, no unconstrained endpoint), legal placement and fixed macros
 inside the core, every supply pin on a net and each supply net in one piece,
 every net routed, no router violation, and no negative setup slack at SS or
 hold slack at FF, unless the pending list names the item. It passes on this
-layout with setup +53.1 ps and hold +9.2 ps. Given
+layout with setup +38.9 ps, hold +11.5 ps in func and in shift. Given
 ``tests/cases/check_route_unmatched.sdc``, whose one exception names a pin that
 does not exist, and the global-route database in place of the routed one, it
 fails as it must::
 
-    check SS constraints_match FAIL 2 constraints match nothing {[WARNING STA-0363] pin 'u_out.no_such_register/D' not found.} ...
-    check SS nets_routed FAIL unrouted nets, listed above
-    check SS router_drc FAIL no router report /tmp/pd/none.rpt
+    check func SS constraints_match FAIL 2 constraints match nothing {[WARNING STA-0363] pin 'u_out.no_such_register/D' not found.} ...
+    check func SS nets_routed FAIL unrouted nets, listed above
+    check func SS router_drc FAIL no router report /tmp/pd/none.rpt
 
 The timer's own list of unconstrained endpoints also names the unread
 ``rg_wdata`` inputs and the synchronizer first stages that only a
@@ -239,27 +252,27 @@ Runs table
      - DRC
      - area (um2)
      - cells
-   * - clock tree (a55efb3)
-     - +63.0 core_clk, +67.6 lnk_clk (SS)
+   * - clock tree (ff994c2)
+     - +38.8 core_clk, +30.2 lnk_clk (SS)
      - 0
-     - +10.0 (FF)
+     - +10.1 (FF)
      - n/a
      - n/a
-     - 4,388 (68.5%)
-     - 22,292
-   * - global route (a55efb3)
-     - +47.0 (SS and FF loaded)
+     - 4,525 (70.6%)
+     - 23,005
+   * - global route (ff994c2)
+     - +39.2 (SS and FF loaded)
      - 0
-     - +10.2
+     - +11.7
      - 0 short; 28 edges over the 25% reserve
      - n/a
-     - 4,523 (70.6%)
-     - 22,632
-   * - detailed route and final (a55efb3)
-     - +53.1 core_clk, +87.2 lnk_clk (SS, extracted)
+     - 4,563 (71.2%)
+     - 23,381
+   * - detailed route and final (ff994c2)
+     - +38.9 core_clk, +88.0 lnk_clk (SS, extracted)
      - 0
-     - +9.2 (FF, extracted)
+     - +11.6 func, +11.5 shift (FF, extracted)
      - n/a
      - 0
-     - 4,523 (70.6%)
-     - 22,632 + 51,222 fill and taps
+     - 4,563 (71.2%)
+     - 23,381 + 49,801 fill and taps

@@ -5,16 +5,23 @@ hmu_link: sign-off runs
 ``signoff run signoff/hmu_link.toml --out build/signoff/hmu_link`` judges the
 routed partition from ``build/link/final.def``, ``final.gds`` and the
 synthesized netlist, in the func and shift modes at SS, TT and FF. Each whole
-run took 6 to 11 minutes. Four runs were made. The last, on the RTL of 492a5b9
-and the flow of a55efb3, ends in SIGNOFF OPEN: 27 checks pass and the mutant
-scores of the top's testbench, which tests the partition, stand in the pending
-list::
+run took 6 to 11 minutes. Seven runs were made. The last, on the RTL of 492a5b9
+and the flow of ff994c2, ends in SIGNOFF OPEN: 23 checks pass, and the four
+that fail all stop on one run of the top's testbench, which tests the
+partition and which fails on the RTL::
 
-    OPEN  mutants      0 of 2 items passed, 553 s
-            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
-            fail control: 45 % (at least 70), 9 of 20 caught (0 others proved equivalent)
-    PASS  record       16 of 16 items passed, 0 s
-    SIGNOFF OPEN hmu_link (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    OPEN  bench        8 of 9 items passed, 258 s
+            fail run/test=crc_errors: BENCH FAIL: 1 errors in run crc_errors, after: run crc_errors seed 1
+    OPEN  mutants      0 of 1 items passed, 308 s
+    OPEN  coverage     1 of 2 items passed, 332 s
+    OPEN  gatesim      8 of 10 items passed, 344 s
+    SIGNOFF OPEN hmu_link (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The run's log gives the cause::
+
+    ERROR cycle 5742: partitions sent 1623 cells, but egress 1134, disabled 0, window 0, duplicate 488 and no-way 0 add to 1622
+
+Each of these items stands in the pending list with that reason.
 
 First run
 =========
@@ -53,11 +60,10 @@ from the core tree into the link-side synchronizers (the reset and hold flags
 and the read pointer's Gray bits) become hold paths from registers clocked
 about 40 ps earlier. The functional constraints leave these crossings without
 a hold check, so the flow never padded them. The repair after the tree now
-loads the shift constraints as a second mode with its own SS and FF corners,
-which pads them. Sign-off now reads +5.5 ps as the worst shift hold at FF.
+loads the shift constraints as a second mode with its own SS and FF corners.
 
-Second and third runs
-=====================
+Static drop
+===========
 
 The second run (flow 20ebb19) passed the bench, coverage, gate simulation,
 slack and slew, and failed the static drop by a little::
@@ -68,11 +74,35 @@ slack and slew, and failed the static drop by a little::
 Standard cells dropped 2.4 mV at most. The register files, at 2 mW each
 (``macro_mw``), are fed over their M4 supply bars from the one or two M5 straps
 of each net that cross them. Straps of 0.216 um in place of 0.12 um took the
-drop to 4.87 mV (0.70%). The straps cost no signal tracks on M2 to M4, and
-setup repair now keeps 20 ps in hand, since the change moved the worst counter
-path by 35 ps through placement alone. The third run (flow a55efb3) then
-failed only on the mutants, and recorded its figures in ``runs/signoff.csv``.
-The fourth, with the mutant rows in the pending list, is the run quoted above.
+drop to 4.87 mV (0.70%) in the third run (flow a55efb3), which failed only on
+the testbench's mutant scores (76.7% and 45%) and recorded its figures. With
+those scores in the pending list the fourth run ended in SIGNOFF OPEN.
+
+Core tree budget and shift-mode inputs
+======================================
+
+The top's trunk on its wider outline then left the core tree 195 ps instead of
+210, and the tree reached 196 ps. Leaf clusters of at most 15 um brought it to
+191 ps (see ``hmu_link_route.rst``). The fifth run (flow 169b8d6) read hold in
+shift mode 4 ps short at two link inputs::
+
+    fail hold/shift/FF: -0.004236 ns (at least 0), lnk_data[175] to u_rx.in_data[175]$_DFF_P_/D; 2 of 10671 endpoints miss
+
+The repair at global route saw the functional mode alone, so the flow now
+loads both modes there too. The sixth run (flow 8d02dc9) was worse, 8 ps short
+at twelve link inputs, while the flow read +8.6 ps on the same path. The shift
+port budgets count from the register nearest the mean arrival over both trees,
+and the two sessions took different registers::
+
+    sign-off   0.0900 ^ u_out.cl_data[371]$_DFFE_PP_/CLK      (core tree)
+    flow     104.5528 ^ u_rx.u_crc32.part[19]$_DFF_P_/CLK     (link tree)
+
+The repair therefore counts the shift-mode hold budget of the inputs from 25 ps
+before the reference, which cost about 700 hold buffers, and the seventh run
+reads +11.3 ps as the worst hold of every mode and corner. In the same runs the
+description's bench list grew by the error, link, reset and register runs, and
+the crc_errors run fails on the RTL, which leaves the mutant and coverage
+scores unmeasured.
 
 Figures
 =======
@@ -83,27 +113,23 @@ Figures
 
    * - figure
      - first run
-     - second run
-     - third and fourth
+     - third run
+     - seventh run
    * - setup slack, func at SS (ps)
      - +54.7
-     - +70.6
      - +62.2
+     - +44.2
    * - hold slack, worst mode and corner (ps)
      - -27.5 (shift, FF)
-     - +7.7
      - +5.5 (shift, FF)
-   * - hold slack, func at FF (ps)
-     - n/a
-     - n/a
-     - +9.1
+     - +11.3 (func and shift, FF)
    * - slew over the limit (pins)
      - 12
      - 0
      - 0
    * - static drop (%)
      - not run
-     - 1.06
+     - 0.70
      - 0.70
    * - router violations, DRC deck markers beyond stock
      - 0, 0
@@ -111,26 +137,31 @@ Figures
      - 0, 0
    * - cell area (um2), utilization
      - 3,527, 70.3%
-     - 3,550, 70.6%
      - 3,546, 70.6%
+     - 3,587, 71.2%
+   * - placed cells
+     - 22,380
+     - 22,632
+     - 23,381
    * - power (mW)
      - not run
-     - 49.6
      - 49.8
+     - 49.9
 
-The clock checks pass with the port registers within 30.6 ps of the mean
-arrival and 27 ps of clock slew at TT. The mean arrivals at SS are 171 ps
-for core_clk and 209 ps for lnk_clk, 123 and 150 ps at TT, and 97 and 118 ps
-at FF. The testbench's workload run gives 938 egress cells per 1,000 cycles
-with the partition in place.
+The clock checks pass, with 47 ps of skew, the port registers within 25.8 ps
+of the mean arrival and 28 ps of clock slew at TT. The mean arrivals are
+169 ps for core_clk and 207 ps for lnk_clk at SS, 120 and 148 ps at TT, and 93
+and 115 ps at FF. The workload run gives 938 egress cells per 1,000 cycles with
+the partition in place.
 
 Open and unchecked
 ==================
 
-The mutant scores belong to the top's testbench, whose runs never fill an
-elastic buffer, clear accept, write ``LINK_CONFIG`` or use the ``test_mode``
-reset bypass. The survivors are listed in the run's ``mutants/mutants.csv``,
-and both rows stand in the pending list with their figures.
+The crc_errors run of the top's testbench fails on the RTL, and with it the
+bench, gate simulation, coverage and mutant items of the partition, all in the
+pending list. The mutant scores were last measured at 76.7% (at least 85) and
+45% for control logic (at least 70), before the description's bench list
+grew, so they are open too.
 
 Paths through the register files, and their power and drop, rest on their
 typical view and are estimates. The equivalence to the RTL is a full proof but
