@@ -1833,6 +1833,30 @@ module hmu_top_tb;
     inject_data.push_back(make_cell(16'(f), item.seq, salt));
   endfunction
 
+  function automatic void inject_idle(int cycles);
+    item_t item;
+    item = '0;
+    item.idle_len = 16'(cycles);
+    inject.push_back(item);
+    inject_data.push_back('0);
+  endfunction
+
+  // Flow f's sequences e and e + 1 swapped on plane A with B's copy of
+  // e + 1 behind, then e + 2 after a gap, a cut-through of flow g on A
+  // alone, and e + 3
+  function automatic void inject_reorder(int f, int g, int gap);
+    int e = next_seq[f];
+    inject_cell(f, e + 1, K_GOOD, K_LOST);
+    inject_cell(f, e, K_GOOD, K_GOOD);
+    inject_cell(f, e + 1, K_LOST, K_GOOD);
+    if (gap > 0) inject_idle(gap);
+    inject_cell(f, e + 2, K_GOOD, K_GOOD);
+    inject_cell(g, next_seq[g], K_GOOD, K_LOST);
+    inject_cell(f, e + 3, K_GOOD, K_GOOD);
+    next_seq[f] = (e + 4) & 'hFFFF;
+    next_seq[g] = (next_seq[g] + 1) & 'hFFFF;
+  endfunction
+
   function automatic void remove_flow(int f);
     foreach (traffic_flows[n]) begin
       if (traffic_flows[n] == f) begin
@@ -1937,9 +1961,25 @@ module hmu_top_tb;
     loss_per_mille = 60;
     loss_alternate = 1;
     start_traffic(0, 4);
-    wait_cycles(700);
-    shift_planes(0, 8);
-    wait_cycles(700);
+    wait_cycles(500);
+
+    // Swapped sequences on one plane, read and write of one flow's entry at
+    // the same edge, and both planes carrying a flow in one cycle: the
+    // delay is stepped by one cycle from A 4 ahead to B 4 ahead.
+    for (int n = 0; n < 4; n++) begin
+      inject_reorder(9, 10, n);
+      wait_cycles(60);
+    end
+    for (int d = 0; d < 8; d++) begin
+      shift_planes(0, 1);
+      set_lag(d < 4 ? 3 - d : d - 3);
+      wait_cycles(60);
+    end
+    for (int n = 0; n < 4; n++) begin
+      inject_reorder(9, 10, n);
+      wait_cycles(60);
+    end
+    wait_cycles(300);
 
     // Races with a short hold. B leads by about the hold time and both
     // planes lose a cell of flow 7, so B's next copy parks and A's arrives
@@ -2356,10 +2396,22 @@ module hmu_top_tb;
     wait_cycles(100);
     check_full_zero();
 
-    // A long stall at full load overfills the elastic buffers. Every good
-    // cell must then be counted either committed or dropped as full.
+    // At full load the FIFO fills while eg_ready is low and then takes a
+    // cell in single cycles now and then. The partitions stay nearly full
+    // for long after, since full load leaves one cycle in 16 to drain them,
+    // so from here a good cell may be dropped for a full buffer.
     full_possible = 1;
     idle_per_mille = 0;
+    ready_mode = R_LOW;
+    wait_cycles(30);
+    ready_mode = R_RANDOM;
+    ready_per_mille = 150;
+    wait_cycles(30);
+    ready_mode = R_HIGH;
+    wait_cycles(100);
+
+    // A long stall at full load overfills the elastic buffers. Every good
+    // cell must then be counted either committed or dropped as full.
     ready_mode = R_LOW;
     wait_cycles(200);
     ready_mode = R_HIGH;
