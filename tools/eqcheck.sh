@@ -25,9 +25,15 @@ removed_arguments=()
 for port in $removed; do
     removed_arguments+=(--remove-port "$port")
 done
+# Hardened blocks named in EQUIV_BLACKBOXES are compared at their pins.
+blackbox_arguments=()
+for module in ${EQUIV_BLACKBOXES:-}; do
+    blackbox_arguments+=(--blackbox "$module")
+done
 
 # reference from the RTL, without the outputs that scan added
 "${SYNTH_EXE:-gatesyn}" ref --top "$top" "${library_arguments[@]}" "${removed_arguments[@]}" \
+    ${blackbox_arguments[@]+"${blackbox_arguments[@]}"} \
     --findings "$folder/in/reference.findings" -o "$folder/in/reference.v" "$@" > "$folder/reference.log" 2>&1
 
 # netlist copy with those outputs turned into inner wires
