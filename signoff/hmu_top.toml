@@ -1,10 +1,19 @@
 include = "signoff/hmu_top.limits.toml"
 design = "designs/hmu_top.json"
+# The top holds about 180,000 cells as placed, so every tool gets twice its time.
+patience = 2
 
 [files]
 synth = "build/synth/hmu_top.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
+
+# The partition, hardened once and placed eight times, as its routed views.
+[[macro]]
+name = "hmu_link"
+lef = "build/link/hmu_link.lef"
+gds = "build/link/final.gds"
+lib = { slow = "build/link/hmu_link_ss.lib", typical = "build/link/hmu_link_tt.lib", fast = "build/link/hmu_link_ff.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
