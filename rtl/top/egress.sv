@@ -1,73 +1,60 @@
-// Egress queue: up to two cells an edge in decision order into one FIFO, then a
-// skid register and the output register, one cell a cycle out. Cut-through
-// cells take the write ports first and the release engine's cell uses a port
-// they leave free. The merge core is held, one cycle ahead, whenever two more
-// writes could overflow the queue, and eg_ready reaches only the output
-// register's clock gate and the occupancy count.
-module egress #(
-  parameter int DEPTH = 2
-) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+// Egress queue: the output register, a skid register and one queue entry. Up
+// to two cells an edge enter in decision order, cut-through cells first; the
+// release engine's cell enters only in a cycle without a cut-through and is
+// taken straight from the park buffer's way outputs. The merge core is held,
+// one cycle ahead, whenever two more cells could overflow the three places,
+// and eg_ready reaches only the output register's clock gate and the count.
+module egress (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
 
   // Landing stage of the merge pipeline
-  input  logic [1:0]        cut,
+  input  logic [1:0]         cut,
   input  logic [1:0][1023:0] cut_cell,
 
-  // Release engine's cell at the park buffer output
-  input  logic              drain_read,    // a read goes out at the next edge
-  input  logic [1023:0]     drain_cell,
-  output logic              drain_block,   // that cell stays past the next edge
-  output logic              drain_room,    // the queue is low enough for another read
+  // Release engine's cell at the park buffer's way outputs
+  input  logic               drain_read,    // a read goes out at the next edge
+  input  logic [3:0][1023:0] drain_ways,
+  input  logic [3:0][3:0]    drain_select,  // way read, one-hot for each 256-bit slice
+  output logic               drain_block,   // that cell stays past the next edge
+  output logic               drain_room,    // the queue is low enough for another read
 
-  output logic              hold,          // registered; the merge core waits this cycle
+  output logic               hold,          // registered; the merge core waits this cycle
 
-  output logic              eg_valid,
-  input  logic              eg_ready,
-  output logic [1023:0]     eg_data,
-  output logic              sent
+  output logic               eg_valid,
+  input  logic               eg_ready,
+  output logic [1023:0]      eg_data,
+  output logic               sent
 );
 
-  localparam int SLOTS = DEPTH + 2;
-  localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(SLOTS + 1);
-  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
-
-  logic                          advance;
-  logic [COUNT_BITS-1:0]         count;
-  logic [POINTER_BITS:0]         fifo_count;
-  logic [POINTER_BITS-1:0]       head;
-  logic [POINTER_BITS-1:0]       tail;
-  logic [DEPTH-1:0][1023:0]      entry;
-  logic                          drain_pending;
-  logic                          skid_valid;
-  logic [1023:0]                 skid;
+  logic          advance;
+  logic [1:0]    count;
+  logic          drain_pending;
+  logic          queued;
+  logic [1023:0] queue;
+  logic          skid_valid;
+  logic [1023:0] skid;
 
   assign advance = ~hold;
 
-  function automatic logic [POINTER_BITS-1:0] step(input logic [POINTER_BITS-1:0] pointer);
-    step = (pointer == LAST) ? '0 : pointer + 1'b1;
-  endfunction
+  // Entering cells. The first goes up at once, since the queue is empty
+  // whenever a cell may enter; a second is always B's and is queued.
+  logic drain_take;
+  logic first_a;
+  logic first_b;
+  logic both;
+  logic enters;
 
-  // Write ports: a cut-through cell first, else the engine's cell
-  logic       drain_take;
-  logic [1:0] port_valid;
-  logic [1023:0] port0_cell;
-  logic [1023:0] port1_cell;
-  logic [1:0] writes;
-
-  assign drain_take = advance & drain_pending & ~(cut[0] & cut[1])
-                      & (count + COUNT_BITS'(cut[0]) + COUNT_BITS'(cut[1]) <= COUNT_BITS'(1));
-  assign port_valid[0] = advance & (cut[0] | drain_take);
-  assign port_valid[1] = advance & (cut[1] | (drain_take & cut[0]));
-  assign port0_cell = cut[0] ? cut_cell[0] : drain_cell;
-  assign port1_cell = cut[1] ? cut_cell[1] : drain_cell;
-  assign writes = {1'b0, port_valid[0]} + {1'b0, port_valid[1]};
+  assign drain_take = advance & drain_pending & ~cut[0] & ~cut[1] & (count <= 2'd1);
+  assign first_a = advance & cut[0];
+  assign first_b = advance & ~cut[0] & cut[1];
+  assign both = advance & cut[0] & cut[1];
+  assign enters = first_a | first_b | drain_take;
 
   // The macro output holds the engine's cell until the next read of any way
   assign drain_block = drain_pending & ~drain_take;
-  assign drain_room = (count <= COUNT_BITS'(1));
+  assign drain_room = (count <= 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,82 +64,53 @@ module egress #(
     end
   end
 
-  // Upstream of the skid: the FIFO head, or the first cell written when the
-  // FIFO is empty, which then goes up at once
-  logic          fifo_empty;
-  logic          up_valid;
-  logic [1023:0] up_cell;
+  // First cell of this edge, by slice
   logic [1023:0] first_cell;
-  logic          pop;
-  logic          bypass;
-  logic          unload;
 
-  assign fifo_empty = (fifo_count == '0);
-  assign first_cell = port_valid[0] ? port0_cell : port1_cell;
-  assign up_valid = ~fifo_empty | (writes != 2'd0);
-  assign up_cell = fifo_empty ? first_cell : entry[head];
-  assign pop = up_valid & ~skid_valid;
-  assign bypass = pop & fifo_empty;
-  assign unload = pop & ~fifo_empty;
-
-  // FIFO
-  logic [1:0]              stored;
-  logic [POINTER_BITS-1:0] slot0;
-  logic [POINTER_BITS-1:0] slot1;
-  logic                    store0;
-  logic                    store1;
-
-  always_comb begin
-    store0 = port_valid[0] & ~bypass;
-    store1 = port_valid[1] & ~(bypass & ~port_valid[0]);
-    slot0 = tail;
-    slot1 = store0 ? step(tail) : tail;
-    stored = {1'b0, store0} + {1'b0, store1};
+  for (genvar k = 0; k < 4; k++) begin : g_first
+    always_comb begin
+      first_cell[256*k +: 256] = ({256{first_a}} & cut_cell[0][256*k +: 256])
+                                 | ({256{first_b}} & cut_cell[1][256*k +: 256]);
+      for (int w = 0; w < 4; w++) begin
+        first_cell[256*k +: 256] = first_cell[256*k +: 256]
+                                   | ({256{drain_take & drain_select[k][w]}} & drain_ways[w][256*k +: 256]);
+      end
+    end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic          entry_clk;
-    logic          load0;
-    logic          load1;
-    logic [1023:0] held;
+  // Up to the skid: the queued cell, else the first cell of this edge
+  logic          up_valid;
+  logic [1023:0] up_cell;
+  logic          pop;
 
-    assign load0 = store0 & (slot0 == POINTER_BITS'(i));
-    assign load1 = store1 & (slot1 == POINTER_BITS'(i));
+  assign up_valid = queued | enters;
+  assign up_cell = queued ? queue : first_cell;
+  assign pop = up_valid & ~skid_valid;
 
-    clock_gate u_entry_gate (
-      .clk     (clk),
-      .en      (load0 | load1),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
-    );
+  // Queue entry
+  logic queue_clk;
 
-    always_ff @(posedge entry_clk) begin
-      held <= load0 ? port0_cell : port1_cell;
-    end
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (both),
+    .test_en (scan_en),
+    .gclk    (queue_clk)
+  );
 
-    assign entry[i] = held;
+  always_ff @(posedge queue_clk) begin
+    queue <= cut_cell[1];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
-      fifo_count <= '0;
+      queued <= 1'b0;
     end else begin
-      if (stored == 2'd1) begin
-        tail <= step(tail);
-      end else if (stored == 2'd2) begin
-        tail <= step(step(tail));
-      end
-      if (unload) begin
-        head <= step(head);
-      end
-      fifo_count <= fifo_count + (POINTER_BITS + 1)'(stored) - (POINTER_BITS + 1)'(unload);
+      queued <= (queued & ~pop) | both;
     end
   end
 
   // Skid and output registers. Only the output register's gate and the
-  // occupancy count see eg_ready, so the FIFO works from registered state.
+  // count see eg_ready, so the queue works from registered state.
   logic accept;
   logic skid_clk;
   logic out_clk;
@@ -200,18 +158,21 @@ module egress #(
     end
   end
 
-  // Occupancy and hold
-  logic [COUNT_BITS-1:0] count_next;
+  // Count of the three places and the hold. With the count at one or less
+  // after an edge, two more cells fit, so the hold rises above one.
+  logic [1:0] written;
+  logic [1:0] count_next;
 
-  assign count_next = count + COUNT_BITS'(writes) - COUNT_BITS'(sent);
+  assign written = {1'b0, enters} + {1'b0, both};
+  assign count_next = count + written - {1'b0, sent};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
+      count <= 2'd0;
       hold <= 1'b0;
     end else begin
       count <= count_next;
-      hold <= (count_next > COUNT_BITS'(SLOTS - 2));
+      hold <= (count_next > 2'd1);
     end
   end
 

@@ -152,7 +152,6 @@ module hmu_core (
   logic               place_b_after;
   logic               place_b_alone;
   logic [1:0]         park;
-  logic [1:0]         park_near;
   logic [1:0][9:0]    park_flow;
   logic [1:0][9:0]    park_seq;
   logic [1:0]         cut;
@@ -208,7 +207,6 @@ module hmu_core (
     .place_b_after   (place_b_after),
     .place_b_alone   (place_b_alone),
     .park            (park),
-    .park_near       (park_near),
     .park_flow       (park_flow),
     .park_seq        (park_seq),
     .cut             (cut),
@@ -258,7 +256,8 @@ module hmu_core (
   logic          look;
   logic [9:0]    look_flow;
   logic [9:0]    look_seq;
-  logic [7:0]    look_set;
+  logic [1:0]    look_bank;
+  logic [3:0][5:0] look_rows;
   logic          found;
   logic          take_read;
   logic          take_free;
@@ -268,7 +267,8 @@ module hmu_core (
   logic          take_commit;
   logic [2:0]    take_copies;
   logic          read_done;
-  logic [1023:0] read_cell;
+  logic [3:0][1023:0] read_ways;
+  logic [3:0][3:0]    read_select;
   logic          ev_expired;
   logic [2:0]    ev_freed;
 
@@ -283,14 +283,14 @@ module hmu_core (
     .place_b_after (place_b_after),
     .place_b_alone (place_b_alone),
     .park          (park),
-    .park_near     (park_near),
     .park_flow     (park_flow),
     .park_seq      (park_seq),
     .park_cell     (land_cell),
     .look          (look),
     .look_flow     (look_flow),
     .look_seq      (look_seq),
-    .look_set      (look_set),
+    .look_bank     (look_bank),
+    .look_rows     (look_rows),
     .found         (found),
     .take_read     (take_read),
     .take_free     (take_free),
@@ -299,7 +299,8 @@ module hmu_core (
     .take_commit   (take_commit),
     .take_copies   (take_copies),
     .read_done     (read_done),
-    .read_cell     (read_cell),
+    .read_ways     (read_ways),
+    .read_select   (read_select),
     .way_busy_d    (way_busy_d),
     .way_access    (way_access),
     .parked_count  (parked_count)
@@ -328,7 +329,8 @@ module hmu_core (
     .look            (look),
     .look_flow       (look_flow),
     .look_seq        (look_seq),
-    .look_set        (look_set),
+    .look_bank       (look_bank),
+    .look_rows       (look_rows),
     .found           (found),
     .take_read       (take_read),
     .take_free       (take_free),
@@ -349,20 +351,21 @@ module hmu_core (
   logic sent;
 
   egress u_egress (
-    .clk         (core_clk),
-    .rst_n       (core_reset_n),
-    .scan_en     (scan_en),
-    .cut         (cut),
-    .cut_cell    (land_cell),
-    .drain_read  (read_done),
-    .drain_cell  (read_cell),
-    .drain_block (drain_block),
-    .drain_room  (drain_room),
-    .hold        (hold),
-    .eg_valid    (eg_valid),
-    .eg_ready    (eg_ready),
-    .eg_data     (eg_data),
-    .sent        (sent)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
+    .cut          (cut),
+    .cut_cell     (land_cell),
+    .drain_read   (read_done),
+    .drain_ways   (read_ways),
+    .drain_select (read_select),
+    .drain_block  (drain_block),
+    .drain_room   (drain_room),
+    .hold         (hold),
+    .eg_valid     (eg_valid),
+    .eg_ready     (eg_ready),
+    .eg_data      (eg_data),
+    .sent         (sent)
   );
 
   // Counters, in register address order from CNT_DISABLED. Events are

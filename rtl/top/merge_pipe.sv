@@ -39,7 +39,6 @@ module merge_pipe (
   input  logic               place_b_after,
   input  logic               place_b_alone,
   output logic [1:0]         park,
-  output logic [1:0]         park_near,
   output logic [1:0][9:0]    park_flow,
   output logic [1:0][9:0]    park_seq,
 
@@ -334,7 +333,8 @@ module merge_pipe (
 
   // Time arithmetic. Deadlines and stamps count units of four ticks. A new
   // deadline lies one unit past now plus the hold time rounded up, which is
-  // never earlier than the exact one.
+  // never earlier than the exact one. Its sums with now are registered a
+  // cycle early and so take one unit more.
   logic [9:0]  hold_units;
   logic [10:0] max_units;
   logic [8:0]  margin_units;
@@ -344,8 +344,11 @@ module merge_pipe (
   assign hold_units = hold_max[11:2];
   assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
   assign margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
-  assign deadline_max = now_units + max_units[9:0] + 10'd1;
-  assign deadline_margin = now_units + {1'b0, margin_units} + 10'd1;
+
+  always_ff @(posedge clk) begin
+    deadline_max <= now_units + max_units[9:0] + 10'd2;
+    deadline_margin <= now_units + {1'b0, margin_units} + 10'd2;
+  end
 
   function automatic logic [9:0] new_deadline(input logic [6:0] delay);
     logic [10:0] measured;
@@ -548,17 +551,9 @@ module merge_pipe (
   assign park = park_want;
   assign park_flow = c_flow;
 
-  // The engine's E is the low field of its entry
-  logic [15:0] engine_expected;
-
-  assign engine_expected = eng_entry[15:0];
-
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic [15:0] ahead;
-      ahead = c_seq[p] - engine_expected;
       park_seq[p] = c_seq[p][9:0];
-      park_near[p] = owned[p] & (ahead < 16'd64);
     end
   end
 
@@ -582,7 +577,7 @@ module merge_pipe (
 
     always_comb begin
       if ((p == 1) && c_same) begin
-        parks_in = {1'b0, placed[0]} + {1'b0, placed[1]};
+        parks_in = {placed[0] & placed[1], placed[0] ^ placed[1]};
         cuts_in = cut_now[0] | cut_now[1];
         accepted = cut_now[0] | cut_now[1] | placed[0] | placed[1] | measured[0] | measured[1];
         rejects = rejected[0] | rejected[1];
@@ -646,11 +641,9 @@ module merge_pipe (
       end
 
       // Parked copies, a new gap, a drain wanted, the stale clock
-      case (parks_in)
-        2'd1: entry_out[p].parked = parked_one;
-        2'd2: entry_out[p].parked = parked_two;
-        default: entry_out[p].parked = base[p].parked;
-      endcase
+      entry_out[p].parked = ({10{parks_in == 2'd0}} & base[p].parked)
+                            | ({10{parks_in == 2'd1}} & parked_one)
+                            | ({10{parks_in == 2'd2}} & parked_two);
       if (cuts_in && ((base[p].parked != 10'd0) || (parks_in != 2'd0)) && !owned[p]) begin
         entry_out[p].pending = 1'b1;
       end

@@ -19,7 +19,6 @@ module park_buffer (
 
   // Parks, decided late in the compare cycle, with the cells one cycle later
   input  logic [1:0]          park,
-  input  logic [1:0]          park_near,      // a copy just ahead of the engine's E
   input  logic [1:0][9:0]     park_flow,
   input  logic [1:0][9:0]     park_seq,
   input  logic [1:0][1023:0]  park_cell,
@@ -28,7 +27,8 @@ module park_buffer (
   input  logic                look,
   input  logic [9:0]          look_flow,
   input  logic [9:0]          look_seq,
-  input  logic [7:0]          look_set,
+  input  logic [1:0]          look_bank,      // bank of the key's first set
+  input  logic [3:0][5:0]     look_rows,      // row of each bank for the key's four sets
   output logic                found,
 
   // Take of the copies found: read one and free all, or free all
@@ -39,7 +39,8 @@ module park_buffer (
   output logic                take_commit,    // the take acts at the next edge
   output logic [2:0]          take_copies,
   output logic                read_done,      // with take_commit, a read
-  output logic [1023:0]       read_cell,      // from the edge after read_done
+  output logic [3:0][1023:0]  read_ways,      // macro outputs, from the edge after read_done
+  output logic [3:0][3:0]     read_select,    // way read, one-hot for each 256-bit slice
 
   output logic [3:0]          way_busy_d,
   output logic [3:0]          way_access,
@@ -77,7 +78,6 @@ module park_buffer (
   logic [9:0]                   access_flow;
   logic [9:0]                   access_seq;
 
-  logic [3:0][3:0]              read_select;
   logic [3:0][8:0]              way_count;
   logic [10:0]                  total_count;
 
@@ -98,9 +98,10 @@ module park_buffer (
   endfunction
 
   // Free slots of each plane's four sets, by offset and way. The probe in
-  // the read stage sees the valid bits and the parks about to set theirs;
-  // the compare stage then takes out the slots of the parks decided in the
-  // cycle before. A slot freed meanwhile stays taken for that one cycle.
+  // the read stage sees the valid bits and the parks about to set theirs,
+  // and also marks the slots that this cycle's parks take, so the compare
+  // stage starts from flops. A slot freed meanwhile stays taken for that
+  // one cycle.
   function automatic logic pend_hits(input logic [7:0] set, input logic [1:0] way,
                                      input logic [1:0] pending, input logic [1:0][7:0] pending_set,
                                      input logic [1:0][1:0] pending_way);
@@ -109,6 +110,8 @@ module park_buffer (
   endfunction
 
   logic [1:0][3:0][3:0] probe_free;
+  logic [1:0][3:0][3:0] probe_taken;
+  logic [1:0][3:0][3:0] taken_now;
   logic [1:0][3:0][7:0] held_set;
   logic [1:0][3:0][3:0] free_slot;
   logic [1:0][3:0]      free_way;
@@ -134,6 +137,7 @@ module park_buffer (
     always_ff @(posedge clk) begin
       if (advance) begin
         probe_free[p] <= probed;
+        probe_taken[p] <= taken_now[p];
         for (int o = 0; o < 4; o++) begin
           held_set[p][o] <= probe_set[p] + 8'(o);
         end
@@ -143,7 +147,7 @@ module park_buffer (
     always_comb begin
       for (int o = 0; o < 4; o++) begin
         for (int w = 0; w < 4; w++) begin
-          free_slot[p][o][w] = probe_free[p][o][w] & ~pend_hits(held_set[p][o], 2'(w), pend, pend_set, pend_way);
+          free_slot[p][o][w] = probe_free[p][o][w] & ~probe_taken[p][o][w];
         end
       end
       for (int w = 0; w < 4; w++) begin
@@ -158,7 +162,6 @@ module park_buffer (
   // lookup or in the lookup cycle, since their valid bits and tags are not
   // yet set. A park of a key decided in the cycle of the answer is absorbed
   // by the take that follows, so no copy is ever left behind.
-  logic [3:0][5:0] look_rows;
   logic [3:0][3:0] look_hit;
   logic [3:0][3:0] found_mask;
   logic [3:0][3:0] found_all;
@@ -176,13 +179,12 @@ module park_buffer (
     end
   endfunction
 
-  assign look_rows = bank_rows(look_set);
 
   always_comb begin
     logic [1:0] look_pend;
     for (int b = 0; b < 4; b++) begin
       logic [1:0] offset;
-      offset = 2'(b) - look_set[1:0];
+      offset = 2'(b) - look_bank;
       for (int w = 0; w < 4; w++) begin
         look_hit[b][w] = valid[{look_rows[b], 2'(b)}][w]
                          & (tag[{look_rows[b], 2'(b)}][w] == {look_flow, offset, look_seq[9:8]});
@@ -210,20 +212,21 @@ module park_buffer (
     end
   end
 
-  // Parks of the lookup cycle that match its key, registered with the answer
-  logic [1:0] look_late;
-  logic [1:0] found_late;
-  logic [1:0] park_go;
+  // Slots of the parks of the lookup cycle that match its key, registered
+  // with the answer
+  logic [3:0][3:0] look_late;
+  logic [3:0][3:0] found_late;
+  logic [1:0]      park_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      found_late <= 2'b00;
+      found_late <= '0;
     end else if (advance) begin
       found_late <= look_late;
     end
   end
 
-  assign found_all = found_mask | pend_slots(found_late, pend_set, pend_way);
+  assign found_all = found_mask | found_late;
   assign found = (found_all != '0);
 
   // Slot to read: the lowest way with a copy. Parks stay off that way
@@ -254,12 +257,7 @@ module park_buffer (
 
   // Way choice, lowest first. A park stays off the read way unless nothing
   // else is free, and A then leaves plane B's only way to B when it can; B,
-  // parking beside A, takes its first choice unless A has it. A copy of
-  // the drained flow just ahead of E never takes the way that the engine
-  // reads and is refused instead: it is nearly always the trailing plane's
-  // second copy, and near a full buffer such copies would otherwise win the
-  // read way every cycle and stall the engine behind the trailing plane for
-  // good.
+  // parking beside A, takes its first choice unless A has it.
   logic [1:0][3:0] usable_ways;
   logic [3:0]      a_pick;
   logic [3:0]      b_first;
@@ -271,9 +269,7 @@ module park_buffer (
   endfunction
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      usable_ways[p] = (park_near[p] & take_read) ? (free_way[p] & ~plan_avoid) : free_way[p];
-    end
+    usable_ways = free_way;
     a_pick = first_way(prefer(prefer(usable_ways[0], plan_avoid), only_way(usable_ways[1])));
     b_first = first_way(prefer(usable_ways[1], plan_avoid));
     b_next = first_way(prefer(usable_ways[1] & ~b_first, plan_avoid));
@@ -326,8 +322,31 @@ module park_buffer (
     end else begin
       {park_offset[1], park_slot_set[1]} = pick_slot(b_first, way_offset[1], way_set[1]);
     end
+    look_late = '0;
     for (int q = 0; q < 2; q++) begin
-      look_late[q] = look & park_go[q] & (park_flow[q] == look_flow) & (park_seq[q] == look_seq);
+      for (int w = 0; w < 4; w++) begin
+        if (look && park_go[q] && park_pick[q][w] && (park_flow[q] == look_flow) && (park_seq[q] == look_seq)) begin
+          look_late[way_set[q][w][1:0]][w] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Slots that this cycle's parks take, against the sets probed in the read
+  // stage. The slot of each way is known early, so only the park decisions
+  // come late.
+  always_comb begin
+    taken_now = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int q = 0; q < 2; q++) begin
+        for (int w = 0; w < 4; w++) begin
+          logic [7:0] ahead;
+          ahead = way_set[q][w] - probe_set[p];
+          if ((ahead[7:2] == 6'd0) && park_go[q] && park_pick[q][w]) begin
+            taken_now[p][ahead[1:0]][w] = 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -421,7 +440,7 @@ module park_buffer (
   assign way_access = access_ce;
 
   // The read select is kept one-hot per slice, so no select net reaches all
-  // 1,024 output multiplexers.
+  // 1,024 bits of the egress.
   always_ff @(posedge clk) begin
     if (read_done) begin
       for (int k = 0; k < 4; k++) begin
@@ -536,8 +555,6 @@ module park_buffer (
   assign parked_count = total_count;
 
   // Macros
-  logic [3:0][1023:0] way_rdata;
-
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic [1023:0] wdata;
 
@@ -550,17 +567,8 @@ module park_buffer (
         .we    (access_we[w]),
         .addr  (access_addr[w]),
         .wdata (wdata[256*k +: 256]),
-        .rdata (way_rdata[w][256*k +: 256])
+        .rdata (read_ways[w][256*k +: 256])
       );
-    end
-  end
-
-  for (genvar k = 0; k < 4; k++) begin : g_read
-    always_comb begin
-      read_cell[256*k +: 256] = '0;
-      for (int w = 0; w < 4; w++) begin
-        read_cell[256*k +: 256] = read_cell[256*k +: 256] | (way_rdata[w][256*k +: 256] & {256{read_select[k][w]}});
-      end
     end
   end
 

@@ -32,7 +32,8 @@ module release_engine (
   output logic         look,
   output logic [9:0]   look_flow,
   output logic [9:0]   look_seq,
-  output logic [7:0]   look_set,
+  output logic [1:0]   look_bank,      // bank of the key's first set
+  output logic [3:0][5:0] look_rows,   // row of each bank for the key's four sets
   input  logic         found,
   output logic         take_read,
   output logic         take_free,
@@ -82,7 +83,8 @@ module release_engine (
   logic [7:0]   flow_hash;     // bit-reversed flow, top bits crossed with the high flow bits
   logic [15:0]  behind;        // draining: lowest sequence below E not yet freed; searching: next to look at
   logic [15:0]  key;           // sequence looked up in this cycle
-  logic [7:0]   key_set;
+  logic [1:0]   key_bank;
+  logic [3:0][5:0] key_rows;
   logic         asked;
   logic [15:0]  asked_seq;     // sequence answered in this cycle
   logic         taking;
@@ -330,7 +332,10 @@ module release_engine (
       taking_seq <= asked_seq;
       taking_next <= asked_seq + 16'd1;
       key <= key_next;
-      key_set <= key_set_next;
+      key_bank <= key_set_next[1:0];
+      for (int b = 0; b < 4; b++) begin
+        key_rows[b] <= (2'(b) < key_set_next[1:0]) ? key_set_next[7:2] + 6'd1 : key_set_next[7:2];
+      end
       state <= merged;
       if ((mode == SEARCH) && !hit) begin
         view_expected <= key_next;
@@ -351,7 +356,8 @@ module release_engine (
 
   assign look = advance & ~idle & ~fresh;
   assign look_seq = key[9:0];
-  assign look_set = key_set;
+  assign look_bank = key_bank;
+  assign look_rows = key_rows;
 
   // Events
   assign ev_expired = advance & start & start_search;
