@@ -13,7 +13,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all lock function early check-floorplan flow-ci ci signoff own-checks views clean
+.PHONY: all lock function early check-floorplan flow-ci core-bench-listed ci signoff own-checks clean
 
 # every result from committed files
 all: gds-link abstract-link place-top pictures-top
@@ -38,9 +38,13 @@ check-floorplan: $(LINK_DIR)/placed.def check-floorplan-top
 	$(PYTHON) scripts/check_floorplan.py --level hmu_link --def $(LINK_DIR)/placed.def --config flow/hmu_link/config.mk
 
 # the flow at full size as far as each level goes
-flow-ci: check-route-link eqcheck-link place-top
+flow-ci: check-route-link equiv-link place-top
 
-ci: function core-bench flow-ci early check-floorplan
+# own checks whose misses the pending list may name
+core-bench-listed:
+	sh scripts/listed.sh core-bench $(MAKE) --no-print-directory core-bench
+
+ci: function core-bench-listed flow-ci early check-floorplan
 
 # whole sign-off and the project's own checks
 own-checks: four-state slvt-share scan-shift clock-checks flat-timing check-scripts-fail

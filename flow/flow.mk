@@ -215,14 +215,14 @@ $(LINK_DIR)/route.check: $(LINK_DIR)/final.def flow/hmu_link/check_route.tcl FOR
 
 # equivalence of the last netlist with the RTL, in functional mode without the
 # scan outputs
-$(LINK_DIR)/eqcheck.pass: $(LINK_DIR)/final.def $(LINK_RTL) tools/eqcheck.sh
+$(LINK_DIR)/equiv.pass: $(LINK_DIR)/final.def $(LINK_RTL) tools/eqcheck.sh
 	rm -f $@
-	$(EQUIV_CHECK) hmu_link $(LINK_RESULTS)/6_final.v $(LINK_DIR)/eqcheck \
+	$(EQUIV_CHECK) hmu_link $(LINK_RESULTS)/6_final.v $(LINK_DIR)/equiv \
 		"$(ASAP7_SS_LIBS) $(LINK_MACRO_LIBS)" "core_clk lnk_clk" scan_out $(LINK_RTL)
 	touch $@
 
 .PHONY: floorplan-link place-link cts-link grt-link route-link final-link gds-link abstract-link check-route-link \
-	eqcheck-link route eqcheck
+	equiv-link route equiv
 floorplan-link: $(LINK_DIR)/floorplan.def
 place-link: $(LINK_DIR)/placed.def
 cts-link: $(LINK_DIR)/cts.def
@@ -232,10 +232,10 @@ final-link: $(LINK_DIR)/final.def
 gds-link: $(LINK_DIR)/final.gds
 abstract-link: $(LINK_VIEWS)
 check-route-link: $(LINK_DIR)/route.check
-eqcheck-link: $(LINK_DIR)/eqcheck.pass
+equiv-link: $(LINK_DIR)/equiv.pass
 place: place-link
 route: check-route-link
-eqcheck: eqcheck-link
+equiv: equiv-link
 
 # pictures of the placed and the routed partition
 .PHONY: picture-link

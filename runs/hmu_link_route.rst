@@ -223,7 +223,7 @@ The timer's own list of unconstrained endpoints also names the unread
 ``set_max_delay`` bounds, so the check drops inputs and keeps a pin only if no
 timed path reaches it.
 
-``make eqcheck-link`` proves the final netlist equal to the RTL in functional
+``make equiv-link`` proves the final netlist equal to the RTL in functional
 mode (``scan_en`` at 0, scan outputs left out, the register files compared at
 their pins) in 7 seconds.
 
