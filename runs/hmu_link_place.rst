@@ -33,9 +33,9 @@ split so that both runs end about 55 um from the corner::
     pins: west run 56.5 um of 67.5, south run 55.3 um of 100.2
 
 The first power grid gave each register file its own M5 straps. pdngen then cut
-the core straps around the macros, and the macro straps were left as islands::
-
-    [WARNING PSM-9098] Cut off from the main part of net VDD: 4 part(s) with 0 cell and 4 block pins.
+the core straps around the macros, and the macro straps were left as four
+islands of VDD, each holding only a register file's pins (the grid check's
+warning is kept in ``tools/logs/hmu_link_place.txt``).
 
 The register files block only M1 to M4, so the core straps now run on over them
 and the macro grid adds only the M4 to M5 vias. check_power_grid finds every

@@ -80,9 +80,8 @@ of each layer, first after the route and then after the repairs::
     M2              116892         37114           31.75%             1 /  0 /  5
     M4              150125         82943           55.25%             2 /  0 / 26
     Total           617493        253510           41.05%             3 /  0 / 31
-    [INFO GRT-9010] 28 gcell edges exceed the adjusted capacity by 28 tracks; all have free tracks.
 
-No edge is short of tracks, so there is no overflow, and detailed routing
+The router's note on it is in ``tools/logs/hmu_link_route.txt``. No edge is short of tracks, so there is no overflow, and detailed routing
 clears every marker in six passes::
 
     [INFO DRT-0199]   Number of violations = 1706.

@@ -44,12 +44,9 @@ CRC-32 terms are split by half lanes.
 
 The SLVT share stays far under the 28% ceiling. The count is about two thirds of
 the plan's 28,000 cells a partition, so the outline was derived again from the
-measured area (see ``hmu_link_place.rst``). Lines from the second run's log::
-
-    Note: [FLOW-040] 18314 cells, 5198 of them registers, area 3705.7; the clock of 800 ps
-    is missed by 12 ps, at core_clk, lnk_clk by 3 ps, by an estimate of the layout
-    Note: [FLOW-046] the latest path runs from u_regs.count[96]$_DFF_P_/QN to
-    u_regs.count[127]$_DFFE_PP_/D
+measured area (see ``hmu_link_place.rst``). The second run's estimate missed
+core_clk by 12 ps and lnk_clk by 3 ps, with the latest path through the
+saturating counters of ``link_regs`` (log lines in ``tools/logs/hmu_link_synth.txt``).
 
 The first run's latest path came from ``lnk_flush``, through the read-side hold
 logic, to ``u_ebuf.rd_gray[0]``. With 480 ps of the period outside the partition

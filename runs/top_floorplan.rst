@@ -58,7 +58,9 @@ that data crossing them eastward or westward had only M6::
 
     M6             5329826       1677343           31.47%             2 /  0 / 5377
     Total         38527001       9353659           24.28%             7 /  6 / 7159
-    [INFO GRT-9011] Tightest area (217.7, 232.6) (220.0, 234.8) um: 120% of what detailed routing can fill
+
+The tightest area, at (217.7, 232.6) um, asked 120% of what detailed routing
+can fill (``tools/logs/top_floorplan.txt``).
 
 With 8 um between way rows, the write data from the merge core and the read
 data toward the egress crossed the array over the macros. We opened the gaps
