@@ -81,6 +81,17 @@ foreach link $links k {0 1 2 3 4 5 6 7} {
   }
 }
 
+# top chains
+# Chains 32 to 38 run through the core_clk flops and chain 39 through the
+# cfg_clk flops, with the same 100 ps outside as the partitions' chains.
+foreach chain {32 33 34 35 36 37 38 39} {
+  set outside [at_mean_arrival [expr {$chain == 39 ? "cfg_clk" : "core_clk"}]]
+  set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
 # asynchronous inputs
 # Resets and link-up flags are synchronized where they land (reset_sync, sync_bit
 # and the partitions' own). Bound each to one period of the fastest clock it meets

@@ -435,16 +435,18 @@ proc remove_trunk {} {
 # Latest rising arrival of core_clk at each tap, in ps. The first report after
 # an edit can come back empty while the timing graph is rebuilt, so it is asked
 # twice.
+# With several corners loaded, trunk_scene names the slow one.
 proc tap_latencies {} {
   global taps
   estimate_parasitics -placement
+  set scene [expr {[info exists ::trunk_scene] ? [list -scene $::trunk_scene] : {}}]
   set found {}
   foreach tap $taps {
     set pin [lindex $tap 3 0]
     set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-    with_output_to_variable text { report_arrival -digits 2 [get_pins $name] }
+    with_output_to_variable text { report_arrival {*}$scene -digits 2 [get_pins $name] }
     if {$text eq ""} {
-      with_output_to_variable text { report_arrival -digits 2 [get_pins $name] }
+      with_output_to_variable text { report_arrival {*}$scene -digits 2 [get_pins $name] }
     }
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       error "no core_clk arrival at $name: $text"

@@ -1,0 +1,99 @@
+# Trunk, then the region trees below its taps, one tap net at a time
+
+set flow_dir [file dirname [info script]]
+set ::trunk_scene slow
+uplevel #0 [list source [file join $flow_dir trunk.tcl]]
+set block [ord::get_db_block]
+
+# The GCLK nets of the clock gates that a net drives.
+proc gated_nets {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set gated [[$iterm getInst] findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+      lappend nets [$gated getNet]
+    }
+  }
+  return $nets
+}
+
+# flow table clocks
+# The register files hang on the merge region's register tree once it is
+# built, rather than on a macro tree of their own, which would clock them far
+# from their flops and cost hold buffers on every input.
+set merge_net [$block findNet merge_tap_clk]
+set hung_pins {}
+foreach iterm [$merge_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} {
+    $iterm disconnect
+    lappend hung_pins $iterm
+  }
+}
+set merge_flops {}
+foreach iterm [$merge_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "CLK" && [string match {SDFH*} [[[$iterm getInst] getMaster] getName]]} {
+    lappend merge_flops [$iterm getInst]
+  }
+}
+puts "cts: [llength $hung_pins] register file clock pins taken off merge_tap_clk"
+
+# region trees
+# Each ungated region and each way gets its own call, with the nets behind
+# the region's clock gates, which the builder leaves alone unless named.
+# Partition gates drive a single pin 3 um away and need no tree.
+set tap_nets {}
+foreach region {collection_a collection_b register egress merge} {
+  lappend tap_nets [$block findNet ${region}_tap_clk]
+}
+foreach w {0 1 2 3} {
+  set gate [find_inst "u_clocks\\.u_gate_way${w}\\.u_icg$"]
+  lappend tap_nets [[$gate findITerm GCLK] getNet]
+}
+set_dont_use $::env(DONT_USE_CELLS)
+foreach net $tap_nets {
+  set names [lmap item [concat [list $net] [gated_nets $net]] { $item getName }]
+  puts "cts: tree on [$net getName] with [expr {[llength $names] - 1}] gated nets"
+  clock_tree_synthesis -clk_nets $names -max_skew 60
+}
+
+# Each register file gets a copy of the nearest merge leaf buffer beside its
+# clock pins, fed from that leaf's own input, so that it is clocked one leaf
+# level down like the flops. Hung straight on a leaf net, the pins read over
+# 1 ns of clock latency through the leaf's long new wire.
+set leaves {}
+foreach inst $merge_flops {
+  set source [driver_of [$inst findITerm CLK]]
+  if {$source ne "" && $source ni $leaves} {
+    lappend leaves $source
+  }
+}
+set macro_pins {}
+foreach iterm $hung_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+dict for {macro pins} $macro_pins {
+  lassign [pin_centre [lindex $pins 0]] x y
+  set best ""
+  set best_distance 1e9
+  foreach leaf $leaves {
+    lassign [pin_centre [$leaf findITerm A]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]_clock
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  place_near $buffer [expr {$x - 2.0}] $y
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+}
+global_connect
+puts "cts: [dict size $macro_pins] register files clocked from copies of [llength $leaves] merge leaf buffers"
