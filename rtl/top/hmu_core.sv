@@ -265,6 +265,8 @@ module hmu_core (
   logic          drain_block;
   logic          drain_room;
   logic          take_commit;
+  logic          take_held;
+  logic          take_retry;
   logic [2:0]    take_copies;
   logic          read_done;
   logic [3:0][1023:0] read_ways;
@@ -297,6 +299,8 @@ module hmu_core (
     .take_granted  (take_granted),
     .drain_block   (drain_block),
     .take_commit   (take_commit),
+    .take_held     (take_held),
+    .take_retry    (take_retry),
     .take_copies   (take_copies),
     .read_done     (read_done),
     .read_ways     (read_ways),
@@ -336,6 +340,8 @@ module hmu_core (
     .take_free       (take_free),
     .take_granted    (take_granted),
     .take_commit     (take_commit),
+    .take_held       (take_held),
+    .take_retry      (take_retry),
     .take_copies     (take_copies),
     .drain_room      (drain_room),
     .drain_block     (drain_block),

@@ -340,6 +340,7 @@ module merge_pipe (
   logic [8:0]  margin_units;
   logic [9:0]  deadline_max;
   logic [9:0]  deadline_margin;
+  logic [9:0]  stale_limit;
 
   assign hold_units = hold_max[11:2];
   assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
@@ -348,6 +349,7 @@ module merge_pipe (
   always_ff @(posedge clk) begin
     deadline_max <= now_units + max_units[9:0] + 10'd2;
     deadline_margin <= now_units + {1'b0, margin_units} + 10'd2;
+    stale_limit <= now_units - hold_units - 10'd1;
   end
 
   function automatic logic [9:0] new_deadline(input logic [6:0] delay);
@@ -361,11 +363,15 @@ module merge_pipe (
   endfunction
 
   // A deadline is at most 513 units ahead and is seen as passed during the
-  // 511 units after it, so a gap must be checked within 2,040 ticks of expiry.
+  // 512 units from it, so a gap must be checked within 2,044 ticks of expiry.
+  // A stamp is stale from more than HOLD_MAX after it, for 512 units; the
+  // limit is registered a cycle early, which is at most one unit late.
   function automatic logic passed(input logic [9:0] deadline);
-    logic [9:0] past;
-    past = now_units - deadline;
-    passed = (past < 10'd511);
+    passed = ((now_units - deadline) < 10'd512);
+  endfunction
+
+  function automatic logic stale_since(input logic [9:0] stamp);
+    stale_since = ((stale_limit - stamp) < 10'd512);
   endfunction
 
   // Compare stage. Each header is classified against every source of its
@@ -428,13 +434,11 @@ module merge_pipe (
     always_comb begin
       for (int i = 0; i < SOURCES; i++) begin
         logic [15:0] expected;
-        logic [9:0]  rejected_for;
         expected = candidate[p][i].expected;
-        rejected_for = now_units - candidate[p][i].stamp;
         source_at[i] = (c_seq[p] == expected);
         source_high[i] = c_seq[p][15:10] - expected[15:10] - {5'd0, c_seq[p][9:0] < expected[9:0]};
         source_hit[i] = candidate[p][i].marked & (candidate[p][i].mark_seq == c_seq[p][9:0]);
-        source_stale[i] = candidate[p][i].rejecting & (candidate[p][i].parked == 10'd0) & (rejected_for > hold_units);
+        source_stale[i] = candidate[p][i].rejecting & (candidate[p][i].parked == 10'd0) & stale_since(candidate[p][i].stamp);
         source_quiet[i] = ~candidate[p][i].pending & (candidate[p][i].parked == 10'd0);
       end
       high = '0;

@@ -37,6 +37,8 @@ module park_buffer (
   output logic                take_granted,   // a park forced into the read way wins
   input  logic                drain_block,    // the egress still holds the last cell read
   output logic                take_commit,    // the take acts at the next edge
+  output logic                take_held,      // a read waits for the egress in this cycle
+  output logic                take_retry,     // and is repeated at the next edge
   output logic [2:0]          take_copies,
   output logic                read_done,      // with take_commit, a read
   output logic [3:0][1023:0]  read_ways,      // macro outputs, from the edge after read_done
@@ -252,7 +254,13 @@ module park_buffer (
     plan_way = lowest(found_ways);
     plan_bank = lowest({found_all[3][plan_way], found_all[2][plan_way], found_all[1][plan_way], found_all[0][plan_way]});
     plan_set = {found_row[plan_bank], plan_bank};
-    plan_avoid = (found_ways != 4'd0) ? (4'd1 << plan_way) : 4'd0;
+    if (take_held) begin
+      plan_avoid = 4'd1 << access_read_way;
+    end else if (found_ways != 4'd0) begin
+      plan_avoid = 4'd1 << plan_way;
+    end else begin
+      plan_avoid = 4'd0;
+    end
   end
 
   // Way choice, lowest first. A park stays off the read way unless nothing
@@ -389,9 +397,10 @@ module park_buffer (
       access_read <= 1'b0;
       access_take <= 1'b0;
     end else if (advance) begin
-      access_ce <= park_ways[0] | park_ways[1] | ({4{read_go}} & (4'd1 << plan_way));
-      access_read <= read_go;
-      access_take <= take_go;
+      access_ce <= park_ways[0] | park_ways[1] | ({4{read_go}} & (4'd1 << plan_way))
+                   | ({4{take_retry}} & (4'd1 << access_read_way));
+      access_read <= read_go | take_retry;
+      access_take <= take_go | take_retry;
     end
   end
 
@@ -400,7 +409,9 @@ module park_buffer (
       access_we <= park_ways[0] | park_ways[1];
       access_from_b <= park_ways[1];
       for (int w = 0; w < 4; w++) begin
-        if (read_go && (plan_way == 2'(w))) begin
+        if (take_retry && (access_read_way == 2'(w))) begin
+          access_addr[w] <= access_addr[w];
+        end else if (read_go && (plan_way == 2'(w))) begin
           access_addr[w] <= plan_set;
         end else if (park_go[0] && a_pick[w]) begin
           access_addr[w] <= way_set[0][w];
@@ -408,22 +419,32 @@ module park_buffer (
           access_addr[w] <= way_set[1][w];
         end
       end
-      access_read_way <= plan_way;
-      access_row <= found_row;
-      access_mask <= found_all;
-      access_flow <= found_flow;
-      access_seq <= found_seq;
+      if (take_retry) begin
+        access_mask <= access_mask | pend_slots(held_late, pend_set, pend_way);
+      end else begin
+        access_read_way <= plan_way;
+        access_row <= found_row;
+        access_mask <= found_all;
+        access_flow <= found_flow;
+        access_seq <= found_seq;
+      end
     end
   end
 
   // Access edge. A read is held back while the egress still keeps the cell of
-  // the previous read, because the macro output is the only copy of it.
+  // the previous read, because the macro output is the only copy of it, and
+  // is repeated at the next edge with the parks of its key that settle
+  // meanwhile. Parks stay off its way; one that has no other way wins, and
+  // the engine then looks the key up again.
   logic       revoke;
   logic       free_go;
   logic [1:0] absorb;
+  logic [1:0] held_late;
   logic [3:0] ce_pin;
 
   assign revoke = access_read & drain_block;
+  assign take_held = access_take & revoke;
+  assign take_retry = advance & take_held & ~park_ways[0][access_read_way] & ~park_ways[1][access_read_way];
   assign free_go = advance & access_take & ~revoke;
   assign take_commit = free_go;
   assign read_done = free_go & access_read;
@@ -431,6 +452,7 @@ module park_buffer (
   always_comb begin
     for (int q = 0; q < 2; q++) begin
       absorb[q] = free_go & pend[q] & (pend_flow[q] == access_flow) & (pend_seq[q] == access_seq);
+      held_late[q] = pend[q] & (pend_flow[q] == access_flow) & (pend_seq[q] == access_seq);
     end
     for (int w = 0; w < 4; w++) begin
       ce_pin[w] = advance & access_ce[w] & ~(revoke & (access_read_way == 2'(w)));

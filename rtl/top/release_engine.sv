@@ -39,6 +39,8 @@ module release_engine (
   output logic         take_free,
   input  logic         take_granted,
   input  logic         take_commit,
+  input  logic         take_held,      // the read in flight waits for the egress
+  input  logic         take_retry,     // and is repeated at the next edge
   input  logic [2:0]   take_copies,
   input  logic         drain_room,
   input  logic         drain_block,
@@ -136,7 +138,7 @@ module release_engine (
     end else begin
       usable = (asked_seq == state.expected);
     end
-    usable = usable & asked & ~idle & ~fresh;
+    usable = usable & asked & ~idle & ~fresh & ~take_held;
   end
 
   assign hit = usable & found;
@@ -191,8 +193,9 @@ module release_engine (
   // Handback: a gap still open gets a new deadline, taken from the delay
   // before this cycle. A copy of E parked in this very cycle leaves the flow
   // waiting for a drain.
-  // Deadlines count units of four ticks, one unit past now plus the hold
-  // time rounded up, as in the compare stage.
+  // Deadlines count units of four ticks, two units past now plus the hold
+  // time rounded up, as in the compare stage, and are prepared a cycle early
+  // from the delay of that cycle.
   logic [10:0] max_units;
   logic [8:0]  margin_units;
   logic [10:0] measured_units;
@@ -200,14 +203,15 @@ module release_engine (
   logic        done;
   flow_entry_t returned;
 
-  always_comb begin
-    max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
-    margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
-    measured_units = {2'd0, state.delay, 2'd0} + {2'd0, margin_units};
+  assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
+  assign margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
+  assign measured_units = {2'd0, state.delay, 2'd0} + {2'd0, margin_units};
+
+  always_ff @(posedge clk) begin
     if ((state.delay == NO_DELAY) || (measured_units > max_units)) begin
-      deadline = now_units + max_units[9:0] + 10'd1;
+      deadline <= now_units + max_units[9:0] + 10'd2;
     end else begin
-      deadline = now_units + measured_units[9:0] + 10'd1;
+      deadline <= now_units + measured_units[9:0] + 10'd2;
     end
   end
 
@@ -269,7 +273,7 @@ module release_engine (
     end else if (use_behind) begin
       pick = 2'd0;
       step_in = processed;
-    end else if (commit_read) begin
+    end else if (commit_read || take_held) begin
       pick = 2'd1;
       step_in = processed;
     end else begin
@@ -301,7 +305,7 @@ module release_engine (
     end else if (advance) begin
       fresh <= start;
       asked <= ~idle & ~done & ~fresh & ~start;
-      taking <= ((read_now & take_granted) | free_now) & ~start;
+      taking <= (take_retry | (read_now & take_granted) | free_now) & ~start;
       if (start) begin
         mode <= start_search ? SEARCH : DRAIN;
       end else if (done) begin
@@ -328,9 +332,11 @@ module release_engine (
   always_ff @(posedge clk) begin
     if (advance) begin
       asked_seq <= key;
-      taking_read <= read_now;
-      taking_seq <= asked_seq;
-      taking_next <= asked_seq + 16'd1;
+      if (!take_retry) begin
+        taking_read <= read_now;
+        taking_seq <= asked_seq;
+        taking_next <= asked_seq + 16'd1;
+      end
       key <= key_next;
       key_bank <= key_set_next[1:0];
       for (int b = 0; b < 4; b++) begin
