@@ -54,7 +54,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 foreach net $tap_nets {
   set names [lmap item [concat [list $net] [gated_nets $net]] { $item getName }]
   puts "cts: tree on [$net getName] with [expr {[llength $names] - 1}] gated nets"
-  clock_tree_synthesis -clk_nets $names -max_skew 60
+  clock_tree_synthesis -clk_nets $names -max_skew 60 -clone_clock_gates
 }
 
 # Each register file gets a copy of the nearest merge leaf buffer beside its

@@ -16,12 +16,28 @@ proc bits {name first last} {
   return $names
 }
 
+# The nearest track of a layer to a place along an edge, in microns. Pins
+# off their layer's tracks have no access point for the router.
+proc on_track {layer along edge} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge eq "vertical"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  set index [expr {round(($along * $dbu - $origin) / double($step))}]
+  set index [expr {max(0, min($count - 1, $index))}]
+  return [expr {($origin + $index * $step) / double($dbu)}]
+}
+
 # Pins alternate between two layers, so that each layer keeps twice the pitch.
 proc pin_row {names layers edge fixed start pitch} {
   set i 0
   foreach name $names {
-    set along [expr {$start + $i * $pitch}]
     set layer [lindex $layers [expr {$i % 2}]]
+    set along [on_track $layer [expr {$start + $i * $pitch}] $edge]
     if {$edge eq "vertical"} {
       place_pin -pin_name $name -layer $layer -location [list $fixed $along]
     } else {
@@ -82,11 +98,11 @@ foreach {outer inner} {u_lkb1 u_lkb3 u_lkb0 u_lkb2} {
 # clock, resets and test
 # core_clk enters right below the inner corner, where the trunk starts.
 set corner [expr {$notch_x / double($dbu)}]
-place_pin -pin_name core_clk -layer M5 -location [list $corner $south]
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$corner - 6.0}] $south]
-place_pin -pin_name scan_clk -layer M5 -location [list [expr {$corner + 6.0}] $south]
-place_pin -pin_name test_mode -layer M5 -location [list [expr {$corner + 9.0}] $south]
-place_pin -pin_name scan_en -layer M5 -location [list [expr {$corner + 12.0}] $south]
+place_pin -pin_name core_clk -layer M5 -location [list [on_track M5 $corner horizontal] $south]
+place_pin -pin_name core_rst_n -layer M5 -location [list [on_track M5 [expr {$corner - 6.0}] horizontal] $south]
+place_pin -pin_name scan_clk -layer M5 -location [list [on_track M5 [expr {$corner + 6.0}] horizontal] $south]
+place_pin -pin_name test_mode -layer M5 -location [list [on_track M5 [expr {$corner + 9.0}] horizontal] $south]
+place_pin -pin_name scan_en -layer M5 -location [list [on_track M5 [expr {$corner + 12.0}] horizontal] $south]
 
 # register port
 set register [concat cfg_clk cfg_rst_n cfg_req cfg_we [bits cfg_addr 0 11] [bits cfg_wdata 0 31] \
