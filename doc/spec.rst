@@ -543,6 +543,14 @@ four 64x64 macros (8.36 x 28 um each) take 940 um2. At 64% utilization the
 core is then (3,900 + 940) / 0.64 = 7,600 um2, for example 107 x 71 um. The
 partition is placed eight times, may be mirrored and is never rotated.
 
+The first synthesis (run record "hmu_link: first synthesis", RTL 492a5b9)
+gave 18,310 cells and 2,788 um2, or 3,165 um2 once the flops are scan flops,
+plus 936 um2 of register files. At 64% and an aspect ratio of 1.5 the core
+is therefore 98.064 x 65.34 um in a die of 100.224 x 67.5 um, and this
+outline replaces the estimate above. The routed partition holds 23,381 cells
+at 71.2% utilization, the difference being the clock tree, hold buffers and
+repair (run record "hmu_link: routing").
+
 Its link pins lie on the north and east edges near the NE corner (lanes 0
 and 1 east, lanes 2 and 3 north), 261 pins at LANES = 4. Its core pins lie on
 the south and west edges, with the header bits of ``cl_data`` nearest the SW
@@ -588,9 +596,14 @@ so 0.45 H = 239 um >= 178 um and 0.4 W = 340 um >= 250 um. The L covers
 macros (16 x 2,793 plus 32 x 281 um2, 53,700 um2) and the top's own cells
 (about 6,300 um2 at 45,000 cells) fill about a third of it. A single row of
 four partitions on each notch edge would need an L about twice that size,
-mostly empty. These figures are redone from the first synthesis, and the
-outline is fixed at RTL freeze. The top floorplan run records the outline,
-utilization and instance count.
+mostly empty.
+
+Redone with the measured partition (100.224 x 67.5 um), the binding
+constraint is plane A's inner column against the park buffer array, which
+ends 251 um from the west edge, and gives W >= 812 um. We take W = 816 um
+and H = 510 um, with the notch at x >= 489.6 um and y >= 280.5 um (run
+record "hmu_top: first floorplan, placement and trial trunk"). The outline
+is fixed at RTL freeze.
 
 Partitions route M1 to M5 and the top routes M6 and M7 over them.
 
@@ -645,6 +658,14 @@ outline. All sizes in this document are estimates until the first
 synthesis. That synthesis counts both levels, LANES is then set within 2 to 4
 to come nearest the partition's estimate, and the sizes, the outline and the
 pin pitches above are restated from the measured counts.
+
+The first synthesis gave 18,310 cells for the partition at LANES = 4, about
+two thirds of the estimate. LANES = 4 is the top of its range and the value
+nearest the estimate, so it stays. The top's own logic came out far above
+its estimate, at about 110,000 synthesized cells with 37,000 flops (the tags
+of the park buffer alone are some 15,800 flops), against a planned size of
+70,000 and a ceiling of 1.5 times that in the synthesized netlist. The
+figures of each run are in the run table.
 
 Test
 ====
