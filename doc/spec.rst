@@ -549,7 +549,7 @@ plus 936 um2 of register files. At 64% and an aspect ratio of 1.5 the core
 is therefore 98.064 x 65.34 um in a die of 100.224 x 67.5 um, and this
 outline replaces the estimate above. The routed partition holds 23,381 cells
 at 71.2% utilization, the difference being the clock tree, hold buffers and
-repair (run record "hmu_link: routing").
+repair (run record "hmu_link: clock tree, routing and GDS").
 
 Its link pins lie on the north and east edges near the NE corner (lanes 0
 and 1 east, lanes 2 and 3 north), 261 pins at LANES = 4. Its core pins lie on
