@@ -409,9 +409,7 @@ module merge_pipe (
     end
   end
 
-  // Classes of each header against each source. A stale flow relearns only
-  // at a header that would be rejected again, so a flow that merely paused
-  // keeps waiting for the cells it misses.
+  // Classes of each header against each source
   logic [1:0] at_expect;
   logic [1:0] window;
   logic [1:0] behind;
@@ -462,7 +460,8 @@ module merge_pipe (
   // Learning. A header of a learning flow is learnt only once nothing of it
   // is parked or waiting for the engine, because copies left from before
   // could never be found from a new E; until then it is judged against the
-  // old E. When both planes carry one flow, A does the learning.
+  // old E. A stale flow, which has nothing parked, learns its next header
+  // whatever it is. When both planes carry one flow, A does the learning.
   logic [1:0] enabled_header;
   logic [1:0] may_learn;
   logic [1:0] learn_quiet;
@@ -477,8 +476,8 @@ module merge_pipe (
       enabled_header[p] = header[p] & c_enabled[p];
       may_learn[p] = enabled_header[p] & ~owned[p] & ~((p == 1) && a_leads_pair);
       learn_quiet[p] = may_learn[p] & learning[p] & quiet[p];
-      relearn[p] = may_learn[p] & ~learning[p] & stale[p] & reject_class[p];
-      learn_now[p] = learn_quiet[p] | (may_learn[p] & stale[p] & reject_class[p]);
+      relearn[p] = may_learn[p] & ~learning[p] & stale[p];
+      learn_now[p] = learn_quiet[p] | (may_learn[p] & stale[p]);
     end
   end
 
@@ -513,11 +512,11 @@ module merge_pipe (
       logic waits;
       waits = owned[p] | base[p].pending;
       cut_now[p] = enabled_header[p] & (learn_now[p] | (at_expect[p] & ~waits));
-      park_want[p] = enabled_header[p] & ~learn_quiet[p] & ~taken[p] & (window[p] | (at_expect[p] & waits));
+      park_want[p] = enabled_header[p] & ~learn_now[p] & ~taken[p] & (window[p] | (at_expect[p] & waits));
       rejected[p] = enabled_header[p] & ~learn_now[p] & reject_class[p];
       out_of_window[p] = rejected[p] & ~behind[p];
-      duplicate[p] = enabled_header[p] & ~learn_quiet[p] & (behind[p] | taken[p]) & ~(stale[p] & reject_class[p] & may_learn[p]);
-      measured[p] = enabled_header[p] & ~learn_quiet[p] & behind[p] & marker_hit[p];
+      duplicate[p] = enabled_header[p] & ~learn_now[p] & (behind[p] | taken[p]);
+      measured[p] = enabled_header[p] & ~learn_now[p] & behind[p] & marker_hit[p];
     end
 
     a_learns = a_leads_pair & learn_now[0];

@@ -1,0 +1,370 @@
+=====================================
+Hitless Merge Unit: Merge Core
+=====================================
+
+The merge core takes one header per plane each cycle from the two collection
+trees, judges it against its flow's entry and then releases the cell at once
+(cut-through), parks it or drops it. Parked cells wait in the park buffer
+until the release engine sends them, in sequence order, into the slots of the
+egress queue that cut-through cells leave free. This document gives the
+pipeline, the flow entry, the park buffer, the release engine and the egress
+queue as built, and the choices we made where the specification leaves room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - module
+     - job
+   * - ``merge_pipe``
+     - Entrance, read and compare stages, the write registers, the handback
+       register, the sweep and the landing registers. The only writer of the
+       flow table.
+   * - ``flow_table``
+     - 1,024 entries of 64 bits in four copies of eight ``ram_1r1w128x64``,
+       the live-value table, and the learn flags in flops.
+   * - ``park_buffer``
+     - 1,024 cells in sixteen ``ram_sp256x256`` as four ways of 256 sets,
+       tags and valid bits in flops, placement, lookups and takes.
+   * - ``release_engine``
+     - Drains and expiry searches of one flow at a time.
+   * - ``egress``
+     - Output register, skid register and one queue entry, and the hold.
+   * - ``hmu_core``
+     - Instances, reset synchronizer and the counters of the register map.
+
+Pipeline
+========
+
+The merge core moves as a whole. The egress raises ``hold`` one cycle ahead
+when the queue could overflow, and in such a cycle no register of the
+pipeline, the park buffer or the engine changes, the collection trees are not
+served and the time base stops. The table follows a cell that cuts through,
+counted from the cycle in which ``cl_valid`` rises at its partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - partition
+     - ``cl_valid`` and the cell at the partition port.
+   * - 1
+     - collection 1
+     - First level of ``plane_collect``.
+   * - 2
+     - entrance
+     - Second level of ``plane_collect``. The merge pipe reads the header,
+       or in an idle slot offers a sweep token, and addresses the flow table
+       for flow F. The flag words of F (live writer, enable, learn) are
+       selected by F[9:5] and the set h of the header is formed.
+   * - 3
+     - read (R)
+     - Entry from the register files, with the writes still in flight
+       forwarded. The flag bits are taken by F[4:0]. From registered flows the
+       stage decides where the compare stage will take the entry from. The
+       park buffer probes the valid bits of the four sets h to h+3.
+   * - 4
+     - compare (C)
+     - Both headers are classified and judged, placed and merged into new
+       entries, which go to the write registers or to the engine. Starts,
+       takes and parks are decided.
+   * - 5
+     - landing (L)
+     - The cells land in two registers. A cut cell enters the egress
+       queue, and a parked cell is written into its way at the end of the
+       cycle.
+   * - 6
+     - output (O)
+     - The cut cell is in the output register, with ``eg_valid`` high.
+
+The cut-through latency is therefore 6 core cycles when the queue is empty
+and the merge core is not held. The cell data follows the header in clock-gated
+registers (``r_cell``, ``c_cell``, ``landed``), which load only for a header.
+
+Flow entry
+==========
+
+An entry is 64 bits. Sequence fields are complete; times are coarse, because
+deadline, delay and marker time at the resolution of one tick would need 36
+bits where 25 are left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - bits
+     - field
+     - meaning
+   * - 63
+     - pending
+     - A drain is wanted. Set by a cut-through over parked copies, cleared
+       when the engine takes the flow.
+   * - 62
+     - rejecting
+     - Every header since ``stamp`` was rejected. Kept only while nothing is
+       parked.
+   * - 61
+     - marked
+     - A delay marker waits for its duplicate.
+   * - 60:54
+     - delay
+     - Plane-to-plane delay in units of 16 ticks, 1 to 126. 127 means none
+       measured yet.
+   * - 53:46
+     - mark_time
+     - ``cl_time[11:4]`` of the marker's first copy.
+   * - 45:36
+     - mark_seq
+     - Low 10 sequence bits of the marker.
+   * - 35:26
+     - stamp
+     - In units of 4 ticks (``tm_now[11:2]``): the deadline of the open gap
+       while copies are parked, else the time of the first rejection.
+   * - 25:16
+     - parked
+     - Number of parked copies of the flow.
+   * - 15:0
+     - expected
+     - E, the next sequence to release.
+
+The two uses of ``stamp`` never overlap: a gap exists only with copies
+parked, and the stale clock runs only with none. After reset every entry is
+written to the learn state (delay 127, all else zero) by the init pass, which
+writes flows 0 to 511 with writer 0 and 512 to 1,023 with writer 1 in 512
+cycles.
+
+Times
+-----
+
+A new deadline is now plus the hold time, rounded up to whole units, plus
+two units. One unit covers the rounding of now and one covers the sums with
+now, which are registered a cycle early, in the merge pipe and in the engine
+alike. A deadline has passed while ``(now_units - stamp) mod 1024`` is below
+512, so it is seen from at most two units after the exact time and for 2,048
+ticks; ``HOLD_MAX`` up to 2,047 keeps a deadline less than 512 units ahead.
+
+The hold time is ``HOLD_MAX`` without a delay, and otherwise
+``16 * delay + HOLD_MARGIN``, at most ``HOLD_MAX``. A measurement stores
+``(cl_time[11:4] - mark_time) + 1``, so the delay is never below the true one
+and at most 31 ticks above it. A stale flow is one whose ``stamp`` lies more
+than ``HOLD_MAX[11:2]`` units back, tested against a limit registered a cycle
+early, so at most one unit late, and for 512 units.
+
+Flow flags
+----------
+
+The live-value table, the flow enables (``FLOW_ENABLE``, flops of
+``reg_block``) and the learn flags are read the same way. At the read edge a
+32-bit word of each is registered by F[9:5], and in the read stage the bit
+is taken by F[4:0], which splits each 1,024-way selection over two cycles. A
+learn flag is set by reset and by an enable written from 0 to 1, and cleared
+at the edge at which the result that learned is written, by the same write
+decode as the live-value table. A flag change in the two cycles before a
+header's compare stage is forwarded as the entry is.
+
+Forwarding
+==========
+
+Two results of the same flow can follow each other every cycle, so an entry
+is taken from the newest of these sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - source
+     - when
+   * - write register W2
+     - Results of the compare cycle two cycles back, written at the read edge
+       itself, which reads the old data. Forwarded in the read stage.
+   * - write register W
+     - Results of the previous compare cycle, written at the next edge.
+       Forwarded in the read stage, and in the compare stage for the results
+       of the cycle in which the header was in the read stage.
+   * - handback register
+     - The engine's working state of a flow it gave back, until written in a
+       free writer slot or made stale by a newer result of its flow.
+   * - engine
+     - The working state of the flow that the engine owns.
+   * - same cycle
+     - When both planes carry one flow, both are judged against the same
+       entry and B's result carries both updates; A's is not written.
+
+The read stage picks one source from registered flows and registers it one-hot,
+and the compare stage classifies each header against all five sources at once
+and then selects, so that no multiplexed entry stands in front of the
+arithmetic. A flow that the engine takes at an edge counts as owned from then
+on, but for one cycle its entry still comes from W or the table, while the
+engine loads it from a register of the compare stage.
+
+Merge rule
+==========
+
+The rule is that of the specification, with d = (s - E) mod 65,536. These
+details are ours.
+
+* A flow owned by the engine, or waiting for it (pending), parks every cell
+  from E on, E included. A copy of E that the engine takes at the same edge
+  is a duplicate.
+* A learning flow learns at a header only when it has nothing parked and no
+  drain pending, since copies left from before could never be found from a
+  new E. Until then its headers are judged against the old E.
+* A stale flow relearns at its next header, whatever its d, as the
+  specification's table tries "F stale" before the other rows. The stale
+  clock does not run while the engine owns the flow.
+* When both planes carry one flow in a cycle, A is judged first. B's copy of
+  A's cell is a duplicate if A was accepted and is rejected with A
+  otherwise. When A learns, B is judged against A's sequence plus one.
+* Markers are set and replaced by cut-through releases only. A release by
+  the engine, or a sequence that an expiry search steps over, clears a
+  pending marker with the same low 10 bits, which can only be an older
+  sequence of the same bits.
+* A cut-through over parked copies sets ``pending`` and starts the engine
+  when it is idle; a waiting flow is started by its next header or by the
+  sweep. A header whose gap deadline has passed starts an expiry search.
+
+Park buffer
+===========
+
+Placement
+---------
+
+A cell of flow F with sequence s may take any way of sets h to h+3, with
+h = (s[7:0] + hash(F)) mod 256, where hash(F) is F[7:0] bit-reversed with
+F[9:8] added into its two top bits. The four sets lie in four different
+banks (set[1:0]), so one row per bank is read. The slot's tag holds F, the
+offset 0 to 3 from h and s[9:8]; with the set this gives s[9:0].
+
+In the read stage the park buffer probes the valid bits of the four sets of
+each header and takes out the slots of parks about to set theirs. It also
+marks the slots that the parks of the current compare cycle take. The compare
+stage then starts from flops. A slot freed in the cycle of the probe still
+counts as taken, for that cycle only.
+
+The way is chosen lowest first. A park stays off the way that the engine
+reads in the same cycle unless nothing else is free, and A then leaves
+plane B's only free way to B if it has another. B takes its first choice
+unless A has it. A cell is dropped (``CNT_NO_WAY``) only when no way is free.
+A park that must take the read way wins, and the read waits a cycle. Tags,
+valid bit and the macro write of a park land together one cycle after the
+decision; the parks of that cycle are the write queue, one entry per plane.
+
+Lookups and takes
+-----------------
+
+A lookup of (F, s) reads the four rows and compares 16 tags, and answers in
+the next cycle with a 16-bit mask. Besides tag hits, it finds by slot the
+parks of F and s decided in the cycle before the lookup and in the lookup
+cycle, whose tags are not yet set. A park of F and s decided in the cycle of
+the answer is absorbed by the take that follows: its valid bit is never set
+and it counts among the copies freed. So no copy of a taken sequence is left
+behind, which is what the specification's model reaches by voiding the
+answer. A take reads one copy, from the lowest way with a copy, and frees
+every copy found. The read of a copy still in the write queue is safe, as the
+write lands at least one edge before the read.
+
+The macro output is the only copy of a cell that the engine has read. While
+the egress still holds such a cell, the next read is held back at its access
+edge and repeated at the next one, and parks of its key that settle meanwhile
+join the copies it frees. Parks stay off the way of a held read; one that has
+no other way wins, and the engine then looks the key up again. Each way's
+macros are clocked by ``way_clk[w]``. ``way_access[w]`` is the registered
+access of the coming edge, and ``way_busy_d[w]`` says that the way holds
+copies.
+
+Release engine
+==============
+
+The engine owns one flow at a time. A drain starts after a cut-through over
+parked copies, an expiry search when a deadline has passed. In its first
+cycle the engine loads the flow's entry and makes no lookup. A drain first
+looks up E - 1 once and frees any copy, then streams lookups at E, E + 1 and
+so on, one a cycle: the copy found at E is read into the egress and all
+copies are freed, and E moves on when the take commits. At a miss at E the
+engine gives the flow back through the handback register, with a new deadline
+if copies remain, and with ``pending`` set if a copy of E parked in that very
+cycle. A search looks up from E upward and turns into a drain at the first
+sequence found, which becomes E (``CNT_EXPIRED`` counts the search). During a
+search the compare stage sees the sequence being looked up as E, so a late
+copy of a sequence already passed is a duplicate.
+
+A held read costs the engine one cycle: while it waits, the lookup stream
+restarts at the sequence after it, whose answer arrives as the read commits.
+Each next key is one of a few registers plus 0, 1 or 2, and those sums and
+their sets are prepared, so only selects follow the answer. The engine also
+registers the row of each bank for the next key.
+
+A drain competes with the cut-through traffic of other flows for the
+egress, while its own flow's new cells park. It ends only when the engine
+overtakes the flow's arrivals, so a flow that carries most of the load can
+stay drained for a long time after a gap.
+
+Sweep
+-----
+
+A flow with copies parked but no header may never check its deadline, so a
+sweep does. Every result written with parked copies marks the flow's word of
+32 flows. The sweep steps over the 32 word marks one a cycle; at a marked
+word it clears the mark and offers a token for each of the word's 32 flows
+in idle entrance slots. A token is read and judged like a header but changes
+nothing; it starts a drain for a waiting flow or a search for an expired
+one, and marks the word again if the flow still has copies.
+
+Egress
+======
+
+The queue has three places: the output register O, the skid register and one
+queue entry. ``eg_ready`` enables only O's clock gate and enters only the
+count; the skid gives the queue a registered ready. Up to two cells enter at
+an edge in decision order, A before B. The first goes straight up, to O or
+the skid, since the entry is always empty when a cell may enter; a second is
+always B's and is queued.
+
+The hold is a register, so the cells of the cycle in which it rises still
+enter: at most two at one edge. With the count at one or less after an edge,
+those two fit in the three places, so the hold is raised when the count
+after the next edge exceeds one. Fewer places would leave no room for two
+cells behind a busy output register.
+
+The engine's cell enters only in a cycle without a cut-through and with the
+count at one or less, and is taken straight from the way outputs, one-hot
+for each 256-bit slice. The collection trees therefore stop only for the
+queue's level.
+
+Counters
+========
+
+``hmu_core`` registers each cycle's events and adds them to saturating
+32-bit counters, in register order from ``CNT_DISABLED``. ``CNT_DUPLICATE``
+counts duplicates dropped at the compare stage and every copy freed beside
+the one released, absorbed parks included. ``CNT_EGRESS`` counts cells
+accepted at the port.
+
+Decisions
+=========
+
+These are the choices the specification and the testbench depend on.
+
+1. A d = 0 header of a flow that the engine owns, or that waits for it,
+   parks (the models' recommended variant); there is no hand-off.
+2. A drain that follows a cut-through also looks up E - 1 once.
+3. Parks in flight are found by slot, and parks in the answer cycle are
+   absorbed by the take, in place of voiding the answer.
+4. A learning flow learns only with nothing parked and no drain pending.
+5. The stale clock does not run while the engine owns a flow. A stale flow
+   is tested against a limit registered a cycle early and for 512 units after
+   it turns stale.
+6. Same-flow headers of one cycle are judged against one entry, A first.
+7. Markers are set only by cut-through releases; engine releases and
+   searches clear a marker of the same low bits.
+8. Deadlines and stamps are in units of 4 ticks, delay and marker time in
+   units of 16 ticks. A deadline is at most two units late, and a measured
+   delay at most 31 ticks long.
+9. A slot freed in the cycle of the probe counts as taken for that cycle.
+10. The egress has one queue entry, and the engine's cell enters only in a
+    cycle without a cut-through.
+11. The parked count is 10 bits, so one flow may hold at most 1,023 copies.
