@@ -29,8 +29,37 @@ proc index_after {name word} {
   return $index
 }
 
+# The SRAM pins are 24 nm squares of M4 on one edge, 48 nm apart. Each must lie
+# on an M4 track, and the via onto it from M5 on an M5 track, or the router
+# finds no access point and leaves spacing faults against the macro grid's
+# straps. A macro therefore moves down and left to the first place where its
+# first pin meets both grids.
+set ::m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set ::m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+
+proc on_tracks {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend names [[$iterm getMTerm] getName]
+    }
+  }
+  set first [lindex [lsort -dictionary $names] 0]
+  lassign [$::m4_grid getGridPatternY 0] y_origin y_count y_pitch
+  lassign [$::m5_grid getGridPatternX 0] x_origin x_count x_pitch
+  lassign [$inst getLocation] x y
+  set box [[$inst findITerm $first] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - ($pin_x - $x_origin) % $x_pitch}] [expr {$y - ($pin_y - $y_origin) % $y_pitch}]
+}
+
 proc place {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  if {[[$inst getMaster] getName] ne "hmu_link"} {
+    on_tracks $inst
+  }
   $inst setPlacementStatus FIRM
 }
 
