@@ -263,15 +263,16 @@ cycle, whose tags are not yet set. A park of F and s decided in the cycle of
 the answer is absorbed by the take that follows: its valid bit is never set
 and it counts among the copies freed. So no copy of a taken sequence is left
 behind, which is what the specification's model reaches by voiding the
-answer. A take reads one copy, from the lowest way with a copy, and frees
-every copy found. The read of a copy still in the write queue is safe, as the
+answer. A take reads one copy and frees every copy found. With copies in two
+ways it reads the one whose way is not a plane's only free way, so that parks
+of the same cycle keep their way. The read of a copy still in the write queue is safe, as the
 write lands at least one edge before the read.
 
 The macro output is the only copy of a cell that the engine has read. While
 the egress still holds such a cell, the next read is held back at its access
 edge and repeated at the next one, and parks of its key that settle meanwhile
-join the copies it frees. Parks stay off the way of a held read; one that has
-no other way wins, and the engine then looks the key up again. Each way's
+join the copies it frees. Parks stay off the way of a held read unless they
+have no other, and a park that writes that way holds the read once more. Each way's
 macros are clocked by ``way_clk[w]``. ``way_access[w]`` is the registered
 access of the coming edge, and ``way_busy_d[w]`` says that the way holds
 copies.

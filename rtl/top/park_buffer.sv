@@ -231,9 +231,11 @@ module park_buffer (
   assign found_all = found_mask | found_late;
   assign found = (found_all != '0);
 
-  // Slot to read: the lowest way with a copy. Parks stay off that way
-  // whether or not the engine reads it.
+  // Slot to read: with copies in two ways, the one that is not the only free
+  // way of a plane. Parks stay off that way whether or not the engine reads
+  // it.
   logic [3:0] found_ways;
+  logic [3:0] spare_ways;
   logic [1:0] plan_way;
   logic [1:0] plan_bank;
   logic [7:0] plan_set;
@@ -251,7 +253,8 @@ module park_buffer (
     for (int w = 0; w < 4; w++) begin
       found_ways[w] = found_all[0][w] | found_all[1][w] | found_all[2][w] | found_all[3][w];
     end
-    plan_way = lowest(found_ways);
+    spare_ways = found_ways & ~only_way(free_way[0]) & ~only_way(free_way[1]);
+    plan_way = lowest((spare_ways != 4'd0) ? spare_ways : found_ways);
     plan_bank = lowest({found_all[3][plan_way], found_all[2][plan_way], found_all[1][plan_way], found_all[0][plan_way]});
     plan_set = {found_row[plan_bank], plan_bank};
     if (take_held) begin
@@ -409,7 +412,7 @@ module park_buffer (
       access_we <= park_ways[0] | park_ways[1];
       access_from_b <= park_ways[1];
       for (int w = 0; w < 4; w++) begin
-        if (take_retry && (access_read_way == 2'(w))) begin
+        if (take_retry && (access_read_way == 2'(w)) && !park_ways[0][w] && !park_ways[1][w]) begin
           access_addr[w] <= access_addr[w];
         end else if (read_go && (plan_way == 2'(w))) begin
           access_addr[w] <= plan_set;
@@ -432,19 +435,19 @@ module park_buffer (
   end
 
   // Access edge. A read is held back while the egress still keeps the cell of
-  // the previous read, because the macro output is the only copy of it, and
-  // is repeated at the next edge with the parks of its key that settle
-  // meanwhile. Parks stay off its way; one that has no other way wins, and
-  // the engine then looks the key up again.
+  // the previous read, because the macro output is the only copy of it, or
+  // while a park writes its way, and is repeated at the next edge with the
+  // parks of its key that settle meanwhile. Parks stay off its way unless
+  // they have no other.
   logic       revoke;
   logic       free_go;
   logic [1:0] absorb;
   logic [1:0] held_late;
   logic [3:0] ce_pin;
 
-  assign revoke = access_read & drain_block;
+  assign revoke = access_read & (drain_block | access_we[access_read_way]);
   assign take_held = access_take & revoke;
-  assign take_retry = advance & take_held & ~park_ways[0][access_read_way] & ~park_ways[1][access_read_way];
+  assign take_retry = advance & take_held;
   assign free_go = advance & access_take & ~revoke;
   assign take_commit = free_go;
   assign read_done = free_go & access_read;
@@ -455,7 +458,7 @@ module park_buffer (
       held_late[q] = pend[q] & (pend_flow[q] == access_flow) & (pend_seq[q] == access_seq);
     end
     for (int w = 0; w < 4; w++) begin
-      ce_pin[w] = advance & access_ce[w] & ~(revoke & (access_read_way == 2'(w)));
+      ce_pin[w] = advance & access_ce[w] & ~(revoke & (access_read_way == 2'(w)) & ~access_we[w]);
     end
   end
 
