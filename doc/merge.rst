@@ -215,7 +215,9 @@ details are ours.
   new E. Until then its headers are judged against the old E.
 * A stale flow relearns at its next header, whatever its d, as the
   specification's table tries "F stale" before the other rows. The stale
-  clock does not run while the engine owns the flow.
+  clock starts at the first rejection and is reset only by a header that is
+  released or parked; a duplicate that measures the delay leaves it running.
+  It does not run while the engine owns the flow.
 * When both planes carry one flow in a cycle, A is judged first. B's copy of
   A's cell is a duplicate if A was accepted and is rejected with A
   otherwise. When A learns, B is judged against A's sequence plus one.

@@ -582,13 +582,13 @@ module merge_pipe (
       if ((p == 1) && c_same) begin
         parks_in = {placed[0] & placed[1], placed[0] ^ placed[1]};
         cuts_in = cut_now[0] | cut_now[1];
-        accepted = cut_now[0] | cut_now[1] | placed[0] | placed[1] | measured[0] | measured[1];
+        accepted = cut_now[0] | cut_now[1] | placed[0] | placed[1];
         rejects = rejected[0] | rejected[1];
         any_relearn = relearn[0];
       end else begin
         parks_in = {1'b0, placed[p]};
         cuts_in = cut_now[p];
-        accepted = cut_now[p] | placed[p] | measured[p];
+        accepted = cut_now[p] | placed[p];
         rejects = rejected[p];
         any_relearn = relearn[p];
       end
