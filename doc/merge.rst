@@ -370,4 +370,5 @@ These are the choices the specification and the testbench depend on.
 9. A slot freed in the cycle of the probe counts as taken for that cycle.
 10. The egress has one queue entry, and the engine's cell enters only in a
     cycle without a cut-through.
-11. The parked count is 10 bits, so one flow may hold at most 1,023 copies.
+11. The parked count is 10 bits. A flow with 1,022 copies parked parks no
+    more, and such a cell counts in ``CNT_NO_WAY``.

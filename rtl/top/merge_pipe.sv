@@ -546,12 +546,16 @@ module merge_pipe (
     end
   end
 
-  // Placement: B's slot depends on whether A parks
+  // Placement: B's slot depends on whether A parks. A flow whose count of
+  // parked copies is at its 10-bit limit parks no more, counted as no way.
   logic [1:0] placed;
+  logic [1:0] count_full;
 
-  assign placed[0] = park_want[0] & place_a;
-  assign placed[1] = park_want[1] & (placed[0] ? place_b_after : place_b_alone);
-  assign park = park_want;
+  assign count_full[0] = (base[0].parked >= 10'd1022);
+  assign count_full[1] = (base[1].parked >= 10'd1022);
+  assign park = park_want & ~count_full;
+  assign placed[0] = park[0] & place_a;
+  assign placed[1] = park[1] & (placed[0] ? place_b_after : place_b_alone);
   assign park_flow = c_flow;
 
   always_comb begin
