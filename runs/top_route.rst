@@ -1,0 +1,218 @@
+=============================================
+hmu_top: scan, clock tree and routing attempts
+=============================================
+
+``make gds-top`` takes the synthesized top through the floorplan with the scan
+swap, placement with the chain stitch, the trunk and region trees, repair in
+both modes at SS and FF, global and detailed routing, fill and the GDS. The top
+was synthesized from the committed RTL of 7f47dc1 (a ``git archive HEAD``
+copy, since the working tree held uncommitted edits of the merge core), 109,896
+cells with 37,183 registers and a worst slack of -770 ps at synthesis. The
+partition comes as its routed abstract and its SS and FF views from
+``build/link``. Every stage ran on 8 threads. The layout did not reach a clean
+detailed route, so there is no extracted top, no GDS and no whole sign-off
+run yet.
+
+Scan
+====
+
+The partition's swap script serves the top unchanged, right after the
+outline. The stitch after global placement follows each flop's clock back
+through the clock gates to its root mux, and cuts each domain into strips by x
+with a serpentine in 10 um bands, using helpers now shared in
+``flow/common/scan_chains.tcl``::
+
+    scan: 37171 flops swapped, 12 synchronizer first stages kept
+    scan: chain 32 on core_clk, 5298 flops
+    ...
+    scan: chain 38 on core_clk, 5299 flops
+    scan: chain 39 on cfg_clk, 82 flops
+
+No chain crosses between the core and cfg trees, so none needs a lock-up
+latch, and the first stages stay out of every chain. ``scan_en`` and
+``test_mode`` get their trees from ``repair_design`` with their case analysis
+lifted, before the constraints are read again after the tree.
+
+Clock tree
+==========
+
+The trunk of ``trunk.tcl`` is built in the tree stage on the placed top. It
+kept the build with 20.5 ps between the earliest and the latest tap, 23 SLVT
+``BUFx16f``, with no trim buffer. Each of the nine tap nets below it (five
+ungated regions and four ways) then gets its own call of the tree builder,
+with the nets behind that region's clock gates. The 32 register files of the
+flow table are taken off ``merge_tap_clk`` before its tree and clocked from a
+copy of the nearest merge leaf buffer, fed from that leaf's input. Hung straight
+on a leaf net, they had read 1,688 ps of clock latency.
+
+The trees do not meet the plan. The merge, collection and egress cell banks
+are 1,024-bit registers behind a single clock gate each, and placement spreads
+each bank over most of the die (the ``landed`` bank of ``g_cell[1]`` spans x =
+38 to 648 um and y = 50 to 464 um). The tree below each such gate is nine
+levels deep, so these flops are clocked about 450 ps after the ungated ones::
+
+    1195.96 network latency u_core.u_merge.r_cell[1089]$_DFF_P_/CLK
+     356.17 network latency u_clocks.way_busy[3]$_DFF_P_/CLK
+
+Letting the builder copy clock gates took the worst setup after the tree from
+-554 to -380 ps and the failing hold ends from 11,696 to 5,838, but the skew
+stays far over 120 ps, and the hold repair stops at its buffer limit
+(42,236 buffers). The fix belongs to the RTL (a gate per 256-bit slice) and
+has been passed on.
+
+Routing
+=======
+
+The first global route stopped at pin access::
+
+    [ERROR DRT-0073] No access point for PIN/lkb0_data[127]. 62 pins have none. 62 ports lie on no track of their layer.
+
+The plane-B link pins on M7 had been placed on an even pitch, not on tracks.
+``pins.tcl`` now snaps every pin to its layer's tracks, and a query of the
+floorplan found no signal pin off track.
+
+The second route passed global routing with 7,315 tracks over the adjusted
+capacity (all of them with free tracks; the tightest gcell at 122% of what
+detailed routing can fill, 0.8% of the die above 100%), mostly on M6 over the
+park buffer array. The detailed route then left 3,714 violations and
+unrouted nets, nearly all on M4 between the register files' pins and the
+supplies::
+
+    violation type: Metal Spacing
+            srcs: net:_048918_ net:VSS
+            bbox = (276.2270, 306.2880) - (276.2400, 306.3360) on Layer M4
+
+The macros now stand with their first pin on an M4 and an M5 track, as in the
+partition. That did not help. The third route finished with every net
+routed, but with 10,444 violations, 10,226 of them on M4 against ``VDD``,
+``VSS`` and the flow table's register files, and extraction refused the
+layout::
+
+    [WARNING DRT-9910] 10444 violations are left after 4 rounds; this layout does not close.
+    [ERROR RCX-0577] 875 faults of the layout; no parasitics are kept.
+
+The register files' M4 supply bars run to the pin edge, and the top's SRAM grid
+(``-halo 2.0``, M4 to M5 vias) differs from the partition's, whose register
+files route clean. The placement also packs cells right against the flow
+table's pin edges (the red density below the reader-A row and beside the
+reader-B block in the picture, where the violations lie), with no keep-out in
+front of the pins. A placement blockage in front of each pin edge and the
+partition's form of the SRAM grid are the next things to try.
+
+.. image:: top_cts.png
+   :width: 700
+
+Figures
+=======
+
+Timing at SS (setup) and FF (hold), func mode, estimated parasitics, from
+``build/top/place.timing.txt`` and ``build/top/cts.ss.txt`` / ``cts.ff.txt``
+(ps; TNS in ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - stage
+     - core setup WNS
+     - TNS
+     - core hold WNS (FF)
+     - failing hold ends (FF)
+     - worst link setup
+     - worst link hold (SS)
+   * - placed, ideal clocks
+     - -670.2
+     - -561.3
+     - 23.5 (SS)
+     - 0
+     - -57.5
+     - 160.8
+   * - tree, gates not copied
+     - -554.3
+     - -1,753.0
+     - -369.0
+     - 16,763
+     - -114.3
+     - -107.9
+   * - tree, gates copied (kept)
+     - -368.3
+     - -887.2
+     - -333.8
+     - 13,940
+     - -112.8
+     - -108.1
+
+Hold at SS in the last row is -449.4 ps on core_clk. The link setup misses
+are the partitions' scan outputs, 430 um of wire from plane A's north row to
+the south edge against 100 ps outside. The link hold misses are the link
+inputs of ``u_lka1`` and ``u_lkb1``, left when hold repair hit its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 10 14 8 14 12
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - top placed, scan flops
+     - -670.2
+     - -561.3
+     - 23.5
+     - not routed
+     - not routed
+     - 135,471
+     - -
+   * - top tree, first build
+     - -554.3
+     - -1,753.0
+     - -369.0 (FF)
+     - not routed
+     - not routed
+     - 140,684
+     - -
+   * - top routed, pins off track
+     - -
+     - -
+     - -
+     - stopped, 62 pins
+     - not routed
+     - -
+     - -
+   * - top routed, SRAMs free
+     - -
+     - -
+     - -
+     - 8,109 tracks
+     - 3,714, unrouted
+     - -
+     - -
+   * - top routed, SRAMs on tracks
+     - -368.3 (tree)
+     - -887.2 (tree)
+     - -333.8 (FF, tree)
+     - 6,281 tracks
+     - 10,444
+     - 145,262
+     - 263,831
+
+Area is the design area with macros and partitions, at 35% of the core. Cells
+are standard cells without taps and fill in the routed netlist (215,788 cells
+with taps after the tree, as sign-off's early run counted them). The routed rows carry the figures
+after the tree, since extraction refused the layout.
+
+Not run or not checked
+======================
+
+- No extracted timing, no GDS, no ``make check-route-top`` or
+  ``eqcheck-top`` pass, since the layout did not route clean.
+- The trunk against its plan was measured only with the platform's clock wire
+  values on the globally routed database of the second route (650 to 733 ps at
+  the taps against 390 ps), which are not the trunk's M6 and M7 values. It
+  waits for an extracted layout.
+- The scan shift simulation and flat timing need the routed netlists and
+  parasitics, and were not run.
