@@ -170,6 +170,23 @@ script did, gave 15 ps of spread but 20 ps more latency, since each trim
 buffer overshoots. We keep the looser aim, which fits the 15 ps allowed on each
 side of the plan.
 
+In the flow
+===========
+
+The flow builds the same trunk in its clock tree stage (``flow/hmu_top/cts.tcl``
+sources ``trunk.tcl``), on the placed top with the scan flops and the
+partition's routed views, and times the taps at the slow corner with both
+corners loaded. There it kept a build with 20.5 ps from the earliest to the
+latest tap and 23 buffers, without trims. The region trees below the taps are
+then built one tap net at a time.
+
+The taps have not yet been measured on an extracted layout, because the top
+does not route clean (``runs/top_route.rst``). On the globally routed database,
+with the platform's own clock wire values in place of the trunk's M6 and M7
+values, the gates read 650 to 733 ps against the plan. Those values are not the
+trunk's layers, so the figure only says that the plan must be measured again
+on the extracted layout before it is trusted.
+
 Budget
 ======
 
