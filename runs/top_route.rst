@@ -214,5 +214,12 @@ Not run or not checked
   values on the globally routed database of the second route (650 to 733 ps at
   the taps against 390 ps), which are not the trunk's M6 and M7 values. It
   waits for an extracted layout.
-- The scan shift simulation and flat timing need the routed netlists and
-  parasitics, and were not run.
+- ``make scan-shift-top`` on the netlist of the last route traced chains 0 to
+  4 and then stopped::
+
+      FAIL scan shift hmu_top: chain 5 is broken after u_lka1/u_regs.count[254]$_DFFE_PP_: nothing takes its scan data
+
+  In the partition's netlist that flop drives ``scan_out[1]`` through
+  ``scan_out_buffer_1``, and at the top the partition's port runs through hold
+  buffers toward ``scan_out[5]``. Why the trace stops there is not found yet.
+- Flat timing needs the extracted top, and was not run.
