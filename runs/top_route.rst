@@ -220,6 +220,10 @@ Not run or not checked
       FAIL scan shift hmu_top: chain 5 is broken after u_lka1/u_regs.count[254]$_DFFE_PP_: nothing takes its scan data
 
   In the partition's netlist that flop drives ``scan_out[1]`` through
-  ``scan_out_buffer_1``, and at the top the partition's port runs through hold
-  buffers toward ``scan_out[5]``. Why the trace stops there is not found yet.
+  ``scan_out_buffer_1``, and at the top the partition's port runs through 13
+  hold buffers, a slew buffer and two inverters toward ``scan_out[5]``. The
+  second inverter is a ``CKINVDCx20`` that repair chose (``rebuffer52013``),
+  and the script takes only ``INV`` cells for inverters, so its trace stops
+  there. Either the script learns the clock inverters, or the top's layout
+  bars them from data paths.
 - Flat timing needs the extracted top, and was not run.
