@@ -74,6 +74,7 @@ module park_buffer (
   logic [3:0]                   access_from_b;
   logic                         access_read;
   logic [1:0]                   access_read_way;
+  logic [7:0]                   access_read_set;
   logic                         access_take;
   logic [3:0][5:0]              access_row;
   logic [3:0][3:0]              access_mask;
@@ -413,7 +414,7 @@ module park_buffer (
       access_from_b <= park_ways[1];
       for (int w = 0; w < 4; w++) begin
         if (take_retry && (access_read_way == 2'(w)) && !park_ways[0][w] && !park_ways[1][w]) begin
-          access_addr[w] <= access_addr[w];
+          access_addr[w] <= access_read_set;
         end else if (read_go && (plan_way == 2'(w))) begin
           access_addr[w] <= plan_set;
         end else if (park_go[0] && a_pick[w]) begin
@@ -426,6 +427,7 @@ module park_buffer (
         access_mask <= access_mask | pend_slots(held_late, pend_set, pend_way);
       end else begin
         access_read_way <= plan_way;
+        access_read_set <= plan_set;
         access_row <= found_row;
         access_mask <= found_all;
         access_flow <= found_flow;
