@@ -43,7 +43,17 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(ODB_FILE)
-read_spef $::env(SPEF_FILE)
+
+# A level whose extraction failed is timed on wires estimated from placement,
+# and the missing parasitics fail unless the pending list names them.
+if {[file exists $::env(SPEF_FILE)]} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  set known [listed "$level:parasitics:*"]
+  check parasitics $known "no extracted parasitics in $::env(SPEF_FILE)[expr {$known ? ", listed as pending, wires estimated from placement" : ""}]"
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 set sdc_log [file rootname $::env(ODB_FILE)].$mode.$corner.sdc.log
 log_begin $sdc_log

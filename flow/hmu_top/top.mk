@@ -99,7 +99,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(HMU_LINK_GDS) flow/hmu_link/pin_sha
 
 # routed top held to its constraints, the router's checks and the pending list,
 # in each mode at SS and at FF
-top_check = CORNER=$(1) MODE=$(2) SDC_FILE=$(3) ODB_FILE=$(TOP_RESULTS)/6_final.odb \
+top_check = CORNER=$(1) MODE=$(2) SDC_FILE=$(3) ODB_FILE=$(TOP_RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
 	SPEF_FILE=$(TOP_RESULTS)/6_final.spef LIB_FILES="$(if $(filter FF,$(1)),$(TOP_FF_LIBS),$(TOP_LIBS))" \
 	DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt PENDING=$(PENDING_LIST) LEVEL=hmu_top \
 	$(PNR) flow/hmu_link/check_route.tcl > $(TOP_DIR)/route.$(2).$(1).log 2>&1 \
@@ -117,9 +117,9 @@ $(TOP_DIR)/route.check: $(TOP_DIR)/final.def flow/hmu_link/check_route.tcl FORCE
 TOP_OWN_RTL = $(filter-out rtl/link/%,$(TOP_RTL))
 TOP_CLOCKS = core_clk cfg_clk scan_clk $(foreach link,lka0 lka1 lka2 lka3 lkb0 lkb1 lkb2 lkb3,$(link)_clk)
 
-$(TOP_DIR)/eqcheck.pass: $(TOP_DIR)/final.def $(TOP_RTL) tools/eqcheck.sh
+$(TOP_DIR)/equiv.pass: $(TOP_DIR)/final.def $(TOP_RTL) tools/eqcheck.sh
 	rm -f $@
-	EQUIV_BLACKBOXES=hmu_link $(EQUIV_CHECK) hmu_top $(TOP_RESULTS)/6_final.v $(TOP_DIR)/eqcheck \
+	EQUIV_BLACKBOXES=hmu_link $(EQUIV_CHECK) hmu_top $(TOP_RESULTS)/6_final.v $(TOP_DIR)/equiv \
 		"$(ASAP7_SS_LIBS) $(TOP_MACRO_LIBS) $(HMU_LINK_SS_LIB)" "$(TOP_CLOCKS)" scan_out $(TOP_OWN_RTL)
 	touch $@
 
@@ -148,7 +148,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/hmu_top/picture.tcl
 EARLY_TOP ?= $(TOP_DIR)/placed.def
 
 .PHONY: floorplan-top place-top trunk-top pictures-top cts-top grt-top route-top final-top gds-top \
-	check-route-top eqcheck-top picture-top
+	check-route-top equiv-top picture-top
 floorplan-top: $(TOP_DIR)/floorplan.def
 place-top: $(TOP_DIR)/placed.def
 trunk-top: $(TOP_DIR)/trunk.rpt
@@ -158,7 +158,7 @@ route-top: $(TOP_DIR)/route.def
 final-top: $(TOP_DIR)/final.def
 gds-top: $(TOP_DIR)/final.gds
 check-route-top: $(TOP_DIR)/route.check
-eqcheck-top: $(TOP_DIR)/eqcheck.pass
+equiv-top: $(TOP_DIR)/equiv.pass
 picture-top: $(TOP_DIR)/final.png
 pictures-top: $(TOP_DIR)/floorplan.png $(TOP_DIR)/placed.png $(TOP_DIR)/trunk.png
 
