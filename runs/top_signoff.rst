@@ -35,9 +35,10 @@ Layout of the last route
 ``signoff run signoff/hmu_top.toml --only placement,macros,grid,routing``
 then ran on the flow's last DEF (``6_final.def``, 912 MB, copied to
 ``build/top/final.def``). Reading it took one session about 15 GB and three
-minutes. By the end of the working time the grid check had found every
-shape of ``VDD`` joined::
+minutes. By the end of the working time the placement check had passed and
+the grid check had found every shape of ``VDD`` joined::
 
+    PASS  placement    4 of 4 items passed, 1402 s
     [INFO PSM-0040] All shapes on net VDD are connected.
 
 and the router's checker was still working through the die in tiles, so the
