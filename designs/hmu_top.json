@@ -170,7 +170,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "hmu_link"
   ],
   "platform": "asap7",
   "flow": {
