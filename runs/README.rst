@@ -1,0 +1,250 @@
+====
+Runs
+====
+
+One row per run that decided something, failed ones included. Setup slack is
+the worst at SS (0.63 V, 100 C) with 5% OCV and the specified uncertainty,
+hold the worst at FF unless marked, in ps. Slack before the clock tree is
+with ideal clocks. Overflow is global routing's unless marked as the
+placement density overflow. Area is the cell area with the macros and, in
+brackets, the utilization of the core. The commit names the RTL and flow
+that the run used. A record with the details is named for each row.
+
+hmu_link
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 9 9 10 8 16 10 12
+
+   * - run
+     - commit
+     - stage
+     - setup WNS
+     - TNS
+     - hold
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - first synthesis
+     - dd67acb
+     - synthesis
+     - -29 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 2,700 + 917
+     - 17,746
+     - hmu_link_synth
+   * - second synthesis
+     - 492a5b9
+     - synthesis
+     - -12 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - 2,788 + 917
+     - 18,310
+     - hmu_link_synth
+   * - first placement
+     - d57f1fe
+     - placement
+     - +65.8 core, +103.3 link
+     - 0
+     - -3.9 (SS)
+     - n/a
+     - 3,365 + 936 (67.1%)
+     - 20,952
+     - hmu_link_place
+   * - chains per clock
+     - e0d990e
+     - placement
+     - +48.3, +79.4
+     - 0
+     - +0.8 (SS)
+     - n/a
+     - 3,366 + 936 (67.1%)
+     - 20,963
+     - hmu_link_place
+   * - first tree
+     - e0d990e
+     - clock tree
+     - +20.8, +62.3
+     - 0
+     - +7.1 (SS)
+     - n/a
+     - 3,440 + 936 (68.3%)
+     - 21,482
+     - hmu_link_cts
+   * - routed
+     - ff994c2
+     - GDS
+     - +38.9, +88.0
+     - 0
+     - +11.6 func, +11.5 shift
+     - 0
+     - 3,627 + 936 (71.2%)
+     - 23,381
+     - hmu_link_route
+   * - sign-off 1
+     - 86d718b
+     - sign-off, FAIL
+     - +54.7
+     - 0
+     - -27.5 (shift, FF)
+     - 0
+     - 3,527 (70.3%)
+     - n/a
+     - hmu_link_signoff
+   * - sign-off 2
+     - 20ebb19
+     - sign-off, FAIL (drop 1.06%)
+     - +70.6
+     - 0
+     - +7.7
+     - 0
+     - 3,550 (70.6%)
+     - n/a
+     - hmu_link_signoff
+   * - sign-off 4
+     - a55efb3
+     - sign-off, OPEN (mutants)
+     - +62.2
+     - 0
+     - +5.5 (shift, FF)
+     - 0
+     - 3,546 (70.6%)
+     - n/a
+     - hmu_link_signoff
+   * - sign-off 7
+     - ff994c2
+     - sign-off, OPEN (bench run crc_errors)
+     - +44.2
+     - 0
+     - +11.3
+     - 0
+     - 3,587 (71.2%)
+     - n/a
+     - hmu_link_signoff
+
+hmu_top
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - setup WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - record
+   * - first synthesis
+     - working tree after a2b3f86
+     - synthesis
+     - -1,528 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 72,292 + macros
+     - 113,794
+     - top_floorplan
+   * - all scan pins east
+     - 37a840c
+     - placement
+     - -1,252.1
+     - -2,404.1 ns
+     - +35.0 (SS)
+     - 7,159 tracks
+     - n/a
+     - 132,968
+     - 173,925
+     - top_floorplan
+   * - chains by plane
+     - 37a840c
+     - placement
+     - -1,267.4
+     - -2,167.6 ns
+     - +35.6 (SS)
+     - not routed
+     - n/a
+     - 132,565
+     - 172,160
+     - top_floorplan
+   * - wider macro gaps
+     - 37a840c
+     - placement
+     - -1,286.0
+     - -2,118.1 ns
+     - +35.2 (SS)
+     - 1,843 tracks
+     - n/a
+     - 132,654
+     - 175,201
+     - top_floorplan
+   * - placed, scan flops
+     - 7f47dc1
+     - placement
+     - -670.2
+     - -561.3 ns
+     - +23.5 (SS)
+     - not routed
+     - n/a
+     - 135,471
+     - n/a
+     - top_route
+   * - tree, gates not copied
+     - 7f47dc1
+     - clock tree
+     - -554.3
+     - -1,753.0 ns
+     - -369.0
+     - not routed
+     - n/a
+     - 140,684
+     - n/a
+     - top_route
+   * - routed, pins off track
+     - 7f47dc1
+     - global route stopped
+     - n/a
+     - n/a
+     - n/a
+     - 62 pins without access
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - routed, SRAMs free
+     - 7f47dc1
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 8,109 tracks
+     - 3,714, nets unrouted
+     - n/a
+     - n/a
+     - top_route
+   * - routed, SRAMs on tracks
+     - 7f47dc1
+     - detailed route, not extracted
+     - -368.3 (tree)
+     - -887.2 ns (tree)
+     - -333.8 (tree)
+     - 6,281 tracks
+     - 10,444
+     - 145,262
+     - 263,831
+     - top_route
+
+The first top runs used a stand-in abstract of the partition written from its
+placed database (never committed). From the run "placed, scan flops" on, the
+top reads the partition's routed views.
