@@ -39,8 +39,11 @@ layout, so its whole sign-off run has not been made. Every miss stands in
 | equivalence | the partition's routed netlist is proved equal to its RTL in CI; the top's proof has not run (its job could not read the partition's timing view) |
 | RTL freeze | not declared |
 
-Figures below come from the runs named in each row. Their commits are given
-in `runs/README.rst`; the newest RTL has not been through every run.
+Figures below come from the runs named in each row: the partition's from its
+flow at ff994c2 on the RTL of 492a5b9, the top's layout figures from the RTL
+of 7f47dc1, and the bench results from the RTL of 1ffb4b0. Every run's commit
+is in `runs/README.rst`. The newest merge-core RTL has not been through the
+layout runs.
 
 ## Targets and results
 
