@@ -29,7 +29,7 @@ queue as built, and the choices we made where the specification leaves room.
    * - ``release_engine``
      - Drains and expiry searches of one flow at a time.
    * - ``egress``
-     - Output register, skid register and one queue entry, and the hold.
+     - Output register, skid register and two queue entries, and the hold.
    * - ``hmu_core``
      - Instances, reset synchronizer and the counters of the register map.
 
@@ -320,23 +320,25 @@ one, and marks the word again if the flow still has copies.
 Egress
 ======
 
-The queue has three places: the output register O, the skid register and one
-queue entry. ``eg_ready`` enables only O's clock gate and enters only the
+The queue has four places: the output register O, the skid register and two
+queue entries. ``eg_ready`` enables only O's clock gate and enters only the
 count; the skid gives the queue a registered ready. Up to two cells enter at
-an edge in decision order, A before B. The first goes straight up, to O or
-the skid, since the entry is always empty when a cell may enter; a second is
-always B's and is queued.
+an edge in decision order, A before B. With the queue empty and the skid free
+the first goes straight up, to O or the skid, and a second (always B's) is
+queued; otherwise both are queued in order.
 
 The hold is a register, so the cells of the cycle in which it rises still
-enter: at most two at one edge. With the count at one or less after an edge,
-those two fit in the three places, so the hold is raised when the count
-after the next edge exceeds one. Fewer places would leave no room for two
-cells behind a busy output register.
+enter: at most two at one edge. With the count at two or less after an edge,
+those two fit in the four places, so the hold is raised when the count after
+the next edge exceeds two. One entry fewer would do for the count alone, but
+the hold would then stop both planes whenever O and the skid are busy, and
+under an ``eg_ready`` that toggles every cycle the partitions' elastic buffers
+overflow at less than half load.
 
 The engine's cell enters only in a cycle without a cut-through and with the
-count at one or less, and is taken straight from the way outputs, one-hot
-for each 256-bit slice. The collection trees therefore stop only for the
-queue's level.
+count at one or less, so it always goes straight up. It is taken from the way
+outputs, one-hot for each 256-bit slice. The collection trees therefore stop
+only for the queue's level.
 
 Counters
 ========
@@ -368,7 +370,7 @@ These are the choices the specification and the testbench depend on.
    units of 16 ticks. A deadline is at most two units late, and a measured
    delay at most 31 ticks long.
 9. A slot freed in the cycle of the probe counts as taken for that cycle.
-10. The egress has one queue entry, and the engine's cell enters only in a
-    cycle without a cut-through.
+10. The egress has two queue entries, and the engine's cell enters only in a
+    cycle without a cut-through, with at most one cell in the queue's places.
 11. The parked count is 10 bits. A flow with 1,022 copies parked parks no
     more, and such a cell counts in ``CNT_NO_WAY``.

@@ -1,9 +1,10 @@
-// Egress queue: the output register, a skid register and one queue entry. Up
-// to two cells an edge enter in decision order, cut-through cells first; the
-// release engine's cell enters only in a cycle without a cut-through and is
-// taken straight from the park buffer's way outputs. The merge core is held,
-// one cycle ahead, whenever two more cells could overflow the three places,
-// and eg_ready reaches only the output register's clock gate and the count.
+// Egress queue: two queue entries, a skid register and the output register.
+// Up to two cells an edge enter in decision order, cut-through cells first; the
+// release engine's cell enters only in a cycle without a cut-through, while the
+// queue is empty, and is taken straight from the park buffer's way outputs. The
+// merge core is held, one cycle ahead, whenever two more cells could overflow
+// the four places, and eg_ready reaches only the output register's clock gate
+// and the count.
 module egress (
   input  logic               clk,
   input  logic               rst_n,
@@ -28,25 +29,25 @@ module egress (
   output logic               sent
 );
 
-  logic          advance;
-  logic [1:0]    count;
-  logic          drain_pending;
-  logic          queued;
-  logic [1023:0] queue;
-  logic          skid_valid;
-  logic [1023:0] skid;
+  logic               advance;
+  logic [2:0]         count;
+  logic               drain_pending;
+  logic [1:0]         queued;
+  logic               head;
+  logic [1:0][1023:0] queue;
+  logic               skid_valid;
+  logic [1023:0]      skid;
 
   assign advance = ~hold;
 
-  // Entering cells. The first goes up at once, since the queue is empty
-  // whenever a cell may enter; a second is always B's and is queued.
+  // Entering cells: A's cut first, then B's, or else the engine's cell
   logic drain_take;
   logic first_a;
   logic first_b;
   logic both;
   logic enters;
 
-  assign drain_take = advance & drain_pending & ~cut[0] & ~cut[1] & (count <= 2'd1);
+  assign drain_take = advance & drain_pending & ~cut[0] & ~cut[1] & (count <= 3'd1);
   assign first_a = advance & cut[0];
   assign first_b = advance & ~cut[0] & cut[1];
   assign both = advance & cut[0] & cut[1];
@@ -54,7 +55,7 @@ module egress (
 
   // The macro output holds the engine's cell until the next read of any way
   assign drain_block = drain_pending & ~drain_take;
-  assign drain_room = (count <= 2'd1);
+  assign drain_room = (count <= 3'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,34 +79,69 @@ module egress (
     end
   end
 
-  // Up to the skid: the queued cell, else the first cell of this edge
+  // Up to the skid: the queue head, else the first cell of this edge
+  logic          empty;
   logic          up_valid;
   logic [1023:0] up_cell;
   logic          pop;
+  logic          unload;
 
-  assign up_valid = queued | enters;
-  assign up_cell = queued ? queue : first_cell;
+  assign empty = (queued == 2'b00);
+  assign up_valid = ~empty | enters;
+  assign up_cell = empty ? first_cell : queue[head];
   assign pop = up_valid & ~skid_valid;
+  assign unload = pop & ~empty;
 
-  // Queue entry
-  logic queue_clk;
+  // Queue entries. When the first cell can go up at once (queue empty, skid
+  // free), only B's second is stored; otherwise both are stored in order.
+  // The engine's cell never is, since it enters only with the queue empty
+  // and the skid free.
+  logic       tail;
+  logic       store_first;
+  logic       store_second;
+  logic       second_slot;
 
-  clock_gate u_queue_gate (
-    .clk     (clk),
-    .en      (both),
-    .test_en (scan_en),
-    .gclk    (queue_clk)
-  );
+  assign tail = head ^ (queued == 2'b01 || queued == 2'b10);
+  assign store_first = (first_a | first_b) & ~(empty & ~skid_valid);
+  assign store_second = both;
+  assign second_slot = store_first ? ~tail : tail;
 
-  always_ff @(posedge queue_clk) begin
-    queue <= cut_cell[1];
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    logic          queue_clk;
+    logic          load_first;
+    logic          load_second;
+    logic [1023:0] held;
+
+    assign load_first = store_first & (tail == 1'(i));
+    assign load_second = store_second & (second_slot == 1'(i));
+
+    clock_gate u_queue_gate (
+      .clk     (clk),
+      .en      (load_first | load_second),
+      .test_en (scan_en),
+      .gclk    (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      held <= (load_first & first_a) ? cut_cell[0] : cut_cell[1];
+    end
+
+    assign queue[i] = held;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queued[i] <= 1'b0;
+      end else begin
+        queued[i] <= (queued[i] & ~(unload & (head == 1'(i)))) | load_first | load_second;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queued <= 1'b0;
-    end else begin
-      queued <= (queued & ~pop) | both;
+      head <= 1'b0;
+    end else if (unload) begin
+      head <= ~head;
     end
   end
 
@@ -158,21 +194,21 @@ module egress (
     end
   end
 
-  // Count of the three places and the hold. With the count at one or less
-  // after an edge, two more cells fit, so the hold rises above one.
-  logic [1:0] written;
-  logic [1:0] count_next;
+  // Count of the four places and the hold. With the count at two or less
+  // after an edge, two more cells fit, so the hold rises above two.
+  logic [2:0] written;
+  logic [2:0] count_next;
 
-  assign written = {1'b0, enters} + {1'b0, both};
-  assign count_next = count + written - {1'b0, sent};
+  assign written = {2'd0, enters} + {2'd0, both};
+  assign count_next = count + written - {2'd0, sent};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      count <= 3'd0;
       hold <= 1'b0;
     end else begin
       count <= count_next;
-      hold <= (count_next > 2'd1);
+      hold <= (count_next > 3'd2);
     end
   end
 

@@ -493,7 +493,7 @@ module merge_pipe (
   assign pair_at = (pair_distance == 16'd0);
   assign pair_window = ~pair_at & (pair_distance[15:10] == 6'd0);
   assign pair_behind = pair_distance[15];
-  assign same_seq = c_same & (c_seq[1] == c_seq[0]);
+  assign same_seq = a_leads_pair & (c_seq[1] == c_seq[0]);
 
   // Outcome of each header. A flow owned by the engine, or waiting for it,
   // parks every cell from E on, E included, so no copy is left behind; a
