@@ -88,7 +88,7 @@ registers (``r_cell``, ``c_cell``, ``landed``), which load only for a header.
 Flow entry
 ==========
 
-An entry is 64 bits. Sequence fields are complete; times are coarse, because
+An entry is 64 bits. Sequence fields are complete and times are coarse, because
 deadline, delay and marker time at the resolution of one tick would need 36
 bits where 25 are left.
 
@@ -145,7 +145,7 @@ two units. One unit covers the rounding of now and one covers the sums with
 now, which are registered a cycle early, in the merge pipe and in the engine
 alike. A deadline has passed while ``(now_units - stamp) mod 1024`` is below
 512, so it is seen from at most two units after the exact time and for 2,048
-ticks; ``HOLD_MAX`` up to 2,047 keeps a deadline less than 512 units ahead.
+ticks. ``HOLD_MAX`` up to 2,047 keeps a deadline less than 512 units ahead.
 
 The hold time is ``HOLD_MAX`` without a delay, and otherwise
 ``16 * delay + HOLD_MARGIN``, at most ``HOLD_MAX``. A measurement stores
@@ -192,7 +192,7 @@ is taken from the newest of these sources.
      - The working state of the flow that the engine owns.
    * - same cycle
      - When both planes carry one flow, both are judged against the same
-       entry and B's result carries both updates; A's is not written.
+       entry, and B's result carries both updates while A's is not written.
 
 The read stage picks one source from registered flows and registers it one-hot,
 and the compare stage classifies each header against all five sources at once
@@ -216,7 +216,7 @@ details are ours.
 * A stale flow relearns at its next header, whatever its d, as the
   specification's table tries "F stale" before the other rows. The stale
   clock starts at the first rejection and is reset only by a header that is
-  released or parked; a duplicate that measures the delay leaves it running.
+  released or parked. A duplicate that measures the delay leaves it running.
   It does not run while the engine owns the flow.
 * When both planes carry one flow in a cycle, A is judged first. B's copy of
   A's cell is a duplicate if A was accepted and is rejected with A
@@ -226,7 +226,7 @@ details are ours.
   pending marker with the same low 10 bits, which can only be an older
   sequence of the same bits.
 * A cut-through over parked copies sets ``pending`` and starts the engine
-  when it is idle; a waiting flow is started by its next header or by the
+  when it is idle. A waiting flow is started by its next header or by the
   sweep. A header whose gap deadline has passed starts an expiry search.
 
 Park buffer
@@ -237,9 +237,9 @@ Placement
 
 A cell of flow F with sequence s may take any way of sets h to h+3, with
 h = (s[7:0] + hash(F)) mod 256, where hash(F) is F[7:0] bit-reversed with
-F[9:8] added into its two top bits. The four sets lie in four different
+F[9:8] exclusive-ORed into its two top bits. The four sets lie in four different
 banks (set[1:0]), so one row per bank is read. The slot's tag holds F, the
-offset 0 to 3 from h and s[9:8]; with the set this gives s[9:0].
+offset 0 to 3 from h and s[9:8], which with the set gives s[9:0].
 
 In the read stage the park buffer probes the valid bits of the four sets of
 each header and takes out the slots of parks about to set theirs. It also
@@ -250,10 +250,12 @@ counts as taken, for that cycle only.
 The way is chosen lowest first. A park stays off the way that the engine
 reads in the same cycle unless nothing else is free, and A then leaves
 plane B's only free way to B if it has another. B takes its first choice
-unless A has it. A cell is dropped (``CNT_NO_WAY``) only when no way is free.
-A park that must take the read way wins, and the read waits a cycle. Tags,
+unless A has it. A cell is dropped (``CNT_NO_WAY``) when no way is free, when
+B's only free way is the one that A must take in the same cycle (the macros
+have one port), or when its flow's count is full. A park that must take the
+read way wins, and the read waits a cycle. Tags,
 valid bit and the macro write of a park land together one cycle after the
-decision; the parks of that cycle are the write queue, one entry per plane.
+decision. The parks of that cycle form the write queue, one entry per plane.
 
 Lookups and takes
 -----------------
@@ -311,10 +313,10 @@ Sweep
 
 A flow with copies parked but no header may never check its deadline, so a
 sweep does. Every result written with parked copies marks the flow's word of
-32 flows. The sweep steps over the 32 word marks one a cycle; at a marked
+32 flows. The sweep steps over the 32 word marks one a cycle. At a marked
 word it clears the mark and offers a token for each of the word's 32 flows
 in idle entrance slots. A token is read and judged like a header but changes
-nothing; it starts a drain for a waiting flow or a search for an expired
+nothing. It starts a drain for a waiting flow or a search for an expired
 one, and marks the word again if the flow still has copies.
 
 Egress
@@ -322,10 +324,10 @@ Egress
 
 The queue has four places: the output register O, the skid register and two
 queue entries. ``eg_ready`` enables only O's clock gate and enters only the
-count; the skid gives the queue a registered ready. Up to two cells enter at
+count, and the skid gives the queue a registered ready. Up to two cells enter at
 an edge in decision order, A before B. With the queue empty and the skid free
 the first goes straight up, to O or the skid, and a second (always B's) is
-queued; otherwise both are queued in order.
+queued. Otherwise both are queued in order.
 
 The hold is a register, so the cells of the cycle in which it rises still
 enter: at most two at one edge. With the count at two or less after an edge,
@@ -355,7 +357,7 @@ Decisions
 These are the choices the specification and the testbench depend on.
 
 1. A d = 0 header of a flow that the engine owns, or that waits for it,
-   parks (the models' recommended variant); there is no hand-off.
+   parks (the models' recommended variant). There is no hand-off.
 2. A drain that follows a cut-through also looks up E - 1 once.
 3. Parks in flight are found by slot, and parks in the answer cycle are
    absorbed by the take, in place of voiding the answer.
@@ -364,7 +366,7 @@ These are the choices the specification and the testbench depend on.
    is tested against a limit registered a cycle early and for 512 units after
    it turns stale.
 6. Same-flow headers of one cycle are judged against one entry, A first.
-7. Markers are set only by cut-through releases; engine releases and
+7. Markers are set only by cut-through releases. Engine releases and
    searches clear a marker of the same low bits.
 8. Deadlines and stamps are in units of 4 ticks, delay and marker time in
    units of 16 ticks. A deadline is at most two units late, and a measured
