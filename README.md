@@ -30,8 +30,8 @@ layout, so its whole sign-off run has not been made. Every miss stands in
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`) |
-| RTL of both levels | complete; not frozen. The merge core (`rtl/top`) is still being changed for timing, size and five failing bench runs |
-| testbench | 12 runs, 7 pass on the current RTL; the workload meets the throughput goal; runs take about 90 s together against 40 s |
+| RTL of both levels | complete, not frozen; the merge core is over its size and misses 800 ps once placed |
+| testbench | 12 runs, 9 pass on the current RTL; the three misses are park drops with ways free (CNT_NO_WAY 1 to 20); the workload meets the throughput goal; runs take about 85 s together against 40 s |
 | `hmu_link` | routed, 0 router and deck violations, setup and hold met at both corners in both modes; mutant score 80% against 85% |
 | `hmu_top` | routed with 10,444 router violations; setup -368 ps, hold -334 ps after the tree; about 110,000 synthesized cells against 105,000 allowed |
 | flat timing across the hierarchy | not run: the top has no extracted layout |
@@ -41,7 +41,7 @@ layout, so its whole sign-off run has not been made. Every miss stands in
 
 Figures below come from the runs named in each row: the partition's from its
 flow at ff994c2 on the RTL of 492a5b9, the top's layout figures from the RTL
-of 7f47dc1, and the bench results from the RTL of 1ffb4b0. Every run's commit
+of 7f47dc1, and the bench results from the RTL of 216493f. Every run's commit
 is in `runs/README.rst`. The newest merge-core RTL has not been through the
 layout runs.
 
@@ -62,7 +62,7 @@ layout runs.
 | static IR drop | 1% partition, 2% top | 0.70% | not run | hmu_link_signoff |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | about 110,000 | hmu_link_synth, top_route |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 109,896 (RTL 7f47dc1) | hmu_link_synth, top_route |
 | router and deck violations | 0 | 0 / 0 | 10,444 / not run | hmu_link_signoff, top_route |
 | sign-off | SIGNOFF PASS | OPEN | not run whole | hmu_link_signoff, top_signoff |
 
