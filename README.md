@@ -49,8 +49,8 @@ layout runs.
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -368.3 ps (core_clk, after the tree, wires estimated) | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -333.8 ps | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -368.3 ps after the tree (RTL 7f47dc1); -326.9 ps routed (RTL 216493f), wires estimated | hmu_link_signoff, top_route, CI routed check |
+| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -333.8 ps (7f47dc1); -160.2 ps routed (216493f) | hmu_link_signoff, top_route, CI routed check |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench) |
 | cut-through latency | <= 6 core cycles | n/a | 7 on the first cell of a newly enabled flow | `make core-bench` |
 | core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 356 to 1,196 ps | hmu_link_route, top_route |
@@ -63,7 +63,7 @@ layout runs.
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
 | synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 109,896 (RTL 7f47dc1) | hmu_link_synth, top_route |
-| router and deck violations | 0 | 0 / 0 | 10,444 / not run | hmu_link_signoff, top_route |
+| router and deck violations | 0 | 0 / 0 | 10,444 (7f47dc1), 11,057 (216493f) / not run | hmu_link_signoff, top_route, CI routed check |
 | sign-off | SIGNOFF PASS | OPEN | not run whole | hmu_link_signoff, top_signoff |
 
 ## Building and testing
