@@ -244,6 +244,17 @@ hmu_top
      - 145,262
      - 263,831
      - top_route
+   * - routed in CI's flow
+     - 216493f
+     - detailed route, not extracted
+     - -326.9 (wires estimated)
+     - n/a
+     - -160.2 (wires estimated)
+     - n/a
+     - 11,057
+     - n/a
+     - n/a
+     - none (``make check-route-top`` log)
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the
