@@ -28,7 +28,7 @@ def kind_of(master):
         return "scan_flop"
     if base.startswith(("BUF", "HB")):
         return "buffer"
-    if base.startswith("INV"):
+    if base.startswith(("INV", "CKINV")):
         return "inverter"
     if base.startswith(("DLL", "DHL")):
         return "latch"
@@ -345,7 +345,15 @@ def main():
         with open(path) as original, open(copy, "w") as renamed:
             # The kit models its RVT cells only. LVT and SLVT cells have the same
             # function, so the copy names the RVT twin.
-            renamed.write(re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", original.read()))
+            text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", original.read())
+
+            # The layout may give a cell the name of a net, which the simulator
+            # refuses, so such cells get a suffix in the copy.
+            wires = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?([A-Za-z_]\w*)\s*;", text, re.M))
+            text = re.sub(r"^(\s*\w+\s+)([A-Za-z_]\w*)(\s*\()",
+                          lambda match: match.group(1) + match.group(2) + "_cell" + match.group(3)
+                          if match.group(2) in wires else match.group(0), text, flags=re.M)
+            renamed.write(text)
         sources.append(copy)
     bench = os.path.join(arguments.out, "scan_shift_tb.v")
     four_state = arguments.simulator == "icarus"
