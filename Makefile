@@ -52,6 +52,7 @@ own-checks: four-state slvt-share scan-shift clock-checks flat-timing check-scri
 signoff: all own-checks
 	signoff run signoff/hmu_link.toml --out $(BUILD)/signoff/hmu_link
 	signoff run signoff/hmu_top.toml --out $(BUILD)/signoff/hmu_top
+	$(MAKE) --no-print-directory ir-sum
 
 clean:
 	rm -rf $(BUILD)/*

@@ -26,7 +26,7 @@ TOP_TREE = $(call latest_stage,$(addprefix $(TOP_DIR)/,final.def route.def grt.d
 TOP_TREE_SPEF = $(if $(filter %/final.def,$(TOP_TREE)),$(TOP_RESULTS)/6_final.spef)
 
 .PHONY: four-state slvt-share scan-shift scan-shift-link scan-shift-top clock-checks clock-checks-link \
-	clock-checks-top flat-timing check-scripts-fail
+	clock-checks-top flat-timing ir-sum check-scripts-fail
 
 # four-state reset check
 # RTL of both levels and the synthesized partition
@@ -165,6 +165,14 @@ $(FLAT_TIMING)/hmu_top.txt: $(wildcard $(addprefix $(LINK_FINAL),.v .spef) $(add
 	exit $$failed
 	cat $(FLAT_TIMING)/*.log | grep -E '^(func|shift) ' > $@
 
+# IR drop of both levels
+# The partition's and the top's drops add, so their sum per rail is held to the
+# chip's 3%. It reads the sign-off reports, so it runs after both whole runs.
+ir-sum:
+	@mkdir -p $(CHECKS)
+	scripts/run_check.sh "ir sum" $(CHECKS)/ir_sum.txt $(PYTHON) scripts/ir_sum.py \
+		--report hmu_link=$(BUILD)/signoff/hmu_link/report.json --report hmu_top=$(BUILD)/signoff/hmu_top/report.json
+
 # each check on its bad input
 CHECK_CASES = $(CHECKS)/bad
 expect_fail = scripts/expect_fail.sh $(1) $(2) $(CHECK_CASES)/$(1).log $(3) && passed=$$((passed + 1));
@@ -188,5 +196,7 @@ check-scripts-fail:
 		BLOCK_NETLIST=tests/cases/check_flat_timing_bad_link.v TOP_SPEF=tests/cases/check_flat_timing_bad.spef \
 		BLOCK_SPEF=tests/cases/check_flat_timing_bad.spef SDC=constraints/hmu_top.func.sdc \
 		$(PNR) scripts/flat_timing.tcl) \
-	echo "check-scripts-fail: $$passed of 6 cases failed as expected"; \
-	test $$passed -eq 6
+	$(call expect_fail,ir-sum,"a rail is over its limit",$(PYTHON) scripts/ir_sum.py \
+		--report hmu_link=tests/cases/check_ir_sum_bad.json --report hmu_top=tests/cases/check_ir_sum_bad.json) \
+	echo "check-scripts-fail: $$passed of 7 cases failed as expected"; \
+	test $$passed -eq 7
