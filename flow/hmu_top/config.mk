@@ -37,6 +37,7 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW)pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)pin_access.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -1,7 +1,7 @@
 # hmu_top layout: floorplan, placement, trunk and trees, routing, GDS and pictures
 
 TOP_CONFIG = flow/hmu_top/config.mk
-TOP_HOOKS = $(addprefix flow/hmu_top/,floorplan.tcl outline.tcl macros.tcl pins.tcl pdn.tcl) \
+TOP_HOOKS = $(addprefix flow/hmu_top/,floorplan.tcl outline.tcl macros.tcl pins.tcl pdn.tcl pin_access.tcl) \
 	flow/hmu_link/scan_swap.tcl
 TOP_PLACE_HOOKS = flow/hmu_top/scan_stitch.tcl flow/common/scan_chains.tcl
 TOP_TREE_HOOKS = $(addprefix flow/hmu_top/,cts.tcl trunk.tcl post_cts.tcl modes.tcl)
