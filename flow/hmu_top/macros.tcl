@@ -97,6 +97,8 @@ place [$block findInst u_lkb3] $west_x $inner_y R0
 # Ways are rows and cell slices are columns. Columns pair up face to face
 # around two logic channels (pins of an MY macro face east), write data comes
 # in from the merge core on the east and read data leaves to the egress on the west.
+# Data that crosses a column runs on M6 over the macros and on M2 to M6 in the
+# gaps between way rows, which are 24 um wide for it.
 set rams [instances_of fakeram7_256x256]
 set ram [[lindex $rams 0] getMaster]
 set ram_w [microns [$ram getWidth]]
@@ -104,7 +106,7 @@ set ram_h [microns [$ram getHeight]]
 set egress_band 60.0
 set ram_channel 24.0
 set spine 10.0
-set way_gap 16.0
+set way_gap 24.0
 set array_h [expr {4 * $ram_h + 3 * $way_gap}]
 set array_y [expr {round(([microns [$die yMax]] - $array_h) / 2.0)}]
 set column_x [list $egress_band \
