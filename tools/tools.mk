@@ -17,6 +17,8 @@ PNR_THREADS ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 PNR = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
+# procedures for the router's own net rules, which the trunk script calls
+export PNR_RULES = $(abspath tools/layout_rules.tcl)
 
 # simulation and equivalence
 SIM = $(SIM_EXE)

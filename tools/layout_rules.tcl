@@ -1,0 +1,7 @@
+# Net rules of laypnr that OpenROAD's commands have no word for. The flow's
+# scripts call these procedures, and do without them under another tool.
+
+# Keeps a net's wire on a range of layers, such as M6-M7.
+proc keep_net_on_layers {net layers} {
+  set_net_routing -layers $layers $net
+}
