@@ -88,7 +88,7 @@ dict for {macro pins} $macro_pins {
   set buffer [odb::dbInst_create $block [$best getMaster] $name]
   place_near $buffer [expr {$x - 2.0}] $y
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {

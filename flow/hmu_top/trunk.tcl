@@ -343,12 +343,23 @@ proc join_taps {taps} {
     children [list $a $b]]
 }
 
+# The router's rule that keeps a net on given layers comes with the tools.
+# Without it the trunk's layers are left to the router.
+if {[info exists ::env(PNR_RULES)]} {
+  source $::env(PNR_RULES)
+}
+if {[info commands keep_net_on_layers] eq ""} {
+  proc keep_net_on_layers {net layers} {}
+}
+
+# A net takes its driver's name with _clk added, since a netlist may not give
+# a net and a cell the same name.
 proc clock_net {name} {
   global block trunk_nets
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
-  set_net_routing -layers M6-M7 $name
-  assign_ndr -ndr trunk_double -net $name
+  keep_net_on_layers ${name}_clk M6-M7
+  assign_ndr -ndr trunk_double -net ${name}_clk
   lappend trunk_nets $net
   return $net
 }
