@@ -99,13 +99,13 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(HMU_LINK_GDS) flow/hmu_link/pin_sha
 
 # routed top held to its constraints, the router's checks and the pending list,
 # in each mode at SS and at FF
-top_check = CORNER=$(1) MODE=$(2) SDC_FILE=$(3) ODB_FILE=$(TOP_RESULTS)/5_route.odb FLOW_HOME=$(FLOW_HOME) \
+top_check = CORNER=$(1) MODE=$(2) SDC_FILE=$(3) ODB_FILE=$(TOP_RESULTS)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
 	SPEF_FILE=$(TOP_RESULTS)/6_final.spef LIB_FILES="$(if $(filter FF,$(1)),$(TOP_FF_LIBS),$(TOP_LIBS))" \
 	DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt PENDING=$(PENDING_LIST) LEVEL=hmu_top \
 	$(PNR) flow/hmu_link/check_route.tcl > $(TOP_DIR)/route.$(2).$(1).log 2>&1 \
 	|| { grep '^check' $(TOP_DIR)/route.$(2).$(1).log; exit 1; }
 
-$(TOP_DIR)/route.check: $(TOP_DIR)/route.def flow/hmu_link/check_route.tcl FORCE
+$(TOP_DIR)/route.check: $(TOP_DIR)/final.def flow/hmu_link/check_route.tcl FORCE
 	$(call top_check,SS,func,$(TOP_SDC))
 	$(call top_check,FF,func,$(TOP_SDC))
 	$(call top_check,SS,shift,$(TOP_SHIFT_SDC))
