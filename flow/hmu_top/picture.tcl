@@ -39,7 +39,19 @@ if {[info exists ::env(PICTURE_TRUNK)] && $::env(PICTURE_TRUNK)} {
   }
 }
 
+# A close view, when asked for, shows only the layers named.
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer $::env(PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
+
 # Without an area the offscreen view has no size yet and writes nothing.
-set die [[ord::get_db_block] getDieArea]
-set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+} else {
+  set die [[ord::get_db_block] getDieArea]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+}
 save_image -area $area -width 1600 $::env(PICTURE_PNG)

@@ -145,6 +145,10 @@ $(TOP_DIR)/trunk.png: $(TOP_DIR)/trunk.rpt flow/hmu_top/picture.tcl
 $(TOP_DIR)/final.png: $(TOP_DIR)/final.def flow/hmu_top/picture.tcl
 	$(call picture,$<,$@,0,1)
 
+# the pin channel of the first reader-A pair of register files, M4 and M5
+$(TOP_DIR)/final_pins.png: $(TOP_DIR)/final.def flow/hmu_top/picture.tcl
+	PICTURE_AREA="263.5 318.0 279.0 327.0" PICTURE_LAYERS="M4 V4 M5" $(call picture,$<,$@,0,0)
+
 EARLY_TOP ?= $(TOP_DIR)/placed.def
 
 .PHONY: floorplan-top place-top trunk-top pictures-top cts-top grt-top route-top final-top gds-top \
@@ -159,7 +163,7 @@ final-top: $(TOP_DIR)/final.def
 gds-top: $(TOP_DIR)/final.gds
 check-route-top: $(TOP_DIR)/route.check
 equiv-top: $(TOP_DIR)/equiv.pass
-picture-top: $(TOP_DIR)/final.png
+picture-top: $(TOP_DIR)/final.png $(TOP_DIR)/final_pins.png
 pictures-top: $(TOP_DIR)/floorplan.png $(TOP_DIR)/placed.png $(TOP_DIR)/trunk.png
 
 # floorplan targets on the placed top; the bad case must fail first
