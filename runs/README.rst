@@ -255,6 +255,17 @@ hmu_top
      - n/a
      - n/a
      - none (``make check-route-top`` log)
+   * - pin strips, wider way gaps
+     - 6625396
+     - final, extracted, GDS
+     - -261.1
+     - -423.2 ns
+     - -152.6
+     - none (16,495 tracks over the reserve)
+     - 0
+     - 144,716
+     - 260,172
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

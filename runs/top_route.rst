@@ -1,6 +1,6 @@
-=============================================
+==============================================
 hmu_top: scan, clock tree and routing attempts
-=============================================
+==============================================
 
 ``make gds-top`` takes the synthesized top through the floorplan with the scan
 swap, placement with the chain stitch, the trunk and region trees, repair in
@@ -9,9 +9,9 @@ was synthesized from the committed RTL of 7f47dc1 (a ``git archive HEAD``
 copy, since the working tree held uncommitted edits of the merge core), 109,896
 cells with 37,183 registers and a worst slack of -770 ps at synthesis. The
 partition comes as its routed abstract and its SS and FF views from
-``build/link``. Every stage ran on 8 threads. The layout did not reach a clean
-detailed route, so there is no extracted top, no GDS and no whole sign-off
-run yet.
+``build/link``. Every stage ran on 8 threads. These first routes did not reach
+a clean detailed route. The route on 216493f at the end of this record did, and
+it is the first top that was extracted and written to GDS.
 
 Scan
 ====
@@ -227,3 +227,174 @@ Not run or not checked
   there. Either the script learns the clock inverters, or the top's layout
   bars them from data paths.
 - Flat timing needs the extracted top, and was not run.
+
+Register file pins and the first clean route
+============================================
+
+The top was synthesized again from 216493f (108,481 cells, 37,294 registers)
+and taken through ``make gds-top`` with two floorplan changes. Every stage ran
+on 8 threads, and the run from synthesis to GDS took 30 minutes.
+
+Cause
+-----
+
+Nearly all of the 10,444 violations of the last route lay on M4, 48 to 96 nm
+inside the pin edge of the flow table's ``fakeregfile_128x64`` macros, with
+between 274 and 454 at each of 30 of the 32 macros. A typical pair from the
+router's report is::
+
+    violation type: Short
+            srcs: net:_048912_ net:VSS
+            bbox = (276.2400, 305.4720) - (276.2650, 305.4960) on Layer M4
+    violation type: Metal Spacing
+            srcs: net:_048912_ inst:u_core.u_table.g_writer\[0\].g_reader\[0\].g_bank\[1\].u_ram.u_macro
+            bbox = (276.2650, 305.4720) - (276.2920, 305.4960) on Layer M4
+
+The wire of that net in the routed DEF shows how it got there. It comes down
+on M5 right over the pin and drops a via onto it, and the router then adds an
+M4 patch for the layer's minimum area (0.002 um2, 83 nm of a 24 nm wire),
+which it lays inward::
+
+    NEW M4 ( 276204 305484 ) RECT ( 11 -12 61 12 )
+    NEW M5 ( 276204 305424 ) ( * 305484 )
+
+The macro's pins are 24 nm squares at its edge, and its M4 supply bars start
+only 24 nm behind them, every 384 nm up the edge, so the patch runs into a
+bar and up to the macro's obstruction. The partition's ``fakeregfile_64x64``
+keeps 72 nm between pin and bar, which is why the same kind of pin access
+routes clean there. Placing the macros with their pins on M5 tracks had made
+the via the router's first choice, which took the count from 3,714 to 10,444.
+
+Fix
+---
+
+``flow/hmu_top/pin_access.tcl`` runs after the grid and puts an M5 and a V4
+obstruction over a 0.2 um strip along each register file's pin edge. Each pin
+is then entered on its own M4 track from the channel, and the via to M5 lands
+outside the macro. Tried first on the database of the last route, the strip on
+M5 alone left 88 violations, all on the 30 register files' clock nets, whose
+vias still came down onto ``rclk`` and ``wclk``. With V4 blocked too, none was
+left. The grid's straps keep their places: three of them cross a strip, which
+the router lists apart and does not count (``tools/logs/top_route.txt``).
+No placement blockage was needed in front of the pins.
+
+The gaps between the park buffer's way rows were opened from 16 to 24 um at
+the same time, for the cell data that crosses the slice columns. Global
+routing ends with no gcell edge short of tracks, but 16,495 tracks lie over
+the 25% reserve of the layers (7,315 in the last route, on the netlist of
+7f47dc1), nearly all of them horizontal, on M6 over the east slice column and
+in the channel west of it, between y = 150 and 280 um. That is where the cell
+registers of the merge pipe and the egress queue spread across the array, and
+the setup repair strings rebuffers along them. Since the netlist changed as
+well, the run does not tell how much the wider gaps gave.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
+    M2             6190457       1108749           17.91%             3 /  0 / 2327
+    M4             6076380       1741204           28.66%             3 /  0 / 2761
+    M6             5329826       1946479           36.52%             3 /  0 / 10763
+    Total         38310234      10130121           26.44%             9 /  5 / 16495
+
+Detailed routing then closed in two and a half minutes::
+
+    [INFO DRT-0199]   Number of violations = 41261.
+    [INFO DRT-0199]   Number of violations = 3472.
+    [INFO DRT-0199]   Number of violations = 7.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The close view below shows the pin channel of the first reader-A pair with
+M4 and M5 only: each pin leaves on its own M4 track, and the hatched strips at
+both pin edges hold no M5.
+
+.. image:: top_route_pins.png
+   :width: 700
+
+Extraction and GDS
+------------------
+
+With no short left, extraction took the layout (277,265 nets) and the final
+stage wrote ``6_final.spef``, ``6_final.def`` and the GDS with the partition's
+GDS merged in. ASAP7 has one set of extraction rules, so the one SPEF serves
+both corners. ``make check-route-top`` reads the final database and its SPEF
+again, and passes in both modes at SS and FF: every net routed, no router
+violation, both supplies joined, no unconstrained endpoint, with the setup and
+hold misses below as listed items.
+
+.. image:: top_route.png
+   :width: 700
+
+Figures
+-------
+
+Extracted timing of the final database, from ``build/top/final.ss.txt`` and
+``final.ff.txt`` (ps; TNS in ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - clock
+     - setup WNS (SS)
+     - setup TNS (SS)
+     - hold WNS (FF)
+     - failing hold ends (FF)
+   * - core_clk
+     - -261.1
+     - -423.2
+     - -152.6
+     - 7,884
+   * - link clocks, worst
+     - -118.2 (lka0)
+     - -1.5 (lka0)
+     - -63.5 (lkb1)
+     - 578 in all
+   * - cfg_clk
+     - 1,064.8
+     - 0
+     - -31.1
+     - 55
+
+Hold at SS is -236.0 ps on core_clk. The core misses come from the clock tree,
+whose gated 1,024-bit banks are clocked far later than the ungated flops, as
+in the runs above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 18 14 14
+
+   * - run
+     - router violations
+     - over reserve (tracks)
+     - extraction
+     - setup WNS (SS)
+     - hold WNS (FF)
+   * - last route, 7f47dc1
+     - 10,444
+     - 7,315
+     - refused, 875 faults
+     - -368.3 (tree)
+     - -333.8 (tree)
+   * - CI's route, 216493f
+     - 11,057
+     - n/a
+     - not run
+     - -326.9 (estimated)
+     - -160.2 (estimated)
+   * - pin strips, 216493f
+     - 0
+     - 16,495
+     - 277,265 nets
+     - -261.1
+     - -152.6
+
+The routed netlist holds 260,172 standard cells besides taps and fill, and the
+design area is 144,716 um2 with the macros (35% of the core).
+
+Not run or not checked here
+---------------------------
+
+- The wider way gaps were not compared with 16 um on one netlist.
+- The register file clock nets still come from copies of merge leaf buffers,
+  and the region trees are those of the runs above, so the clock figures are
+  unchanged in kind.
