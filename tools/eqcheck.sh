@@ -17,6 +17,12 @@ mkdir -p "$folder/in"
 folder=$(realpath "$folder")
 rm -f "$folder/in/"*
 
+# The checker runs in its own folder, so every Liberty path is made absolute.
+absolute_libraries=""
+for library in $libraries; do
+    absolute_libraries+="${absolute_libraries:+ }$(realpath "$library")"
+done
+libraries=$absolute_libraries
 library_arguments=()
 for library in $libraries; do
     library_arguments+=(--lib "$library")
