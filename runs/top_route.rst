@@ -285,8 +285,30 @@ the 25% reserve of the layers (7,315 in the last route, on the netlist of
 7f47dc1), nearly all of them horizontal, on M6 over the east slice column and
 in the channel west of it, between y = 150 and 280 um. That is where the cell
 registers of the merge pipe and the egress queue spread across the array, and
-the setup repair strings rebuffers along them. Since the netlist changed as
-well, the run does not tell how much the wider gaps gave.
+the setup repair strings rebuffers along them. Most of the rise comes with the
+tree stage and the routing stage, whose repairs add 27,676 buffers and 91,897
+hold buffers. A global route of the placed top alone, on this netlist and
+before the tree, shows what the wider gaps gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - placed top, global route
+     - 16 um gaps
+     - 24 um gaps
+   * - tracks over the reserve, all layers
+     - 5,880
+     - 4,859
+   * - on M6
+     - 3,660
+     - 2,808
+   * - within the park buffer array
+     - 4,518
+     - 3,843
+   * - tightest gcell
+     - 114%, array's east edge
+     - 109%, reader-B block
 
 ::
 
@@ -394,7 +416,8 @@ design area is 144,716 um2 with the macros (35% of the core).
 Not run or not checked here
 ---------------------------
 
-- The wider way gaps were not compared with 16 um on one netlist.
+- The way gaps were compared at global route on the placed top only, not
+  through the tree and detailed routing.
 - The register file clock nets still come from copies of merge leaf buffers,
   and the region trees are those of the runs above, so the clock figures are
   unchanged in kind.
