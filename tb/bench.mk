@@ -3,10 +3,7 @@
 TB_BUILD        := $(BUILD)/tb
 VERILATOR       ?= verilator
 TB_JOBS         ?= 4
-KIT_CELL_MODELS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
-                     asap7sc7p5t_AO_RVT_TT_201020.v \
-                     asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-                     asap7sc7p5t_SEQ_RVT_TT_220101.v)
+CELL_MODELS     := tb/cells.sv
 
 # Files and runs come from the design description, so that the bench runs
 # here exactly as in sign-off.
@@ -18,23 +15,30 @@ MACRO_RTL   := $(wildcard rtl/models/*.sv)
 CORE_RTL    := $(filter-out rtl/link/% %/hmu_top.sv,$(TOP_RTL))
 CORE_BENCH  := tb/hmu_tb_pkg.sv tb/hmu_core_tb.sv
 
-TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(TB_JOBS) \
-                      --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
-                      $(addprefix -v ,$(KIT_CELL_MODELS))
+TB_VERILATOR_FLAGS := --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal \
+                      --x-initial unique --x-assign unique --output-split-cfuncs 1000
 
-.PHONY: bench core-bench
-
-$(TB_BUILD)/top/Vhmu_top_tb: $(TOP_RTL) $(MACRO_RTL) $(TOP_BENCH) $(TOP_DESIGN)
+# Every run is inlined into the bench's main thread, which ends up as one
+# function of several hundred thousand lines. Optimizing it takes most of the
+# build and gains nothing at run time, so files that large are moved to the
+# unoptimized class list before the compile.
+define tb_build
 	@mkdir -p $(TB_BUILD)
-	$(VERILATOR) $(TB_VERILATOR_FLAGS) --top-module hmu_top_tb -Mdir $(TB_BUILD)/top \
-	  $(TOP_RTL) $(MACRO_RTL) $(TOP_BENCH) > $(TB_BUILD)/top_build.log 2>&1 \
-	  || (grep -m 20 Error $(TB_BUILD)/top_build.log; exit 1)
+	$(VERILATOR) $(TB_VERILATOR_FLAGS) --top-module $(1) -Mdir $(TB_BUILD)/$(2) $(3) > $(TB_BUILD)/$(2)_build.log 2>&1 \
+	  || (grep -m 20 Error $(TB_BUILD)/$(2)_build.log; exit 1)
+	for file in $$(find $(TB_BUILD)/$(2) -name '*.cpp' -size +8M); do \
+	  class=$$(basename $$file .cpp); \
+	  sed -i -e "/^  $$class \\\\$$/d" -e '$$a VM_CLASSES_SLOW += '"$$class" $(TB_BUILD)/$(2)/V$(1)_classes.mk; \
+	done
+	$(MAKE) -s -C $(TB_BUILD)/$(2) -f V$(1).mk -j $(TB_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(TB_BUILD)/$(2)_build.log 2>&1 \
+	  || (grep -m 20 error $(TB_BUILD)/$(2)_build.log; exit 1)
+endef
 
-$(TB_BUILD)/core/Vhmu_core_tb: $(CORE_RTL) $(MACRO_RTL) $(CORE_BENCH)
-	@mkdir -p $(TB_BUILD)
-	$(VERILATOR) $(TB_VERILATOR_FLAGS) --top-module hmu_core_tb -Mdir $(TB_BUILD)/core \
-	  $(CORE_RTL) $(MACRO_RTL) $(CORE_BENCH) > $(TB_BUILD)/core_build.log 2>&1 \
-	  || (grep -m 20 Error $(TB_BUILD)/core_build.log; exit 1)
+$(TB_BUILD)/top/Vhmu_top_tb: $(TOP_RTL) $(MACRO_RTL) $(CELL_MODELS) $(TOP_BENCH) $(TOP_DESIGN)
+	$(call tb_build,hmu_top_tb,top,$(TOP_RTL) $(MACRO_RTL) $(CELL_MODELS) $(TOP_BENCH))
+
+$(TB_BUILD)/core/Vhmu_core_tb: $(CORE_RTL) $(MACRO_RTL) $(CELL_MODELS) $(CORE_BENCH)
+	$(call tb_build,hmu_core_tb,core,$(CORE_RTL) $(MACRO_RTL) $(CELL_MODELS) $(CORE_BENCH))
 
 # A run passes when its last line, the simulator's own report aside, is BENCH PASS
 bench: $(TB_BUILD)/top/Vhmu_top_tb
