@@ -171,6 +171,7 @@ module hmu_top_tb;
   endfunction
 
   function automatic void end_run();
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -496,6 +497,7 @@ module hmu_top_tb;
   int     store_lo [LINKS];
   int     store_hi [LINKS];
   bit     full_possible = 0;
+  longint store_ps [LINKS][$];
 
   // expected counters of the top
   int     disabled_lo = 0;
@@ -668,6 +670,7 @@ module hmu_top_tb;
     end
     store_hi[k]++;
     if (certain && !counter_doubt()) store_lo[k]++;
+    store_ps[k].push_back(done_ps);
     if (full_possible) begin
       cnt_hi[k][P_CNT_FULL]++;
       cnt_hi[k][P_CNT_GOOD]++;
@@ -1328,6 +1331,7 @@ module hmu_top_tb;
       end
       store_lo[k] = 0;
       store_hi[k] = 0;
+      store_ps[k].delete();
       acc_prev[k] = acc_now[k];
       acc_now[k] = 1'b1;
       acc_req_ps[k] = fall_ps;
@@ -1881,6 +1885,41 @@ module hmu_top_tb;
     end
   endtask
 
+  function automatic int stored_between(int k, longint from_ps, longint to_ps);
+    int count = 0;
+    foreach (store_ps[k][n])
+      if (store_ps[k][n] > from_ps && store_ps[k][n] <= to_ps) count++;
+    return count;
+  endfunction
+
+  // Once partition k has dropped a cell during an eg_ready stall its buffer
+  // stays full, so every good cell of the link counts in CNT_FULL and none in
+  // CNT_GOOD. Cells done within 16 cycles of a read may fall on either side.
+  task automatic check_full_count(input int k, input int cycles);
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    logic [31:0] good_before;
+    logic [31:0] good_after;
+    longint      before_req_ps;
+    longint      before_ack_ps;
+    longint      after_req_ps;
+    longint      after_ack_ps;
+    longint      req_ps;
+    longint      ack_ps;
+    cfg_access(1'b0, partition_addr(k, P_CNT_FULL), 0, full_before, before_req_ps, before_ack_ps);
+    if (full_before == 0) fail($sformatf("partition %0d counted no full drop after a long eg_ready stall at full load", k));
+    wait_cycles(16);
+    cfg_access(1'b0, partition_addr(k, P_CNT_GOOD), 0, good_before, req_ps, ack_ps);
+    wait_cycles(cycles);
+    cfg_access(1'b0, partition_addr(k, P_CNT_GOOD), 0, good_after, req_ps, ack_ps);
+    cfg_access(1'b0, partition_addr(k, P_CNT_FULL), 0, full_after, after_req_ps, after_ack_ps);
+    if (good_after != good_before)
+      fail($sformatf("partition %0d CNT_GOOD went from %0d to %0d with its elastic buffer full", k, good_before, good_after));
+    check_range($sformatf("partition %0d CNT_FULL increase with its elastic buffer full", k), full_after - full_before,
+                stored_between(k, before_ack_ps, after_req_ps - 16 * CORE_PS),
+                stored_between(k, before_req_ps - 16 * CORE_PS, after_ack_ps));
+  endtask
+
   // Stop the source and check delivery of this epoch without waiting for
   // the counters
   task automatic mid_checks();
@@ -2338,11 +2377,27 @@ module hmu_top_tb;
     set_hold(700, 32);
     wait_cycles(200);
 
-    // accept off on one partition during traffic
+    // accept off on one partition during traffic, with gaps untimed from
+    // here because the stall below stops the time base
+    expiry_timing = 0;
     write_link_config(2, 32'h0);
     wait_cycles(300);
     write_link_config(2, 32'h1);
     wait_cycles(100);
+
+    // A stall at full load overfills the elastic buffers. 250 cycles bring
+    // each link about 58 cells, far more than its own 16 and what the
+    // unit's stages hold. From here a good copy may be dropped.
+    full_possible = 1;
+    ready_mode = R_LOW;
+    wait_cycles(250);
+    check_full_count(0, 120);
+    ready_mode = R_HIGH;
+    idle_per_mille = 800;
+    wait_cycles(300);
+    full_possible = 0;
+    expiry_timing = 1;
+    idle_per_mille = 0;
 
     // cfg reset during a write, then an access in its first cycle after
     cfg_access_cut(1'b1, REG_HOLD_MARGIN, 50, 3, 8);
@@ -2359,8 +2414,8 @@ module hmu_top_tb;
     wait_cycles(400);
     delay_min = 1;
     all_partitions = 1;
-    partition_mask = 8'b0000_0100;
-    foreach (partition_reads[c]) partition_reads[c] = c == P_LINK_CONFIG || c == P_CNT_GOOD || c == P_CNT_REFUSED;
+    partition_mask = 8'b0000_0101;
+    foreach (partition_reads[c]) partition_reads[c] = c == P_LINK_CONFIG || c == P_CNT_GOOD || c == P_CNT_FULL || c == P_CNT_REFUSED;
   endtask
 
   // Random, alternating and long-low eg_ready at full and reduced load
