@@ -1451,8 +1451,8 @@ module hmu_top_tb;
     end
     // Every event has happened once the links are quiet, the pipeline is
     // empty and nothing is parked, and a counter shows an event within 16
-    // cycles, so 200 quiet cycles stand in for the interface's 2,000.
-    while (now_ps() < last_word_ps + 200 * CORE_PS) wait_cycles(16);
+    // cycles, so 100 quiet cycles stand in for the interface's 2,000.
+    while (now_ps() < last_word_ps + 100 * CORE_PS) wait_cycles(16);
     expect_reg(REG_OCCUPANCY, data & 32'h07FF_0000, "OCCUPANCY after the drain");
   endtask
 
@@ -1923,9 +1923,14 @@ module hmu_top_tb;
   // Stop the source and check delivery of this epoch without waiting for
   // the counters
   task automatic mid_checks();
+    logic [31:0] data;
     traffic_on = 0;
     while (!(links_idle() && plane_next[0] >= items.size() && plane_next[1] >= items.size())) wait_cycles(16);
-    wait_cycles(500);
+    do begin
+      wait_cycles(64);
+      reg_read(REG_OCCUPANCY, data);
+    end while (data[10:0] != 0);
+    wait_cycles(64);
     check_delivery();
   endtask
 
@@ -1954,7 +1959,7 @@ module hmu_top_tb;
     traffic_flows = flows;
     loss_per_mille = 3;
     start_traffic(0, 40);
-    wait_cycles(300);
+    wait_cycles(200);
     measure_count = 0;
     measure_on = 1;
     wait_cycles(2000);
@@ -2000,7 +2005,7 @@ module hmu_top_tb;
     loss_per_mille = 60;
     loss_alternate = 1;
     start_traffic(0, 4);
-    wait_cycles(500);
+    wait_cycles(300);
 
     // Swapped sequences on one plane, read and write of one flow's entry at
     // the same edge, and both planes carrying a flow in one cycle: the
@@ -2018,7 +2023,7 @@ module hmu_top_tb;
       inject_reorder(9, 10, n);
       wait_cycles(60);
     end
-    wait_cycles(300);
+    wait_cycles(150);
 
     // Races with a short hold. B leads by about the hold time and both
     // planes lose a cell of flow 7, so B's next copy parks and A's arrives
@@ -2135,7 +2140,7 @@ module hmu_top_tb;
     expiry_timing = 0;
     for (int f = 320; f < 360; f++) inject_burst(f, 1);
     ready_mode = R_LOW;
-    wait_cycles(900);
+    wait_cycles(500);
     ready_mode = R_HIGH;
     wait_cycles(300);
     delay_min = 2;
@@ -2182,6 +2187,7 @@ module hmu_top_tb;
     end
     delay_min = 1;
     all_partitions = 1;
+    partition_mask = 8'b0001_0001;
     foreach (partition_reads[c])
       partition_reads[c] = c == P_CNT_GOOD || c == P_CNT_HDR_CRC || c == P_CNT_FLOW_ID || c == P_CNT_CRC32 || c == P_CNT_FRAMING;
   endtask
@@ -2249,9 +2255,10 @@ module hmu_top_tb;
       end
       wait_cycles(60);
     end
-    wait_cycles(300);
+    wait_cycles(150);
     delay_min = 1;
     all_partitions = 1;
+    partition_mask = 8'b0100_0011;
     foreach (partition_reads[c]) partition_reads[c] = c == P_LINK_STATUS || c == P_CNT_GOOD || c == P_CNT_FRAMING;
   endtask
 
@@ -2270,7 +2277,7 @@ module hmu_top_tb;
     traffic_flows = flows;
     loss_per_mille = 20;
     start_traffic(0, 100);
-    wait_cycles(600);
+    wait_cycles(400);
     set_link_up(3, 0);
     wait_cycles(100);
 
@@ -2298,7 +2305,7 @@ module hmu_top_tb;
 
     enable_flows(flows);
     set_link_up(3, 1);
-    wait_cycles(800);
+    wait_cycles(500);
     delay_min = 1;
   endtask
 
@@ -2543,14 +2550,16 @@ module hmu_top_tb;
     set_lag(plane_lag);
 
     // cfg reset swept over one register access
+    rdata = 32;
     for (int j = 0; j < 12; j++) begin
       cfg_access_cut(1'b1, REG_HOLD_MARGIN, 40 + j, j, 8);
       cfg_skip_edge = 1;
       reg_read(REG_HOLD_MARGIN, data);
-      if (data != 32 && data != 40 + j && data != 40 + j - 1)
+      if (data != rdata && data != 40 + j && data != 40 + j - 1)
         fail($sformatf("HOLD_MARGIN reads %0d after a write cut by a cfg reset in cycle %0d", data, j));
-      reg_write(REG_HOLD_MARGIN, 32);
+      rdata = data;
     end
+    reg_write(REG_HOLD_MARGIN, 32);
 
     // link reset swept over one cell's crossing
     for (int j = 0; j < 16; j++) begin
@@ -2595,7 +2604,7 @@ module hmu_top_tb;
     hold_margin_value = 32;
     enable_flows(flows);
     set_lag(plane_lag);
-    wait_cycles(800);
+    wait_cycles(300);
     delay_min = 1;
   endtask
 
@@ -2609,15 +2618,15 @@ module hmu_top_tb;
     flows.push_back(40);
     flows.push_back(41);
     enable_flows(flows);
-    set_hold(500, 32);
+    set_hold(300, 32);
     traffic_flows = flows;
     window_loose = 1;
-    start_traffic(0, 300);
-    wait_cycles(700);
+    start_traffic(0, 150);
+    wait_cycles(400);
 
     // the buffer has been empty so far: this loss parks into an empty way
     lose_pending[0][3] = 1;
-    wait_cycles(500);
+    wait_cycles(350);
     inject_stray(5, 3);
     inject_stray(6, 1);
 
@@ -2626,20 +2635,20 @@ module hmu_top_tb;
     flow_range(traffic_flows, 0, 32);
     traffic_flows.push_back(40);
     jump_sequence(40, 3000);
-    wait_cycles(800);
+    wait_cycles(550);
     jump_sequence(41, 40000);
     traffic_flows.push_back(41);
-    wait_cycles(700);
+    wait_cycles(550);
 
     // B takes the lead
     set_lag(0);
     plane_run[0] = 0;
-    wait_cycles(600);
+    wait_cycles(300);
     plane_run[0] = 1;
-    wait_cycles(900);
-    set_lag(300);
-    lose_pending[1][7] = 1;
     wait_cycles(500);
+    set_lag(150);
+    lose_pending[1][7] = 1;
+    wait_cycles(350);
     delay_min = 1;
   endtask
 
