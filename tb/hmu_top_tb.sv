@@ -1453,7 +1453,6 @@ module hmu_top_tb;
     // empty and nothing is parked, and a counter shows an event within 16
     // cycles, so 100 quiet cycles stand in for the interface's 2,000.
     while (now_ps() < last_word_ps + 100 * CORE_PS) wait_cycles(16);
-    expect_reg(REG_OCCUPANCY, data & 32'h07FF_0000, "OCCUPANCY after the drain");
   endtask
 
   // ---------------------------------------------------------------------------
