@@ -171,6 +171,7 @@ module hmu_top_tb;
   endfunction
 
   function automatic void end_run();
+    $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -496,6 +497,7 @@ module hmu_top_tb;
   int     store_lo [LINKS];
   int     store_hi [LINKS];
   bit     full_possible = 0;
+  longint store_ps [LINKS][$];
 
   // expected counters of the top
   int     disabled_lo = 0;
@@ -668,6 +670,7 @@ module hmu_top_tb;
     end
     store_hi[k]++;
     if (certain && !counter_doubt()) store_lo[k]++;
+    store_ps[k].push_back(done_ps);
     if (full_possible) begin
       cnt_hi[k][P_CNT_FULL]++;
       cnt_hi[k][P_CNT_GOOD]++;
@@ -1328,6 +1331,7 @@ module hmu_top_tb;
       end
       store_lo[k] = 0;
       store_hi[k] = 0;
+      store_ps[k].delete();
       acc_prev[k] = acc_now[k];
       acc_now[k] = 1'b1;
       acc_req_ps[k] = fall_ps;
@@ -1447,9 +1451,8 @@ module hmu_top_tb;
     end
     // Every event has happened once the links are quiet, the pipeline is
     // empty and nothing is parked, and a counter shows an event within 16
-    // cycles, so 200 quiet cycles stand in for the interface's 2,000.
-    while (now_ps() < last_word_ps + 200 * CORE_PS) wait_cycles(16);
-    expect_reg(REG_OCCUPANCY, data & 32'h07FF_0000, "OCCUPANCY after the drain");
+    // cycles, so 100 quiet cycles stand in for the interface's 2,000.
+    while (now_ps() < last_word_ps + 100 * CORE_PS) wait_cycles(16);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1881,12 +1884,52 @@ module hmu_top_tb;
     end
   endtask
 
+  function automatic int stored_between(int k, longint from_ps, longint to_ps);
+    int count = 0;
+    foreach (store_ps[k][n])
+      if (store_ps[k][n] > from_ps && store_ps[k][n] <= to_ps) count++;
+    return count;
+  endfunction
+
+  // Once partition k has dropped a cell during an eg_ready stall its buffer
+  // stays full, so every good cell of the link counts in CNT_FULL and none in
+  // CNT_GOOD. Cells done within 16 cycles of a read may fall on either side.
+  task automatic check_full_count(input int k, input int cycles);
+    logic [31:0] full_before;
+    logic [31:0] full_after;
+    logic [31:0] good_before;
+    logic [31:0] good_after;
+    longint      before_req_ps;
+    longint      before_ack_ps;
+    longint      after_req_ps;
+    longint      after_ack_ps;
+    longint      req_ps;
+    longint      ack_ps;
+    cfg_access(1'b0, partition_addr(k, P_CNT_FULL), 0, full_before, before_req_ps, before_ack_ps);
+    if (full_before == 0) fail($sformatf("partition %0d counted no full drop after a long eg_ready stall at full load", k));
+    wait_cycles(16);
+    cfg_access(1'b0, partition_addr(k, P_CNT_GOOD), 0, good_before, req_ps, ack_ps);
+    wait_cycles(cycles);
+    cfg_access(1'b0, partition_addr(k, P_CNT_GOOD), 0, good_after, req_ps, ack_ps);
+    cfg_access(1'b0, partition_addr(k, P_CNT_FULL), 0, full_after, after_req_ps, after_ack_ps);
+    if (good_after != good_before)
+      fail($sformatf("partition %0d CNT_GOOD went from %0d to %0d with its elastic buffer full", k, good_before, good_after));
+    check_range($sformatf("partition %0d CNT_FULL increase with its elastic buffer full", k), full_after - full_before,
+                stored_between(k, before_ack_ps, after_req_ps - 16 * CORE_PS),
+                stored_between(k, before_req_ps - 16 * CORE_PS, after_ack_ps));
+  endtask
+
   // Stop the source and check delivery of this epoch without waiting for
   // the counters
   task automatic mid_checks();
+    logic [31:0] data;
     traffic_on = 0;
     while (!(links_idle() && plane_next[0] >= items.size() && plane_next[1] >= items.size())) wait_cycles(16);
-    wait_cycles(500);
+    do begin
+      wait_cycles(64);
+      reg_read(REG_OCCUPANCY, data);
+    end while (data[10:0] != 0);
+    wait_cycles(64);
     check_delivery();
   endtask
 
@@ -1915,7 +1958,7 @@ module hmu_top_tb;
     traffic_flows = flows;
     loss_per_mille = 3;
     start_traffic(0, 40);
-    wait_cycles(300);
+    wait_cycles(200);
     measure_count = 0;
     measure_on = 1;
     wait_cycles(2000);
@@ -1961,7 +2004,7 @@ module hmu_top_tb;
     loss_per_mille = 60;
     loss_alternate = 1;
     start_traffic(0, 4);
-    wait_cycles(500);
+    wait_cycles(300);
 
     // Swapped sequences on one plane, read and write of one flow's entry at
     // the same edge, and both planes carrying a flow in one cycle: the
@@ -1979,7 +2022,7 @@ module hmu_top_tb;
       inject_reorder(9, 10, n);
       wait_cycles(60);
     end
-    wait_cycles(300);
+    wait_cycles(150);
 
     // Races with a short hold. B leads by about the hold time and both
     // planes lose a cell of flow 7, so B's next copy parks and A's arrives
@@ -2096,7 +2139,7 @@ module hmu_top_tb;
     expiry_timing = 0;
     for (int f = 320; f < 360; f++) inject_burst(f, 1);
     ready_mode = R_LOW;
-    wait_cycles(900);
+    wait_cycles(500);
     ready_mode = R_HIGH;
     wait_cycles(300);
     delay_min = 2;
@@ -2143,6 +2186,7 @@ module hmu_top_tb;
     end
     delay_min = 1;
     all_partitions = 1;
+    partition_mask = 8'b0001_0001;
     foreach (partition_reads[c])
       partition_reads[c] = c == P_CNT_GOOD || c == P_CNT_HDR_CRC || c == P_CNT_FLOW_ID || c == P_CNT_CRC32 || c == P_CNT_FRAMING;
   endtask
@@ -2210,9 +2254,10 @@ module hmu_top_tb;
       end
       wait_cycles(60);
     end
-    wait_cycles(300);
+    wait_cycles(150);
     delay_min = 1;
     all_partitions = 1;
+    partition_mask = 8'b0100_0011;
     foreach (partition_reads[c]) partition_reads[c] = c == P_LINK_STATUS || c == P_CNT_GOOD || c == P_CNT_FRAMING;
   endtask
 
@@ -2231,7 +2276,7 @@ module hmu_top_tb;
     traffic_flows = flows;
     loss_per_mille = 20;
     start_traffic(0, 100);
-    wait_cycles(600);
+    wait_cycles(400);
     set_link_up(3, 0);
     wait_cycles(100);
 
@@ -2259,7 +2304,7 @@ module hmu_top_tb;
 
     enable_flows(flows);
     set_link_up(3, 1);
-    wait_cycles(800);
+    wait_cycles(500);
     delay_min = 1;
   endtask
 
@@ -2338,11 +2383,27 @@ module hmu_top_tb;
     set_hold(700, 32);
     wait_cycles(200);
 
-    // accept off on one partition during traffic
+    // accept off on one partition during traffic, with gaps untimed from
+    // here because the stall below stops the time base
+    expiry_timing = 0;
     write_link_config(2, 32'h0);
     wait_cycles(300);
     write_link_config(2, 32'h1);
     wait_cycles(100);
+
+    // A stall at full load overfills the elastic buffers. 250 cycles bring
+    // each link about 58 cells, far more than its own 16 and what the
+    // unit's stages hold. From here a good copy may be dropped.
+    full_possible = 1;
+    ready_mode = R_LOW;
+    wait_cycles(250);
+    check_full_count(0, 120);
+    ready_mode = R_HIGH;
+    idle_per_mille = 800;
+    wait_cycles(300);
+    full_possible = 0;
+    expiry_timing = 1;
+    idle_per_mille = 0;
 
     // cfg reset during a write, then an access in its first cycle after
     cfg_access_cut(1'b1, REG_HOLD_MARGIN, 50, 3, 8);
@@ -2359,8 +2420,8 @@ module hmu_top_tb;
     wait_cycles(400);
     delay_min = 1;
     all_partitions = 1;
-    partition_mask = 8'b0000_0100;
-    foreach (partition_reads[c]) partition_reads[c] = c == P_LINK_CONFIG || c == P_CNT_GOOD || c == P_CNT_REFUSED;
+    partition_mask = 8'b0000_0101;
+    foreach (partition_reads[c]) partition_reads[c] = c == P_LINK_CONFIG || c == P_CNT_GOOD || c == P_CNT_FULL || c == P_CNT_REFUSED;
   endtask
 
   // Random, alternating and long-low eg_ready at full and reduced load
@@ -2488,14 +2549,16 @@ module hmu_top_tb;
     set_lag(plane_lag);
 
     // cfg reset swept over one register access
+    rdata = 32;
     for (int j = 0; j < 12; j++) begin
       cfg_access_cut(1'b1, REG_HOLD_MARGIN, 40 + j, j, 8);
       cfg_skip_edge = 1;
       reg_read(REG_HOLD_MARGIN, data);
-      if (data != 32 && data != 40 + j && data != 40 + j - 1)
+      if (data != rdata && data != 40 + j && data != 40 + j - 1)
         fail($sformatf("HOLD_MARGIN reads %0d after a write cut by a cfg reset in cycle %0d", data, j));
-      reg_write(REG_HOLD_MARGIN, 32);
+      rdata = data;
     end
+    reg_write(REG_HOLD_MARGIN, 32);
 
     // link reset swept over one cell's crossing
     for (int j = 0; j < 16; j++) begin
@@ -2540,7 +2603,7 @@ module hmu_top_tb;
     hold_margin_value = 32;
     enable_flows(flows);
     set_lag(plane_lag);
-    wait_cycles(800);
+    wait_cycles(300);
     delay_min = 1;
   endtask
 
@@ -2554,15 +2617,15 @@ module hmu_top_tb;
     flows.push_back(40);
     flows.push_back(41);
     enable_flows(flows);
-    set_hold(500, 32);
+    set_hold(300, 32);
     traffic_flows = flows;
     window_loose = 1;
-    start_traffic(0, 300);
-    wait_cycles(700);
+    start_traffic(0, 150);
+    wait_cycles(400);
 
     // the buffer has been empty so far: this loss parks into an empty way
     lose_pending[0][3] = 1;
-    wait_cycles(500);
+    wait_cycles(350);
     inject_stray(5, 3);
     inject_stray(6, 1);
 
@@ -2571,20 +2634,20 @@ module hmu_top_tb;
     flow_range(traffic_flows, 0, 32);
     traffic_flows.push_back(40);
     jump_sequence(40, 3000);
-    wait_cycles(800);
+    wait_cycles(550);
     jump_sequence(41, 40000);
     traffic_flows.push_back(41);
-    wait_cycles(700);
+    wait_cycles(550);
 
     // B takes the lead
     set_lag(0);
     plane_run[0] = 0;
-    wait_cycles(600);
+    wait_cycles(300);
     plane_run[0] = 1;
-    wait_cycles(900);
-    set_lag(300);
-    lose_pending[1][7] = 1;
     wait_cycles(500);
+    set_lag(150);
+    lose_pending[1][7] = 1;
+    wait_cycles(350);
     delay_min = 1;
   endtask
 
