@@ -169,3 +169,28 @@ for 45 of 17,244 compare points in the CRC-32 terms, which rest on random
 cycles. The DRC deck ran on 36 of the die's 77 windows. The shift mode is
 timed with both clock pins at the same arrival, which the top does not give
 them, and the views for the top have not been read by the top's flow yet.
+
+Whole run after the bench's new checks
+======================================
+
+The layout is the same (flow ff994c2, RTL 492a5b9), and the bench is the one
+of c57df09. Its cfg_access run now overfills the elastic buffers under an
+``eg_ready`` stall and counts CNT_FULL exactly, which catches the mutants of
+the full event and of the counter's clear. ``signoff run
+signoff/hmu_link.toml --record --out build/signoff/hmu_link`` took 7 minutes
+on 15 cores and ended::
+
+    PASS  bench        9 of 9 items passed, 321 s
+    PASS  gatesim      10 of 10 items passed, 388 s
+    PASS  ir           2 of 2 items passed, 394 s
+    PASS  mutants      2 of 2 items passed, 416 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hmu_link: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The mutants score 26 of 30 over all modules (at least 26) and 17 of 20 in
+control logic (at least 14). The survivors are listed with their reasons in
+``tb/README.rst``. The run before it, without ``--record``, failed only the
+record check, because the bench's new cycle figure (``bench_cycles``, 3,972)
+was not yet in ``runs/signoff.csv``. The notes above on the register files'
+typical view, the 45 compare points on random cycles and the 36 of 77 DRC
+windows hold for this run too.
