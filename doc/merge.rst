@@ -16,6 +16,9 @@ queue as built, and the choices we made where the specification leaves room.
 
    * - module
      - job
+   * - ``plane_collect``
+     - One per plane. A cell register for each partition, the pair offers and
+       the output register at the merge core.
    * - ``merge_pipe``
      - Entrance, read and compare stages, the write registers, the handback
        register, the sweep and the landing registers. The only writer of the
@@ -32,6 +35,30 @@ queue as built, and the choices we made where the specification leaves room.
      - Output register, skid register and two queue entries, and the hold.
    * - ``hmu_core``
      - Instances, reset synchronizer and the counters of the register map.
+
+Collection trees
+================
+
+Each plane's four partitions reach the merge core through ``plane_collect``.
+Level 1 sits next to the partitions and has one cell register per partition.
+Its ``cl_ready`` is a flop that is high exactly while the register is empty,
+so a partition whose register is free hands over its cell in the cycle it
+first shows ``cl_valid``. With one register per pair, the grant would have
+to be offered ahead of time to one side of an idle pair, and a cell on the
+other side would wait a cycle for it, one more than the 6-cycle budget has.
+
+Each pair offers one of its two registers to level 2 through a multiplexer
+next to the partitions, so only two cell buses per plane make the long haul
+to the merge core. The pair's pointer is a flop. It stays on a register until
+that cell is taken, and then moves to the other register if it holds a cell,
+so the pair alternates by whole cells. Level 2 takes the two offers in turn
+into the output register whenever both are valid. Its choice is worked out a
+cycle ahead from the next state, so the select of every cell-wide
+multiplexer in the tree comes straight from a flop.
+
+A register that is taken at an edge shows ``cl_ready`` again in the next
+cycle, and a partition sends at most one cell in four cycles, so level 1
+never limits a plane's full load of 15 cells in 16 cycles.
 
 Pipeline
 ========
@@ -54,10 +81,10 @@ counted from the cycle in which ``cl_valid`` rises at its partition.
      - ``cl_valid`` and the cell at the partition port.
    * - 1
      - collection 1
-     - First level of ``plane_collect``.
+     - The partition's register in ``plane_collect`` takes the cell.
    * - 2
      - entrance
-     - Second level of ``plane_collect``. The merge pipe reads the header,
+     - Output register of ``plane_collect``. The merge pipe reads the header,
        or in an idle slot offers a sweep token, and addresses the flow table
        for flow F. The flag words of F (live writer, enable, learn) are
        selected by F[9:5] and the set h of the header is formed.
