@@ -110,7 +110,7 @@ counted from the cycle in which ``cl_valid`` rises at its partition.
 
 The cut-through latency is therefore 6 core cycles when the queue is empty
 and the merge core is not held. The cell data follows the header in clock-gated
-registers (``r_cell``, ``c_cell``, ``landed``), which load only for a header.
+registers (``r_part``, ``c_part``, ``landed``), which load only for a header.
 
 Flow entry
 ==========
@@ -350,7 +350,7 @@ Egress
 ======
 
 The queue has four places: the output register O, the skid register and two
-queue entries. ``eg_ready`` enables only O's clock gate and enters only the
+queue entries. ``eg_ready`` enables only O's clock gates and enters only the
 count, and the skid gives the queue a registered ready. Up to two cells enter at
 an edge in decision order, A before B. With the queue empty and the skid free
 the first goes straight up, to O or the skid, and a second (always B's) is
@@ -368,6 +368,45 @@ The engine's cell enters only in a cycle without a cut-through and with the
 count at one or less, so it always goes straight up. It is taken from the way
 outputs, one-hot for each 256-bit slice. The collection trees therefore stop
 only for the queue's level.
+
+Cell registers and clock gates
+==============================
+
+Every cell-wide register bank loads through clock gates rather than hold
+multiplexers, and each bank has one ``clock_gate`` per 256-bit slice (bytes
+32s to 32s + 31 of the cell, as in the park buffer's macros). A slice keeps
+its own copies of the flops behind its gate enables and its multiplexer
+selects, so a gated group is about 256 flops and can be placed next to the
+slice of logic that it feeds. With one gate per bank, the 1,024 flops of a
+bank spread over the die, and the tree below the gate reached their far
+ends about 450 ps after the other registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - gate instances (s = 0 to 3)
+     - bank and enable
+   * - ``g_plane[p].u_collect.g_slice[s].g_slot[k].u_slot_gate``
+     - Register of partition k (k = 0 to 3), on ``cl_valid`` and the slice's
+       copy of ``cl_ready``.
+   * - ``g_plane[p].u_collect.g_slice[s].u_out_gate``
+     - Output register of the plane, when it is empty or taken.
+   * - ``u_merge.g_cell[p].g_slice[s].u_r_gate``
+     - Read stage, on the slice's copy of ``out_valid`` while the entrance
+       is open.
+   * - ``u_merge.g_cell[p].g_slice[s].u_c_gate``
+     - Compare stage, for a header in the read stage.
+   * - ``u_merge.g_cell[p].g_slice[s].u_l_gate``
+     - Landing stage, for a header in the compare stage.
+   * - ``u_egress.g_slice[s].g_queue[i].u_queue_gate``
+     - Queue entry i (i = 0 or 1), when a cut cell is stored in it.
+   * - ``u_egress.g_slice[s].u_skid_gate``
+     - Skid register, while it is empty.
+   * - ``u_egress.g_slice[s].u_out_gate``
+     - Output register, on ``eg_ready`` or while ``eg_valid`` is low.
+
+The names are relative to ``u_core``, and p is the plane (0 for A).
 
 Counters
 ========

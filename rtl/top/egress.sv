@@ -3,7 +3,7 @@
 // release engine's cell enters only in a cycle without a cut-through, while the
 // queue is empty, and is taken straight from the park buffer's way outputs. The
 // merge core is held, one cycle ahead, whenever two more cells could overflow
-// the four places, and eg_ready reaches only the output register's clock gate
+// the four places, and eg_ready reaches only the output register's clock gates
 // and the count.
 module egress (
   input  logic               clk,
@@ -12,6 +12,7 @@ module egress (
 
   // Landing stage of the merge pipeline
   input  logic [1:0]         cut,
+  input  logic [3:0][1:0]    cut_copy,      // cut, one flop for each 256-bit slice
   input  logic [1:0][1023:0] cut_cell,
 
   // Release engine's cell at the park buffer's way outputs
@@ -29,14 +30,13 @@ module egress (
   output logic               sent
 );
 
-  logic               advance;
-  logic [2:0]         count;
-  logic               drain_pending;
-  logic [1:0]         queued;
-  logic               head;
-  logic [1:0][1023:0] queue;
-  logic               skid_valid;
-  logic [1023:0]      skid;
+  // Control state
+  logic       advance;
+  logic [2:0] count;
+  logic       drain_pending;
+  logic [1:0] queued;
+  logic       head;
+  logic       skid_valid;
 
   assign advance = ~hold;
 
@@ -57,159 +57,207 @@ module egress (
   assign drain_block = drain_pending & ~drain_take;
   assign drain_room = (count <= 3'd1);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_pending <= 1'b0;
-    end else begin
-      drain_pending <= (drain_pending & ~drain_take) | drain_read;
-    end
-  end
-
-  // First cell of this edge, by slice
-  logic [1023:0] first_cell;
-
-  for (genvar k = 0; k < 4; k++) begin : g_first
-    always_comb begin
-      first_cell[256*k +: 256] = ({256{first_a}} & cut_cell[0][256*k +: 256])
-                                 | ({256{first_b}} & cut_cell[1][256*k +: 256]);
-      for (int w = 0; w < 4; w++) begin
-        first_cell[256*k +: 256] = first_cell[256*k +: 256]
-                                   | ({256{drain_take & drain_select[k][w]}} & drain_ways[w][256*k +: 256]);
-      end
-    end
-  end
-
-  // Up to the skid: the queue head, else the first cell of this edge
-  logic          empty;
-  logic          up_valid;
-  logic [1023:0] up_cell;
-  logic          pop;
-  logic          unload;
+  // Up to the skid: the queue head, else the first cell of this edge. When
+  // the first cell can go up at once (queue empty, skid free), only B's
+  // second is stored; otherwise both are stored in order. The engine's cell
+  // never is, since it enters only with the queue empty and the skid free.
+  logic       empty;
+  logic       up_valid;
+  logic       pop;
+  logic       unload;
+  logic       tail;
+  logic       store_first;
+  logic       second_slot;
+  logic [1:0] load_first;
+  logic [1:0] load_second;
 
   assign empty = (queued == 2'b00);
   assign up_valid = ~empty | enters;
-  assign up_cell = empty ? first_cell : queue[head];
   assign pop = up_valid & ~skid_valid;
   assign unload = pop & ~empty;
-
-  // Queue entries. When the first cell can go up at once (queue empty, skid
-  // free), only B's second is stored; otherwise both are stored in order.
-  // The engine's cell never is, since it enters only with the queue empty
-  // and the skid free.
-  logic       tail;
-  logic       store_first;
-  logic       store_second;
-  logic       second_slot;
-
   assign tail = head ^ (queued == 2'b01 || queued == 2'b10);
   assign store_first = (first_a | first_b) & ~(empty & ~skid_valid);
-  assign store_second = both;
   assign second_slot = store_first ? ~tail : tail;
 
-  for (genvar i = 0; i < 2; i++) begin : g_queue
-    logic          queue_clk;
-    logic          load_first;
-    logic          load_second;
-    logic [1023:0] held;
-
-    assign load_first = store_first & (tail == 1'(i));
-    assign load_second = store_second & (second_slot == 1'(i));
-
-    clock_gate u_queue_gate (
-      .clk     (clk),
-      .en      (load_first | load_second),
-      .test_en (scan_en),
-      .gclk    (queue_clk)
-    );
-
-    always_ff @(posedge queue_clk) begin
-      held <= (load_first & first_a) ? cut_cell[0] : cut_cell[1];
-    end
-
-    assign queue[i] = held;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queued[i] <= 1'b0;
-      end else begin
-        queued[i] <= (queued[i] & ~(unload & (head == 1'(i)))) | load_first | load_second;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= 1'b0;
-    end else if (unload) begin
-      head <= ~head;
-    end
-  end
-
-  // Skid and output registers. Only the output register's gate and the
-  // count see eg_ready, so the queue works from registered state.
-  logic accept;
-  logic skid_clk;
-  logic out_clk;
-
-  assign accept = eg_ready | ~eg_valid;
-  assign sent = eg_valid & eg_ready;
-
-  clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (~skid_valid),
-    .test_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid <= up_cell;
-  end
-
-  clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (accept),
-    .test_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  // The output register holds the cell inverted, so that the port is driven
-  // straight from the flops' inverted outputs.
-  logic [1023:0] out_inverted;
-
-  always_ff @(posedge out_clk) begin
-    out_inverted <= ~(skid_valid ? skid : up_cell);
-  end
-
-  assign eg_data = ~out_inverted;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eg_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (accept) begin
-        eg_valid <= skid_valid | up_valid;
-      end
-      skid_valid <= ~accept & (skid_valid | pop);
-    end
+  for (genvar i = 0; i < 2; i++) begin : g_load
+    assign load_first[i] = store_first & (tail == 1'(i));
+    assign load_second[i] = both & (second_slot == 1'(i));
   end
 
   // Count of the four places and the hold. With the count at two or less
-  // after an edge, two more cells fit, so the hold rises above two.
+  // after an edge, two more cells fit, so the hold rises above two. Only the
+  // output register's gates and the count see eg_ready, so the queue works
+  // from registered state.
+  logic       accept;
   logic [2:0] written;
   logic [2:0] count_next;
+  logic       hold_next;
+  logic       drain_pending_next;
+  logic [1:0] queued_next;
+  logic       head_next;
+  logic       skid_valid_next;
+  logic       eg_valid_next;
 
+  assign accept = eg_ready | ~eg_valid;
+  assign sent = eg_valid & eg_ready;
   assign written = {2'd0, enters} + {2'd0, both};
   assign count_next = count + written - {2'd0, sent};
+  assign hold_next = (count_next > 3'd2);
+  assign drain_pending_next = (drain_pending & ~drain_take) | drain_read;
+  assign head_next = head ^ unload;
+  assign skid_valid_next = ~accept & (skid_valid | pop);
+  assign eg_valid_next = accept ? (skid_valid | up_valid) : eg_valid;
+
+  for (genvar i = 0; i < 2; i++) begin : g_queued
+    assign queued_next[i] = (queued[i] & ~(unload & (head == 1'(i)))) | load_first[i] | load_second[i];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
       hold <= 1'b0;
+      drain_pending <= 1'b0;
+      queued <= 2'b00;
+      head <= 1'b0;
+      skid_valid <= 1'b0;
+      eg_valid <= 1'b0;
     end else begin
       count <= count_next;
-      hold <= (count_next > 3'd2);
+      hold <= hold_next;
+      drain_pending <= drain_pending_next;
+      queued <= queued_next;
+      head <= head_next;
+      skid_valid <= skid_valid_next;
+      eg_valid <= eg_valid_next;
     end
+  end
+
+  // Cell registers, one clock gate per 256-bit slice. Each slice keeps its
+  // own copies of the control flops and works out its own selects and gate
+  // enables from them, so that a gated group stays next to the logic it
+  // feeds and no select net reaches more than one slice.
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic         hold_copy;
+    logic         drain_copy;
+    logic         low_copy;
+    logic [1:0]   queued_copy;
+    logic         head_copy;
+    logic         skid_copy;
+    logic         valid_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_copy <= 1'b0;
+        drain_copy <= 1'b0;
+        low_copy <= 1'b1;
+        queued_copy <= 2'b00;
+        head_copy <= 1'b0;
+        skid_copy <= 1'b0;
+        valid_copy <= 1'b0;
+      end else begin
+        hold_copy <= hold_next;
+        drain_copy <= drain_pending_next;
+        low_copy <= (count_next <= 3'd1);
+        queued_copy <= queued_next;
+        head_copy <= head_next;
+        skid_copy <= skid_valid_next;
+        valid_copy <= eg_valid_next;
+      end
+    end
+
+    // Selects of this slice
+    logic [1:0] cut_here;
+    logic       take_a;
+    logic       take_b;
+    logic       take_both;
+    logic       take_drain;
+    logic       queue_empty;
+    logic       queue_tail;
+    logic       first_stored;
+    logic       second_entry;
+
+    assign cut_here = cut_copy[s];
+    assign take_a = ~hold_copy & cut_here[0];
+    assign take_b = ~hold_copy & ~cut_here[0] & cut_here[1];
+    assign take_both = ~hold_copy & cut_here[0] & cut_here[1];
+    assign take_drain = ~hold_copy & drain_copy & ~cut_here[0] & ~cut_here[1] & low_copy;
+    assign queue_empty = (queued_copy == 2'b00);
+    assign queue_tail = head_copy ^ (queued_copy == 2'b01 || queued_copy == 2'b10);
+    assign first_stored = (take_a | take_b) & ~(queue_empty & ~skid_copy);
+    assign second_entry = first_stored ? ~queue_tail : queue_tail;
+
+    // First cell of this edge
+    logic [255:0] first_part;
+
+    always_comb begin
+      first_part = ({256{take_a}} & cut_cell[0][256*s +: 256])
+                   | ({256{take_b}} & cut_cell[1][256*s +: 256]);
+      for (int w = 0; w < 4; w++) begin
+        first_part = first_part | ({256{take_drain & drain_select[s][w]}} & drain_ways[w][256*s +: 256]);
+      end
+    end
+
+    // Queue entries
+    logic [1:0][255:0] queue_part;
+
+    for (genvar i = 0; i < 2; i++) begin : g_queue
+      logic         first_here;
+      logic         second_here;
+      logic         queue_clk;
+      logic [255:0] held;
+
+      assign first_here = first_stored & (queue_tail == 1'(i));
+      assign second_here = take_both & (second_entry == 1'(i));
+
+      clock_gate u_queue_gate (
+        .clk     (clk),
+        .en      (first_here | second_here),
+        .test_en (scan_en),
+        .gclk    (queue_clk)
+      );
+
+      always_ff @(posedge queue_clk) begin
+        held <= (first_here & take_a) ? cut_cell[0][256*s +: 256] : cut_cell[1][256*s +: 256];
+      end
+
+      assign queue_part[i] = held;
+    end
+
+    logic [255:0] up_part;
+
+    assign up_part = queue_empty ? first_part : queue_part[head_copy];
+
+    // Skid and output registers. The output register holds the cell
+    // inverted, so that the port is driven straight from the flops'
+    // inverted outputs.
+    logic         skid_clk;
+    logic         out_clk;
+    logic [255:0] skid_part;
+    logic [255:0] out_inverted;
+
+    clock_gate u_skid_gate (
+      .clk     (clk),
+      .en      (~skid_copy),
+      .test_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_part <= up_part;
+    end
+
+    clock_gate u_out_gate (
+      .clk     (clk),
+      .en      (eg_ready | ~valid_copy),
+      .test_en (scan_en),
+      .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_inverted <= ~(skid_copy ? skid_part : up_part);
+    end
+
+    assign eg_data[256*s +: 256] = ~out_inverted;
   end
 
 endmodule

@@ -116,24 +116,26 @@ module hmu_core (
 
   // Collection trees: partitions 0 to 3 are plane A, 4 to 7 plane B
   logic [1:0]         plane_valid;
+  logic [1:0][3:0]    plane_valid_copy;
   logic               plane_ready;
   logic [1:0][1023:0] plane_cell;
   logic [1:0][15:0]   plane_time;
 
   for (genvar p = 0; p < 2; p++) begin : g_plane
     plane_collect u_collect (
-      .clk       (core_clk),
-      .rst_n     (collect_rst_n),
-      .in_valid  (cl_valid[4*p +: 4]),
-      .in_ready  (cl_ready[4*p +: 4]),
-      .in_data   (cl_data[4096*p +: 4096]),
-      .in_time   (cl_time[64*p +: 64]),
-      .out_valid (plane_valid[p]),
-      .out_ready (plane_ready),
-      .out_data  (plane_cell[p]),
-      .out_time  (plane_time[p]),
-      .out_link  (),
-      .scan_en   (scan_en)
+      .clk            (core_clk),
+      .rst_n          (collect_rst_n),
+      .in_valid       (cl_valid[4*p +: 4]),
+      .in_ready       (cl_ready[4*p +: 4]),
+      .in_data        (cl_data[4096*p +: 4096]),
+      .in_time        (cl_time[64*p +: 64]),
+      .out_valid      (plane_valid[p]),
+      .out_valid_copy (plane_valid_copy[p]),
+      .out_ready      (plane_ready),
+      .out_data       (plane_cell[p]),
+      .out_time       (plane_time[p]),
+      .out_link       (),
+      .scan_en        (scan_en)
     );
   end
 
@@ -155,6 +157,7 @@ module hmu_core (
   logic [1:0][9:0]    park_flow;
   logic [1:0][9:0]    park_seq;
   logic [1:0]         cut;
+  logic [3:0][1:0]    cut_copy;
   logic [1:0][1023:0] land_cell;
   logic               eng_idle;
   logic               eng_owns;
@@ -190,6 +193,7 @@ module hmu_core (
     .hold_margin     (hold_margin),
     .init_done       (init_done),
     .in_valid        (plane_valid),
+    .in_valid_copy   (plane_valid_copy),
     .in_ready        (plane_ready),
     .in_cell         (plane_cell),
     .in_time         (plane_time),
@@ -210,6 +214,7 @@ module hmu_core (
     .park_flow       (park_flow),
     .park_seq        (park_seq),
     .cut             (cut),
+    .cut_copy        (cut_copy),
     .land_cell       (land_cell),
     .eng_idle        (eng_idle),
     .eng_owns        (eng_owns),
@@ -361,6 +366,7 @@ module hmu_core (
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .cut          (cut),
+    .cut_copy     (cut_copy),
     .cut_cell     (land_cell),
     .drain_read   (read_done),
     .drain_ways   (read_ways),

@@ -18,6 +18,7 @@ module merge_pipe (
 
   // Collection trees
   input  logic [1:0]         in_valid,
+  input  logic [1:0][3:0]    in_valid_copy,  // in_valid, one flop for each 256-bit slice
   output logic               in_ready,
   input  logic [1:0][1023:0] in_cell,
   input  logic [1:0][15:0]   in_time,
@@ -44,6 +45,7 @@ module merge_pipe (
 
   // Landing stage
   output logic [1:0]         cut,
+  output logic [3:0][1:0]    cut_copy,       // cut, one flop for each 256-bit slice
   output logic [1:0][1023:0] land_cell,
 
   // Release engine
@@ -143,7 +145,6 @@ module merge_pipe (
   logic [1:0][15:0]   r_seq;
   logic [1:0][15:0]   r_time;
   logic [1:0][7:0]    r_set;
-  logic [1:0][1023:0] r_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,7 +256,6 @@ module merge_pipe (
   logic [1:0]         c_from_hb;
   logic [1:0][1:0]    c_from_result;
   logic [1:0][1:0]    c_result_match;
-  logic [1:0][1023:0] c_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,52 +283,68 @@ module merge_pipe (
     end
   end
 
-  // Cell registers of the three stages load through clock gates
-  logic [1:0] land_load;
-
+  // Cell registers of the three stages, one clock gate per 256-bit slice.
+  // Each slice keeps its own copies of the header flags behind its gate
+  // enables, so that a gated group stays next to the logic it feeds.
   for (genvar p = 0; p < 2; p++) begin : g_cell
-    logic          r_clk;
-    logic          c_clk;
-    logic          l_clk;
-    logic [1023:0] landed;
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      logic         r_header;
+      logic         c_header;
+      logic         r_clk;
+      logic         c_clk;
+      logic         l_clk;
+      logic [255:0] r_part;
+      logic [255:0] c_part;
+      logic [255:0] landed;
 
-    clock_gate u_r_gate (
-      .clk     (clk),
-      .en      (enter[p]),
-      .test_en (scan_en),
-      .gclk    (r_clk)
-    );
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          r_header <= 1'b0;
+          c_header <= 1'b0;
+        end else if (advance) begin
+          r_header <= enter[p];
+          c_header <= r_header;
+        end
+      end
 
-    clock_gate u_c_gate (
-      .clk     (clk),
-      .en      (advance & r_valid[p] & ~r_sweep[p]),
-      .test_en (scan_en),
-      .gclk    (c_clk)
-    );
+      clock_gate u_r_gate (
+        .clk     (clk),
+        .en      (in_valid_copy[p][s] & in_ready),
+        .test_en (scan_en),
+        .gclk    (r_clk)
+      );
 
-    clock_gate u_l_gate (
-      .clk     (clk),
-      .en      (land_load[p]),
-      .test_en (scan_en),
-      .gclk    (l_clk)
-    );
+      clock_gate u_c_gate (
+        .clk     (clk),
+        .en      (advance & r_header),
+        .test_en (scan_en),
+        .gclk    (c_clk)
+      );
 
-    // The read and landing stages hold the cell inverted. The kit's flops
-    // have only an inverted output, so three true-polarity stages would cost
-    // an inverter a bit each.
-    always_ff @(posedge r_clk) begin
-      r_cell[p] <= ~in_cell[p];
+      clock_gate u_l_gate (
+        .clk     (clk),
+        .en      (advance & c_header),
+        .test_en (scan_en),
+        .gclk    (l_clk)
+      );
+
+      // The read and landing stages hold the cell inverted. The kit's flops
+      // have only an inverted output, so three true-polarity stages would
+      // cost an inverter a bit each.
+      always_ff @(posedge r_clk) begin
+        r_part <= ~in_cell[p][256*s +: 256];
+      end
+
+      always_ff @(posedge c_clk) begin
+        c_part <= ~r_part;
+      end
+
+      always_ff @(posedge l_clk) begin
+        landed <= ~c_part;
+      end
+
+      assign land_cell[p][256*s +: 256] = ~landed;
     end
-
-    always_ff @(posedge c_clk) begin
-      c_cell[p] <= ~r_cell[p];
-    end
-
-    always_ff @(posedge l_clk) begin
-      landed <= ~c_cell[p];
-    end
-
-    assign land_cell[p] = ~landed;
   end
 
   // Time arithmetic. Deadlines and stamps count units of four ticks. A new
@@ -798,13 +814,13 @@ module merge_pipe (
   assign ft_wr_learned = w_learned;
 
   // Landing stage
-  assign land_load = {2{advance}} & header;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut <= 2'b00;
+      cut_copy <= '0;
     end else if (advance) begin
       cut <= cut_now;
+      cut_copy <= {4{cut_now}};
     end
   end
 
