@@ -228,6 +228,18 @@ arithmetic. A flow that the engine takes at an edge counts as owned from then
 on, but for one cycle its entry still comes from W or the table, while the
 engine loads it from a register of the compare stage.
 
+The compare stage is the loop that limits the clock, because its result is
+forwarded to the next header of the flow in the next cycle. Each plane's
+compare therefore reads its own copies of W (``w_check``) and of the header's
+sequence (``c_key``), so these flops drive a few gates each rather than both
+planes, the table write and the forwarding. The classes are formed without a
+16-bit subtraction. With d = s - E, a header is near (d < 1,024) when the
+high six bits of s and E are equal and s[9:0] >= E[9:0], or when s[15:10] - 1
+(registered in the read stage) equals E[15:10] and s[9:0] < E[9:0]. It is
+behind (d[15] set) when s[15] XOR E[15] differs from the compare
+s[14:0] < E[14:0]. The stale and deadline tests take bit 9 of a 10-bit
+difference the same way.
+
 Merge rule
 ==========
 

@@ -175,6 +175,7 @@ module merge_pipe (
   logic [1:0]              w_learned;
   logic [1:0][9:0]         w_flow;
   flow_entry_t [1:0]       w_entry;
+  flow_entry_t [1:0][1:0]  w_check;
   logic [1:0]              w2_valid;
   logic [1:0]              w2_learned;
   logic [1:0][9:0]         w2_flow;
@@ -246,6 +247,8 @@ module merge_pipe (
   // Compare stage registers
   logic [1:0]         c_sweep;
   logic [1:0][15:0]   c_seq;
+  logic [1:0][15:0]   c_key;
+  logic [1:0][5:0]    c_key_high_less;
   logic [1:0][15:0]   c_time;
   flow_entry_t [1:0]  c_entry;
   logic [1:0]         c_enabled;
@@ -270,6 +273,10 @@ module merge_pipe (
       c_sweep <= r_sweep;
       c_flow <= r_flow;
       c_seq <= r_seq;
+      for (int p = 0; p < 2; p++) begin
+        c_key[p] <= r_seq[p];
+        c_key_high_less[p] <= r_seq[p][15:10] - 6'd1;
+      end
       c_time <= r_time;
       c_entry <= r_entry;
       c_enabled <= ft_rd_enabled;
@@ -382,12 +389,14 @@ module merge_pipe (
   // 512 units from it, so a gap must be checked within 2,044 ticks of expiry.
   // A stamp is stale from more than HOLD_MAX after it, for 512 units; the
   // limit is registered a cycle early, which is at most one unit late.
+  // Both tests look only at bit 9 of the difference, formed from a compare
+  // of the low nine bits, which is shallower than the subtraction.
   function automatic logic passed(input logic [9:0] deadline);
-    passed = ((now_units - deadline) < 10'd512);
+    passed = ~(now_units[9] ^ deadline[9] ^ (now_units[8:0] < deadline[8:0]));
   endfunction
 
   function automatic logic stale_since(input logic [9:0] stamp);
-    stale_since = ((stale_limit - stamp) < 10'd512);
+    stale_since = ~(stale_limit[9] ^ stamp[9] ^ (stale_limit[8:0] < stamp[8:0]));
   endfunction
 
   // Compare stage. Each header is classified against every source of its
@@ -413,8 +422,8 @@ module merge_pipe (
       select[p][0] = ~c_from_engine[p] & ~c_from_hb[p] & ~c_from_result[p][0] & ~c_from_result[p][1];
       candidate[p][4] = eng_entry;
       candidate[p][3] = hb_entry;
-      candidate[p][2] = w_entry[1];
-      candidate[p][1] = w_entry[0];
+      candidate[p][2] = w_check[p][1];
+      candidate[p][1] = w_check[p][0];
       candidate[p][0] = c_entry[p];
       base[p] = '0;
       for (int i = 0; i < SOURCES; i++) begin
@@ -437,37 +446,43 @@ module merge_pipe (
   logic [1:0][7:0] elapsed;
   logic [1:0][6:0] measured_delay;
 
+  // With d = s - E, a header is near when d < 1,024 and behind when d[15] is
+  // set. Near is told from two equalities of the high six bits, picked by a
+  // compare of the low ten, against s[15:10] - 1 registered in the read
+  // stage, and behind from a compare of the low fifteen bits. Both are
+  // shallower than the subtraction.
   for (genvar p = 0; p < 2; p++) begin : g_class
-    logic [SOURCES-1:0]      source_at;
-    logic [SOURCES-1:0]      source_hit;
-    logic [SOURCES-1:0]      source_stale;
-    logic [SOURCES-1:0]      source_quiet;
-    logic [SOURCES-1:0][5:0] source_high;
-    logic [5:0]              high;
+    logic [SOURCES-1:0] source_at;
+    logic [SOURCES-1:0] source_near;
+    logic [SOURCES-1:0] source_behind;
+    logic [SOURCES-1:0] source_hit;
+    logic [SOURCES-1:0] source_stale;
+    logic [SOURCES-1:0] source_quiet;
+    logic               near;
 
     always_comb begin
       for (int i = 0; i < SOURCES; i++) begin
         logic [15:0] expected;
+        logic        lower;
         expected = candidate[p][i].expected;
-        source_at[i] = (c_seq[p] == expected);
-        source_high[i] = c_seq[p][15:10] - expected[15:10] - {5'd0, c_seq[p][9:0] < expected[9:0]};
-        source_hit[i] = candidate[p][i].marked & (candidate[p][i].mark_seq == c_seq[p][9:0]);
+        lower = (c_key[p][9:0] < expected[9:0]);
+        source_at[i] = (c_key[p] == expected);
+        source_near[i] = lower ? (c_key_high_less[p] == expected[15:10]) : (c_key[p][15:10] == expected[15:10]);
+        source_behind[i] = c_key[p][15] ^ expected[15] ^ (c_key[p][14:0] < expected[14:0]);
+        source_hit[i] = candidate[p][i].marked & (candidate[p][i].mark_seq == c_key[p][9:0]);
         source_stale[i] = candidate[p][i].rejecting & (candidate[p][i].parked == 10'd0) & stale_since(candidate[p][i].stamp);
         source_quiet[i] = ~candidate[p][i].pending & (candidate[p][i].parked == 10'd0);
-      end
-      high = '0;
-      for (int i = 0; i < SOURCES; i++) begin
-        high = high | ({6{select[p][i]}} & source_high[i]);
       end
     end
 
     assign at_expect[p] = |(select[p] & source_at);
+    assign near = |(select[p] & source_near);
+    assign behind[p] = |(select[p] & source_behind);
     assign marker_hit[p] = |(select[p] & source_hit);
     assign stale[p] = |(select[p] & source_stale);
     assign quiet[p] = |(select[p] & source_quiet);
-    assign window[p] = ~at_expect[p] & (high == 6'd0);
-    assign behind[p] = high[5];
-    assign reject_class[p] = (high != 6'd0) & ~(behind[p] & marker_hit[p]);
+    assign window[p] = ~at_expect[p] & near;
+    assign reject_class[p] = ~near & ~(behind[p] & marker_hit[p]);
     assign taken[p] = owned[p] & at_expect[p] & eng_taking;
     assign elapsed[p] = c_time[p][11:4] - base[p].mark_time;
     assign measured_delay[p] = (elapsed[p] > 8'd125) ? 7'd126 : 7'(elapsed[p] + 8'd1);
@@ -795,10 +810,14 @@ module merge_pipe (
         if (!init_done) begin
           w_flow[p] <= {1'(p), init_count[8:0]};
           w_entry[p] <= LEARN_ENTRY;
+          w_check[0][p] <= LEARN_ENTRY;
+          w_check[1][p] <= LEARN_ENTRY;
           w_learned[p] <= 1'b0;
         end else begin
           w_flow[p] <= result_flow[p];
           w_entry[p] <= result_entry[p];
+          w_check[0][p] <= result_entry[p];
+          w_check[1][p] <= result_entry[p];
           w_learned[p] <= result_learned[p];
         end
       end
