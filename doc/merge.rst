@@ -366,7 +366,15 @@ queue entries. ``eg_ready`` enables only O's clock gates and enters only the
 count, and the skid gives the queue a registered ready. Up to two cells enter at
 an edge in decision order, A before B. With the queue empty and the skid free
 the first goes straight up, to O or the skid, and a second (always B's) is
-queued. Otherwise both are queued in order.
+queued. Otherwise both are queued.
+
+Queue entry 0 takes only A's cells and entry 1 only B's, so each entry loads
+straight from its plane's landing register without a multiplexer. A bit
+records which entry is older while both hold a cell, and it is A's when both
+are written at one edge. An entry is never written while it holds a cell that
+stays past that edge. A cell stays only while the skid is full or the other
+entry is the head, and either case needs O full as well, which is a count of
+three and holds the merge core.
 
 The hold is a register, so the cells of the cycle in which it rises still
 enter: at most two at one edge. With the count at two or less after an edge,
@@ -412,7 +420,7 @@ ends about 450 ps after the other registers.
    * - ``u_merge.g_cell[p].g_slice[s].u_l_gate``
      - Landing stage, for a header in the compare stage.
    * - ``u_egress.g_slice[s].g_queue[i].u_queue_gate``
-     - Queue entry i (i = 0 or 1), when a cut cell is stored in it.
+     - Queue entry of plane i (0 for A), when a cut cell is stored in it.
    * - ``u_egress.g_slice[s].u_skid_gate``
      - Skid register, while it is empty.
    * - ``u_egress.g_slice[s].u_out_gate``
@@ -424,7 +432,8 @@ Counters
 ========
 
 ``hmu_core`` registers each cycle's events and adds them to saturating
-32-bit counters, in register order from ``CNT_DISABLED``. ``CNT_DUPLICATE``
+32-bit counters, in register order from ``CNT_DISABLED``. A counter
+saturates on the carry out of its adder. ``CNT_DUPLICATE``
 counts duplicates dropped at the compare stage and every copy freed beside
 the one released, absorbed parks included. ``CNT_EGRESS`` counts cells
 accepted at the port.
@@ -450,7 +459,8 @@ These are the choices the specification and the testbench depend on.
    units of 16 ticks. A deadline is at most two units late, and a measured
    delay at most 31 ticks long.
 9. A slot freed in the cycle of the probe counts as taken for that cycle.
-10. The egress has two queue entries, and the engine's cell enters only in a
-    cycle without a cut-through, with at most one cell in the queue's places.
+10. The egress has two queue entries, one per plane, and the engine's cell
+    enters only in a cycle without a cut-through, with at most one cell in
+    the queue's places.
 11. The parked count is 10 bits. A flow with 1,022 copies parked parks no
     more, and such a cell counts in ``CNT_NO_WAY``.

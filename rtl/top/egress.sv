@@ -1,10 +1,11 @@
 // Egress queue: two queue entries, a skid register and the output register.
 // Up to two cells an edge enter in decision order, cut-through cells first; the
 // release engine's cell enters only in a cycle without a cut-through, while the
-// queue is empty, and is taken straight from the park buffer's way outputs. The
-// merge core is held, one cycle ahead, whenever two more cells could overflow
-// the four places, and eg_ready reaches only the output register's clock gates
-// and the count.
+// queue is empty, and is taken straight from the park buffer's way outputs.
+// Queue entry 0 holds only A's cells and entry 1 only B's, with a bit for the
+// older of the two. The merge core is held, one cycle ahead, whenever two more
+// cells could overflow the four places, and eg_ready reaches only the output
+// register's clock gates and the count.
 module egress (
   input  logic               clk,
   input  logic               rst_n,
@@ -35,6 +36,7 @@ module egress (
   logic [2:0] count;
   logic       drain_pending;
   logic [1:0] queued;
+  logic       older;
   logic       head;
   logic       skid_valid;
 
@@ -59,30 +61,31 @@ module egress (
 
   // Up to the skid: the queue head, else the first cell of this edge. When
   // the first cell can go up at once (queue empty, skid free), only B's
-  // second is stored; otherwise both are stored in order. The engine's cell
-  // never is, since it enters only with the queue empty and the skid free.
+  // second is stored; otherwise each cut cell is stored in its plane's entry.
+  // The engine's cell never is, since it enters only with the queue empty
+  // and the skid free.
+  //
+  // An entry is never written while it holds a cell that stays: that needs
+  // the skid or the other entry full as well, and either means a full output
+  // register and a count of three, so the merge core is held.
   logic       empty;
   logic       up_valid;
   logic       pop;
   logic       unload;
-  logic       tail;
-  logic       store_first;
-  logic       second_slot;
-  logic [1:0] load_first;
-  logic [1:0] load_second;
+  logic       goes_up;
+  logic [1:0] store;
+  logic [1:0] stays;
 
   assign empty = (queued == 2'b00);
+  assign head = (queued == 2'b11) ? older : queued[1];
   assign up_valid = ~empty | enters;
   assign pop = up_valid & ~skid_valid;
   assign unload = pop & ~empty;
-  assign tail = head ^ (queued == 2'b01 || queued == 2'b10);
-  assign store_first = (first_a | first_b) & ~(empty & ~skid_valid);
-  assign second_slot = store_first ? ~tail : tail;
-
-  for (genvar i = 0; i < 2; i++) begin : g_load
-    assign load_first[i] = store_first & (tail == 1'(i));
-    assign load_second[i] = both & (second_slot == 1'(i));
-  end
+  assign goes_up = empty & ~skid_valid;
+  assign store[0] = first_a & ~goes_up;
+  assign store[1] = advance & cut[1] & (cut[0] | ~goes_up);
+  assign stays[0] = queued[0] & ~(unload & ~head);
+  assign stays[1] = queued[1] & ~(unload & head);
 
   // Count of the four places and the hold. With the count at two or less
   // after an edge, two more cells fit, so the hold rises above two. Only the
@@ -94,7 +97,7 @@ module egress (
   logic       hold_next;
   logic       drain_pending_next;
   logic [1:0] queued_next;
-  logic       head_next;
+  logic       older_next;
   logic       skid_valid_next;
   logic       eg_valid_next;
 
@@ -104,13 +107,10 @@ module egress (
   assign count_next = count + written - {2'd0, sent};
   assign hold_next = (count_next > 3'd2);
   assign drain_pending_next = (drain_pending & ~drain_take) | drain_read;
-  assign head_next = head ^ unload;
+  assign queued_next = stays | store;
+  assign older_next = (stays == 2'b11) ? older : stays[1];
   assign skid_valid_next = ~accept & (skid_valid | pop);
   assign eg_valid_next = accept ? (skid_valid | up_valid) : eg_valid;
-
-  for (genvar i = 0; i < 2; i++) begin : g_queued
-    assign queued_next[i] = (queued[i] & ~(unload & (head == 1'(i)))) | load_first[i] | load_second[i];
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -118,7 +118,7 @@ module egress (
       hold <= 1'b0;
       drain_pending <= 1'b0;
       queued <= 2'b00;
-      head <= 1'b0;
+      older <= 1'b0;
       skid_valid <= 1'b0;
       eg_valid <= 1'b0;
     end else begin
@@ -126,7 +126,7 @@ module egress (
       hold <= hold_next;
       drain_pending <= drain_pending_next;
       queued <= queued_next;
-      head <= head_next;
+      older <= older_next;
       skid_valid <= skid_valid_next;
       eg_valid <= eg_valid_next;
     end
@@ -141,7 +141,7 @@ module egress (
     logic         drain_copy;
     logic         low_copy;
     logic [1:0]   queued_copy;
-    logic         head_copy;
+    logic         older_copy;
     logic         skid_copy;
     logic         valid_copy;
 
@@ -151,7 +151,7 @@ module egress (
         drain_copy <= 1'b0;
         low_copy <= 1'b1;
         queued_copy <= 2'b00;
-        head_copy <= 1'b0;
+        older_copy <= 1'b0;
         skid_copy <= 1'b0;
         valid_copy <= 1'b0;
       end else begin
@@ -159,7 +159,7 @@ module egress (
         drain_copy <= drain_pending_next;
         low_copy <= (count_next <= 3'd1);
         queued_copy <= queued_next;
-        head_copy <= head_next;
+        older_copy <= older_next;
         skid_copy <= skid_valid_next;
         valid_copy <= eg_valid_next;
       end
@@ -169,22 +169,21 @@ module egress (
     logic [1:0] cut_here;
     logic       take_a;
     logic       take_b;
-    logic       take_both;
     logic       take_drain;
     logic       queue_empty;
-    logic       queue_tail;
-    logic       first_stored;
-    logic       second_entry;
+    logic       queue_head;
+    logic       straight_up;
+    logic [1:0] store_here;
 
     assign cut_here = cut_copy[s];
     assign take_a = ~hold_copy & cut_here[0];
     assign take_b = ~hold_copy & ~cut_here[0] & cut_here[1];
-    assign take_both = ~hold_copy & cut_here[0] & cut_here[1];
     assign take_drain = ~hold_copy & drain_copy & ~cut_here[0] & ~cut_here[1] & low_copy;
     assign queue_empty = (queued_copy == 2'b00);
-    assign queue_tail = head_copy ^ (queued_copy == 2'b01 || queued_copy == 2'b10);
-    assign first_stored = (take_a | take_b) & ~(queue_empty & ~skid_copy);
-    assign second_entry = first_stored ? ~queue_tail : queue_tail;
+    assign queue_head = (queued_copy == 2'b11) ? older_copy : queued_copy[1];
+    assign straight_up = queue_empty & ~skid_copy;
+    assign store_here[0] = take_a & ~straight_up;
+    assign store_here[1] = ~hold_copy & cut_here[1] & (cut_here[0] | ~straight_up);
 
     // First cell of this edge
     logic [255:0] first_part;
@@ -197,27 +196,23 @@ module egress (
       end
     end
 
-    // Queue entries
+    // Queue entries, one per plane, so each loads straight from its
+    // plane's landing register
     logic [1:0][255:0] queue_part;
 
     for (genvar i = 0; i < 2; i++) begin : g_queue
-      logic         first_here;
-      logic         second_here;
       logic         queue_clk;
       logic [255:0] held;
 
-      assign first_here = first_stored & (queue_tail == 1'(i));
-      assign second_here = take_both & (second_entry == 1'(i));
-
       clock_gate u_queue_gate (
         .clk     (clk),
-        .en      (first_here | second_here),
+        .en      (store_here[i]),
         .test_en (scan_en),
         .gclk    (queue_clk)
       );
 
       always_ff @(posedge queue_clk) begin
-        held <= (first_here & take_a) ? cut_cell[0][256*s +: 256] : cut_cell[1][256*s +: 256];
+        held <= cut_cell[i][256*s +: 256];
       end
 
       assign queue_part[i] = held;
@@ -225,7 +220,7 @@ module egress (
 
     logic [255:0] up_part;
 
-    assign up_part = queue_empty ? first_part : queue_part[head_copy];
+    assign up_part = queue_empty ? first_part : queue_part[queue_head];
 
     // Skid and output registers. The output register holds the cell
     // inverted, so that the port is driven straight from the flops'

@@ -406,11 +406,9 @@ module hmu_core (
     end else begin
       event_held <= event_count;
       for (int i = 0; i < 8; i++) begin
-        if (counter[i] > (32'hFFFF_FFFF - 32'(event_held[i]))) begin
-          counter[i] <= 32'hFFFF_FFFF;
-        end else begin
-          counter[i] <= counter[i] + 32'(event_held[i]);
-        end
+        logic [32:0] sum;
+        sum = {1'b0, counter[i]} + 33'(event_held[i]);
+        counter[i] <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
       end
     end
   end
