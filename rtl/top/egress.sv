@@ -211,11 +211,12 @@ module egress (
         .gclk    (queue_clk)
       );
 
+      // Held inverted, straight from the landing register's inverted output
       always_ff @(posedge queue_clk) begin
-        held <= cut_cell[i][256*s +: 256];
+        held <= ~cut_cell[i][256*s +: 256];
       end
 
-      assign queue_part[i] = held;
+      assign queue_part[i] = ~held;
     end
 
     logic [255:0] up_part;

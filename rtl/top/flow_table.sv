@@ -37,14 +37,20 @@ module flow_table (
   end
 
   // Learn flags: set by reset and by an enable rising, cleared as the result
-  // that learned is written
+  // that learned is written. They are held inverted, so that the word
+  // selects and the update read the true flags from the flops' inverted
+  // outputs.
+  logic [1023:0] learn_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      learn <= '1;
+      learn_held <= '0;
     end else begin
-      learn <= (learn | learn_set) & ~learned[0] & ~learned[1];
+      learn_held <= ~((learn | learn_set) & ~learned[0] & ~learned[1]);
     end
   end
+
+  assign learn = ~learn_held;
 
   // Flag words are taken at the read edge and their bits while the macros
   // are read, which splits each 1,024-way selection over two cycles. A write

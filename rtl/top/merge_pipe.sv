@@ -171,9 +171,14 @@ module merge_pipe (
   // Writes in flight: W holds the results of the last compare cycle, W2
   // those written at the read edge, which reads old data, and the handback
   // register the engine's last working state until it reaches the table.
+  // W, its compare copies (w_check), the compare stage's entry and the
+  // started entry are held inverted: the kit's flops have only an inverted
+  // output, and every reader of these wants the true value.
   logic [1:0]              w_valid;
   logic [1:0]              w_learned;
   logic [1:0][9:0]         w_flow;
+  logic [1:0][63:0]        w_held;
+  logic [1:0][1:0][63:0]   w_check_held;
   flow_entry_t [1:0]       w_entry;
   flow_entry_t [1:0][1:0]  w_check;
   logic [1:0]              w2_valid;
@@ -250,6 +255,7 @@ module merge_pipe (
   logic [1:0][15:0]   c_key;
   logic [1:0][5:0]    c_key_high_less;
   logic [1:0][15:0]   c_time;
+  logic [1:0][63:0]   c_held;
   flow_entry_t [1:0]  c_entry;
   logic [1:0]         c_enabled;
   logic [1:0]         c_learning;
@@ -278,7 +284,7 @@ module merge_pipe (
         c_key_high_less[p] <= r_seq[p][15:10] - 6'd1;
       end
       c_time <= r_time;
-      c_entry <= r_entry;
+      c_held <= ~r_entry;
       c_enabled <= ft_rd_enabled;
       c_learning <= r_learning;
       c_same <= r_valid[0] & r_valid[1] & (r_flow[0] == r_flow[1]);
@@ -289,6 +295,8 @@ module merge_pipe (
       c_result_match <= result_match;
     end
   end
+
+  assign c_entry = ~c_held;
 
   // Cell registers of the three stages, one clock gate per 256-bit slice.
   // Each slice keeps its own copies of the header flags behind its gate
@@ -335,11 +343,13 @@ module merge_pipe (
         .gclk    (l_clk)
       );
 
-      // The read and landing stages hold the cell inverted. The kit's flops
-      // have only an inverted output, so three true-polarity stages would
-      // cost an inverter a bit each.
+      // The compare stage holds the cell inverted. The kit's flops have only
+      // an inverted output, so the polarity alternates from the collection
+      // tree's output register on and no stage needs an inverter. The
+      // landing register's inverted output goes to the park buffer's write
+      // multiplexers and the egress, which both take it as it is.
       always_ff @(posedge r_clk) begin
-        r_part <= ~in_cell[p][256*s +: 256];
+        r_part <= in_cell[p][256*s +: 256];
       end
 
       always_ff @(posedge c_clk) begin
@@ -350,7 +360,7 @@ module merge_pipe (
         landed <= ~c_part;
       end
 
-      assign land_cell[p][256*s +: 256] = ~landed;
+      assign land_cell[p][256*s +: 256] = landed;
     end
   end
 
@@ -743,16 +753,18 @@ module merge_pipe (
   assign start_flow = start_a ? c_flow[0] : c_flow[1];
 
   // The started flow's entry, for the engine's first cycle
+  logic [1:0][63:0]  started_held;
   flow_entry_t [1:0] started;
   logic              started_b;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      started <= entry_out;
+      started_held <= ~entry_out;
       started_b <= ~start_a;
     end
   end
 
+  assign started = ~started_held;
   assign start_entry = started_b ? started[1] : started[0];
 
   // Handback register: written to the table in a free writer slot, and
@@ -809,15 +821,15 @@ module merge_pipe (
       for (int p = 0; p < 2; p++) begin
         if (!init_done) begin
           w_flow[p] <= {1'(p), init_count[8:0]};
-          w_entry[p] <= LEARN_ENTRY;
-          w_check[0][p] <= LEARN_ENTRY;
-          w_check[1][p] <= LEARN_ENTRY;
+          w_held[p] <= ~LEARN_ENTRY;
+          w_check_held[0][p] <= ~LEARN_ENTRY;
+          w_check_held[1][p] <= ~LEARN_ENTRY;
           w_learned[p] <= 1'b0;
         end else begin
           w_flow[p] <= result_flow[p];
-          w_entry[p] <= result_entry[p];
-          w_check[0][p] <= result_entry[p];
-          w_check[1][p] <= result_entry[p];
+          w_held[p] <= ~result_entry[p];
+          w_check_held[0][p] <= ~result_entry[p];
+          w_check_held[1][p] <= ~result_entry[p];
           w_learned[p] <= result_learned[p];
         end
       end
@@ -826,6 +838,9 @@ module merge_pipe (
       w2_learned <= w_learned;
     end
   end
+
+  assign w_entry = ~w_held;
+  assign w_check = ~w_check_held;
 
   assign ft_wr_en = advance ? w_valid : 2'b00;
   assign ft_wr_flow = w_flow;

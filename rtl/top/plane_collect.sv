@@ -166,11 +166,13 @@ module plane_collect (
       .gclk    (out_clk)
     );
 
+    // The output register holds the cell inverted, which the offer
+    // multiplexer gives at no cost from the slots' inverted outputs.
     always_ff @(posedge out_clk) begin
-      out_part <= choose_copy ? offer_part[1] : offer_part[0];
+      out_part <= ~(choose_copy ? offer_part[1] : offer_part[0]);
     end
 
-    assign out_data[256*s +: 256] = out_part;
+    assign out_data[256*s +: 256] = ~out_part;
 
     // Cell times travel with the header slice
     if (s == 0) begin : g_time
