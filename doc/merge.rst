@@ -21,8 +21,7 @@ queue as built, and the choices we made where the specification leaves room.
        the output register at the merge core.
    * - ``merge_pipe``
      - Entrance, read and compare stages, the write registers, the handback
-       register, the sweep and the landing registers. The only writer of the
-       flow table.
+       register and the sweep. The only writer of the flow table.
    * - ``flow_table``
      - 1,024 entries of 64 bits in four copies of eight ``ram_1r1w128x64``,
        the live-value table, and the learn flags in flops.
@@ -32,7 +31,8 @@ queue as built, and the choices we made where the specification leaves room.
    * - ``release_engine``
      - Drains and expiry searches of one flow at a time.
    * - ``egress``
-     - Output register, skid register and two queue entries, and the hold.
+     - The landing registers, output register, skid register, two queue
+       entries and the hold.
    * - ``hmu_core``
      - Instances, reset synchronizer and the counters of the register map.
 
@@ -101,9 +101,9 @@ counted from the cycle in which ``cl_valid`` rises at its partition.
        takes and parks are decided.
    * - 5
      - landing (L)
-     - The cells land in two registers. A cut cell enters the egress
-       queue, and a parked cell is written into its way at the end of the
-       cycle.
+     - The cells land in two registers in the egress. A cut cell enters the
+       egress queue, and a parked cell is written into its way at the end of
+       the cycle.
    * - 6
      - output (O)
      - The cut cell is in the output register, with ``eg_valid`` high.
@@ -111,6 +111,10 @@ counted from the cycle in which ``cl_valid`` rises at its partition.
 The cut-through latency is therefore 6 core cycles when the queue is empty
 and the merge core is not held. The cell data follows the header in clock-gated
 registers (``r_part``, ``c_part``, ``landed``), which load only for a header.
+The landing registers belong to the egress, so a cell crosses from the merge
+core to the egress in the compare cycle as a plain wire, and the egress
+multiplexers work on local registers. The park buffer writes from the same
+registers, one multiplexer away.
 
 Flow entry
 ==========
@@ -417,8 +421,8 @@ ends about 450 ps after the other registers.
        is open.
    * - ``u_merge.g_cell[p].g_slice[s].u_c_gate``
      - Compare stage, for a header in the read stage.
-   * - ``u_merge.g_cell[p].g_slice[s].u_l_gate``
-     - Landing stage, for a header in the compare stage.
+   * - ``u_egress.g_slice[s].g_land[p].u_land_gate``
+     - Landing register, for a header in the compare stage.
    * - ``u_egress.g_slice[s].g_queue[i].u_queue_gate``
      - Queue entry of plane i (0 for A), when a cut cell is stored in it.
    * - ``u_egress.g_slice[s].u_skid_gate``

@@ -12,9 +12,11 @@ module egress (
   input  logic               scan_en,
 
   // Landing stage of the merge pipeline
+  input  logic [1:0][1023:0] compare_cell,  // cells of the compare stage
+  input  logic [1:0][3:0]    land_copy,     // a header lands at the next edge, one flop a slice
+  output logic [1:0][1023:0] land_cell,     // landed cells, also the park buffer's write data
   input  logic [1:0]         cut,
   input  logic [3:0][1:0]    cut_copy,      // cut, one flop for each 256-bit slice
-  input  logic [1:0][1023:0] cut_cell,
 
   // Release engine's cell at the park buffer's way outputs
   input  logic               drain_read,    // a read goes out at the next edge
@@ -185,12 +187,35 @@ module egress (
     assign store_here[0] = take_a & ~straight_up;
     assign store_here[1] = ~hold_copy & cut_here[1] & (cut_here[0] | ~straight_up);
 
+    // Landing registers of the merge pipeline. They load for every header
+    // of the compare stage, cut or not, so their enables come early.
+    logic [1:0][255:0] cut_part;
+
+    for (genvar p = 0; p < 2; p++) begin : g_land
+      logic         land_clk;
+      logic [255:0] landed;
+
+      clock_gate u_land_gate (
+        .clk     (clk),
+        .en      (~hold_copy & land_copy[p][s]),
+        .test_en (scan_en),
+        .gclk    (land_clk)
+      );
+
+      always_ff @(posedge land_clk) begin
+        landed <= compare_cell[p][256*s +: 256];
+      end
+
+      assign cut_part[p] = landed;
+      assign land_cell[p][256*s +: 256] = landed;
+    end
+
     // First cell of this edge
     logic [255:0] first_part;
 
     always_comb begin
-      first_part = ({256{take_a}} & cut_cell[0][256*s +: 256])
-                   | ({256{take_b}} & cut_cell[1][256*s +: 256]);
+      first_part = ({256{take_a}} & cut_part[0])
+                   | ({256{take_b}} & cut_part[1]);
       for (int w = 0; w < 4; w++) begin
         first_part = first_part | ({256{take_drain & drain_select[s][w]}} & drain_ways[w][256*s +: 256]);
       end
@@ -213,7 +238,7 @@ module egress (
 
       // Held inverted, straight from the landing register's inverted output
       always_ff @(posedge queue_clk) begin
-        held <= ~cut_cell[i][256*s +: 256];
+        held <= ~cut_part[i];
       end
 
       assign queue_part[i] = ~held;

@@ -158,6 +158,8 @@ module hmu_core (
   logic [1:0][9:0]    park_seq;
   logic [1:0]         cut;
   logic [3:0][1:0]    cut_copy;
+  logic [1:0][1023:0] compare_cell;
+  logic [1:0][3:0]    land_copy;
   logic [1:0][1023:0] land_cell;
   logic               eng_idle;
   logic               eng_owns;
@@ -215,7 +217,8 @@ module hmu_core (
     .park_seq        (park_seq),
     .cut             (cut),
     .cut_copy        (cut_copy),
-    .land_cell       (land_cell),
+    .compare_cell    (compare_cell),
+    .land_copy       (land_copy),
     .eng_idle        (eng_idle),
     .eng_owns        (eng_owns),
     .eng_flow        (eng_flow),
@@ -367,7 +370,9 @@ module hmu_core (
     .scan_en      (scan_en),
     .cut          (cut),
     .cut_copy     (cut_copy),
-    .cut_cell     (land_cell),
+    .compare_cell (compare_cell),
+    .land_copy    (land_copy),
+    .land_cell    (land_cell),
     .drain_read   (read_done),
     .drain_ways   (read_ways),
     .drain_select (read_select),

@@ -46,7 +46,8 @@ module merge_pipe (
   // Landing stage
   output logic [1:0]         cut,
   output logic [3:0][1:0]    cut_copy,       // cut, one flop for each 256-bit slice
-  output logic [1:0][1023:0] land_cell,
+  output logic [1:0][1023:0] compare_cell,   // cells of the compare stage
+  output logic [1:0][3:0]    land_copy,      // a header lands at the next edge, one flop a slice
 
   // Release engine
   input  logic               eng_idle,
@@ -298,19 +299,19 @@ module merge_pipe (
 
   assign c_entry = ~c_held;
 
-  // Cell registers of the three stages, one clock gate per 256-bit slice.
-  // Each slice keeps its own copies of the header flags behind its gate
-  // enables, so that a gated group stays next to the logic it feeds.
+  // Cell registers of the read and compare stages, one clock gate per
+  // 256-bit slice. Each slice keeps its own copies of the header flags
+  // behind its gate enables, so that a gated group stays next to the logic
+  // it feeds. The landing registers sit in the egress, so the cell crosses
+  // to the egress in the compare cycle with no logic on the way.
   for (genvar p = 0; p < 2; p++) begin : g_cell
     for (genvar s = 0; s < 4; s++) begin : g_slice
       logic         r_header;
       logic         c_header;
       logic         r_clk;
       logic         c_clk;
-      logic         l_clk;
       logic [255:0] r_part;
       logic [255:0] c_part;
-      logic [255:0] landed;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -336,18 +337,9 @@ module merge_pipe (
         .gclk    (c_clk)
       );
 
-      clock_gate u_l_gate (
-        .clk     (clk),
-        .en      (advance & c_header),
-        .test_en (scan_en),
-        .gclk    (l_clk)
-      );
-
       // The compare stage holds the cell inverted. The kit's flops have only
       // an inverted output, so the polarity alternates from the collection
-      // tree's output register on and no stage needs an inverter. The
-      // landing register's inverted output goes to the park buffer's write
-      // multiplexers and the egress, which both take it as it is.
+      // tree's output register on and no stage needs an inverter.
       always_ff @(posedge r_clk) begin
         r_part <= in_cell[p][256*s +: 256];
       end
@@ -356,11 +348,8 @@ module merge_pipe (
         c_part <= ~r_part;
       end
 
-      always_ff @(posedge l_clk) begin
-        landed <= ~c_part;
-      end
-
-      assign land_cell[p][256*s +: 256] = landed;
+      assign compare_cell[p][256*s +: 256] = ~c_part;
+      assign land_copy[p][s] = c_header;
     end
   end
 
