@@ -16,10 +16,12 @@ queue as built, and the choices we made where the specification leaves room.
 
    * - module
      - job
+   * - ``plane_collect``
+     - One per plane. A cell register for each partition, the pair offers and
+       the output register at the merge core.
    * - ``merge_pipe``
      - Entrance, read and compare stages, the write registers, the handback
-       register, the sweep and the landing registers. The only writer of the
-       flow table.
+       register and the sweep. The only writer of the flow table.
    * - ``flow_table``
      - 1,024 entries of 64 bits in four copies of eight ``ram_1r1w128x64``,
        the live-value table, and the learn flags in flops.
@@ -29,9 +31,34 @@ queue as built, and the choices we made where the specification leaves room.
    * - ``release_engine``
      - Drains and expiry searches of one flow at a time.
    * - ``egress``
-     - Output register, skid register and two queue entries, and the hold.
+     - The landing registers, output register, skid register, two queue
+       entries and the hold.
    * - ``hmu_core``
      - Instances, reset synchronizer and the counters of the register map.
+
+Collection trees
+================
+
+Each plane's four partitions reach the merge core through ``plane_collect``.
+Level 1 sits next to the partitions and has one cell register per partition.
+Its ``cl_ready`` is a flop that is high exactly while the register is empty,
+so a partition whose register is free hands over its cell in the cycle it
+first shows ``cl_valid``. With one register per pair, the grant would have
+to be offered ahead of time to one side of an idle pair, and a cell on the
+other side would wait a cycle for it, one more than the 6-cycle budget has.
+
+Each pair offers one of its two registers to level 2 through a multiplexer
+next to the partitions, so only two cell buses per plane make the long haul
+to the merge core. The pair's pointer is a flop. It stays on a register until
+that cell is taken, and then moves to the other register if it holds a cell,
+so the pair alternates by whole cells. Level 2 takes the two offers in turn
+into the output register whenever both are valid. Its choice is worked out a
+cycle ahead from the next state, so the select of every cell-wide
+multiplexer in the tree comes straight from a flop.
+
+A register that is taken at an edge shows ``cl_ready`` again in the next
+cycle, and a partition sends at most one cell in four cycles, so level 1
+never limits a plane's full load of 15 cells in 16 cycles.
 
 Pipeline
 ========
@@ -54,10 +81,10 @@ counted from the cycle in which ``cl_valid`` rises at its partition.
      - ``cl_valid`` and the cell at the partition port.
    * - 1
      - collection 1
-     - First level of ``plane_collect``.
+     - The partition's register in ``plane_collect`` takes the cell.
    * - 2
      - entrance
-     - Second level of ``plane_collect``. The merge pipe reads the header,
+     - Output register of ``plane_collect``. The merge pipe reads the header,
        or in an idle slot offers a sweep token, and addresses the flow table
        for flow F. The flag words of F (live writer, enable, learn) are
        selected by F[9:5] and the set h of the header is formed.
@@ -74,16 +101,20 @@ counted from the cycle in which ``cl_valid`` rises at its partition.
        takes and parks are decided.
    * - 5
      - landing (L)
-     - The cells land in two registers. A cut cell enters the egress
-       queue, and a parked cell is written into its way at the end of the
-       cycle.
+     - The cells land in two registers in the egress. A cut cell enters the
+       egress queue, and a parked cell is written into its way at the end of
+       the cycle.
    * - 6
      - output (O)
      - The cut cell is in the output register, with ``eg_valid`` high.
 
 The cut-through latency is therefore 6 core cycles when the queue is empty
 and the merge core is not held. The cell data follows the header in clock-gated
-registers (``r_cell``, ``c_cell``, ``landed``), which load only for a header.
+registers (``r_part``, ``c_part``, ``landed``), which load only for a header.
+The landing registers belong to the egress, so a cell crosses from the merge
+core to the egress in the compare cycle as a plain wire, and the egress
+multiplexers work on local registers. The park buffer writes from the same
+registers, one multiplexer away.
 
 Flow entry
 ==========
@@ -200,6 +231,18 @@ and then selects, so that no multiplexed entry stands in front of the
 arithmetic. A flow that the engine takes at an edge counts as owned from then
 on, but for one cycle its entry still comes from W or the table, while the
 engine loads it from a register of the compare stage.
+
+The compare stage is the loop that limits the clock, because its result is
+forwarded to the next header of the flow in the next cycle. Each plane's
+compare therefore reads its own copies of W (``w_check``) and of the header's
+sequence (``c_key``), so these flops drive a few gates each rather than both
+planes, the table write and the forwarding. The classes are formed without a
+16-bit subtraction. With d = s - E, a header is near (d < 1,024) when the
+high six bits of s and E are equal and s[9:0] >= E[9:0], or when s[15:10] - 1
+(registered in the read stage) equals E[15:10] and s[9:0] < E[9:0]. It is
+behind (d[15] set) when s[15] XOR E[15] differs from the compare
+s[14:0] < E[14:0]. The stale and deadline tests take bit 9 of a 10-bit
+difference the same way.
 
 Merge rule
 ==========
@@ -323,11 +366,19 @@ Egress
 ======
 
 The queue has four places: the output register O, the skid register and two
-queue entries. ``eg_ready`` enables only O's clock gate and enters only the
+queue entries. ``eg_ready`` enables only O's clock gates and enters only the
 count, and the skid gives the queue a registered ready. Up to two cells enter at
 an edge in decision order, A before B. With the queue empty and the skid free
 the first goes straight up, to O or the skid, and a second (always B's) is
-queued. Otherwise both are queued in order.
+queued. Otherwise both are queued.
+
+Queue entry 0 takes only A's cells and entry 1 only B's, so each entry loads
+straight from its plane's landing register without a multiplexer. A bit
+records which entry is older while both hold a cell, and it is A's when both
+are written at one edge. An entry is never written while it holds a cell that
+stays past that edge. A cell stays only while the skid is full or the other
+entry is the head, and either case needs O full as well, which is a count of
+three and holds the merge core.
 
 The hold is a register, so the cells of the cycle in which it rises still
 enter: at most two at one edge. With the count at two or less after an edge,
@@ -342,11 +393,51 @@ count at one or less, so it always goes straight up. It is taken from the way
 outputs, one-hot for each 256-bit slice. The collection trees therefore stop
 only for the queue's level.
 
+Cell registers and clock gates
+==============================
+
+Every cell-wide register bank loads through clock gates rather than hold
+multiplexers, and each bank has one ``clock_gate`` per 256-bit slice (bytes
+32s to 32s + 31 of the cell, as in the park buffer's macros). A slice keeps
+its own copies of the flops behind its gate enables and its multiplexer
+selects, so a gated group is about 256 flops and can be placed next to the
+slice of logic that it feeds. With one gate per bank, the 1,024 flops of a
+bank spread over the die, and the tree below the gate reached their far
+ends about 450 ps after the other registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - gate instances (s = 0 to 3)
+     - bank and enable
+   * - ``g_plane[p].u_collect.g_slice[s].g_slot[k].u_slot_gate``
+     - Register of partition k (k = 0 to 3), on ``cl_valid`` and the slice's
+       copy of ``cl_ready``.
+   * - ``g_plane[p].u_collect.g_slice[s].u_out_gate``
+     - Output register of the plane, when it is empty or taken.
+   * - ``u_merge.g_cell[p].g_slice[s].u_r_gate``
+     - Read stage, on the slice's copy of ``out_valid`` while the entrance
+       is open.
+   * - ``u_merge.g_cell[p].g_slice[s].u_c_gate``
+     - Compare stage, for a header in the read stage.
+   * - ``u_egress.g_slice[s].g_land[p].u_land_gate``
+     - Landing register, for a header in the compare stage.
+   * - ``u_egress.g_slice[s].g_queue[i].u_queue_gate``
+     - Queue entry of plane i (0 for A), when a cut cell is stored in it.
+   * - ``u_egress.g_slice[s].u_skid_gate``
+     - Skid register, while it is empty.
+   * - ``u_egress.g_slice[s].u_out_gate``
+     - Output register, on ``eg_ready`` or while ``eg_valid`` is low.
+
+The names are relative to ``u_core``, and p is the plane (0 for A).
+
 Counters
 ========
 
 ``hmu_core`` registers each cycle's events and adds them to saturating
-32-bit counters, in register order from ``CNT_DISABLED``. ``CNT_DUPLICATE``
+32-bit counters, in register order from ``CNT_DISABLED``. A counter
+saturates on the carry out of its adder. ``CNT_DUPLICATE``
 counts duplicates dropped at the compare stage and every copy freed beside
 the one released, absorbed parks included. ``CNT_EGRESS`` counts cells
 accepted at the port.
@@ -372,7 +463,8 @@ These are the choices the specification and the testbench depend on.
    units of 16 ticks. A deadline is at most two units late, and a measured
    delay at most 31 ticks long.
 9. A slot freed in the cycle of the probe counts as taken for that cycle.
-10. The egress has two queue entries, and the engine's cell enters only in a
-    cycle without a cut-through, with at most one cell in the queue's places.
+10. The egress has two queue entries, one per plane, and the engine's cell
+    enters only in a cycle without a cut-through, with at most one cell in
+    the queue's places.
 11. The parked count is 10 bits. A flow with 1,022 copies parked parks no
     more, and such a cell counts in ``CNT_NO_WAY``.

@@ -1,18 +1,22 @@
 // Egress queue: two queue entries, a skid register and the output register.
 // Up to two cells an edge enter in decision order, cut-through cells first; the
 // release engine's cell enters only in a cycle without a cut-through, while the
-// queue is empty, and is taken straight from the park buffer's way outputs. The
-// merge core is held, one cycle ahead, whenever two more cells could overflow
-// the four places, and eg_ready reaches only the output register's clock gate
-// and the count.
+// queue is empty, and is taken straight from the park buffer's way outputs.
+// Queue entry 0 holds only A's cells and entry 1 only B's, with a bit for the
+// older of the two. The merge core is held, one cycle ahead, whenever two more
+// cells could overflow the four places, and eg_ready reaches only the output
+// register's clock gates and the count.
 module egress (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
 
   // Landing stage of the merge pipeline
+  input  logic [1:0][1023:0] compare_cell,  // cells of the compare stage
+  input  logic [1:0][3:0]    land_copy,     // a header lands at the next edge, one flop a slice
+  output logic [1:0][1023:0] land_cell,     // landed cells, also the park buffer's write data
   input  logic [1:0]         cut,
-  input  logic [1:0][1023:0] cut_cell,
+  input  logic [3:0][1:0]    cut_copy,      // cut, one flop for each 256-bit slice
 
   // Release engine's cell at the park buffer's way outputs
   input  logic               drain_read,    // a read goes out at the next edge
@@ -29,14 +33,14 @@ module egress (
   output logic               sent
 );
 
-  logic               advance;
-  logic [2:0]         count;
-  logic               drain_pending;
-  logic [1:0]         queued;
-  logic               head;
-  logic [1:0][1023:0] queue;
-  logic               skid_valid;
-  logic [1023:0]      skid;
+  // Control state
+  logic       advance;
+  logic [2:0] count;
+  logic       drain_pending;
+  logic [1:0] queued;
+  logic       older;
+  logic       head;
+  logic       skid_valid;
 
   assign advance = ~hold;
 
@@ -57,159 +61,224 @@ module egress (
   assign drain_block = drain_pending & ~drain_take;
   assign drain_room = (count <= 3'd1);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_pending <= 1'b0;
-    end else begin
-      drain_pending <= (drain_pending & ~drain_take) | drain_read;
-    end
-  end
-
-  // First cell of this edge, by slice
-  logic [1023:0] first_cell;
-
-  for (genvar k = 0; k < 4; k++) begin : g_first
-    always_comb begin
-      first_cell[256*k +: 256] = ({256{first_a}} & cut_cell[0][256*k +: 256])
-                                 | ({256{first_b}} & cut_cell[1][256*k +: 256]);
-      for (int w = 0; w < 4; w++) begin
-        first_cell[256*k +: 256] = first_cell[256*k +: 256]
-                                   | ({256{drain_take & drain_select[k][w]}} & drain_ways[w][256*k +: 256]);
-      end
-    end
-  end
-
-  // Up to the skid: the queue head, else the first cell of this edge
-  logic          empty;
-  logic          up_valid;
-  logic [1023:0] up_cell;
-  logic          pop;
-  logic          unload;
-
-  assign empty = (queued == 2'b00);
-  assign up_valid = ~empty | enters;
-  assign up_cell = empty ? first_cell : queue[head];
-  assign pop = up_valid & ~skid_valid;
-  assign unload = pop & ~empty;
-
-  // Queue entries. When the first cell can go up at once (queue empty, skid
-  // free), only B's second is stored; otherwise both are stored in order.
+  // Up to the skid: the queue head, else the first cell of this edge. When
+  // the first cell can go up at once (queue empty, skid free), only B's
+  // second is stored; otherwise each cut cell is stored in its plane's entry.
   // The engine's cell never is, since it enters only with the queue empty
   // and the skid free.
-  logic       tail;
-  logic       store_first;
-  logic       store_second;
-  logic       second_slot;
+  //
+  // An entry is never written while it holds a cell that stays: that needs
+  // the skid or the other entry full as well, and either means a full output
+  // register and a count of three, so the merge core is held.
+  logic       empty;
+  logic       up_valid;
+  logic       pop;
+  logic       unload;
+  logic       goes_up;
+  logic [1:0] store;
+  logic [1:0] stays;
 
-  assign tail = head ^ (queued == 2'b01 || queued == 2'b10);
-  assign store_first = (first_a | first_b) & ~(empty & ~skid_valid);
-  assign store_second = both;
-  assign second_slot = store_first ? ~tail : tail;
+  assign empty = (queued == 2'b00);
+  assign head = (queued == 2'b11) ? older : queued[1];
+  assign up_valid = ~empty | enters;
+  assign pop = up_valid & ~skid_valid;
+  assign unload = pop & ~empty;
+  assign goes_up = empty & ~skid_valid;
+  assign store[0] = first_a & ~goes_up;
+  assign store[1] = advance & cut[1] & (cut[0] | ~goes_up);
+  assign stays[0] = queued[0] & ~(unload & ~head);
+  assign stays[1] = queued[1] & ~(unload & head);
 
-  for (genvar i = 0; i < 2; i++) begin : g_queue
-    logic          queue_clk;
-    logic          load_first;
-    logic          load_second;
-    logic [1023:0] held;
-
-    assign load_first = store_first & (tail == 1'(i));
-    assign load_second = store_second & (second_slot == 1'(i));
-
-    clock_gate u_queue_gate (
-      .clk     (clk),
-      .en      (load_first | load_second),
-      .test_en (scan_en),
-      .gclk    (queue_clk)
-    );
-
-    always_ff @(posedge queue_clk) begin
-      held <= (load_first & first_a) ? cut_cell[0] : cut_cell[1];
-    end
-
-    assign queue[i] = held;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        queued[i] <= 1'b0;
-      end else begin
-        queued[i] <= (queued[i] & ~(unload & (head == 1'(i)))) | load_first | load_second;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= 1'b0;
-    end else if (unload) begin
-      head <= ~head;
-    end
-  end
-
-  // Skid and output registers. Only the output register's gate and the
-  // count see eg_ready, so the queue works from registered state.
-  logic accept;
-  logic skid_clk;
-  logic out_clk;
+  // Count of the four places and the hold. With the count at two or less
+  // after an edge, two more cells fit, so the hold rises above two. Only the
+  // output register's gates and the count see eg_ready, so the queue works
+  // from registered state.
+  logic       accept;
+  logic [2:0] written;
+  logic [2:0] count_next;
+  logic       hold_next;
+  logic       drain_pending_next;
+  logic [1:0] queued_next;
+  logic       older_next;
+  logic       skid_valid_next;
+  logic       eg_valid_next;
 
   assign accept = eg_ready | ~eg_valid;
   assign sent = eg_valid & eg_ready;
-
-  clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (~skid_valid),
-    .test_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid <= up_cell;
-  end
-
-  clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (accept),
-    .test_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  // The output register holds the cell inverted, so that the port is driven
-  // straight from the flops' inverted outputs.
-  logic [1023:0] out_inverted;
-
-  always_ff @(posedge out_clk) begin
-    out_inverted <= ~(skid_valid ? skid : up_cell);
-  end
-
-  assign eg_data = ~out_inverted;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      eg_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (accept) begin
-        eg_valid <= skid_valid | up_valid;
-      end
-      skid_valid <= ~accept & (skid_valid | pop);
-    end
-  end
-
-  // Count of the four places and the hold. With the count at two or less
-  // after an edge, two more cells fit, so the hold rises above two.
-  logic [2:0] written;
-  logic [2:0] count_next;
-
   assign written = {2'd0, enters} + {2'd0, both};
   assign count_next = count + written - {2'd0, sent};
+  assign hold_next = (count_next > 3'd2);
+  assign drain_pending_next = (drain_pending & ~drain_take) | drain_read;
+  assign queued_next = stays | store;
+  assign older_next = (stays == 2'b11) ? older : stays[1];
+  assign skid_valid_next = ~accept & (skid_valid | pop);
+  assign eg_valid_next = accept ? (skid_valid | up_valid) : eg_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
       hold <= 1'b0;
+      drain_pending <= 1'b0;
+      queued <= 2'b00;
+      older <= 1'b0;
+      skid_valid <= 1'b0;
+      eg_valid <= 1'b0;
     end else begin
       count <= count_next;
-      hold <= (count_next > 3'd2);
+      hold <= hold_next;
+      drain_pending <= drain_pending_next;
+      queued <= queued_next;
+      older <= older_next;
+      skid_valid <= skid_valid_next;
+      eg_valid <= eg_valid_next;
     end
+  end
+
+  // Cell registers, one clock gate per 256-bit slice. Each slice keeps its
+  // own copies of the control flops and works out its own selects and gate
+  // enables from them, so that a gated group stays next to the logic it
+  // feeds and no select net reaches more than one slice.
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    logic         hold_copy;
+    logic         drain_copy;
+    logic         low_copy;
+    logic [1:0]   queued_copy;
+    logic         older_copy;
+    logic         skid_copy;
+    logic         valid_copy;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_copy <= 1'b0;
+        drain_copy <= 1'b0;
+        low_copy <= 1'b1;
+        queued_copy <= 2'b00;
+        older_copy <= 1'b0;
+        skid_copy <= 1'b0;
+        valid_copy <= 1'b0;
+      end else begin
+        hold_copy <= hold_next;
+        drain_copy <= drain_pending_next;
+        low_copy <= (count_next <= 3'd1);
+        queued_copy <= queued_next;
+        older_copy <= older_next;
+        skid_copy <= skid_valid_next;
+        valid_copy <= eg_valid_next;
+      end
+    end
+
+    // Selects of this slice
+    logic [1:0] cut_here;
+    logic       take_a;
+    logic       take_b;
+    logic       take_drain;
+    logic       queue_empty;
+    logic       queue_head;
+    logic       straight_up;
+    logic [1:0] store_here;
+
+    assign cut_here = cut_copy[s];
+    assign take_a = ~hold_copy & cut_here[0];
+    assign take_b = ~hold_copy & ~cut_here[0] & cut_here[1];
+    assign take_drain = ~hold_copy & drain_copy & ~cut_here[0] & ~cut_here[1] & low_copy;
+    assign queue_empty = (queued_copy == 2'b00);
+    assign queue_head = (queued_copy == 2'b11) ? older_copy : queued_copy[1];
+    assign straight_up = queue_empty & ~skid_copy;
+    assign store_here[0] = take_a & ~straight_up;
+    assign store_here[1] = ~hold_copy & cut_here[1] & (cut_here[0] | ~straight_up);
+
+    // Landing registers of the merge pipeline. They load for every header
+    // of the compare stage, cut or not, so their enables come early.
+    logic [1:0][255:0] cut_part;
+
+    for (genvar p = 0; p < 2; p++) begin : g_land
+      logic         land_clk;
+      logic [255:0] landed;
+
+      clock_gate u_land_gate (
+        .clk     (clk),
+        .en      (~hold_copy & land_copy[p][s]),
+        .test_en (scan_en),
+        .gclk    (land_clk)
+      );
+
+      always_ff @(posedge land_clk) begin
+        landed <= compare_cell[p][256*s +: 256];
+      end
+
+      assign cut_part[p] = landed;
+      assign land_cell[p][256*s +: 256] = landed;
+    end
+
+    // First cell of this edge
+    logic [255:0] first_part;
+
+    always_comb begin
+      first_part = ({256{take_a}} & cut_part[0])
+                   | ({256{take_b}} & cut_part[1]);
+      for (int w = 0; w < 4; w++) begin
+        first_part = first_part | ({256{take_drain & drain_select[s][w]}} & drain_ways[w][256*s +: 256]);
+      end
+    end
+
+    // Queue entries, one per plane, so each loads straight from its
+    // plane's landing register
+    logic [1:0][255:0] queue_part;
+
+    for (genvar i = 0; i < 2; i++) begin : g_queue
+      logic         queue_clk;
+      logic [255:0] held;
+
+      clock_gate u_queue_gate (
+        .clk     (clk),
+        .en      (store_here[i]),
+        .test_en (scan_en),
+        .gclk    (queue_clk)
+      );
+
+      // Held inverted, straight from the landing register's inverted output
+      always_ff @(posedge queue_clk) begin
+        held <= ~cut_part[i];
+      end
+
+      assign queue_part[i] = ~held;
+    end
+
+    logic [255:0] up_part;
+
+    assign up_part = queue_empty ? first_part : queue_part[queue_head];
+
+    // Skid and output registers. The output register holds the cell
+    // inverted, so that the port is driven straight from the flops'
+    // inverted outputs.
+    logic         skid_clk;
+    logic         out_clk;
+    logic [255:0] skid_part;
+    logic [255:0] out_inverted;
+
+    clock_gate u_skid_gate (
+      .clk     (clk),
+      .en      (~skid_copy),
+      .test_en (scan_en),
+      .gclk    (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_part <= up_part;
+    end
+
+    clock_gate u_out_gate (
+      .clk     (clk),
+      .en      (eg_ready | ~valid_copy),
+      .test_en (scan_en),
+      .gclk    (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_inverted <= ~(skid_copy ? skid_part : up_part);
+    end
+
+    assign eg_data[256*s +: 256] = ~out_inverted;
   end
 
 endmodule

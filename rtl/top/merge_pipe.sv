@@ -18,6 +18,7 @@ module merge_pipe (
 
   // Collection trees
   input  logic [1:0]         in_valid,
+  input  logic [1:0][3:0]    in_valid_copy,  // in_valid, one flop for each 256-bit slice
   output logic               in_ready,
   input  logic [1:0][1023:0] in_cell,
   input  logic [1:0][15:0]   in_time,
@@ -44,7 +45,9 @@ module merge_pipe (
 
   // Landing stage
   output logic [1:0]         cut,
-  output logic [1:0][1023:0] land_cell,
+  output logic [3:0][1:0]    cut_copy,       // cut, one flop for each 256-bit slice
+  output logic [1:0][1023:0] compare_cell,   // cells of the compare stage
+  output logic [1:0][3:0]    land_copy,      // a header lands at the next edge, one flop a slice
 
   // Release engine
   input  logic               eng_idle,
@@ -143,7 +146,6 @@ module merge_pipe (
   logic [1:0][15:0]   r_seq;
   logic [1:0][15:0]   r_time;
   logic [1:0][7:0]    r_set;
-  logic [1:0][1023:0] r_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,10 +172,16 @@ module merge_pipe (
   // Writes in flight: W holds the results of the last compare cycle, W2
   // those written at the read edge, which reads old data, and the handback
   // register the engine's last working state until it reaches the table.
+  // W, its compare copies (w_check), the compare stage's entry and the
+  // started entry are held inverted: the kit's flops have only an inverted
+  // output, and every reader of these wants the true value.
   logic [1:0]              w_valid;
   logic [1:0]              w_learned;
   logic [1:0][9:0]         w_flow;
+  logic [1:0][63:0]        w_held;
+  logic [1:0][1:0][63:0]   w_check_held;
   flow_entry_t [1:0]       w_entry;
+  flow_entry_t [1:0][1:0]  w_check;
   logic [1:0]              w2_valid;
   logic [1:0]              w2_learned;
   logic [1:0][9:0]         w2_flow;
@@ -245,7 +253,10 @@ module merge_pipe (
   // Compare stage registers
   logic [1:0]         c_sweep;
   logic [1:0][15:0]   c_seq;
+  logic [1:0][15:0]   c_key;
+  logic [1:0][5:0]    c_key_high_less;
   logic [1:0][15:0]   c_time;
+  logic [1:0][63:0]   c_held;
   flow_entry_t [1:0]  c_entry;
   logic [1:0]         c_enabled;
   logic [1:0]         c_learning;
@@ -255,7 +266,6 @@ module merge_pipe (
   logic [1:0]         c_from_hb;
   logic [1:0][1:0]    c_from_result;
   logic [1:0][1:0]    c_result_match;
-  logic [1:0][1023:0] c_cell;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,8 +280,12 @@ module merge_pipe (
       c_sweep <= r_sweep;
       c_flow <= r_flow;
       c_seq <= r_seq;
+      for (int p = 0; p < 2; p++) begin
+        c_key[p] <= r_seq[p];
+        c_key_high_less[p] <= r_seq[p][15:10] - 6'd1;
+      end
       c_time <= r_time;
-      c_entry <= r_entry;
+      c_held <= ~r_entry;
       c_enabled <= ft_rd_enabled;
       c_learning <= r_learning;
       c_same <= r_valid[0] & r_valid[1] & (r_flow[0] == r_flow[1]);
@@ -283,52 +297,60 @@ module merge_pipe (
     end
   end
 
-  // Cell registers of the three stages load through clock gates
-  logic [1:0] land_load;
+  assign c_entry = ~c_held;
 
+  // Cell registers of the read and compare stages, one clock gate per
+  // 256-bit slice. Each slice keeps its own copies of the header flags
+  // behind its gate enables, so that a gated group stays next to the logic
+  // it feeds. The landing registers sit in the egress, so the cell crosses
+  // to the egress in the compare cycle with no logic on the way.
   for (genvar p = 0; p < 2; p++) begin : g_cell
-    logic          r_clk;
-    logic          c_clk;
-    logic          l_clk;
-    logic [1023:0] landed;
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      logic         r_header;
+      logic         c_header;
+      logic         r_clk;
+      logic         c_clk;
+      logic [255:0] r_part;
+      logic [255:0] c_part;
 
-    clock_gate u_r_gate (
-      .clk     (clk),
-      .en      (enter[p]),
-      .test_en (scan_en),
-      .gclk    (r_clk)
-    );
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          r_header <= 1'b0;
+          c_header <= 1'b0;
+        end else if (advance) begin
+          r_header <= enter[p];
+          c_header <= r_header;
+        end
+      end
 
-    clock_gate u_c_gate (
-      .clk     (clk),
-      .en      (advance & r_valid[p] & ~r_sweep[p]),
-      .test_en (scan_en),
-      .gclk    (c_clk)
-    );
+      clock_gate u_r_gate (
+        .clk     (clk),
+        .en      (in_valid_copy[p][s] & in_ready),
+        .test_en (scan_en),
+        .gclk    (r_clk)
+      );
 
-    clock_gate u_l_gate (
-      .clk     (clk),
-      .en      (land_load[p]),
-      .test_en (scan_en),
-      .gclk    (l_clk)
-    );
+      clock_gate u_c_gate (
+        .clk     (clk),
+        .en      (advance & r_header),
+        .test_en (scan_en),
+        .gclk    (c_clk)
+      );
 
-    // The read and landing stages hold the cell inverted. The kit's flops
-    // have only an inverted output, so three true-polarity stages would cost
-    // an inverter a bit each.
-    always_ff @(posedge r_clk) begin
-      r_cell[p] <= ~in_cell[p];
+      // The compare stage holds the cell inverted. The kit's flops have only
+      // an inverted output, so the polarity alternates from the collection
+      // tree's output register on and no stage needs an inverter.
+      always_ff @(posedge r_clk) begin
+        r_part <= in_cell[p][256*s +: 256];
+      end
+
+      always_ff @(posedge c_clk) begin
+        c_part <= ~r_part;
+      end
+
+      assign compare_cell[p][256*s +: 256] = ~c_part;
+      assign land_copy[p][s] = c_header;
     end
-
-    always_ff @(posedge c_clk) begin
-      c_cell[p] <= ~r_cell[p];
-    end
-
-    always_ff @(posedge l_clk) begin
-      landed <= ~c_cell[p];
-    end
-
-    assign land_cell[p] = ~landed;
   end
 
   // Time arithmetic. Deadlines and stamps count units of four ticks. A new
@@ -366,12 +388,14 @@ module merge_pipe (
   // 512 units from it, so a gap must be checked within 2,044 ticks of expiry.
   // A stamp is stale from more than HOLD_MAX after it, for 512 units; the
   // limit is registered a cycle early, which is at most one unit late.
+  // Both tests look only at bit 9 of the difference, formed from a compare
+  // of the low nine bits, which is shallower than the subtraction.
   function automatic logic passed(input logic [9:0] deadline);
-    passed = ((now_units - deadline) < 10'd512);
+    passed = ~(now_units[9] ^ deadline[9] ^ (now_units[8:0] < deadline[8:0]));
   endfunction
 
   function automatic logic stale_since(input logic [9:0] stamp);
-    stale_since = ((stale_limit - stamp) < 10'd512);
+    stale_since = ~(stale_limit[9] ^ stamp[9] ^ (stale_limit[8:0] < stamp[8:0]));
   endfunction
 
   // Compare stage. Each header is classified against every source of its
@@ -397,8 +421,8 @@ module merge_pipe (
       select[p][0] = ~c_from_engine[p] & ~c_from_hb[p] & ~c_from_result[p][0] & ~c_from_result[p][1];
       candidate[p][4] = eng_entry;
       candidate[p][3] = hb_entry;
-      candidate[p][2] = w_entry[1];
-      candidate[p][1] = w_entry[0];
+      candidate[p][2] = w_check[p][1];
+      candidate[p][1] = w_check[p][0];
       candidate[p][0] = c_entry[p];
       base[p] = '0;
       for (int i = 0; i < SOURCES; i++) begin
@@ -421,37 +445,43 @@ module merge_pipe (
   logic [1:0][7:0] elapsed;
   logic [1:0][6:0] measured_delay;
 
+  // With d = s - E, a header is near when d < 1,024 and behind when d[15] is
+  // set. Near is told from two equalities of the high six bits, picked by a
+  // compare of the low ten, against s[15:10] - 1 registered in the read
+  // stage, and behind from a compare of the low fifteen bits. Both are
+  // shallower than the subtraction.
   for (genvar p = 0; p < 2; p++) begin : g_class
-    logic [SOURCES-1:0]      source_at;
-    logic [SOURCES-1:0]      source_hit;
-    logic [SOURCES-1:0]      source_stale;
-    logic [SOURCES-1:0]      source_quiet;
-    logic [SOURCES-1:0][5:0] source_high;
-    logic [5:0]              high;
+    logic [SOURCES-1:0] source_at;
+    logic [SOURCES-1:0] source_near;
+    logic [SOURCES-1:0] source_behind;
+    logic [SOURCES-1:0] source_hit;
+    logic [SOURCES-1:0] source_stale;
+    logic [SOURCES-1:0] source_quiet;
+    logic               near;
 
     always_comb begin
       for (int i = 0; i < SOURCES; i++) begin
         logic [15:0] expected;
+        logic        lower;
         expected = candidate[p][i].expected;
-        source_at[i] = (c_seq[p] == expected);
-        source_high[i] = c_seq[p][15:10] - expected[15:10] - {5'd0, c_seq[p][9:0] < expected[9:0]};
-        source_hit[i] = candidate[p][i].marked & (candidate[p][i].mark_seq == c_seq[p][9:0]);
+        lower = (c_key[p][9:0] < expected[9:0]);
+        source_at[i] = (c_key[p] == expected);
+        source_near[i] = lower ? (c_key_high_less[p] == expected[15:10]) : (c_key[p][15:10] == expected[15:10]);
+        source_behind[i] = c_key[p][15] ^ expected[15] ^ (c_key[p][14:0] < expected[14:0]);
+        source_hit[i] = candidate[p][i].marked & (candidate[p][i].mark_seq == c_key[p][9:0]);
         source_stale[i] = candidate[p][i].rejecting & (candidate[p][i].parked == 10'd0) & stale_since(candidate[p][i].stamp);
         source_quiet[i] = ~candidate[p][i].pending & (candidate[p][i].parked == 10'd0);
-      end
-      high = '0;
-      for (int i = 0; i < SOURCES; i++) begin
-        high = high | ({6{select[p][i]}} & source_high[i]);
       end
     end
 
     assign at_expect[p] = |(select[p] & source_at);
+    assign near = |(select[p] & source_near);
+    assign behind[p] = |(select[p] & source_behind);
     assign marker_hit[p] = |(select[p] & source_hit);
     assign stale[p] = |(select[p] & source_stale);
     assign quiet[p] = |(select[p] & source_quiet);
-    assign window[p] = ~at_expect[p] & (high == 6'd0);
-    assign behind[p] = high[5];
-    assign reject_class[p] = (high != 6'd0) & ~(behind[p] & marker_hit[p]);
+    assign window[p] = ~at_expect[p] & near;
+    assign reject_class[p] = ~near & ~(behind[p] & marker_hit[p]);
     assign taken[p] = owned[p] & at_expect[p] & eng_taking;
     assign elapsed[p] = c_time[p][11:4] - base[p].mark_time;
     assign measured_delay[p] = (elapsed[p] > 8'd125) ? 7'd126 : 7'(elapsed[p] + 8'd1);
@@ -712,16 +742,18 @@ module merge_pipe (
   assign start_flow = start_a ? c_flow[0] : c_flow[1];
 
   // The started flow's entry, for the engine's first cycle
+  logic [1:0][63:0]  started_held;
   flow_entry_t [1:0] started;
   logic              started_b;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      started <= entry_out;
+      started_held <= ~entry_out;
       started_b <= ~start_a;
     end
   end
 
+  assign started = ~started_held;
   assign start_entry = started_b ? started[1] : started[0];
 
   // Handback register: written to the table in a free writer slot, and
@@ -778,11 +810,15 @@ module merge_pipe (
       for (int p = 0; p < 2; p++) begin
         if (!init_done) begin
           w_flow[p] <= {1'(p), init_count[8:0]};
-          w_entry[p] <= LEARN_ENTRY;
+          w_held[p] <= ~LEARN_ENTRY;
+          w_check_held[0][p] <= ~LEARN_ENTRY;
+          w_check_held[1][p] <= ~LEARN_ENTRY;
           w_learned[p] <= 1'b0;
         end else begin
           w_flow[p] <= result_flow[p];
-          w_entry[p] <= result_entry[p];
+          w_held[p] <= ~result_entry[p];
+          w_check_held[0][p] <= ~result_entry[p];
+          w_check_held[1][p] <= ~result_entry[p];
           w_learned[p] <= result_learned[p];
         end
       end
@@ -792,19 +828,22 @@ module merge_pipe (
     end
   end
 
+  assign w_entry = ~w_held;
+  assign w_check = ~w_check_held;
+
   assign ft_wr_en = advance ? w_valid : 2'b00;
   assign ft_wr_flow = w_flow;
   assign ft_wr_data = w_entry;
   assign ft_wr_learned = w_learned;
 
   // Landing stage
-  assign land_load = {2{advance}} & header;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut <= 2'b00;
+      cut_copy <= '0;
     end else if (advance) begin
       cut <= cut_now;
+      cut_copy <= {4{cut_now}};
     end
   end
 
