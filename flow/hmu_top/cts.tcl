@@ -39,8 +39,8 @@ foreach iterm [$merge_net getITerms] {
 puts "cts: [llength $hung_pins] register file clock pins taken off merge_tap_clk"
 
 # region trees
-# Each ungated region and each way gets its own call, with the nets behind
-# the region's clock gates, which the builder leaves alone unless named.
+# Each ungated region and each way gets its own trees, the nets behind the
+# region's clock gates included, which the builder leaves alone unless named.
 # Partition gates drive a single pin 3 um away and need no tree.
 set tap_nets {}
 foreach region {collection_a collection_b register egress merge} {
@@ -50,11 +50,51 @@ foreach w {0 1 2 3} {
   set gate [find_inst "u_clocks\\.u_gate_way${w}\\.u_icg$"]
   lappend tap_nets [[$gate findITerm GCLK] getNet]
 }
+
+# slice gates
+# The wide cell registers load through one gate per 256-bit slice. Each such
+# gate moves to the middle of its own registers before its region's tree is
+# built, so that the tree below it stays within its slice.
+proc centre_gate {gate} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} return
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -real $xs] $middle]
+  set y [lindex [lsort -real $ys] $middle]
+  place_near $gate {*}[clear_of_macros $x $y]
+}
+
+set slice_gates 0
+foreach net $tap_nets {
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] eq "NULL"} continue
+    if {[regexp {\.g_slice\[[0-9]+\]\.} [string map {\\ {}} [$gate getName]]]} {
+      centre_gate $gate
+      incr slice_gates
+    }
+  }
+}
+puts "cts: $slice_gates slice gates moved to the middle of their registers"
+
+# The trees below a region's gates are built first, each on its own. The
+# region's tree is built after them, so that it counts the time behind each
+# gate and balances its ungated registers against the gated ones.
 set_dont_use $::env(DONT_USE_CELLS)
 foreach net $tap_nets {
-  set names [lmap item [concat [list $net] [gated_nets $net]] { $item getName }]
-  puts "cts: tree on [$net getName] with [expr {[llength $names] - 1}] gated nets"
-  clock_tree_synthesis -clk_nets $names -max_skew 60 -clone_clock_gates
+  set gated [lmap item [gated_nets $net] { $item getName }]
+  puts "cts: trees on [llength $gated] gated nets, then on [$net getName]"
+  if {[llength $gated]} {
+    clock_tree_synthesis -clk_nets $gated -max_skew 60
+  }
+  clock_tree_synthesis -clk_nets [list [$net getName]] -max_skew 60
 }
 
 # Each register file gets a copy of the nearest merge leaf buffer beside its
