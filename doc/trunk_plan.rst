@@ -180,12 +180,15 @@ corners loaded. There it kept a build with 20.5 ps from the earliest to the
 latest tap and 23 buffers, without trims. The region trees below the taps are
 then built one tap net at a time.
 
-The taps have not yet been measured on an extracted layout, because the top
-does not route clean (``runs/top_route.rst``). On the globally routed database,
-with the platform's own clock wire values in place of the trunk's M6 and M7
-values, the gates read 650 to 733 ps against the plan. Those values are not the
-trunk's layers, so the figure only says that the plan must be measured again
-on the extracted layout before it is trusted.
+The first top that routed clean (216493f, ``runs/top_route.rst``) gave the
+taps their first measurement on an extracted layout. ``make clock-checks``
+read them at SS between 381.5 and 412.7 ps. Twelve of the seventeen lay within
+15 ps of the plan, and five were late by 0.8 to 7.7 ps beyond it: the gates of
+``u_lka0`` (405.8 ps) and ``u_lka3`` (410.9 ps) and the taps of the merge core
+(409.3 ps), the register block (410.1 ps) and collection A (412.7 ps). Timed on
+placement estimates, with the platform's clock wire values in place of the
+trunk's M6 and M7, the same taps read about 700 ps, so only extracted figures
+are held against the plan.
 
 Budget
 ======
