@@ -1,5 +1,6 @@
-// Egress queue: two queue entries, a skid register and the output register.
-// Up to two cells an edge enter in decision order, cut-through cells first; the
+// Egress queue: the merge pipe's landing registers, two queue entries, a skid
+// register and the output register. Up to two cells an edge enter from the
+// landing registers in decision order, cut-through cells first; the
 // release engine's cell enters only in a cycle without a cut-through, while the
 // queue is empty, and is taken straight from the park buffer's way outputs.
 // Queue entry 0 holds only A's cells and entry 1 only B's, with a bit for the

@@ -3,9 +3,9 @@
 // decides from registered flows where the compare stage will take the entry:
 // the release engine's working state, the handback register, last cycle's
 // results or the table. The compare stage judges both headers at once, merges
-// their updates when they carry one flow, and the landing stage hands the cells
-// to the egress and the park buffer. After a core reset every entry is first
-// written to learn.
+// their updates when they carry one flow, and its cells and decisions land in
+// the egress, whose landing registers also feed the park buffer. After a core
+// reset every entry is first written to learn.
 module merge_pipe (
   input  logic               clk,
   input  logic               rst_n,
