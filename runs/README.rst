@@ -266,6 +266,17 @@ hmu_top
      - 144,716
      - 260,172
      - top_route
+   * - slice gates, gated trees first
+     - 17e7740
+     - final, extracted, GDS
+     - -194.4
+     - -57.6 ns
+     - -164.3
+     - none (15,962 tracks over the reserve)
+     - 0
+     - 146,252
+     - 257,714
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

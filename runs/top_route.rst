@@ -413,11 +413,158 @@ in the runs above.
 The routed netlist holds 260,172 standard cells besides taps and fill, and the
 design area is 144,716 um2 with the macros (35% of the core).
 
+Clock checks of this layout
+---------------------------
+
+``make clock-checks`` on the final DEF with its SPEF gave the first extracted
+clock figures of the top. At SS the insertion delay of ``core_clk`` is
+1,062.1 ps against 650, the skew over all its registers 680.8 ps against 120,
+and the region skew 152.2 to 414.4 ps against 60. The trunk taps are listed in
+``doc/trunk_plan.rst``.
+
+Slice gates and region trees
+============================
+
+The merge core was then merged with one clock gate per 256-bit slice in the
+merge pipe, the egress and the collection trees (``g_slice[s].u_*_gate``, 80
+gates where there were 20), each slice with its own copies of the flops behind
+its gate enables. Synthesis of 17e7740 gives 102,378 cells with 41,848
+registers. The whole flow ran again from synthesis to GDS, in 30 minutes.
+
+The region trees in ``flow/hmu_top/cts.tcl`` changed in two ways. Each slice
+gate first moves to the middle of its own registers, since placement had left
+many of them far from their slice (the gate of ``g_cell[0].g_slice[1]`` stood
+at (310, 215) um and its registers at y = 397 to 481 um). Then the trees below
+a region's gates are built first, one call for all of them, and the region's
+own tree after them. The builder counts the time behind each gate when it
+balances the region tree, so the ungated registers are delayed to meet the
+gated ones. In one call with both kinds of net, as before, the gated branches
+were not balanced against the rest. A trial on the branch's slice-gated RTL,
+timed on placement estimates after the tree, showed the effect of the second
+change alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - region skew at SS (ps)
+     - one call
+     - gates first
+   * - merge core
+     - 840.9
+     - 516.5
+   * - collection A
+     - 507.4
+     - 269.4
+   * - collection B
+     - 422.7
+     - 307.3
+   * - egress
+     - 362.7
+     - 120.4
+   * - register block
+     - 201.7
+     - 49.1
+
+The route kept its form. Global routing ended with no gcell edge short of
+tracks and 15,962 tracks over the reserve, the tightest gcell again at the
+east slice column (121%). Detailed routing left no violation, extraction took
+274,811 nets, and the GDS was written. ``make check-route-top`` passes on the
+final database.
+
+Figures
+-------
+
+Clock checks of the extracted layout at SS (``build/checks/clock_checks``, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14
+
+   * - figure
+     - limit
+     - 216493f
+     - 17e7740, slice gates
+   * - core_clk insertion delay
+     - 650
+     - 1,062.1
+     - 1,153.7
+   * - core_clk skew, all registers
+     - 120
+     - 680.8
+     - 778.2
+   * - region skew, merge core
+     - 60
+     - 414.4
+     - 329.7
+   * - region skew, collection A / B
+     - 60
+     - 301.5 / 281.8
+     - 115.9 / 81.2
+   * - region skew, egress
+     - 60
+     - 301.3
+     - 65.6
+   * - region skew, register block
+     - 60
+     - 152.2
+     - 17.9
+   * - trunk taps
+     - 390 +/- 15
+     - 381.5 to 412.7
+     - 375.6 to 403.8
+   * - worst way gate enable setup
+     - 0
+     - +82.7
+     - -58.8
+
+At FF the insertion delay is 741.0 ps and the skew 486.1 ps. The regions are
+far closer together now, and every trunk tap is within its band, but the
+latest registers still come about 750 ps after the trunk's taps. Of the 2,000
+latest, 1,369 are the merge pipe's slice registers (``r_part`` and ``c_part``
+of ``g_cell[1]``). Placement spreads such a slice over up to 400 by 150 um (in
+the trial, ``g_cell[1].g_slice[0]``, with ten levels of tree below its gate),
+so the fix lies in keeping each slice's registers together, not in the tree
+script. The access term of the way gates 1 to 3 now misses its setup at SS by
+up to 58.8 ps.
+
+Extracted timing of the final database (ps; TNS in ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - run
+     - core setup WNS (SS)
+     - TNS (SS)
+     - core hold WNS (FF)
+     - failing hold ends (FF)
+   * - 216493f
+     - -261.1
+     - -423.2
+     - -152.6
+     - 7,884
+   * - 17e7740, slice gates
+     - -194.4
+     - -57.6
+     - -164.3
+     - 8,496
+
+Hold at SS on core_clk is -154.2 ps, and setup at FF is met (+14.9 ps). The
+link inputs now miss hold at FF at every partition, by 54.4 to 83.8 ps
+(1,633 ends, ``lkb3`` worst), where the partition's input hold time of about
+54 ps meets a port path of 16 ps. The tree stage and the routing stage
+inserted 89,874 hold buffers between them. The routed netlist holds 257,714
+standard cells besides taps and fill, and the design area is 146,252 um2
+(35% of the core).
+
 Not run or not checked here
 ---------------------------
 
 - The way gaps were compared at global route on the placed top only, not
   through the tree and detailed routing.
-- The register file clock nets still come from copies of merge leaf buffers,
-  and the region trees are those of the runs above, so the clock figures are
-  unchanged in kind.
+- The trial of the region trees ran on placement estimates, whose clock wire
+  values put the trunk about 300 ps later than extraction does. Only the
+  region skews, which the trunk does not enter, are compared there.
+- The pictures above show the route on 216493f. The route on 17e7740 has the
+  same pin channels.
