@@ -188,7 +188,10 @@ read them at SS between 381.5 and 412.7 ps. Twelve of the seventeen lay within
 (409.3 ps), the register block (410.1 ps) and collection A (412.7 ps). Timed on
 placement estimates, with the platform's clock wire values in place of the
 trunk's M6 and M7, the same taps read about 700 ps, so only extracted figures
-are held against the plan.
+are held against the plan. On the slice-gated merge core (17e7740) the
+rebuilt trunk kept 16.8 ps between its earliest and latest tap after one trim
+round, and the extracted taps lay between 375.6 and 403.8 ps, every one within
+its band.
 
 Budget
 ======
