@@ -139,3 +139,13 @@ with every other check of the block. It started at 19:29 UTC.
        check takes for no flip-flop, since it does not look inside
        ``hmu_link``; the configuration's entry for the resets in shift mode
        then matches nothing
+
+By 20:52 UTC, after 83 minutes, parasitics had been extracted at SS, TT and
+FF, the timing sessions had started (the one at SS after eight minutes was
+still reading its paths), and the router's checker was still working through
+the die in tiles. The run was stopped there, without a verdict, so the checks
+routing, power, ir, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, levels, goals, faults and record were not judged on
+this layout, and drc and lvs were not run. The flow's own figures for these
+(no router violation, extracted setup -194.4 ps at SS and hold -164.3 ps at
+FF, the clock checks) stand in ``runs/top_route.rst``.
