@@ -128,6 +128,17 @@ hmu_link
      - n/a
      - hmu_link_signoff
 
+   * - whole sign-off, SIGNOFF PASS
+     - 768998d
+     - sign-off
+     - +44.2
+     - 0
+     - +11.3
+     - 0
+     - 3,587 (71.2%)
+     - 23,381
+     - hmu_link_signoff
+
 hmu_top
 =======
 

@@ -18,53 +18,81 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-Neither level is signed off. The partition `hmu_link` is routed to GDS
-with its views and ends its last whole sign-off run in SIGNOFF OPEN, with
-every layout, timing, equivalence and deck check passing. The top `hmu_top`
-is placed, has its clock trunk and trees and is routed, but misses timing and
-the clock budgets by far, leaves router violations and has no extracted
-layout, so its whole sign-off run has not been made. Every miss stands in
+The partition `hmu_link` signed off at 768998d: its whole sign-off run gave
+SIGNOFF PASS on its routed layout (flow ff994c2, RTL 492a5b9) with the bench of
+c57df09, which ran the partition inside the top's RTL of 216493f. The merge
+core merged since then (17e7740) drops one cell in the `cfg_access` run, which
+the partition's bench also runs, so on the current RTL the partition's bench
+and mutant items are open again, listed in `tb/pending`. The top `hmu_top` is
+routed with no router violation, extracted and written to GDS on the current
+RTL, but it misses setup, hold and the clock budgets, and three of its twelve
+bench runs fail on park drops. It is not signed off, and its whole sign-off
+run has not finished (`runs/top_signoff.rst`). Every miss stands in
 `tb/pending` with its figure.
 
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`) |
-| RTL of both levels | complete, not frozen; the merge core is over its size and misses 800 ps once placed |
-| testbench | 12 runs, 9 pass on the current RTL; the three misses are park drops with ways free (CNT_NO_WAY 1 to 20); the workload meets the throughput goal; runs take about 85 s together against 40 s |
-| `hmu_link` | routed, 0 router and deck violations, setup and hold met at both corners in both modes; mutant score 80% against 85% |
-| `hmu_top` | routed with 10,444 router violations; setup -368 ps, hold -334 ps after the tree; about 110,000 synthesized cells against 105,000 allowed |
-| flat timing across the hierarchy | not run: the top has no extracted layout |
-| top scan shift, top clock checks | fail on the last route (a clock inverter on a scan path that the check does not follow; insertion 1,882 ps on global-route estimates) |
-| equivalence | the partition's routed netlist is proved equal to its RTL in CI; the top's proof has not run (its job could not read the partition's timing view) |
+| RTL of both levels | complete, not frozen; the top synthesizes to 102,434 cells (17e7740) |
+| testbench | 12 runs, 9 pass on the current RTL; gap_full_load, cfg_access and drain_priority lose parked cells (CNT_NO_WAY 9 and 1, and one cell never leaves); the workload meets the throughput goal; the runs take about 21 s in `make bench` |
+| `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
+| `hmu_link` | SIGNOFF PASS (768998d); mutants 26 of 30 and 17 of 20; open on the current RTL only through the top's park buffer |
+| `hmu_top` | routed, extracted, GDS; 0 router violations; setup -194.4 ps at SS, hold -164.3 ps at FF |
+| top scan shift | passes on the final layout of 17e7740: 40 chains, each flushed after exactly its length |
+| top clock checks | run on the final layout; insertion and skew far over budget (below) |
+| flat timing across the hierarchy | runs on the extracted top of 17e7740 and fails: core_clk setup -179.8 ps at SS, hold -164.3 ps at FF, link clocks down to -283.9 ps |
+| equivalence | both levels' last netlists are proved equal to their RTL in CI |
 | RTL freeze | not declared |
 
-Figures below come from the runs named in each row: the partition's from its
-flow at ff994c2 on the RTL of 492a5b9, the top's layout figures from the RTL
-of 7f47dc1, and the bench results from the RTL of 216493f. Every run's commit
-is in `runs/README.rst`. The newest merge-core RTL has not been through the
-layout runs.
+Figures below come from the runs named in each row. The partition's layout
+figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
+768998d. The top's layout figures come from 17e7740, which is also the RTL of
+the current bench results. Every run's commit is in `runs/README.rst`.
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -368.3 ps after the tree (RTL 7f47dc1); -326.9 ps routed (RTL 216493f), wires estimated | hmu_link_signoff, top_route, CI routed check |
-| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -333.8 ps (7f47dc1); -160.2 ps routed (216493f) | hmu_link_signoff, top_route, CI routed check |
-| throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench) |
-| cut-through latency | <= 6 core cycles | n/a | 7 on the first cell of a newly enabled flow | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 356 to 1,196 ps | hmu_link_route, top_route |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 1,231 / up to 861 ps | own clock checks |
-| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | not measured | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | trial 379.5 to 400.1 ps; after the trees 652 to 733 ps | top_floorplan, top_route |
-| gate enable slack at SS and FF | >= 0 | n/a | not measured on a routed top | own clock checks |
-| SLVT share of cells | <= 28% | 0.5% | 1.9% (synthesized) | own SLVT check |
-| static IR drop | 1% partition, 2% top | 0.70% | not run | hmu_link_signoff |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -194.4 ps, extracted | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -164.3 ps, extracted | hmu_link_signoff, top_route |
+| throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
+| cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
+| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 1,153.7 ps | hmu_link_route, top_route |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 778.2 / 17.9 to 329.7 ps | own clock checks |
+| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | not measured flat | own clock checks |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 375.6 to 403.8 ps, extracted | top_route, trunk plan |
+| gate enable slack at SS | >= 0 | n/a | -58.8 ps (way gates 1 to 3) | own clock checks |
+| SLVT share of cells | <= 28% | 0.5% | 1.9% (synthesized, 7f47dc1) | own SLVT check |
+| static IR drop | 1% partition, 2% top, 3% summed | 0.70% | not reported: the top's whole sign-off run has not finished | hmu_link_signoff, top_signoff |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 109,896 (RTL 7f47dc1) | hmu_link_synth, top_route |
-| router and deck violations | 0 | 0 / 0 | 10,444 (7f47dc1), 11,057 (216493f) / not run | hmu_link_signoff, top_route, CI routed check |
-| sign-off | SIGNOFF PASS | OPEN | not run whole | hmu_link_signoff, top_signoff |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 102,434 | hmu_link_synth, top_route |
+| cells as placed and routed | about 260,000 in all | 23,381 | 257,714 besides taps and fill | hmu_link_route, top_route |
+| router and deck violations | 0 | 0 / 0 | 0 / not run | hmu_link_signoff, top_route, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: the whole run ran out of memory in its deck step, and a run without the decks was stopped after 83 minutes | hmu_link_signoff, top_signoff |
+
+## Known weaknesses
+
+These were found by runs outside CI and are open.
+
+- Park drops under crowding. On seeds other than the bench's default, runs
+  gap_full_load, egress_ready and drain_priority also drop cells whose four
+  candidate sets are full, and a few cells with both copies dropped never
+  leave. One release engine drains a heavy flow while other flows wait with
+  both planes' copies parked, and that crowds the windows. A one-entry write
+  queue for plane B, tried on the merge core of 216493f, removed the drops
+  that came from port conflicts (11 of 12 runs passed), but with the current
+  merge core it took the top to 105,448 cells, above the 105,000 allowed, and
+  the drops of seed 1 did not fall, so it is not in this RTL.
+- Hold time after a drain. In slow_flow with seeds 2 and 3, a gap that opens
+  while the release engine drains its flow gets its deadline when the engine
+  hands the flow back, not at the park that opened it. Sequence 997 then left
+  579 cycles after its gap opened, against a hold time of 290.
+- Top clock tree. The merge pipe's slice registers are spread over up to
+  400 by 150 um by placement, so the latest registers are clocked about
+  750 ps after the trunk's taps. Keeping each slice together is the next
+  layout change.
 
 ## Building and testing
 
@@ -74,9 +102,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the locked limits, runs the testbench of both levels through the
 sign-off command (design, bench and, for the partition, mutants), runs the
-`hmu_core` unit bench, takes the partition through detailed routing with its
-routed-layout check and the equivalence proof, places the top, runs the early
-sign-off of both levels and the floorplan checks. A failing own check passes
+`hmu_core` unit bench, takes both levels through detailed routing and
+extraction with their routed-layout checks and equivalence proofs, runs the
+early sign-off of both levels and the floorplan checks. A failing own check passes
 only where `tb/pending` names it.
 
 | target | what it does |
@@ -85,7 +113,7 @@ only where `tb/pending` names it.
 | `make signoff` | the above, the project's own checks and the whole sign-off run of both levels |
 | `make bench`, `make core-bench` | the testbench runs and the `hmu_core` unit bench in Verilator |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
-| `make own-checks` | four-state simulation, SLVT share, scan shift, clock checks, flat timing |
+| `make own-checks` | four-state simulation, SLVT share, scan shift, clock checks, flat timing; `make signoff` adds the IR-drop sum of both levels |
 
 The project needs the installed sign-off command `signoff`, which judges every
 level; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
