@@ -664,8 +664,14 @@ two thirds of the estimate. LANES = 4 is the top of its range and the value
 nearest the estimate, so it stays. The top's own logic came out far above
 its estimate, at about 110,000 synthesized cells with 37,000 flops (the tags
 of the park buffer alone are some 15,800 flops), against a planned size of
-70,000 and a ceiling of 1.5 times that in the synthesized netlist. The
-figures of each run are in the run table.
+70,000 and a ceiling of 1.5 times that in the synthesized netlist. Storing
+the cell stages in the polarity that their readers take, and loading each
+egress queue entry straight from its plane's landing register, brought the
+top to 102,434 cells with 41,848 flops, although the collection trees now
+hold one cell register per partition. As placed and routed, with the tree
+and about 90,000 hold buffers, the top holds 257,714 standard cells besides
+taps and fill, and each partition 23,381. The figures of each run are in the
+run table.
 
 Test
 ====
