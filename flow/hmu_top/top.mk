@@ -123,6 +123,15 @@ $(TOP_DIR)/equiv.pass: $(TOP_DIR)/final.def $(TOP_RTL) tools/eqcheck.sh
 		"$(ASAP7_SS_LIBS) $(TOP_MACRO_LIBS) $(HMU_LINK_SS_LIB)" "$(TOP_CLOCKS)" scan_out $(TOP_OWN_RTL)
 	touch $@
 
+# The routed netlist, with its tree and about 90,000 hold buffers, gives the
+# checker no answer within its 1,800 s, so CI proves the synthesized netlist;
+# the proof of the routed one stays open.
+$(TOP_DIR)/equiv_synth.pass: $(TOP_NETLIST) $(TOP_RTL) tools/eqcheck.sh
+	rm -f $@
+	EQUIV_BLACKBOXES=hmu_link $(EQUIV_CHECK) hmu_top $(TOP_NETLIST) $(TOP_DIR)/equiv_synth \
+		"$(ASAP7_SS_LIBS) $(TOP_MACRO_LIBS) $(HMU_LINK_SS_LIB)" "$(TOP_CLOCKS)" scan_out $(TOP_OWN_RTL)
+	touch $@
+
 # trial trunk on the placed top, timed at the slow corner
 $(TOP_DIR)/trunk.rpt: $(TOP_DIR)/placed.def flow/hmu_top/trunk.tcl flow/hmu_top/trunk_trial.tcl
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb SDC_FILE=$(TOP_SDC) LIB_FILES="$(TOP_LIBS)" \
@@ -152,7 +161,7 @@ $(TOP_DIR)/final_pins.png: $(TOP_DIR)/final.def flow/hmu_top/picture.tcl
 EARLY_TOP ?= $(TOP_DIR)/placed.def
 
 .PHONY: floorplan-top place-top trunk-top pictures-top cts-top grt-top route-top final-top gds-top \
-	check-route-top equiv-top picture-top
+	check-route-top equiv-top equiv-top-synth picture-top
 floorplan-top: $(TOP_DIR)/floorplan.def
 place-top: $(TOP_DIR)/placed.def
 trunk-top: $(TOP_DIR)/trunk.rpt
@@ -163,6 +172,7 @@ final-top: $(TOP_DIR)/final.def
 gds-top: $(TOP_DIR)/final.gds
 check-route-top: $(TOP_DIR)/route.check
 equiv-top: $(TOP_DIR)/equiv.pass
+equiv-top-synth: $(TOP_DIR)/equiv_synth.pass
 picture-top: $(TOP_DIR)/final.png $(TOP_DIR)/final_pins.png
 pictures-top: $(TOP_DIR)/floorplan.png $(TOP_DIR)/placed.png $(TOP_DIR)/trunk.png
 

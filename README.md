@@ -42,7 +42,7 @@ run has not finished (`runs/top_signoff.rst`). Every miss stands in
 | top scan shift | passes on the final layout of 17e7740: 40 chains, each flushed after exactly its length |
 | top clock checks | run on the final layout; insertion and skew far over budget (below) |
 | flat timing across the hierarchy | runs on the extracted top of 17e7740 and fails: core_clk setup -179.8 ps at SS, hold -164.3 ps at FF, link clocks down to -283.9 ps |
-| equivalence | both levels' last netlists are proved equal to their RTL in CI |
+| equivalence | the partition's routed netlist and the top's synthesized netlist are proved equal to their RTL in CI; the proof of the top's routed netlist ends inconclusive after 1,800 s (listed) |
 | RTL freeze | not declared |
 
 Figures below come from the runs named in each row. The partition's layout
@@ -103,7 +103,8 @@ The test command, which CI runs through `.ci/run`, is
 It checks the locked limits, runs the testbench of both levels through the
 sign-off command (design, bench and, for the partition, mutants), runs the
 `hmu_core` unit bench, takes both levels through detailed routing and
-extraction with their routed-layout checks and equivalence proofs, runs the
+extraction with their routed-layout checks, proves the partition's routed
+netlist and the top's synthesized netlist equal to their RTL, runs the
 early sign-off of both levels and the floorplan checks. A failing own check passes
 only where `tb/pending` names it.
 
