@@ -39,19 +39,31 @@ sdc = ["constraints/hmu_top.shift.sdc"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["lk*_up"]
+to = ["u_core.u_links.g_link*.u_up_sync.first_stage"]
 reason = "link-up flags from the PCS, asynchronous to core_clk; link_state takes each through sync_bit"
+
+# The check stops at a hardened partition's pins. Inside, hmu_link takes
+# lnk_up into a sync_bit on lnk_clk (link_rx) and one on core_clk
+# (link_regs), and its own run's crossings check proves both chains.
+[[crossing]]
+scheme = "other"
+from = ["lk*_up"]
+to = ["u_lk*.lnk_up"]
+reason = "the partition synchronizes lnk_up in each of its clocks; its own sign-off run verifies those chains, and the levels check holds that run to this GDS and RTL"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n", "lk*_rst_n"]
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_core.u_core_reset.u_sync.first_stage", "u_core.u_regs.u_cfg_reset.u_sync.first_stage"]
 modes = ["func"]
-reason = "each reset enters its domain through its own reset_sync, the link resets inside their partitions"
+reason = "core_rst_n and cfg_rst_n enter the top's own logic through one reset_sync each"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "lk*_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes every reset straight through reset_sync, and shift holds the resets inactive by case analysis"
+from = ["core_rst_n", "lk*_rst_n"]
+to = ["u_lk*.core_rst_n", "u_lk*.lnk_rst_n"]
+modes = ["func"]
+reason = "each partition takes core_rst_n and its link reset through its own reset_sync (u_core_reset, u_lnk_reset); its own sign-off run verifies them as reset crossings"
 
 [[crossing]]
 scheme = "synchroniser"
