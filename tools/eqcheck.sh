@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a level's last netlist with its RTL, in functional mode
 #   eqcheck.sh TOP NETLIST FOLDER "LIBERTY FILES" "CLOCKS" "REMOVED OUTPUTS" RTL FILES...
+# With EQUIV_GOLDEN set, that netlist is the golden in place of the RTL.
 set -euo pipefail
 
 top=$1
@@ -42,8 +43,9 @@ done
     ${blackbox_arguments[@]+"${blackbox_arguments[@]}"} \
     --findings "$folder/in/reference.findings" -o "$folder/in/reference.v" "$@" > "$folder/reference.log" 2>&1
 
-# netlist copy with those outputs turned into inner wires
-python3 - "$netlist" "$folder/in/netlist.v" $removed <<'PYTHON'
+# netlist copies with those outputs turned into inner wires
+without_removed() {
+    python3 - "$1" "$2" $removed <<'PYTHON'
 import re
 import sys
 
@@ -60,6 +62,16 @@ for port in removed:
         sys.exit(f"{source}: no output port {port}")
 open(target, "w").write(header + body)
 PYTHON
+}
+
+without_removed "$netlist" "$folder/in/netlist.v"
+golden=in/reference.v
+coarse_cells=true
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+    without_removed "$EQUIV_GOLDEN" "$folder/in/golden.v"
+    golden=in/golden.v
+    coarse_cells=false
+fi
 
 quoted() {
     local list=""
@@ -74,14 +86,14 @@ quoted() {
 # glitches and crossings rest on the sign-off and crossing checks.
 cat > "$folder/job.yaml" <<JOB
 input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['$golden', 'in/reference.v.boxes']
   - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $(quoted $libraries)
 mode: replace
 golden_x: dont_care
-coarse_cells: true
+coarse_cells: $coarse_cells
 clock: $(quoted $clocks)
 control_rule: off
 constants: {scan_en: 0}
