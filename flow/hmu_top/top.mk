@@ -117,15 +117,16 @@ $(TOP_DIR)/route.check: $(TOP_DIR)/final.def flow/hmu_link/check_route.tcl FORCE
 TOP_OWN_RTL = $(filter-out rtl/link/%,$(TOP_RTL))
 TOP_CLOCKS = core_clk cfg_clk scan_clk $(foreach link,lka0 lka1 lka2 lka3 lkb0 lkb1 lkb2 lkb3,$(link)_clk)
 
-$(TOP_DIR)/equiv.pass: $(TOP_DIR)/final.def $(TOP_RTL) tools/eqcheck.sh
+# The routed netlist, with its tree and about 90,000 hold buffers, gives the
+# checker no register relation with the RTL within 1,800 s. It is proved
+# against the synthesized netlist instead, whose registers it keeps by name,
+# and that netlist against the RTL, so the two proofs chain.
+$(TOP_DIR)/equiv.pass: $(TOP_DIR)/final.def $(TOP_DIR)/equiv_synth.pass tools/eqcheck.sh
 	rm -f $@
-	EQUIV_BLACKBOXES=hmu_link $(EQUIV_CHECK) hmu_top $(TOP_RESULTS)/6_final.v $(TOP_DIR)/equiv \
+	EQUIV_BLACKBOXES=hmu_link EQUIV_GOLDEN=$(TOP_NETLIST) $(EQUIV_CHECK) hmu_top $(TOP_RESULTS)/6_final.v $(TOP_DIR)/equiv \
 		"$(ASAP7_SS_LIBS) $(TOP_MACRO_LIBS) $(HMU_LINK_SS_LIB)" "$(TOP_CLOCKS)" scan_out $(TOP_OWN_RTL)
 	touch $@
 
-# The routed netlist, with its tree and about 90,000 hold buffers, gives the
-# checker no answer within its 1,800 s, so CI proves the synthesized netlist;
-# the proof of the routed one stays open.
 $(TOP_DIR)/equiv_synth.pass: $(TOP_NETLIST) $(TOP_RTL) tools/eqcheck.sh
 	rm -f $@
 	EQUIV_BLACKBOXES=hmu_link $(EQUIV_CHECK) hmu_top $(TOP_NETLIST) $(TOP_DIR)/equiv_synth \
