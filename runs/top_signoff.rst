@@ -149,3 +149,102 @@ constrained, exceptions, levels, goals, faults and record were not judged on
 this layout, and drc and lvs were not run. The flow's own figures for these
 (no router violation, extracted setup -194.4 ps at SS and hold -164.3 ps at
 FF, the clock checks) stand in ``runs/top_route.rst``.
+
+Crossings at the partitions' pins
+=================================
+
+The crossing check reads the top's final netlist, where each ``hmu_link`` is a
+hardened block with its Liberty view, so it stops at the partition's pins.
+``lk*_up`` and the resets reach those pins as well as the top's own
+synchronizers, and the synchroniser and reset schemes want a flip-flop there.
+Inside, the partition takes ``lnk_up`` into a ``sync_bit`` in each of its
+clocks and both resets into its own ``reset_sync``, and its own run's crossing
+check proves those chains.
+
+The entries now say exactly that. The top's own synchronizers keep their
+checked schemes, limited by ``to`` to the first stages in ``u_core``. The
+partition pins (``u_lk*.lnk_up``, ``u_lk*.core_rst_n``, ``u_lk*.lnk_rst_n``)
+get scheme ``other`` with the partition's synchronizers as the reason, which
+the check prints as listed and not verified. The entry for the resets in shift
+mode is gone, since shift holds every reset constant by case analysis and the
+check searches only the functional mode there.
+
+``signoff run signoff/hmu_top.toml --only crossings --out
+build/signoff/top_crossings -j 2`` on the route of 17e7740, 22:55 to 23:09 UTC
+(798 s, at most 8.7 GB)::
+
+    FAIL  crossings    8 of 9 items passed, 798 s
+            fail pending/*: nothing fails under the pending row hmu_top:crossings:*: remove the row
+            note: listed with a reason, and not verified: other/lk*_up, other/core_rst_n
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - before
+     - after
+   * - ``synchroniser/lk*_up``
+     - fail (partition pins)
+     - pass, 8 crossings
+   * - ``other/lk*_up`` (partition pins)
+     -
+     - listed, 8 crossings
+   * - ``reset/core_rst_n``
+     - fail (partition pins)
+     - pass, 2 crossings
+   * - ``other/core_rst_n`` (partition pins)
+     - fail in shift (matched nothing)
+     - listed, 16 crossings
+   * - register port levels and held words
+     - pass
+     - pass, 2 and 77 crossings
+   * - unlisted, clocked
+     - pass
+     - pass
+
+The only failing item is the pending row, which must go.
+
+Equivalence of the routed top
+=============================
+
+Proved straight against the RTL, the routed netlist (257,714 cells with its
+tree, scan flops and hold buffers) gives the checker no register relation.
+Trials on one thread, 300 s each, all ended without an answer: as before; with
+``core_rst_n`` and ``cfg_rst_n`` named as the reset (the checker's hint), which
+sets no register while ``test_mode`` is free; and with ``test_mode`` held at 0,
+where 16,602 registers stayed unknown. The synthesized netlist proves against
+the RTL in about 30 s, and the routed netlist keeps every register name of
+synthesis (41,848 flip-flops in both).
+
+``make equiv-top`` now proves the routed netlist against the synthesized
+netlist, after ``equiv-top-synth`` has proved that netlist against the RTL.
+Both proofs are of mode ``replace`` with ``scan_en`` held at 0, so they chain.
+Run with ``make -o build/top/final.def -o build/synth/hmu_top.v
+EQUIV_THREADS=1 equiv-top`` (the ``-o`` keeps make from rebuilding the layout
+or the synthesis while the sign-off run reads them), 23:47 to 23:50 UTC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - proof
+     - verdict
+     - time
+     - memory
+     - compare points
+   * - synthesized netlist against RTL
+     - equivalent
+     - 33 s
+     - 1.0 GB
+     - 16,062
+   * - routed netlist against synthesized
+     - equivalent
+     - 96 s
+     - 1.0 GB
+     - 99,758
+
+With one AND gate of the routed netlist turned into an OR, the second proof
+ends with exit 2 and names the clock gate that the gate feeds
+(``u_core.u_egress.g_slice[3].g_land[0].u_land_gate.u_icg``), so it does not
+pass.
