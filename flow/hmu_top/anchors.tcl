@@ -96,20 +96,15 @@ set core_x [microns [$core xMin]]
 
 # egress output bank
 # Each output register stands by its own pin, in the mapper's order, so the
-# path to the port is one buffer long. The skid and queue registers of the
-# same bit stand beside it, so that each slice's gated groups stay within
-# the slice's 50 um of pins.
+# path to the port is one buffer long. The skid and queue registers are left
+# to placement: put beside the output registers as well, they drew the read
+# and queue wires of every slice into the 200 um of the pins, and the placed
+# top's global route went from 36,000 to 166,000 tracks over capacity.
 set out_x [expr {$core_x + 2.0}]
 for {set s 0} {$s < 4} {incr s} {
-  set banks {}
-  foreach name {out_inverted skid_part g_queue[0].held g_queue[1].held} {
-    lappend banks [bus "u_core.u_egress.g_slice\[$s\].$name" 256]
-  }
+  set bank [bus "u_core.u_egress.g_slice\[$s\].out_inverted" 256]
   for {set b 0} {$b < 256} {incr b} {
-    set y [pin_y "eg_data\[[expr {256 * $s + $b}]\]"]
-    foreach bank $banks {
-      anchor [lindex $bank $b] $out_x $y
-    }
+    anchor [lindex $bank $b] $out_x [pin_y "eg_data\[[expr {256 * $s + $b}]\]"]
   }
 }
 anchor [register u_core.u_egress.eg_valid] $out_x [pin_y eg_valid]
@@ -133,70 +128,6 @@ for {set s 0} {$s < 4} {incr s} {
     lappend copies [register "u_core.u_egress.g_slice\[$s\].$name"]
   }
   anchor_box $copies [expr {$core_x + 22.0}] [expr {$middle - 1.5}] [expr {$core_x + 30.0}] [expr {$middle + 1.5}]
-}
-
-# landing registers
-# Each slice's landing registers write the four ways of that slice's column
-# and feed its output bank, so they stand in the middle gap between way rows,
-# beside the column's pin edge. Plane A's register is above plane B's.
-set rams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-    lappend rams $inst
-  }
-}
-set ram_ys [lsort -real -unique [lmap inst $rams { microns [[$inst getBBox] yMin] }]]
-set ram_height [microns [[[lindex $rams 0] getMaster] getHeight]]
-set middle_row [expr {[llength $ram_ys] / 2}]
-set gap_bottom [expr {[lindex $ram_ys [expr {$middle_row - 1}]] + $ram_height + 2.0}]
-set gap_top [expr {[lindex $ram_ys $middle_row] - 2.0}]
-set gap_middle [expr {($gap_bottom + $gap_top) / 2.0}]
-
-for {set s 0} {$s < 4} {incr s} {
-  set column {}
-  foreach inst $rams {
-    if {[string match "*g_slice\\\[$s\\\]*" [string map {\\ {}} [$inst getName]]]} {
-      lappend column $inst
-    }
-  }
-  set ram [lindex $column 0]
-  set box [$ram getBBox]
-  # pins on the west edge, so MY turns them east
-  if {[$ram getOrient] eq "MY"} {
-    set edge [microns [$box xMax]]
-    set centre [expr {$edge - 4.0}]
-  } else {
-    set edge [microns [$box xMin]]
-    set centre [expr {$edge + 4.0}]
-  }
-  anchor_box [bus "u_core.u_egress.g_slice\[$s\].g_land\[0\].landed" 256] \
-    [expr {$centre - 12.0}] $gap_middle [expr {$centre + 12.0}] $gap_top
-  anchor_box [bus "u_core.u_egress.g_slice\[$s\].g_land\[1\].landed" 256] \
-    [expr {$centre - 12.0}] $gap_bottom [expr {$centre + 12.0}] $gap_middle
-}
-
-# merge cell registers
-# The cell body passes the merge pipe as two plain register stages on its way
-# to the landing registers. They stand in a column east of the array, level
-# with the middle way gap, one row of blocks for each slice, so that each
-# slice's gated groups stay compact.
-set array_east 0
-foreach inst $rams {
-  set array_east [expr {max($array_east, [microns [[$inst getBBox] xMax]])}]
-}
-set column_x [expr {$array_east + 4.0}]
-set block_w 22.0
-set block_h 9.0
-for {set s 0} {$s < 4} {incr s} {
-  set top [expr {$gap_middle + 2 * $block_h * (2 - $s)}]
-  foreach p {0 1} {
-    set y0 [expr {$top - ($p + 1) * $block_h}]
-    foreach stage {r_part c_part} column {1 0} {
-      set x0 [expr {$column_x + $column * ($block_w + 2.0)}]
-      anchor_box [bus "u_core.u_merge.g_cell\[$p\].g_slice\[$s\].$stage" 256] \
-        $x0 $y0 [expr {$x0 + $block_w}] [expr {$y0 + $block_h}]
-    }
-  }
 }
 
 puts "anchors: [llength [lsort -unique [dict keys $::row_fill]]] rows hold registers placed by the data flow"

@@ -11,12 +11,12 @@ if {[info commands setup_repair_effort] ne ""} {
   setup_repair_effort
 }
 
-# A pass that starts far off the period stops early, so passes repeat while
-# the worst slack still improves, three at most.
+# A pass that starts far off the period stops early, so a second pass runs
+# if the first improved the worst slack. A third made it worse again.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 2} {incr pass} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
   detailed_placement
   estimate_parasitics -placement

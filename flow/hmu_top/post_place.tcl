@@ -1,11 +1,12 @@
 # Gated groups packed, anchored registers released, then the scan chains stitched
 
 # gated register groups
-# Timing-driven placement spreads some 256-bit groups behind one clock gate
-# (the collection's slot and output registers above all) over up to 200 um,
-# and the tree below such a gate then runs five or six levels deep. Every
-# group of 64 or more movable registers whose middle 80% spread over more
-# than 30 um is packed into a box at its median here, before legalization.
+# Timing-driven placement spreads the collection's 256-bit slot and output
+# registers behind one clock gate over up to 200 um, and the tree below such
+# a gate then runs five or six levels deep. Every such group of 64 or more
+# registers whose middle 80% spread over more than 30 um is packed into a box
+# at its median here, before legalization. The egress groups are left alone,
+# since the landing registers' write wires to four way rows need the spread.
 proc percentile {values fraction} {
   set sorted [lsort -real $values]
   lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]
@@ -32,6 +33,7 @@ proc on_blocks {x0 y0 x1 y1} {
 set packed 0
 foreach gate [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
+  if {![string match {u_core.g_plane*} [string map {\\ {}} [$gate getName]]]} continue
   set net [[$gate findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
   set group {}
