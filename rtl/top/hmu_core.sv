@@ -269,7 +269,6 @@ module hmu_core (
   logic          found;
   logic          take_read;
   logic          take_free;
-  logic          take_granted;
   logic          drain_block;
   logic          drain_room;
   logic          take_commit;
@@ -304,7 +303,6 @@ module hmu_core (
     .found         (found),
     .take_read     (take_read),
     .take_free     (take_free),
-    .take_granted  (take_granted),
     .drain_block   (drain_block),
     .take_commit   (take_commit),
     .take_held     (take_held),
@@ -346,7 +344,6 @@ module hmu_core (
     .found           (found),
     .take_read       (take_read),
     .take_free       (take_free),
-    .take_granted    (take_granted),
     .take_commit     (take_commit),
     .take_held       (take_held),
     .take_retry      (take_retry),

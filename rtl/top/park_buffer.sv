@@ -3,7 +3,9 @@
 // Valid bits and tags (flow, probe offset, sequence bits 9:8) are flops, so
 // placement and lookups use no macro port. A park takes the lowest free way of
 // sets h to h+3, steering clear of the way that the release engine reads at the
-// same edge, and a take reads only the way that hit and frees every copy found.
+// same edge. When A takes the only way that B has, B's cell waits a cycle in a
+// one-entry write queue. A take reads only the way that hit and frees every
+// copy found.
 module park_buffer (
   input  logic                clk,
   input  logic                rst_n,
@@ -34,10 +36,9 @@ module park_buffer (
   // Take of the copies found: read one and free all, or free all
   input  logic                take_read,
   input  logic                take_free,
-  output logic                take_granted,   // a park forced into the read way wins
   input  logic                drain_block,    // the egress still holds the last cell read
   output logic                take_commit,    // the take acts at the next edge
-  output logic                take_held,      // a read waits for the egress in this cycle
+  output logic                take_held,      // a read waits for the egress or a write
   output logic                take_retry,     // and is repeated at the next edge
   output logic [2:0]          take_copies,
   output logic                read_done,      // with take_commit, a read
@@ -66,12 +67,13 @@ module park_buffer (
   slot_tag_t [1:0]              pend_tag;
   logic [1:0][9:0]              pend_flow;
   logic [1:0][9:0]              pend_seq;
+  logic [3:0][3:0]              pend_lane_b;    // B's slot by way and bank
 
   // Per-way access for the next macro edge
   logic [3:0]                   access_ce;
   logic [3:0]                   access_we;
   logic [3:0][7:0]              access_addr;
-  logic [3:0]                   access_from_b;
+  logic [2:0][3:0]              access_source;  // A, B or the queue, by way
   logic                         access_read;
   logic [1:0]                   access_read_way;
   logic [7:0]                   access_read_set;
@@ -80,6 +82,16 @@ module park_buffer (
   logic [3:0][3:0]              access_mask;
   logic [9:0]                   access_flow;
   logic [9:0]                   access_seq;
+
+  // Write queue: B's cell, caught from the landing register a cycle late
+  logic                         queue_valid;
+  logic                         queue_fresh;
+  logic [1:0]                   queue_way;
+  logic [7:0]                   queue_set;
+  logic [3:0]                   queue_mask;
+  logic [1023:0]                queue_cell;
+  logic                         free_go;        // a take commits at this edge
+  logic [1:0]                   absorb;         // parks of the taken key, never set
 
   logic [3:0][8:0]              way_count;
   logic [10:0]                  total_count;
@@ -267,35 +279,71 @@ module park_buffer (
     end
   end
 
-  // Way choice, lowest first. A park stays off the read way unless nothing
-  // else is free, and A then leaves plane B's only way to B when it can; B,
-  // parking beside A, takes its first choice unless A has it.
+  // Way choice, lowest first. A park stays off the queue's way, then off the
+  // read way, as far as it can, and A then leaves plane B's only way to B
+  // when it can. B, parking beside A, takes its first choice unless A has
+  // it, and with no other way shares A's way through the write queue.
   logic [1:0][3:0] usable_ways;
   logic [3:0]      a_pick;
   logic [3:0]      b_first;
   logic [3:0]      b_next;
   logic [3:0]      b_after_pick;
+  logic            b_shares;
 
   function automatic logic [3:0] prefer(input logic [3:0] ways, input logic [3:0] avoid);
     prefer = ((ways & ~avoid) != 4'd0) ? (ways & ~avoid) : ways;
   endfunction
 
+  assign queue_mask = {4{queue_valid}} & (4'd1 << queue_way);
+
   always_comb begin
     usable_ways = free_way;
-    a_pick = first_way(prefer(prefer(usable_ways[0], plan_avoid), only_way(usable_ways[1])));
-    b_first = first_way(prefer(usable_ways[1], plan_avoid));
-    b_next = first_way(prefer(usable_ways[1] & ~b_first, plan_avoid));
-    b_after_pick = ((b_first & a_pick) != 4'd0) ? b_next : b_first;
+    a_pick = first_way(prefer(prefer(prefer(usable_ways[0], queue_mask), plan_avoid), only_way(usable_ways[1])));
+    b_first = first_way(prefer(prefer(usable_ways[1], queue_mask), plan_avoid));
+    b_next = first_way(prefer(prefer(usable_ways[1] & ~b_first, queue_mask), plan_avoid));
+    b_shares = ((b_first & a_pick) != 4'd0) & (b_next == 4'd0);
+    b_after_pick = ((b_first & a_pick) != 4'd0) ? (b_shares ? a_pick : b_next) : b_first;
   end
 
-  // B misses a slot beside A only when its single way is all that A has
-  // off the read way, or all that A has at all
-  logic [3:0] a_off_read;
-  logic       b_blocked;
+  // Slots of B in a way that it shares with A. Tags load from one bus per
+  // way and bank, so B takes a set of another bank than A's slot.
+  logic [1:0][3:0][1:0] way_offset;
+  logic [1:0][3:0][7:0] way_set;
+  logic [3:0]           shared_free;
+  logic [3:0][1:0]      shared_offset;
+  logic [3:0][7:0]      shared_set;
+  logic [3:0][1:0]      b_after_offset;
+  logic [3:0][7:0]      b_after_set;
 
-  assign a_off_read = usable_ways[0] & ~plan_avoid;
-  assign b_blocked = (only_way(usable_ways[1]) != 4'd0)
-                     & ((a_off_read == usable_ways[1]) | ((a_off_read == 4'd0) & (usable_ways[0] == usable_ways[1])));
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        way_offset[p][w] = lowest({free_slot[p][3][w], free_slot[p][2][w], free_slot[p][1][w], free_slot[p][0][w]});
+        way_set[p][w] = held_set[p][way_offset[p][w]];
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      logic [3:0] apart;
+      for (int o = 0; o < 4; o++) begin
+        apart[o] = free_slot[1][o][w] & (held_set[1][o][1:0] != way_set[0][w][1:0]);
+      end
+      shared_free[w] = (apart != 4'd0);
+      shared_offset[w] = lowest(apart);
+      shared_set[w] = held_set[1][shared_offset[w]];
+      b_after_offset[w] = a_pick[w] ? shared_offset[w] : way_offset[1][w];
+      b_after_set[w] = a_pick[w] ? shared_set[w] : way_set[1][w];
+    end
+  end
+
+  // The queue takes B's cell when it is empty or writes at the next edge,
+  // which it does unless A takes its way. B misses a slot beside A only
+  // when that fails, or when its slots in A's way all lie in the bank of
+  // A's slot.
+  logic queue_open;
+  logic b_blocked;
+
+  assign queue_open = ~queue_valid | ((a_pick & queue_mask) == 4'd0);
+  assign b_blocked = b_shares & ~(queue_open & ((shared_free & a_pick) != 4'd0));
   assign place_a = (usable_ways[0] != 4'd0);
   assign place_b_alone = (usable_ways[1] != 4'd0);
   assign place_b_after = place_b_alone & ~b_blocked;
@@ -303,10 +351,10 @@ module park_buffer (
   // Parks of this cycle. The slot of each way is prepared, so the way choice
   // and the park decisions only select it.
   logic [1:0][3:0]      park_pick;
-  logic [1:0][3:0][1:0] way_offset;
-  logic [1:0][3:0][7:0] way_set;
+  logic [1:0][3:0][7:0] pick_set;
   logic [1:0][1:0]      park_offset;
   logic [1:0][7:0]      park_slot_set;
+  logic                 b_queued;
 
   function automatic logic [9:0] pick_slot(input logic [3:0] pick, input logic [3:0][1:0] offsets,
                                            input logic [3:0][7:0] sets);
@@ -320,17 +368,14 @@ module park_buffer (
   assign park_go[1] = park[1] & (park_go[0] ? place_b_after : place_b_alone);
   assign park_pick[0] = a_pick;
   assign park_pick[1] = park_go[0] ? b_after_pick : b_first;
+  assign b_queued = park_go[0] & park_go[1] & b_shares;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int w = 0; w < 4; w++) begin
-        way_offset[p][w] = lowest({free_slot[p][3][w], free_slot[p][2][w], free_slot[p][1][w], free_slot[p][0][w]});
-        way_set[p][w] = held_set[p][way_offset[p][w]];
-      end
-    end
+    pick_set[0] = way_set[0];
+    pick_set[1] = park_go[0] ? b_after_set : way_set[1];
     {park_offset[0], park_slot_set[0]} = pick_slot(a_pick, way_offset[0], way_set[0]);
     if (park_go[0]) begin
-      {park_offset[1], park_slot_set[1]} = pick_slot(b_after_pick, way_offset[1], way_set[1]);
+      {park_offset[1], park_slot_set[1]} = pick_slot(b_after_pick, b_after_offset, b_after_set);
     end else begin
       {park_offset[1], park_slot_set[1]} = pick_slot(b_first, way_offset[1], way_set[1]);
     end
@@ -338,7 +383,7 @@ module park_buffer (
     for (int q = 0; q < 2; q++) begin
       for (int w = 0; w < 4; w++) begin
         if (look && park_go[q] && park_pick[q][w] && (park_flow[q] == look_flow) && (park_seq[q] == look_seq)) begin
-          look_late[way_set[q][w][1:0]][w] = 1'b1;
+          look_late[pick_set[q][w][1:0]][w] = 1'b1;
         end
       end
     end
@@ -353,7 +398,7 @@ module park_buffer (
       for (int q = 0; q < 2; q++) begin
         for (int w = 0; w < 4; w++) begin
           logic [7:0] ahead;
-          ahead = way_set[q][w] - probe_set[p];
+          ahead = pick_set[q][w] - probe_set[p];
           if ((ahead[7:2] == 6'd0) && park_go[q] && park_pick[q][w]) begin
             taken_now[p][ahead[1:0]][w] = 1'b1;
           end
@@ -372,6 +417,11 @@ module park_buffer (
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      for (int w = 0; w < 4; w++) begin
+        for (int b = 0; b < 4; b++) begin
+          pend_lane_b[w][b] <= park_pick[1][w] & (park_slot_set[1][1:0] == 2'(b));
+        end
+      end
       for (int p = 0; p < 2; p++) begin
         pend_set[p] <= park_slot_set[p];
         pend_way[p] <= lowest(park_pick[p]);
@@ -384,15 +434,67 @@ module park_buffer (
     end
   end
 
-  // Take: the read yields only to a park that had no other way
-  logic take_go;
-  logic read_go;
+  // Write queue. A cell queued now lands in B's landing register in the
+  // next cycle and is caught at the edge after it, and it is written at the
+  // first edge whose port no park takes. Its tag and valid bit settle with
+  // the parks of its cycle, so lookups find it at once, and a read of its
+  // way yields to every write, so no read reaches the slot first. A take
+  // that frees the slot meanwhile cancels the write.
   logic [1:0][3:0] park_ways;
+  logic [3:0]      queue_writes;
+  logic [3:0]      write_ways;
+  logic            queue_cancel;
 
   assign park_ways[0] = {4{park_go[0]}} & park_pick[0];
-  assign park_ways[1] = {4{park_go[1]}} & park_pick[1];
-  assign take_granted = ~park_ways[0][plan_way] & ~park_ways[1][plan_way];
-  assign read_go = take_read & found & take_granted;
+  assign park_ways[1] = {4{park_go[1] & ~b_queued}} & park_pick[1];
+  assign queue_writes = queue_mask & ~park_ways[0] & ~park_ways[1];
+  assign write_ways = queue_writes | park_ways[0] | park_ways[1];
+  assign queue_cancel = (queue_fresh & absorb[1])
+                        | (free_go & access_mask[queue_set[1:0]][queue_way] & (access_row[queue_set[1:0]] == queue_set[7:2]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= 1'b0;
+      queue_fresh <= 1'b0;
+    end else if (advance) begin
+      queue_valid <= b_queued | (queue_valid & ~(queue_writes != 4'd0) & ~queue_cancel);
+      queue_fresh <= b_queued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && b_queued) begin
+      queue_way <= lowest(a_pick);
+      queue_set <= park_slot_set[1];
+    end
+  end
+
+  // The queued cell is held inverted, so that the macros' write data come
+  // straight from the flops' inverted outputs.
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    logic         queue_clk;
+    logic [255:0] stored;
+
+    clock_gate u_queue_gate (
+      .clk     (clk),
+      .en      (advance & queue_fresh),
+      .test_en (scan_en),
+      .gclk    (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      stored <= ~park_cell[1][256*k +: 256];
+    end
+
+    assign queue_cell[256*k +: 256] = ~stored;
+  end
+
+  // Take. A read that meets a write of its way is held at the access edge
+  // and repeated at the next one, as when it waits for the egress.
+  logic take_go;
+  logic read_go;
+
+  assign read_go = take_read & found;
   assign take_go = read_go | (take_free & found);
 
   always_ff @(posedge clk) begin
@@ -401,7 +503,7 @@ module park_buffer (
       access_read <= 1'b0;
       access_take <= 1'b0;
     end else if (advance) begin
-      access_ce <= park_ways[0] | park_ways[1] | ({4{read_go}} & (4'd1 << plan_way))
+      access_ce <= write_ways | ({4{read_go}} & (4'd1 << plan_way))
                    | ({4{take_retry}} & (4'd1 << access_read_way));
       access_read <= read_go | take_retry;
       access_take <= take_go | take_retry;
@@ -410,17 +512,19 @@ module park_buffer (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      access_we <= park_ways[0] | park_ways[1];
-      access_from_b <= park_ways[1];
+      access_we <= write_ways;
+      access_source <= {queue_writes, park_ways[1], park_ways[0]};
       for (int w = 0; w < 4; w++) begin
-        if (take_retry && (access_read_way == 2'(w)) && !park_ways[0][w] && !park_ways[1][w]) begin
-          access_addr[w] <= access_read_set;
-        end else if (read_go && (plan_way == 2'(w))) begin
-          access_addr[w] <= plan_set;
-        end else if (park_go[0] && a_pick[w]) begin
+        if (queue_writes[w]) begin
+          access_addr[w] <= queue_set;
+        end else if (park_ways[0][w]) begin
           access_addr[w] <= way_set[0][w];
+        end else if (park_ways[1][w]) begin
+          access_addr[w] <= pick_set[1][w];
+        end else if (take_retry && (access_read_way == 2'(w))) begin
+          access_addr[w] <= access_read_set;
         end else begin
-          access_addr[w] <= way_set[1][w];
+          access_addr[w] <= plan_set;
         end
       end
       if (take_retry) begin
@@ -442,8 +546,6 @@ module park_buffer (
   // parks of its key that settle meanwhile. Parks stay off its way unless
   // they have no other.
   logic       revoke;
-  logic       free_go;
-  logic [1:0] absorb;
   logic [1:0] held_late;
   logic [3:0] ce_pin;
 
@@ -513,12 +615,15 @@ module park_buffer (
   end
 
   // Tags load through one clock gate per slot, because a hold multiplexer
-  // costs about a cell a bit and the tags are 14,336 bits.
-  slot_tag_t [3:0] tag_bus;
+  // costs about a cell a bit and the tags are 14,336 bits. A and B settle in
+  // one way only in different banks, so each way and bank has its own bus.
+  slot_tag_t [3:0][3:0] tag_bus;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      tag_bus[w] = (pend[1] && (pend_way[1] == 2'(w))) ? pend_tag[1] : pend_tag[0];
+      for (int b = 0; b < 4; b++) begin
+        tag_bus[w][b] = (pend[1] && pend_lane_b[w][b]) ? pend_tag[1] : pend_tag[0];
+      end
     end
   end
 
@@ -535,7 +640,7 @@ module park_buffer (
       );
 
       always_ff @(posedge tag_clk) begin
-        stored <= tag_bus[w];
+        stored <= tag_bus[w][s % 4];
       end
 
       assign tag[s][w] = stored;
@@ -585,7 +690,9 @@ module park_buffer (
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic [1023:0] wdata;
 
-    assign wdata = access_from_b[w] ? park_cell[1] : park_cell[0];
+    assign wdata = ({1024{access_source[0][w]}} & park_cell[0])
+                   | ({1024{access_source[1][w]}} & park_cell[1])
+                   | ({1024{access_source[2][w]}} & queue_cell);
 
     for (genvar k = 0; k < 4; k++) begin : g_slice
       ram_sp256x256 u_ram (

@@ -37,9 +37,8 @@ module release_engine (
   input  logic         found,
   output logic         take_read,
   output logic         take_free,
-  input  logic         take_granted,
   input  logic         take_commit,
-  input  logic         take_held,      // the read in flight waits for the egress
+  input  logic         take_held,      // the read in flight waits for the egress or a write
   input  logic         take_retry,     // and is repeated at the next edge
   input  logic [2:0]   take_copies,
   input  logic         drain_room,
@@ -305,7 +304,7 @@ module release_engine (
     end else if (advance) begin
       fresh <= start;
       asked <= ~idle & ~done & ~fresh & ~start;
-      taking <= (take_retry | (read_now & take_granted) | free_now) & ~start;
+      taking <= (take_retry | read_now | free_now) & ~start;
       if (start) begin
         mode <= start_search ? SEARCH : DRAIN;
       end else if (done) begin
