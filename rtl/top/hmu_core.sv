@@ -170,6 +170,8 @@ module hmu_core (
   logic [6:0]         own_delay;
   logic [1:0]         own_parks;
   logic               own_park_expect;
+  logic               own_park_ahead;
+  logic [9:0]         own_ahead_seq;
   logic               start;
   logic               start_search;
   logic [9:0]         start_flow;
@@ -228,6 +230,8 @@ module hmu_core (
     .own_delay       (own_delay),
     .own_parks       (own_parks),
     .own_park_expect (own_park_expect),
+    .own_park_ahead  (own_park_ahead),
+    .own_ahead_seq   (own_ahead_seq),
     .start           (start),
     .start_search    (start_search),
     .start_flow      (start_flow),
@@ -336,6 +340,8 @@ module hmu_core (
     .own_delay       (own_delay),
     .own_parks       (own_parks),
     .own_park_expect (own_park_expect),
+    .own_park_ahead  (own_park_ahead),
+    .own_ahead_seq   (own_ahead_seq),
     .look            (look),
     .look_flow       (look_flow),
     .look_seq        (look_seq),

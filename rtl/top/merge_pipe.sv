@@ -59,6 +59,8 @@ module merge_pipe (
   output logic [6:0]         own_delay,
   output logic [1:0]         own_parks,
   output logic               own_park_expect,
+  output logic               own_park_ahead,   // a copy beyond E parks
+  output logic [9:0]         own_ahead_seq,
   output logic               start,
   output logic               start_search,
   output logic [9:0]         start_flow,
@@ -732,6 +734,9 @@ module merge_pipe (
   assign own_measure = advance & (|own_measured);
   assign own_delay = own_measured[0] ? measured_delay[0] : measured_delay[1];
   assign own_parks = {1'b0, owned_header[0] & placed[0]} + {1'b0, owned_header[1] & placed[1]};
+  assign own_park_ahead = advance & ((owned_header[0] & placed[0] & window[0])
+                                     | (owned_header[1] & placed[1] & window[1]));
+  assign own_ahead_seq = (owned_header[0] & placed[0] & window[0]) ? c_seq[0][9:0] : c_seq[1][9:0];
   assign own_park_expect = advance & ((owned_header[0] & placed[0] & at_expect[0])
                                       | (owned_header[1] & placed[1] & at_expect[1]));
 

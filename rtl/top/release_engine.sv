@@ -27,6 +27,8 @@ module release_engine (
   input  logic [6:0]   own_delay,
   input  logic [1:0]   own_parks,
   input  logic         own_park_expect,
+  input  logic         own_park_ahead,  // a copy beyond E parks in this cycle
+  input  logic [9:0]   own_ahead_seq,
 
   // Park buffer
   output logic         look,
@@ -216,6 +218,41 @@ module release_engine (
 
   assign done = (mode == DRAIN) & ~work_behind & miss & read_clear & handback_free;
 
+  // Gap opened during the drain. A copy that parks beyond E while the engine
+  // owns the flow may be the first behind a gap that the drain reaches
+  // later, so its deadline is kept until a read passes its sequence. The
+  // handback then gives the gap that deadline rather than one counted from
+  // the handback, which could come a whole drain later.
+  logic       open_valid;
+  logic [9:0] open_seq;
+  logic [9:0] open_stamp;
+  logic [9:0] open_distance;
+  logic       open_passed;
+
+  assign open_distance = taking_seq[9:0] - open_seq;
+  assign open_passed = commit_read & ~open_distance[9];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+    end else if (advance) begin
+      if (start || fresh) begin
+        open_valid <= 1'b0;
+      end else if (own_park_ahead && (!open_valid || open_passed)) begin
+        open_valid <= 1'b1;
+      end else if (open_passed || ((mode == SEARCH) && hit)) begin
+        open_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && own_park_ahead && (!open_valid || open_passed)) begin
+      open_seq <= own_ahead_seq;
+      open_stamp <= deadline;
+    end
+  end
+
   logic [2:0] left_option;
 
   always_comb begin
@@ -224,7 +261,7 @@ module release_engine (
     end
     returned = merged;
     if (left_option[own_parks]) begin
-      returned.stamp = deadline;
+      returned.stamp = open_valid ? open_stamp : deadline;
     end
     returned.pending = own_park_expect;
   end
