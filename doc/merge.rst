@@ -290,15 +290,62 @@ marks the slots that the parks of the current compare cycle take. The compare
 stage then starts from flops. A slot freed in the cycle of the probe still
 counts as taken, for that cycle only.
 
-The way is chosen lowest first. A park stays off the way that the engine
-reads in the same cycle unless nothing else is free, and A then leaves
-plane B's only free way to B if it has another. B takes its first choice
-unless A has it. A cell is dropped (``CNT_NO_WAY``) when no way is free, when
-B's only free way is the one that A must take in the same cycle (the macros
-have one port), or when its flow's count is full. A park that must take the
-read way wins, and the read waits a cycle. Tags,
-valid bit and the macro write of a park land together one cycle after the
-decision. The parks of that cycle form the write queue, one entry per plane.
+Each way's four macros have one port, so a way takes one write or one read
+at an edge. The way is chosen lowest first, and a park stays off these ways
+as far as it can, in this order:
+
+1. The way of the write queue's cell, which writes at the next edge unless
+   a park takes its way.
+2. The way that the engine reads.
+3. For A, the only free way of B.
+
+B takes its first choice unless A has it, and then its next. When A holds
+B's only free way, B's cell shares that way through the write queue. A
+park that has to take the read way or the queue's way goes first, and the
+read or the queued write waits for a later edge. Tags and valid bit of a
+park land one cycle after the decision, together with its macro write, or
+ahead of it for a queued cell, so lookups and the probe see a queued cell
+like any other.
+
+A cell is dropped (``CNT_NO_WAY``) when all 16 slots are taken, or when
+its flow's count is full. Two port cases are left, both rare and both met
+only with a window nearly full: B shares A's way while the queue still
+waits for its own write, or B's only free slots in A's way lie in the bank
+of A's slot.
+
+Write queue
+-----------
+
+The queue holds one cell of B. A cell reaches the park buffer in its
+plane's landing register one cycle after the decision, so a queued cell is
+caught at the end of that cycle and written at the first edge whose port
+no park takes, from the second edge after the decision on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - register
+     - meaning
+   * - ``queue_valid``
+     - A slot (``queue_set`` of ``queue_way``) waits for the queued cell.
+   * - ``queue_fresh``
+     - The cell is still in B's landing register and is caught at this
+       edge.
+   * - ``queue_cell``
+     - The cell, in four clock-gated 256-bit slices, held inverted.
+
+Since A and B can settle in one way at the same edge, the tags load
+from one bus per way and bank, and B's shared slot is taken from a set of
+another bank than A's slot. A take that frees the queued slot before the
+write cancels the write. A queued cell can be taken through a copy in
+another way at once, and through its own slot only after the write, since
+every edge until then writes its way and a read of a written way is held.
+
+For example, with 600 cells of one flow parked, ways 0 and 1 are full in
+most windows and both planes often have free slots only in way 3. A then
+writes way 3 at once, B's cell is queued for a slot of way 3 in another
+bank, and it is written at the next edge while A's next cell goes to way 2.
 
 Lookups and takes
 -----------------
@@ -312,14 +359,17 @@ and it counts among the copies freed. So no copy of a taken sequence is left
 behind, which is what the specification's model reaches by voiding the
 answer. A take reads one copy and frees every copy found. With copies in two
 ways it reads the one whose way is not a plane's only free way, so that parks
-of the same cycle keep their way. The read of a copy still in the write queue is safe, as the
-write lands at least one edge before the read.
+of the same cycle keep their way.
 
 The macro output is the only copy of a cell that the engine has read. While
 the egress still holds such a cell, the next read is held back at its access
 edge and repeated at the next one, and parks of its key that settle meanwhile
-join the copies it frees. Parks stay off the way of a held read unless they
-have no other, and a park that writes that way holds the read once more. Each way's
+join the copies it frees. A read whose way is written at its access edge,
+by a park or by the queue, is held the same way. Parks stay off the way of
+a held read unless they have no other, and a write of that way holds the
+read once more. A held read costs the engine one cycle, where giving up the
+take and looking the key up again would cost three, and with two free ways
+left in a window the drain would fall behind the trailing plane. Each way's
 macros are clocked by ``way_clk[w]``. ``way_access[w]`` is the registered
 access of the coming edge, and ``way_busy_d[w]`` says that the way holds
 copies.
@@ -333,12 +383,25 @@ cycle the engine loads the flow's entry and makes no lookup. A drain first
 looks up E - 1 once and frees any copy, then streams lookups at E, E + 1 and
 so on, one a cycle: the copy found at E is read into the egress and all
 copies are freed, and E moves on when the take commits. At a miss at E the
-engine gives the flow back through the handback register, with a new deadline
+engine gives the flow back through the handback register, with a deadline
 if copies remain, and with ``pending`` set if a copy of E parked in that very
 cycle. A search looks up from E upward and turns into a drain at the first
 sequence found, which becomes E (``CNT_EXPIRED`` counts the search). During a
 search the compare stage sees the sequence being looked up as E, so a late
 copy of a sequence already passed is a duplicate.
+
+The deadline given back is that of the gap, which opened when a copy first
+parked beyond the missing sequence, usually while the engine still drained.
+So the engine keeps the deadline of the first copy that parks beyond E
+during its ownership (``open_stamp``, computed as in the compare stage) and
+drops it once a read reaches that copy's sequence, which then was no gap.
+At a miss with copies left, the kept deadline goes back if there is one,
+and otherwise a deadline counted from the handback. For example, a slow
+flow whose copy of E + 1 parks at tick 1,000 while the engine still sends
+E - 1 gets the deadline 1,000 plus the hold time, not the time of the
+handback plus the hold time. Copies parked before the engine took the flow
+are not followed, so a gap behind them still gets its deadline from the
+handback.
 
 A held read costs the engine one cycle: while it waits, the lookup stream
 restarts at the sequence after it, whose answer arrives as the read commits.
@@ -463,8 +526,13 @@ These are the choices the specification and the testbench depend on.
    units of 16 ticks. A deadline is at most two units late, and a measured
    delay at most 31 ticks long.
 9. A slot freed in the cycle of the probe counts as taken for that cycle.
+   B's cell shares A's way through a write queue of one entry, and a read
+   whose way is written at its edge is held a cycle.
 10. The egress has two queue entries, one per plane, and the engine's cell
     enters only in a cycle without a cut-through, with at most one cell in
     the queue's places.
 11. The parked count is 10 bits. A flow with 1,022 copies parked parks no
     more, and such a cell counts in ``CNT_NO_WAY``.
+12. A gap that opens while the engine owns its flow keeps the deadline of
+    the first copy that parked beyond E during the ownership and that no
+    read has passed.

@@ -261,7 +261,11 @@ the flow table are given in "Hitless Merge Unit: Merge Core".
    and the sequence bits that the set does not imply), valid bits and per-way
    counts are flops, so a lookup uses no macro port. A write goes to a free
    way that is not being read in that cycle, through a small write queue,
-   and a read touches only the way that hit.
+   and a read touches only the way that hit. When the only free ways of a
+   cell's sets are the read's way or the queue's, the write takes it and
+   the read or the queued write waits an edge. "Hitless Merge Unit: Merge
+   Core" gives the two rare port cases in which a cell with a free slot is
+   still dropped.
 
 ``release_engine``
    Drains a flow after its gap closes or expires. It looks up (F, E) once a
