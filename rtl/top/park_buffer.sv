@@ -390,18 +390,48 @@ module park_buffer (
   end
 
   // Slots that this cycle's parks take, against the sets probed in the read
-  // stage. The slot of each way is known early, so only the park decisions
-  // come late.
+  // stage. Every offset of a parking header is placed against the probe
+  // from the first sets alone, so only the way choice and the park
+  // decisions select among them.
+  logic [1:0][1:0][3:0][3:0] offset_taken;
+  logic [1:0][1:0][3:0][3:0] way_taken;
+  logic [1:0][3:0][3:0]      shared_taken;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int q = 0; q < 2; q++) begin
+        logic [7:0] distance;
+        distance = held_set[q][0] - probe_set[p];
+        for (int o = 0; o < 4; o++) begin
+          logic [7:0] ahead;
+          ahead = distance + 8'(o);
+          offset_taken[p][q][o] = (ahead[7:2] == 6'd0) ? (4'd1 << ahead[1:0]) : 4'd0;
+        end
+        for (int w = 0; w < 4; w++) begin
+          way_taken[p][q][w] = offset_taken[p][q][way_offset[q][w]];
+        end
+      end
+      for (int w = 0; w < 4; w++) begin
+        shared_taken[p][w] = offset_taken[p][1][shared_offset[w]];
+      end
+    end
+  end
+
   always_comb begin
     taken_now = '0;
     for (int p = 0; p < 2; p++) begin
-      for (int q = 0; q < 2; q++) begin
-        for (int w = 0; w < 4; w++) begin
-          logic [7:0] ahead;
-          ahead = pick_set[q][w] - probe_set[p];
-          if ((ahead[7:2] == 6'd0) && park_go[q] && park_pick[q][w]) begin
-            taken_now[p][ahead[1:0]][w] = 1'b1;
-          end
+      for (int w = 0; w < 4; w++) begin
+        logic [3:0] a_offsets;
+        logic [3:0] b_after_offsets;
+        logic [3:0] b_alone_offsets;
+        logic [3:0] offsets;
+        a_offsets = {4{a_pick[w]}} & way_taken[p][0][w];
+        b_after_offsets = {4{b_after_pick[w]}} & (a_pick[w] ? shared_taken[p][w] : way_taken[p][1][w]);
+        b_alone_offsets = {4{b_first[w]}} & way_taken[p][1][w];
+        offsets = ({4{park_go[0]}} & a_offsets)
+                  | ({4{park_go[1]}} & (park_go[0] ? b_after_offsets : b_alone_offsets));
+        for (int o = 0; o < 4; o++) begin
+          taken_now[p][o][w] = offsets[o];
         end
       end
     end
