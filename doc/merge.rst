@@ -414,6 +414,14 @@ egress, while its own flow's new cells park. It ends only when the engine
 overtakes the flow's arrivals, so a flow that carries most of the load can
 stay drained for a long time after a gap.
 
+Such a flow would also take the engine back at its next header after every
+handback, since its headers come most often, and slow flows that wait for
+the engine would wait until their trailing copies park beside the leading
+ones. So when another flow has asked for the busy engine, the flow given
+back cannot start the engine again for 6 cycles, and a waiting flow's header
+or sweep token gets it first. When nobody else asked, the flow given back
+may restart at once.
+
 Sweep
 -----
 
@@ -536,3 +544,5 @@ These are the choices the specification and the testbench depend on.
 12. A gap that opens while the engine owns its flow keeps the deadline of
     the first copy that parked beyond E during the ownership and that no
     read has passed.
+13. A flow given back while another flow asked for the engine waits 6
+    cycles before it can start the engine again.

@@ -740,8 +740,33 @@ module merge_pipe (
   assign own_park_expect = advance & ((owned_header[0] & placed[0] & at_expect[0])
                                       | (owned_header[1] & placed[1] & at_expect[1]));
 
-  assign start_a = (want_drain[0] | want_search[0]) & ~c_same;
-  assign start_b = want_drain[1] | want_search[1];
+  // Turns. A flow that the engine gives back while another flow has asked
+  // for it does not take the engine again for a few cycles. Otherwise a
+  // flow that carries most of the load restarts at its next header every
+  // time and holds slow flows off until their trailing copies park.
+  logic       asked_busy;
+  logic [2:0] backoff;
+  logic [1:0] held_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      asked_busy <= 1'b0;
+      backoff <= 3'd0;
+    end else if (advance) begin
+      asked_busy <= ~start & (asked_busy | (~eng_idle & (start_a | start_b)));
+      if (handback) begin
+        backoff <= asked_busy ? 3'd6 : 3'd0;
+      end else if (backoff != 3'd0) begin
+        backoff <= backoff - 3'd1;
+      end
+    end
+  end
+
+  // The handback register keeps the flow given back until the next handback
+  assign held_off[0] = (backoff != 3'd0) & (c_flow[0] == hb_flow);
+  assign held_off[1] = (backoff != 3'd0) & (c_flow[1] == hb_flow);
+  assign start_a = (want_drain[0] | want_search[0]) & ~c_same & ~held_off[0];
+  assign start_b = (want_drain[1] | want_search[1]) & ~held_off[1];
   assign start = advance & eng_idle & (start_a | start_b);
   assign start_search = start_a ? ~want_drain[0] : ~want_drain[1];
   assign start_flow = start_a ? c_flow[0] : c_flow[1];
