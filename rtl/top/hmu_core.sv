@@ -170,6 +170,8 @@ module hmu_core (
   logic [6:0]         own_delay;
   logic [1:0]         own_parks;
   logic               own_park_expect;
+  logic               own_park_ahead;
+  logic [9:0]         own_ahead_seq;
   logic               start;
   logic               start_search;
   logic [9:0]         start_flow;
@@ -228,6 +230,8 @@ module hmu_core (
     .own_delay       (own_delay),
     .own_parks       (own_parks),
     .own_park_expect (own_park_expect),
+    .own_park_ahead  (own_park_ahead),
+    .own_ahead_seq   (own_ahead_seq),
     .start           (start),
     .start_search    (start_search),
     .start_flow      (start_flow),
@@ -269,7 +273,6 @@ module hmu_core (
   logic          found;
   logic          take_read;
   logic          take_free;
-  logic          take_granted;
   logic          drain_block;
   logic          drain_room;
   logic          take_commit;
@@ -304,7 +307,6 @@ module hmu_core (
     .found         (found),
     .take_read     (take_read),
     .take_free     (take_free),
-    .take_granted  (take_granted),
     .drain_block   (drain_block),
     .take_commit   (take_commit),
     .take_held     (take_held),
@@ -338,6 +340,8 @@ module hmu_core (
     .own_delay       (own_delay),
     .own_parks       (own_parks),
     .own_park_expect (own_park_expect),
+    .own_park_ahead  (own_park_ahead),
+    .own_ahead_seq   (own_ahead_seq),
     .look            (look),
     .look_flow       (look_flow),
     .look_seq        (look_seq),
@@ -346,7 +350,6 @@ module hmu_core (
     .found           (found),
     .take_read       (take_read),
     .take_free       (take_free),
-    .take_granted    (take_granted),
     .take_commit     (take_commit),
     .take_held       (take_held),
     .take_retry      (take_retry),
