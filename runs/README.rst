@@ -288,6 +288,39 @@ hmu_top
      - 146,252
      - 257,714
      - top_route
+   * - registers anchored along the data flow, trial
+     - ebdc90f, RTL 17e7740
+     - clock tree; global route stopped
+     - -86.8 (tree, estimated)
+     - -38.0 ns
+     - -70.6 (FF, tree)
+     - stopped, 219,559 tracks
+     - not routed
+     - n/a
+     - n/a
+     - top_route
+   * - output registers by their pins, placed
+     - 5fb2a5b, RTL 17e7740
+     - placement
+     - -13.9
+     - -0.1 ns
+     - +22.5 (SS)
+     - 18,783 tracks (placed top)
+     - not routed
+     - n/a
+     - n/a
+     - top_route
+   * - output registers by their pins, routed
+     - 5fb2a5b, RTL 17e7740
+     - final, extracted, GDS
+     - -265.1
+     - -112.3 ns
+     - -124.7
+     - none (26,594 tracks over the reserve)
+     - 0
+     - 144,571
+     - 237,733
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

@@ -568,3 +568,313 @@ Not run or not checked here
   region skews, which the trunk does not enter, are compared there.
 - The pictures above show the route on 216493f. The route on 17e7740 has the
   same pin channels.
+
+Placement by the data flow
+==========================
+
+The placed top of 17e7740 missed core_clk by 603.7 ps at SS with 1,532
+failing ends. Sorted by start and end, they fell into these classes
+(``build/top/place.timing.txt`` and a report of every failing end):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12
+
+   * - class (start to end)
+     - ends
+     - worst (ps)
+   * - output registers to ``eg_data``
+     - 45
+     - -603.7
+   * - park buffer SRAM reads to the egress output and skid registers
+     - 107
+     - -491.6
+   * - landing registers to the SRAM write data
+     - 98
+     - -319.0
+   * - collection slot registers to the collection output
+     - 6
+     - -323.9
+   * - ``eg_ready`` to the egress control copies, count and hold
+     - 14
+     - -323.3
+   * - egress internal (landing, copies, queue to output and skid)
+     - 753
+     - -243.2
+   * - collection output to the merge cell registers
+     - 13
+     - -238.2
+   * - park, engine and merge control (16 to 24 gate levels)
+     - 283
+     - -202.7
+   * - park control to the SRAM address and enables
+     - 203
+     - -128.8
+   * - partition ports, ``tm_now`` and the register port
+     - 18
+     - -134.0
+
+No register port or link input path failed. The picture of that placement
+showed why the egress classes failed. The output registers of slices 2 and 3
+stood between x = 38 and 272 um, up to 270 um from their pins on the west
+edge, and the landing registers of each slice were spread over 250 by 300 um
+of the array. Placement only buffers for slew, so those hauls were chains of
+``BUFx3`` slew buffers, three to five times the delay of a well buffered wire
+(a report by register gave 932 ps of buffers and wire on the worst
+``eg_data`` path, where the best wire takes 84 ps).
+
+Fix
+---
+
+Three hooks now run around global placement:
+
+- ``anchors.tcl`` puts registers whose place follows from the floorplan in
+  place before global placement and holds them there (FIRM): each egress
+  output register in the row of its own pin, in the mapper's order, the
+  ``eg_valid`` register by its pin, the egress count, hold and queue state
+  beside ``eg_ready``, and each slice's copies of them at the middle of that
+  slice's pins.
+- ``post_place.tcl`` packs each of the collection's gated 256-bit groups
+  that spread over more than 30 um into a box at its median, releases the
+  anchored registers, and stitches the chains.
+- ``place_repair.tcl`` repairs setup on the legal placement, over every
+  failing end, in up to two passes.
+
+The density goes from 0.45 to 0.60, which keeps the park buffer's lookup
+and the merge core together. The setup repair's price of area stands in
+``tools/layout_rules.tcl``.
+
+We also anchored the landing registers in the middle way gap, the skid and
+queue registers beside their output registers, the merge cell registers in
+a column east of the array, and the collection's slot registers in front of
+their partitions' pins. Each helped placed timing, down to -26.7 ps, but the
+first three drew the write and read wires of whole slices into the pin
+channels of the array, and the last pushed the link inputs' port buffers
+away from the notch edges. They were dropped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - placement
+     - core_clk WNS (ps)
+     - failing ends
+     - global route of the placed top
+   * - 17e7740 flow
+     - -603.7
+     - 1,532
+     - 10,304 tracks over, tightest 112%
+   * - output registers by their pins, landing registers at the pin channels, density 0.45
+     - -183.6
+     - 467
+     - 33,228 tracks over, tightest 141%
+   * - density 0.60, repair of every end
+     - -113.5
+     - 190
+     - 36,026, 141%
+   * - and skid and queue registers by their pins
+     - -81.2
+     - 77
+     - 165,881, 149%
+   * - and slot registers at the partitions' pins
+     - -110.5 (link inputs -248.2)
+     - 259
+     - not run
+   * - and merge cell registers east of the array, without the slots
+     - -34.0
+     - 76
+     - not run
+   * - landing registers over their column
+     - -26.7
+     - 35
+     - 330,557, 256%
+   * - kept: only output registers and control anchored, collection packed
+     - -13.9
+     - 11
+     - 18,783, 137%
+
+The run with the merge cell registers anchored went on through the tree,
+where global routing stopped on congestion: its tightest gcell, at the east
+pin channel (217.7, 270.2 um), asked 307% of what detailed routing can fill,
+and 9.2% of the die was over 100% (``tools/logs/top_route.txt``).
+
+The kept placement misses by 13.9 ps (TNS -95.5 ps, 11 ends), all on one
+path class: the egress count, by ``eg_ready``, to the park buffer's total
+count and the release engine's key rows, 17 to 18 gate levels over 400 um.
+That path needs a register copy in the RTL (see below).
+
+.. image:: top_placed_anchored.png
+   :width: 700
+
+Clock tree
+==========
+
+The region trees are now priced as M5 wire (19 ohm/um, the platform
+averages 51) with ``set_wire_rc -clock -layer M5``. The way gates drive only
+their four SRAMs, and the twelve gate enable registers hang on their taps,
+so both were clocked 80 to 230 ps ahead of the registers they talk to. A
+chain of ``BUFx4f`` buffers in front of each (up to 16) brings them to the
+mean arrival of the landing registers, which is what hanging them on the
+register tree gives the flow table's register files. The gates stay at
+their taps, so the trunk is unchanged.
+
+The tree depends on how compact the gated groups are. On the trial
+placement with the landing, skid, queue and merge cell registers anchored,
+the tree met the region skew in four of five regions and every way gate
+enable met setup. On the kept placement these groups are spread again, and
+the merge region is clocked up to 300 ps after the register block. Figures
+by the clock checks on the tree database, placement estimates, SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 16
+
+   * - figure (ps)
+     - 17e7740 (extracted)
+     - trial, groups anchored
+     - kept placement
+   * - core_clk insertion delay
+     - 1,153.7
+     - 925.8
+     - 1,173.6
+   * - core_clk skew
+     - 778.2
+     - 325.0
+     - 567.3
+   * - region skew, collection A / B
+     - 115.9 / 81.2
+     - 50.2 / 45.3
+     - 128.2 / 54.9
+   * - region skew, egress
+     - 65.6
+     - 24.6
+     - 87.9
+   * - region skew, merge core
+     - 329.7
+     - 213.5
+     - 310.4
+   * - region skew, register block
+     - 17.9
+     - 30.0
+     - 18.4
+   * - worst way gate enable setup
+     - -58.8
+     - +40.1
+     - -104.7
+   * - failing hold ends at FF after repair
+     - 8,496 (routed)
+     - 2
+     - 9,938
+
+The estimates put the trunk's taps 20 to 60 ps later than extraction does,
+so only the region skews and enables compare directly.
+
+Routing and extraction
+======================
+
+The kept placement went through the tree, global and detailed routing,
+extraction and GDS (``make gds-top``, 8 threads, about 40 minutes). Global
+routing ended with no gcell edge short of tracks and 26,594 tracks over the
+reserve, the tightest gcell at the east pin channel (137%). The first
+detailed routing call stopped after four rounds with 964 violations left.
+``route_more.tcl`` now calls the router a second time in the same step,
+which goes on from that state and closed the route::
+
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Extracted timing of the final database (``build/top/final.ss.txt`` and
+``final.ff.txt``, ps; TNS in ns) and the clock checks of the extracted layout
+at SS (``build/checks/clock_checks``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18
+
+   * - figure
+     - 17e7740, slice gates
+     - 17e7740, data-flow placement
+   * - placed core_clk setup WNS at SS (ideal clocks)
+     - -603.7
+     - -13.9
+   * - placed failing ends
+     - 1,532
+     - 11
+   * - core_clk setup WNS / TNS at SS
+     - -194.4 / -57.6
+     - -265.1 / -112.3
+   * - core_clk hold WNS at FF, failing ends
+     - -164.3, 8,496
+     - -124.7, 8,680
+   * - link input hold at FF
+     - -54.4 to -83.8
+     - -45.2 to -81.5
+   * - core_clk insertion delay at SS (650)
+     - 1,153.7
+     - 1,241.0
+   * - core_clk skew at SS (120)
+     - 778.2
+     - 624.5
+   * - region skew at SS, collection A / B (60)
+     - 115.9 / 81.2
+     - 155.4 / 97.7
+   * - region skew at SS, egress / merge / register (60)
+     - 65.6 / 329.7 / 17.9
+     - 69.6 / 381.8 / 45.9
+   * - trunk taps at SS (390 +/- 15)
+     - 375.6 to 403.8
+     - 378.9 to 463.4
+   * - way gate enable setup at SS / FF
+     - -58.8 / met
+     - -163.4 to -66.4 / +139.7 to +251.0
+   * - global route over the reserve (tracks)
+     - 15,962
+     - 26,594
+   * - router violations
+     - 0
+     - 0
+   * - standard cells without taps and fill
+     - 257,714
+     - 237,733
+   * - design area with macros (um2)
+     - 146,252
+     - 144,571
+
+Hold at SS on core_clk is -155.3 ps and setup at FF -44.3 ps (3 ends). The
+tree and routing stages inserted 37,262 and 27,196 hold buffers. Placement
+now meets its budget within 14 ps, but the extracted layout is no better
+than the last one. Its gated groups are spread as before, so the merge
+region is clocked up to 380 ps after the register block and hold repair
+runs out of room, and 13 of the 17 trunk taps came out between 409.9 and
+463.4 ps, outside the plan's band.
+The taps had balanced within 21 ps on the trunk's own estimate in the tree
+step. Two trunk nets miss their M6 and M7 layers after detailed routing, and the enable registers' delay chains left the taps with
+fewer loads than the plan was built for. Neither cause was checked further.
+
+What remains
+------------
+
+The placement that met the region skew and the way gate enables on the
+trial tree did not route. A working tree needs both at once: compact gated
+groups along the paths between the partitions, the merge core and the
+array, with the array's pin channels kept for the SRAM pins. The two RTL
+changes below would also take the last placed misses away:
+
+- The egress count feeds the release engine and the park buffer's total
+  count through 17 to 18 gate levels over 400 um. A registered copy of
+  ``count_next <= 1`` beside the engine, as the slices' ``low_copy``, holds
+  the same value as ``drain_room`` at every edge.
+- ``hold`` is computed from ``count_next``, which takes ``eg_ready`` of the
+  same cycle, and stops the merge core and both collection trees 400 um
+  away. Computing the merge core's stop from the count before the send
+  costs one place of the queue when a cell leaves in that cycle.
+
+Not run or not checked here
+---------------------------
+
+- The final run is on the RTL of 17e7740. The park buffer changes that
+  main took after our merge were not placed or routed.
+- The trunk's lateness after extraction and the trunk nets off their layers
+  were not analysed.
+- The trial tree's figures rest on placement estimates only; that
+  placement was not routed.
