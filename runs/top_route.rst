@@ -841,7 +841,10 @@ at SS (``build/checks/clock_checks``):
      - 144,571
 
 Hold at SS on core_clk is -155.3 ps and setup at FF -44.3 ps (3 ends). The
-tree and routing stages inserted 37,262 and 27,196 hold buffers. Placement
+tree and routing stages inserted 37,262 and 27,196 hold buffers. Flat timing
+with the partition's routed netlist (``make flat-timing``) meets the link
+inputs' hold at FF by 11.5 ps, so their miss at the top comes from the
+partition's timing view. Placement
 now meets its budget within 14 ps, but the extracted layout is no better
 than the last one. Its gated groups are spread as before, so the merge
 region is clocked up to 380 ps after the register block and hold repair
