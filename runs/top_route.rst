@@ -872,9 +872,16 @@ changes below would also take the last placed misses away:
   away. Computing the merge core's stop from the count before the send
   costs one place of the queue when a cell leaves in that cycle.
 
+Own checks on the final layout: ``make check-route-top`` passes in both
+modes at SS and FF with the slack misses listed, and ``make scan-shift-top``
+passes through all 40 chains. ``make clock-checks-top`` and ``make
+flat-timing`` fail with the figures above, as the pending list says.
+
 Not run or not checked here
 ---------------------------
 
+- The routed netlist was not proved against the synthesized one
+  (``make equiv-top``), and no sign-off run was made on this layout.
 - The final run is on the RTL of 17e7740. The park buffer changes that
   main took after our merge were not placed or routed.
 - The trunk's lateness after extraction and the trunk nets off their layers
