@@ -85,7 +85,7 @@ counted from the cycle in which ``cl_valid`` rises at its partition.
    * - 2
      - entrance
      - Output register of ``plane_collect``. The merge pipe reads the header,
-       or in an idle slot offers a sweep token, and addresses the flow table
+       or in an idle slot offers a token, and addresses the flow table
        for flow F. The flag words of F (live writer, enable, learn) are
        selected by F[9:5] and the set h of the header is formed.
    * - 3
@@ -269,8 +269,9 @@ details are ours.
   pending marker with the same low 10 bits, which can only be an older
   sequence of the same bits.
 * A cut-through over parked copies sets ``pending`` and starts the engine
-  when it is idle. A waiting flow is started by its next header or by the
-  sweep. A header whose gap deadline has passed starts an expiry search.
+  when it is idle and no other flow waits in the engine queue. A waiting
+  flow is started by its next header or by a token. A header whose gap
+  deadline has passed starts an expiry search.
 
 Park buffer
 ===========
@@ -415,12 +416,42 @@ overtakes the flow's arrivals, so a flow that carries most of the load can
 stay drained for a long time after a gap.
 
 Such a flow would also take the engine back at its next header after every
-handback, since its headers come most often, and slow flows that wait for
-the engine would wait until their trailing copies park beside the leading
-ones. So when another flow has asked for the busy engine, the flow given
-back cannot start the engine again for 6 cycles, and a waiting flow's header
-or sweep token gets it first. When nobody else asked, the flow given back
-may restart at once.
+handback, since its headers come most often, and slow flows would wait until
+their trailing copies park beside the leading ones. So the engine serves
+flows in the order in which they asked for it, through a queue of two flows
+in the merge pipe.
+
+A header or token that asks for the engine while it is busy, or while
+another flow heads the queue, puts its flow at the tail, unless the flow is
+queued already or the queue is full. While the queue holds a flow, only its
+head can start the engine, and every other flow that asks is refused and
+queued in turn. The head leaves the queue when it reaches the compare stage
+with the engine idle, whether it then starts or no longer needs the engine.
+A refused flow is written into a join register first and enters the queue
+at the next edge, so the join register is searched along with the queue.
+When the queue is empty, the first flow that asks takes the engine. A flow that is given back and asks again therefore waits behind the
+flows that asked while it was drained.
+
+The queue has two places because deeper queues did worse in the
+drain_priority run. With four or eight places, the flow that carries most of
+the load was drained only after every queued slow flow, and its own copies
+filled the sets along its sequence range meanwhile. The table gives the cells dropped for want
+of a way in that run at its default seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - engine service
+     - ``CNT_NO_WAY``
+   * - first flow to ask, 6-cycle pause for a flow given back
+     - 22
+   * - queue of two
+     - 18
+   * - queue of four
+     - 34
+   * - queue of eight
+     - 37
 
 Sweep
 -----
@@ -432,6 +463,11 @@ word it clears the mark and offers a token for each of the word's 32 flows
 in idle entrance slots. A token is read and judged like a header but changes
 nothing. It starts a drain for a waiting flow or a search for an expired
 one, and marks the word again if the flow still has copies.
+
+While the engine is idle and a flow heads the engine queue, the idle slots
+carry tokens for that flow instead, and the sweep holds its place. A slow
+flow at the head would otherwise keep the engine idle until its next
+header.
 
 Egress
 ======

@@ -274,6 +274,9 @@ the flow table are given in "Hitless Merge Unit: Merge Core".
    sets. While it drains a flow it holds that flow's working state in flops,
    and the merge pipe forwards it to headers of that flow, so the table
    keeps a single writer. It also follows the deadlines of open gaps.
+   Flows that ask for the engine while it is busy are served in the order
+   in which they asked, through a queue of two flows, and a flow given back
+   never takes the engine ahead of a queued flow.
 
 ``egress``
    Takes up to two cells a cycle in decision order into one FIFO and sends

@@ -740,33 +740,83 @@ module merge_pipe (
   assign own_park_expect = advance & ((owned_header[0] & placed[0] & at_expect[0])
                                       | (owned_header[1] & placed[1] & at_expect[1]));
 
-  // Turns. A flow that the engine gives back while another flow has asked
-  // for it does not take the engine again for a few cycles. Otherwise a
-  // flow that carries most of the load restarts at its next header every
-  // time and holds slow flows off until their trailing copies park.
-  logic       asked_busy;
-  logic [2:0] backoff;
-  logic [1:0] held_off;
+  // Engine queue. A flow that asks while the engine is busy joins a short
+  // queue, and while the queue holds a flow only its head may take the
+  // engine. Flows are served in the order they asked, so a flow that
+  // carries most of the load never retakes the engine ahead of a slow flow
+  // whose trailing copies would otherwise park. The join is registered and
+  // lands a cycle later, so the register is searched with the queue.
+  localparam int QUEUE_DEPTH = 2;
+
+  logic [QUEUE_DEPTH-1:0]      queue_valid;
+  logic [QUEUE_DEPTH-1:0][9:0] queue_flow;
+  logic                        join_valid;
+  logic [9:0]                  join_flow;
+  logic [1:0]                  ask;
+  logic [1:0]                  queued;
+  logic [1:0]                  turn;
+  logic [1:0]                  refused;
+  logic                        pop;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      ask[p] = want_drain[p] | want_search[p];
+      queued[p] = join_valid & (join_flow == c_flow[p]);
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queued[p] = queued[p] | (queue_valid[i] & (queue_flow[i] == c_flow[p]));
+      end
+      turn[p] = ~queue_valid[0] | (c_flow[p] == queue_flow[0]);
+    end
+  end
+
+  assign start_a = ask[0] & ~c_same & turn[0];
+  assign start_b = ask[1] & turn[1];
+  assign refused[0] = ask[0] & ~c_same & ~(eng_idle & turn[0]) & ~queued[0];
+  assign refused[1] = ask[1] & ~(eng_idle & turn[1] & ~start_a) & ~queued[1];
+
+  // The head leaves when it reaches the compare stage with the engine idle,
+  // whether it starts or no longer needs a drain
+  assign pop = advance & eng_idle & queue_valid[0] & ((c_valid[0] & turn[0]) | (c_valid[1] & turn[1]));
+
+  // A join fills the first empty entry, or the last one left after a pop
+  logic [QUEUE_DEPTH-1:0] valid_above;
+  logic [QUEUE_DEPTH-1:0] valid_below;
+  logic [QUEUE_DEPTH-1:0] slot;
+
+  assign valid_above = {1'b0, queue_valid[QUEUE_DEPTH-1:1]};
+  assign valid_below = {queue_valid[QUEUE_DEPTH-2:0], 1'b1};
+  assign slot = pop ? (queue_valid & ~valid_above) : (~queue_valid & valid_below);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      asked_busy <= 1'b0;
-      backoff <= 3'd0;
+      join_valid <= 1'b0;
+      queue_valid <= '0;
     end else if (advance) begin
-      asked_busy <= ~start & (asked_busy | (~eng_idle & (start_a | start_b)));
-      if (handback) begin
-        backoff <= asked_busy ? 3'd6 : 3'd0;
-      end else if (backoff != 3'd0) begin
-        backoff <= backoff - 3'd1;
+      join_valid <= |refused;
+      if (pop) begin
+        queue_valid <= {1'b0, queue_valid[QUEUE_DEPTH-1:1]};
+      end
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (join_valid && slot[i]) begin
+          queue_valid[i] <= 1'b1;
+        end
       end
     end
   end
 
-  // The handback register keeps the flow given back until the next handback
-  assign held_off[0] = (backoff != 3'd0) & (c_flow[0] == hb_flow);
-  assign held_off[1] = (backoff != 3'd0) & (c_flow[1] == hb_flow);
-  assign start_a = (want_drain[0] | want_search[0]) & ~c_same & ~held_off[0];
-  assign start_b = (want_drain[1] | want_search[1]) & ~held_off[1];
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      join_flow <= refused[0] ? c_flow[0] : c_flow[1];
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (join_valid && slot[i]) begin
+          queue_flow[i] <= join_flow;
+        end else if (pop && i < QUEUE_DEPTH - 1) begin
+          queue_flow[i] <= queue_flow[i + 1];
+        end
+      end
+    end
+  end
+
   assign start = advance & eng_idle & (start_a | start_b);
   assign start_search = start_a ? ~want_drain[0] : ~want_drain[1];
   assign start_flow = start_a ? c_flow[0] : c_flow[1];
@@ -877,6 +927,12 @@ module merge_pipe (
     end
   end
 
+  // The queue's head is offered in idle slots while the engine is idle,
+  // ahead of the sweep
+  logic offer_head;
+
+  assign offer_head = queue_valid[0] & eng_idle;
+
   // Sweep. A word of 32 flows is marked while any of them may hold parked
   // copies: a pass over the word clears the mark, and any result that still
   // shows parked copies marks the word again. Between passes the words are
@@ -920,7 +976,7 @@ module merge_pipe (
           end else begin
             pass_word <= pass_word + 5'd1;
           end
-        end else if (|token) begin
+        end else if ((|token) && !offer_head) begin
           pass_index <= pass_index + 5'd1;
           if (pass_index == 5'd31) begin
             passing <= 1'b0;
@@ -931,8 +987,8 @@ module merge_pipe (
     end
   end
 
-  assign sweep_ready = passing;
-  assign sweep_flow = {pass_word, pass_index};
+  assign sweep_ready = passing | offer_head;
+  assign sweep_flow = offer_head ? queue_flow[0] : {pass_word, pass_index};
 
   // Events
   for (genvar p = 0; p < 2; p++) begin : g_events
