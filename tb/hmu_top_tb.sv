@@ -2094,24 +2094,34 @@ module hmu_top_tb;
     enable_flows(flows);
     slow_flow = 300;
     slow_period = 100;
-    main_flow = 301;
-    main_per_mille = 900;
     flow_range(traffic_flows, 256, 16);
-    start_traffic(0, 250);
-    wait_cycles(600);
 
-    // The trailing plane loses a stretch of flow 301, so one marker never
-    // sees its duplicate; 1,024 sequences later that marker must take the
-    // new time. A second stretch then keeps the next marker from measuring,
-    // so a wrong delay would stay and show in the hold of a gap after it.
+    // Flow 301 starts slowly, so that its first cell is learned and cut
+    // through in order and becomes its marker, and B loses that cell. At 84%
+    // of full load the flow then arrives out of order across the links and
+    // is drained by the engine, which sets no marker. Before sequence
+    // first + 1,024 it comes once in 16 cycles, so that this cell cuts
+    // through and must give the pending marker its time. B then loses a stretch, so no later marker
+    // measures, and a wrong delay would show in the hold of a gap after it.
     first = next_seq[301];
-    lose_from[1] = first;
-    lose_to[1] = (first + 260) & 'hFFFF;
+    main_flow = 301;
+    main_per_mille = 60;
+    lose_pending[1][301] = 1;
+    start_traffic(0, 250);
+    while (((next_seq[301] - first) & 'hFFFF) < 4) wait_cycles(4);
+    main_per_mille = 900;
+    while (((next_seq[301] - first) & 'hFFFF) < 1000) wait_cycles(8);
+    main_flow = -1;
+    slow_flow = 301;
+    slow_period = 16;
+    while (((next_seq[301] - first) & 'hFFFF) < 1025) wait_cycles(4);
+    lose_from[1] = (first + 1025) & 'hFFFF;
+    lose_to[1] = (first + 1500) & 'hFFFF;
     lose_flow = 301;
-    while (((next_seq[301] - first) & 'hFFFF) < 1290) wait_cycles(8);
-    lose_from[1] = (first + 1290) & 'hFFFF;
-    lose_to[1] = (first + 1900) & 'hFFFF;
-    while (((next_seq[301] - first) & 'hFFFF) < 1600) wait_cycles(8);
+    slow_flow = 300;
+    slow_period = 100;
+    main_flow = 301;
+    while (((next_seq[301] - first) & 'hFFFF) < 1300) wait_cycles(8);
     hold_ceiling = plane_lag + 8 + hold_margin_value;
     lose_pending[0][301] = 1;
     lose_pending[1][301] = 1;
@@ -2244,6 +2254,25 @@ module hmu_top_tb;
     set_link_up(6, 1);
     wait_cycles(100);
 
+    // link 2 comes up and drops again before the flush of its start has ended
+    set_link_up(2, 0);
+    wait_cycles(60);
+    set_link_up(2, 1);
+    wait_cycles(5);
+    set_link_up(2, 0);
+    wait_cycles(60);
+    reg_read(REG_STATUS, data);
+    if (data[10] || data[18]) fail($sformatf("STATUS reads 0x%08h after link 2 dropped during its start", data));
+    read_partition(2, P_LINK_STATUS, data);
+    if (data != 32'h2) fail($sformatf("partition 2 LINK_STATUS reads 0x%08h after its link dropped during its start", data));
+    set_link_up(2, 1);
+    wait_cycles(60);
+    reg_read(REG_STATUS, data);
+    if (!data[10] || !data[18]) fail($sformatf("STATUS reads 0x%08h with link 2 up again", data));
+    read_partition(2, P_LINK_STATUS, data);
+    if (data != 32'h1) fail($sformatf("partition 2 LINK_STATUS reads 0x%08h with its link up again", data));
+    wait_cycles(60);
+
     // each link reset alone; even links start a cell at the first edge that takes words
     for (int k = 0; k < LINKS; k++) begin
       if (k % 2 == 0) ld_start_edge[k] = 1 << 30;
@@ -2292,6 +2321,10 @@ module hmu_top_tb;
     join
     cfg_skip_edge = 1;
     expect_reg(REG_HOLD_MAX, 822, "HOLD_MAX just after the core reset");
+
+    // a partition read waiting for the init pass, abandoned by a cfg reset
+    cfg_access_cut(1'b0, partition_addr(5, P_CNT_GOOD), 0, 4, 8);
+    cfg_skip_edge = 1;
     wait_ready();
     expect_reg(REG_HOLD_MARGIN, 32, "HOLD_MARGIN after the core reset");
     expect_reg(REG_FLOW_ENABLE, 0, "FLOW_ENABLE0 after the core reset");
@@ -2443,6 +2476,11 @@ module hmu_top_tb;
     wait_cycles(100);
     ready_mode = R_HIGH;
     wait_cycles(200);
+
+    // Each plane alone carries half the flows, so that both planes cut
+    // through in one cycle while the queue is backed up
+    for (int f = 0; f < 32; f++) lose_stretch_until[1][f] = NEVER;
+    for (int f = 128; f < 144; f++) lose_stretch_until[0][f] = NEVER;
     idle_per_mille = 600;
     ready_mode = R_ALTERNATE;
     wait_cycles(400);
@@ -2453,6 +2491,7 @@ module hmu_top_tb;
     ready_mode = R_RANDOM;
     ready_per_mille = 500;
     wait_cycles(400);
+    foreach (lose_stretch_until[p, f]) lose_stretch_until[p][f] = 0;
     ready_mode = R_HIGH;
     wait_cycles(100);
     check_full_zero();
