@@ -1468,6 +1468,7 @@ module hmu_top_tb;
   bit all_partitions = 0;
   bit partition_reads [P_COUNTERS];
   logic [LINKS-1:0] partition_mask = '1;
+  logic [LINKS-1:0] framing_mask = '0;
   bit full_zero = 0;
   bit expect_full = 0;
   int full_counted = 0;
@@ -1694,7 +1695,12 @@ module hmu_top_tb;
     check_range("OCCUPANCY bits 10:0", v[8][10:0], 0, 0);
     if (v[8][31:27] != 0 || v[8][15:11] != 0) fail($sformatf("OCCUPANCY reads 0x%08h, with unused bits set", v[8]));
     for (int k = 0; k < LINKS; k++) begin
-      if (every_partition && partition_mask[k]) check_partition(k);
+      if (every_partition && partition_mask[k]) begin
+        check_partition(k);
+      end else if (framing_mask[k]) begin
+        read_partition(k, P_CNT_FRAMING, data);
+        check_range($sformatf("partition %0d counter %0d", k, P_CNT_FRAMING), data, cnt_lo[k][P_CNT_FRAMING], cnt_hi[k][P_CNT_FRAMING]);
+      end
       read_partition(k, P_CNT_SENT, data);
       check_range($sformatf("partition %0d CNT_SENT", k), data, cnt_lo[k][P_CNT_SENT], cnt_hi[k][P_CNT_SENT]);
       sent += data;
@@ -1754,6 +1760,7 @@ module hmu_top_tb;
     end
     foreach (partition_reads[c]) partition_reads[c] = 0;
     partition_mask = '1;
+    framing_mask = '0;
     for (int p = 0; p < 2; p++) begin
       plane_run[p] = 0;
       plane_next[p] = 0;
@@ -2197,6 +2204,7 @@ module hmu_top_tb;
     delay_min = 1;
     all_partitions = 1;
     partition_mask = 8'b0001_0001;
+    framing_mask = '1;
     foreach (partition_reads[c])
       partition_reads[c] = c == P_CNT_GOOD || c == P_CNT_HDR_CRC || c == P_CNT_FLOW_ID || c == P_CNT_CRC32 || c == P_CNT_FRAMING;
   endtask
