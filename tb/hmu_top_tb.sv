@@ -1867,6 +1867,15 @@ module hmu_top_tb;
     next_seq[g] = (next_seq[g] + 1) & 'hFFFF;
   endfunction
 
+  // Flow hash of the park placement: F[7:0] bit-reversed, with F[9:8]
+  // exclusive-ORed into its two top bits
+  function automatic int park_hash(int f);
+    logic [7:0] h;
+    for (int i = 0; i < 8; i++) h[i] = f[7 - i];
+    h[7:6] = h[7:6] ^ 2'(f >> 8);
+    return int'(h);
+  endfunction
+
   function automatic void remove_flow(int f);
     foreach (traffic_flows[n]) begin
       if (traffic_flows[n] == f) begin
@@ -2658,12 +2667,16 @@ module hmu_top_tb;
   // flows relearning after a sequence jump and after a long outage
   task automatic run_plane_order();
     int flows [$];
+    int sharing [$];
+    int f;
     watchdog_cycles = 16000;
     setup();
     flow_range(flows, 0, 32);
     flows.push_back(40);
     flows.push_back(41);
+    flow_range(sharing, 64, 16);
     enable_flows(flows);
+    enable_flows(sharing);
     set_hold(300, 32);
     traffic_flows = flows;
     window_loose = 1;
@@ -2695,6 +2708,25 @@ module hmu_top_tb;
     set_lag(150);
     lose_pending[1][7] = 1;
     wait_cycles(350);
+
+    // Sixteen flows lose their second cell on the leading plane B, and the
+    // third cell of each, sent on B alone, parks with sets 187 to 190 as its
+    // candidates. Together they take every one of the 16 ways, and none
+    // may be dropped before A's second cells close the gaps.
+    traffic_flows.delete();
+    idle_per_mille = 1000;
+    foreach (sharing[n]) begin
+      f = sharing[n];
+      next_seq[f] = (next_seq[f] & 'hFF00) | ((185 - park_hash(f)) & 'hFF);
+      inject_cell(f, next_seq[f], K_GOOD, K_GOOD);
+    end
+    foreach (sharing[n]) inject_cell(sharing[n], next_seq[sharing[n]] + 1, K_GOOD, K_LOST);
+    foreach (sharing[n]) begin
+      f = sharing[n];
+      inject_cell(f, next_seq[f] + 2, K_LOST, K_GOOD);
+      next_seq[f] = (next_seq[f] + 3) & 'hFFFF;
+    end
+    wait_cycles(200);
     delay_min = 1;
   endtask
 
