@@ -258,7 +258,7 @@ module hmu_top_tb;
   int          next_seq [FLOWS];
   int          lose_pending [2][FLOWS];
   longint      lose_stretch_until [2][FLOWS];
-  int          lose_flow = -1;
+  int          lose_flow [2] = '{-1, -1};
   int          lose_from [2];
   int          lose_to [2];
   longint      exempt_until [FLOWS];
@@ -363,7 +363,7 @@ module hmu_top_tb;
         lose_pending[q][f]--;
       end
       if (now_ps() < lose_stretch_until[q][f]) item.kind[q] = 4'(K_LOST);
-      if (f == lose_flow && ((int'(item.seq) - lose_from[q]) & 'hFFFF) <= ((lose_to[q] - lose_from[q]) & 'hFFFF)) item.kind[q] = 4'(K_LOST);
+      if (f == lose_flow[q] && ((int'(item.seq) - lose_from[q]) & 'hFFFF) <= ((lose_to[q] - lose_from[q]) & 'hFFFF)) item.kind[q] = 4'(K_LOST);
     end
     if (loss_per_mille > 0 && item.kind == '0 && rng.chance(loss_per_mille)) begin
       p = loss_alternate ? loss_plane : rng.range(0, 1);
@@ -2133,7 +2133,7 @@ module hmu_top_tb;
     while (((next_seq[301] - first) & 'hFFFF) < 1025) wait_cycles(4);
     lose_from[1] = (first + 1025) & 'hFFFF;
     lose_to[1] = (first + 1500) & 'hFFFF;
-    lose_flow = 301;
+    lose_flow[1] = 301;
     slow_flow = 300;
     slow_period = 100;
     main_flow = 301;
