@@ -367,9 +367,9 @@ edge and repeated at the next one, and parks of its key that settle meanwhile
 join the copies it frees. A read whose way is written at its access edge,
 by a park or by the queue, is held the same way. Parks stay off the way of
 a held read unless they have no other, and a write of that way holds the
-read once more. A held read costs the engine one cycle, where giving up the
-take and looking the key up again would cost three, and with two free ways
-left in a window the drain would fall behind the trailing plane. Each way's
+read once more. Holding the read rather than giving up the take saves the
+engine two cycles of lookups, without which a drain in windows with only two
+free ways falls behind the trailing plane. Each way's
 macros are clocked by ``way_clk[w]``. ``way_access[w]`` is the registered
 access of the coming edge, and ``way_busy_d[w]`` says that the way holds
 copies.
