@@ -1462,7 +1462,7 @@ module hmu_top_tb;
   int expired_lo = 0;
   int expired_hi = 0;
   bit window_loose = 0;
-  bit no_way_allowed = 0;
+  int no_way_count = 0;
   int delay_min = 0;
   int peak_occupancy = 0;
   bit all_partitions = 0;
@@ -1688,7 +1688,7 @@ module hmu_top_tb;
     check_range("CNT_EGRESS", v[6], egress_lo, egress_hi);
     check_range("CNT_DISABLED", v[0], disabled_lo, disabled_hi);
     if (!window_loose) check_range("CNT_WINDOW", v[1], window_lo, window_hi);
-    if (!no_way_allowed) check_range("CNT_NO_WAY", v[3], 0, 0);
+    check_range("CNT_NO_WAY", v[3], no_way_count, no_way_count);
     check_range("CNT_EXPIRED", v[4], expired_lo, expired_hi);
     check_range("CNT_RELEARN", v[5], relearn_lo, relearn_hi);
     check_range("CNT_DELAY", v[7], delay_min, v[2]);
@@ -2273,22 +2273,21 @@ module hmu_top_tb;
 
     // link 2 comes up and drops again before the flush of its start has ended
     set_link_up(2, 0);
-    wait_cycles(60);
+    wait_cycles(40);
     set_link_up(2, 1);
     wait_cycles(5);
     set_link_up(2, 0);
-    wait_cycles(60);
+    wait_cycles(40);
     reg_read(REG_STATUS, data);
     if (data[10] || data[18]) fail($sformatf("STATUS reads 0x%08h after link 2 dropped during its start", data));
     read_partition(2, P_LINK_STATUS, data);
     if (data != 32'h2) fail($sformatf("partition 2 LINK_STATUS reads 0x%08h after its link dropped during its start", data));
     set_link_up(2, 1);
-    wait_cycles(60);
+    wait_cycles(40);
     reg_read(REG_STATUS, data);
     if (!data[10] || !data[18]) fail($sformatf("STATUS reads 0x%08h with link 2 up again", data));
     read_partition(2, P_LINK_STATUS, data);
     if (data != 32'h1) fail($sformatf("partition 2 LINK_STATUS reads 0x%08h with its link up again", data));
-    wait_cycles(60);
 
     // each link reset alone; even links start a cell at the first edge that takes words
     for (int k = 0; k < LINKS; k++) begin
@@ -2488,7 +2487,7 @@ module hmu_top_tb;
     start_traffic(0, 10);
     ready_mode = R_RANDOM;
     ready_per_mille = 970;
-    wait_cycles(800);
+    wait_cycles(600);
     ready_mode = R_ALTERNATE;
     wait_cycles(100);
     ready_mode = R_HIGH;
@@ -2669,12 +2668,13 @@ module hmu_top_tb;
     int flows [$];
     int sharing [$];
     int f;
+    item_t item;
     watchdog_cycles = 16000;
     setup();
     flow_range(flows, 0, 32);
     flows.push_back(40);
     flows.push_back(41);
-    flow_range(sharing, 64, 16);
+    flow_range(sharing, 64, 17);
     enable_flows(flows);
     enable_flows(sharing);
     set_hold(300, 32);
@@ -2709,10 +2709,11 @@ module hmu_top_tb;
     lose_pending[1][7] = 1;
     wait_cycles(350);
 
-    // Sixteen flows lose their second cell on the leading plane B, and the
-    // third cell of each, sent on B alone, parks with sets 187 to 190 as its
-    // candidates. Together they take every one of the 16 ways, and none
-    // may be dropped before A's second cells close the gaps.
+    // Seventeen flows lose their second cell on the leading plane B, and the
+    // third cell of each, sent on B alone, has sets 187 to 190 as its
+    // candidates. The first sixteen take every one of the 16 ways, and none
+    // may be dropped before A's second cells close the gaps. The last comes
+    // after them, so it must be dropped and counted.
     traffic_flows.delete();
     idle_per_mille = 1000;
     foreach (sharing[n]) begin
@@ -2723,10 +2724,18 @@ module hmu_top_tb;
     foreach (sharing[n]) inject_cell(sharing[n], next_seq[sharing[n]] + 1, K_GOOD, K_LOST);
     foreach (sharing[n]) begin
       f = sharing[n];
+      if (n == 16) begin
+        while (inject.size() > 0) wait_cycles(1);
+        wait_cycles(8);
+      end
       inject_cell(f, next_seq[f] + 2, K_LOST, K_GOOD);
       next_seq[f] = (next_seq[f] + 3) & 'hFFFF;
     end
-    wait_cycles(200);
+    item = inject[$];
+    item.exempt = 1'b1;
+    inject[$] = item;
+    no_way_count = 1;
+    while (inject.size() > 0) wait_cycles(1);
     delay_min = 1;
   endtask
 
