@@ -258,7 +258,7 @@ module hmu_top_tb;
   int          next_seq [FLOWS];
   int          lose_pending [2][FLOWS];
   longint      lose_stretch_until [2][FLOWS];
-  int          lose_flow = -1;
+  int          lose_flow [2] = '{-1, -1};
   int          lose_from [2];
   int          lose_to [2];
   longint      exempt_until [FLOWS];
@@ -363,7 +363,7 @@ module hmu_top_tb;
         lose_pending[q][f]--;
       end
       if (now_ps() < lose_stretch_until[q][f]) item.kind[q] = 4'(K_LOST);
-      if (f == lose_flow && ((int'(item.seq) - lose_from[q]) & 'hFFFF) <= ((lose_to[q] - lose_from[q]) & 'hFFFF)) item.kind[q] = 4'(K_LOST);
+      if (f == lose_flow[q] && ((int'(item.seq) - lose_from[q]) & 'hFFFF) <= ((lose_to[q] - lose_from[q]) & 'hFFFF)) item.kind[q] = 4'(K_LOST);
     end
     if (loss_per_mille > 0 && item.kind == '0 && rng.chance(loss_per_mille)) begin
       p = loss_alternate ? loss_plane : rng.range(0, 1);
@@ -1462,12 +1462,13 @@ module hmu_top_tb;
   int expired_lo = 0;
   int expired_hi = 0;
   bit window_loose = 0;
-  bit no_way_allowed = 0;
+  int no_way_count = 0;
   int delay_min = 0;
   int peak_occupancy = 0;
   bit all_partitions = 0;
   bit partition_reads [P_COUNTERS];
   logic [LINKS-1:0] partition_mask = '1;
+  logic [LINKS-1:0] framing_mask = '0;
   bit full_zero = 0;
   bit expect_full = 0;
   int full_counted = 0;
@@ -1687,14 +1688,19 @@ module hmu_top_tb;
     check_range("CNT_EGRESS", v[6], egress_lo, egress_hi);
     check_range("CNT_DISABLED", v[0], disabled_lo, disabled_hi);
     if (!window_loose) check_range("CNT_WINDOW", v[1], window_lo, window_hi);
-    if (!no_way_allowed) check_range("CNT_NO_WAY", v[3], 0, 0);
+    check_range("CNT_NO_WAY", v[3], no_way_count, no_way_count);
     check_range("CNT_EXPIRED", v[4], expired_lo, expired_hi);
     check_range("CNT_RELEARN", v[5], relearn_lo, relearn_hi);
     check_range("CNT_DELAY", v[7], delay_min, v[2]);
     check_range("OCCUPANCY bits 10:0", v[8][10:0], 0, 0);
     if (v[8][31:27] != 0 || v[8][15:11] != 0) fail($sformatf("OCCUPANCY reads 0x%08h, with unused bits set", v[8]));
     for (int k = 0; k < LINKS; k++) begin
-      if (every_partition && partition_mask[k]) check_partition(k);
+      if (every_partition && partition_mask[k]) begin
+        check_partition(k);
+      end else if (framing_mask[k]) begin
+        read_partition(k, P_CNT_FRAMING, data);
+        check_range($sformatf("partition %0d counter %0d", k, P_CNT_FRAMING), data, cnt_lo[k][P_CNT_FRAMING], cnt_hi[k][P_CNT_FRAMING]);
+      end
       read_partition(k, P_CNT_SENT, data);
       check_range($sformatf("partition %0d CNT_SENT", k), data, cnt_lo[k][P_CNT_SENT], cnt_hi[k][P_CNT_SENT]);
       sent += data;
@@ -1754,6 +1760,7 @@ module hmu_top_tb;
     end
     foreach (partition_reads[c]) partition_reads[c] = 0;
     partition_mask = '1;
+    framing_mask = '0;
     for (int p = 0; p < 2; p++) begin
       plane_run[p] = 0;
       plane_next[p] = 0;
@@ -1858,6 +1865,15 @@ module hmu_top_tb;
     inject_cell(f, e + 3, K_GOOD, K_GOOD);
     next_seq[f] = (e + 4) & 'hFFFF;
     next_seq[g] = (next_seq[g] + 1) & 'hFFFF;
+  endfunction
+
+  // Flow hash of the park placement: F[7:0] bit-reversed, with F[9:8]
+  // exclusive-ORed into its two top bits
+  function automatic int park_hash(int f);
+    logic [7:0] h;
+    for (int i = 0; i < 8; i++) h[i] = f[7 - i];
+    h[7:6] = h[7:6] ^ 2'(f >> 8);
+    return int'(h);
   endfunction
 
   function automatic void remove_flow(int f);
@@ -2094,24 +2110,34 @@ module hmu_top_tb;
     enable_flows(flows);
     slow_flow = 300;
     slow_period = 100;
-    main_flow = 301;
-    main_per_mille = 900;
     flow_range(traffic_flows, 256, 16);
-    start_traffic(0, 250);
-    wait_cycles(600);
 
-    // The trailing plane loses a stretch of flow 301, so one marker never
-    // sees its duplicate; 1,024 sequences later that marker must take the
-    // new time. A second stretch then keeps the next marker from measuring,
-    // so a wrong delay would stay and show in the hold of a gap after it.
+    // Flow 301 starts slowly, so that its first cell is learned and cut
+    // through in order and becomes its marker, and B loses that cell. At 84%
+    // of full load the flow then arrives out of order across the links and
+    // is drained by the engine, which sets no marker. Before sequence
+    // first + 1,024 it comes once in 16 cycles, so that this cell cuts
+    // through and must give the pending marker its time. B then loses a stretch, so no later marker
+    // measures, and a wrong delay would show in the hold of a gap after it.
     first = next_seq[301];
-    lose_from[1] = first;
-    lose_to[1] = (first + 260) & 'hFFFF;
-    lose_flow = 301;
-    while (((next_seq[301] - first) & 'hFFFF) < 1290) wait_cycles(8);
-    lose_from[1] = (first + 1290) & 'hFFFF;
-    lose_to[1] = (first + 1900) & 'hFFFF;
-    while (((next_seq[301] - first) & 'hFFFF) < 1600) wait_cycles(8);
+    main_flow = 301;
+    main_per_mille = 60;
+    lose_pending[1][301] = 1;
+    start_traffic(0, 250);
+    while (((next_seq[301] - first) & 'hFFFF) < 4) wait_cycles(4);
+    main_per_mille = 900;
+    while (((next_seq[301] - first) & 'hFFFF) < 1000) wait_cycles(8);
+    main_flow = -1;
+    slow_flow = 301;
+    slow_period = 16;
+    while (((next_seq[301] - first) & 'hFFFF) < 1025) wait_cycles(4);
+    lose_from[1] = (first + 1025) & 'hFFFF;
+    lose_to[1] = (first + 1500) & 'hFFFF;
+    lose_flow[1] = 301;
+    slow_flow = 300;
+    slow_period = 100;
+    main_flow = 301;
+    while (((next_seq[301] - first) & 'hFFFF) < 1300) wait_cycles(8);
     hold_ceiling = plane_lag + 8 + hold_margin_value;
     lose_pending[0][301] = 1;
     lose_pending[1][301] = 1;
@@ -2187,6 +2213,7 @@ module hmu_top_tb;
     delay_min = 1;
     all_partitions = 1;
     partition_mask = 8'b0001_0001;
+    framing_mask = '1;
     foreach (partition_reads[c])
       partition_reads[c] = c == P_CNT_GOOD || c == P_CNT_HDR_CRC || c == P_CNT_FLOW_ID || c == P_CNT_CRC32 || c == P_CNT_FRAMING;
   endtask
@@ -2244,6 +2271,24 @@ module hmu_top_tb;
     set_link_up(6, 1);
     wait_cycles(100);
 
+    // link 2 comes up and drops again before the flush of its start has ended
+    set_link_up(2, 0);
+    wait_cycles(40);
+    set_link_up(2, 1);
+    wait_cycles(5);
+    set_link_up(2, 0);
+    wait_cycles(40);
+    reg_read(REG_STATUS, data);
+    if (data[10] || data[18]) fail($sformatf("STATUS reads 0x%08h after link 2 dropped during its start", data));
+    read_partition(2, P_LINK_STATUS, data);
+    if (data != 32'h2) fail($sformatf("partition 2 LINK_STATUS reads 0x%08h after its link dropped during its start", data));
+    set_link_up(2, 1);
+    wait_cycles(40);
+    reg_read(REG_STATUS, data);
+    if (!data[10] || !data[18]) fail($sformatf("STATUS reads 0x%08h with link 2 up again", data));
+    read_partition(2, P_LINK_STATUS, data);
+    if (data != 32'h1) fail($sformatf("partition 2 LINK_STATUS reads 0x%08h with its link up again", data));
+
     // each link reset alone; even links start a cell at the first edge that takes words
     for (int k = 0; k < LINKS; k++) begin
       if (k % 2 == 0) ld_start_edge[k] = 1 << 30;
@@ -2292,6 +2337,10 @@ module hmu_top_tb;
     join
     cfg_skip_edge = 1;
     expect_reg(REG_HOLD_MAX, 822, "HOLD_MAX just after the core reset");
+
+    // a partition read waiting for the init pass, abandoned by a cfg reset
+    cfg_access_cut(1'b0, partition_addr(5, P_CNT_GOOD), 0, 4, 8);
+    cfg_skip_edge = 1;
     wait_ready();
     expect_reg(REG_HOLD_MARGIN, 32, "HOLD_MARGIN after the core reset");
     expect_reg(REG_FLOW_ENABLE, 0, "FLOW_ENABLE0 after the core reset");
@@ -2438,11 +2487,16 @@ module hmu_top_tb;
     start_traffic(0, 10);
     ready_mode = R_RANDOM;
     ready_per_mille = 970;
-    wait_cycles(800);
+    wait_cycles(600);
     ready_mode = R_ALTERNATE;
     wait_cycles(100);
     ready_mode = R_HIGH;
     wait_cycles(200);
+
+    // Each plane alone carries half the flows, so that both planes cut
+    // through in one cycle while the queue is backed up
+    for (int f = 0; f < 32; f++) lose_stretch_until[1][f] = NEVER;
+    for (int f = 128; f < 144; f++) lose_stretch_until[0][f] = NEVER;
     idle_per_mille = 600;
     ready_mode = R_ALTERNATE;
     wait_cycles(400);
@@ -2453,6 +2507,7 @@ module hmu_top_tb;
     ready_mode = R_RANDOM;
     ready_per_mille = 500;
     wait_cycles(400);
+    foreach (lose_stretch_until[p, f]) lose_stretch_until[p][f] = 0;
     ready_mode = R_HIGH;
     wait_cycles(100);
     check_full_zero();
@@ -2611,12 +2666,17 @@ module hmu_top_tb;
   // flows relearning after a sequence jump and after a long outage
   task automatic run_plane_order();
     int flows [$];
+    int sharing [$];
+    int f;
+    item_t item;
     watchdog_cycles = 16000;
     setup();
     flow_range(flows, 0, 32);
     flows.push_back(40);
     flows.push_back(41);
+    flow_range(sharing, 64, 17);
     enable_flows(flows);
+    enable_flows(sharing);
     set_hold(300, 32);
     traffic_flows = flows;
     window_loose = 1;
@@ -2648,6 +2708,34 @@ module hmu_top_tb;
     set_lag(150);
     lose_pending[1][7] = 1;
     wait_cycles(350);
+
+    // Seventeen flows lose their second cell on the leading plane B, and the
+    // third cell of each, sent on B alone, has sets 187 to 190 as its
+    // candidates. The first sixteen take every one of the 16 ways, and none
+    // may be dropped before A's second cells close the gaps. The last comes
+    // after them, so it must be dropped and counted.
+    traffic_flows.delete();
+    idle_per_mille = 1000;
+    foreach (sharing[n]) begin
+      f = sharing[n];
+      next_seq[f] = (next_seq[f] & 'hFF00) | ((185 - park_hash(f)) & 'hFF);
+      inject_cell(f, next_seq[f], K_GOOD, K_GOOD);
+    end
+    foreach (sharing[n]) inject_cell(sharing[n], next_seq[sharing[n]] + 1, K_GOOD, K_LOST);
+    foreach (sharing[n]) begin
+      f = sharing[n];
+      if (n == 16) begin
+        while (inject.size() > 0) wait_cycles(1);
+        wait_cycles(8);
+      end
+      inject_cell(f, next_seq[f] + 2, K_LOST, K_GOOD);
+      next_seq[f] = (next_seq[f] + 3) & 'hFFFF;
+    end
+    item = inject[$];
+    item.exempt = 1'b1;
+    inject[$] = item;
+    no_way_count = 1;
+    while (inject.size() > 0) wait_cycles(1);
     delay_min = 1;
   endtask
 
