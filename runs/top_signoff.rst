@@ -248,3 +248,95 @@ With one AND gate of the routed netlist turned into an OR, the second proof
 ends with exit 2 and names the clock gate that the gate feeds
 (``u_core.u_egress.g_slice[3].g_land[0].u_land_gate.u_icg``), so it does not
 pass.
+
+Whole run in parts, 23:16 to 02:10 UTC
+======================================
+
+The run was split as the memory allowed. The top's place-and-route ran on the
+same machine at the same time, and its clock-tree step took the whole 47 GB
+more than once, so the kernel stopped our runs (started under ``choom -n 800``)
+four times. Every run below used the layout of 17e7740 in ``build/top`` and
+two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 16 30
+
+   * - command (``--only``, ``--out``)
+     - time (UTC)
+     - peak memory
+     - end
+   * - function, logic, timing, layout, project; ``build/signoff/hmu_top``
+     - 23:17 to 23:41
+     - 24.5 GB
+     - stopped by the kernel in the timing step
+   * - timing, layout, project; ``build/signoff/hmu_top``
+     - 23:43 to 23:57
+     - 22.9 GB
+     - stopped by the kernel in extraction
+   * - timing, layout, project; ``build/signoff/hmu_top``
+     - 00:24 to 00:43
+     - 19.6 GB
+     - stopped by hand, since it could not end in the time left
+   * - power, ir; ``build/signoff/hmu_top``
+     - 00:43 to 00:59
+     - 17.5 GB
+     - stopped by the kernel in the power step
+   * - power, ir; ``build/signoff/hmu_top``
+     - 01:10 to 02:10
+     - 29.8 GB
+     - stopped by the kernel after the drop on ``VDD``, while ``VSS`` was
+       read
+
+What these runs judged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - check
+     - result
+     - figure or note
+   * - lock, design
+     - pass
+     - 2 and 14 items
+   * - size, structure, equiv
+     - pass
+     - 161 s, 210 s and 346 s; equiv compared with ``scan_en`` at 0
+   * - placement
+     - pass
+     - 4 of 4 items, 1,149 s
+   * - rebuilt, frozen, antenna
+     - N/A
+     - nothing listed; the kit has no antenna rules
+   * - power
+     - pass
+     - 12 of 12 items, 2,275 s; each partition counts with the 49.95 mW of its
+       own run, and the SRAM figures are estimates
+   * - ir
+     - not judged
+     - no report was written; the solver's log for ``VDD`` reads 2.39%
+
+The solver's log for ``VDD`` gives a worst drop of 16.8 mV (2.39% of 0.7 V),
+over the 2% that the top's share allows::
+
+    Worstcase IR drop: 1.68e-02 V
+    Percentage drop  : 2.39 %
+
+With the partition's 0.70% that would be 3.09% against the chip's 3%, so the
+grid over the top needs work before the IR check can pass. ``make ir-sum``
+could not add the levels, since the run that holds the top's figures did not
+end::
+
+    FAIL ir sum: [Errno 2] No such file or directory: 'build/signoff/hmu_top/report.json'
+
+
+Not judged on this layout: bench, coverage, mutants and gatesim (the testbench
+runs, with the known failures in ``tb/pending``), rtl, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, macros, grid,
+routing, levels, goals, faults and record, because no run that held them could
+finish beside the place-and-route within the working time. drc and lvs were
+not started: the drc step alone had needed more than 44 GB at four threads,
+which the machine did not have free at any point. The crossings and the
+equivalence were judged on their own (above). The flow's own figures for
+timing, routing and clocks stand in ``runs/top_route.rst``.
