@@ -331,6 +331,11 @@ end::
     FAIL ir sum: [Errno 2] No such file or directory: 'build/signoff/hmu_top/report.json'
 
 
+The RTL of main moved on from 17e7740 at 00:45 UTC while these runs went on.
+The layout checks read only the layout, but the power run's workload came from
+the testbench of main as it stood at 01:10 UTC, played on the final netlist of
+17e7740.
+
 Not judged on this layout: bench, coverage, mutants and gatesim (the testbench
 runs, with the known failures in ``tb/pending``), rtl, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions, macros, grid,
