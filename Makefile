@@ -38,7 +38,7 @@ check-floorplan: $(LINK_DIR)/placed.def check-floorplan-top
 	$(PYTHON) scripts/check_floorplan.py --level hmu_link --def $(LINK_DIR)/placed.def --config flow/hmu_link/config.mk
 
 # the flow at full size as far as each level goes
-flow-ci: check-route-link equiv-link check-route-top equiv-top-synth
+flow-ci: check-route-link equiv-link check-route-top equiv-top
 
 # own checks whose misses the pending list may name
 core-bench-listed:

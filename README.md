@@ -19,80 +19,99 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The partition `hmu_link` signed off at 768998d: its whole sign-off run gave
-SIGNOFF PASS on its routed layout (flow ff994c2, RTL 492a5b9) with the bench of
-c57df09, which ran the partition inside the top's RTL of 216493f. The merge
-core merged since then (17e7740) drops one cell in the `cfg_access` run, which
-the partition's bench also runs, so on the current RTL the partition's bench
-and mutant items are open again, listed in `tb/pending`. The top `hmu_top` is
-routed with no router violation, extracted and written to GDS on the current
-RTL, but it misses setup, hold and the clock budgets, and three of its twelve
-bench runs fail on park drops. It is not signed off, and its whole sign-off
-run has not finished (`runs/top_signoff.rst`). Every miss stands in
-`tb/pending` with its figure.
+SIGNOFF PASS on its routed layout (flow ff994c2, RTL 492a5b9). On the current
+RTL (6a11ed2) its design, bench and mutant checks pass again (26 of 30 and 17
+of 20 mutants caught). The top `hmu_top` is not signed off. Eleven of its
+twelve bench runs pass; `drain_priority` still drops cells whose candidate
+ways are all taken. Its layout with the data-flow placement (flow dd5ad44, on
+the RTL of 17e7740) is routed with no router violation, extracted and written
+to GDS, and it misses setup, hold and the clock budgets. Its sign-off has
+never run whole, because the runs in parts were stopped by the kernel for
+memory (`runs/top_signoff.rst`). Every miss stands in `tb/pending` with its
+figure.
 
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`) |
-| RTL of both levels | complete, not frozen; the top synthesizes to 102,434 cells (17e7740) |
-| testbench | 12 runs, 9 pass on the current RTL; gap_full_load, cfg_access and drain_priority lose parked cells (CNT_NO_WAY 9 and 1, and one cell never leaves); the workload meets the throughput goal; the runs take about 21 s in `make bench` |
+| RTL of both levels | complete, not frozen; the top synthesizes to 104,893 cells (6a11ed2) |
+| testbench | 12 runs, 11 pass on the current RTL; `drain_priority` drops 18 cells with all 16 candidate ways taken; the workload meets the throughput goal; the runs take about 22 s in `make bench` |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
-| `hmu_link` | SIGNOFF PASS (768998d); mutants 26 of 30 and 17 of 20; open on the current RTL only through the top's park buffer |
-| `hmu_top` | routed, extracted, GDS; 0 router violations; setup -194.4 ps at SS, hold -164.3 ps at FF |
-| top scan shift | passes on the final layout of 17e7740: 40 chains, each flushed after exactly its length |
-| top clock checks | run on the final layout; insertion and skew far over budget (below) |
-| flat timing across the hierarchy | runs on the extracted top of 17e7740 and fails: core_clk setup -179.8 ps at SS, hold -164.3 ps at FF, link clocks down to -283.9 ps |
-| equivalence | the partition's routed netlist and the top's synthesized netlist are proved equal to their RTL in CI; the proof of the top's routed netlist ends inconclusive after 1,800 s (listed) |
+| `hmu_link` | SIGNOFF PASS (768998d); design, bench and mutants pass on the current RTL |
+| `hmu_top` placed | setup at SS -61.3 ps (225 ends) on the current RTL, -13.9 ps (11 ends) on 17e7740, against -603.7 ps before the data-flow placement |
+| `hmu_top` routed | extracted, GDS, 0 router violations; setup -265.1 ps at SS, hold -124.7 ps at FF (RTL 17e7740) |
+| top crossings | pass on the route of 17e7740 |
+| top scan shift | passes on the final layout: 40 chains, each flushed after exactly its length |
+| top clock checks | run on the final layout; insertion, skew, trunk taps and gate enables miss (below) |
+| flat timing across the hierarchy | runs on the extracted top and fails: core_clk setup -265.1 ps at SS, hold -124.7 ps at FF, link clocks down to -408.0 ps |
+| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL |
+| top coverage and mutants | do not run through the sign-off command while `drain_priority` fails; a local coverage measurement of the simulator reads 99.0% of lines and 97.5% of branches (tb/README.rst) |
 | RTL freeze | not declared |
 
 Figures below come from the runs named in each row. The partition's layout
 figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
-768998d. The top's layout figures come from 17e7740, which is also the RTL of
-the current bench results. Every run's commit is in `runs/README.rst`.
+768998d. The top's routed figures come from the flow of dd5ad44 on the RTL of
+17e7740. The bench results and the top's placed figure on the current RTL
+come from 15a8690 and its CI run. Every run's commit is in `runs/README.rst`.
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -194.4 ps, extracted | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -164.3 ps, extracted | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -265.1 ps, extracted (placed: -61.3 ps on the current RTL) | hmu_link_signoff, top_route, CI |
+| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -124.7 ps, extracted | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 1,153.7 ps | hmu_link_route, top_route |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 778.2 / 17.9 to 329.7 ps | own clock checks |
+| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 1,241.0 ps | hmu_link_route, top_route |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 624.5 / 45.9 to 381.8 ps | own clock checks |
 | link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | not measured flat | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 375.6 to 403.8 ps, extracted | top_route, trunk plan |
-| gate enable slack at SS | >= 0 | n/a | -58.8 ps (way gates 1 to 3) | own clock checks |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 378.9 to 463.4 ps, extracted; 13 of 17 taps outside the band | top_route, trunk plan |
+| gate enable slack at SS / FF | >= 0 | n/a | -163.4 to -66.4 ps (way gates) / +139.7 ps or more | own clock checks |
 | SLVT share of cells | <= 28% | 0.5% | 1.9% (synthesized, 7f47dc1) | own SLVT check |
-| static IR drop | 1% partition, 2% top, 3% summed | 0.70% | not reported: the top's whole sign-off run has not finished | hmu_link_signoff, top_signoff |
+| static IR drop | 1% partition, 2% top, 3% summed | 0.70% | not reported; the solver's log of a stopped run reads 2.39% on VDD (route of 17e7740) | hmu_link_signoff, top_signoff |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 102,434 | hmu_link_synth, top_route |
-| cells as placed and routed | about 260,000 in all | 23,381 | 257,714 besides taps and fill | hmu_link_route, top_route |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,893 (6a11ed2) | hmu_link_synth, `make synth-top` |
+| cells as placed and routed | about 260,000 in all | 23,381 | 237,733 besides taps and fill | hmu_link_route, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / not run | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: the whole run ran out of memory in its deck step, and a run without the decks was stopped after 83 minutes | hmu_link_signoff, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: every run of it, whole or in parts, was stopped by the kernel for memory; lock, design, size, structure, equivalence, crossings, placement and power passed in parts | hmu_link_signoff, top_signoff |
 
 ## Known weaknesses
 
 These were found by runs outside CI and are open.
 
-- Park drops under crowding. On seeds other than the bench's default, runs
-  gap_full_load, egress_ready and drain_priority also drop cells whose four
-  candidate sets are full, and a few cells with both copies dropped never
-  leave. One release engine drains a heavy flow while other flows wait with
-  both planes' copies parked, and that crowds the windows. A one-entry write
-  queue for plane B, tried on the merge core of 216493f, removed the drops
-  that came from port conflicts (11 of 12 runs passed), but with the current
-  merge core it took the top to 105,448 cells, above the 105,000 allowed, and
-  the drops of seed 1 did not fall, so it is not in this RTL.
-- Hold time after a drain. In slow_flow with seeds 2 and 3, a gap that opens
-  while the release engine drains its flow gets its deadline when the engine
-  hands the flow back, not at the park that opened it. Sequence 997 then left
-  579 cycles after its gap opened, against a hold time of 290.
-- Top clock tree. The merge pipe's slice registers are spread over up to
-  400 by 150 um by placement, so the latest registers are clocked about
-  750 ps after the trunk's taps. Keeping each slice together is the next
-  layout change.
+- Park windows fill. While many flows wait for the one release engine, both
+  planes' copies of their cells park, and the four candidate sets of a window
+  fill at 140 to 360 cells parked in all. The drops then follow the merge rule
+  (all 16 candidate ways taken), but the buffer no longer covers the delay
+  that the depth rule sized it for. `drain_priority` fails on this at every
+  seed, and `gap_full_load` at seed 2 (5 cells). A write queue for plane B and
+  a queue of two for flows refused by the busy engine removed the drops that
+  came from port conflicts and fixed `cfg_access`. Longer engine queues and
+  capped drains only moved the drops around, since the engine is busy without
+  a break for over 1,000 cycles in `drain_priority`. The depth argument of the
+  specification does not count second copies; stopping them costs a tag
+  check of about 6,000 cells a plane, beyond the size bar.
+- Out-of-order cells of one plane. In `alternating_loss` with seeds 2 and 3,
+  two of plane A's cells from different links reach the core swapped, and the
+  stale-relearn rule learns at the later one, so the earlier cell counts as a
+  duplicate. The merge rule relearns at whichever header comes next, so this
+  needs a decision in the specification.
+- Deadline behind an engine pass. In `slow_flow` with seed 3, a cell that
+  parked before the engine took its flow keeps no deadline of its own, and
+  sequence 102 leaves late (cycle 4086 against 3865).
+- Top clock tree. Keeping each gated group compact meets the tree but drew
+  whole slices' wiring into the array's pin channels, and the routed top
+  misses insertion, skew and setup. The trunk taps also came out 20 to 73 ps
+  late after extraction on the last route, which was not explained.
+- Placed setup on the current RTL misses by 61.3 ps, from the egress count to
+  the merge core's held entries through the release engine (28 gate levels
+  and about 400 um). A registered copy of the engine's room flag beside the
+  engine is the proposed fix.
+- Link-input hold at the top (-45 to -82 ps at FF) is met in flat timing
+  (+11.5 ps), so the partition's timing view is pessimistic there.
+- The top's IR drop reads 2.39% on VDD in the solver's log, over the top's 2%
+  share, so its grid needs more straps.
 
 ## Building and testing
 
@@ -103,9 +122,9 @@ The test command, which CI runs through `.ci/run`, is
 It checks the locked limits, runs the testbench of both levels through the
 sign-off command (design, bench and, for the partition, mutants), runs the
 `hmu_core` unit bench, takes both levels through detailed routing and
-extraction with their routed-layout checks, proves the partition's routed
-netlist and the top's synthesized netlist equal to their RTL, runs the
-early sign-off of both levels and the floorplan checks. A failing own check passes
+extraction with their routed-layout checks, proves both levels' routed
+netlists equal to their RTL (the top's through its synthesized netlist), runs
+the early sign-off of both levels and the floorplan checks. A failing own check passes
 only where `tb/pending` names it.
 
 | target | what it does |
