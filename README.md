@@ -11,7 +11,7 @@ until the gap closes or times out, and releases each flow in order on one
 eight times, and the top level `hmu_top` with its own logic and 48 SRAM
 macros.
 
-![hmu_top placed on its L outline](runs/top_placed.png)
+![hmu_top placed on its L outline, cell density (flow dd5ad44)](runs/top_placed_anchored.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
