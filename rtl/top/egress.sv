@@ -60,7 +60,6 @@ module egress (
 
   // The macro output holds the engine's cell until the next read of any way
   assign drain_block = drain_pending & ~drain_take;
-  assign drain_room = (count <= 3'd1);
 
   // Up to the skid: the queue head, else the first cell of this edge. When
   // the first cell can go up at once (queue empty, skid free), only B's
@@ -90,6 +89,10 @@ module egress (
   assign stays[0] = queued[0] & ~(unload & ~head);
   assign stays[1] = queued[1] & ~(unload & head);
 
+  // The engine's room flag is a register of its own, equal to count <= 1 at
+  // every edge, so that the engine's read decision across the core starts
+  // from a flop and not from the count's compare.
+  //
   // Count of the four places and the hold. With the count at two or less
   // after an edge, two more cells fit, so the hold rises above two. Only the
   // output register's gates and the count see eg_ready, so the queue works
@@ -118,6 +121,7 @@ module egress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 3'd0;
+      drain_room <= 1'b1;
       hold <= 1'b0;
       drain_pending <= 1'b0;
       queued <= 2'b00;
@@ -126,6 +130,7 @@ module egress (
       eg_valid <= 1'b0;
     end else begin
       count <= count_next;
+      drain_room <= (count_next <= 3'd1);
       hold <= hold_next;
       drain_pending <= drain_pending_next;
       queued <= queued_next;
