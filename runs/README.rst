@@ -321,6 +321,28 @@ hmu_top
      - 144,571
      - 237,733
      - top_route
+   * - same flow on the RTL of the engine queue, placed
+     - 367f1d3
+     - placement
+     - -61.3
+     - -5.8 ns
+     - +25.1 (SS)
+     - not routed here
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - engine room flag registered, placed
+     - 1458493
+     - placement
+     - -17.2
+     - -0.3 ns
+     - +21.0 (SS)
+     - not routed here
+     - n/a
+     - n/a
+     - n/a
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

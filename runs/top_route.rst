@@ -888,3 +888,45 @@ Not run or not checked here
   were not analysed.
 - The trial tree's figures rest on placement estimates only; that
   placement was not routed.
+
+Placement on the RTL of the engine queue
+========================================
+
+The same placement flow on the RTL of 367f1d3 (write queue and engine queue
+in the merge core, 104,893 cells) missed by 61.3 ps at placement, with 225
+failing ends (TNS -5.8 ns), in the clean-clone CI run of that commit. The
+worst path ran from the egress count through the compare of ``drain_room``,
+across the core to the release engine and on to the merge pipe's held
+entries, 28 gate levels::
+
+    Startpoint: u_core.u_egress.count[1]$_DFF_P_
+    Endpoint: u_core.u_merge.w_held[99]$_DFFE_PP_
+                             -61.3   slack (VIOLATED)
+
+``drain_room`` is now a register of its own, loaded with ``count_next <= 1``
+and reset to 1, so it equals the old compare at every edge and the bench
+runs exactly as before (the same 11 runs pass, and ``drain_priority`` fails
+at the same cycle with the same count). The register is free to sit beside
+the engine. Synthesis gave 104,253 cells, and placement on 1458493:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL
+     - core_clk WNS (ps)
+     - TNS (ns)
+     - failing ends
+   * - 367f1d3
+     - -61.3
+     - -5.8
+     - 225
+   * - 1458493
+     - -17.2
+     - -0.3
+     - 41
+
+The worst ends are now the park buffer's total count and the engine's key
+rows, still from the egress count. Every link clock meets with 39.0 ps or
+more. This placement was not carried through the tree and routing here;
+CI's run of the landing commit does that.
