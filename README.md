@@ -20,7 +20,7 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 The partition `hmu_link` signed off at 768998d: its whole sign-off run gave
 SIGNOFF PASS on its routed layout (flow ff994c2, RTL 492a5b9). On the current
-RTL (6a11ed2) its design, bench and mutant checks pass again (26 of 30 and 17
+RTL (1458493) its design, bench and mutant checks pass again (26 of 30 and 17
 of 20 mutants caught). The top `hmu_top` is not signed off. Eleven of its
 twelve bench runs pass; `drain_priority` still drops cells whose candidate
 ways are all taken. Its layout with the data-flow placement (flow dd5ad44, on
@@ -34,11 +34,11 @@ figure.
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`) |
-| RTL of both levels | complete, not frozen; the top synthesizes to 104,893 cells (6a11ed2) |
+| RTL of both levels | complete, not frozen; the top synthesizes to 104,253 cells (1458493) |
 | testbench | 12 runs, 11 pass on the current RTL; `drain_priority` drops 18 cells with all 16 candidate ways taken; the workload meets the throughput goal; the runs take about 22 s in `make bench` |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS (768998d); design, bench and mutants pass on the current RTL |
-| `hmu_top` placed | setup at SS -61.3 ps (225 ends) on the current RTL, -13.9 ps (11 ends) on 17e7740, against -603.7 ps before the data-flow placement |
+| `hmu_top` placed | setup at SS -17.2 ps (41 ends) on the current RTL (1458493), against -603.7 ps before the data-flow placement |
 | `hmu_top` routed | extracted, GDS, 0 router violations; setup -265.1 ps at SS, hold -124.7 ps at FF (RTL 17e7740) |
 | top crossings | pass on the route of 17e7740 |
 | top scan shift | passes on the final layout: 40 chains, each flushed after exactly its length |
@@ -52,13 +52,13 @@ Figures below come from the runs named in each row. The partition's layout
 figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
 768998d. The top's routed figures come from the flow of dd5ad44 on the RTL of
 17e7740. The bench results and the top's placed figure on the current RTL
-come from 15a8690 and its CI run. Every run's commit is in `runs/README.rst`.
+come from 1458493. Every run's commit is in `runs/README.rst`.
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -265.1 ps, extracted (placed: -61.3 ps on the current RTL) | hmu_link_signoff, top_route, CI |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -265.1 ps, extracted (placed: -17.2 ps on the current RTL) | hmu_link_signoff, top_route, CI |
 | hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -124.7 ps, extracted | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
@@ -71,7 +71,7 @@ come from 15a8690 and its CI run. Every run's commit is in `runs/README.rst`.
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% | not reported; the solver's log of a stopped run reads 2.39% on VDD (route of 17e7740) | hmu_link_signoff, top_signoff |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,893 (6a11ed2) | hmu_link_synth, `make synth-top` |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,253 (1458493) | hmu_link_synth, `make synth-top` |
 | cells as placed and routed | about 260,000 in all | 23,381 | 237,733 besides taps and fill | hmu_link_route, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / not run | hmu_link_signoff, top_route, top_signoff |
 | sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: every run of it, whole or in parts, was stopped by the kernel for memory; lock, design, size, structure, equivalence, crossings, placement and power passed in parts | hmu_link_signoff, top_signoff |
@@ -104,10 +104,10 @@ These were found by runs outside CI and are open.
   whole slices' wiring into the array's pin channels, and the routed top
   misses insertion, skew and setup. The trunk taps also came out 20 to 73 ps
   late after extraction on the last route, which was not explained.
-- Placed setup on the current RTL misses by 61.3 ps, from the egress count to
-  the merge core's held entries through the release engine (28 gate levels
-  and about 400 um). A registered copy of the engine's room flag beside the
-  engine is the proposed fix.
+- Placed setup on the current RTL misses by 17.2 ps (41 ends), from the
+  egress count to the park buffer's total count and the engine's key rows.
+  The stop of the merge core, computed from ``eg_ready`` of the same cycle,
+  is the next candidate for a register.
 - Link-input hold at the top (-45 to -82 ps at FF) is met in flat timing
   (+11.5 ps), so the partition's timing view is pessimistic there.
 - The top's IR drop reads 2.39% on VDD in the solver's log, over the top's 2%
