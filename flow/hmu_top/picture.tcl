@@ -54,5 +54,4 @@ if {[info exists ::env(PICTURE_AREA)]} {
   set die [[ord::get_db_block] getDieArea]
   set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 }
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
-save_image -area $area -width $width $::env(PICTURE_PNG)
+save_image -area $area -width 1600 $::env(PICTURE_PNG)
