@@ -343,6 +343,39 @@ hmu_top
      - n/a
      - n/a
      - top_route
+   * - data-flow placement, CI run
+     - 367f1d3
+     - detailed route, not extracted
+     - n/a
+     - n/a
+     - n/a
+     - routed
+     - 36
+     - n/a
+     - n/a
+     - top_route
+   * - data-flow placement, CI run
+     - 1458493
+     - global route stopped (GRT-0232)
+     - n/a
+     - n/a
+     - n/a
+     - 5% of the die over, up to 153%
+     - not routed
+     - n/a
+     - n/a
+     - top_route
+   * - placement of 6772beb
+     - 33ea166, RTL 1458493
+     - final, extracted
+     - -639.1
+     - n/a
+     - -199.9
+     - routed
+     - 0
+     - n/a
+     - n/a
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

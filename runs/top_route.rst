@@ -930,3 +930,53 @@ The worst ends are now the park buffer's total count and the engine's key
 rows, still from the egress count. Every link clock meets with 39.0 ps or
 more. This placement was not carried through the tree and routing here;
 CI's run of the landing commit does that.
+
+The data-flow placement on the current RTL does not route
+=========================================================
+
+The data-flow placement routed clean only on the RTL of 17e7740. The merge
+core since then holds a whole cell in plane B's write queue, whose 1,024
+bits run into the same pin channels of the array. Three runs of it on the
+later RTL did not reach a final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - RTL
+     - run
+     - where it stopped
+   * - 367f1d3
+     - clean-clone CI run
+     - detailed routing left 36 violations after two calls (more nets than
+       tracks at the corner of the array, ``u_lka2`` and the north edge, among
+       the packed collection registers of plane A), and extraction then
+       refused the layout (``RCX-0577``, 36 faults)
+   * - 1458493
+     - clean-clone CI run
+     - global routing stopped after the repair that follows it
+       (``GRT-0232``), with 5% of the die over what detailed routing can
+       fill, up to 153% south of ``u_lkb2``
+   * - 1458493
+     - the same, without repair after global routing
+     - global routing passed, and detailed routing left 53 violations on
+       M6 in the array's east pin channel (x = 193 to 221 um)
+
+Ripping up the nets of the 36 violations of the first run and routing them
+again left 34. Keeping packed groups a channel's width from the partitions
+left 23 of 24 groups unpacked and placed setup at -137.8 ps, so it was
+dropped. The array's pin channels need more room for the queue's wires
+before this placement can come back.
+
+The flow therefore goes back to the placement of 6772beb, with the tree,
+routing and repair of that commit. On the RTL of 1458493 it routes to 0
+router violations in one call and extracts (same commit's flow, own build,
+8 threads; ``make check-route-top equiv-top``)::
+
+    check func SS router_drc pass 0 router violations
+    check func SS setup_slack pass worst setup slack -639.1 ps in func at SS, listed as pending
+    check func FF hold_slack pass worst hold slack -199.9 ps in func at FF, listed as pending
+    check shift FF hold_slack pass worst hold slack -199.9 ps in shift at FF, listed as pending
+
+Placed setup with this placement is -552.9 ps on that RTL (2,187 ends). The
+clock checks, flat timing and scan shift were not run on this layout.

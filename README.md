@@ -11,7 +11,7 @@ until the gap closes or times out, and releases each flow in order on one
 eight times, and the top level `hmu_top` with its own logic and 48 SRAM
 macros.
 
-![hmu_top placed on its L outline, cell density (flow dd5ad44)](runs/top_placed_anchored.png)
+![hmu_top placed on its L outline](runs/top_placed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
@@ -23,9 +23,11 @@ SIGNOFF PASS on its routed layout (flow ff994c2, RTL 492a5b9). On the current
 RTL (1458493) its design, bench and mutant checks pass again (26 of 30 and 17
 of 20 mutants caught). The top `hmu_top` is not signed off. Eleven of its
 twelve bench runs pass; `drain_priority` still drops cells whose candidate
-ways are all taken. Its layout with the data-flow placement (flow dd5ad44, on
-the RTL of 17e7740) is routed with no router violation, extracted and written
-to GDS, and it misses setup, hold and the clock budgets. Its sign-off has
+ways are all taken. The current RTL is routed with no router violation and
+extracted with the placement of 6772beb, and it misses setup, hold and the
+clock budgets. A placement that follows the data flow met placed setup within
+17.2 ps, but it did not route on the current RTL and is not in the flow
+(`runs/top_route.rst`). Its sign-off has
 never run whole, because the runs in parts were stopped by the kernel for
 memory (`runs/top_signoff.rst`). Every miss stands in `tb/pending` with its
 figure.
@@ -38,8 +40,8 @@ figure.
 | testbench | 12 runs, 11 pass on the current RTL; `drain_priority` drops 18 cells with all 16 candidate ways taken; the workload meets the throughput goal; the runs take about 22 s in `make bench` |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS (768998d); design, bench and mutants pass on the current RTL |
-| `hmu_top` placed | setup at SS -17.2 ps (41 ends) on the current RTL (1458493), against -603.7 ps before the data-flow placement |
-| `hmu_top` routed | extracted, GDS, 0 router violations; setup -265.1 ps at SS, hold -124.7 ps at FF (RTL 17e7740) |
+| `hmu_top` placed | setup at SS -552.9 ps on the current RTL with the flow's placement; the data-flow placement reached -17.2 ps (41 ends) on the same RTL but did not route |
+| `hmu_top` routed | extracted, 0 router violations; setup -639.1 ps at SS, hold -199.9 ps at FF (RTL 1458493); with the data-flow placement on 17e7740, -265.1 and -124.7 ps |
 | top crossings | pass on the route of 17e7740 |
 | top scan shift | passes on the final layout: 40 chains, each flushed after exactly its length |
 | top clock checks | run on the final layout; insertion, skew, trunk taps and gate enables miss (below) |
@@ -50,16 +52,16 @@ figure.
 
 Figures below come from the runs named in each row. The partition's layout
 figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
-768998d. The top's routed figures come from the flow of dd5ad44 on the RTL of
-17e7740. The bench results and the top's placed figure on the current RTL
-come from 1458493. Every run's commit is in `runs/README.rst`.
+768998d. The top's routed figures come from the flow of 33ea166 on the RTL of
+1458493, where a row says so, and otherwise from the data-flow placement of
+dd5ad44 on the RTL of 17e7740. The bench results come from 1458493. Every run's commit is in `runs/README.rst`.
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -265.1 ps, extracted (placed: -17.2 ps on the current RTL) | hmu_link_signoff, top_route, CI |
-| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -124.7 ps, extracted | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -639.1 ps, extracted (RTL 1458493) | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -199.9 ps, extracted (RTL 1458493) | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
 | core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 1,241.0 ps | hmu_link_route, top_route |
@@ -104,10 +106,12 @@ These were found by runs outside CI and are open.
   whole slices' wiring into the array's pin channels, and the routed top
   misses insertion, skew and setup. The trunk taps also came out 20 to 73 ps
   late after extraction on the last route, which was not explained.
-- Placed setup on the current RTL misses by 17.2 ps (41 ends), from the
-  egress count to the park buffer's total count and the engine's key rows.
-  The stop of the merge core, computed from ``eg_ready`` of the same cycle,
-  is the next candidate for a register.
+- The data-flow placement (anchored egress registers, packed collection
+  groups, repair after legalization) met placed setup within 17.2 ps on the
+  current RTL, but the wires of plane B's write queue crowd the array's pin
+  channels, and its routes stopped at 36 and 53 router violations or on
+  global congestion. The flow keeps the placement of 6772beb, which routes
+  and misses placed setup by 552.9 ps, until the channels get more room.
 - Link-input hold at the top (-45 to -82 ps at FF) is met in flat timing
   (+11.5 ps), so the partition's timing view is pessimistic there.
 - The top's IR drop reads 2.39% on VDD in the solver's log, over the top's 2%
