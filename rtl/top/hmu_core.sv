@@ -154,6 +154,7 @@ module hmu_core (
   logic               place_b_after;
   logic               place_b_alone;
   logic [1:0]         park;
+  logic [1:0]         park_void;
   logic [1:0][9:0]    park_flow;
   logic [1:0][9:0]    park_seq;
   logic [1:0]         cut;
@@ -215,6 +216,7 @@ module hmu_core (
     .place_b_after   (place_b_after),
     .place_b_alone   (place_b_alone),
     .park            (park),
+    .park_void       (park_void),
     .park_flow       (park_flow),
     .park_seq        (park_seq),
     .cut             (cut),
@@ -296,6 +298,7 @@ module hmu_core (
     .place_b_after (place_b_after),
     .place_b_alone (place_b_alone),
     .park          (park),
+    .park_void     (park_void),
     .park_flow     (park_flow),
     .park_seq      (park_seq),
     .park_cell     (land_cell),

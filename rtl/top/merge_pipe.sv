@@ -40,6 +40,7 @@ module merge_pipe (
   input  logic               place_b_after,
   input  logic               place_b_alone,
   output logic [1:0]         park,
+  output logic [1:0]         park_void,        // a parked second copy, never to be set
   output logic [1:0][9:0]    park_flow,
   output logic [1:0][9:0]    park_seq,
 
@@ -489,6 +490,26 @@ module merge_pipe (
     assign measured_delay[p] = (elapsed[p] > 8'd125) ? 7'd126 : 7'(elapsed[p] + 8'd1);
   end
 
+  // Run of parked copies. While a flow has copies parked and no marker
+  // pending, mark_seq holds the lowest parked sequence, and the rejecting
+  // flag, which is otherwise kept only with nothing parked, says that the
+  // parked copies are exactly one of each sequence from there on. A header
+  // inside that run is then a second copy and is dropped as a duplicate
+  // rather than parked, and one right after it extends the run.
+  logic [1:0][9:0] run_offset;
+  logic [1:0]      in_run;
+  logic [1:0]      run_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic [10:0] past;
+      run_offset[p] = c_key[p][9:0] - base[p].mark_seq;
+      past = {1'b0, run_offset[p]} - {1'b0, base[p].parked};
+      in_run[p] = base[p].rejecting & past[10];
+      run_next[p] = (past == 11'd0);
+    end
+  end
+
   // Learning. A header of a learning flow is learnt only once nothing of it
   // is parked or waiting for the engine, because copies left from before
   // could never be found from a new E; until then it is judged against the
@@ -580,14 +601,22 @@ module merge_pipe (
 
   // Placement: B's slot depends on whether A parks. A flow whose count of
   // parked copies is at its 10-bit limit parks no more, counted as no way.
+  // A second copy inside the flow's run is a duplicate, but it still takes
+  // its slot for this cycle, and the park buffer never sets it. This keeps
+  // the run check off the park buffer's paths from the park decisions.
   logic [1:0] placed;
+  logic [1:0] slotted;
   logic [1:0] count_full;
+  logic [1:0] repeat_copy;
 
   assign count_full[0] = (base[0].parked >= 10'd1022);
   assign count_full[1] = (base[1].parked >= 10'd1022);
+  assign repeat_copy = park_want & in_run;
   assign park = park_want & ~count_full;
-  assign placed[0] = park[0] & place_a;
-  assign placed[1] = park[1] & (placed[0] ? place_b_after : place_b_alone);
+  assign slotted[0] = park[0] & place_a;
+  assign slotted[1] = park[1] & (slotted[0] ? place_b_after : place_b_alone);
+  assign placed = slotted & ~repeat_copy;
+  assign park_void = slotted & repeat_copy;
   assign park_flow = c_flow;
 
   always_comb begin
@@ -599,6 +628,7 @@ module merge_pipe (
   // New entry of each flow judged. When both carry one flow, B's entry
   // takes both updates and A's is not written.
   flow_entry_t [1:0] entry_out;
+  logic [1:0]        drain_due;
 
   for (genvar p = 0; p < 2; p++) begin : g_update
     logic [1:0]  parks_in;
@@ -609,10 +639,24 @@ module merge_pipe (
     logic [9:0]  parked_one;
     logic [9:0]  parked_two;
     logic [9:0]  gap_deadline;
+    logic        settled;
+    logic        run_keeps;
+    logic        cut_before;
 
     assign parked_one = base[p].parked + 10'd1;
     assign parked_two = base[p].parked + 10'd2;
     assign gap_deadline = new_deadline(base[p].delay);
+
+    // A cut-through over a run of parked copies needs the engine only when
+    // the run starts right after it, at an offset of -1; any other parked
+    // copies always do. The cut is B's own, or A's when both carry the flow.
+    if (p == 1) begin : g_cut_b
+      assign cut_before = cut_now[1] ? (&run_offset[1]) : (&run_offset[0]);
+    end else begin : g_cut_a
+      assign cut_before = &run_offset[0];
+    end
+
+    assign drain_due[p] = (base[p].parked != 10'd0) & (~base[p].rejecting | cut_before);
 
     always_comb begin
       if ((p == 1) && c_same) begin
@@ -628,6 +672,12 @@ module merge_pipe (
         rejects = rejected[p];
         any_relearn = relearn[p];
       end
+      settled = (base[p].parked == 10'd0) & (parks_in == 2'd0);
+      if ((p == 1) && c_same) begin
+        run_keeps = (parks_in == 2'd0) | ((parks_in == 2'd1) & (placed[0] ? run_next[0] : run_next[1]));
+      end else begin
+        run_keeps = ~placed[p] | run_next[p];
+      end
 
       entry_out[p] = base[p];
       if (any_relearn) begin
@@ -642,17 +692,18 @@ module merge_pipe (
         entry_out[p].expected = c_seq[0] + 16'd1;
       end
 
-      // Marker. A cut-through sets it when none is pending and replaces
-      // the first-copy time when it has the marker's sequence; a
-      // measurement clears it. A's change comes first, and B's cut counts
-      // only when A did not cut, since both cut only when A learns.
+      // Marker. A cut-through sets it when none is pending and the flow has
+      // nothing parked, and replaces the first-copy time when it has the
+      // marker's sequence; a measurement clears it. A's change comes first,
+      // and B's cut counts only when A did not cut, since both cut only when
+      // A learns.
       begin
         logic       marked_before;
         logic       b_cuts;
         marked_before = base[p].marked & ~any_relearn;
         b_cuts = (p == 1) && cut_now[1] && !(c_same && cut_now[0]);
         if ((p == 0 || c_same) && cut_now[0]) begin
-          if (!marked_before) begin
+          if (!marked_before && settled) begin
             entry_out[p].marked = 1'b1;
             entry_out[p].mark_seq = c_seq[0][9:0];
             entry_out[p].mark_time = c_time[0][11:4];
@@ -665,7 +716,7 @@ module merge_pipe (
           entry_out[p].delay = measured_delay[0];
         end
         if (b_cuts) begin
-          if (!marked_before || (c_same && measured[0])) begin
+          if ((!marked_before || (c_same && measured[0])) && settled) begin
             entry_out[p].marked = 1'b1;
             entry_out[p].mark_seq = c_seq[1][9:0];
             entry_out[p].mark_time = c_time[1][11:4];
@@ -683,7 +734,7 @@ module merge_pipe (
       entry_out[p].parked = ({10{parks_in == 2'd0}} & base[p].parked)
                             | ({10{parks_in == 2'd1}} & parked_one)
                             | ({10{parks_in == 2'd2}} & parked_two);
-      if (cuts_in && ((base[p].parked != 10'd0) || (parks_in != 2'd0)) && !owned[p]) begin
+      if (cuts_in && (drain_due[p] || ((parks_in != 2'd0) && (base[p].parked == 10'd0))) && !owned[p]) begin
         entry_out[p].pending = 1'b1;
       end
       if ((parks_in != 2'd0) && !cuts_in && (base[p].parked == 10'd0) && !owned[p]) begin
@@ -694,6 +745,19 @@ module merge_pipe (
       end else if (rejects && (base[p].parked == 10'd0) && !base[p].rejecting) begin
         entry_out[p].rejecting = 1'b1;
         entry_out[p].stamp = now_units;
+      end
+
+      // Run of the parked copies: started by a single first copy, kept by
+      // copies that extend it, lost for good to any other copy or a marker
+      if (!settled) begin
+        if (entry_out[p].marked) begin
+          entry_out[p].rejecting = 1'b0;
+        end else if (base[p].parked == 10'd0) begin
+          entry_out[p].mark_seq = ((p == 1) && c_same && placed[0]) ? c_seq[0][9:0] : c_seq[p][9:0];
+          entry_out[p].rejecting = (parks_in == 2'd1);
+        end else begin
+          entry_out[p].rejecting = base[p].rejecting & ~base[p].marked & run_keeps;
+        end
       end
     end
   end
@@ -707,16 +771,16 @@ module merge_pipe (
   logic [1:0] cuts;
   logic       start_b;
 
-  // A drain is started for a cut-through over parked copies or for a flow
-  // that waits; a flow that only now gains its first copy beside a
-  // cut-through waits for its next header or the sweep.
+  // A drain is started for a cut-through that needs one or for a flow that
+  // waits; a flow that only now gains its first copy beside a cut-through
+  // waits for its next header or the sweep.
   assign cuts[0] = cut_now[0];
   assign cuts[1] = cut_now[1] | (c_same & cut_now[0]);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       owned_header[p] = enabled_header[p] & owned[p];
-      want_drain[p] = c_valid[p] & ~owned[p] & (base[p].pending | (cuts[p] & (base[p].parked != 10'd0)));
+      want_drain[p] = c_valid[p] & ~owned[p] & (base[p].pending | (cuts[p] & drain_due[p]));
       want_search[p] = c_valid[p] & ~owned[p] & ~base[p].pending & ~cuts[p]
                        & (base[p].parked != 10'd0) & passed(base[p].stamp);
     end
@@ -822,19 +886,15 @@ module merge_pipe (
   assign start_flow = start_a ? c_flow[0] : c_flow[1];
 
   // The started flow's entry, for the engine's first cycle
-  logic [1:0][63:0]  started_held;
-  flow_entry_t [1:0] started;
-  logic              started_b;
+  logic [63:0] started_held;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      started_held <= ~entry_out;
-      started_b <= ~start_a;
+      started_held <= start_a ? ~entry_out[0] : ~entry_out[1];
     end
   end
 
-  assign started = ~started_held;
-  assign start_entry = started_b ? started[1] : started[0];
+  assign start_entry = ~started_held;
 
   // Handback register: written to the table in a free writer slot, and
   // dropped as soon as a newer result of its flow is written
@@ -870,7 +930,11 @@ module merge_pipe (
     for (int p = 0; p < 2; p++) begin
       result_write[p] = write[p] | flush[p];
       result_flow[p] = flush[p] ? hb_flow : c_flow[p];
-      result_entry[p] = flush[p] ? hb_entry : entry_out[p];
+      if (!init_done) begin
+        result_entry[p] = LEARN_ENTRY;
+      end else begin
+        result_entry[p] = flush[p] ? hb_entry : entry_out[p];
+      end
       result_learned[p] = ~flush[p] & learned[p];
     end
   end
@@ -888,17 +952,14 @@ module merge_pipe (
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int p = 0; p < 2; p++) begin
+        w_held[p] <= ~result_entry[p];
+        w_check_held[0][p] <= ~result_entry[p];
+        w_check_held[1][p] <= ~result_entry[p];
         if (!init_done) begin
           w_flow[p] <= {1'(p), init_count[8:0]};
-          w_held[p] <= ~LEARN_ENTRY;
-          w_check_held[0][p] <= ~LEARN_ENTRY;
-          w_check_held[1][p] <= ~LEARN_ENTRY;
           w_learned[p] <= 1'b0;
         end else begin
           w_flow[p] <= result_flow[p];
-          w_held[p] <= ~result_entry[p];
-          w_check_held[0][p] <= ~result_entry[p];
-          w_check_held[1][p] <= ~result_entry[p];
           w_learned[p] <= result_learned[p];
         end
       end
@@ -994,8 +1055,8 @@ module merge_pipe (
   for (genvar p = 0; p < 2; p++) begin : g_events
     assign ev_disabled[p] = advance & header[p] & ~c_enabled[p];
     assign ev_window[p] = advance & out_of_window[p];
-    assign ev_duplicate[p] = advance & duplicate[p];
-    assign ev_no_way[p] = advance & park_want[p] & ~placed[p];
+    assign ev_duplicate[p] = advance & (duplicate[p] | repeat_copy[p]);
+    assign ev_no_way[p] = advance & park_want[p] & ~repeat_copy[p] & ~slotted[p];
     assign ev_relearn[p] = advance & relearn[p];
     assign ev_delay[p] = advance & measured[p];
   end

@@ -21,6 +21,7 @@ module park_buffer (
 
   // Parks, decided late in the compare cycle, with the cells one cycle later
   input  logic [1:0]          park,
+  input  logic [1:0]          park_void,      // of them, second copies that are never set
   input  logic [1:0][9:0]     park_flow,
   input  logic [1:0][9:0]     park_seq,
   input  logic [1:0][1023:0]  park_cell,
@@ -62,6 +63,7 @@ module park_buffer (
 
   // Parks waiting for their edge: valid, tag and macro write land together
   logic [1:0]                   pend;
+  logic [1:0]                   pend_void;
   logic [1:0][7:0]              pend_set;
   logic [1:0][1:0]              pend_way;
   slot_tag_t [1:0]              pend_tag;
@@ -440,8 +442,10 @@ module park_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend <= 2'b00;
+      pend_void <= 2'b00;
     end else if (advance) begin
       pend <= park_go;
+      pend_void <= park_void;
     end
   end
 
@@ -618,13 +622,14 @@ module park_buffer (
     end
   end
 
-  // Valid bits: set by the pending parks that were not absorbed, cleared by a
-  // committed take
+  // Valid bits: set by the pending parks that were not absorbed or void,
+  // cleared by a committed take. A void park has written its slot, which
+  // stays free.
   logic [1:0]        settle;
   logic [255:0][3:0] slot_set;
   logic [255:0][3:0] slot_clear;
 
-  assign settle = {2{advance}} & pend & ~absorb;
+  assign settle = {2{advance}} & pend & ~pend_void & ~absorb;
 
   always_comb begin
     for (int s = 0; s < 256; s++) begin

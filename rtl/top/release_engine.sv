@@ -160,7 +160,8 @@ module release_engine (
 
   // Merged working state for the next edge. Only the engine moves E; the
   // compare stage adds parked copies and measures the delay. The parked
-  // count is prepared for each number of parks.
+  // count is prepared for each number of parks. Reads break the run of
+  // parked copies that the compare stage follows, so its flag is cleared.
   flow_entry_t      merged;
   logic [9:0]       freed;
   logic [2:0][9:0]  parked_option;
@@ -189,6 +190,7 @@ module release_engine (
     merged.parked = parked_option[own_parks];
     merged.marked = merged.marked & ~clear_marker;
     merged.pending = 1'b0;
+    merged.rejecting = 1'b0;
   end
 
   // Handback: a gap still open gets a new deadline, taken from the delay
