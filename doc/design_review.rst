@@ -152,7 +152,8 @@ are the ``+test=`` names of the top-level testbench.
      - serious
      - A d = 0 cell of a flow that is not being drained is released at
        once. A cell parks in the first free way of four sets, and lookups
-       check all 16 ways.
+       check all 16 ways. A flow that keeps a run of parked copies drops the
+       other plane's copy of a parked cell.
      - drain_priority
    * - S4
      - A core reset did not reach a partition whose link was down, because

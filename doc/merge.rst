@@ -132,12 +132,12 @@ bits where 25 are left.
      - meaning
    * - 63
      - pending
-     - A drain is wanted. Set by a cut-through over parked copies, cleared
-       when the engine takes the flow.
+     - A drain is wanted. Set by a cut-through that may leave a parked copy
+       at the new E, cleared when the engine takes the flow.
    * - 62
      - rejecting
-     - Every header since ``stamp`` was rejected. Kept only while nothing is
-       parked.
+     - With nothing parked, every header since ``stamp`` was rejected. With
+       copies parked, the run flag (see below).
    * - 61
      - marked
      - A delay marker waits for its duplicate.
@@ -150,7 +150,7 @@ bits where 25 are left.
      - ``cl_time[11:4]`` of the marker's first copy.
    * - 45:36
      - mark_seq
-     - Low 10 sequence bits of the marker.
+     - Low 10 sequence bits of the marker, or of the first copy of the run.
    * - 35:26
      - stamp
      - In units of 4 ticks (``tm_now[11:2]``): the deadline of the open gap
@@ -163,10 +163,43 @@ bits where 25 are left.
      - E, the next sequence to release.
 
 The two uses of ``stamp`` never overlap: a gap exists only with copies
-parked, and the stale clock runs only with none. After reset every entry is
+parked, and the stale clock runs only with none. The same holds for
+``rejecting``. After reset every entry is
 written to the learn state (delay 127, all else zero) by the init pass, which
 writes flows 0 to 511 with writer 0 and 512 to 1,023 with writer 1 in 512
 cycles.
+
+Run of parked copies
+--------------------
+
+A flow that parks while no marker is pending keeps its first parked
+sequence R in ``mark_seq`` and sets the run flag. The flag says that the
+flow's parked copies are exactly one copy of each sequence from R to
+R + ``parked`` - 1. A park of R + ``parked`` extends the run. Any other
+park, or the engine taking the flow, clears the flag for as long as copies
+stay parked, and a flow that starts to park with a marker pending keeps the
+marker and starts no run. With the flag set, the compare stage knows two
+things without a lookup:
+
+* A header inside the run is the other plane's copy of a parked cell. It is
+  dropped and counted as a duplicate instead of taking a second slot.
+* A cut-through of s leaves nothing behind it to drain unless s + 1 = R, so
+  the engine is asked for only by the cut that reaches the run. Without the
+  flag, every cut-through over parked copies asks for a drain.
+
+For example, when the leading plane loses sequences 100 and 101 of a flow
+and parks 102 to 105, the run is 102 with four copies. The trailing plane's
+100 cuts through with no drain, its 101 cuts through and sets ``pending``,
+and its copies of 102 to 105, which arrive while the flow waits for the
+engine, are duplicates. The park buffer then holds four cells instead of
+eight, and the flow takes one engine pass instead of two.
+
+A second copy is told apart late in the compare cycle, so the park buffer
+still gives it a slot and writes it there, but never sets its valid bit
+(a void park). Its slot counts as taken in that cycle only. This keeps the
+run check off the park buffer's paths from the park decisions. The engine's
+state and the handback register never carry a run, so a header of a flow
+that the engine owns always parks.
 
 Times
 -----
@@ -264,14 +297,20 @@ details are ours.
 * When both planes carry one flow in a cycle, A is judged first. B's copy of
   A's cell is a duplicate if A was accepted and is rejected with A
   otherwise. When A learns, B is judged against A's sequence plus one.
-* Markers are set and replaced by cut-through releases only. A release by
+* Markers are set and replaced by cut-through releases only, and a new
+  marker only while the flow has nothing parked, since the run uses the
+  marker's fields. A marker that is pending when the flow starts to park
+  stays, so a flow that parks often still measures its delay. A release by
   the engine, or a sequence that an expiry search steps over, clears a
   pending marker with the same low 10 bits, which can only be an older
   sequence of the same bits.
-* A cut-through over parked copies sets ``pending`` and starts the engine
-  when it is idle and no other flow waits in the engine queue. A waiting
-  flow is started by its next header or by a token. A header whose gap
-  deadline has passed starts an expiry search.
+* A cut-through over parked copies sets ``pending``, unless the flow has a
+  run that starts more than one sequence after the cut, and starts the
+  engine when it is idle and no other flow waits in the engine queue. A
+  waiting flow is started by its next header or by a token. A header whose
+  gap deadline has passed starts an expiry search.
+* A header that would park inside its flow's run of parked copies is a
+  duplicate.
 
 Park buffer
 ===========
@@ -378,18 +417,18 @@ copies.
 Release engine
 ==============
 
-The engine owns one flow at a time. A drain starts after a cut-through over
-parked copies, an expiry search when a deadline has passed. In its first
-cycle the engine loads the flow's entry and makes no lookup. A drain first
-looks up E - 1 once and frees any copy, then streams lookups at E, E + 1 and
-so on, one a cycle: the copy found at E is read into the egress and all
-copies are freed, and E moves on when the take commits. At a miss at E the
-engine gives the flow back through the handback register, with a deadline
-if copies remain, and with ``pending`` set if a copy of E parked in that very
-cycle. A search looks up from E upward and turns into a drain at the first
-sequence found, which becomes E (``CNT_EXPIRED`` counts the search). During a
-search the compare stage sees the sequence being looked up as E, so a late
-copy of a sequence already passed is a duplicate.
+The engine owns one flow at a time. A drain starts after a cut-through that
+may leave a parked copy at the new E, an expiry search when a deadline has
+passed. In its first cycle the engine loads the flow's entry and makes no
+lookup. A drain first looks up E - 1 once and frees any copy, then streams
+lookups at E, E + 1 and so on, one a cycle: the copy found at E is read into
+the egress and all copies are freed, and E moves on when the take commits. At
+a miss at E the engine gives the flow back through the handback register, with
+a deadline if copies remain, and with ``pending`` set if a copy of E parked in
+that very cycle. A search looks up from E upward and turns into a drain at the
+first sequence found, which becomes E (``CNT_EXPIRED`` counts the search).
+During a search the compare stage sees the sequence being looked up as E, so a
+late copy of a sequence already passed is a duplicate.
 
 The deadline given back is that of the gap, which opened when a copy first
 parked beyond the missing sequence, usually while the engine still drained.
@@ -452,6 +491,15 @@ of a way in that run at its default seed.
      - 34
    * - queue of eight
      - 37
+
+The queue was not the limit. Counted in that run, the engine made 87
+passes, 62 of which read five cells or more and 10 read none or one, and it
+was busy 2,244 of the 3,887 cycles between its first start and its last
+handback. The full windows held both planes' copies of the same cells of a
+few slow flows, whose sets overlapped while those flows waited their turn.
+The run of parked copies (see "Flow entry") removes the second copies and
+the engine pass of the first trailing-plane cut of each flow, and with it
+drain_priority drops no cell at its default seed.
 
 Sweep
 -----
@@ -564,8 +612,9 @@ These are the choices the specification and the testbench depend on.
    is tested against a limit registered a cycle early and for 512 units after
    it turns stale.
 6. Same-flow headers of one cycle are judged against one entry, A first.
-7. Markers are set only by cut-through releases. Engine releases and
-   searches clear a marker of the same low bits.
+7. Markers are set only by cut-through releases of a flow with nothing
+   parked. Engine releases and searches clear a marker of the same low
+   bits.
 8. Deadlines and stamps are in units of 4 ticks, delay and marker time in
    units of 16 ticks. A deadline is at most two units late, and a measured
    delay at most 31 ticks long.
@@ -582,3 +631,6 @@ These are the choices the specification and the testbench depend on.
     read has passed.
 13. A flow given back while another flow asked for the engine waits 6
     cycles before it can start the engine again.
+14. A flow that parks with no marker pending keeps a run of its parked
+    copies. A copy inside the run is dropped as a duplicate, and a
+    cut-through asks for a drain only when the run starts right after it.

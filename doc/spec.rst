@@ -330,7 +330,8 @@ is F's expected sequence. The rows are tried in order.
      - ``CNT_RELEARN``
    * - d = 0, F not being drained
      - release now (cut-through), E = s + 1. If F has parked copies, the
-       release engine then drains F from the new E.
+       release engine then drains F from the new E, unless they are known
+       to start later.
      -
    * - d = 0, F being drained
      - park, or hand to the release engine in order, as "Hitless Merge Unit:
@@ -339,8 +340,9 @@ is F's expected sequence. The rows are tried in order.
    * - 0 < d < 1,024
      - park in the first free way of sets h, h+1, h+2, h+3. Open a gap with
        deadline now + hold time if none is open. If all 16 candidate ways
-       are taken, drop.
-     - ``CNT_NO_WAY`` on a drop
+       are taken, drop. A cell whose other copy is known to be parked is a
+       duplicate and is dropped.
+     - ``CNT_NO_WAY`` on a drop, ``CNT_DUPLICATE`` for a known copy
    * - 1,024 <= d < 32,768
      - out of window, drop
      - ``CNT_WINDOW``
@@ -369,10 +371,11 @@ The rule rests on these decisions:
    never backs the links up into their elastic buffers.
 4. Release of d = 0. A d = 0 cell of a flow that is not being drained is
    released at once, even when the flow has parked copies, and the engine
-   then drains from E + 1. While the engine drains a flow, headers of that
-   flow park, or with d = 0 against the forwarded working E go to the engine
-   in order. Both planes' copies of a cell may be parked for a moment, and
-   the engine sends one and frees the other, which counts as a duplicate.
+   then drains from E + 1 unless the parked copies are known to start
+   later. While the engine drains a flow, headers of that flow park, or
+   with d = 0 against the forwarded working E go to the engine in order.
+   Both planes' copies of a cell may be parked for a moment, and the engine
+   sends one and frees the other, which counts as a duplicate.
 5. Park placement. A cell parks in the first free way of sets h to h+3,
    lowest way first, so the upper ways stay empty and gated at light load.
    Lookups check all 16 ways of those sets. A cell is dropped only when all
@@ -380,7 +383,8 @@ The rule rests on these decisions:
 6. Gates in reset. The partition clock gates are forced on while the core
    is in reset and during the init pass, so a partition whose link is down
    is reset too.
-7. Marker time. A released cell becomes F's marker when none is pending.
+7. Marker time. A released cell becomes F's marker when none is pending
+   and F has nothing parked.
    When a released cell has the same low ten sequence bits as the pending
    marker, the marker's first-copy time is replaced with that cell's. A
    marker whose duplicate was lost would otherwise be matched 1,024

@@ -82,17 +82,18 @@ dd5ad44 on the RTL of 17e7740. The bench results come from 1458493. Every run's 
 
 These were found by runs outside CI and are open.
 
-- Park windows fill. While many flows wait for the one release engine, both
-  planes' copies of their cells park, and the four candidate sets of a window
-  fill at 140 to 360 cells parked in all. The drops then follow the merge rule
-  (all 16 candidate ways taken), but the buffer no longer covers the delay
-  that the depth rule sized it for. `drain_priority` fails on this at every
-  seed, and `gap_full_load` at seed 2 (5 cells). A write queue for plane B and
-  a queue of two for flows refused by the busy engine removed the drops that
-  came from port conflicts and fixed `cfg_access`. Longer engine queues and
-  capped drains only moved the drops around, since the engine is busy without
-  a break for over 1,000 cycles in `drain_priority`. The depth argument of the
-  specification does not count second copies; stopping them costs a tag
+- Park windows fill. While many flows wait for the one release engine, their
+  parked copies crowd the four candidate sets of some windows. The drops then
+  follow the merge rule (all 16 candidate ways taken), but the buffer no
+  longer covers the delay that the depth rule sized it for. `drain_priority`
+  failed on this at every seed, with both planes' copies of the same cells of
+  a few slow flows filling the windows. A flow that parks now keeps a run of
+  its parked copies, drops the trailing plane's copy of a cell it holds, and
+  lets the trailing plane's cells before the run cut through without an
+  engine pass. `drain_priority` passes at seeds 1 and 2 and drops one cell at
+  seed 3, and `gap_full_load` still drops 5 cells at seed 2. A flow whose
+  run is broken, by cells out of order or by a marker pending when it starts
+  to park, still parks both copies; stopping those in general costs a tag
   check of about 6,000 cells a plane, beyond the size bar.
 - Out-of-order cells of one plane. In `alternating_loss` with seeds 2 and 3,
   two of plane A's cells from different links reach the core swapped, and the
