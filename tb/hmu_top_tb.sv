@@ -1867,6 +1867,18 @@ module hmu_top_tb;
     next_seq[g] = (next_seq[g] + 1) & 'hFFFF;
   endfunction
 
+  // Plane A's e + 2 and e + 1 of a learnt flow f swapped (two links) ahead
+  // of B's copy of e, which fills the gap at E and must start the drain of
+  // both parked copies
+  function automatic void inject_swapped_park(int f);
+    int e = next_seq[f];
+    inject_cell(f, e + 2, K_GOOD, K_LOST);
+    inject_cell(f, e + 1, K_GOOD, K_LOST);
+    inject_cell(f, e, K_LOST, K_GOOD);
+    inject_cell(f, e + 3, K_GOOD, K_GOOD);
+    next_seq[f] = (e + 4) & 'hFFFF;
+  endfunction
+
   // Flow hash of the park placement: F[7:0] bit-reversed, with F[9:8]
   // exclusive-ORed into its two top bits
   function automatic int park_hash(int f);
@@ -2677,17 +2689,23 @@ module hmu_top_tb;
     flow_range(sharing, 64, 17);
     enable_flows(flows);
     enable_flows(sharing);
+    enable_flows('{96});
     set_hold(300, 32);
     traffic_flows = flows;
     window_loose = 1;
     start_traffic(0, 150);
     wait_cycles(400);
 
+    // flow 96 is learnt and measures its delay, so it parks with no marker
+    inject_cell(96, next_seq[96], K_GOOD, K_GOOD);
+    next_seq[96] = (next_seq[96] + 1) & 'hFFFF;
+
     // the buffer has been empty so far: this loss parks into an empty way
     lose_pending[0][3] = 1;
     wait_cycles(350);
     inject_stray(5, 3);
     inject_stray(6, 1);
+    inject_swapped_park(96);
 
     // flow 40 jumps while it runs, flow 41 after an outage
     traffic_flows.delete();
