@@ -78,6 +78,9 @@ The model checks these properties in every reachable state:
 * a flow that is neither drained, nor waiting for the engine, nor holding an
   open gap has nothing parked
 * a flow in the learn state holds no copy and no drain
+* a flow's run holds exactly one copy of each of its sequences and nothing
+  else, is never kept while the engine owns the flow, and never stands
+  beside a pending marker
 * a delay measured on a late copy of a released cell is measured against
   that same cell's first copy
 * the engine only takes a lookup answer for the sequence it is draining, a
@@ -166,7 +169,7 @@ Results
      - 2,689,710
      - 176
      - no error
-   * - 13 fault runs
+   * - 14 fault runs
      - 727 to 554,000
      - 0 to 9
      - each finds its error
@@ -242,6 +245,16 @@ Hold shorter than the plane delay (``model_short_hold``)
    released. B's 0 arrives late as a duplicate, which is rejected and starts
    the stale time. If the stale time ends before B's 1 arrives, the flow
    relearns at B's 1 and releases 1 a second time.
+
+Run kept after a park outside it (``model_run_kept``)
+   E = 0 and cells 0 and 1 are lost on A. A's 2 parks and starts the run
+   R = 2. B loses 0 and brings 1, which parks below the run. If that park
+   leaves the run standing, the run claims copies of 2 and 3 while 1 and 2
+   are parked. A later copy of 3 would be dropped as a duplicate although
+   no copy of 3 is parked, and a cut-through of 0 would ask for no drain
+   with 1 parked at the new E. The model's planes deliver in order, so it
+   finds this through the run property; in the design a plane's cells of
+   one flow come over four links and can arrive swapped.
 
 Pipeline model
 --------------
@@ -375,6 +388,18 @@ Pipeline
 17. The live-value bit is taken at the read edge together with the macro
     data, so that both are of the same edge. The model never reads the
     other writer's copy.
+
+Run of parked copies
+--------------------
+
+18. A flow that starts to park with no marker pending keeps a run: its
+    first parked sequence R, while its copies are exactly one of each
+    sequence from R to R + parked - 1. A park of R + parked extends the run,
+    and any other park, or the engine taking the flow, ends it. A header
+    inside the run is the other plane's copy of a parked cell and is
+    dropped as a duplicate. A cut-through over a run asks for a drain only
+    when the run starts at s + 1. A new marker is set only while nothing is
+    parked, because the design keeps the run in the marker's fields.
 
 What the models leave out
 =========================

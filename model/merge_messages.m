@@ -17,6 +17,10 @@ const
   MARKER_REPLACE: true;
   WAITING_PARKS: true;
   READ_AFTER_WRITE: true;
+  -- RUN_COPIES keeps the run of a flow's parked copies; RUN_CLEAR ends it at
+  -- a park that does not extend it
+  RUN_COPIES: true;
+  RUN_CLEAR: true;
 
 type
   flow_t: scalarset(FLOWS);
@@ -46,6 +50,8 @@ type
     stale: boolean;
     marker: boolean;
     marker_seq: seq_t;
+    run: boolean;
+    run_start: seq_t;
   end;
 
   slot_rec_t: record
@@ -188,12 +194,12 @@ begin
   assert fifo < FIFO "egress FIFO overflow";
   fifo := fifo + 1;
 
-  -- marker
-  if !table[f].marker then
+  -- marker, which shares its fields with the run
+  if !table[f].marker & (!RUN_COPIES | table[f].parked = 0) then
     table[f].marker := true;
     table[f].marker_seq := s;
     ghost[f].marker_current := true;
-  elsif MARKER_REPLACE & table[f].marker_seq = s then
+  elsif MARKER_REPLACE & table[f].marker & table[f].marker_seq = s then
     ghost[f].marker_current := true;
   end;
 end;
@@ -203,6 +209,12 @@ begin
   table[f].marker := false;
   undefine table[f].marker_seq;
   undefine ghost[f].marker_current;
+end;
+
+procedure end_run(f: flow_t);
+begin
+  table[f].run := false;
+  undefine table[f].run_start;
 end;
 
 procedure reject(f: flow_t);
@@ -226,6 +238,9 @@ begin
       undefine park[i].data_seq;
       table[f].parked := table[f].parked - 1;
     end;
+  end;
+  if table[f].parked = 0 then
+    end_run(f);
   end;
 end;
 
@@ -260,6 +275,8 @@ begin
     table[f].stale := false;
     table[f].marker := false;
     undefine table[f].marker_seq;
+    table[f].run := false;
+    undefine table[f].run_start;
 
     ghost[f].next := 0;
     for s: seq_t do
@@ -418,14 +435,21 @@ ruleset p: plane_t; f: flow_t do
         release(f, s);
         table[f].expect := add(s, 1);
         if table[f].parked > 0 then
-          table[f].pending := true;
+          -- a run that starts later leaves nothing at the new E
+          if !table[f].run | table[f].run_start = add(s, 1) then
+            table[f].pending := true;
+          end;
         else
           table[f].armed := false;
         end;
       end;
     end;
 
-    if (d = 0 & waiting & !mine) | (d = 0 & mine & !hand) | (d > 0 & d < WINDOW) then
+    if ((d = 0 & waiting & !mine) | (d > 0 & d < WINDOW))
+       & table[f].run & distance(s, table[f].run_start) < table[f].parked then
+      -- the other plane's copy of a cell in the run
+      table[f].rejecting := false;
+    elsif (d = 0 & waiting & !mine) | (d = 0 & mine & !hand) | (d > 0 & d < WINDOW) then
       table[f].rejecting := false;
       slot_found := false;
       for i: slot_t do
@@ -442,6 +466,16 @@ ruleset p: plane_t; f: flow_t do
         writes[write_count].flow := f;
         writes[write_count].seq := s;
         write_count := write_count + 1;
+        if RUN_COPIES & !mine then
+          if table[f].parked = 0 then
+            if !table[f].marker then
+              table[f].run := true;
+              table[f].run_start := s;
+            end;
+          elsif table[f].run & s != add(table[f].run_start, table[f].parked) & RUN_CLEAR then
+            end_run(f);
+          end;
+        end;
         table[f].parked := table[f].parked + 1;
         if !mine & !waiting then
           table[f].armed := true;
@@ -505,6 +539,7 @@ ruleset f: flow_t do
   ==>
   begin
     table[f].pending := false;
+    end_run(f);
     engine.mode := Drain;
     engine.flow := f;
     engine.expect := table[f].expect;
@@ -517,6 +552,7 @@ ruleset f: flow_t do
     engine.mode = Idle & !table[f].pending & table[f].armed & !table[f].learn
   ==>
   begin
+    end_run(f);
     engine.mode := Search;
     engine.flow := f;
     engine.expect := table[f].expect;
@@ -645,6 +681,17 @@ invariant "parked copies lie ahead of the expected sequence"
     park[i].state != Free ->
       (distance(park[i].seq, current(park[i].flow)) < WINDOW
        | (owned(park[i].flow) & engine.behind & park[i].seq = add(engine.expect, SEQ - 1)))
+  end;
+
+invariant "a run holds one copy of each of its sequences"
+  forall f: flow_t do
+    table[f].run ->
+      (!owned(f) & !table[f].marker
+       & (forall i: slot_t do
+            (park[i].state != Free & park[i].flow = f)
+              -> distance(park[i].seq, table[f].run_start) < table[f].parked
+          end)
+       & (forall s: seq_t do copies(f, s) <= 1 end))
   end;
 
 invariant "learning flow holds nothing"

@@ -30,6 +30,8 @@ model-faults:
 	  --expect "delay measured against another cell's first copy"
 	$(MODEL_CHECK) merge_messages $(MODEL_BUILD) fault_short_hold HOLD_COVERS_DELAY=false \
 	  --expect "released a cell twice"
+	$(MODEL_CHECK) merge_messages $(MODEL_BUILD) fault_run_kept RUN_CLEAR=false \
+	  --expect "a run holds one copy of each of its sequences"
 	$(MODEL_CHECK) merge_pipeline $(MODEL_BUILD) fault_no_result_forward FORWARD_RESULT=false \
 	  --expect "compare stage judged a header on a stale entry"
 	$(MODEL_CHECK) merge_pipeline $(MODEL_BUILD) fault_read_at_write_edge FORWARD_WRITTEN=false \
