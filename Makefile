@@ -21,10 +21,10 @@ all: gds-link abstract-link place-top pictures-top
 lock:
 	signoff lock
 
-# RTL and bench through the sign-off command, at both levels
+# RTL, bench, coverage and mutants through the sign-off command, at both levels
 function: lock
-	signoff run signoff/hmu_link.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/hmu_link.function
-	signoff run signoff/hmu_top.toml --only lock,design,bench --out $(BUILD)/signoff/hmu_top.function
+	signoff run signoff/hmu_link.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hmu_link.function
+	signoff run signoff/hmu_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hmu_top.function
 
 # constraints and taps of each placed level
 early: $(LINK_DIR)/placed.def $(EARLY_TOP)

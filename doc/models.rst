@@ -154,27 +154,28 @@ Results
      - seconds
      - verdict
    * - ``merge_messages`` (one flow, park while drained)
-     - 11,125,766
+     - 11,466,068
      - 80
      - no error
    * - ``merge_messages_handoff`` (hand d = 0 to the engine)
-     - 20,485,968
-     - 154
+     - 21,602,986
+     - 180
      - no error
    * - ``merge_messages_two_flows`` (two flows, 16 steps deep)
-     - 7,438,946
-     - 60
+     - 7,526,238
+     - 55
      - no error
    * - ``merge_pipeline``
      - 2,689,710
-     - 176
+     - 178
      - no error
    * - 14 fault runs
-     - 727 to 554,000
-     - 0 to 9
+     - 401 to 1,847,423
+     - 0 to 86
      - each finds its error
 
-Runs use four threads on a shared machine, so the times vary by about a
+The figures come from `make model` on the models of 51c1abf. Runs use four
+threads on a shared machine, so the times vary by about a
 third with its load, and a fault run may find a different trace of the same
 fault each time. Two cut-downs were needed to stay within five minutes.
 Two flows in the message model ran past the limit (more than 46 million
