@@ -174,7 +174,7 @@ Results
      - 0 to 86
      - each finds its error
 
-The figures come from `make model` on the models of 51c1abf. Runs use four
+The figures come from ``make model`` on the models of 51c1abf. Runs use four
 threads on a shared machine, so the times vary by about a
 third with its load, and a fault run may find a different trace of the same
 fault each time. Two cut-downs were needed to stay within five minutes.
