@@ -42,8 +42,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)scan_stitch.tcl
+# The cells fill about a sixth of the free rows. A density of 0.60 keeps the
+# park buffer's lookup and the merge core together, where 0.45 spread them
+# over twice the area and their deep paths over twice the wire.
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)anchors.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)place_repair.tcl
 
 # clock tree
 # The trunk and the region trees below its taps are built in the hook, and the

@@ -5,6 +5,11 @@ set ::trunk_scene slow
 uplevel #0 [list source [file join $flow_dir trunk.tcl]]
 set block [ord::get_db_block]
 
+# Region trees are priced as M5 wire (19 ohm/um), not at the platform's 51
+# ohm/um average, which made the builder buffer them far more deeply than
+# their routes need.
+set_wire_rc -clock -layer M5
+
 # The GCLK nets of the clock gates that a net drives.
 proc gated_nets {net} {
   set nets {}
@@ -137,3 +142,96 @@ dict for {macro pins} $macro_pins {
 }
 global_connect
 puts "cts: [dict size $macro_pins] register files clocked from copies of [llength $leaves] merge leaf buffers"
+
+# SRAMs of the ways and enable registers at the taps
+# A way gate drives only its way's four SRAMs, so their tree is shallow, and
+# the enable registers of the twelve gates hang on their taps directly. Both
+# would be clocked far ahead of the registers they talk to, which costs hold
+# buffers on every SRAM input and sets the block-wide skew. A chain of clock
+# buffers in front of each brings them to the mean arrival of the landing
+# registers, as hanging them on the register tree would. The gates stay at
+# their taps.
+proc latest_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    error "no clock arrival at [[$iterm getInst] getName]"
+  }
+  return $arrival
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Puts one more buffer in front of a group of clock pins on one net.
+proc delay_pins {pins name x y} {
+  global block
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
+  place_near $buffer $x $y
+  set net [[lindex $pins 0] getNet]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  [$buffer findITerm A] connect $net
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  [$buffer findITerm Y] connect $delayed
+  foreach iterm $pins {
+    $iterm connect $delayed
+  }
+}
+
+set landing_clocks {}
+foreach inst [find_insts {^u_core\.u_egress\.g_slice\[[0-3]\]\.g_land\[[01]\]\.landed\[[0-9]*[05]\]}] {
+  lappend landing_clocks [$inst findITerm CLK]
+}
+
+# groups: name, pins to delay, pins to measure
+set delay_groups {}
+foreach w {0 1 2 3} {
+  set gate [find_inst "u_clocks\\.u_gate_way${w}\\.u_icg$"]
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set rams {}
+  foreach inst [find_insts "^u_core\\.u_park\\.g_way\\\[$w\\\]\\..*u_macro$"] {
+    lappend rams [$inst findITerm clk]
+  }
+  lappend delay_groups [list way${w}_clock_delay $loads $rams]
+}
+foreach inst [find_insts {^u_clocks\.(part_en|way_busy)\[[0-9]\]}] {
+  set name [string map {. _ [ _ ] _} [string map {\\ {}} [$inst getName]]]
+  set pin [$inst findITerm CLK]
+  lappend delay_groups [list ${name}_clock_delay [list $pin] [list $pin]]
+}
+
+# Each round adds as many buffers as the lead asks at the delay per buffer
+# measured so far, 25 ps to start with, and no chain grows past 16.
+foreach group $delay_groups {
+  lassign $group name pins measured
+  lassign [pin_centre [lindex $pins 0]] x y
+  set step 25.0
+  set added 0
+  set previous ""
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set target [mean [lmap pin $landing_clocks { latest_arrival $pin }]]
+    set lead [expr {$target - [mean [lmap pin $measured { latest_arrival $pin }]]}]
+    if {$previous ne "" && $previous - $lead > 5.0} {
+      set step [expr {($previous - $lead) / $count}]
+    }
+    puts [format "cts: %s %.1f ps ahead of the landing registers, %d buffers added" $name $lead $added]
+    if {$lead < 15.0} break
+    set count [expr {min(16 - $added, max(1, int(round($lead / $step))))}]
+    if {$count <= 0} break
+    for {set i 0} {$i < $count} {incr i} {
+      incr added
+      delay_pins $pins $name$added [expr {$x + 1.0}] [expr {$y - $added * 0.27}]
+    }
+    set previous $lead
+  }
+}

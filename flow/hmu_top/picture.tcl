@@ -54,4 +54,5 @@ if {[info exists ::env(PICTURE_AREA)]} {
   set die [[ord::get_db_block] getDieArea]
   set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 }
-save_image -area $area -width 1600 $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -area $area -width $width $::env(PICTURE_PNG)

@@ -3,7 +3,8 @@
 TOP_CONFIG = flow/hmu_top/config.mk
 TOP_HOOKS = $(addprefix flow/hmu_top/,floorplan.tcl outline.tcl macros.tcl pins.tcl pdn.tcl pin_access.tcl) \
 	flow/hmu_link/scan_swap.tcl
-TOP_PLACE_HOOKS = flow/hmu_top/scan_stitch.tcl flow/common/scan_chains.tcl
+TOP_PLACE_HOOKS = $(addprefix flow/hmu_top/,anchors.tcl post_place.tcl scan_stitch.tcl place_repair.tcl) \
+	flow/common/scan_chains.tcl tools/layout_rules.tcl
 TOP_TREE_HOOKS = $(addprefix flow/hmu_top/,cts.tcl trunk.tcl post_cts.tcl modes.tcl)
 TOP_DIR = $(BUILD)/top
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/hmu_top/base
@@ -76,9 +77,10 @@ $(TOP_DIR)/grt.def: $(TOP_DIR)/cts.def
 	$(call write_def,$(TOP_RESULTS)/5_1_grt.odb,$@)
 
 # detailed route and fill
-$(TOP_DIR)/route.def: $(TOP_DIR)/grt.def
+$(TOP_DIR)/route.def: $(TOP_DIR)/grt.def flow/hmu_top/route_more.tcl
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) POST_DETAIL_ROUTE_TCL=$(abspath flow/hmu_top/route_more.tcl) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(TOP_RESULTS)/5_route.odb,$@)
 
 # final database, extraction and timing
