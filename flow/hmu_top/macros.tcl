@@ -98,27 +98,42 @@ place [$block findInst u_lkb3] $west_x $inner_y R0
 # around two logic channels (pins of an MY macro face east), write data comes
 # in from the merge core on the east and read data leaves to the egress on the west.
 # Data that crosses a column runs on M6 over the macros and on M2 to M6 in the
-# gaps between way rows, which are 24 um wide for it.
+# gaps between way rows. Most of it passes between the merge core and the
+# egress pins, level with the middle of the array, so the middle gap is twice
+# as wide as the others. The array's top stays 51 um from the north edge, for
+# the wires of u_lka2 at its corner.
+# The east channel takes the write data of both planes and of the write queue
+# for slices 2 and 3, with the read data of both, so it is 6 um wider than
+# the west one. The two middle columns stand back to back with only their
+# halos between them.
 set rams [instances_of fakeram7_256x256]
 set ram [[lindex $rams 0] getMaster]
 set ram_w [microns [$ram getWidth]]
 set ram_h [microns [$ram getHeight]]
-set egress_band 60.0
-set ram_channel 24.0
-set spine 10.0
-set way_gap 24.0
-set array_h [expr {4 * $ram_h + 3 * $way_gap}]
-set array_y [expr {round(([microns [$die yMax]] - $array_h) / 2.0)}]
+set egress_band 56.0
+set west_channel 24.0
+set east_channel 30.0
+set spine 4.0
+set way_gaps {24.0 48.0 24.0}
+set array_top [expr {[microns [$die yMax]] - 51.0}]
+set way_y {}
+set y $array_top
+for {set way 3} {$way >= 0} {incr way -1} {
+  set y [expr {$y - $ram_h}]
+  set way_y [linsert $way_y 0 $y]
+  if {$way > 0} {
+    set y [expr {$y - [lindex $way_gaps [expr {$way - 1}]]}]
+  }
+}
 set column_x [list $egress_band \
-  [expr {$egress_band + $ram_w + $ram_channel}] \
-  [expr {$egress_band + 2 * $ram_w + $ram_channel + $spine}] \
-  [expr {$egress_band + 3 * $ram_w + 2 * $ram_channel + $spine}]]
+  [expr {$egress_band + $ram_w + $west_channel}] \
+  [expr {$egress_band + 2 * $ram_w + $west_channel + $spine}] \
+  [expr {$egress_band + 3 * $ram_w + $west_channel + $spine + $east_channel}]]
 set column_orient {MY R0 MY R0}
 foreach inst $rams {
   set way [index_after [$inst getName] way]
   set slice [index_after [$inst getName] slice]
-  set y [expr {$array_y + $way * ($ram_h + $way_gap)}]
-  place $inst [lindex $column_x $slice] $y [lindex $column_orient $slice]
+  place $inst [lindex $column_x $slice] [lindex $way_y $way] [lindex $column_orient $slice]
 }
 
 # flow table
