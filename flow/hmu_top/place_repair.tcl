@@ -11,17 +11,13 @@ if {[info commands setup_repair_effort] ne ""} {
   setup_repair_effort
 }
 
-# A pass that starts far off the period stops early, so a second pass runs
-# if the first improved the worst slack. A third made it worse again.
+# One pass, aimed 20 ps past the period. Aimed at the period itself, two
+# passes stopped 56.6 ps short on the merge core's paths to the egress. Aimed
+# 20 ps further, the first pass reached -20.2 ps, and a second lost 8.8 ps of
+# that again.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-for {set pass 1} {$pass <= 2} {incr pass} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  detailed_placement
-  estimate_parasitics -placement
-  set previous $worst
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts "place repair: pass $pass, worst slack [format %.1f $worst]"
-  if {$worst >= 0 || $worst <= $previous + 1.0} break
-}
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+puts "place repair: worst slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
