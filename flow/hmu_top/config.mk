@@ -61,7 +61,11 @@ export HMU_TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/hmu_top.shift.sdc
 export POST_CTS_TCL = $(TOP_FLOW)post_cts.tcl
 
 # global route
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)modes.tcl
+# Repair after global routing buffered the array's write and read wires into
+# the east pin channel until global routing stopped on congestion there, so
+# the repair of the tree stage is the last one before routing.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # repair, at every stage from the tree on
 # Setup misses by far in the merge core's deep paths, so repair works on the

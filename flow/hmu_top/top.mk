@@ -70,7 +70,7 @@ $(TOP_DIR)/cts.def: $(TOP_DIR)/cts.digest
 # global route
 # The router stops with an error on overflow. Its congestion table is printed
 # here, to be read before detailed routing starts.
-$(TOP_DIR)/grt.def: $(TOP_DIR)/cts.def
+$(TOP_DIR)/grt.def: $(TOP_DIR)/cts.def flow/hmu_top/grt.tcl
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-5_1_grt
 	grep -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log | tail -n 11
