@@ -376,6 +376,28 @@ hmu_top
      - n/a
      - n/a
      - top_route
+   * - data-flow placement, 48 um middle way gap
+     - b04c39d, RTL 1458493
+     - placement
+     - -20.2
+     - -0.1 ns
+     - +22.8 (SS)
+     - n/a
+     - n/a
+     - 135,736
+     - n/a
+     - top_route
+   * - data-flow placement, 48 um middle way gap
+     - b04c39d, RTL 1458493
+     - final, extracted
+     - -160.5
+     - -82.2 ns
+     - -172.0
+     - 16,433 tracks
+     - 0
+     - 140,632
+     - 198,435
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

@@ -980,3 +980,170 @@ router violations in one call and extracts (same commit's flow, own build,
 
 Placed setup with this placement is -552.9 ps on that RTL (2,187 ends). The
 clock checks, flat timing and scan shift were not run on this layout.
+
+The data-flow placement routed on the current RTL
+=================================================
+
+Where the wires cross the array
+-------------------------------
+
+A trial global route of the reverted data-flow placement on 1458493 (placed
+setup -17.2 ps, the same layer reserve as the flow, no timing) put its
+tightest gcells at the east column's pin edge, level with the middle way gap.
+We counted the nets whose route crosses the middle of a column from east to
+west. At the east column (slice 3) there were 4,752, 2,848 of them on M6,
+the only layer that runs east and west over a macro. Of these, 1,110 end on
+a write data pin of slices 2 and 3 and 414 start on a read data pin of those
+slices. Placement puts each way's
+pick of the write data (plane A, plane B or the write queue) among its
+sources east of the column, and the egress logic of slices 2 and 3 stands
+there too, so their write data cross the column once on the way in and their
+read data once on the way out. Most of that traffic runs between the merge
+core and the egress pins, between y = 200 and 300 um, where only the 24 um
+middle way gap offers M2 and M4 besides M6.
+
+Our first try stood each write data pick in front of its own pin. Each
+landing and queue bit then ran the length of the channel to its four picks,
+as many wires as before still crossed the east column, and the trial route
+went from 43,640 to 270,417 tracks over the reserve, most of them on M3, M5
+and M7 in and beside the east channel. It was dropped.
+
+Fix
+---
+
+- The middle way gap is 48 um wide, and the array's top stays 51 um from the
+  north edge, so the array now starts 27 um above the south edge. The
+  crossing traffic takes the middle gap on every layer.
+- The east pin channel is 30 um wide, the spine between the middle columns 4
+  um and the egress band 56 um, which leaves 18 um between the east column
+  and plane A for the wires of ``u_lka2`` and ``u_lka3``.
+- The setup repair on the legal placement aims 20 ps past the period, in one
+  pass. Aimed at the period itself, it stopped at -56.6 ps on this floorplan,
+  on the merge core's paths to the egress. A second pass at 20 ps took the
+  first pass's -20.2 ps back to -29.0 ps.
+- Global routing takes half of M6 in the east pin channel, where the earlier
+  CI run left its 53 violations, and no repair runs after it, since that
+  repair ended the other CI run with congestion. The repair after the tree
+  is the last one before routing.
+
+The placed top with the wide middle gap, and its cell density:
+
+.. image:: top_placed_middle_gap.png
+   :width: 700
+
+Runs
+----
+
+All runs are on RTL 1458493 (104,253 cells), at 8 threads. Trial
+routes are the global routes of the placed top, without the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - flow
+     - placed WNS (ps), ends
+     - trial route: over the reserve, tightest, share of the die above 100%
+     - after the tree
+   * - data-flow placement as reverted
+     - -17.2, 41
+     - 43,640, 137%, 4.2%
+     - 65,305, 141%, 4.9%, 2 gcell edges short of tracks; not routed
+   * - write data picks in front of their pins, spine 4 um
+     - -55.4, 30
+     - 270,417, 158%, 7.6%
+     - not run
+   * - east channel 30 um, spine 4 um, egress band 56 um
+     - -127.9, 391
+     - 31,119, 137%, 3.7%
+     - not run
+   * - and the middle way gap 48 um
+     - -56.6, 69
+     - 6,883, 116%, 1.0%
+     - not run
+   * - the middle way gap alone, columns as before
+     - -122.8, 314
+     - 20,631, 117%, 1.8%
+     - not run
+   * - middle gap and channels, repair aimed 20 ps past, two passes
+     - -29.0, 26
+     - not run
+     - 14,355, 116%, 1.5%; 0 router violations
+   * - the same, one pass (committed)
+     - -20.2, 21
+     - not run
+     - 16,433, 117%, 1.7%; 0 router violations
+
+The placed misses move by over 100 ps between these floorplans, because the
+worst paths run between the egress at the west edge and the merge core 400
+um away (the egress count to the park buffer's total count and the
+engine's key rows, the merge core's compare to its cut copies beside the
+egress slices). With the committed flow every clock meets within 5% of its
+period at placement.
+
+The committed flow against the flow of main, both on 1458493 (``make
+check-route-top equiv-top early check-floorplan`` in the worktree's own
+build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - figure
+     - placement of 6772beb (main)
+     - data-flow placement, middle gap
+   * - placed core_clk setup WNS at SS (ideal clocks)
+     - -552.9
+     - -20.2
+   * - core_clk setup WNS at SS, extracted
+     - -639.1
+     - -160.5
+   * - hold WNS at FF, extracted, func / shift
+     - -199.9 / -199.9
+     - -172.0 / -199.4
+   * - global route after the tree, over the reserve
+     - not recorded
+     - 16,433, 117%, 1.7%
+   * - router violations
+     - 0
+     - 0
+   * - standard cells without taps and fill
+     - not recorded
+     - 198,435
+
+The first detailed routing call left 378 violations and the second closed
+the route. Extraction took the layout, and the checks of the routed top read
+(``build/top/route.check``)::
+
+    check func SS router_drc pass 0 router violations
+    check func SS setup_slack pass worst setup slack -160.5 ps in func at SS, listed as pending
+    check func FF hold_slack pass worst hold slack -172.0 ps in func at FF, listed as pending
+    check shift FF hold_slack pass worst hold slack -199.4 ps in shift at FF, listed as pending
+
+The routed netlist proves equivalent to the synthesized one, the early
+sign-off run passes its four parts on the placed top, and the floorplan
+checks find no fault (``check_top_floorplan: 188606 components, 3282 pins,
+0 faults``). The worst setup
+path after extraction runs from the merge core's cut copy of slice 3 to that
+slice's output registers (-160.5 ps), and the worst hold path from plane B's
+collection output to the merge cell registers (-172.0 ps), both clocked by a
+tree built as before. The link clocks miss setup only on the partitions'
+scan outputs (``u_lkb0`` -28.3 ps, ``u_lka2`` -16.8 ps), and at FF the link
+inputs of six partitions miss hold by 61.5 to 84.8 ps. The router's lines
+stand in ``tools/logs/top_route.txt``.
+
+The routed top:
+
+.. image:: top_route_middle_gap.png
+   :width: 700
+
+Not run or not checked
+----------------------
+
+- The clock checks, flat timing, scan shift, the GDS and sign-off were not
+  run on this layout. Its clock tree is built as before, so its insertion
+  and skew are not expected to meet the plan.
+- Whether the new floorplan still needs the M6 reserve in the east channel
+  and the skipped repair after global routing was not tried.
+- The trial routes were run by hand on the placed database and are not a
+  flow target.
