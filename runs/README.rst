@@ -398,6 +398,28 @@ hmu_top
      - 140,632
      - 198,435
      - top_route
+   * - data-flow placement, 48 um middle way gap
+     - b51d664, RTL 376e733
+     - placement
+     - -38.9
+     - -2.4 ns
+     - +21.2 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - data-flow placement, 48 um middle way gap
+     - b51d664, RTL 376e733
+     - final, extracted
+     - -414.4
+     - -177.3 ns
+     - -114.4
+     - routed
+     - 0
+     - 140,974
+     - 203,177
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

@@ -1147,3 +1147,107 @@ Not run or not checked
   and the skipped repair after global routing was not tried.
 - The trial routes were run by hand on the placed database and are not a
   flow target.
+
+The frozen RTL on the data-flow placement
+=========================================
+
+The run of parked copies changed the merge core (RTL 376e733, 104,874 cells
+against 104,253), and the flow of b51d664 then ran from synthesis to the
+extracted top in the main build, at 8 threads (``make check-route-top
+equiv-top early check-floorplan``, then ``make clock-checks-top flat-timing
+scan-shift-top``). Placement stayed within 5% of every period, but the
+routed top lost 254 ps of setup against the same flow on 1458493.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - figure
+     - RTL 1458493
+     - RTL 376e733
+   * - placed core_clk setup WNS at SS (ideal clocks), ends
+     - -20.2, 21
+     - -38.9, 156
+   * - core_clk setup WNS at SS, extracted
+     - -160.5
+     - -414.4
+   * - hold WNS at FF, extracted, func / shift
+     - -172.0 / -199.4
+     - -114.4 / -257.4
+   * - link clocks, setup at SS (partitions' scan outputs)
+     - -28.3
+     - -43.5
+   * - router violations
+     - 0
+     - 0
+   * - standard cells without taps and fill
+     - 198,435
+     - 203,177
+
+The worst setup paths now run inside plane B's collection, from a slot
+register to the collection output of slices 2 and 3. The launching clock
+arrives 110 ps after the capturing one (770.2 against 659.8 ps), and the
+data goes through chains of ``INVx1`` repair buffers at 275 to 345 ps of
+slew::
+
+    u_core.g_plane[1].u_collect.g_slice[3].g_slot[1].held[20]  clock 770.2
+    rebuffer75039/Y (INVx1)  209.1   rebuffer75040/Y (INVx1)  239.6
+    u_core.g_plane[1].u_collect.g_slice[3].out_part[20]/D  1851.2, required 1436.8
+    slack -414.4
+
+The placed picture shows the same data-flow layout as on 1458493:
+
+.. image:: top_placed_frozen.png
+   :width: 700
+
+The routed top:
+
+.. image:: top_route_frozen.png
+   :width: 700
+
+The own checks of this layout fail as listed in ``tb/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - check
+     - figure
+     - limit
+   * - core_clk insertion at SS / FF
+     - 1,073.1 / 687.4 ps
+     - 650 ps
+   * - core_clk skew at SS / FF
+     - 445.6 / 279.0 ps
+     - 120 ps
+   * - region skew at SS, four of the five ungated regions
+     - 71.6 to 268.0 ps (merge core worst)
+     - 60 ps
+   * - trunk latency to the gates and taps at SS
+     - 15 of 17 outside the band, 408.6 to 450.0 ps
+     - 390 +/- 15 ps
+   * - way-gate enable setup at SS
+     - -54.1 and -54.7 ps (ways 2 and 3)
+     - >= 0
+   * - link clock insertion in shift at SS (through the scan muxes)
+     - 719.3 to 1,142.4 ps
+     - 380 ps
+   * - flat timing, core_clk setup at SS / hold at FF
+     - -414.4 / -115.2 ps
+     - >= 0
+   * - flat timing, link clock setup at SS / hold at FF
+     - -56.2 to -260.7 / +11.5 ps
+     - >= 0
+   * - flat timing, cfg_clk hold at SS / FF, scan_clk hold at SS / FF
+     - -100.5 / -32.6, -230.9 / -240.2 ps
+     - >= 0
+
+In func the link clocks meet their insertion and skew, and every partition
+and way gate's enable meets hold at FF (196.9 ps or more).
+
+Not run or not checked here
+---------------------------
+
+- The GDS and the whole sign-off run were not made on this layout.
+- The clock tree is built as before, so the clock misses above remain the
+  work of the next pass, before any further placement change.
