@@ -590,7 +590,11 @@ copies on the row's side.
 The park buffer lies west of the merge core as a bit-sliced array of the
 sixteen 256x256 macros (33.25 x 84 um): four slice columns, paired face to
 face around two logic channels, and four way rows. Write data comes in from
-the east and read data leaves to the west. The egress FIFO and output bank
+the east and read data leaves to the west. The array's east pin channel is
+30 um wide and the gap between its middle way rows 48 um, because the write
+data of both planes and of plane B's write queue, and the read data of the
+eastern slices, cross the array there (run record "The data-flow placement
+routed on the current RTL"). The egress FIFO and output bank
 sit against the west edge, facing the array's read side. The egress pins are
 packed into about 200 um of the west edge (1,026 pins, one every 0.195 um),
 from north to south as ``eg_data[0]`` to ``eg_data[511]``, ``eg_valid``,
