@@ -629,8 +629,9 @@ These are the choices the specification and the testbench depend on.
 12. A gap that opens while the engine owns its flow keeps the deadline of
     the first copy that parked beyond E during the ownership and that no
     read has passed.
-13. A flow given back while another flow asked for the engine waits 6
-    cycles before it can start the engine again.
+13. Flows that ask for the busy engine are served in the order in which
+    they asked, through a queue of two, so a flow given back waits behind
+    the flows that asked while it was drained.
 14. A flow that parks with no marker pending keeps a run of its parked
     copies. A copy inside the run is dropped as a duplicate, and a
     cut-through asks for a drain only when the run starts right after it.
