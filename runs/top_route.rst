@@ -1243,7 +1243,11 @@ The own checks of this layout fail as listed in ``tb/pending``:
      - >= 0
 
 In func the link clocks meet their insertion and skew, and every partition
-and way gate's enable meets hold at FF (196.9 ps or more).
+and way gate's enable meets hold at FF (196.9 ps or more). The scan shift
+passes on the netlist written from this layout: each of the 40 chains
+(1,102 to 6,116 flops, and 82 in the register port's chain) is flushed after
+exactly its length. The SLVT share is 15.3% of the top's cells, 8.4% with
+the eight partitions.
 
 Not run or not checked here
 ---------------------------

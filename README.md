@@ -11,7 +11,7 @@ until the gap closes or times out, and releases each flow in order on one
 eight times, and the top level `hmu_top` with its own logic and 48 SRAM
 macros.
 
-![hmu_top placed on its L outline](runs/top_placed.png)
+![hmu_top placed on its L outline](runs/top_placed_frozen.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
@@ -19,64 +19,75 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The partition `hmu_link` signed off at 768998d: its whole sign-off run gave
-SIGNOFF PASS on its routed layout (flow ff994c2, RTL 492a5b9). On the current
-RTL (1458493) its design, bench and mutant checks pass again (26 of 30 and 17
-of 20 mutants caught). The top `hmu_top` is not signed off. Eleven of its
-twelve bench runs pass; `drain_priority` still drops cells whose candidate
-ways are all taken. The current RTL is routed with no router violation and
-extracted with the placement of 6772beb, and it misses setup, hold and the
-clock budgets. A placement that follows the data flow met placed setup within
-17.2 ps, but it did not route on the current RTL and is not in the flow
-(`runs/top_route.rst`). Its sign-off has
-never run whole, because the runs in parts were stopped by the kernel for
-memory (`runs/top_signoff.rst`). Every miss stands in `tb/pending` with its
-figure.
+SIGNOFF PASS on its routed layout (flow ff994c2, RTL 492a5b9). Its RTL and
+flow have not changed since, and on 2615ac4 its design, bench, coverage and
+mutant checks pass again (26 of 30 and 17 of 20 mutants caught).
+
+The top `hmu_top` is not signed off. All twelve of its bench runs pass
+through the sign-off command, and they cover 99.5% of its RTL's lines and
+98.2% of its branches (2615ac4). Its mutant check stays open, because two
+runs drop cells on the RTL as the mutant model reads it. The RTL is frozen
+at 376e733. The top's flow now places by the data flow with wider pin
+channels in the park array. The frozen RTL places within 38.9 ps of the
+core clock's period, routes with no router violation and is extracted, but
+it misses setup by 414.4 ps, hold by 114.4 ps and the clock budgets
+(`runs/top_route.rst`). The top's sign-off has never run whole
+(`runs/top_signoff.rst`). Every miss stands in `tb/pending` with its figure.
 
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
-| Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`) |
-| RTL of both levels | complete, not frozen; the top synthesizes to 104,253 cells (1458493) |
-| testbench | 12 runs, 11 pass on the current RTL; `drain_priority` drops 18 cells with all 16 candidate ways taken; the workload meets the throughput goal; the runs take about 22 s in `make bench` |
+| Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on 51c1abf) |
+| RTL of both levels | complete, frozen at 376e733; the top synthesizes to 104,874 cells |
+| testbench | 12 runs, all pass through the sign-off command (2615ac4); the workload meets the throughput goal; `make bench` takes about 22 s, the sign-off build 44 s against the 40 s aimed at |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
-| `hmu_link` | SIGNOFF PASS (768998d); design, bench and mutants pass on the current RTL |
-| `hmu_top` placed | setup at SS -552.9 ps on the current RTL with the flow's placement; the data-flow placement reached -17.2 ps (41 ends) on the same RTL but did not route |
-| `hmu_top` routed | extracted, 0 router violations; setup -639.1 ps at SS, hold -199.9 ps at FF (RTL 1458493); with the data-flow placement on 17e7740, -265.1 and -124.7 ps |
+| `hmu_link` | SIGNOFF PASS (768998d); design, bench, coverage and mutants pass on 2615ac4 |
+| `hmu_top` placed | setup at SS -38.9 ps (156 ends) on the frozen RTL, within 5% of the period; every other clock meets |
+| `hmu_top` routed | extracted, 0 router violations; setup -414.4 ps at SS, hold -114.4 ps at FF (RTL 376e733, flow b51d664); the same flow gave -160.5 and -172.0 ps on 1458493 |
 | top crossings | pass on the route of 17e7740 |
-| top scan shift | passes on the final layout: 40 chains, each flushed after exactly its length |
-| top clock checks | run on the final layout; insertion, skew, trunk taps and gate enables miss (below) |
-| flat timing across the hierarchy | runs on the extracted top and fails: core_clk setup -265.1 ps at SS, hold -124.7 ps at FF, link clocks down to -408.0 ps |
-| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL |
-| top coverage and mutants | do not run through the sign-off command while `drain_priority` fails; a local coverage measurement of the simulator reads 99.0% of lines and 97.5% of branches (tb/README.rst) |
-| RTL freeze | not declared |
+| top scan shift | passes on the extracted top of 376e733: 40 chains, each flushed after exactly its length |
+| top clock checks | run on the extracted top of 376e733; insertion, skew, region skew, trunk taps and two way-gate enables miss (below) |
+| flat timing across the hierarchy | runs on the extracted top of 376e733 and fails: core_clk setup -414.4 ps at SS, hold -115.2 ps at FF, link clocks down to -260.7 ps at SS |
+| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; both top proofs pass on the route of 376e733 |
+| top coverage and mutants | coverage 99.5% of lines and 98.2% of branches through the sign-off command (2615ac4); mutants open, as `cfg_access` and `drain_priority` drop 2 and 3 cells on the RTL as the mutant model reads it |
+| RTL freeze | declared at 376e733 (below) |
 
 Figures below come from the runs named in each row. The partition's layout
 figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
-768998d. The top's routed figures come from the flow of 33ea166 on the RTL of
-1458493, where a row says so, and otherwise from the data-flow placement of
-dd5ad44 on the RTL of 17e7740. The bench results come from 1458493. Every run's commit is in `runs/README.rst`.
+768998d. The top's layout figures come from the flow of b51d664 on the RTL of
+376e733 (main build, `make check-route-top equiv-top early check-floorplan`,
+then `make clock-checks-top flat-timing scan-shift-top`), except where a row
+names another run. The bench, coverage and mutant results come from 2615ac4.
+Every run's commit is in `runs/README.rst`.
+
+## RTL freeze
+
+The RTL is frozen at 376e733, where every bench run passes and the runs
+cover 99.5% of the lines and 98.2% of the branches (sign-off's coverage check
+on 2615ac4, same RTL). From there on a change to `rtl/` names its reason in
+its commit message: a report, a review finding or a failing test.
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -639.1 ps, extracted (RTL 1458493) | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -199.9 ps, extracted (RTL 1458493) | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -414.4 ps, extracted (RTL 376e733) | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -114.4 ps in func, -257.4 ps in shift, extracted (RTL 376e733) | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 1,241.0 ps | hmu_link_route, top_route |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 624.5 / 45.9 to 381.8 ps | own clock checks |
-| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | not measured flat | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 378.9 to 463.4 ps, extracted; 13 of 17 taps outside the band | top_route, trunk plan |
-| gate enable slack at SS / FF | >= 0 | n/a | -163.4 to -66.4 ps (way gates) / +139.7 ps or more | own clock checks |
-| SLVT share of cells | <= 28% | 0.5% | 1.9% (synthesized, 7f47dc1) | own SLVT check |
+| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 1,073.1 ps | hmu_link_route, own clock checks |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 445.6 / up to 268.0 ps | own clock checks |
+| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | 285.1 to 363.8 / 9.3 ps in func; 719.3 to 1,142.4 ps in shift through the scan muxes | own clock checks |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 395.6 to 450.0 ps, extracted; 15 of 17 taps outside the band | own clock checks, trunk plan |
+| gate enable slack at SS / FF | >= 0 | n/a | -54.7 and -54.1 ps on ways 2 and 3 / +196.9 ps or more | own clock checks |
+| SLVT share of cells | <= 28% | 0.9% routed | 15.3% routed (376e733); 8.4% with the eight partitions | own SLVT check |
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% | not reported; the solver's log of a stopped run reads 2.39% on VDD (route of 17e7740) | hmu_link_signoff, top_signoff |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,253 (1458493) | hmu_link_synth, `make synth-top` |
-| cells as placed and routed | about 260,000 in all | 23,381 | 237,733 besides taps and fill | hmu_link_route, top_route |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,874 (376e733) | hmu_link_synth, `make synth-top` |
+| cells as placed and routed | about 260,000 in all | 23,381 | 203,177 besides taps and fill | hmu_link_route, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / not run | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: every run of it, whole or in parts, was stopped by the kernel for memory; lock, design, size, structure, equivalence, crossings, placement and power passed in parts | hmu_link_signoff, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: every run of it, whole or in parts, was stopped by the kernel for memory; lock, design, size, structure, equivalence, crossings, placement and power passed in parts on the route of 17e7740, and lock, design, bench and coverage pass on 2615ac4 | hmu_link_signoff, top_signoff |
 
 ## Known weaknesses
 
@@ -85,16 +96,18 @@ These were found by runs outside CI and are open.
 - Park windows fill. While many flows wait for the one release engine, their
   parked copies crowd the four candidate sets of some windows. The drops then
   follow the merge rule (all 16 candidate ways taken), but the buffer no
-  longer covers the delay that the depth rule sized it for. `drain_priority`
-  failed on this at every seed, with both planes' copies of the same cells of
-  a few slow flows filling the windows. A flow that parks now keeps a run of
-  its parked copies, drops the trailing plane's copy of a cell it holds, and
-  lets the trailing plane's cells before the run cut through without an
-  engine pass. `drain_priority` passes at seeds 1 and 2 and drops one cell at
-  seed 3, and `gap_full_load` still drops 5 cells at seed 2. A flow whose
-  run is broken, by cells out of order or by a marker pending when it starts
-  to park, still parks both copies; stopping those in general costs a tag
-  check of about 6,000 cells a plane, beyond the size bar.
+  longer covers the delay that the depth rule sized it for. A flow that parks
+  now keeps a run of its parked copies, drops the trailing plane's copy of a
+  cell it holds, and lets the trailing plane's cells before the run cut
+  through without an engine pass. With it `drain_priority` passes at seeds 1
+  and 2 and drops one cell at seed 3. Still failing at other seeds are
+  `gap_full_load` at seed 2 (5 cells) and `core_reset` at seed 3 (14 cells).
+  On the RTL as the mutant model reads it, whose runs take 145 to 405 cycles
+  longer, `cfg_access` and `drain_priority` drop 2 and 3 cells, which keeps
+  the mutant check from drawing mutants. A flow whose run is broken, by cells
+  out of order or by a marker pending when it starts to park, still parks
+  both copies. Stopping those in general costs a tag check of about 6,000
+  cells a plane, beyond the size bar.
 - Out-of-order cells of one plane. In `alternating_loss` with seeds 2 and 3,
   two of plane A's cells from different links reach the core swapped, and the
   stale-relearn rule learns at the later one, so the earlier cell counts as a
@@ -103,20 +116,22 @@ These were found by runs outside CI and are open.
 - Deadline behind an engine pass. In `slow_flow` with seed 3, a cell that
   parked before the engine took its flow keeps no deadline of its own, and
   sequence 102 leaves late (cycle 4086 against 3865).
-- Top clock tree. Keeping each gated group compact meets the tree but drew
-  whole slices' wiring into the array's pin channels, and the routed top
-  misses insertion, skew and setup. The trunk taps also came out 20 to 73 ps
-  late after extraction on the last route, which was not explained.
-- The data-flow placement (anchored egress registers, packed collection
-  groups, repair after legalization) met placed setup within 17.2 ps on the
-  current RTL, but the wires of plane B's write queue crowd the array's pin
-  channels, and its routes stopped at 36 and 53 router violations or on
-  global congestion. The flow keeps the placement of 6772beb, which routes
-  and misses placed setup by 552.9 ps, until the channels get more room.
-- Link-input hold at the top (-45 to -82 ps at FF) is met in flat timing
+- A flow measures no delay while it has copies parked, unless its marker was
+  already pending when it started to park, because the run of parked copies
+  uses the marker's fields.
+- Top clock tree. The tree is still built as on earlier layouts, and it
+  gives most of the routed misses: 1,073.1 ps of insertion, 445.6 ps of skew,
+  trunk taps up to 60 ps late, and launch clocks up to 110 ps late on the
+  worst setup paths inside plane B's collection.
+- Placed timing moves by over 100 ps between floorplans, because the worst
+  paths run 400 um between the egress at the west edge and the merge core.
+  A register copy on the egress count and the cut copies would make it
+  steady.
+- Link-input hold at the top (65.9 to 75.0 ps at FF) is met in flat timing
   (+11.5 ps), so the partition's timing view is pessimistic there.
-- The top's IR drop reads 2.39% on VDD in the solver's log, over the top's 2%
-  share, so its grid needs more straps.
+- The top's IR drop reads 2.39% on VDD in the solver's log of a stopped run,
+  over the top's 2% share, so its grid needs more straps.
+- Sign-off's build runs the top bench in 44 s, over the 40 s aimed at.
 
 ## Building and testing
 
@@ -125,7 +140,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It checks the locked limits, runs the testbench of both levels through the
-sign-off command (design, bench and, for the partition, mutants), runs the
+sign-off command (design, bench, coverage and mutants), runs the
 `hmu_core` unit bench, takes both levels through detailed routing and
 extraction with their routed-layout checks, proves both levels' routed
 netlists equal to their RTL (the top's through its synthesized netlist), runs
