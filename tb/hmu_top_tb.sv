@@ -64,6 +64,16 @@ module hmu_top_tb;
   always #0.4 core_clk = ~core_clk;
   always #2.0 cfg_clk = ~cfg_clk;
 
+  // The bench drives and samples the register port 100 ps after each cfg_clk
+  // edge, so that no simulator can order its accesses against the unit's own
+  // flops at the edge.
+  logic          cfg_late = 1'b0;
+
+  initial begin
+    #0.1;
+    forever #2.0 cfg_late = ~cfg_late;
+  end
+
   // Half periods of 427, 426, 427, 426 and 427 ps average 853.2 ps a cycle,
   // the fast end of the link tolerance.
   for (genvar k = 0; k < LINKS; k++) begin : g_link_clock
@@ -1043,7 +1053,7 @@ module hmu_top_tb;
   endfunction
 
   // cfg_ack rises only for an open request and is low in cfg reset
-  always @(posedge cfg_clk) begin
+  always @(posedge cfg_late) begin
     if (!cfg_rst_n) cfg_fall_edges++;
     else cfg_fall_edges = 0;
     if (cfg_fall_edges >= 5 && cfg_ack) fail("cfg_ack is high during cfg reset");
@@ -1073,7 +1083,7 @@ module hmu_top_tb;
     forever begin
       wait (cfg_go);
       if (cfg_skip_edge) cfg_skip_edge = 0;
-      else @(posedge cfg_clk);
+      else @(posedge cfg_late);
       cfg_req <= 1'b1;
       cfg_we <= cfg_go_we;
       cfg_addr <= cfg_go_addr;
@@ -1081,10 +1091,10 @@ module hmu_top_tb;
       cfg_got_req_ps = now_ps();
       if (cfg_go_cut >= 0) begin
         // cut short by a cfg reset
-        repeat (cfg_go_cut) @(posedge cfg_clk);
+        repeat (cfg_go_cut) @(posedge cfg_late);
         cfg_rst_n <= 1'b0;
         cfg_req <= 1'b0;
-        repeat (cfg_go_reset) @(posedge cfg_clk);
+        repeat (cfg_go_reset) @(posedge cfg_late);
         cfg_rst_n <= 1'b1;
         cfg_go_cut = -1;
         cfg_go = 0;
@@ -1093,7 +1103,7 @@ module hmu_top_tb;
       counted = 0;
       waited = 0;
       do begin
-        @(posedge cfg_clk);
+        @(posedge cfg_late);
         waited++;
         if (!cfg_excused(cfg_go_addr)) counted++;
         if (waited > 4000) begin
@@ -1110,7 +1120,7 @@ module hmu_top_tb;
       cfg_req <= 1'b0;
       waited = 0;
       do begin
-        @(posedge cfg_clk);
+        @(posedge cfg_late);
         waited++;
         if (cfg_ack && cfg_rdata != cfg_got_data) fail($sformatf("cfg_rdata of 0x%03h changed while cfg_ack was high", cfg_go_addr));
         if (waited > 10) begin
@@ -1124,7 +1134,7 @@ module hmu_top_tb;
 
   task automatic cfg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output longint req_ps, output longint ack_ps);
-    while (cfg_busy) @(posedge cfg_clk);
+    while (cfg_busy) @(posedge cfg_late);
     cfg_busy = 1;
     cfg_go_we = we;
     cfg_go_addr = addr;
@@ -1408,7 +1418,7 @@ module hmu_top_tb;
       rst_fall_edge[k] = 1;
       rst_left[k] = 1 << 30;
     end
-    repeat (10) @(posedge cfg_clk);
+    repeat (10) @(posedge cfg_late);
     cfg_rst_n <= 1'b1;
     @(posedge core_clk);
     core_rst_n <= 1'b1;
@@ -1798,7 +1808,7 @@ module hmu_top_tb;
   // An access cut short by a cfg reset of the given length after some cycles
   task automatic cfg_access_cut(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
                                 input int cut_after, input int reset_cycles);
-    while (cfg_busy) @(posedge cfg_clk);
+    while (cfg_busy) @(posedge cfg_late);
     cfg_busy = 1;
     cfg_go_we = we;
     cfg_go_addr = addr;
@@ -1811,10 +1821,10 @@ module hmu_top_tb;
   endtask
 
   task automatic cfg_reset(input int cycles);
-    while (cfg_busy) @(posedge cfg_clk);
-    @(posedge cfg_clk);
+    while (cfg_busy) @(posedge cfg_late);
+    @(posedge cfg_late);
     cfg_rst_n <= 1'b0;
-    repeat (cycles) @(posedge cfg_clk);
+    repeat (cycles) @(posedge cfg_late);
     cfg_rst_n <= 1'b1;
   endtask
 
@@ -2273,8 +2283,8 @@ module hmu_top_tb;
     fork
       read_partition(6, P_CNT_GOOD, data);
       begin
-        @(posedge cfg_clk);
-        @(posedge cfg_clk);
+        @(posedge cfg_late);
+        @(posedge cfg_late);
         set_link_up(6, 0);
       end
     join
@@ -2343,7 +2353,7 @@ module hmu_top_tb;
         if (data != ID_VALUE) fail($sformatf("ID read across a core reset returned 0x%08h", data));
       end
       begin
-        repeat (2) @(posedge cfg_clk);
+        repeat (2) @(posedge cfg_late);
         core_reset(16);
       end
     join
@@ -2648,7 +2658,7 @@ module hmu_top_tb;
             fail($sformatf("HOLD_MARGIN reads %0d after a write met a core reset %0d cycles into the access", data, j));
         end
         begin
-          @(posedge cfg_clk);
+          @(posedge cfg_late);
           repeat (j) @(posedge core_clk);
           core_reset(16);
         end
