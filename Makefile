@@ -16,7 +16,7 @@ include scripts/checks.mk
 .PHONY: all lock function early check-floorplan flow-ci core-bench-listed ci signoff own-checks clean
 
 # every result from committed files
-all: gds-link abstract-link place-top pictures-top
+all: gds-link abstract-link gds-top pictures-top
 
 lock:
 	signoff lock
