@@ -498,14 +498,14 @@ filled from the trial trunk run.
      - ``core_clk``
      - link clocks
    * - port to gate clock pin (trunk)
-     - 330 ps
-     - 60 ps (top wire and scan mux)
+     - 390 ps
+     - 140 ps (top wire and scan mux)
    * - gate and region tree
-     - 280 ps
-     - 300 ps (partition tree)
+     - 220 ps
+     - 232 ps (partition tree)
    * - margin
      - 40 ps
-     - 20 ps
+     - 8 ps
    * - insertion delay limit
      - 650 ps
      - 380 ps
@@ -513,10 +513,17 @@ filled from the trial trunk run.
      - 120 ps / 60 ps
      - 60 ps
 
-These budgets are checked by a trial trunk at SS before the partition is
-hardened, and the partition's core tree budget is then set from the measured
-trunk. Region trees are matched to the partition's core tree within 30 ps,
-because that latency is fixed once the partition is hardened.
+The first plan gave the trunk 330 ps and the trees 280 ps. The trial trunk
+at SS reached its taps at 379.5 to 400.1 ps, so the trunk plan is 390 ps
+("Core clock trunk plan") and the gate and region trees below a tap get the
+220 ps that remain besides the margin. The partition was hardened to that
+budget. Its routed core tree takes 190.6 ps and its link tree 231.5 ps at SS
+(own clock checks on the routed partition, flow of 768998d). The link
+clocks' top wire and scan mux then have 148 ps, and the routed top of RTL
+376e733 measures 54 to 132 ps for them (285.1 to 363.8 ps of insertion in
+all), so their budget is restated as 140 ps and the margin as 8 ps. Region
+trees are matched to the partition's core tree within 30 ps, because that
+latency is fixed once the partition is hardened.
 
 Gate enables
 ------------
@@ -618,7 +625,7 @@ constraint is plane A's inner column against the park buffer array, which
 ends 251 um from the west edge, and gives W >= 812 um. We take W = 816 um
 and H = 510 um, with the notch at x >= 489.6 um and y >= 280.5 um (run
 record "hmu_top: first floorplan, placement and trial trunk"). The outline
-is fixed at RTL freeze.
+is fixed from RTL freeze (376e733) on.
 
 Partitions route M1 to M5 and the top routes M6 and M7 over them.
 
@@ -683,10 +690,12 @@ of the park buffer alone are some 15,800 flops), against a planned size of
 the cell stages in the polarity that their readers take, and loading each
 egress queue entry straight from its plane's landing register, brought the
 top to 102,434 cells with 41,848 flops, although the collection trees now
-hold one cell register per partition. As placed and routed, with the tree
-and about 90,000 hold buffers, the top holds 257,714 standard cells besides
-taps and fill, and each partition 23,381. The figures of each run are in the
-run table.
+hold one cell register per partition. At RTL freeze (376e733) the top
+synthesizes to 104,874 cells. As placed and routed on the data-flow
+placement, with the tree and hold buffers, it holds 203,177 standard cells
+besides taps and fill (flow of b51d664), and each partition 23,381, so the
+unit holds about 390,000 cells in all against the 260,000 of the first
+estimate. The figures of each run are in the run table.
 
 Test
 ====
