@@ -77,9 +77,10 @@ $(TOP_DIR)/grt.def: $(TOP_DIR)/cts.def flow/hmu_top/grt.tcl
 	$(call write_def,$(TOP_RESULTS)/5_1_grt.odb,$@)
 
 # detailed route and fill
-$(TOP_DIR)/route.def: $(TOP_DIR)/grt.def flow/hmu_top/route_more.tcl
+$(TOP_DIR)/route.def: $(TOP_DIR)/grt.def flow/hmu_top/decap.tcl flow/hmu_top/route_more.tcl
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) POST_DETAIL_ROUTE_TCL=$(abspath flow/hmu_top/route_more.tcl) \
+	$(TOP_ORFS) PRE_DETAIL_ROUTE_TCL=$(abspath flow/hmu_top/decap.tcl) \
+		POST_DETAIL_ROUTE_TCL=$(abspath flow/hmu_top/route_more.tcl) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,$(TOP_RESULTS)/5_route.odb,$@)
 
