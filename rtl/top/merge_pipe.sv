@@ -748,7 +748,13 @@ module merge_pipe (
       end
 
       // Run of the parked copies: started by a single first copy, kept by
-      // copies that extend it, lost for good to any other copy or a marker
+      // copies that extend it, lost for good to any other copy or a marker.
+      // A flow that has measured its delay gives a pending marker up when it
+      // starts to park, because without a run both planes' copies park. A
+      // flow with no delay yet keeps it, or it would hold for HOLD_MAX.
+      if (!settled && (base[p].parked == 10'd0) && (base[p].delay != NO_DELAY)) begin
+        entry_out[p].marked = 1'b0;
+      end
       if (!settled) begin
         if (entry_out[p].marked) begin
           entry_out[p].rejecting = 1'b0;
