@@ -21,6 +21,10 @@ const
   -- a park that does not extend it
   RUN_COPIES: true;
   RUN_CLEAR: true;
+  -- MARKER_YIELDS lets a flow that starts to park give a pending marker up
+  -- for a run. The design does so once the flow has measured a delay, which
+  -- the model leaves open, so a header may take either branch.
+  MARKER_YIELDS: true;
 
 type
   flow_t: scalarset(FLOWS);
@@ -377,9 +381,10 @@ end;
 
 -- merge pipe: one header, the merge rule
 
-ruleset p: plane_t; f: flow_t do
+ruleset p: plane_t; f: flow_t; yield: boolean do
   rule "header"
     channel[p][f].count > 0 & fifo < FIFO
+    & (yield -> (MARKER_YIELDS & table[f].marker & table[f].parked = 0))
   ==>
   var s: seq_t;
       d: seq_t;
@@ -468,7 +473,8 @@ ruleset p: plane_t; f: flow_t do
         write_count := write_count + 1;
         if RUN_COPIES & !mine then
           if table[f].parked = 0 then
-            if !table[f].marker then
+            if !table[f].marker | yield then
+              clear_marker(f);
               table[f].run := true;
               table[f].run_start := s;
             end;
