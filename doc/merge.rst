@@ -172,14 +172,15 @@ cycles.
 Run of parked copies
 --------------------
 
-A flow that parks while no marker is pending keeps its first parked
-sequence R in ``mark_seq`` and sets the run flag. The flag says that the
-flow's parked copies are exactly one copy of each sequence from R to
-R + ``parked`` - 1. A park of R + ``parked`` extends the run. Any other
-park, or the engine taking the flow, clears the flag for as long as copies
-stay parked, and a flow that starts to park with a marker pending keeps the
-marker and starts no run. With the flag set, the compare stage knows two
-things without a lookup:
+A flow that starts to park keeps its first parked sequence R in
+``mark_seq`` and sets the run flag. The flag says that the flow's parked
+copies are exactly one copy of each sequence from R to R + ``parked`` - 1.
+A park of R + ``parked`` extends the run. Any other park, or the engine
+taking the flow, clears the flag for as long as copies stay parked. The run
+needs the marker's fields, so a marker that is pending when the flow starts
+to park is given up if the flow has measured a delay. A flow with no delay
+yet keeps its marker and starts no run. With the flag set, the compare
+stage knows two things without a lookup:
 
 * A header inside the run is the other plane's copy of a parked cell. It is
   dropped and counted as a duplicate instead of taking a second slot.
@@ -193,6 +194,24 @@ and parks 102 to 105, the run is 102 with four copies. The trailing plane's
 and its copies of 102 to 105, which arrive while the flow waits for the
 engine, are duplicates. The park buffer then holds four cells instead of
 eight, and the flow takes one engine pass instead of two.
+
+A flow whose plane-to-plane delay is longer than the time between its cells
+nearly always has a marker pending, so the run would often be lost to it.
+In drain_priority at seed 1, when plane A came back over every flow, 24 of
+the 68 flows that started to park had a marker pending. Before the marker
+gave way they kept no run, parked both planes' copies and asked for the
+engine at every trailing cut-through. With it, 6 flows keep no run and the
+second copies parked in that run fall from 40 to 29. At seed 3 the flows
+without a run fall from 25 to 3 and the second copies from 54 to 38.
+drain_priority then passes at seeds 1 to 3 (RTL 6ce484d), but with little
+margin. The drop at seed 1 was in a window of single copies, the runs of
+seven slow flows and five cells of flow 9 in sets 64 to 71. With the change
+the engine takes those flows in another order and that window keeps 2 free
+slots. At seed 3 the windows from set 97 to 104 still fill for up to 260
+cycles with both copies of flow 63, whose run was broken by cells out of
+order, but no cell aims at them meanwhile. A flow without a delay still
+keeps its marker. It would otherwise measure none while it parks often, and
+hold every gap for ``HOLD_MAX``.
 
 A second copy is told apart late in the compare cycle, so the park buffer
 still gives it a slot and writes it there, but never sets its valid bit
@@ -300,7 +319,8 @@ details are ours.
 * Markers are set and replaced by cut-through releases only, and a new
   marker only while the flow has nothing parked, since the run uses the
   marker's fields. A marker that is pending when the flow starts to park
-  stays, so a flow that parks often still measures its delay. A release by
+  stays only while the flow has no delay, so a flow that parks often still
+  measures a first delay. A release by
   the engine, or a sequence that an expiry search steps over, clears a
   pending marker with the same low 10 bits, which can only be an older
   sequence of the same bits.
@@ -499,7 +519,7 @@ handback. The full windows held both planes' copies of the same cells of a
 few slow flows, whose sets overlapped while those flows waited their turn.
 The run of parked copies (see "Flow entry") removes the second copies and
 the engine pass of the first trailing-plane cut of each flow, and with it
-drain_priority drops no cell at its default seed.
+drain_priority dropped no cell at its default seed (RTL 376e733).
 
 Sweep
 -----
@@ -635,3 +655,6 @@ These are the choices the specification and the testbench depend on.
 14. A flow that parks with no marker pending keeps a run of its parked
     copies. A copy inside the run is dropped as a duplicate, and a
     cut-through asks for a drain only when the run starts right after it.
+15. A flow that has measured its delay gives a pending marker up when it
+    starts to park, so that it keeps a run. A flow without a delay keeps
+    the marker and parks both planes' copies.

@@ -66,7 +66,10 @@ through the write queue. The release engine looks up (F, E), acts on the
 answer in a later step, sends the cell found and frees every copy of
 (F, E). Time is not modelled. A deadline may pass, and the stale time may
 end, at any moment at which the design allows it, which covers every
-setting of the hold time.
+setting of the hold time. The delay is not modelled either. A flow that
+starts to park with a marker pending may keep the marker or give it up for
+a run of its parked copies, which the design does once the flow has
+measured a delay.
 
 The model checks these properties in every reachable state:
 
@@ -154,34 +157,38 @@ Results
      - seconds
      - verdict
    * - ``merge_messages`` (one flow, park while drained)
-     - 11,466,068
-     - 80
+     - 11,466,354
+     - 87
      - no error
    * - ``merge_messages_handoff`` (hand d = 0 to the engine)
-     - 21,602,986
-     - 180
+     - 21,603,324
+     - 159
      - no error
    * - ``merge_messages_two_flows`` (two flows, 16 steps deep)
-     - 7,526,238
-     - 55
+     - 8,605,001
+     - 75
      - no error
    * - ``merge_pipeline``
      - 2,689,710
-     - 178
+     - 189
      - no error
    * - 14 fault runs
-     - 401 to 1,847,423
-     - 0 to 86
+     - 80 to 1,577,496
+     - 0 to 58
      - each finds its error
 
-The figures come from ``make model`` on the models of 51c1abf. Runs use four
-threads on a shared machine, so the times vary by about a
-third with its load, and a fault run may find a different trace of the same
-fault each time. Two cut-downs were needed to stay within five minutes.
-Two flows in the message model ran past the limit (more than 46 million
-states after 450 s), so that run is bounded to 16 steps. The pipeline with
-a landing stage (``LANDING=1 DEPTH=8 STOP_ROOM=8``) passed once in 571 s
-with 7,248,758 states, and ``make model`` keeps only its fault run.
+The figures come from ``make model`` on the models of f7b70cb, where a
+header may give a pending marker up for a run. Runs use four threads on a
+shared machine, so the times vary by about a third with its load, and a
+fault run may find a different trace of the same fault each time. In the
+first run on f7b70cb, ``fault_planes_apart`` stopped on "both writers wrote
+one entry in a cycle" before it reached its own error, and three reruns and
+a second ``make model-faults`` found the expected one. Two cut-downs were
+needed to stay within five minutes. Two flows in the message model ran past
+the limit (more than 46 million states after 450 s), so that run is bounded
+to 16 steps. The pipeline with a landing stage (``LANDING=1 DEPTH=8
+STOP_ROOM=8``) passed once in 571 s with 7,248,758 states, and ``make
+model`` keeps only its fault run.
 
 Counterexamples
 ===============

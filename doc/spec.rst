@@ -384,7 +384,10 @@ The rule rests on these decisions:
    is in reset and during the init pass, so a partition whose link is down
    is reset too.
 7. Marker time. A released cell becomes F's marker when none is pending
-   and F has nothing parked.
+   and F has nothing parked. When F starts to park with a marker pending
+   and has measured a delay already, the marker is given up, so that F's
+   parked copies can be followed as a run ("Hitless Merge Unit: Merge
+   Core", section "Run of parked copies"). A flow without a delay keeps it.
    When a released cell has the same low ten sequence bits as the pending
    marker, the marker's first-copy time is replaced with that cell's. A
    marker whose duplicate was lost would otherwise be matched 1,024

@@ -37,8 +37,8 @@ it misses setup by 414.4 ps, hold by 114.4 ps and the clock budgets
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
-| Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on 51c1abf) |
-| RTL of both levels | complete, frozen at 376e733; the top synthesizes to 104,874 cells |
+| Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
+| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run; the top synthesizes to 104,982 cells (6ce484d) |
 | testbench | 12 runs, all pass through the sign-off command (2615ac4); the workload meets the throughput goal; `make bench` takes about 22 s, the sign-off build 44 s against the 40 s aimed at |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS (768998d); design, bench, coverage and mutants pass on 2615ac4 |
@@ -65,7 +65,9 @@ Every run's commit is in `runs/README.rst`.
 The RTL is frozen at 376e733, where every bench run passes and the runs
 cover 99.5% of the lines and 98.2% of the branches (sign-off's coverage check
 on 2615ac4, same RTL). From there on a change to `rtl/` names its reason in
-its commit message: a report, a review finding or a failing test.
+its commit message: a report, a review finding or a failing test. The merge
+core's marker rule changed at 6ce484d, because `drain_priority` failed at
+seed 1 once the bench's register-port race was fixed (e2b14d2).
 
 ## Targets and results
 
@@ -84,7 +86,7 @@ its commit message: a report, a review finding or a failing test.
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% | not reported; the solver's log of a stopped run reads 2.39% on VDD (route of 17e7740) | hmu_link_signoff, top_signoff |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,874 (376e733) | hmu_link_synth, `make synth-top` |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,982 (6ce484d) | hmu_link_synth, `make synth-top` |
 | cells as placed and routed | about 260,000 in all | 23,381 | 203,177 besides taps and fill | hmu_link_route, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / not run | hmu_link_signoff, top_route, top_signoff |
 | sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: every run of it, whole or in parts, was stopped by the kernel for memory; lock, design, size, structure, equivalence, crossings, placement and power passed in parts on the route of 17e7740, and lock, design, bench and coverage pass on 2615ac4 | hmu_link_signoff, top_signoff |
@@ -97,17 +99,25 @@ These were found by runs outside CI and are open.
   parked copies crowd the four candidate sets of some windows. The drops then
   follow the merge rule (all 16 candidate ways taken), but the buffer no
   longer covers the delay that the depth rule sized it for. A flow that parks
-  now keeps a run of its parked copies, drops the trailing plane's copy of a
+  keeps a run of its parked copies, drops the trailing plane's copy of a
   cell it holds, and lets the trailing plane's cells before the run cut
-  through without an engine pass. With it `drain_priority` passes at seeds 1
-  and 2 and drops one cell at seed 3. Still failing at other seeds are
-  `gap_full_load` at seed 2 (5 cells) and `core_reset` at seed 3 (14 cells).
-  On the RTL as the mutant model reads it, whose runs take 145 to 405 cycles
-  longer, `cfg_access` and `drain_priority` drop 2 and 3 cells, which keeps
-  the mutant check from drawing mutants. A flow whose run is broken, by cells
-  out of order or by a marker pending when it starts to park, still parks
-  both copies. Stopping those in general costs a tag check of about 6,000
-  cells a plane, beyond the size bar.
+  through without an engine pass. Since 6ce484d a flow that has measured its
+  delay gives a pending marker up for the run. With it `drain_priority`
+  passes at seeds 1 to 3, and among all runs at seeds 2 and 3 only
+  `gap_full_load` at seed 2 drops cells (5). There flow 5 is given back with
+  copies left behind a missing sequence, so it keeps no run, and B's copies
+  park beside A's through its next drain. The windows fill without second
+  copies too. Of seeds 1 to 20, `drain_priority` fails at 1, 3, 5 and 14 on
+  e2b14d2 and only at 5 on 6ce484d, where the runs of six slow flows and five
+  cells of flow 9 fill sets 229 to 232 while those flows wait for the engine,
+  and 9 cells are dropped. On the RTL of 376e733 as the mutant model reads it,
+  whose runs take 145 to 405 cycles longer, `cfg_access` and
+  `drain_priority` drop 2 and 3 cells, which keeps the mutant check from
+  drawing mutants; this was not checked again on 6ce484d. A flow whose run is
+  broken, by cells out of order, by a marker pending before its first delay
+  or by an engine pass that leaves copies, still parks both copies. Stopping
+  those in general costs a tag check of about 6,000 cells a plane, beyond
+  the size bar.
 - Out-of-order cells of one plane. In `alternating_loss` with seeds 2 and 3,
   two of plane A's cells from different links reach the core swapped, and the
   stale-relearn rule learns at the later one, so the earlier cell counts as a
@@ -116,9 +126,10 @@ These were found by runs outside CI and are open.
 - Deadline behind an engine pass. In `slow_flow` with seed 3, a cell that
   parked before the engine took its flow keeps no deadline of its own, and
   sequence 102 leaves late (cycle 4086 against 3865).
-- A flow measures no delay while it has copies parked, unless its marker was
-  already pending when it started to park, because the run of parked copies
-  uses the marker's fields.
+- A flow measures no delay while it has copies parked, because the run of
+  parked copies uses the marker's fields. Only a flow with no delay yet keeps
+  a marker that is pending when it starts to park, so a flow that parks often
+  keeps its first delay for as long as it parks.
 - Top clock tree. The tree is still built as on earlier layouts, and it
   gives most of the routed misses: 1,073.1 ps of insertion, 445.6 ps of skew,
   trunk taps up to 60 ps late, and launch clocks up to 110 ps late on the
