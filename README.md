@@ -24,10 +24,10 @@ flow have not changed since, and on 2615ac4 its design, bench, coverage and
 mutant checks pass again (26 of 30 and 17 of 20 mutants caught).
 
 The top `hmu_top` is not signed off. All twelve of its bench runs pass
-through the sign-off command, and they cover 99.5% of its RTL's lines and
-98.2% of its branches (2615ac4). Its mutant check stays open, because two
-runs drop cells on the RTL as the mutant model reads it. The RTL is frozen
-at 376e733. The top's flow now places by the data flow with wider pin
+through the sign-off command, they cover 99.5% of its RTL's lines and 98.2%
+of its branches, and its mutant check catches 27 of 30 mutants and 18 of 20
+in control logic (6ce484d). The RTL is frozen at 376e733 and changed at
+6ce484d for a failing bench run. The top's flow now places by the data flow with wider pin
 channels in the park array. The frozen RTL places within 38.9 ps of the
 core clock's period, routes with no router violation and is extracted, but
 it misses setup by 414.4 ps, hold by 114.4 ps and the clock budgets
@@ -39,7 +39,7 @@ it misses setup by 414.4 ps, hold by 114.4 ps and the clock budgets
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
 | RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run; the top synthesizes to 104,982 cells (6ce484d) |
-| testbench | 12 runs, all pass through the sign-off command (2615ac4); the workload meets the throughput goal; `make bench` takes about 22 s, the sign-off build 44 s against the 40 s aimed at |
+| testbench | 12 runs, all pass through the sign-off command (6ce484d); the workload meets the throughput goal; `make bench` takes about 22 s, the sign-off build 41 s against the 40 s aimed at |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS (768998d); design, bench, coverage and mutants pass on 2615ac4 |
 | `hmu_top` placed | setup at SS -38.9 ps (156 ends) on the frozen RTL, within 5% of the period; every other clock meets |
@@ -49,7 +49,7 @@ it misses setup by 414.4 ps, hold by 114.4 ps and the clock budgets
 | top clock checks | run on the extracted top of 376e733; insertion, skew, region skew, trunk taps and two way-gate enables miss (below) |
 | flat timing across the hierarchy | runs on the extracted top of 376e733 and fails: core_clk setup -414.4 ps at SS, hold -115.2 ps at FF, link clocks down to -260.7 ps at SS |
 | equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; both top proofs pass on the route of 376e733 |
-| top coverage and mutants | coverage 99.5% of lines and 98.2% of branches through the sign-off command (2615ac4); mutants open, as `cfg_access` and `drain_priority` drop 2 and 3 cells on the RTL as the mutant model reads it |
+| top coverage and mutants | coverage 99.5% of lines and 98.2% of branches, 27 of 30 and 18 of 20 mutants caught, through the sign-off command (6ce484d) |
 | RTL freeze | declared at 376e733 (below) |
 
 Figures below come from the runs named in each row. The partition's layout
@@ -57,7 +57,8 @@ figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
 768998d. The top's layout figures come from the flow of b51d664 on the RTL of
 376e733 (main build, `make check-route-top equiv-top early check-floorplan`,
 then `make clock-checks-top flat-timing scan-shift-top`), except where a row
-names another run. The bench, coverage and mutant results come from 2615ac4.
+names another run. The top's bench, coverage and mutant results come from
+6ce484d, the partition's from 2615ac4.
 Every run's commit is in `runs/README.rst`.
 
 ## RTL freeze
@@ -89,7 +90,7 @@ seed 1 once the bench's register-port race was fixed (e2b14d2).
 | synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,982 (6ce484d) | hmu_link_synth, `make synth-top` |
 | cells as placed and routed | about 260,000 in all | 23,381 | 203,177 besides taps and fill | hmu_link_route, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / not run | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: every run of it, whole or in parts, was stopped by the kernel for memory; lock, design, size, structure, equivalence, crossings, placement and power passed in parts on the route of 17e7740, and lock, design, bench and coverage pass on 2615ac4 | hmu_link_signoff, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: every run of it, whole or in parts, was stopped by the kernel for memory; lock, design, size, structure, equivalence, crossings, placement and power passed in parts on the route of 17e7740, and design, bench, coverage and mutants pass on 6ce484d | hmu_link_signoff, top_signoff |
 
 ## Known weaknesses
 
@@ -110,14 +111,10 @@ These were found by runs outside CI and are open.
   copies too. Of seeds 1 to 20, `drain_priority` fails at 1, 3, 5 and 14 on
   e2b14d2 and only at 5 on 6ce484d, where the runs of six slow flows and five
   cells of flow 9 fill sets 229 to 232 while those flows wait for the engine,
-  and 9 cells are dropped. On the RTL of 376e733 as the mutant model reads it,
-  whose runs take 145 to 405 cycles longer, `cfg_access` and
-  `drain_priority` drop 2 and 3 cells, which keeps the mutant check from
-  drawing mutants; this was not checked again on 6ce484d. A flow whose run is
-  broken, by cells out of order, by a marker pending before its first delay
-  or by an engine pass that leaves copies, still parks both copies. Stopping
-  those in general costs a tag check of about 6,000 cells a plane, beyond
-  the size bar.
+  and 9 cells are dropped. A flow whose run is broken, by cells out of
+  order, by a marker pending before its first delay or by an engine pass
+  that leaves copies, still parks both copies. Stopping those in general
+  costs a tag check of about 6,000 cells a plane, beyond the size bar.
 - Out-of-order cells of one plane. In `alternating_loss` with seeds 2 and 3,
   two of plane A's cells from different links reach the core swapped, and the
   stale-relearn rule learns at the later one, so the earlier cell counts as a
@@ -142,7 +139,7 @@ These were found by runs outside CI and are open.
   (+11.5 ps), so the partition's timing view is pessimistic there.
 - The top's IR drop reads 2.39% on VDD in the solver's log of a stopped run,
   over the top's 2% share, so its grid needs more straps.
-- Sign-off's build runs the top bench in 44 s, over the 40 s aimed at.
+- Sign-off's build runs the top bench in 41 s (6ce484d), over the 40 s aimed at.
 
 ## Building and testing
 
