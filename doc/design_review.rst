@@ -153,7 +153,8 @@ are the ``+test=`` names of the top-level testbench.
      - A d = 0 cell of a flow that is not being drained is released at
        once. A cell parks in the first free way of four sets, and lookups
        check all 16 ways. A flow that keeps a run of parked copies drops the
-       other plane's copy of a parked cell.
+       other plane's copy of a parked cell, and a flow that has measured its
+       delay gives a pending marker up for the run.
      - drain_priority
    * - S4
      - A core reset did not reach a partition whose link was down, because
