@@ -77,5 +77,6 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # routing
-# Plain fillers of each threshold and no decaps, as in the partition.
+# Decaps fill the rows before detailed routing (decap.tcl), so this last
+# fill step finds little left to close.
 override export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

@@ -115,14 +115,20 @@ These were found by runs outside CI and are open.
   order, by a marker pending before its first delay or by an engine pass
   that leaves copies, still parks both copies. Stopping those in general
   costs a tag check of about 6,000 cells a plane, beyond the size bar.
-- Out-of-order cells of one plane. In `alternating_loss` with seeds 2 and 3,
-  two of plane A's cells from different links reach the core swapped, and the
-  stale-relearn rule learns at the later one, so the earlier cell counts as a
-  duplicate. The merge rule relearns at whichever header comes next, so this
-  needs a decision in the specification.
-- Deadline behind an engine pass. In `slow_flow` with seed 3, a cell that
-  parked before the engine took its flow keeps no deadline of its own, and
-  sequence 102 leaves late (cycle 4086 against 3865).
+- Out-of-order cells of one plane. In `alternating_loss` with seeds 2 and 3
+  on 2615ac4, two of plane A's cells from different links reached the core
+  swapped, and the stale-relearn rule learned at the later one, so the earlier
+  cell counted as a duplicate. The merge rule relearns at whichever header
+  comes next, so this needs a decision in the specification. Since the
+  bench's register-port timing changed (e2b14d2) these seeds pass, but the
+  case can still arise.
+- Deadline behind an engine pass. In `slow_flow` with seed 3 on 2615ac4, a
+  cell that parked before the engine took its flow kept no deadline of its
+  own, and sequence 102 left late (cycle 4086 against 3865). That seed
+  passes since e2b14d2, and the RTL behind it is unchanged.
+- One mutant of the park buffer survives (`pend[1]` stuck at 1 in the tag
+  bus, 6ce484d). It would give A's cell B's tag only when B's free slots in
+  A's way all lie in A's bank, and no run reaches that case yet.
 - A flow measures no delay while it has copies parked, because the run of
   parked copies uses the marker's fields. Only a flow with no delay yet keeps
   a marker that is pending when it starts to park, so a flow that parks often
