@@ -5,7 +5,7 @@ Core clock trunk plan
 ``core_clk`` enters on the south edge at x = 489.6 um, right below the inner
 corner of the L. The root mux ``u_clocks.u_mux_core`` stands at the pin and
 drives only the first trunk buffer beside it. From there a tree of placed
-buffers runs on M6 and M7, at twice the width and spacing of those layers, to
+buffers runs on M6 and M7, at twice the spacing of those layers, to
 seventeen taps: the twelve regional clock gates and the five ungated regions of
 the top's own logic. Each tap gets the same planned latency, and the region
 trees below the taps are built by the tree builder, one tap net at a time.
@@ -13,7 +13,8 @@ trees below the taps are built by the tree builder, one tap net at a time.
 The trunk buffers are SLVT ``BUFx16f``. On the first outline (850 x 531 um, with
 a stand-in for the top's logic) RVT buffers of the same size reached the taps at
 435 to 480 ps, against 305 to 340 ps with SLVT, so the trunk is the one part of
-the clock where we spend SLVT.
+the clock where we spend SLVT. The root mux (``AO22x2``) and the four way gates
+are SLVT cells too.
 
 Taps
 ====
@@ -155,20 +156,33 @@ How the tree is built
 
 ``flow/hmu_top/trunk.tcl`` splits the taps in halves along the longer side of
 their spread, again and again, and joins each pair of halves at the point of
-the L-shaped path between them where both sides have the same delay. The delay
-model is 0.24 ps per um of repeated line and 16 ps a buffer. Lines longer than
+the L-shaped paths between them where both sides have the same delay, taking
+of the two paths the point nearer the root. The delay model is 0.36 ps per um
+of repeated line and 28 ps a buffer. Lines longer than
 150 um get evenly spaced repeaters, and no buffer stands on a macro or in the
 notch. The model's error is taken out by measurement: the tree is rebuilt with
 half of each tap's lateness against the mean as an offset, six times at most,
 and the best build is kept (23.6 to 58.6 ps from earliest to latest tap in the
-trial). Then a tap more than 22 ps ahead of the latest gets a trim buffer in
-front of its pins. In the trial two taps got one, which brought the spread to
-20.5 ps with 29 buffers in all.
+trial). Then a tap more than 22 ps ahead of the latest, or more than 12 ps
+ahead of the plan, gets a trim buffer in front of its pins. In the trial two
+taps got one, which brought the spread to 20.5 ps with 29 buffers in all.
 
 Trimming every tap to within 10 ps of the latest, as a first version of the
 script did, gave 15 ps of spread but 20 ps more latency, since each trim
 buffer overshoots. We keep the looser aim, which fits the 15 ps allowed on each
 side of the plan.
+
+Wire width
+==========
+
+The first trunks had a rule of twice the width and spacing on M6 and M7. The
+router keeps no wide wire on these layers, since the cuts below would have to
+be as wide, and writes the whole trunk at the least width without the extra
+spacing, while the estimates price the wide rule at its width. In the tree
+step of flow b51d664 on RTL 376e733 the taps were timed at 351.6 to 371.6 ps
+with that rule, the same trunk reads 412.6 to 445.1 ps without it, and
+extraction read 395.6 to 450.0 ps. The trunk now has twice the spacing at the
+layers' own width, and it is balanced on what the router builds.
 
 In the flow
 ===========

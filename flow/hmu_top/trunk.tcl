@@ -137,8 +137,11 @@ proc clear_of_macros {x y} {
 }
 
 # root mux
-# It stands at the core_clk pin, with its select inverters beside it.
+# It stands at the core_clk pin, with its select inverters beside it. It is
+# an SLVT cell like the trunk buffers, which takes 25 ps off every tap against
+# the RVT mux of synthesis.
 set root_mux [find_inst {u_clocks\.u_mux_core\.u_mux$}]
+$root_mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 set port_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
 set port_box [$port_pin getBBox]
 set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
@@ -150,6 +153,8 @@ foreach inst [find_insts {u_clocks\.u_mux_core\.u_select}] {
   lappend clock_cells $inst
 }
 set root_net [[$root_mux findITerm Y] getNet]
+set root_x $port_x
+set root_y $port_y
 
 # link clock muxes
 # Each stands just outside its partition's lnk_clk pin, so that the link clock
@@ -216,6 +221,10 @@ foreach w {0 1 2 3} {
   set y [expr {($y0 + $y1) / 2.0}]
   place_near $gate $x $y
   lappend clock_cells $gate
+  # The way's enable comes from the park buffer, clocked some 450 ps after the
+  # tap, so the gate is an SLVT cell, whose enable setup time at SS is about
+  # 40 ps against 60 to 67 ps for the RVT one.
+  $gate swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
   set enable [find_inst "u_clocks\\.way_busy\\\[$w\\\]"]
   foreach inst [concat [list $enable] [enable_cone $gate $enable]] {
     place_near $inst $x [expr {$y + 1.0}]
@@ -297,12 +306,13 @@ dict for {region sinks} $region_sinks {
 # The taps are split in halves along the longer side of their spread, again and
 # again, and each pair of halves is joined at the point of the L-shaped path
 # between their roots that gives both the same delay. The delay model is
-# 0.24 ps/um of repeated line on M6 and M7 and 16 ps a buffer. Every line longer
-# than 150 um gets evenly spaced repeaters, and joins closer than 75 um get no
-# buffer. A tap found late by some ps starts with that delay (trunk_offsets, tap
-# name to ps), so the joins above it give it less line.
-set ps_per_um 0.24
-set buffer_ps 16.0
+# 0.36 ps/um of repeated line on M6 and M7 at their own width and 28 ps a
+# buffer, as timed on the placed top of 376e733. Every line longer than 150 um
+# gets evenly spaced repeaters, and joins closer than 75 um get no buffer. A
+# tap found late by some ps starts with that delay (trunk_offsets, tap name to
+# ps), so the joins above it give it less line.
+set ps_per_um 0.36
+set buffer_ps 28.0
 set span 150.0
 set trunk_offsets {}
 set trunk_cells {}
@@ -315,6 +325,19 @@ proc path_point {x0 y0 x1 y1 distance} {
   }
   set up [expr {$distance - $across}]
   return [list $x1 [expr {$y0 + ($y1 > $y0 ? $up : -$up)}]]
+}
+
+# Of the two L-shaped paths between a pair, the join takes the point nearer
+# the root, since the line from the root to the top join is common to every
+# tap and a join on the far side of its pair adds its detour to all of them.
+proc join_point {x0 y0 x1 y1 distance} {
+  global root_x root_y
+  lassign [path_point $x0 $y0 $x1 $y1 $distance] ax ay
+  lassign [path_point $y0 $x0 $y1 $x1 $distance] by bx
+  if {abs($bx - $root_x) + abs($by - $root_y) < abs($ax - $root_x) + abs($ay - $root_y)} {
+    return [list $bx $by]
+  }
+  return [list $ax $ay]
 }
 
 proc join_taps {taps} {
@@ -335,7 +358,7 @@ proc join_taps {taps} {
   set length [expr {abs([dict get $a x] - [dict get $b x]) + abs([dict get $a y] - [dict get $b y])}]
   set distance [expr {($length + ([dict get $b delay] - [dict get $a delay]) / $ps_per_um) / 2.0}]
   set distance [expr {max(0.0, min($length, $distance))}]
-  lassign [path_point [dict get $a x] [dict get $a y] [dict get $b x] [dict get $b y] $distance] x y
+  lassign [join_point [dict get $a x] [dict get $a y] [dict get $b x] [dict get $b y] $distance] x y
   set buffered [expr {$length > $span / 2}]
   set delay [expr {$buffered * $buffer_ps + max([dict get $a delay] + $distance * $ps_per_um, \
     [dict get $b delay] + ($length - $distance) * $ps_per_um)}]
@@ -359,7 +382,7 @@ proc clock_net {name} {
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   keep_net_on_layers ${name}_clk M6-M7
-  assign_ndr -ndr trunk_double -net ${name}_clk
+  assign_ndr -ndr trunk_spacing -net ${name}_clk
   lappend trunk_nets $net
   return $net
 }
@@ -499,21 +522,25 @@ proc balance_trunk {} {
   puts [format "trunk: kept the build with %.1f ps from earliest to latest tap" [lindex $best 0]]
 }
 
-# A tap still more than 22 ps ahead of the latest gets a trim buffer in front of
-# its pins, slow (RVT) for a lead over 35 ps and fast (SLVT) below, for three
-# rounds at most. Only the early outliers are trimmed, because every trim adds
-# latency and the taps need only lie within 30 ps of each other.
+# A tap still more than 22 ps ahead of the latest, or more than 12 ps ahead of
+# the planned 390 ps ("Core clock trunk plan", Taps), gets a trim buffer in
+# front of its pins, slow (RVT) for a lead over 35 ps and fast (SLVT) below,
+# for three rounds at most. Only the early outliers are trimmed, because every
+# trim adds latency and the taps need only lie within 30 ps of each other.
+set trunk_plan 390.0
 proc trim_trunk {} {
-  global taps trunk_latencies block
+  global taps trunk_latencies block trunk_plan
   set masters [list [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]]
   for {set round 1} {$round <= 3} {incr round} {
     set latest [tcl::mathfunc::max {*}[lmap pair [dict values $trunk_latencies] { lindex $pair 1 }]]
     set trimmed 0
     foreach tap $taps {
       lassign $tap name x y pins
-      set lead [expr {$latest - [lindex [dict get $trunk_latencies $name] 1]}]
-      if {$lead <= 22.0} continue
-      set master [lindex $masters [expr {$lead > 35.0}]]
+      set late [lindex [dict get $trunk_latencies $name] 1]
+      set lead [expr {$latest - $late}]
+      set short [expr {$trunk_plan - $late}]
+      if {$lead <= 22.0 && $short <= 12.0} continue
+      set master [lindex $masters [expr {max($lead, $short) > 35.0}]]
       set net [[lindex $pins 0] getNet]
       set trim [odb::dbInst_create $block $master trunk_trim_${name}_$round]
       place_near $trim $x [expr {$y + 1.5}]
@@ -543,9 +570,14 @@ foreach iterm [$root_net getITerms] {
     $iterm disconnect
   }
 }
+# The trunk keeps double spacing but the layers' own width. The router writes
+# wide wires on M6 and M7 at the least width, with no extra spacing, since the
+# cuts below them would have to be as wide, while the estimates price a wide
+# rule at its width. With a double-width rule the taps were timed 55 to 65 ps
+# earlier than the same trunk without it, which is what extraction then read.
 set_wire_rc -clock -layers {M6 M7}
 set_propagated_clock [all_clocks]
-create_ndr -name trunk_double -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name trunk_spacing -spacing {M6:M7 *2}
 balance_trunk
 trim_trunk
 
@@ -554,5 +586,5 @@ detailed_placement
 foreach inst [concat $trunk_cells $clock_cells] {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [lmap inst $trunk_cells { $inst getName }]
+set_dont_touch [lmap inst [concat $trunk_cells [list $root_mux]] { $inst getName }]
 puts "trunk: [llength $trunk_cells] buffers, [llength $trunk_nets] nets"
