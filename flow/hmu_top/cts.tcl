@@ -24,9 +24,8 @@ proc gated_nets {net} {
 }
 
 # flow table clocks
-# The register files hang on the merge region's register tree once it is
-# built, rather than on a macro tree of their own, which would clock them far
-# from their flops and cost hold buffers on every input.
+# The register files come off merge_tap_clk before its tree and get a tree of
+# their own after it (below).
 set merge_net [$block findNet merge_tap_clk]
 set hung_pins {}
 foreach iterm [$merge_net getITerms] {
@@ -92,65 +91,19 @@ puts "cts: $slice_gates slice gates moved to the middle of their registers"
 # The trees below a region's gates are built first, each on its own. The
 # region's tree is built after them, so that it counts the time behind each
 # gate and balances its ungated registers against the gated ones.
+# The trees aim at 40 ps for the 60 ps that a region may have, because
+# extraction read the regions of 376e733 up to 45 ps wider than the builder's
+# own figure.
 set_dont_use $::env(DONT_USE_CELLS)
 foreach net $tap_nets {
   set gated [lmap item [gated_nets $net] { $item getName }]
   puts "cts: trees on [llength $gated] gated nets, then on [$net getName]"
   if {[llength $gated]} {
-    clock_tree_synthesis -clk_nets $gated -max_skew 60
+    clock_tree_synthesis -clk_nets $gated -max_skew 40
   }
-  clock_tree_synthesis -clk_nets [list [$net getName]] -max_skew 60
+  clock_tree_synthesis -clk_nets [list [$net getName]] -max_skew 40
 }
 
-# Each register file gets a copy of the nearest merge leaf buffer beside its
-# clock pins, fed from that leaf's own input, so that it is clocked one leaf
-# level down like the flops. Hung straight on a leaf net, the pins read over
-# 1 ns of clock latency through the leaf's long new wire.
-set leaves {}
-foreach inst $merge_flops {
-  set source [driver_of [$inst findITerm CLK]]
-  if {$source ne "" && $source ni $leaves} {
-    lappend leaves $source
-  }
-}
-set macro_pins {}
-foreach iterm $hung_pins {
-  dict lappend macro_pins [$iterm getInst] $iterm
-}
-dict for {macro pins} $macro_pins {
-  lassign [pin_centre [lindex $pins 0]] x y
-  set best ""
-  set best_distance 1e9
-  foreach leaf $leaves {
-    lassign [pin_centre [$leaf findITerm A]] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set name [string map {\\ {} . _ [ _ ] _} [$macro getName]]_clock
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  place_near $buffer [expr {$x - 2.0}] $y
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-}
-global_connect
-puts "cts: [dict size $macro_pins] register files clocked from copies of [llength $leaves] merge leaf buffers"
-
-# SRAMs of the ways and enable registers at the taps
-# A way gate drives only its way's four SRAMs, so their tree is shallow, and
-# the enable registers of the twelve gates hang on their taps directly. Both
-# would be clocked far ahead of the registers they talk to, which costs hold
-# buffers on every SRAM input and sets the block-wide skew. A chain of clock
-# buffers in front of each brings them to the mean arrival of the landing
-# registers, as hanging them on the register tree would. The gates stay at
-# their taps.
 proc latest_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set arrival [get_property $pin arrival_max_rise]
@@ -164,6 +117,40 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# register file clocks
+# The two clock pins of a register file load 25 fF each. Copies of the nearest
+# leaf buffers drove them at up to 300 ps of slew, 70 to 230 ps after the flow
+# table's flops. They now get a tree of their own from the merge tap, which
+# the delay chains below bring to the mean arrival of the table's flops.
+# The root stands beside the merge tap, so that the tap's own net stays short.
+set table_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] register_file_clock]
+lassign [pin_centre [[$block findInst trunk_tap_merge] findITerm Y]] x y
+place_near $table_root [expr {$x + 2.0}] [expr {$y + 1.0}]
+[$table_root findITerm A] connect $merge_net
+set table_net [odb::dbNet_create $block register_file_clk]
+$table_net setSigType CLOCK
+[$table_root findITerm Y] connect $table_net
+foreach iterm $hung_pins {
+  $iterm connect $table_net
+}
+global_connect
+clock_tree_synthesis -clk_nets [list register_file_clk] -max_skew 20
+set table_clocks {}
+foreach inst $merge_flops {
+  if {[string match {u_core.u_table.*} [string map {\\ {}} [$inst getName]]]} {
+    lappend table_clocks [$inst findITerm CLK]
+  }
+}
+puts "cts: [llength $hung_pins] register file clock pins on their own tree, [llength $table_clocks] table flops to meet"
+
+# SRAMs of the ways, register files and enable registers at the taps
+# A way gate drives only its way's four SRAMs, the register files' tree is
+# shallow, and the enable registers of the twelve gates hang on their taps
+# directly. All would be clocked far ahead of the registers they talk to,
+# which costs hold buffers on every input and sets the block-wide skew. A
+# chain of clock buffers in front of each brings them to the mean arrival of
+# the landing registers (the register files to that of the table's flops), as
+# hanging them on the register tree would. The gates stay at their taps.
 # Puts one more buffer in front of a group of clock pins on one net.
 proc delay_pins {pins name x y} {
   global block
@@ -187,8 +174,8 @@ foreach inst [find_insts {^u_core\.u_egress\.g_slice\[[0-3]\]\.g_land\[[01]\]\.l
   lappend landing_clocks [$inst findITerm CLK]
 }
 
-# groups: name, pins to delay, pins to measure
-set delay_groups {}
+# groups: name, pins to delay, pins to measure, pins to meet
+set delay_groups [list [list register_file_clock_delay [list [$table_root findITerm A]] $hung_pins $table_clocks]]
 foreach w {0 1 2 3} {
   set gate [find_inst "u_clocks\\.u_gate_way${w}\\.u_icg$"]
   set loads {}
@@ -201,30 +188,30 @@ foreach w {0 1 2 3} {
   foreach inst [find_insts "^u_core\\.u_park\\.g_way\\\[$w\\\]\\..*u_macro$"] {
     lappend rams [$inst findITerm clk]
   }
-  lappend delay_groups [list way${w}_clock_delay $loads $rams]
+  lappend delay_groups [list way${w}_clock_delay $loads $rams $landing_clocks]
 }
 foreach inst [find_insts {^u_clocks\.(part_en|way_busy)\[[0-9]\]}] {
   set name [string map {. _ [ _ ] _} [string map {\\ {}} [$inst getName]]]
   set pin [$inst findITerm CLK]
-  lappend delay_groups [list ${name}_clock_delay [list $pin] [list $pin]]
+  lappend delay_groups [list ${name}_clock_delay [list $pin] [list $pin] $landing_clocks]
 }
 
 # Each round adds as many buffers as the lead asks at the delay per buffer
 # measured so far, 25 ps to start with, and no chain grows past 16.
 foreach group $delay_groups {
-  lassign $group name pins measured
+  lassign $group name pins measured aim
   lassign [pin_centre [lindex $pins 0]] x y
   set step 25.0
   set added 0
   set previous ""
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
-    set target [mean [lmap pin $landing_clocks { latest_arrival $pin }]]
+    set target [mean [lmap pin $aim { latest_arrival $pin }]]
     set lead [expr {$target - [mean [lmap pin $measured { latest_arrival $pin }]]}]
     if {$previous ne "" && $previous - $lead > 5.0} {
       set step [expr {($previous - $lead) / $count}]
     }
-    puts [format "cts: %s %.1f ps ahead of the landing registers, %d buffers added" $name $lead $added]
+    puts [format "cts: %s %.1f ps ahead of its registers, %d buffers added" $name $lead $added]
     if {$lead < 15.0} break
     set count [expr {min(16 - $added, max(1, int(round($lead / $step))))}]
     if {$count <= 0} break
