@@ -181,6 +181,28 @@ foreach inst [find_insts {u_clocks\.u_mux_cfg\.}] {
   lappend clock_cells $inst
 }
 
+# The tree step puts a chain of delay buffers in front of each enable
+# register's clock pin. The first of them is placed here, so that the trunk is
+# balanced on the loads it keeps: balanced with the registers' own clock pins
+# on the taps, the untrimmed gate taps came out 12 to 17 ps early after the
+# tree step. Returns the buffer's input pin.
+proc enable_clock_input {enable x y} {
+  global block clock_cells
+  set name [string map {. _ [ _ ] _} [string map {\\ {}} [$enable getName]]]_clock_delay0
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL] $name]
+  place_near $buffer $x $y
+  lappend clock_cells $buffer
+  set pin [$enable findITerm CLK]
+  set net [$pin getNet]
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  set delayed [odb::dbNet_create $block ${name}_net]
+  $delayed setSigType CLOCK
+  [$buffer findITerm Y] connect $delayed
+  $pin connect $delayed
+  return [$buffer findITerm A]
+}
+
 # regional gates
 # A partition gate stands below its partition's core_clk pin, a way gate in the
 # middle of its way's row. The enable register and the logic to the gate's
@@ -197,7 +219,8 @@ foreach k {0 1 2 3 4 5 6 7} link {lka0 lka1 lka2 lka3 lkb0 lkb1 lkb2 lkb3} {
     place_near $inst [expr {$x + 3.0}] $y
     lappend clock_cells $inst
   }
-  lappend taps [list part$k $x $y [list [$gate findITerm CLK] [$enable findITerm CLK]]]
+  set enable_clock [enable_clock_input $enable [expr {$x + 4.0}] $y]
+  lappend taps [list part$k $x $y [list [$gate findITerm CLK] $enable_clock]]
 }
 foreach w {0 1 2 3} {
   set gate [find_inst "u_clocks\\.u_gate_way${w}\\.u_icg$"]
@@ -230,7 +253,8 @@ foreach w {0 1 2 3} {
     place_near $inst $x [expr {$y + 1.0}]
     lappend clock_cells $inst
   }
-  lappend taps [list way$w $x $y [list [$gate findITerm CLK] [$enable findITerm CLK]]]
+  set enable_clock [enable_clock_input $enable [expr {$x + 1.0}] [expr {$y + 1.0}]]
+  lappend taps [list way$w $x $y [list [$gate findITerm CLK] $enable_clock]]
 }
 
 # ungated taps
