@@ -91,17 +91,14 @@ puts "cts: $slice_gates slice gates moved to the middle of their registers"
 # The trees below a region's gates are built first, each on its own. The
 # region's tree is built after them, so that it counts the time behind each
 # gate and balances its ungated registers against the gated ones.
-# The trees aim at 40 ps for the 60 ps that a region may have, because
-# extraction read the regions of 376e733 up to 45 ps wider than the builder's
-# own figure.
 set_dont_use $::env(DONT_USE_CELLS)
 foreach net $tap_nets {
   set gated [lmap item [gated_nets $net] { $item getName }]
   puts "cts: trees on [llength $gated] gated nets, then on [$net getName]"
   if {[llength $gated]} {
-    clock_tree_synthesis -clk_nets $gated -max_skew 40
+    clock_tree_synthesis -clk_nets $gated -max_skew 60
   }
-  clock_tree_synthesis -clk_nets [list [$net getName]] -max_skew 40
+  clock_tree_synthesis -clk_nets [list [$net getName]] -max_skew 60
 }
 
 proc latest_arrival {iterm} {
