@@ -182,7 +182,10 @@ spacing, while the estimates price the wide rule at its width. In the tree
 step of flow b51d664 on RTL 376e733 the taps were timed at 351.6 to 371.6 ps
 with that rule, the same trunk reads 412.6 to 445.1 ps without it, and
 extraction read 395.6 to 450.0 ps. The trunk now has twice the spacing at the
-layers' own width, and it is balanced on what the router builds.
+layers' own width, and it is balanced on what the router builds. Extraction
+still reads its taps 20 to 45 ps earlier than the tree step does, below the
+band, as "hmu_top: scan, clock tree and routing attempts" records under "The
+trunk at its routed width and the register file clocks".
 
 In the flow
 ===========
