@@ -477,7 +477,8 @@ Clock trunk and gates
 =====================
 
 ``core_clk`` enters on the south edge below the inner corner of the L. A
-planned trunk of placed buffers, on M6 and M7 with a double-width rule, runs
+planned trunk of placed buffers, on M6 and M7 at minimum width and double
+spacing (the router keeps no wider wire there), runs
 to twelve regional clock gates (``clock_gate`` around an ICG cell), placed at
 the trunk's taps and fixed there:
 
