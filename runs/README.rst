@@ -420,6 +420,39 @@ hmu_top
      - 140,974
      - 203,177
      - top_route
+   * - decaps in the rows before detailed routing
+     - fa9471a, RTL 376e733
+     - final, extracted
+     - -414.6
+     - -179.6 ns
+     - -114.4
+     - routed
+     - 0
+     - 140,974
+     - 203,177
+     - top_signoff
+   * - trunk at its routed width, region trees at 60 ps (CI run)
+     - 7770ca7, RTL 6ce484d
+     - placement
+     - -52.0
+     - -2.9 ns
+     - +21.9 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - trunk at its routed width, region trees at 60 ps (CI run)
+     - 7770ca7, RTL 6ce484d
+     - final, extracted
+     - -432.2
+     - -177.3 ns
+     - -208.3
+     - routed
+     - 0
+     - 141,261
+     - 205,134
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

@@ -345,3 +345,99 @@ not started: the drc step alone had needed more than 44 GB at four threads,
 which the machine did not have free at any point. The crossings and the
 equivalence were judged on their own (above). The flow's own figures for
 timing, routing and clocks stand in ``runs/top_route.rst``.
+
+
+Whole runs on the frozen RTL
+============================
+
+Three runs were made on the route of RTL 376e733 on the data-flow placement,
+with its GDS, by ``signoff run signoff/hmu_top.toml -j 4`` on a machine of 47
+GB.
+
+The first (flow b51d664) was stopped by the kernel after 41 minutes, when
+the command's own process held 30.1 GB. Its final DEF was 947 MB, with
+6,408,223 components, of which 6,169,239 were fillers one or two sites wide
+that the fill step after routing had put into the top's empty rows. The top
+now places decaps of up to eleven sites in the rows ahead of detailed
+routing and closes the rest with plain fillers (``flow/hmu_top/decap.tcl``,
+fa9471a). On the same RTL that gives 737,910 fill instances, a final DEF of
+976,894 components (480 MB), no router violation, and setup and hold of
+-414.6 ps at SS and -114.4 ps at FF, within 0.2 ps of before.
+
+The second run, on that route, reached the DRC step after 11 minutes. The
+deck cut the 571 MB GDS into 837 windows of about a minute each at four
+threads, so the step alone would take over three hours, and the kernel
+stopped the command's own process at 37.6 GB while it read the first
+windows' results. The flow's router found no violation on this route, and
+that is the only check of the drawn layout that stands, as ``tb/pending``
+says. The deck's first window held 1,631 markers of the kinds a stock ASAP7
+block has (``V5.M6.AUX.2``, ``M4.S.5``, ``V4.M5.AUX.2`` and others).
+
+What the two runs judged before they stopped:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, size, design
+     - pass
+     - 104,874 synthesized cells, within 105,000
+   * - structure, equiv, rtl
+     - pass
+     -
+   * - bench
+     - open
+     - 24 of 25 items; ``drain_priority`` drops one cell at seed 1 (fixed in 6ce484d)
+   * - coverage, mutants
+     - open
+     - they need every run to pass
+   * - placement, crossings
+     - pass
+     -
+
+The third run left out the decks and the function checks that the second
+had judged::
+
+    signoff run signoff/hmu_top.toml --out build/signoff/hmu_top.nodecks -j 4 \
+      --only lock,rebuilt,frozen,crossings,placement,gatesim,macros,grid,routing,antenna,\
+    power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals,faults,record
+
+It started at 12:15 UTC, beside the other work of the machine, and its results are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, placement, grid, crossings, parasitics, corners
+     - pass
+     - placement took 42 minutes and grid 63
+   * - gatesim
+     - open
+     - 22 of 24: ``drain_priority`` drops a cell on the synthesized and the
+       final netlist from every start, as on the RTL of 376e733
+   * - electrical
+     - fail
+     - 1,050 pins over the slew limit at SS, the worst the ``cfg_clk`` pins
+       of the register block's read data flops (677.2 ps against 320);
+       ``cfg_addr[11]`` meets logic without a buffer
+   * - slack
+     - fail
+     - 24 of 36 items; setup -409.6 ps at SS, hold -119.8 ps at FF in func and
+       -281.8 ps in shift, and misses at TT, in shift at SS and on the
+       output hold of ``cfg_rdata`` in shift (each in ``tb/pending``)
+
+By the time the work stopped (15:10 UTC, three hours in) the run was still in
+its timing audit, so macros, routing, power, ir, clocks, sdc, constrained,
+exceptions, levels, goals, faults and record were not judged on this route.
+The timing sessions run one at a time on one thread each, about 12 minutes
+a corner and mode.
+
+The landed route of RTL 6ce484d (flow 7770ca7, a clean-clone CI run) has not
+been through the sign-off command's layout and timing checks. Its flow
+figures and own checks are in ``runs/top_route.rst`` and the README.

@@ -27,38 +27,48 @@ The top `hmu_top` is not signed off. All twelve of its bench runs pass
 through the sign-off command, they cover 99.5% of its RTL's lines and 98.2%
 of its branches, and its mutant check catches 27 of 30 mutants and 18 of 20
 in control logic (6ce484d). The RTL is frozen at 376e733 and changed at
-6ce484d for a failing bench run. The top's flow now places by the data flow with wider pin
-channels in the park array. The frozen RTL places within 38.9 ps of the
-core clock's period, routes with no router violation and is extracted, but
-it misses setup by 414.4 ps, hold by 114.4 ps and the clock budgets
-(`runs/top_route.rst`). The top's sign-off has never run whole
-(`runs/top_signoff.rst`). Every miss stands in `tb/pending` with its figure.
+6ce484d for a failing bench run. The top now routes with its empty rows
+filled by decaps before detailed routing, which cut the final DEF from 6.4
+to 1.0 million components, and with a trunk balanced at the width that the
+router builds. On RTL 6ce484d it places within 52.0 ps of the core clock's
+period and routes with no router violation, but it misses setup by 432.2 ps,
+hold by 208.3 ps and the clock budgets (`runs/top_route.rst`).
+
+The top's sign-off command cannot run whole on this 47 GB machine. Its DRC
+step cuts the top's GDS into 837 windows, over three hours at four threads,
+and the command's own process reached 37.6 GB there before the kernel
+stopped it. That item stands in `tb/pending` as a fault of the tool, with
+the router's own check standing in, and LVS, which follows it, has not run.
+A run of every other check on the route of 376e733 passed lock, size,
+design, structure, equivalence, rtl, crossings, placement, grid, parasitics
+and corners, and failed slack and electrical (`runs/top_signoff.rst`). Every
+miss stands in `tb/pending` with its figure.
 
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
-| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run; the top synthesizes to 104,982 cells (6ce484d) |
+| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run; the top synthesizes to 104,926 cells at eight threads (6ce484d, CI run of 7770ca7) |
 | testbench | 12 runs, all pass through the sign-off command (6ce484d); the workload meets the throughput goal; `make bench` takes about 22 s, the sign-off build 41 s against the 40 s aimed at |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS (768998d); design, bench, coverage and mutants pass on 2615ac4 |
-| `hmu_top` placed | setup at SS -38.9 ps (156 ends) on the frozen RTL, within 5% of the period; every other clock meets |
-| `hmu_top` routed | extracted, 0 router violations; setup -414.4 ps at SS, hold -114.4 ps at FF (RTL 376e733, flow b51d664); the same flow gave -160.5 and -172.0 ps on 1458493 |
-| top crossings | pass on the route of 17e7740 |
-| top scan shift | passes on the extracted top of 376e733: 40 chains, each flushed after exactly its length |
-| top clock checks | run on the extracted top of 376e733; insertion, skew, region skew, trunk taps and two way-gate enables miss (below) |
-| flat timing across the hierarchy | runs on the extracted top of 376e733 and fails: core_clk setup -414.4 ps at SS, hold -115.2 ps at FF, link clocks down to -260.7 ps at SS |
-| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; both top proofs pass on the route of 376e733 |
+| `hmu_top` placed | setup at SS -52.0 ps (207 ends) on RTL 6ce484d, within 7% of the period; every other clock meets |
+| `hmu_top` routed | extracted with GDS, 0 router violations; setup -432.2 ps at SS, hold -208.3 ps at FF (RTL 6ce484d, flow 7770ca7); the flow of fa9471a gave -414.6 and -114.4 ps on 376e733 |
+| top crossings | pass through the sign-off command on the route of 376e733 (flow fa9471a) |
+| top scan shift | passes on the extracted top of 376e733 with decap fill (main build of fa9471a): 40 chains, each flushed after exactly its length; not run on the route of 6ce484d |
+| top clock checks | run on the extracted top of 6ce484d; insertion, skew, region skew, trunk taps and two way-gate enables miss (below) |
+| flat timing across the hierarchy | fails on the extracted top of 6ce484d at SS in func: core_clk setup -432.2 ps, link clocks down to -312.2 ps, cfg_clk hold -80.3 ps; FF and shift mode ran on 376e733 only (fa9471a), where core hold reads -115.3 ps at FF and link-input hold is met (+11.5 ps) |
+| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; both top proofs pass on the route of 6ce484d (CI run of 7770ca7) |
 | top coverage and mutants | coverage 99.5% of lines and 98.2% of branches, 27 of 30 and 18 of 20 mutants caught, through the sign-off command (6ce484d) |
 | RTL freeze | declared at 376e733 (below) |
 
 Figures below come from the runs named in each row. The partition's layout
 figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
-768998d. The top's layout figures come from the flow of b51d664 on the RTL of
-376e733 (main build, `make check-route-top equiv-top early check-floorplan`,
-then `make clock-checks-top flat-timing scan-shift-top`), except where a row
-names another run. The top's bench, coverage and mutant results come from
-6ce484d, the partition's from 2615ac4.
+768998d. The top's layout figures come from a clean-clone CI run of 7770ca7
+(flow of 7770ca7 on RTL 6ce484d, `.ci/run` with an empty HOME, 49.4 minutes),
+followed by `make clock-checks-top flat-timing scan-shift-top slvt-share` in
+that build, except where a row names another run. The top's bench, coverage
+and mutant results come from 6ce484d, the partition's from 2615ac4.
 Every run's commit is in `runs/README.rst`.
 
 ## RTL freeze
@@ -74,23 +84,23 @@ seed 1 once the bench's register-port race was fixed (e2b14d2).
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -414.4 ps, extracted (RTL 376e733) | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -114.4 ps in func, -257.4 ps in shift, extracted (RTL 376e733) | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -432.2 ps, extracted (RTL 6ce484d) | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -208.3 ps in func and in shift, extracted (RTL 6ce484d) | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 1,073.1 ps | hmu_link_route, own clock checks |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 445.6 / up to 268.0 ps | own clock checks |
-| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | 285.1 to 363.8 / 9.3 ps in func; 719.3 to 1,142.4 ps in shift through the scan muxes | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 395.6 to 450.0 ps, extracted; 15 of 17 taps outside the band | own clock checks, trunk plan |
-| gate enable slack at SS / FF | >= 0 | n/a | -54.7 and -54.1 ps on ways 2 and 3 / +196.9 ps or more | own clock checks |
-| SLVT share of cells | <= 28% | 0.9% routed | 15.3% routed (376e733); 8.4% with the eight partitions | own SLVT check |
+| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 943.9 ps (731.0 ps at FF) | hmu_link_route, own clock checks |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 411.7 / up to 208.3 ps | own clock checks |
+| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | 285.1 to 359.0 / 9.3 ps in func; 704.6 to 1,024.6 ps in shift through the scan muxes | own clock checks |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 343.3 to 365.3 ps, extracted; all 17 taps early | own clock checks, trunk plan |
+| gate enable slack at SS / FF | >= 0 | n/a | -25.7 and -99.5 ps on ways 2 and 3 / met | own clock checks |
+| SLVT share of cells | <= 28% | 0.9% routed | 15.6% routed (6ce484d); 8.6% with the eight partitions | own SLVT check |
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% | not reported; the solver's log of a stopped run reads 2.39% on VDD (route of 17e7740) | hmu_link_signoff, top_signoff |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,982 (6ce484d) | hmu_link_synth, `make synth-top` |
-| cells as placed and routed | about 260,000 in all | 23,381 | 203,177 besides taps and fill | hmu_link_route, top_route |
-| router and deck violations | 0 | 0 / 0 | 0 / not run | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: every run of it, whole or in parts, was stopped by the kernel for memory; lock, design, size, structure, equivalence, crossings, placement and power passed in parts on the route of 17e7740, and design, bench, coverage and mutants pass on 6ce484d | hmu_link_signoff, top_signoff |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,926 (6ce484d) | hmu_link_synth, `make synth-top` |
+| cells as placed and routed | about 260,000 in all | 23,381 | 205,134 besides taps and fill (6ce484d) | hmu_link_route, top_route |
+| router and deck violations | 0 | 0 / 0 | 0 / not judged (tool row) | hmu_link_signoff, top_route, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: the DRC step cannot finish on this machine (tool row); without the decks, on the route of 376e733, slack and electrical fail and 11 other checks pass; design, bench, coverage and mutants pass on 6ce484d | hmu_link_signoff, top_signoff |
 
 ## Known weaknesses
 
