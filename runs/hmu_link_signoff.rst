@@ -194,3 +194,14 @@ record check, because the bench's new cycle figure (``bench_cycles``, 3,972)
 was not yet in ``runs/signoff.csv``. The notes above on the register files'
 typical view, the 45 compare points on random cycles and the 36 of 77 DRC
 windows hold for this run too.
+
+The bench of e2b14d2 drives and samples the register port 100 ps after each
+``cfg_clk`` edge, which moved the workload run from 3,972 to 3,883 cycles.
+On 5d7135c (RTL and layout of the partition unchanged) a whole run failed
+only the record check for that figure, and ``signoff run
+signoff/hmu_link.toml --record --out build/signoff/hmu_link -j 4`` then took
+20 minutes beside other runs and ended::
+
+    PASS  mutants      2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hmu_link: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

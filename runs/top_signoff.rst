@@ -432,9 +432,10 @@ It started at 12:15 UTC, beside the other work of the machine, and its results a
        -281.8 ps in shift, and misses at TT, in shift at SS and on the
        output hold of ``cfg_rdata`` in shift (each in ``tb/pending``)
 
-By the time the work stopped (15:10 UTC, three hours in) the run was still in
-its timing audit, so macros, routing, power, ir, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record were not judged on this route.
+At 15:12 UTC, three hours in and still in its timing audit, the kernel
+stopped the run for memory, while a CI run's tree step (30 GB) ran beside
+it. So macros, routing, power, ir, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record were not judged on this route.
 The timing sessions run one at a time on one thread each, about 12 minutes
 a corner and mode.
 

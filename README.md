@@ -18,10 +18,11 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The partition `hmu_link` signed off at 768998d: its whole sign-off run gave
-SIGNOFF PASS on its routed layout (flow ff994c2, RTL 492a5b9). Its RTL and
-flow have not changed since, and on 2615ac4 its design, bench, coverage and
-mutant checks pass again (26 of 30 and 17 of 20 mutants caught).
+The partition `hmu_link` is signed off. Its whole sign-off run gave SIGNOFF
+PASS on its routed layout (flow ff994c2, RTL 492a5b9) at 768998d, and again
+with the bench of 5d7135c, whose register port moved 100 ps off the clock
+edge (26 of 30 and 17 of 20 mutants caught; `--record` wrote the new
+workload cycle count).
 
 The top `hmu_top` is not signed off. All twelve of its bench runs pass
 through the sign-off command, they cover 99.5% of its RTL's lines and 98.2%
@@ -41,8 +42,9 @@ stopped it. That item stands in `tb/pending` as a fault of the tool, with
 the router's own check standing in, and LVS, which follows it, has not run.
 A run of every other check on the route of 376e733 passed lock, size,
 design, structure, equivalence, rtl, crossings, placement, grid, parasitics
-and corners, and failed slack and electrical (`runs/top_signoff.rst`). Every
-miss stands in `tb/pending` with its figure.
+and corners, and failed slack and electrical, before the kernel stopped it
+for memory in its timing audit (`runs/top_signoff.rst`). Every miss stands
+in `tb/pending` with its figure.
 
 | item | state |
 |---|---|
@@ -51,7 +53,7 @@ miss stands in `tb/pending` with its figure.
 | RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run; the top synthesizes to 104,926 cells at eight threads (6ce484d, CI run of 7770ca7) |
 | testbench | 12 runs, all pass through the sign-off command (6ce484d); the workload meets the throughput goal; `make bench` takes about 22 s, the sign-off build 41 s against the 40 s aimed at |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
-| `hmu_link` | SIGNOFF PASS (768998d); design, bench, coverage and mutants pass on 2615ac4 |
+| `hmu_link` | SIGNOFF PASS (768998d, and again on the bench of 5d7135c) |
 | `hmu_top` placed | setup at SS -52.0 ps (207 ends) on RTL 6ce484d, within 7% of the period; every other clock meets |
 | `hmu_top` routed | extracted with GDS, 0 router violations; setup -432.2 ps at SS, hold -208.3 ps at FF (RTL 6ce484d, flow 7770ca7); the flow of fa9471a gave -414.6 and -114.4 ps on 376e733 |
 | top crossings | pass through the sign-off command on the route of 376e733 (flow fa9471a) |
@@ -100,7 +102,7 @@ seed 1 once the bench's register-port race was fixed (e2b14d2).
 | synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,926 (6ce484d) | hmu_link_synth, `make synth-top` |
 | cells as placed and routed | about 260,000 in all | 23,381 | 205,134 besides taps and fill (6ce484d) | hmu_link_route, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / not judged (tool row) | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (768998d) | no verdict: the DRC step cannot finish on this machine (tool row); without the decks, on the route of 376e733, slack and electrical fail and 11 other checks pass; design, bench, coverage and mutants pass on 6ce484d | hmu_link_signoff, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (768998d; 5d7135c) | no verdict: the DRC step cannot finish on this machine (tool row); without the decks, on the route of 376e733, slack and electrical fail and 11 other checks pass; design, bench, coverage and mutants pass on 6ce484d | hmu_link_signoff, top_signoff |
 
 ## Known weaknesses
 
