@@ -58,8 +58,14 @@ module egress (
   assign both = advance & cut[0] & cut[1];
   assign enters = first_a | first_b | drain_take;
 
-  // The macro output holds the engine's cell until the next read of any way
-  assign drain_block = drain_pending & ~drain_take;
+  // The macro output holds the engine's cell until the next read of any way.
+  // That is drain_pending & ~drain_take. The park buffer, the engine and the
+  // merge core read it across the die, so the count's part comes from a flop
+  // of its own, loaded with the next state: a pending cell that cannot enter
+  // for the count. Only the pending flag and the cut bits stay live.
+  logic block_stop;
+
+  assign drain_block = block_stop | (drain_pending & (cut[0] | cut[1]));
 
   // Up to the skid: the queue head, else the first cell of this edge. When
   // the first cell can go up at once (queue empty, skid free), only B's
@@ -137,6 +143,16 @@ module egress (
       older <= older_next;
       skid_valid <= skid_valid_next;
       eg_valid <= eg_valid_next;
+    end
+  end
+
+  // block_stop equals drain_pending & (count > 1) at every edge. The hold
+  // (count > 2) needs no term of its own.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_stop <= 1'b0;
+    end else begin
+      block_stop <= drain_pending_next & (count_next > 3'd1);
     end
   end
 
