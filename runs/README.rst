@@ -453,6 +453,61 @@ hmu_top
      - 141,261
      - 205,134
      - top_route
+   * - egress count's flop (main build)
+     - b7f3ca0
+     - placement
+     - +0.2
+     - 0.0
+     - +22.2 (SS)
+     - n/a
+     - n/a
+     - 136,017
+     - n/a
+     - top_route
+   * - egress count's flop (main build)
+     - b7f3ca0
+     - final, extracted
+     - -504.0
+     - -151.3 ns
+     - -152.4
+     - routed
+     - 0
+     - 141,058
+     - 203,967
+     - top_route
+   * - repair after global routing, overflow allowed
+     - b7f3ca0 and a changed flow, not committed
+     - global route
+     - -181.6
+     - n/a
+     - -145.9
+     - allowed
+     - 4,460 after 8 passes, stopped
+     - n/a
+     - n/a
+     - top_route
+   * - slew and setup repair after global routing
+     - b7f3ca0 and a changed flow, not committed
+     - global route
+     - -386.8
+     - -67.4 ns
+     - -147.4
+     - allowed
+     - 147,319 after the first pass, stopped
+     - n/a
+     - n/a
+     - top_route
+   * - decks alone (sign-off, eight threads)
+     - b7f3ca0
+     - sign-off drc, lvs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 252 (M4.W.3), LVS clean
+     - n/a
+     - n/a
+     - top_signoff
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

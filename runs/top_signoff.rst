@@ -442,3 +442,35 @@ a corner and mode.
 The landed route of RTL 6ce484d (flow 7770ca7, a clean-clone CI run) has not
 been through the sign-off command's layout and timing checks. Its flow
 figures and own checks are in ``runs/top_route.rst`` and the README.
+
+The decks alone on the route of b7f3ca0
+=======================================
+
+With nothing else heavy on the machine, DRC and LVS ran alone on the route
+of b7f3ca0 (main build)::
+
+    signoff run signoff/hmu_top.toml --only drc,lvs -j 8 --out build/signoff/hmu_top.decks
+
+They took 76 minutes, with a peak of 32.7 GB, so the earlier stops were the
+kernel's answer to other runs beside them, not a limit of the command. The
+deck ran on 837 of the die's 4,182 windows::
+
+    FAIL  lvs          7 of 8 items passed, 1217 s
+            fail pending/*: nothing fails under the pending row hmu_top:lvs: remove the row
+    OPEN  drc          3 of 4 items passed, 4560 s
+            fail rule/M4.W.3: 252 of 'M4 vertical width may not be an even integer multiple
+                 of its minimum width' at (721.46, 155.14) in hmu_top ... and 249 more
+            note: 546765 markers lie in 15 rules that stock blocks break too, and are not judged
+
+LVS passes every item: no open in 221,090 nets, no short, every port
+labelled, every n-well tied. Its pending row is gone.
+
+Every M4.W.3 marker lies over a partition, on the M4 to M5 vias that the
+partition's grid puts onto its register files' supply bars. The generated
+via takes the bar's height of 96 nm for its M4 shape, four times the 24 nm
+width, and the macro's own bar is not in the GDS to widen it. The
+partition's own sign-off runs sample 36 windows and did not reach one of
+them. Using the technology's single-cut via (24 nm of M4) changes 241 vias
+of the partition at its floorplan. That change has not been through the
+partition's flow or sign-off yet, so the layout and the pending row stay as
+they are.

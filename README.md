@@ -11,7 +11,7 @@ until the gap closes or times out, and releases each flow in order on one
 eight times, and the top level `hmu_top` with its own logic and 48 SRAM
 macros.
 
-![hmu_top placed on its L outline](runs/top_placed_frozen.png)
+![hmu_top placed on its L outline](runs/top_placed_b7f3ca0.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
@@ -27,13 +27,11 @@ workload cycle count).
 The top `hmu_top` is not signed off. All twelve of its bench runs pass
 through the sign-off command, they cover 99.5% of its RTL's lines and 98.2%
 of its branches, and its mutant check catches 27 of 30 mutants and 18 of 20
-in control logic (6ce484d). The RTL is frozen at 376e733 and changed at
-6ce484d for a failing bench run. The top now routes with its empty rows
-filled by decaps before detailed routing, which cut the final DEF from 6.4
-to 1.0 million components, and with a trunk balanced at the width that the
-router builds. On RTL 6ce484d it places within 52.0 ps of the core clock's
-period and routes with no router violation, but it misses setup by 432.2 ps,
-hold by 208.3 ps and the clock budgets (`runs/top_route.rst`).
+in control logic (b7f3ca0). The RTL is frozen at 376e733 and changed at
+6ce484d for a failing bench run and at b7f3ca0 for the placed timing. On
+RTL b7f3ca0 every clock meets setup at placement (core_clk +0.2 ps), and the
+top routes with no router violation, but it misses setup by 504.0 ps, hold
+by 152.4 ps and the clock budgets (`runs/top_route.rst`).
 
 The top's sign-off command cannot run whole on this 47 GB machine. Its DRC
 step cuts the top's GDS into 837 windows, over three hours at four threads,
@@ -50,27 +48,28 @@ in `tb/pending` with its figure.
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
-| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run; the top synthesizes to 104,926 cells at eight threads (6ce484d, CI run of 7770ca7) |
-| testbench | 12 runs, all pass through the sign-off command (6ce484d); the workload meets the throughput goal; `make bench` takes about 22 s, the sign-off build 41 s against the 40 s aimed at |
+| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run and at b7f3ca0 for the placed timing; the top synthesizes to 104,993 cells at eight threads (b7f3ca0) |
+| testbench | 12 runs, all pass through the sign-off command (b7f3ca0); the workload meets the throughput goal; `make bench` takes about 22 s, the sign-off build 47 s against the 40 s aimed at |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS (768998d, and again on the bench of 5d7135c) |
-| `hmu_top` placed | setup at SS -52.0 ps (207 ends) on RTL 6ce484d, within 7% of the period; every other clock meets |
-| `hmu_top` routed | extracted with GDS, 0 router violations; setup -432.2 ps at SS, hold -208.3 ps at FF (RTL 6ce484d, flow 7770ca7); the flow of fa9471a gave -414.6 and -114.4 ps on 376e733 |
+| `hmu_top` placed | every clock meets setup at SS with scan flops, clock gates, 5% OCV and the limits' uncertainty; core_clk +0.2 ps (b7f3ca0; it was -52.0 ps on 6ce484d) |
+| `hmu_top` routed | extracted with GDS, 0 router violations; setup -504.0 ps at SS, hold -152.4 ps at FF (b7f3ca0); 7770ca7 gave -432.2 and -208.3 ps on 6ce484d |
 | top crossings | pass through the sign-off command on the route of 376e733 (flow fa9471a) |
-| top scan shift | passes on the extracted top of 376e733 with decap fill (main build of fa9471a): 40 chains, each flushed after exactly its length; not run on the route of 6ce484d |
-| top clock checks | run on the extracted top of 6ce484d; insertion, skew, region skew, trunk taps and two way-gate enables miss (below) |
-| flat timing across the hierarchy | fails on the extracted top of 6ce484d at SS in func: core_clk setup -432.2 ps, link clocks down to -312.2 ps, cfg_clk hold -80.3 ps; FF and shift mode ran on 376e733 only (fa9471a), where core hold reads -115.3 ps at FF and link-input hold is met (+11.5 ps) |
-| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; both top proofs pass on the route of 6ce484d (CI run of 7770ca7) |
-| top coverage and mutants | coverage 99.5% of lines and 98.2% of branches, 27 of 30 and 18 of 20 mutants caught, through the sign-off command (6ce484d) |
+| top scan shift | passes on the extracted top of b7f3ca0: 40 chains, each flushed after exactly its length |
+| top clock checks | run on the extracted top of b7f3ca0; insertion, skew, region skew, trunk taps and three way-gate enables miss (below) |
+| flat timing across the hierarchy | fails on the extracted top of b7f3ca0: in func at SS core_clk setup -504.0 ps, link clocks setup down to -362.4 ps, cfg_clk hold -76.4 ps; at FF core_clk hold -152.4 ps, link-input hold met (+11.5 ps); in shift scan_clk hold -381.5 ps at SS and -153.5 ps at FF |
+| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; both top proofs pass on the route of b7f3ca0 |
+| top coverage and mutants | coverage 99.5% of lines and 98.2% of branches, 27 of 30 and 18 of 20 mutants caught, through the sign-off command (b7f3ca0) |
 | RTL freeze | declared at 376e733 (below) |
 
 Figures below come from the runs named in each row. The partition's layout
 figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
-768998d. The top's layout figures come from a clean-clone CI run of 7770ca7
-(flow of 7770ca7 on RTL 6ce484d, `.ci/run` with an empty HOME, 49.4 minutes),
-followed by `make clock-checks-top flat-timing scan-shift-top slvt-share` in
-that build, except where a row names another run. The top's bench, coverage
-and mutant results come from 6ce484d, the partition's from 2615ac4.
+768998d. The top's layout figures come from the main build of b7f3ca0
+(`make gds-top`, then `make check-route-top equiv-top clock-checks-top
+flat-timing scan-shift-top slvt-share early check-floorplan` in that build),
+whose flow is that of the last clean-clone CI run (7770ca7), except where a
+row names another run. The top's bench, coverage and mutant results come
+from b7f3ca0, the partition's from 2615ac4.
 Every run's commit is in `runs/README.rst`.
 
 ## RTL freeze
@@ -80,27 +79,30 @@ cover 99.5% of the lines and 98.2% of the branches (sign-off's coverage check
 on 2615ac4, same RTL). From there on a change to `rtl/` names its reason in
 its commit message: a report, a review finding or a failing test. The merge
 core's marker rule changed at 6ce484d, because `drain_priority` failed at
-seed 1 once the bench's register-port race was fixed (e2b14d2).
+seed 1 once the bench's register-port race was fixed (e2b14d2). At b7f3ca0
+the egress gives the count's part of `drain_block` a flop of its own,
+because the placed timing report put all 207 failing core_clk ends on that
+path; the bench's cycle counts are unchanged.
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -432.2 ps, extracted (RTL 6ce484d) | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -208.3 ps in func and in shift, extracted (RTL 6ce484d) | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -504.0 ps, extracted (b7f3ca0); +0.2 ps placed | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -152.4 ps in func and in shift, extracted (b7f3ca0) | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 943.9 ps (731.0 ps at FF) | hmu_link_route, own clock checks |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 411.7 / up to 208.3 ps | own clock checks |
-| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | 285.1 to 359.0 / 9.3 ps in func; 704.6 to 1,024.6 ps in shift through the scan muxes | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 343.3 to 365.3 ps, extracted; all 17 taps early | own clock checks, trunk plan |
-| gate enable slack at SS / FF | >= 0 | n/a | -25.7 and -99.5 ps on ways 2 and 3 / met | own clock checks |
-| SLVT share of cells | <= 28% | 0.9% routed | 15.6% routed (6ce484d); 8.6% with the eight partitions | own SLVT check |
+| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 867.5 ps (655.8 ps at FF) | hmu_link_route, own clock checks |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 341.4 / up to 135.4 ps | own clock checks |
+| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | 285.1 to 360.9 / 6.3 ps in func; 722.7 to 1,112.0 ps in shift through the scan muxes | own clock checks |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 342.9 to 367.2 ps, extracted; all 17 taps early | own clock checks, trunk plan |
+| gate enable slack at SS / FF | >= 0 | n/a | -83.0, -49.3 and -69.0 ps on ways 0, 2 and 3 / met | own clock checks |
+| SLVT share of cells | <= 28% | 0.9% routed | 13.5% routed (b7f3ca0); 7.4% with the eight partitions | own SLVT check |
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% | not reported; the solver's log of a stopped run reads 2.39% on VDD (route of 17e7740) | hmu_link_signoff, top_signoff |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,926 (6ce484d) | hmu_link_synth, `make synth-top` |
-| cells as placed and routed | about 260,000 in all | 23,381 | 205,134 besides taps and fill (6ce484d) | hmu_link_route, top_route |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,993 (b7f3ca0) | hmu_link_synth, `make synth-top` |
+| cells as placed and routed | about 260,000 in all | 23,381 | 203,967 besides taps and fill (b7f3ca0) | hmu_link_route, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / not judged (tool row) | hmu_link_signoff, top_route, top_signoff |
 | sign-off | SIGNOFF PASS | PASS (768998d; 5d7135c) | no verdict: the DRC step cannot finish on this machine (tool row); without the decks, on the route of 376e733, slack and electrical fail and 11 other checks pass; design, bench, coverage and mutants pass on 6ce484d | hmu_link_signoff, top_signoff |
 
@@ -145,19 +147,22 @@ These were found by runs outside CI and are open.
   parked copies uses the marker's fields. Only a flow with no delay yet keeps
   a marker that is pending when it starts to park, so a flow that parks often
   keeps its first delay for as long as it parks.
-- Top clock tree. The tree is still built as on earlier layouts, and it
-  gives most of the routed misses: 1,073.1 ps of insertion, 445.6 ps of skew,
-  trunk taps up to 60 ps late, and launch clocks up to 110 ps late on the
-  worst setup paths inside plane B's collection.
-- Placed timing moves by over 100 ps between floorplans, because the worst
-  paths run 400 um between the egress at the west edge and the merge core.
-  A register copy on the egress count and the cut copies would make it
-  steady.
+- Top clock tree. It gives most of the routed misses: 867.5 ps of
+  insertion, 341.4 ps of skew, region skew up to 135.4 ps, trunk taps 23 to
+  47 ps early, and launch clocks over 100 ps late on the worst setup paths
+  inside plane B's collection (b7f3ca0). The `cfg_clk` mux output and
+  `scan_clk`'s way to the root muxes get no tree of their own, and hold
+  repair in the tree step ends at its buffer limit.
+- Routed setup. The placement's repairs price some long wires far shorter
+  than the router builds them, and no repair runs after global routing, so
+  `SDFHx1` and `INVx1` drivers reach 300 to 430 ps of slew on plane B's
+  collection paths. Repair on global-route parasitics fixed most of it
+  there, but detailed routing then did not converge (`runs/top_route.rst`).
 - Link-input hold at the top (65.9 to 75.0 ps at FF) is met in flat timing
   (+11.5 ps), so the partition's timing view is pessimistic there.
 - The top's IR drop reads 2.39% on VDD in the solver's log of a stopped run,
   over the top's 2% share, so its grid needs more straps.
-- Sign-off's build runs the top bench in 41 s (6ce484d), over the 40 s aimed at.
+- Sign-off's build runs the top bench in 47 s (b7f3ca0), over the 40 s aimed at.
 
 ## Building and testing
 
