@@ -474,3 +474,69 @@ them. Using the technology's single-cut via (24 nm of M4) changes 241 vias
 of the partition at its floorplan. That change has not been through the
 partition's flow or sign-off yet, so the layout and the pending row stay as
 they are.
+
+Whole run on the route of b7f3ca0
+=================================
+
+Right after the decks, the whole run started at 18:59 UTC on the same main
+build of b7f3ca0, with nothing else heavy beside it::
+
+    signoff run signoff/hmu_top.toml -j 8
+
+It read the pending list as it stood before this record (the rows of the
+route of 376e733, the gatesim row, and the DRC row of the decks run). Its
+process held 36.5 GB at the peak of its DRC step. What it judged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, size, structure, design, bench, placement, coverage, equiv,
+       rtl, mutants, crossings, lvs, parasitics, corners
+     - pass
+     - 27 of 30 and 18 of 20 mutants caught; both equivalence proofs with
+       ``scan_en`` at 0; the bench takes 45 s in the sign-off build
+   * - gatesim
+     - fail
+     - every one of the 24 runs passes on the synthesized and the final
+       netlist; the item that fails is the stale pending row, since removed
+   * - drc
+     - open
+     - M4.W.3 only, 252 markers as in the decks run
+   * - electrical
+     - open
+     - 1,468 pins over the slew limit at SS (135 at TT, 107 at FF), worst
+       ``rebuffer77418/A`` at 743.9 ps and the ``cfg_clk`` pins of the
+       register block at 654.4 ps (320); ``scan_in[38]`` meets a scan flop
+       with no buffer
+   * - slack
+     - open
+     - 25 of 36 items pass; setup -508.0 ps at SS (2,345 ends) and -75.0 ps
+       at TT; hold -158.0, -155.0 and -161.7 ps at SS, TT and FF in both
+       modes; ``scan_out[11]`` output setup -45.6 ps; ``cfg_rdata`` output
+       hold in shift -49.1 and -93.8 ps at TT and FF
+   * - rebuilt, frozen, antenna
+     - n/a
+     - no rebuilt view, nothing frozen, no antenna rules in the kit
+
+At the time of this record, two and a half hours in, the command was in its
+timing audit (one thread, over half an hour for func at SS), so macros,
+grid, routing, power, ir, clocks, sdc, constrained, exceptions, levels,
+goals, faults and record had no verdict yet. The early run on the placed
+top of b7f3ca0 passed sdc, constrained and exceptions (30, 19 and 3 items).
+The figures of the open items are in ``tb/pending``.
+
+.. code-block:: text
+
+   OPEN  slack        25 of 36 items passed, 6617 s
+           fail setup/func/SS: -0.50802 ns (at least 0), u_core.g_plane[1].u_collect.g_slice[2]
+                .g_slot[3].held[161]$_DFF_P_/QN to ...out_part[161]$_DFF_P_/D; 2345 of 96087 endpoints miss
+           fail hold/func/FF: -0.16167 ns (at least 0), u_core.u_egress.g_slice[3].g_land[1]
+                .landed[234]$_DFF_P_/QN to u_core.u_merge.g_cell[1].g_slice[3].r_part[235]$_DFF_P_/SI;
+                11606 of 96049 endpoints miss
+   OPEN  electrical   6 of 13 items passed, 6600 s
+           fail slew/func/SS: 1468 pins over; worst rebuffer77418/A 0.7439 ns (at most 0.32),
+                u_core.u_regs.cfg_rdata[29]$_DFFE_PP_/CLK 0.6544 ns (at most 0.32)

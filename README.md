@@ -33,16 +33,17 @@ RTL b7f3ca0 every clock meets setup at placement (core_clk +0.2 ps), and the
 top routes with no router violation, but it misses setup by 504.0 ps, hold
 by 152.4 ps and the clock budgets (`runs/top_route.rst`).
 
-The top's sign-off command cannot run whole on this 47 GB machine. Its DRC
-step cuts the top's GDS into 837 windows, over three hours at four threads,
-and the command's own process reached 37.6 GB there before the kernel
-stopped it. That item stands in `tb/pending` as a fault of the tool, with
-the router's own check standing in, and LVS, which follows it, has not run.
-A run of every other check on the route of 376e733 passed lock, size,
-design, structure, equivalence, rtl, crossings, placement, grid, parasitics
-and corners, and failed slack and electrical, before the kernel stopped it
-for memory in its timing audit (`runs/top_signoff.rst`). Every miss stands
-in `tb/pending` with its figure.
+The top's sign-off command runs on this 47 GB machine when nothing else
+heavy runs beside it. Its DRC and LVS ran alone on the route of b7f3ca0 in
+76 minutes at eight threads (32.7 GB): LVS passes, and the deck finds one
+rule, M4.W.3, on the partitions' register-file power vias. A whole run on
+the same route then judged 20 checks: lock, size, structure, design, bench,
+placement, coverage, equiv, rtl, mutants, crossings, lvs, parasitics and
+corners pass, gatesim's runs all pass, and drc, electrical and slack miss
+only where `tb/pending` lists them (`runs/top_signoff.rst`). The checks
+after its timing audit (macros, grid, routing, power, ir, clocks, sdc,
+constrained, exceptions, levels, goals, faults, record) had no verdict when
+this record was written.
 
 | item | state |
 |---|---|
@@ -54,7 +55,7 @@ in `tb/pending` with its figure.
 | `hmu_link` | SIGNOFF PASS (768998d, and again on the bench of 5d7135c) |
 | `hmu_top` placed | every clock meets setup at SS with scan flops, clock gates, 5% OCV and the limits' uncertainty; core_clk +0.2 ps (b7f3ca0; it was -52.0 ps on 6ce484d) |
 | `hmu_top` routed | extracted with GDS, 0 router violations; setup -504.0 ps at SS, hold -152.4 ps at FF (b7f3ca0); 7770ca7 gave -432.2 and -208.3 ps on 6ce484d |
-| top crossings | pass through the sign-off command on the route of 376e733 (flow fa9471a) |
+| top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
 | top scan shift | passes on the extracted top of b7f3ca0: 40 chains, each flushed after exactly its length |
 | top clock checks | run on the extracted top of b7f3ca0; insertion, skew, region skew, trunk taps and three way-gate enables miss (below) |
 | flat timing across the hierarchy | fails on the extracted top of b7f3ca0: in func at SS core_clk setup -504.0 ps, link clocks setup down to -362.4 ps, cfg_clk hold -76.4 ps; at FF core_clk hold -152.4 ps, link-input hold met (+11.5 ps); in shift scan_clk hold -381.5 ps at SS and -153.5 ps at FF |
@@ -103,8 +104,8 @@ path; the bench's cycle counts are unchanged.
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
 | synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,993 (b7f3ca0) | hmu_link_synth, `make synth-top` |
 | cells as placed and routed | about 260,000 in all | 23,381 | 203,967 besides taps and fill (b7f3ca0) | hmu_link_route, top_route |
-| router and deck violations | 0 | 0 / 0 | 0 / not judged (tool row) | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (768998d; 5d7135c) | no verdict: the DRC step cannot finish on this machine (tool row); without the decks, on the route of 376e733, slack and electrical fail and 11 other checks pass; design, bench, coverage and mutants pass on 6ce484d | hmu_link_signoff, top_signoff |
+| router and deck violations | 0 | 0 / 0 | 0 / 252 markers of M4.W.3 in 837 sampled windows, on the partitions' power vias (b7f3ca0) | hmu_link_signoff, top_route, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (768998d; 5d7135c) | no verdict yet: a whole run on the route of b7f3ca0 passed 14 checks and missed drc, electrical and slack only where listed; 13 checks were still to come | hmu_link_signoff, top_signoff |
 
 ## Known weaknesses
 
