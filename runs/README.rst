@@ -508,6 +508,17 @@ hmu_top
      - n/a
      - n/a
      - top_signoff
+   * - whole sign-off run (eight threads), judged up to its timing audit
+     - b7f3ca0
+     - sign-off
+     - -508.0
+     - -119.9 ns
+     - -161.7
+     - n/a
+     - 252 (M4.W.3)
+     - n/a
+     - n/a
+     - top_signoff
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the
