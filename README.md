@@ -141,9 +141,13 @@ These were found by runs outside CI and are open.
   cell that parked before the engine took its flow kept no deadline of its
   own, and sequence 102 left late (cycle 4086 against 3865). That seed
   passes since e2b14d2, and the RTL behind it is unchanged.
-- One mutant of the park buffer survives (`pend[1]` stuck at 1 in the tag
-  bus, 6ce484d). It would give A's cell B's tag only when B's free slots in
-  A's way all lie in A's bank, and no run reaches that case yet.
+- Mutants that survive the top's bench (b7f3ca0): `pend[1]` stuck at 1 in
+  the park buffer's tag bus, which would give A's cell B's tag only when B's
+  free slots in A's way all lie in A's bank, a case no run reaches yet;
+  `queue_valid` stuck at 1 in the park buffer's queue; the `cfg_clk` input
+  of a link clock mux inverted; and, among the control mutants,
+  `queue_valid[0]` inverted in the merge pipe's turn and a stuck count
+  compare in a partition's link registers. Each needs a better test.
 - A flow measures no delay while it has copies parked, because the run of
   parked copies uses the marker's fields. Only a flow with no delay yet keeps
   a marker that is pending when it starts to park, so a flow that parks often
