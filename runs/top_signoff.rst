@@ -522,10 +522,10 @@ process held 36.5 GB at the peak of its DRC step. What it judged:
      - n/a
      - no rebuilt view, nothing frozen, no antenna rules in the kit
 
-At the time of this record, two and a half hours in, the command was in its
-timing audit (one thread, over half an hour for func at SS), so macros,
-grid, routing, power, ir, clocks, sdc, constrained, exceptions, levels,
-goals, faults and record had no verdict yet. The early run on the placed
+The run was stopped at 21:50 UTC, 2 hours 51 minutes in, still in its
+timing audit (one thread, over 50 minutes for func at SS), so macros, grid,
+routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals,
+faults and record have no verdict. The early run on the placed
 top of b7f3ca0 passed sdc, constrained and exceptions (30, 19 and 3 items).
 The figures of the open items are in ``tb/pending``.
 

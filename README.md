@@ -42,8 +42,8 @@ placement, coverage, equiv, rtl, mutants, crossings, lvs, parasitics and
 corners pass, gatesim's runs all pass, and drc, electrical and slack miss
 only where `tb/pending` lists them (`runs/top_signoff.rst`). The checks
 after its timing audit (macros, grid, routing, power, ir, clocks, sdc,
-constrained, exceptions, levels, goals, faults, record) had no verdict when
-this record was written.
+constrained, exceptions, levels, goals, faults, record) have no verdict,
+since the run was stopped in that audit after 2 hours 51 minutes.
 
 | item | state |
 |---|---|
@@ -105,7 +105,7 @@ path; the bench's cycle counts are unchanged.
 | synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,993 (b7f3ca0) | hmu_link_synth, `make synth-top` |
 | cells as placed and routed | about 260,000 in all | 23,381 | 203,967 besides taps and fill (b7f3ca0) | hmu_link_route, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / 252 markers of M4.W.3 in 837 sampled windows, on the partitions' power vias (b7f3ca0) | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (768998d; 5d7135c) | no verdict yet: a whole run on the route of b7f3ca0 passed 14 checks and missed drc, electrical and slack only where listed; 13 checks were still to come | hmu_link_signoff, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (768998d; 5d7135c) | no verdict yet: a whole run on the route of b7f3ca0 passed 14 checks and missed drc, electrical and slack only where listed; 13 checks had no verdict when it was stopped in its timing audit | hmu_link_signoff, top_signoff |
 
 ## Known weaknesses
 
