@@ -158,7 +158,7 @@ $(CLOCK_GROUPS)/hmu_top.txt: $(wildcard $(addprefix $(TOP_FINAL),.odb .spef)) sc
 FLAT_TIMING = $(CHECKS)/flat_timing
 LINK_FINAL = $(LINK_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
-flat_session = MODE=$(1) CORNER=$(2) LIB_FILES="$(3)" BLOCK=hmu_link SDC="constraints/hmu_top.$(1).sdc $(wildcard constraints/hmu_top.$(1).flat.sdc)" \
+flat_session = MODE=$(1) CORNER=$(2) LIB_FILES="$(3)" BLOCK=hmu_link SDC="constraints/hmu_top.$(1).sdc constraints/hmu_top.flat.sdc $(wildcard constraints/hmu_top.$(1).flat.sdc)" \
 	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef BLOCK_NETLIST=$(LINK_FINAL).v BLOCK_SPEF=$(LINK_FINAL).spef \
 	scripts/run_check.sh "flat timing $(1) $(2)" $(FLAT_TIMING)/$(1).$(2).log $(PNR) scripts/flat_timing.tcl \
 	|| failed=1;
@@ -169,7 +169,7 @@ flat-timing: $(FLAT_TIMING)/hmu_top.txt
 
 $(FLAT_TIMING)/hmu_top.txt: $(wildcard $(addprefix $(LINK_FINAL),.v .spef) $(addprefix $(TOP_FINAL),.v .spef)) \
 		scripts/flat_timing.tcl scripts/run_check.sh constraints/hmu_top.func.sdc constraints/hmu_top.shift.sdc \
-		$(wildcard constraints/hmu_top.*.flat.sdc)
+		constraints/hmu_top.flat.sdc $(wildcard constraints/hmu_top.*.flat.sdc)
 	@mkdir -p $(@D)
 	@echo "flat timing: $(TOP_FINAL).v with $(LINK_FINAL).v and their parasitics"
 	@failed=0; \
