@@ -12,6 +12,7 @@ module merge_pipe (
   input  logic               advance,
   input  logic               scan_en,
   input  logic [9:0]         now_units,      // tm_now in units of four ticks
+  input  logic [9:0]         now_coarse,     // tm_now in units of 16 ticks
   input  logic [11:0]        hold_max,
   input  logic [9:0]         hold_margin,
   output logic               init_done,
@@ -88,7 +89,7 @@ module merge_pipe (
     logic [6:0]  delay;       // plane-to-plane delay, 16 ticks a unit
     logic [7:0]  mark_time;   // tm[11:4] of the marker's first copy
     logic [9:0]  mark_seq;
-    logic [9:0]  stamp;       // tm[11:2] of the gap deadline, or of the first rejection
+    logic [9:0]  stamp;       // tm[11:2] of the gap deadline, or tm[13:4] of the first rejection
     logic [9:0]  parked;
     logic [15:0] expected;
   } flow_entry_t;
@@ -258,6 +259,7 @@ module merge_pipe (
   logic [1:0][15:0]   c_seq;
   logic [1:0][15:0]   c_key;
   logic [1:0][5:0]    c_key_high_less;
+  logic [1:0][5:0]    c_key_high_more;
   logic [1:0][15:0]   c_time;
   logic [1:0][63:0]   c_held;
   flow_entry_t [1:0]  c_entry;
@@ -286,6 +288,7 @@ module merge_pipe (
       for (int p = 0; p < 2; p++) begin
         c_key[p] <= r_seq[p];
         c_key_high_less[p] <= r_seq[p][15:10] - 6'd1;
+        c_key_high_more[p] <= r_seq[p][15:10] + 6'd1;
       end
       c_time <= r_time;
       c_held <= ~r_entry;
@@ -356,25 +359,27 @@ module merge_pipe (
     end
   end
 
-  // Time arithmetic. Deadlines and stamps count units of four ticks. A new
-  // deadline lies one unit past now plus the hold time rounded up, which is
-  // never earlier than the exact one. Its sums with now are registered a
-  // cycle early and so take one unit more.
-  logic [9:0]  hold_units;
+  // Time arithmetic. Deadlines count units of four ticks. A new deadline
+  // lies one unit past now plus the hold time rounded up, which is never
+  // earlier than the exact one. Its sums with now are registered a cycle
+  // early and so take one unit more. The stamp of a first rejection counts
+  // units of 16 ticks, so that a flow stays stale for 8,192 ticks between
+  // two visits of the sweep.
   logic [10:0] max_units;
   logic [8:0]  margin_units;
+  logic [7:0]  hold_coarse;
   logic [9:0]  deadline_max;
   logic [9:0]  deadline_margin;
   logic [9:0]  stale_limit;
 
-  assign hold_units = hold_max[11:2];
   assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
   assign margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
+  assign hold_coarse = hold_max[11:4] + {7'd0, |hold_max[3:0]};
 
   always_ff @(posedge clk) begin
     deadline_max <= now_units + max_units[9:0] + 10'd2;
     deadline_margin <= now_units + {1'b0, margin_units} + 10'd2;
-    stale_limit <= now_units - hold_units - 10'd1;
+    stale_limit <= now_coarse - {2'd0, hold_coarse} - 10'd1;
   end
 
   function automatic logic [9:0] new_deadline(input logic [6:0] delay);
@@ -387,14 +392,16 @@ module merge_pipe (
     end
   endfunction
 
-  // A deadline is at most 513 units ahead and is seen as passed during the
-  // 512 units from it, so a gap must be checked within 2,044 ticks of expiry.
+  // A deadline is at most 514 units ahead and is seen as passed during the
+  // 510 units from it, so a gap must be checked within 2,040 ticks of expiry.
   // A stamp is stale from more than HOLD_MAX after it, for 512 units; the
-  // limit is registered a cycle early, which is at most one unit late.
-  // Both tests look only at bit 9 of the difference, formed from a compare
+  // limit is registered a cycle early, which is at most one unit late. The
+  // stale test looks only at bit 9 of the difference, formed from a compare
   // of the low nine bits, which is shallower than the subtraction.
   function automatic logic passed(input logic [9:0] deadline);
-    passed = ~(now_units[9] ^ deadline[9] ^ (now_units[8:0] < deadline[8:0]));
+    logic [9:0] since;
+    since = now_units - deadline;
+    passed = ~since[9] & ~(&since[8:1]);
   endfunction
 
   function automatic logic stale_since(input logic [9:0] stamp);
@@ -440,6 +447,7 @@ module merge_pipe (
   logic [1:0] at_expect;
   logic [1:0] window;
   logic [1:0] behind;
+  logic [1:0] close_behind;
   logic [1:0] marker_hit;
   logic [1:0] reject_class;
   logic [1:0] stale;
@@ -448,15 +456,17 @@ module merge_pipe (
   logic [1:0][7:0] elapsed;
   logic [1:0][6:0] measured_delay;
 
-  // With d = s - E, a header is near when d < 1,024 and behind when d[15] is
-  // set. Near is told from two equalities of the high six bits, picked by a
-  // compare of the low ten, against s[15:10] - 1 registered in the read
-  // stage, and behind from a compare of the low fifteen bits. Both are
-  // shallower than the subtraction.
+  // With d = s - E, a header is near when d < 1,024, close behind when
+  // d >= 64,512 and behind when d[15] is set. Near and close behind are told
+  // from equalities of the high six bits, picked by a compare of the low ten,
+  // against s[15:10] - 1 and s[15:10] + 1 registered in the read stage, and
+  // behind from a compare of the low fifteen bits. All are shallower than
+  // the subtraction.
   for (genvar p = 0; p < 2; p++) begin : g_class
     logic [SOURCES-1:0] source_at;
     logic [SOURCES-1:0] source_near;
     logic [SOURCES-1:0] source_behind;
+    logic [SOURCES-1:0] source_close;
     logic [SOURCES-1:0] source_hit;
     logic [SOURCES-1:0] source_stale;
     logic [SOURCES-1:0] source_quiet;
@@ -471,6 +481,7 @@ module merge_pipe (
         source_at[i] = (c_key[p] == expected);
         source_near[i] = lower ? (c_key_high_less[p] == expected[15:10]) : (c_key[p][15:10] == expected[15:10]);
         source_behind[i] = c_key[p][15] ^ expected[15] ^ (c_key[p][14:0] < expected[14:0]);
+        source_close[i] = lower ? (c_key[p][15:10] == expected[15:10]) : (c_key_high_more[p] == expected[15:10]);
         source_hit[i] = candidate[p][i].marked & (candidate[p][i].mark_seq == c_key[p][9:0]);
         source_stale[i] = candidate[p][i].rejecting & (candidate[p][i].parked == 10'd0) & stale_since(candidate[p][i].stamp);
         source_quiet[i] = ~candidate[p][i].pending & (candidate[p][i].parked == 10'd0);
@@ -480,11 +491,12 @@ module merge_pipe (
     assign at_expect[p] = |(select[p] & source_at);
     assign near = |(select[p] & source_near);
     assign behind[p] = |(select[p] & source_behind);
+    assign close_behind[p] = |(select[p] & source_close);
     assign marker_hit[p] = |(select[p] & source_hit);
     assign stale[p] = |(select[p] & source_stale);
     assign quiet[p] = |(select[p] & source_quiet);
     assign window[p] = ~at_expect[p] & near;
-    assign reject_class[p] = ~near & ~(behind[p] & marker_hit[p]);
+    assign reject_class[p] = ~near & ~close_behind[p] & ~(behind[p] & marker_hit[p]);
     assign taken[p] = owned[p] & at_expect[p] & eng_taking;
     assign elapsed[p] = c_time[p][11:4] - base[p].mark_time;
     assign measured_delay[p] = (elapsed[p] > 8'd125) ? 7'd126 : 7'(elapsed[p] + 8'd1);
@@ -514,7 +526,8 @@ module merge_pipe (
   // is parked or waiting for the engine, because copies left from before
   // could never be found from a new E; until then it is judged against the
   // old E. A stale flow, which has nothing parked, learns its next header
-  // whatever it is. When both planes carry one flow, A does the learning.
+  // unless that is a duplicate close behind E, which would then leave a
+  // second time. When both planes carry one flow, A does the learning.
   logic [1:0] enabled_header;
   logic [1:0] may_learn;
   logic [1:0] learn_quiet;
@@ -529,8 +542,8 @@ module merge_pipe (
       enabled_header[p] = header[p] & c_enabled[p];
       may_learn[p] = enabled_header[p] & ~owned[p] & ~((p == 1) && a_leads_pair);
       learn_quiet[p] = may_learn[p] & learning[p] & quiet[p];
-      relearn[p] = may_learn[p] & ~learning[p] & stale[p];
-      learn_now[p] = learn_quiet[p] | (may_learn[p] & stale[p]);
+      relearn[p] = may_learn[p] & ~learning[p] & stale[p] & ~close_behind[p];
+      learn_now[p] = learn_quiet[p] | (may_learn[p] & stale[p] & ~close_behind[p]);
     end
   end
 
@@ -622,6 +635,18 @@ module merge_pipe (
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       park_seq[p] = c_seq[p][9:0];
+    end
+  end
+
+  // A sweep token that finds its flow stale moves the stamp up to the limit,
+  // so that the flow reads stale for another 512 units; without it a stamp
+  // would seem fresh again once the 10-bit difference wraps. The flow's word
+  // stays marked for the sweep while the flow is rejecting.
+  logic [1:0] refresh;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      refresh[p] = c_valid[p] & c_sweep[p] & ~c_same & ~owned[p] & c_enabled[p] & stale[p];
     end
   end
 
@@ -744,7 +769,10 @@ module merge_pipe (
         entry_out[p].rejecting = 1'b0;
       end else if (rejects && (base[p].parked == 10'd0) && !base[p].rejecting) begin
         entry_out[p].rejecting = 1'b1;
-        entry_out[p].stamp = now_units;
+        entry_out[p].stamp = now_coarse;
+      end
+      if (refresh[p]) begin
+        entry_out[p].stamp = stale_limit;
       end
 
       // Run of the parked copies: started by a single first copy, kept by
@@ -790,8 +818,8 @@ module merge_pipe (
       want_search[p] = c_valid[p] & ~owned[p] & ~base[p].pending & ~cuts[p]
                        & (base[p].parked != 10'd0) & passed(base[p].stamp);
     end
-    write[1] = enabled_header[1] & ~owned[1];
-    write[0] = enabled_header[0] & ~owned[0] & ~(c_same & write[1]);
+    write[1] = (enabled_header[1] & ~owned[1]) | refresh[1];
+    write[0] = ((enabled_header[0] & ~owned[0]) | refresh[0]) & ~(c_same & write[1]);
     learned[0] = learn_now[0];
     learned[1] = learn_now[1] | (c_same & learn_now[0]);
   end
@@ -1001,10 +1029,10 @@ module merge_pipe (
   assign offer_head = queue_valid[0] & eng_idle;
 
   // Sweep. A word of 32 flows is marked while any of them may hold parked
-  // copies: a pass over the word clears the mark, and any result that still
-  // shows parked copies marks the word again. Between passes the words are
-  // stepped through one a cycle, and a pass offers one flow a cycle in an
-  // idle entrance slot.
+  // copies or be rejecting: a pass over the word clears the mark, and any
+  // result that still shows either marks the word again. Between passes the
+  // words are stepped through one a cycle, and a pass offers one flow a
+  // cycle in an idle entrance slot.
   logic [31:0] marked;
   logic [31:0] mark_set;
   logic        passing;
@@ -1014,10 +1042,10 @@ module merge_pipe (
   always_comb begin
     mark_set = 32'd0;
     for (int p = 0; p < 2; p++) begin
-      if (advance && w_valid[p] && init_done && (w_entry[p].parked != 10'd0)) begin
+      if (advance && w_valid[p] && init_done && ((w_entry[p].parked != 10'd0) || w_entry[p].rejecting)) begin
         mark_set[w_flow[p][9:5]] = 1'b1;
       end
-      if (advance && c_valid[p] && c_sweep[p] && (base[p].parked != 10'd0)) begin
+      if (advance && c_valid[p] && c_sweep[p] && ((base[p].parked != 10'd0) || (base[p].rejecting && c_enabled[p]))) begin
         mark_set[c_flow[p][9:5]] = 1'b1;
       end
     end
