@@ -43,6 +43,13 @@ $(TB_BUILD)/top/Vhmu_top_tb: $(TOP_RTL) $(MACRO_RTL) $(CELL_MODELS) $(TOP_BENCH)
 $(TB_BUILD)/core/Vhmu_core_tb: $(CORE_RTL) $(MACRO_RTL) $(CELL_MODELS) $(CORE_BENCH)
 	$(call tb_build,hmu_core_tb,core,$(CORE_RTL) $(MACRO_RTL) $(CELL_MODELS) $(CORE_BENCH))
 
+# partition bench, one build for each LANES
+LINK_LANES := 2 3 4
+LINK_BENCH := tb/hmu_tb_pkg.sv tb/hmu_link_tb.sv
+
+$(TB_BUILD)/link%/Vhmu_link_tb: $(LINK_RTL) $(MACRO_RTL) $(CELL_MODELS) $(LINK_BENCH)
+	$(call tb_build,hmu_link_tb,link$*,-GLANES=$* $(LINK_RTL) $(MACRO_RTL) $(CELL_MODELS) $(LINK_BENCH))
+
 # A run passes when its last line, the simulator's own report aside, is BENCH PASS
 bench: $(TB_BUILD)/top/Vhmu_top_tb
 	@failed=0; \
@@ -80,3 +87,17 @@ core-bench: $(TB_BUILD)/core/Vhmu_core_tb
 	  echo "FAIL  hmu_core unit bench: $$(grep -m 1 ERROR $(TB_BUILD)/core.log)"; \
 	  exit 1; \
 	fi
+
+link-bench: $(foreach lanes,$(LINK_LANES),$(TB_BUILD)/link$(lanes)/Vhmu_link_tb)
+	@failed=0; \
+	for lanes in $(LINK_LANES); do \
+	  log=$(TB_BUILD)/link_lanes$$lanes.log; \
+	  $(TB_BUILD)/link$$lanes/Vhmu_link_tb > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "PASS  hmu_link at LANES $$lanes"; \
+	  else \
+	    echo "FAIL  hmu_link at LANES $$lanes: $$(grep -m 1 ERROR $$log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
