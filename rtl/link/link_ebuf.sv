@@ -157,13 +157,14 @@ module link_ebuf #(
     full <= (wr_bin_next[4] != rd_sync_bin[4]) && (wr_bin_next[3:0] == rd_sync_bin[3:0]);
   end
 
+  // A commit at the first edge of a link reset still moves the write pointer,
+  // so good_event is loaded in reset too and the cell is counted.
   always_ff @(posedge wr_clk) begin
+    good_event <= commit;
     if (!wr_rst_n) begin
-      good_event <= 1'b0;
       full_event <= 1'b0;
       refused_event <= 1'b0;
     end else begin
-      good_event <= commit;
       full_event <= take & no_room;
       refused_event <= verdict_valid & verdict_good & !accept_sync;
     end
