@@ -168,9 +168,10 @@ are the ``+test=`` names of the top-level testbench.
        ports at different times, so chains that cross between the two fail
        hold.
      - serious
-     - A lock-up latch at every chain crossing between the two clocks, and
-       the real ``scan_clk`` arrivals in the partition's shift constraints.
-     - flat shift-mode timing script (not built yet)
+     - Each chain stays within one clock domain, so no chain crosses
+       between the two clocks. The partition's shift constraints put one
+       ``scan_clk`` on both ports.
+     - own script: flat timing in shift mode at SS and FF
    * - S6
      - A marker whose duplicate was lost is matched 1,024 sequences later
        against its old time, and the 12-bit difference gives a far too

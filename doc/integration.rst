@@ -131,8 +131,9 @@ The unit has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 Chains 4k to 4k+3 are in partition k (order ``u_lka0`` to ``u_lka3``,
 ``u_lkb0`` to ``u_lkb3``) and chains 32 to 39 are in the top. In shift mode
 ``test_mode`` and ``scan_en`` are held at 1, and ``scan_clk`` at 200 MHz
-clocks every register through the clock muxes at the roots. A lock-up latch
-sits at every place where a chain crosses between registers of two clocks.
+clocks every register through the clock muxes at the roots. Each chain
+stays within one clock domain, so no chain crosses between registers of two
+clocks.
 The chain lengths are from runs.
 
 Hand-off views

@@ -106,8 +106,7 @@ The unit has two modes. In ``func`` the functional clocks run, and
 ``scan_en`` are 1, and a ``clock_mux`` at each clock root in ``hmu_top``
 selects ``scan_clk``, so that ``scan_clk`` drives every register. A
 partition sees only its two functional clock ports, and its shift-mode
-constraints put ``scan_clk`` on both of them with the arrival that the top
-gives each.
+constraints put one ``scan_clk`` on both of them.
 
 Resets
 ------
@@ -705,8 +704,8 @@ Test
 ====
 
 Scan flops replace every functional flop except the first stage of each
-synchronizer. The chains are stitched by location on the netlist, four in
-each partition and eight in the top, on ``scan_in[39:0]`` and
+synchronizer. The chains are stitched by location within each clock domain,
+four in each partition and eight in the top, on ``scan_in[39:0]`` and
 ``scan_out[39:0]``. Chains 4k to 4k+3 are partition k's, in the order
 ``u_lka0`` to ``u_lka3``, ``u_lkb0`` to ``u_lkb3``, and chains 32 to 39 are
 the top's. Until stitching, the RTL passes the scan ports through and ties
@@ -714,12 +713,14 @@ the outputs to 0. Clock gates take ``scan_en`` on their test enable, and the
 reset synchronizers pass the reset inputs through in ``test_mode``.
 
 In ``shift`` both clock ports of a partition get ``scan_clk``, but at
-different times, because the top delivers them through different trees. A
-lock-up latch is placed at every chain crossing between link-clock and
-core-clock registers, and the partition's shift-mode constraints use the
-real ``scan_clk`` arrival at each port. Shift-mode hold across the whole
-hierarchy is checked by the flat shift-mode timing script. A scan shift
-simulation runs through every chain.
+different times, because the top delivers them through different trees.
+Each chain stays within one clock domain, so no chain crosses between them
+and no lock-up latch is needed. Chains 4k and 4k+1 are on partition
+k's core clock and 4k+2 and 4k+3 on its link clock, and the top's chains 32
+to 38 are on ``core_clk`` and 39 on ``cfg_clk``. Shift-mode hold across the
+whole hierarchy, including the functional crossings between the two trees,
+is checked by the flat timing in shift mode. A scan shift simulation runs
+through every chain.
 
 Models
 ======
