@@ -272,9 +272,10 @@ of these that applies:
 1. framing error (``CNT_FRAMING``). A ``lkX_sop`` while a cell is open drops
    the open cell, counts one error and starts the new cell. A run of words
    with ``lkX_valid`` high and no ``lkX_sop`` outside a cell counts one error
-   for the whole run. A cell cut short by a link reset or by ``lkX_up``
-   falling is dropped without a count, but its remaining words, if any arrive
-   afterwards, are such a run.
+   for the whole run. The run lasts until the next ``lkX_sop``, idle cycles
+   included, and a link reset or ``lkX_up`` falling also ends it. A cell cut
+   short by a link reset or by ``lkX_up`` falling is dropped without a count,
+   but its remaining words, if any arrive afterwards, are such a run.
 2. header CRC error (``CNT_HDR_CRC``)
 3. flow ID error (``CNT_FLOW_ID``)
 4. CRC-32 error (``CNT_CRC32``)
@@ -303,11 +304,13 @@ logic, so a hold time never runs out during an ``eg_ready`` stall.
 
 What leaves on the egress bus is decided by the merge rule. For each enabled
 flow the bus carries every sequence number at most once, and in order of
-sequence number from the first cell learned. A sequence number is missing
-only when no good copy of it reached the merge logic within the flow's hold
-time, when its copies were dropped for a reason that a counter records, or
-when a reset or a flush discarded them as given under "Link up and down" and
-"Resets".
+sequence number from the first cell learned. A core reset, or a write of 0
+to the flow's ``FLOW_ENABLE`` bit, starts this anew, so a sequence that left
+before may leave again once the flow is enabled again. A sequence number is
+missing only when no good copy of it reached the merge logic within the
+flow's hold time, when its copies were dropped for a reason that a counter
+records, or when a reset or a flush discarded them as given under "Link up
+and down" and "Resets".
 Cells of different flows may leave in any order relative to each other.
 
 Register port
@@ -553,13 +556,16 @@ that link that the top has not yet taken. ``lnk_flush`` stays high while the
 link is down. When ``lkX_up`` rises, the top starts the partition's core
 clock first and ends the flush 16 core cycles later. A cell whose first word
 reaches the link port 32 or more core cycles after ``lkX_up`` rises is
-carried, and an earlier one may be discarded without any error count. The
-partition's counters and ``LINK_CONFIG`` keep their values through all of
-this.
+carried. An earlier one may be discarded, and if the rise cut it, its words
+taken after the rise count one framing error, as a run without ``lkX_sop``.
+The partition's counters and ``LINK_CONFIG`` keep their values through all
+of this.
 
 A register access to a partition whose link is down starts its core clock
 for the access and completes normally. A flush that becomes due while an
-access to that partition is open waits until the access has finished.
+access to that partition is open, more than 20 core cycles after
+``cfg_req`` rises and after the unit is ready, waits until the access has
+been carried out. One due earlier may come first.
 
 Resets
 ======
@@ -623,11 +629,14 @@ or may not have been carried out, and read data are lost. The requester must
 hold ``cfg_req`` low while ``cfg_rst_n`` is asserted.
 
 A link reset alone touches only the write side of its own partition. The
-open cell is dropped without a count, and cells already committed to the
-elastic buffer are kept and delivered. The other links, the core and the
-partition's counters go on unchanged. The elastic buffer's pointers are
-cleared only while the link side is in reset and the core side is in reset or
-flushed at the same time, so no pointer is ever reset from one side alone.
+open cell, and a cell whose last word was sampled at one of the four
+``lkX_clk`` edges before ``lkX_rst_n`` fell or later, may be dropped without
+a count, since such a cell is not committed when the reset takes effect.
+Cells already committed to the elastic buffer are kept and delivered. The
+other links, the core and the partition's counters go on unchanged. The
+elastic buffer's pointers are cleared only while the link side is in reset
+and the core side is in reset or flushed at the same time, so no pointer is
+ever reset from one side alone.
 
 At power-up every reset is asserted together, and each ``lkX_rst_n`` must
 stay asserted until ``core_rst_n`` is released or later. This clears the
@@ -652,11 +661,14 @@ Requests that meet
    * - both planes carry the same flow in one cycle
      - The order between the two headers is free. The egress carries at most
        one copy of each sequence number, in order, and the other copy counts
-       in ``CNT_DUPLICATE``. Both copies of a good cell are identical, so the
+       in ``CNT_DUPLICATE``, or in ``CNT_WINDOW`` with the first when that is
+       out of window. Both copies of a good cell are identical, so the
        egress shows the same bytes either way.
    * - register access to a partition whose link goes down
-     - The flush waits for the access. The access completes with the right
-       data, and the flush and the clock stop follow it.
+     - A flush due more than 20 core cycles after ``cfg_req`` rises waits
+       for the access, and the clock stop follows it. One due earlier may
+       come first. The access completes with the right data either way, and
+       ``LINK_STATUS`` shows a flush that came first.
    * - register access to a partition whose link is down
      - The partition's core clock runs for the access, which completes
        normally.
@@ -842,6 +854,9 @@ changes the register from cycle t+2 on. ``rg_we``, ``rg_addr`` and
 partition. The top sends a new ``rg_req`` only after the previous
 ``rg_ack``, only while the partition's core clock runs and its core side is
 out of reset, and keeps the clock running until the cycle after ``rg_ack``.
+The core side is out of reset from the 16th ``core_clk`` edge after
+``core_rst_n`` rises, or the 17th if the first edge misses the release, and
+an ``rg_req`` sampled before that is not answered.
 
 Modes and scan
 ==============
