@@ -194,7 +194,9 @@ timestamps cells and crosses them into ``core_clk``.
 ``link_out`` (``core_clk``)
    Reads a committed cell one entry a cycle, stamps it with ``tm_now`` as it
    reads the first entry, and presents the whole cell on ``cl_data`` with
-   ``cl_time`` under ``cl_valid``/``cl_ready``.
+   ``cl_time`` under ``cl_valid``/``cl_ready``. With ``cl_ready`` low a
+   partition holds 18 cells (16 in the buffer, one read out and waiting, and
+   one on ``cl_*``) before a good cell is dropped as full.
 
 ``link_regs`` (``core_clk``)
    Holds the counters and ``LINK_CONFIG`` behind the ``rg_*`` port. Events
@@ -275,7 +277,9 @@ the flow table are given in "Hitless Merge Unit: Merge Core".
    keeps a single writer. It also follows the deadlines of open gaps.
    Flows that ask for the engine while it is busy are served in the order
    in which they asked, through a queue of two flows, and a flow given back
-   never takes the engine ahead of a queued flow.
+   never takes the engine ahead of a queued flow. How long a waiting flow
+   waits is free within the 20,000 ticks in which a flow's parked cells
+   leave.
 
 ``egress``
    Takes up to two cells a cycle in decision order into one FIFO and sends
@@ -391,7 +395,9 @@ The rule rests on these decisions:
    marker, the marker's first-copy time is replaced with that cell's. A
    marker whose duplicate was lost would otherwise be matched 1,024
    sequences later against an old time, and the 12-bit difference could give
-   a far too short hold time.
+   a far too short hold time. A copy judged in the same cycle as the release
+   that set the marker measures no delay, so with the planes in step (both
+   copies of every cell judged in one cycle) the hold stays ``HOLD_MAX``.
 
 Times are ticks of ``tm_now``. A cell's time is its ``cl_time`` stamp, taken
 by its partition from the same ``tm_now``, so times of the two planes compare
@@ -405,10 +411,12 @@ The hold time of a flow is ``HOLD_MAX`` until a delay has been measured,
 and then the measured delay plus ``HOLD_MARGIN``, at most ``HOLD_MAX``. The
 default ``HOLD_MAX`` of 822 ticks is 750 + 72. The 600 ns of differential
 delay that the unit covers is 750 core cycles. The trailing copy can wait a
-further 72 cycles, because a backed-up partition holds 16 cells ahead of it,
-which leave at the link's rate (16 x 4.27 = 68.3 cycles), and the read and
-the two collection stages add about 4. The default ``HOLD_MARGIN`` of 32
-ticks covers the spread of that wait between measurements.
+further 72 cycles, because a backed-up partition holds up to 17 cells ahead
+of it, which leave at the link's rate. The copy then reaches ``cl_*`` up to
+17 x 4.27 = 72.6 cycles after its commit, against 7 to 8 cycles in an idle
+partition, and both copies pass the two collection stages alike. The
+default ``HOLD_MARGIN`` of 32 ticks covers the spread of that wait between
+measurements.
 
 A gap opens when a cell parks with no gap open, with deadline now plus the
 hold time. Deadlines are checked when the flow's next header passes and by a
