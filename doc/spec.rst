@@ -106,8 +106,7 @@ The unit has two modes. In ``func`` the functional clocks run, and
 ``scan_en`` are 1, and a ``clock_mux`` at each clock root in ``hmu_top``
 selects ``scan_clk``, so that ``scan_clk`` drives every register. A
 partition sees only its two functional clock ports, and its shift-mode
-constraints put ``scan_clk`` on both of them with the arrival that the top
-gives each.
+constraints put one ``scan_clk`` on both of them.
 
 Resets
 ------
@@ -195,7 +194,9 @@ timestamps cells and crosses them into ``core_clk``.
 ``link_out`` (``core_clk``)
    Reads a committed cell one entry a cycle, stamps it with ``tm_now`` as it
    reads the first entry, and presents the whole cell on ``cl_data`` with
-   ``cl_time`` under ``cl_valid``/``cl_ready``.
+   ``cl_time`` under ``cl_valid``/``cl_ready``. With ``cl_ready`` low a
+   partition holds 18 cells (16 in the buffer, one read out and waiting, and
+   one on ``cl_*``) before a good cell is dropped as full.
 
 ``link_regs`` (``core_clk``)
    Holds the counters and ``LINK_CONFIG`` behind the ``rg_*`` port. Events
@@ -276,7 +277,9 @@ the flow table are given in "Hitless Merge Unit: Merge Core".
    keeps a single writer. It also follows the deadlines of open gaps.
    Flows that ask for the engine while it is busy are served in the order
    in which they asked, through a queue of two flows, and a flow given back
-   never takes the engine ahead of a queued flow.
+   never takes the engine ahead of a queued flow. How long a waiting flow
+   waits is free within the 20,000 ticks in which a flow's parked cells
+   leave.
 
 ``egress``
    Takes up to two cells a cycle in decision order into one FIFO and sends
@@ -392,7 +395,9 @@ The rule rests on these decisions:
    marker, the marker's first-copy time is replaced with that cell's. A
    marker whose duplicate was lost would otherwise be matched 1,024
    sequences later against an old time, and the 12-bit difference could give
-   a far too short hold time.
+   a far too short hold time. A copy judged in the same cycle as the release
+   that set the marker measures no delay, so with the planes in step (both
+   copies of every cell judged in one cycle) the hold stays ``HOLD_MAX``.
 
 Times are ticks of ``tm_now``. A cell's time is its ``cl_time`` stamp, taken
 by its partition from the same ``tm_now``, so times of the two planes compare
@@ -406,10 +411,12 @@ The hold time of a flow is ``HOLD_MAX`` until a delay has been measured,
 and then the measured delay plus ``HOLD_MARGIN``, at most ``HOLD_MAX``. The
 default ``HOLD_MAX`` of 822 ticks is 750 + 72. The 600 ns of differential
 delay that the unit covers is 750 core cycles. The trailing copy can wait a
-further 72 cycles, because a backed-up partition holds 16 cells ahead of it,
-which leave at the link's rate (16 x 4.27 = 68.3 cycles), and the read and
-the two collection stages add about 4. The default ``HOLD_MARGIN`` of 32
-ticks covers the spread of that wait between measurements.
+further 72 cycles, because a backed-up partition holds up to 17 cells ahead
+of it, which leave at the link's rate. The copy then reaches ``cl_*`` up to
+17 x 4.27 = 72.6 cycles after its commit, against 7 to 8 cycles in an idle
+partition, and both copies pass the two collection stages alike. The
+default ``HOLD_MARGIN`` of 32 ticks covers the spread of that wait between
+measurements.
 
 A gap opens when a cell parks with no gap open, with deadline now plus the
 hold time. Deadlines are checked when the flow's next header passes and by a
@@ -705,8 +712,8 @@ Test
 ====
 
 Scan flops replace every functional flop except the first stage of each
-synchronizer. The chains are stitched by location on the netlist, four in
-each partition and eight in the top, on ``scan_in[39:0]`` and
+synchronizer. The chains are stitched by location within each clock domain,
+four in each partition and eight in the top, on ``scan_in[39:0]`` and
 ``scan_out[39:0]``. Chains 4k to 4k+3 are partition k's, in the order
 ``u_lka0`` to ``u_lka3``, ``u_lkb0`` to ``u_lkb3``, and chains 32 to 39 are
 the top's. Until stitching, the RTL passes the scan ports through and ties
@@ -714,12 +721,14 @@ the outputs to 0. Clock gates take ``scan_en`` on their test enable, and the
 reset synchronizers pass the reset inputs through in ``test_mode``.
 
 In ``shift`` both clock ports of a partition get ``scan_clk``, but at
-different times, because the top delivers them through different trees. A
-lock-up latch is placed at every chain crossing between link-clock and
-core-clock registers, and the partition's shift-mode constraints use the
-real ``scan_clk`` arrival at each port. Shift-mode hold across the whole
-hierarchy is checked by the flat shift-mode timing script. A scan shift
-simulation runs through every chain.
+different times, because the top delivers them through different trees.
+Each chain stays within one clock domain, so no chain crosses between them
+and no lock-up latch is needed. Chains 4k and 4k+1 are on partition
+k's core clock and 4k+2 and 4k+3 on its link clock, and the top's chains 32
+to 38 are on ``core_clk`` and 39 on ``cfg_clk``. Shift-mode hold across the
+whole hierarchy, including the functional crossings between the two trees,
+is checked by the flat timing in shift mode. A scan shift simulation runs
+through every chain.
 
 Models
 ======
