@@ -75,16 +75,35 @@ module hmu_top_tb;
   end
 
   // Half periods of 427, 426, 427, 426 and 427 ps average 853.2 ps a cycle,
-  // the fast end of the link tolerance.
+  // the fast end of the link tolerance. A run may give a link its own period
+  // in fs before setup, and its edges then fall on the nearest ps.
+  longint link_period_fs [LINKS] = '{default: 0};
+
   for (genvar k = 0; k < LINKS; k++) begin : g_link_clock
+    longint at_ps;
+    longint start_fs;
+    longint half_edges;
+    longint wait_ps;
+
     initial begin
       lk_clk[k] = 1'b0;
-      #((13 + 97 * k) / 1000.0);
-      forever begin
+      at_ps = 13 + 97 * k;
+      #(at_ps / 1000.0);
+      while (link_period_fs[k] == 0) begin
         for (int h = 0; h < 5; h++) begin
           #(((h % 2) == 1 ? 426 : 427) / 1000.0);
           lk_clk[k] = ~lk_clk[k];
         end
+        at_ps += 2133;
+      end
+      start_fs = at_ps * 1000;
+      half_edges = 0;
+      forever begin
+        half_edges++;
+        wait_ps = (start_fs + half_edges * link_period_fs[k] / 2 + 500) / 1000 - at_ps;
+        at_ps += wait_ps;
+        #(wait_ps / 1000.0);
+        lk_clk[k] = ~lk_clk[k];
       end
     end
   end
@@ -191,10 +210,13 @@ module hmu_top_tb;
     $finish;
   endfunction
 
+  // A run of several phases counts the limit from the start of each phase
+  int     phase_first_error = 0;
+
   function automatic void fail(string text);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, text);
-    if (errors >= MAX_ERRORS) end_run();
+    if (errors - phase_first_error >= MAX_ERRORS) end_run();
   endfunction
 
   initial begin
@@ -277,6 +299,18 @@ module hmu_top_tb;
   cell_t       inject_data [$];
   int          epoch = 0;
 
+  // In pair mode each link pair (lkaj, lkbj) carries its own flows, and the
+  // trailing plane sends every item of a pair a fixed lag after the leading
+  // one, however the two link clocks drift.
+  bit          pair_mode = 0;
+  int          pair_lead = 0;
+  int          pair_lag = 0;
+  int          pair_pick = 0;
+  int          pair_flows [4][$];
+  int          pair_items [4][$];
+  int          pair_next [2][4];
+  longint      pair_start_ps [int];
+
   // hold times the model relies on, in core cycles
   int          hold_max_value = 822;
   int          hold_margin_value = 32;
@@ -313,6 +347,10 @@ module hmu_top_tb;
   endfunction
 
   function automatic int pick_flow();
+    if (pair_mode) begin
+      if (pair_flows[pair_pick].size() == 0) return -1;
+      return pair_flows[pair_pick][rng.range(0, pair_flows[pair_pick].size() - 1)];
+    end
     if (main_flow >= 0 && rng.chance(main_per_mille)) return main_flow;
     if (traffic_flows.size() == 0) return -1;
     return traffic_flows[rng.range(0, traffic_flows.size() - 1)];
@@ -397,6 +435,25 @@ module hmu_top_tb;
     end
     plane_next[p]++;
     return plane_next[p] - 1;
+  endfunction
+
+  function automatic int pull_pair_item(int k);
+    int p = k / 4;
+    int j = k % 4;
+    int i;
+    if (!plane_run[p]) return -1;
+    if (pair_next[p][j] >= pair_items[j].size()) begin
+      if (!traffic_on || p != pair_lead) return -1;
+      pair_pick = j;
+      generate_item();
+      pair_items[j].push_back(items.size() - 1);
+    end
+    i = pair_items[j][pair_next[p][j]];
+    if (p == pair_lead) pair_start_ps[i] = now_ps();
+    else if (now_ps() < pair_start_ps[i] + longint'(pair_lag) * CORE_PS) return -1;
+    pair_next[p][j]++;
+    plane_next[p]++;
+    return i;
   endfunction
 
   function automatic cell_t corrupt(cell_t data, int kind);
@@ -793,7 +850,7 @@ module hmu_top_tb;
     int tries = 0;
     item_t item;
     forever begin
-      i = pull_item(p);
+      i = pair_mode ? pull_pair_item(k) : pull_item(p);
       if (i < 0) return;
       item = items[i];
       if (item.is_cell || ld_start_edge[k] != e || tries > 8) break;
@@ -925,6 +982,8 @@ module hmu_top_tb;
   int     egress_hi = 0;
   bit     measure_on = 0;
   int     measure_count = 0;
+  int     measure_cycles = 0;
+  int     valid_low_cycles = 0;
   int     fl_last [FLOWS];
   bit     fl_has_last [FLOWS];
   int     last_egress_cycle = 0;
@@ -962,6 +1021,10 @@ module hmu_top_tb;
     if (!reset_seen) begin
       eg_prev_valid = 1'b0;
       return;
+    end
+    if (measure_on) begin
+      measure_cycles++;
+      if (!eg_valid) valid_low_cycles++;
     end
     if (eg_quiet && eg_valid) begin
       fail("eg_valid is high while the unit is in reset or before any flow was enabled after it");
@@ -1437,6 +1500,25 @@ module hmu_top_tb;
     plane_run[1 - lead] = 1;
   endtask
 
+  // Flow n of the list goes on link pair n mod 4
+  task automatic start_pair_traffic(input int flows [$], input int lead, input int lag);
+    for (int j = 0; j < 4; j++) begin
+      pair_flows[j].delete();
+      pair_items[j].delete();
+      pair_next[0][j] = 0;
+      pair_next[1][j] = 0;
+    end
+    foreach (flows[n]) pair_flows[n % 4].push_back(flows[n]);
+    pair_mode = 1;
+    pair_lead = lead;
+    pair_lag = lag;
+    plane_lag = lag;
+    set_hold_model();
+    traffic_on = 1;
+    plane_run[0] = 1;
+    plane_run[1] = 1;
+  endtask
+
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge core_clk);
   endtask
@@ -1483,6 +1565,8 @@ module hmu_top_tb;
   bit expect_full = 0;
   int full_counted = 0;
   bit report_peak = 0;
+  bit report_losses = 0;
+  string phase_name = "";
 
   function automatic longint certain_ps(record_t r);
     longint t = NEVER;
@@ -1555,6 +1639,7 @@ module hmu_top_tb;
     int      lost = 0;
     int      cells = 0;
     int      required = 0;
+    string   missing [$];
     for (int f = 0; f < FLOWS; f++) begin
       later[f] = NEVER;
       learned[f] = -1;
@@ -1596,11 +1681,13 @@ module hmu_top_tb;
       if (must && r.released_epoch != epoch) begin
         lost++;
         if (lost <= 4)
-          fail($sformatf("flow %0d sequence %0d never left; copies A %0d B %0d, first good copy at cycle %0d",
-                         item.flow, item.seq, r.copy[0], r.copy[1], ps_to_cycles(certain_ps(r))));
+          missing.push_back($sformatf("flow %0d sequence %0d never left; copies A %0d B %0d, first good copy at cycle %0d",
+                                      item.flow, item.seq, r.copy[0], r.copy[1], ps_to_cycles(certain_ps(r))));
       end
       if (r.first_ps < later[item.flow]) later[item.flow] = r.first_ps;
     end
+    if (report_losses) $display("FIGURE %scells_lost %0d", figure_prefix(), lost);
+    foreach (missing[n]) fail(missing[n]);
     if (lost > 4) fail($sformatf("%0d cells in all never left", lost));
     $display("cells generated %0d, required at the egress %0d, left %0d", cells, required, egress_lo);
   endfunction
@@ -1720,8 +1807,32 @@ module hmu_top_tb;
                      sent, v[6], v[0], v[1], v[2], v[3], v[6] + v[0] + v[1] + v[2] + v[3]));
   endtask
 
+  function automatic string figure_prefix();
+    return phase_name == "" ? "" : {phase_name, "_"};
+  endfunction
+
+  // Counters that show where cells were dropped, read once they are final
+  task automatic report_drops();
+    logic [31:0] data;
+    int          full = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      read_partition(k, P_CNT_FULL, data);
+      full += data;
+    end
+    $display("FIGURE %scnt_full %0d", figure_prefix(), full);
+    reg_read(REG_CNT_NO_WAY, data);
+    $display("FIGURE %scnt_no_way %0d", figure_prefix(), data);
+    reg_read(REG_CNT_WINDOW, data);
+    $display("FIGURE %scnt_window %0d", figure_prefix(), data);
+    reg_read(REG_CNT_EXPIRED, data);
+    $display("FIGURE %scnt_expired %0d", figure_prefix(), data);
+    reg_read(REG_OCCUPANCY, data);
+    $display("FIGURE %speak_occupancy %0d", figure_prefix(), data[26:16]);
+  endtask
+
   task automatic finish_checks(input bit every_partition);
     quiesce();
+    if (report_losses) report_drops();
     check_delivery();
     check_gaps();
     check_counters(every_partition);
@@ -2906,6 +3017,164 @@ module hmu_top_tb;
     delay_min = 1;
   endtask
 
+  // Core reset between two phases of a run, so that each phase starts empty
+  // and reads its counters from 0
+  task automatic next_phase(input string name);
+    finish_checks(0);
+    pair_mode = 0;
+    plane_run[0] = 0;
+    plane_run[1] = 0;
+    traffic_flows.delete();
+    idle_per_mille = 0;
+    expired_lo = 0;
+    expired_hi = 0;
+    core_reset(16);
+    wait_ready();
+    phase_name = name;
+    phase_first_error = errors;
+  endtask
+
+  // Gaps that follow one another in a flow, each behind copies that parked
+  // long before its turn. Under load a stall drops cells on both planes.
+  // Then one flow on plane A alone parks 28 cells within a few hundred
+  // cycles, each behind a cell lost on both planes.
+  task automatic run_gap_chain();
+    int flows [$];
+    int lag;
+    int f = 300;
+    int e;
+    watchdog_cycles = 50000;
+    setup();
+
+    // 6 to 12 flows at full load, each on one link pair
+    flow_range(flows, 0, rng.range(6, 12));
+    lag = rng.range(50, 150);
+    $display("%0d flows, A %0d cycles ahead", flows.size(), lag);
+    enable_flows(flows);
+    start_pair_traffic(flows, 0, lag);
+    wait_cycles(1000);
+
+    // The stall drops about 100 cells a link, many on both planes. The
+    // elastic buffers are full when it ends and take about 1,100 cycles to
+    // drain at full load, so a copy counts as certain only 2,000 cycles on.
+    expiry_timing = 0;
+    full_possible = 1;
+    ready_mode = R_LOW;
+    wait_cycles(500);
+    ready_mode = R_HIGH;
+    wait_cycles(2000);
+    full_possible = 0;
+    expiry_timing = 1;
+    wait_cycles(4000);
+    delay_min = 1;
+
+    // one flow on plane A alone, which holds for HOLD_MAX
+    next_phase("");
+    delay_min = 0;
+    enable_flows('{f});
+    idle_per_mille = 1000;
+    start_traffic(0, 0);
+    wait_cycles(100);
+    e = next_seq[f];
+    inject_cell(f, e, K_GOOD, K_LOST);
+    inject_cell(f, e + 1, K_GOOD, K_LOST);
+    e += 2;
+    repeat (28) begin
+      while (inject.size() > 0) wait_cycles(1);
+      wait_cycles(8);
+      inject_cell(f, e, K_LOST, K_LOST);
+      inject_cell(f, e + 1, K_GOOD, K_LOST);
+      e += 2;
+    end
+    next_seq[f] = e & 'hFFFF;
+    while (inject.size() > 0) wait_cycles(1);
+    wait_cycles(200);
+
+    // Once disabled, the flow's 28 parked cells must leave within its hold
+    // time, one search and one release in 16 cycles each.
+    write_flow_enable(f / 32, 0);
+    check_parked_leave(hold_max_value + 1024 + 16 * 28);
+  endtask
+
+  // Both planes at full load with no delay between them. Plane A's links run
+  // at the slow end of the tolerance and B's at the fast end, and B sends
+  // each cell when A does, so the phase between the two copies turns once in
+  // about 5,300 cycles. Every flow keeps to one link pair, so each plane
+  // carries it in order.
+  task automatic run_planes_in_step();
+    int flows [$];
+    watchdog_cycles = 12000;
+    for (int k = 0; k < LINKS; k++) link_period_fs[k] = k < 4 ? 853419 : 853248;
+    setup();
+    flow_range(flows, 0, rng.range(8, 32));
+    enable_flows(flows);
+    start_pair_traffic(flows, 0, 0);
+    wait_cycles(200);
+    measure_on = 1;
+    wait_cycles(5400);
+    measure_on = 0;
+    $display("FIGURE eg_valid_low_per_1000_cycles %0d", (valid_low_cycles * 1000 + measure_cycles / 2) / measure_cycles);
+    delay_min = 1;
+    full_zero = 1;
+    report_losses = 1;
+  endtask
+
+  // The park buffer against 600 ns of delay at full load: one flow over all
+  // four links of each plane, 17 flows with one link of the leading plane
+  // down, and 64 flows on single link pairs with the leading plane down for
+  // longer than the delay
+  task automatic run_park_depth();
+    int flows [$];
+    int lag;
+    int down;
+    int k;
+    watchdog_cycles = 80000;
+    setup();
+    report_losses = 1;
+    delay_min = 1;
+
+    // one flow, A 750 ahead, one cell lost on A
+    phase_name = "one_flow";
+    enable_flows('{5});
+    traffic_flows = '{5};
+    start_traffic(0, 750);
+    wait_cycles(150);
+    lose_pending[0][5] = 1;
+    wait_cycles(2000);
+
+    // 17 flows at 92% load, B 304 ahead, one B link down
+    next_phase("link_down");
+    flow_range(flows, 0, 17);
+    enable_flows(flows);
+    traffic_flows = flows;
+    idle_per_mille = 122;
+    start_traffic(1, 304);
+    wait_cycles(400);
+    k = 4 + rng.range(0, 3);
+    down = rng.range(1000, 3000);
+    $display("link %0d down for %0d cycles", k, down);
+    set_link_up(k, 0);
+    wait_cycles(down);
+    set_link_up(k, 1);
+    wait_cycles(1500);
+
+    // 64 flows, A 700 to 750 ahead, plane A down for 500 to 3,000 cycles
+    // longer than that
+    next_phase("plane_down");
+    flows.delete();
+    flow_range(flows, 0, 64);
+    enable_flows(flows);
+    lag = rng.range(700, 750);
+    start_pair_traffic(flows, 0, lag);
+    wait_cycles(lag + 300);
+    down = lag + rng.range(500, 3000);
+    $display("A %0d cycles ahead, plane A down for %0d cycles", lag, down);
+    for (int n = 0; n < 4; n++) set_link_up(n, 0);
+    wait_cycles(down);
+    for (int n = 0; n < 4; n++) set_link_up(n, 1);
+    wait_cycles(2000);
+  endtask
+
   // Peak occupancy against the cells that waited behind the gap
   function automatic void check_peak();
     int     lost = -1;
@@ -2952,6 +3221,9 @@ module hmu_top_tb;
       "last_way":         run_last_way();
       "lone_expiry":      run_lone_expiry();
       "lone_expiry_hold_100": run_lone_expiry(100);
+      "gap_chain":        run_gap_chain();
+      "planes_in_step":   run_planes_in_step();
+      "park_depth":       run_park_depth();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
