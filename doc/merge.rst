@@ -153,8 +153,9 @@ bits where 25 are left.
      - Low 10 sequence bits of the marker, or of the first copy of the run.
    * - 35:26
      - stamp
-     - In units of 4 ticks (``tm_now[11:2]``): the deadline of the open gap
-       while copies are parked, else the time of the first rejection.
+     - While copies are parked, the deadline of the open gap in units of 4
+       ticks (``tm_now[11:2]``). Otherwise the time of the first rejection
+       in units of 32 ticks (``tm_now[14:5]``).
    * - 25:16
      - parked
      - Number of parked copies of the flow.
@@ -226,16 +227,25 @@ Times
 A new deadline is now plus the hold time, rounded up to whole units, plus
 two units. One unit covers the rounding of now and one covers the sums with
 now, which are registered a cycle early, in the merge pipe and in the engine
-alike. A deadline has passed while ``(now_units - stamp) mod 1024`` is below
-512, so it is seen from at most two units after the exact time and for 2,048
-ticks. ``HOLD_MAX`` up to 2,047 keeps a deadline less than 512 units ahead.
+alike. A deadline therefore lies at most 514 units ahead (``HOLD_MAX`` of
+2,047). It has passed while ``(now_units - stamp) mod 1024`` is below 510, so
+it is seen from at most two units after the exact time and for 2,040 ticks,
+and a deadline 1 to 514 units ahead reads as open.
 
 The hold time is ``HOLD_MAX`` without a delay, and otherwise
 ``16 * delay + HOLD_MARGIN``, at most ``HOLD_MAX``. A measurement stores
 ``(cl_time[11:4] - mark_time) + 1``, so the delay is never below the true one
 and at most 31 ticks above it. A stale flow is one whose ``stamp`` lies more
-than ``HOLD_MAX[11:2]`` units back, tested against a limit registered a cycle
-early, so at most one unit late, and for 512 units.
+than ``HOLD_MAX`` rounded up to 32 ticks, plus one unit of 32 ticks, back.
+The limit is registered a cycle early, so a flow turns stale more than
+``HOLD_MAX`` and at most 64 ticks more after its first rejection, and reads
+stale for 512 units (16,384 ticks) after the limit passes its stamp. To keep
+it stale beyond that, a word of 32 flows stays marked for the sweep while any
+of them is rejecting, and a sweep token that finds its flow stale writes the
+entry back with the stamp moved up to the limit. An entrance slot carries a
+token only when its plane has no header, at most one a cycle, so at full load
+a pass over all 32 words takes about 8,500 cycles, well within the 16,384
+ticks.
 
 Flow flags
 ----------
@@ -293,8 +303,10 @@ planes, the table write and the forwarding. The classes are formed without a
 high six bits of s and E are equal and s[9:0] >= E[9:0], or when s[15:10] - 1
 (registered in the read stage) equals E[15:10] and s[9:0] < E[9:0]. It is
 behind (d[15] set) when s[15] XOR E[15] differs from the compare
-s[14:0] < E[14:0]. The stale and deadline tests take bit 9 of a 10-bit
-difference the same way.
+s[14:0] < E[14:0], and close behind (d >= 64,512) when s[15:10] equals
+E[15:10] and s[9:0] < E[9:0], or when s[15:10] + 1 (registered too) equals
+E[15:10] and s[9:0] >= E[9:0]. The stale test takes bit 9 of a 10-bit difference the
+same way, and the deadline test forms the difference.
 
 Merge rule
 ==========
@@ -309,10 +321,12 @@ details are ours.
   drain pending, since copies left from before could never be found from a
   new E. Until then its headers are judged against the old E.
 * A stale flow relearns at its next header, whatever its d, as the
-  specification's table tries "F stale" before the other rows. The stale
-  clock starts at the first rejection and is reset only by a header that is
-  released or parked. A duplicate that measures the delay leaves it running.
-  It does not run while the engine owns the flow.
+  specification's table tries "F stale" before the other rows, unless that
+  header is a duplicate close behind E (d >= 64,512), which is dropped. The
+  stale clock starts at the first rejection and is reset only by a header
+  that is released or parked. A duplicate close behind E, and one that
+  measures the delay, is no rejection and leaves it as it is. It does not
+  run while the engine owns the flow.
 * When both planes carry one flow in a cycle, A is judged first. B's copy of
   A's cell is a duplicate if A was accepted and is rejected with A
   otherwise. When A learns, B is judged against A's sequence plus one.
@@ -524,13 +538,16 @@ drain_priority dropped no cell at its default seed (RTL 376e733).
 Sweep
 -----
 
-A flow with copies parked but no header may never check its deadline, so a
-sweep does. Every result written with parked copies marks the flow's word of
-32 flows. The sweep steps over the 32 word marks one a cycle. At a marked
-word it clears the mark and offers a token for each of the word's 32 flows
-in idle entrance slots. A token is read and judged like a header but changes
-nothing. It starts a drain for a waiting flow or a search for an expired
-one, and marks the word again if the flow still has copies.
+A flow with copies parked but no header may never check its deadline, and
+a rejecting flow with no header would lose its stale state, so a sweep
+visits both. Every result written with parked copies or with the rejecting
+flag marks the flow's word of 32 flows. The sweep steps over the 32 word
+marks one a cycle. At a marked word it clears the mark and offers a token
+for each of the word's 32 flows in idle entrance slots. A token is read and
+judged like a header. It starts a drain for a waiting flow or a search for
+an expired one, writes a stale flow back with its stamp moved up (see
+"Times"), and marks the word again if the flow still has copies or is
+rejecting. It changes nothing else.
 
 While the engine is idle and a flow heads the engine queue, the idle slots
 carry tokens for that flow instead, and the sweep holds its place. A slow
@@ -629,15 +646,16 @@ These are the choices the specification and the testbench depend on.
    absorbed by the take, in place of voiding the answer.
 4. A learning flow learns only with nothing parked and no drain pending.
 5. The stale clock does not run while the engine owns a flow. A stale flow
-   is tested against a limit registered a cycle early and for 512 units after
-   it turns stale.
+   is tested against a limit registered a cycle early, and the sweep keeps
+   it stale until its next header.
 6. Same-flow headers of one cycle are judged against one entry, A first.
 7. Markers are set only by cut-through releases of a flow with nothing
    parked. Engine releases and searches clear a marker of the same low
    bits.
-8. Deadlines and stamps are in units of 4 ticks, delay and marker time in
-   units of 16 ticks. A deadline is at most two units late, and a measured
-   delay at most 31 ticks long.
+8. Deadlines are in units of 4 ticks, rejection stamps in units of 32 ticks,
+   delay and marker time in units of 16 ticks. A deadline is at most two
+   units late, a stale flow at most 64 ticks, and a measured delay at most
+   31 ticks long.
 9. A slot freed in the cycle of the probe counts as taken for that cycle.
    B's cell shares A's way through a write queue of one entry, and a read
    whose way is written at its edge is held a cycle.

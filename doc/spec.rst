@@ -363,11 +363,15 @@ The rule rests on these decisions:
    registers of 32 bits). Writing 1 over 0 puts that flow into the learn
    state. A core reset disables every flow and puts every flow into learn.
 2. Stale relearn. A flow with no parked copies whose headers have all been
-   rejected (out of window, or a duplicate that is not its marker) for
-   longer than ``HOLD_MAX`` since the first rejection returns to the learn
-   state at its next header, which it then learns. Without this, a flow
-   whose outage lasted longer than the window would stay dead, since every
-   later d lands out of window.
+   rejected (out of window, or a duplicate more than 1,024 sequences behind
+   E that is not its marker) for longer than ``HOLD_MAX`` since the first
+   rejection returns to the learn state at its next header, which it then
+   learns. A duplicate at most 1,024 sequences behind E is the other
+   plane's copy of a cell already released. It is dropped, starts no stale
+   time and is never learnt, so it cannot leave a second time. The stale
+   state lasts until the next header, however long that takes. Without
+   this rule, a flow whose outage lasted longer than the window would stay
+   dead, since every later d lands out of window.
 3. Egress priority. Cut-through cells go first into the egress FIFO, and the
    release engine fills only the slots that they leave free. The collection
    trees stop for the FIFO's level only, never for a drain, so a long drain

@@ -194,7 +194,7 @@ module hmu_core (
     .advance         (~hold),
     .scan_en         (scan_en),
     .now_units       (tm_now[11:2]),
-    .now_coarse      (tm_now[13:4]),
+    .now_coarse      (tm_now[14:5]),
     .hold_max        (hold_max),
     .hold_margin     (hold_margin),
     .init_done       (init_done),

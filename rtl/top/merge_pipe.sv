@@ -12,7 +12,7 @@ module merge_pipe (
   input  logic               advance,
   input  logic               scan_en,
   input  logic [9:0]         now_units,      // tm_now in units of four ticks
-  input  logic [9:0]         now_coarse,     // tm_now in units of 16 ticks
+  input  logic [9:0]         now_coarse,     // tm_now in units of 32 ticks
   input  logic [11:0]        hold_max,
   input  logic [9:0]         hold_margin,
   output logic               init_done,
@@ -89,7 +89,7 @@ module merge_pipe (
     logic [6:0]  delay;       // plane-to-plane delay, 16 ticks a unit
     logic [7:0]  mark_time;   // tm[11:4] of the marker's first copy
     logic [9:0]  mark_seq;
-    logic [9:0]  stamp;       // tm[11:2] of the gap deadline, or tm[13:4] of the first rejection
+    logic [9:0]  stamp;       // tm[11:2] of the gap deadline, or tm[14:5] of the first rejection
     logic [9:0]  parked;
     logic [15:0] expected;
   } flow_entry_t;
@@ -363,23 +363,23 @@ module merge_pipe (
   // lies one unit past now plus the hold time rounded up, which is never
   // earlier than the exact one. Its sums with now are registered a cycle
   // early and so take one unit more. The stamp of a first rejection counts
-  // units of 16 ticks, so that a flow stays stale for 8,192 ticks between
-  // two visits of the sweep.
+  // units of 32 ticks, so that a flow stays stale for 16,384 ticks between
+  // two visits of the sweep, which come every 8,500 cycles at most.
   logic [10:0] max_units;
   logic [8:0]  margin_units;
-  logic [7:0]  hold_coarse;
+  logic [6:0]  hold_coarse;
   logic [9:0]  deadline_max;
   logic [9:0]  deadline_margin;
   logic [9:0]  stale_limit;
 
   assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
   assign margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
-  assign hold_coarse = hold_max[11:4] + {7'd0, |hold_max[3:0]};
+  assign hold_coarse = hold_max[11:5] + {6'd0, |hold_max[4:0]};
 
   always_ff @(posedge clk) begin
     deadline_max <= now_units + max_units[9:0] + 10'd2;
     deadline_margin <= now_units + {1'b0, margin_units} + 10'd2;
-    stale_limit <= now_coarse - {2'd0, hold_coarse} - 10'd1;
+    stale_limit <= now_coarse - {3'd0, hold_coarse} - 10'd1;
   end
 
   function automatic logic [9:0] new_deadline(input logic [6:0] delay);
