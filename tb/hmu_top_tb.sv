@@ -1496,7 +1496,11 @@ module hmu_top_tb;
   // followed the previous one, the flow may relearn there, and the cells
   // before it whose first copy comes later may be dropped. With two such
   // duplicates one of them is surely not the marker, and the relearn is
-  // certain.
+  // certain. A run that clears stale_on_duplicate holds the unit to the
+  // promise that no copy within the hold time is lost, and there no
+  // duplicate may make a flow stale.
+  bit stale_on_duplicate = 1;
+
   function automatic void find_stale(ref bit skip [int]);
     int      cells [FLOWS][$];
     int      order [$];
@@ -1508,6 +1512,7 @@ module hmu_top_tb;
     int      prev;
     int      hold;
     int      d;
+    if (!stale_on_duplicate) return;
     for (int i = 0; i < items.size(); i++) begin
       if (!items[i].is_cell || items[i].stray || owner[i] != i || records[i].epoch != epoch || records[i].first_ps == NEVER) continue;
       cells[items[i].flow].push_back(i);
@@ -1995,6 +2000,23 @@ module hmu_top_tb;
   function automatic void flow_range(ref int flows [$], input int first, input int count);
     for (int f = first; f < first + count; f++) flows.push_back(f);
   endfunction
+
+  // Pause one plane until B trails A by the given lag
+  task automatic lag_to(input int lag);
+    if (lag > plane_lag) shift_planes(1, lag - plane_lag);
+    else if (lag < plane_lag) shift_planes(0, plane_lag - lag);
+    set_lag(lag);
+  endtask
+
+  // Count cells of flow f, one every period cycles, between idle cycles
+  task automatic send_slow(input int f, input int count, input int period);
+    int first = next_seq[f];
+    slow_flow = f;
+    slow_period = period;
+    slow_last_ps = 0;
+    while (((next_seq[f] - first) & 'hFFFF) < count) wait_cycles(1);
+    slow_flow = -1;
+  endtask
 
   // ---------------------------------------------------------------------------
   // Runs
@@ -2906,6 +2928,87 @@ module hmu_top_tb;
     delay_min = 1;
   endtask
 
+  // A flow whose leading plane falls silent sees only the trailing plane's
+  // duplicates for a while. None of them may make it stale, in four cases:
+  // an outage of one A link shorter than the plane delay, a pause longer
+  // than the hold before a loss on A, two cells of one plane swapped after
+  // a pause, and a hold shorter than the plane delay. The last case comes
+  // after a delivery check of the others, because cells sent twice there
+  // can reach the bench's error limit before the end of the run.
+  task automatic run_trailing_duplicates();
+    int flows [$];
+    int outage;
+    int f;
+    int s;
+    int holds [3] = '{200, 500, 822};
+    int lags [3] = '{20, 240, 400};
+    watchdog_cycles = 26000;
+    stale_on_duplicate = 0;
+    setup();
+    flows = '{1, 100, 101, 200, 201, 202};
+    flow_range(flows, 32, 24);
+    enable_flows(flows);
+
+    // B 745 cycles behind and 24 flows at a fifth of full load, and lka1
+    // down three times for 625 to 705 cycles. The bench cannot tie a flow
+    // to a link, so flows 32 to 37 stand for the flows of lka1 and lose
+    // their A copies while the link is down.
+    flow_range(traffic_flows, 32, 24);
+    idle_per_mille = 870;
+    start_traffic(0, 745);
+    wait_cycles(1000);
+    for (int n = 0; n < 3; n++) begin
+      outage = plane_lag - 120 + 40 * n;
+      for (int g = 32; g < 38; g++) lose_stretch_until[0][g] = now_ps() + outage * CORE_PS;
+      set_link_up(1, 0);
+      wait_cycles(outage);
+      set_link_up(1, 1);
+      wait_cycles(plane_lag + 200);
+    end
+    traffic_flows.delete();
+    idle_per_mille = 1000;
+    wait_cycles(plane_lag + 100);
+
+    // Six cells, a pause of lag + 1,222 cycles, and six more of which A
+    // loses the first, at a short and a long plane delay
+    for (int n = 0; n < 2; n++) begin
+      f = 100 + n;
+      lag_to(n == 0 ? 60 : 700);
+      send_slow(f, 6, 24);
+      wait_cycles(plane_lag + 1222);
+      lose_pending[0][f] = 1;
+      send_slow(f, 6, 24);
+      wait_cycles(plane_lag + 150);
+    end
+
+    // Four cells, no header on either plane for HOLD_MAX + 100 cycles, then
+    // s + 1 six cycles ahead of s on both planes
+    for (int n = 0; n < 3; n++) begin
+      f = 200 + n;
+      lag_to(lags[n]);
+      set_hold(holds[n], 32);
+      send_slow(f, 4, 10);
+      wait_cycles(plane_lag + hold_max_value + 100);
+      s = next_seq[f];
+      inject_cell(f, s + 1, K_GOOD, K_GOOD);
+      wait_cycles(6);
+      inject_cell(f, s, K_GOOD, K_GOOD);
+      next_seq[f] = (s + 2) & 'hFFFF;
+      wait_cycles(plane_lag + 100);
+    end
+    mid_checks();
+
+    // HOLD_MAX 125 and B 646 cycles behind, so that every B copy of flow 1
+    // comes after A's last cell
+    set_hold(125, 32);
+    traffic_on = 1;
+    set_lag(0);
+    lag_to(646);
+    send_slow(1, 26, 17);
+    wait_cycles(646 + 200);
+    delay_min = 1;
+  endtask
+
   // Peak occupancy against the cells that waited behind the gap
   function automatic void check_peak();
     int     lost = -1;
@@ -2952,6 +3055,7 @@ module hmu_top_tb;
       "last_way":         run_last_way();
       "lone_expiry":      run_lone_expiry();
       "lone_expiry_hold_100": run_lone_expiry(100);
+      "trailing_duplicates": run_trailing_duplicates();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
