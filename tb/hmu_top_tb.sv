@@ -1294,14 +1294,14 @@ module hmu_top_tb;
     relearn_hi++;
   endfunction
 
-  function automatic void inject_stray(int f, int plane_mask);
+  function automatic void inject_stray(int f, int plane_mask, int ahead = 20000);
     item_t item;
     item = '0;
     item.is_cell = 1'b1;
     item.stray = 1'b1;
     item.exempt = 1'b1;
     item.flow = 10'(f);
-    item.seq = 16'((next_seq[f] + 20000) & 'hFFFF);
+    item.seq = 16'((next_seq[f] + ahead) & 'hFFFF);
     item.kind[0] = plane_mask[0] ? 4'(K_GOOD) : 4'(K_LOST);
     item.kind[1] = plane_mask[1] ? 4'(K_GOOD) : 4'(K_LOST);
     inject.push_back(item);
@@ -3009,6 +3009,44 @@ module hmu_top_tb;
     delay_min = 1;
   endtask
 
+  // The stale clock must run on however long a flow stays silent. Flow 300
+  // sends on A alone, three cells in order and a header 5,000 ahead, the
+  // flow's first rejection. After 4,255 quiet cycles a header 3,000 further
+  // on must be learned and leave.
+  task automatic run_stale_pause();
+    int f = 300;
+    int s;
+    watchdog_cycles = 8000;
+    setup();
+    enable_flows('{f});
+    idle_per_mille = 1000;
+    start_traffic(0, 4);
+    s = next_seq[f];
+    for (int n = 0; n < 3; n++) begin
+      inject_cell(f, s + n, K_GOOD, K_LOST);
+      wait_cycles(12);
+    end
+    next_seq[f] = (s + 3) & 'hFFFF;
+    flow_stop_ps[f] = now_ps();
+    wait_cycles(20);
+    inject_stray(f, 1, 5000);
+    while (inject.size() > 0) wait_cycles(1);
+    wait_cycles(4255);
+
+    s = (next_seq[f] + 5000 + 3000) & 'hFFFF;
+    flow_jump[f] = 1'b1;
+    flow_jump_ps[f] = now_ps();
+    flow_jumped_ps[f] = now_ps();
+    relearn_lo++;
+    relearn_hi++;
+    for (int n = 0; n < 3; n++) begin
+      inject_cell(f, s + n, K_GOOD, K_LOST);
+      wait_cycles(12);
+    end
+    next_seq[f] = (s + 3) & 'hFFFF;
+    wait_cycles(200);
+  endtask
+
   // Peak occupancy against the cells that waited behind the gap
   function automatic void check_peak();
     int     lost = -1;
@@ -3056,6 +3094,7 @@ module hmu_top_tb;
       "lone_expiry":      run_lone_expiry();
       "lone_expiry_hold_100": run_lone_expiry(100);
       "trailing_duplicates": run_trailing_duplicates();
+      "stale_pause":      run_stale_pause();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
