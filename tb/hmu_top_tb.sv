@@ -3047,6 +3047,47 @@ module hmu_top_tb;
     wait_cycles(200);
   endtask
 
+  // HOLD_MAX at the top of its range. Flows 400 to 411 send on A alone and
+  // measure no delay, so each holds for HOLD_MAX. Sequence s is lost on A,
+  // B's copy comes 500 cycles later, and s + 1 to s + 3 park behind the gap
+  // until it closes. Four flows a value start 7 cycles apart, so that their
+  // gaps open at every phase of the time base's low two bits.
+  task automatic run_longest_hold();
+    int holds [3] = '{2041, 2045, 2047};
+    int flows [$];
+    int f;
+    int s;
+    watchdog_cycles = 8000;
+    setup();
+    flow_range(flows, 400, 12);
+    enable_flows(flows);
+    idle_per_mille = 1000;
+    start_traffic(0, 500);
+    for (int n = 0; n < 3; n++) begin
+      set_hold(holds[n], 32);
+      hold_floor = hold_max_value;
+      for (int c = 0; c < 3; c++) begin
+        for (int m = 0; m < 4; m++) begin
+          f = 400 + 4 * n + m;
+          inject_cell(f, next_seq[f], K_GOOD, K_LOST);
+          next_seq[f] = (next_seq[f] + 1) & 'hFFFF;
+        end
+        wait_cycles(12);
+      end
+      wait_cycles(20);
+      for (int m = 0; m < 4; m++) begin
+        f = 400 + 4 * n + m;
+        s = next_seq[f];
+        inject_cell(f, s, K_LOST, K_GOOD);
+        for (int c = 1; c < 4; c++) inject_cell(f, s + c, K_GOOD, K_LOST);
+        next_seq[f] = (s + 4) & 'hFFFF;
+        while (inject.size() > 0) wait_cycles(1);
+        wait_cycles(7);
+      end
+      wait_cycles(800);
+    end
+  endtask
+
   // Peak occupancy against the cells that waited behind the gap
   function automatic void check_peak();
     int     lost = -1;
@@ -3095,6 +3136,7 @@ module hmu_top_tb;
       "lone_expiry_hold_100": run_lone_expiry(100);
       "trailing_duplicates": run_trailing_duplicates();
       "stale_pause":      run_stale_pause();
+      "longest_hold":     run_longest_hold();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
