@@ -2072,6 +2072,7 @@ module hmu_top_tb;
   task automatic run_alternating_loss();
     int flows [$];
     watchdog_cycles = 12000;
+    stale_on_duplicate = 0;
     setup();
     flow_range(flows, 0, 32);
     flow_range(flows, 64, 16);
@@ -2104,8 +2105,9 @@ module hmu_top_tb;
     // planes lose a cell of flow 7, so B's next copy parks and A's arrives
     // as the gap expires; then A leads and loses a cell whose B copy meets
     // the expiry search. Only flow 7 runs, at 75% load with single idle
-    // cycles, so that it is never quiet for a hold time (it would then
-    // relearn on a duplicate) and each gap drains before the next.
+    // cycles, and each gap drains before the next. After each race the flow
+    // pauses for 60 cycles, so that once the delay passes the hold the
+    // trailing plane's duplicates come alone for longer than the hold.
     loss_per_mille = 0;
     main_flow = 7;
     main_per_mille = 1000;
@@ -2119,26 +2121,29 @@ module hmu_top_tb;
       lose_pending[0][7] = 1;
       lose_pending[1][7] = 1;
       wait_cycles(120);
+      idle_per_mille = 1000;
+      wait_cycles(60);
+      idle_per_mille = 570;
       shift_planes(0, 4);
     end
 
-    // While the lead changes, the new leading plane's first copies come only
-    // after a plane delay of duplicates, which would look stale under so
-    // short a hold, so the hold is long for the change.
-    set_hold(822, 32);
+    // The lead changes under the same hold, so the new leading plane's
+    // first copies come after 36 cycles of duplicates
     shift_planes(1, 36 + 20);
     wait_cycles(60);
-    set_hold(24, 32);
     for (int d = 20; d <= 32; d += 4) begin
       set_lag(d);
       lose_pending[0][7] = 1;
       wait_cycles(120);
+      idle_per_mille = 1000;
+      wait_cycles(60);
+      idle_per_mille = 570;
       shift_planes(1, 4);
     end
 
     // A very short hold with parks on many flows, so that the engine meets
-    // copies whose park is still being written
-    set_hold(822, 32);
+    // copies whose park is still being written. A pauses first while B
+    // catches up to 2 cycles behind.
     shift_planes(0, 34);
     set_lag(2);
     wait_cycles(60);
