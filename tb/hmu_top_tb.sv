@@ -1357,14 +1357,14 @@ module hmu_top_tb;
     relearn_hi++;
   endfunction
 
-  function automatic void inject_stray(int f, int plane_mask);
+  function automatic void inject_stray(int f, int plane_mask, int ahead = 20000);
     item_t item;
     item = '0;
     item.is_cell = 1'b1;
     item.stray = 1'b1;
     item.exempt = 1'b1;
     item.flow = 10'(f);
-    item.seq = 16'((next_seq[f] + 20000) & 'hFFFF);
+    item.seq = 16'((next_seq[f] + ahead) & 'hFFFF);
     item.kind[0] = plane_mask[0] ? 4'(K_GOOD) : 4'(K_LOST);
     item.kind[1] = plane_mask[1] ? 4'(K_GOOD) : 4'(K_LOST);
     inject.push_back(item);
@@ -1580,7 +1580,11 @@ module hmu_top_tb;
   // followed the previous one, the flow may relearn there, and the cells
   // before it whose first copy comes later may be dropped. With two such
   // duplicates one of them is surely not the marker, and the relearn is
-  // certain.
+  // certain. A run that clears stale_on_duplicate holds the unit to the
+  // promise that no copy within the hold time is lost, and there no
+  // duplicate may make a flow stale.
+  bit stale_on_duplicate = 1;
+
   function automatic void find_stale(ref bit skip [int]);
     int      cells [FLOWS][$];
     int      order [$];
@@ -1592,6 +1596,7 @@ module hmu_top_tb;
     int      prev;
     int      hold;
     int      d;
+    if (!stale_on_duplicate) return;
     for (int i = 0; i < items.size(); i++) begin
       if (!items[i].is_cell || items[i].stray || owner[i] != i || records[i].epoch != epoch || records[i].first_ps == NEVER) continue;
       cells[items[i].flow].push_back(i);
@@ -2107,6 +2112,23 @@ module hmu_top_tb;
     for (int f = first; f < first + count; f++) flows.push_back(f);
   endfunction
 
+  // Pause one plane until B trails A by the given lag
+  task automatic lag_to(input int lag);
+    if (lag > plane_lag) shift_planes(1, lag - plane_lag);
+    else if (lag < plane_lag) shift_planes(0, plane_lag - lag);
+    set_lag(lag);
+  endtask
+
+  // Count cells of flow f, one every period cycles, between idle cycles
+  task automatic send_slow(input int f, input int count, input int period);
+    int first = next_seq[f];
+    slow_flow = f;
+    slow_period = period;
+    slow_last_ps = 0;
+    while (((next_seq[f] - first) & 'hFFFF) < count) wait_cycles(1);
+    slow_flow = -1;
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -2161,6 +2183,7 @@ module hmu_top_tb;
   task automatic run_alternating_loss();
     int flows [$];
     watchdog_cycles = 12000;
+    stale_on_duplicate = 0;
     setup();
     flow_range(flows, 0, 32);
     flow_range(flows, 64, 16);
@@ -2193,8 +2216,9 @@ module hmu_top_tb;
     // planes lose a cell of flow 7, so B's next copy parks and A's arrives
     // as the gap expires; then A leads and loses a cell whose B copy meets
     // the expiry search. Only flow 7 runs, at 75% load with single idle
-    // cycles, so that it is never quiet for a hold time (it would then
-    // relearn on a duplicate) and each gap drains before the next.
+    // cycles, and each gap drains before the next. After each race the flow
+    // pauses for 60 cycles, so that once the delay passes the hold the
+    // trailing plane's duplicates come alone for longer than the hold.
     loss_per_mille = 0;
     main_flow = 7;
     main_per_mille = 1000;
@@ -2208,26 +2232,29 @@ module hmu_top_tb;
       lose_pending[0][7] = 1;
       lose_pending[1][7] = 1;
       wait_cycles(120);
+      idle_per_mille = 1000;
+      wait_cycles(60);
+      idle_per_mille = 570;
       shift_planes(0, 4);
     end
 
-    // While the lead changes, the new leading plane's first copies come only
-    // after a plane delay of duplicates, which would look stale under so
-    // short a hold, so the hold is long for the change.
-    set_hold(822, 32);
+    // The lead changes under the same hold, so the new leading plane's
+    // first copies come after 36 cycles of duplicates
     shift_planes(1, 36 + 20);
     wait_cycles(60);
-    set_hold(24, 32);
     for (int d = 20; d <= 32; d += 4) begin
       set_lag(d);
       lose_pending[0][7] = 1;
       wait_cycles(120);
+      idle_per_mille = 1000;
+      wait_cycles(60);
+      idle_per_mille = 570;
       shift_planes(1, 4);
     end
 
     // A very short hold with parks on many flows, so that the engine meets
-    // copies whose park is still being written
-    set_hold(822, 32);
+    // copies whose park is still being written. A pauses first while B
+    // catches up to 2 cycles behind.
     shift_planes(0, 34);
     set_lag(2);
     wait_cycles(60);
@@ -3173,6 +3200,164 @@ module hmu_top_tb;
     wait_cycles(down);
     for (int n = 0; n < 4; n++) set_link_up(n, 1);
     wait_cycles(2000);
+  // A flow whose leading plane falls silent sees only the trailing plane's
+  // duplicates for a while. None of them may make it stale, in four cases:
+  // an outage of one A link shorter than the plane delay, a pause longer
+  // than the hold before a loss on A, two cells of one plane swapped after
+  // a pause, and a hold shorter than the plane delay. The last case comes
+  // after a delivery check of the others, because cells sent twice there
+  // can reach the bench's error limit before the end of the run.
+  task automatic run_trailing_duplicates();
+    int flows [$];
+    int outage;
+    int f;
+    int s;
+    int holds [3] = '{200, 500, 822};
+    int lags [3] = '{20, 240, 400};
+    watchdog_cycles = 26000;
+    stale_on_duplicate = 0;
+    setup();
+    flows = '{1, 100, 101, 200, 201, 202};
+    flow_range(flows, 32, 24);
+    enable_flows(flows);
+
+    // B 745 cycles behind and 24 flows at a fifth of full load, and lka1
+    // down three times for 625 to 705 cycles. The bench cannot tie a flow
+    // to a link, so flows 32 to 37 stand for the flows of lka1 and lose
+    // their A copies while the link is down.
+    flow_range(traffic_flows, 32, 24);
+    idle_per_mille = 870;
+    start_traffic(0, 745);
+    wait_cycles(1000);
+    for (int n = 0; n < 3; n++) begin
+      outage = plane_lag - 120 + 40 * n;
+      for (int g = 32; g < 38; g++) lose_stretch_until[0][g] = now_ps() + outage * CORE_PS;
+      set_link_up(1, 0);
+      wait_cycles(outage);
+      set_link_up(1, 1);
+      wait_cycles(plane_lag + 200);
+    end
+    traffic_flows.delete();
+    idle_per_mille = 1000;
+    wait_cycles(plane_lag + 100);
+
+    // Six cells, a pause of lag + 1,222 cycles, and six more of which A
+    // loses the first, at a short and a long plane delay
+    for (int n = 0; n < 2; n++) begin
+      f = 100 + n;
+      lag_to(n == 0 ? 60 : 700);
+      send_slow(f, 6, 24);
+      wait_cycles(plane_lag + 1222);
+      lose_pending[0][f] = 1;
+      send_slow(f, 6, 24);
+      wait_cycles(plane_lag + 150);
+    end
+
+    // Four cells, no header on either plane for HOLD_MAX + 100 cycles, then
+    // s + 1 six cycles ahead of s on both planes
+    for (int n = 0; n < 3; n++) begin
+      f = 200 + n;
+      lag_to(lags[n]);
+      set_hold(holds[n], 32);
+      send_slow(f, 4, 10);
+      wait_cycles(plane_lag + hold_max_value + 100);
+      s = next_seq[f];
+      inject_cell(f, s + 1, K_GOOD, K_GOOD);
+      wait_cycles(6);
+      inject_cell(f, s, K_GOOD, K_GOOD);
+      next_seq[f] = (s + 2) & 'hFFFF;
+      wait_cycles(plane_lag + 100);
+    end
+    mid_checks();
+
+    // HOLD_MAX 125 and B 646 cycles behind, so that every B copy of flow 1
+    // comes after A's last cell
+    set_hold(125, 32);
+    traffic_on = 1;
+    set_lag(0);
+    lag_to(646);
+    send_slow(1, 26, 17);
+    wait_cycles(646 + 200);
+    delay_min = 1;
+  endtask
+
+  // The stale clock must run on however long a flow stays silent. Flow 300
+  // sends on A alone, three cells in order and a header 5,000 ahead, the
+  // flow's first rejection. After 4,255 quiet cycles a header 3,000 further
+  // on must be learned and leave.
+  task automatic run_stale_pause();
+    int f = 300;
+    int s;
+    watchdog_cycles = 8000;
+    setup();
+    enable_flows('{f});
+    idle_per_mille = 1000;
+    start_traffic(0, 4);
+    s = next_seq[f];
+    for (int n = 0; n < 3; n++) begin
+      inject_cell(f, s + n, K_GOOD, K_LOST);
+      wait_cycles(12);
+    end
+    next_seq[f] = (s + 3) & 'hFFFF;
+    flow_stop_ps[f] = now_ps();
+    wait_cycles(20);
+    inject_stray(f, 1, 5000);
+    while (inject.size() > 0) wait_cycles(1);
+    wait_cycles(4255);
+
+    s = (next_seq[f] + 5000 + 3000) & 'hFFFF;
+    flow_jump[f] = 1'b1;
+    flow_jump_ps[f] = now_ps();
+    flow_jumped_ps[f] = now_ps();
+    relearn_lo++;
+    relearn_hi++;
+    for (int n = 0; n < 3; n++) begin
+      inject_cell(f, s + n, K_GOOD, K_LOST);
+      wait_cycles(12);
+    end
+    next_seq[f] = (s + 3) & 'hFFFF;
+    wait_cycles(200);
+  endtask
+
+  // HOLD_MAX at the top of its range. Flows 400 to 411 send on A alone and
+  // measure no delay, so each holds for HOLD_MAX. Sequence s is lost on A,
+  // B's copy comes 500 cycles later, and s + 1 to s + 3 park behind the gap
+  // until it closes. Four flows a value start 7 cycles apart, so that their
+  // gaps open at every phase of the time base's low two bits.
+  task automatic run_longest_hold();
+    int holds [3] = '{2041, 2045, 2047};
+    int flows [$];
+    int f;
+    int s;
+    watchdog_cycles = 8000;
+    setup();
+    flow_range(flows, 400, 12);
+    enable_flows(flows);
+    idle_per_mille = 1000;
+    start_traffic(0, 500);
+    for (int n = 0; n < 3; n++) begin
+      set_hold(holds[n], 32);
+      hold_floor = hold_max_value;
+      for (int c = 0; c < 3; c++) begin
+        for (int m = 0; m < 4; m++) begin
+          f = 400 + 4 * n + m;
+          inject_cell(f, next_seq[f], K_GOOD, K_LOST);
+          next_seq[f] = (next_seq[f] + 1) & 'hFFFF;
+        end
+        wait_cycles(12);
+      end
+      wait_cycles(20);
+      for (int m = 0; m < 4; m++) begin
+        f = 400 + 4 * n + m;
+        s = next_seq[f];
+        inject_cell(f, s, K_LOST, K_GOOD);
+        for (int c = 1; c < 4; c++) inject_cell(f, s + c, K_GOOD, K_LOST);
+        next_seq[f] = (s + 4) & 'hFFFF;
+        while (inject.size() > 0) wait_cycles(1);
+        wait_cycles(7);
+      end
+      wait_cycles(800);
+    end
   endtask
 
   // Peak occupancy against the cells that waited behind the gap
@@ -3224,6 +3409,9 @@ module hmu_top_tb;
       "gap_chain":        run_gap_chain();
       "planes_in_step":   run_planes_in_step();
       "park_depth":       run_park_depth();
+      "trailing_duplicates": run_trailing_duplicates();
+      "stale_pause":      run_stale_pause();
+      "longest_hold":     run_longest_hold();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
