@@ -3200,6 +3200,8 @@ module hmu_top_tb;
     wait_cycles(down);
     for (int n = 0; n < 4; n++) set_link_up(n, 1);
     wait_cycles(2000);
+  endtask
+
   // A flow whose leading plane falls silent sees only the trailing plane's
   // duplicates for a while. None of them may make it stale, in four cases:
   // an outage of one A link shorter than the plane delay, a pause longer
