@@ -13,7 +13,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all lock function early check-floorplan flow-ci core-bench-listed bench-stale-listed ci signoff own-checks clean
+.PHONY: all lock function early check-floorplan flow-ci core-bench-listed bench-open-listed ci signoff own-checks clean
 
 # every result from committed files
 all: gds-link abstract-link gds-top pictures-top
@@ -44,10 +44,14 @@ flow-ci: check-route-link equiv-link check-route-top equiv-top
 core-bench-listed:
 	sh scripts/listed.sh core-bench $(MAKE) --no-print-directory core-bench
 
-bench-stale-listed:
-	sh scripts/listed.sh bench-stale $(MAKE) --no-print-directory bench-stale
+bench-open-listed:
+	@failed=0; \
+	for run in $(OPEN_RUNS); do \
+	  sh scripts/listed.sh bench-$$run $(MAKE) --no-print-directory bench-open-$$run || failed=1; \
+	done; \
+	exit $$failed
 
-ci: function core-bench-listed bench-stale-listed flow-ci early check-floorplan
+ci: function core-bench-listed bench-open-listed link-bench flow-ci early check-floorplan
 
 # whole sign-off and the project's own checks
 own-checks: four-state slvt-share scan-shift clock-checks flat-timing macro-vias check-scripts-fail

@@ -67,14 +67,15 @@ bench: $(TB_BUILD)/top/Vhmu_top_tb
 	done; \
 	exit $$failed
 
-# A run that still fails, on the merge rule's open case of the README: a
-# flow whose cells go stale between arrivals at a short HOLD_MAX
-bench-stale: $(TB_BUILD)/top/Vhmu_top_tb
-	@$< +test=lone_expiry_hold_100 +seed=2 > $(TB_BUILD)/lone_expiry_hold_100.log 2>&1; \
-	if [ "$$(grep -v '^- ' $(TB_BUILD)/lone_expiry_hold_100.log | tail -n 1)" = "BENCH PASS" ]; then \
-	  echo "PASS  lone_expiry_hold_100 at seed 2"; \
+# Runs that still fail, each listed in the pending list as bench-NAME
+OPEN_RUNS := gap_chain planes_in_step park_depth
+
+bench-open-%: $(TB_BUILD)/top/Vhmu_top_tb
+	@$< +test=$* > $(TB_BUILD)/open_$*.log 2>&1; \
+	if [ "$$(grep -v '^- ' $(TB_BUILD)/open_$*.log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "PASS  $*"; \
 	else \
-	  echo "FAIL  lone_expiry_hold_100 at seed 2: $$(grep -m 1 ERROR $(TB_BUILD)/lone_expiry_hold_100.log)"; \
+	  echo "FAIL  $*: $$(grep -m 1 ERROR $(TB_BUILD)/open_$*.log)"; \
 	  exit 1; \
 	fi
 
