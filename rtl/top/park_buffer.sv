@@ -135,18 +135,26 @@ module park_buffer (
 
   for (genvar p = 0; p < 2; p++) begin : g_free
     logic [3:0][5:0] rows;
+    logic [3:0][3:0] bank_free;
     logic [3:0][3:0] probed;
 
     assign rows = bank_rows(probe_set[p]);
 
+    // Each bank selects its row first and the offsets then rotate the four
+    // banks, which keeps every selection 64 sets wide, not 256.
     always_comb begin
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 4; w++) begin
+          bank_free[b][w] = ~valid[{rows[b], 2'(b)}][w];
+        end
+      end
       for (int o = 0; o < 4; o++) begin
         logic [1:0] bank;
         logic [7:0] set;
         bank = probe_set[p][1:0] + 2'(o);
         set = probe_set[p] + 8'(o);
         for (int w = 0; w < 4; w++) begin
-          probed[o][w] = ~valid[{rows[bank], bank}][w] & ~pend_hits(set, 2'(w), pend, pend_set, pend_way);
+          probed[o][w] = bank_free[bank][w] & ~pend_hits(set, 2'(w), pend, pend_set, pend_way);
         end
       end
     end
