@@ -4,9 +4,9 @@
 // release engine's cell enters only in a cycle without a cut-through, while the
 // queue is empty, and is taken straight from the park buffer's way outputs.
 // Queue entry 0 holds only A's cells and entry 1 only B's, with a bit for the
-// older of the two. The merge core is held, one cycle ahead, whenever two more
-// cells could overflow the four places, and eg_ready reaches only the output
-// register's clock gates and the count.
+// older of the two. The merge core is held, one cycle ahead, whenever a cell
+// that lands at the next edge could find no place, and eg_ready reaches only
+// the output register's clock gates and the count.
 module egress (
   input  logic               clk,
   input  logic               rst_n,
@@ -18,6 +18,8 @@ module egress (
   output logic [1:0][1023:0] land_cell,     // landed cells, also the park buffer's write data
   input  logic [1:0]         cut,
   input  logic [3:0][1:0]    cut_copy,      // cut, one flop for each 256-bit slice
+  input  logic [1:0]         cut_coming,    // cut at the next edge
+  input  logic               engine_busy,   // the release engine owns a flow
 
   // Release engine's cell at the park buffer's way outputs
   input  logic               drain_read,    // a read goes out at the next edge
@@ -99,10 +101,13 @@ module egress (
   // every edge, so that the engine's read decision across the core starts
   // from a flop and not from the count's compare.
   //
-  // Count of the four places and the hold. With the count at two or less
-  // after an edge, two more cells fit, so the hold rises above two. Only the
-  // output register's gates and the count see eg_ready, so the queue works
-  // from registered state.
+  // Count of the four places and the hold. The hold rises when a cell that
+  // lands at the next edge would find its entry holding a cell that stays
+  // past that edge. While the engine owns a flow it also rises with more
+  // than two places taken, as two more cells could then fill the queue,
+  // because the engine's cell enters only an empty queue. Only the output
+  // register's gates and the count see eg_ready, so the queue works from
+  // registered state.
   logic       accept;
   logic [2:0] written;
   logic [2:0] count_next;
@@ -117,10 +122,25 @@ module egress (
   assign sent = eg_valid & eg_ready;
   assign written = {2'd0, enters} + {2'd0, both};
   assign count_next = count + written - {2'd0, sent};
-  assign hold_next = (count_next > 3'd2);
+  assign hold_next = hold_room | (engine_busy & (count_next > 3'd2));
   assign drain_pending_next = (drain_pending & ~drain_take) | drain_read;
   assign queued_next = stays | store;
   assign older_next = (stays == 2'b11) ? older : stays[1];
+
+  // Places at the next edge, from the next state alone: the first cell goes
+  // up if the queue is empty and the skid free, a second is stored, and the
+  // head leaves its entry while the skid is free.
+  logic       up_next;
+  logic       head_next;
+  logic [1:0] taken_next;
+  logic       hold_room;
+
+  assign up_next = (queued_next == 2'b00) & ~skid_valid_next;
+  assign head_next = (queued_next == 2'b11) ? older_next : queued_next[1];
+  assign taken_next[0] = queued_next[0] & ~(~skid_valid_next & ~head_next);
+  assign taken_next[1] = queued_next[1] & ~(~skid_valid_next & head_next);
+  assign hold_room = (cut_coming[0] & ~up_next & taken_next[0])
+                     | (cut_coming[1] & (cut_coming[0] | ~up_next) & taken_next[1]);
   assign skid_valid_next = ~accept & (skid_valid | pop);
   assign eg_valid_next = accept ? (skid_valid | up_valid) : eg_valid;
 

@@ -159,6 +159,7 @@ module hmu_core (
   logic [1:0][9:0]    park_seq;
   logic [1:0]         cut;
   logic [3:0][1:0]    cut_copy;
+  logic [1:0]         cut_coming;
   logic [1:0][1023:0] compare_cell;
   logic [1:0][3:0]    land_copy;
   logic [1:0][1023:0] land_cell;
@@ -222,6 +223,7 @@ module hmu_core (
     .park_seq        (park_seq),
     .cut             (cut),
     .cut_copy        (cut_copy),
+    .cut_coming      (cut_coming),
     .compare_cell    (compare_cell),
     .land_copy       (land_copy),
     .eng_idle        (eng_idle),
@@ -377,6 +379,8 @@ module hmu_core (
     .scan_en      (scan_en),
     .cut          (cut),
     .cut_copy     (cut_copy),
+    .cut_coming   (cut_coming),
+    .engine_busy  (eng_owns),
     .compare_cell (compare_cell),
     .land_copy    (land_copy),
     .land_cell    (land_cell),

@@ -48,6 +48,7 @@ module merge_pipe (
   // Landing stage
   output logic [1:0]         cut,
   output logic [3:0][1:0]    cut_copy,       // cut, one flop for each 256-bit slice
+  output logic [1:0]         cut_coming,     // cut after the next edge
   output logic [1:0][1023:0] compare_cell,   // cells of the compare stage
   output logic [1:0][3:0]    land_copy,      // a header lands at the next edge, one flop a slice
 
@@ -1011,7 +1012,10 @@ module merge_pipe (
   assign ft_wr_data = w_entry;
   assign ft_wr_learned = w_learned;
 
-  // Landing stage
+  // Landing stage. The egress sees the cells of the next edge ahead: this
+  // cycle's decisions, or while the merge core is held, the landed ones.
+  assign cut_coming = advance ? cut_now : cut;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut <= 2'b00;
