@@ -143,7 +143,7 @@ are the ``+test=`` names of the top-level testbench.
      - serious
      - Cut-through cells have priority into the egress FIFO and the release
        engine uses the slots left free. The trees stop for the FIFO's level
-       only.
+       only, with a lower level while the engine owns a flow.
      - drain_priority
    * - S3
      - When the leading plane returns over many flows, set conflicts in the

@@ -568,17 +568,21 @@ Queue entry 0 takes only A's cells and entry 1 only B's, so each entry loads
 straight from its plane's landing register without a multiplexer. A bit
 records which entry is older while both hold a cell, and it is A's when both
 are written at one edge. An entry is never written while it holds a cell that
-stays past that edge. A cell stays only while the skid is full or the other
-entry is the head, and either case needs O full as well, which is a count of
-three and holds the merge core.
+stays past that edge, which the hold makes sure of.
 
-The hold is a register, so the cells of the cycle in which it rises still
-enter: at most two at one edge. With the count at two or less after an edge,
-those two fit in the four places, so the hold is raised when the count after
-the next edge exceeds two. One entry fewer would do for the count alone, but
-the hold would then stop both planes whenever O and the skid are busy, and
-under an ``eg_ready`` that toggles every cycle the partitions' elastic buffers
-overflow at less than half load.
+The hold is a register, so it is decided a cycle ahead. The compare stage
+tells the egress which of its headers are cut through (``cut_coming``, or
+the landed cut bits again while the merge core is held), and the egress
+works out from its next state where they will go: the first straight up if
+the queue is empty and the skid free, any other into its plane's entry. The
+hold rises when such a cell would find its entry holding a cell that stays
+past that edge, so with the planes in step, when two cut-through cells come
+in many cycles, the trees stop only as often as the four places are truly
+full. While the engine owns a flow, the hold also rises with the count after
+the next edge above two, as two more cells could then fill the places. The
+engine's cell enters only an empty queue, and without this it found the
+queue empty too seldom in drain_priority, which then dropped cells for want
+of a way.
 
 The engine's cell enters only in a cycle without a cut-through and with the
 count at one or less, so it always goes straight up. It is taken from the way

@@ -374,7 +374,10 @@ The rule rests on these decisions:
    dead, since every later d lands out of window.
 3. Egress priority. Cut-through cells go first into the egress FIFO, and the
    release engine fills only the slots that they leave free. The collection
-   trees stop for the FIFO's level only, never for a drain, so a long drain
+   trees stop for the FIFO's level only: when a cell that lands next would
+   find no place, and while the engine owns a flow, also when more than two
+   of the FIFO's four places are taken, since the engine's cell enters only
+   an empty FIFO. They never stop for the engine itself, so a long drain
    never backs the links up into their elastic buffers.
 4. Release of d = 0. A d = 0 cell of a flow that is not being drained is
    released at once, even when the flow has parked copies, and the engine
