@@ -497,6 +497,7 @@ module hmu_top_tb;
   longint flow_last_ps [FLOWS];
   longint flow_jumped_ps [FLOWS];
   longint flow_stop_ps [FLOWS];
+  longint flow_reject_ps [FLOWS];
   int     relearn_lo = 0;
   int     relearn_hi = 0;
 
@@ -1046,6 +1047,7 @@ module hmu_top_tb;
     int          d;
     int          jump_cycle;
     int          stop_cycle;
+    int          reject_cycle;
     int          earliest;
     int          latest;
     record_t     r;
@@ -1070,12 +1072,15 @@ module hmu_top_tb;
     if (fl_has_last[f]) begin
       d = (int'(seq) - fl_last[f]) & 'hFFFF;
       if (d != 0 && d >= 1024 && flow_jump[f]) begin
-        // rejections start after the last accepted header, at most one plane lag after the old range stopped
+        // Rejections start after the old range stopped, and at the latest
+        // with the new range's first header. The trailing plane's copies of
+        // the old range are no rejections.
         flow_jump[f] = 0;
         jump_cycle = ps_to_cycles(flow_jump_ps[f]);
         stop_cycle = ps_to_cycles(flow_stop_ps[f]);
+        reject_cycle = ps_to_cycles(flow_reject_ps[f] < flow_jump_ps[f] ? flow_reject_ps[f] : flow_jump_ps[f]);
         earliest = stop_cycle + hold_max_value > jump_cycle ? stop_cycle + hold_max_value : jump_cycle;
-        latest = stop_cycle + plane_lag + hold_max_value > jump_cycle ? stop_cycle + plane_lag + hold_max_value : jump_cycle;
+        latest = reject_cycle + hold_max_value + 64 + 24 > jump_cycle ? reject_cycle + hold_max_value + 64 + 24 : jump_cycle;
         if (cycle < earliest)
           fail($sformatf("flow %0d relearned at cycle %0d, before HOLD_MAX (%0d) had passed since its old sequence stopped at cycle %0d",
                          f, cycle, hold_max_value, stop_cycle));
@@ -1352,6 +1357,7 @@ module hmu_top_tb;
     flow_jump[f] = 1'b1;
     flow_jump_ps[f] = NEVER;
     flow_stop_ps[f] = flow_last_ps[f];
+    flow_reject_ps[f] = NEVER;
     exempt_until[f] = now_ps() + (hold_max_value + plane_lag + 400) * CORE_PS;
     relearn_lo++;
     relearn_hi++;
@@ -1575,57 +1581,105 @@ module hmu_top_tb;
     return t;
   endfunction
 
-  // Stale relearn. Take a flow's cells in the order of their first copies.
-  // When the next first copy comes more than HOLD_MAX after a duplicate that
-  // followed the previous one, the flow may relearn there, and the cells
-  // before it whose first copy comes later may be dropped. With two such
-  // duplicates one of them is surely not the marker, and the relearn is
-  // certain. A run that clears stale_on_duplicate holds the unit to the
-  // promise that no copy within the hold time is lost, and there no
-  // duplicate may make a flow stale.
-  bit stale_on_duplicate = 1;
-
+  // Stale relearn. A flow turns stale more than HOLD_MAX, and at most 64
+  // cycles more, after its first rejection, and a header that is released or
+  // parked resets the clock. A duplicate is a rejection only when it lies more
+  // than 1,024 sequences behind E. It may be one once a first copy 1,024 or
+  // more ahead of it has come, and surely is once such a cell has left. The
+  // flow may relearn at the next first copy after such a duplicate, and cells
+  // before that one whose first copy comes later may then be dropped. Of two
+  // sure duplicates one is surely not the marker. A sequence jump starts a
+  // segment of its own.
   function automatic void find_stale(ref bit skip [int]);
     int      cells [FLOWS][$];
+    int      segment [$];
     int      order [$];
-    longint  dups [$];
+    int      released [$];
+    int      dup_cells [$];
+    int      unwrapped [int];
+    longint  maybe [$];
+    longint  sure [$];
     record_t r;
     record_t next;
+    longint  t;
     longint  r1;
     longint  r2;
+    int      ahead;
+    int      passed;
+    int      a;
+    int      b;
     int      prev;
     int      hold;
     int      d;
-    if (!stale_on_duplicate) return;
+    int      e;
     for (int i = 0; i < items.size(); i++) begin
       if (!items[i].is_cell || items[i].stray || owner[i] != i || records[i].epoch != epoch || records[i].first_ps == NEVER) continue;
       cells[items[i].flow].push_back(i);
     end
     for (int f = 0; f < FLOWS; f++) begin
-      if (cells[f].size() < 2) continue;
-      order = cells[f];
-      dups.delete();
-      foreach (order[m]) begin
-        r = records[order[m]];
-        if (r.copy[0] != C_NONE && r.copy[1] != C_NONE)
-          dups.push_back(r.copy_ps[0] > r.copy_ps[1] ? r.copy_ps[0] : r.copy_ps[1]);
-      end
-      order.sort() with (records[item].first_ps);
-      dups.sort();
-      d = 0;
-      for (int n = 1; n < order.size(); n++) begin
-        prev = order[n - 1];
-        next = records[order[n]];
-        while (d < dups.size() && dups[d] <= records[prev].first_ps) d++;
-        if (flow_jumped_ps[f] != 0 && records[prev].first_ps < flow_jumped_ps[f] && next.first_ps >= flow_jumped_ps[f]) continue;
-        r1 = (d < dups.size() && dups[d] < next.first_ps) ? dups[d] : NEVER;
-        r2 = (d + 1 < dups.size() && dups[d + 1] < next.first_ps) ? dups[d + 1] : NEVER;
-        hold = int'(next.hold_max);
-        if (r1 == NEVER || longint'(next.first_ps) - r1 <= longint'(hold - 24) * CORE_PS) continue;
-        relearn_hi++;
-        if (r2 != NEVER && longint'(next.first_ps) - r2 > longint'(hold + 24) * CORE_PS) relearn_lo++;
-        for (int m = 0; m < cells[f].size(); m++)
-          if (cells[f][m] < order[n] && records[cells[f][m]].first_ps > next.first_ps) skip[cells[f][m]] = 1;
+      for (int side = 0; side < 2; side++) begin
+        segment.delete();
+        foreach (cells[f][m])
+          if (int'(flow_jumped_ps[f] != 0 && records[cells[f][m]].first_ps >= flow_jumped_ps[f]) == side) segment.push_back(cells[f][m]);
+        if (segment.size() < 2) continue;
+
+        // sequences in a line, from the first copies in order
+        order = segment;
+        order.sort() with (records[item].first_ps);
+        unwrapped.delete();
+        unwrapped[order[0]] = 0;
+        for (int n = 1; n < order.size(); n++)
+          unwrapped[order[n]] = unwrapped[order[n - 1]] + int'(signed'(16'(items[order[n]].seq - items[order[n - 1]].seq)));
+
+        // duplicates far behind E
+        released.delete();
+        dup_cells.delete();
+        foreach (order[m]) begin
+          r = records[order[m]];
+          if (r.released_epoch == epoch) released.push_back(order[m]);
+          if (r.copy[0] != C_NONE && r.copy[1] != C_NONE) dup_cells.push_back(order[m]);
+        end
+        released.sort() with (records[item].release_cycle);
+        dup_cells.sort() with (records[item].copy_ps[0] > records[item].copy_ps[1] ? records[item].copy_ps[0] : records[item].copy_ps[1]);
+        maybe.delete();
+        sure.delete();
+        ahead = -(1 << 30);
+        passed = -(1 << 30);
+        a = 0;
+        b = 0;
+        foreach (dup_cells[m]) begin
+          r = records[dup_cells[m]];
+          t = r.copy_ps[0] > r.copy_ps[1] ? r.copy_ps[0] : r.copy_ps[1];
+          while (a < order.size() && records[order[a]].first_ps < t + 24 * CORE_PS) begin
+            if (unwrapped[order[a]] > ahead) ahead = unwrapped[order[a]];
+            a++;
+          end
+          while (b < released.size() && int'(records[released[b]].release_cycle) < ps_to_cycles(t)) begin
+            if (unwrapped[released[b]] > passed) passed = unwrapped[released[b]];
+            b++;
+          end
+          if (ahead - unwrapped[dup_cells[m]] >= 1024) maybe.push_back(t);
+          if (passed - unwrapped[dup_cells[m]] >= 1024) sure.push_back(t);
+        end
+        if (maybe.size() == 0) continue;
+
+        // relearns at first copies
+        d = 0;
+        e = 0;
+        for (int n = 1; n < order.size(); n++) begin
+          prev = order[n - 1];
+          next = records[order[n]];
+          while (d < maybe.size() && maybe[d] <= records[prev].first_ps) d++;
+          while (e < sure.size() && sure[e] <= records[prev].first_ps) e++;
+          r1 = (d < maybe.size() && maybe[d] < next.first_ps) ? maybe[d] : NEVER;
+          r2 = (e + 1 < sure.size() && sure[e + 1] < next.first_ps) ? sure[e + 1] : NEVER;
+          hold = int'(next.hold_max);
+          if (r1 == NEVER || longint'(next.first_ps) - r1 <= longint'(hold - 24) * CORE_PS) continue;
+          relearn_hi++;
+          if (r2 != NEVER && longint'(next.first_ps) - r2 > longint'(hold + 64 + 24) * CORE_PS) relearn_lo++;
+          foreach (segment[m])
+            if (segment[m] < order[n] && records[segment[m]].first_ps > next.first_ps) skip[segment[m]] = 1;
+        end
       end
     end
   endfunction
@@ -1901,6 +1955,7 @@ module hmu_top_tb;
       flow_en[f] = 1'b0;
       flow_jumped_ps[f] = 0;
       flow_last_ps[f] = 0;
+      flow_reject_ps[f] = NEVER;
     end
     power_up();
   endtask
@@ -2170,8 +2225,8 @@ module hmu_top_tb;
     lose_pending[0][5] = 1;
 
     // From here the leading plane loses every cell of flow 600. For 750
-    // cycles only rejected duplicates arrive, and the stale clock must not
-    // fire before the trailing plane's first copy comes with d = 0.
+    // cycles only duplicates of released cells arrive, which must leave the
+    // stale clock alone until the trailing plane's first copy comes with d = 0.
     wait_cycles(100);
     lose_stretch_until[0][600] = NEVER;
     wait_cycles(900);
@@ -2183,7 +2238,6 @@ module hmu_top_tb;
   task automatic run_alternating_loss();
     int flows [$];
     watchdog_cycles = 12000;
-    stale_on_duplicate = 0;
     setup();
     flow_range(flows, 0, 32);
     flow_range(flows, 64, 16);
@@ -3217,7 +3271,6 @@ module hmu_top_tb;
     int holds [3] = '{200, 500, 822};
     int lags [3] = '{20, 240, 400};
     watchdog_cycles = 26000;
-    stale_on_duplicate = 0;
     setup();
     flows = '{1, 100, 101, 200, 201, 202};
     flow_range(flows, 32, 24);
@@ -3305,6 +3358,7 @@ module hmu_top_tb;
     wait_cycles(20);
     inject_stray(f, 1, 5000);
     while (inject.size() > 0) wait_cycles(1);
+    flow_reject_ps[f] = now_ps();
     wait_cycles(4255);
 
     s = (next_seq[f] + 5000 + 3000) & 'hFFFF;
