@@ -733,7 +733,7 @@ module merge_pipe (
             entry_out[p].marked = 1'b1;
             entry_out[p].mark_seq = c_seq[0][9:0];
             entry_out[p].mark_time = c_time[0][11:4];
-          end else if (base[p].mark_seq == c_seq[0][9:0]) begin
+          end else if (marked_before && (base[p].mark_seq == c_seq[0][9:0])) begin
             entry_out[p].mark_time = c_time[0][11:4];
           end
         end
@@ -746,7 +746,7 @@ module merge_pipe (
             entry_out[p].marked = 1'b1;
             entry_out[p].mark_seq = c_seq[1][9:0];
             entry_out[p].mark_time = c_time[1][11:4];
-          end else if (base[p].mark_seq == c_seq[1][9:0]) begin
+          end else if (marked_before && (base[p].mark_seq == c_seq[1][9:0])) begin
             entry_out[p].mark_time = c_time[1][11:4];
           end
         end
@@ -778,6 +778,10 @@ module merge_pipe (
 
       // Run of the parked copies: started by a single first copy, kept by
       // copies that extend it, lost for good to any other copy or a marker.
+      // Without a marker, mark_time holds the time of the latest park, which
+      // bounds the wait of a gap that the engine finds behind older copies.
+      // A marker cleared with copies parked leaves now there, which is later
+      // than every park.
       // A flow that has measured its delay gives a pending marker up when it
       // starts to park, because without a run both planes' copies park. A
       // flow with no delay yet keeps it, or it would hold for HOLD_MAX.
@@ -792,6 +796,9 @@ module merge_pipe (
           entry_out[p].rejecting = (parks_in == 2'd1);
         end else begin
           entry_out[p].rejecting = base[p].rejecting & ~base[p].marked & run_keeps;
+        end
+        if (((parks_in != 2'd0) || base[p].marked) && !entry_out[p].marked) begin
+          entry_out[p].mark_time = now_units[9:2];
         end
       end
     end

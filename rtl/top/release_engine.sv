@@ -189,13 +189,18 @@ module release_engine (
     end
     merged.parked = parked_option[own_parks];
     merged.marked = merged.marked & ~clear_marker;
+    if (((own_parks != 2'd0) || current.marked) && !merged.marked) begin
+      merged.mark_time = now_units[9:2];
+    end
     merged.pending = 1'b0;
     merged.rejecting = 1'b0;
   end
 
   // Handback: a gap still open gets a new deadline, taken from the delay
-  // before this cycle. A copy of E parked in this very cycle leaves the flow
-  // waiting for a drain.
+  // before this cycle, and counted from the latest park of the flow when no
+  // marker takes mark_time, since every copy left behind the gap parked by
+  // then. A copy of E parked in this very cycle leaves the flow waiting for
+  // a drain.
   // Deadlines count units of four ticks, two units past now plus the hold
   // time rounded up, as in the compare stage, and are prepared a cycle early
   // from the delay of that cycle.
@@ -217,6 +222,28 @@ module release_engine (
       deadline <= now_units + measured_units[9:0] + 10'd2;
     end
   end
+
+  // From the latest park, which mark_time holds while no marker does: its
+  // time rounded up to a whole unit of 16 ticks, plus the hold time and one
+  // unit. A gap whose hold has passed already gets now, which reads as
+  // passed. The rounded park time can lie up to a unit ahead of now, which
+  // the difference shows near 1,024. A park or a marker change in the
+  // handback cycle itself is not in the state yet, so then the deadline
+  // counts from now.
+  logic [9:0] hold_units;
+  logic [9:0] park_units;
+  logic [9:0] park_deadline;
+  logic [9:0] since_park;
+  logic       park_passed;
+  logic       park_known;
+
+  assign hold_units = ((state.delay == NO_DELAY) || (measured_units > max_units)) ? max_units[9:0]
+                                                                                  : measured_units[9:0];
+  assign park_units = {state.mark_time, 2'b00} + 10'd4;
+  assign park_deadline = park_units + hold_units + 10'd1;
+  assign since_park = now_units - park_units;
+  assign park_passed = (since_park > hold_units) & (since_park < 10'd1016);
+  assign park_known = ~fresh & ~state.marked & ~merged.marked & (own_parks == 2'd0);
 
   assign done = (mode == DRAIN) & ~work_behind & miss & read_clear & handback_free;
 
@@ -263,7 +290,13 @@ module release_engine (
     end
     returned = merged;
     if (left_option[own_parks]) begin
-      returned.stamp = open_valid ? open_stamp : deadline;
+      if (open_valid) begin
+        returned.stamp = open_stamp;
+      end else if (park_known) begin
+        returned.stamp = park_passed ? now_units : park_deadline;
+      end else begin
+        returned.stamp = deadline;
+      end
     end
     returned.pending = own_park_expect;
   end
