@@ -147,7 +147,8 @@ bits where 25 are left.
        measured yet.
    * - 53:46
      - mark_time
-     - ``cl_time[11:4]`` of the marker's first copy.
+     - ``cl_time[11:4]`` of the marker's first copy. With copies parked
+       and no marker, ``tm_now[11:4]`` of the latest park.
    * - 45:36
      - mark_seq
      - Low 10 sequence bits of the marker, or of the first copy of the run.
@@ -469,13 +470,15 @@ parked beyond the missing sequence, usually while the engine still drained.
 So the engine keeps the deadline of the first copy that parks beyond E
 during its ownership (``open_stamp``, computed as in the compare stage) and
 drops it once a read reaches that copy's sequence, which then was no gap.
-At a miss with copies left, the kept deadline goes back if there is one,
-and otherwise a deadline counted from the handback. For example, a slow
-flow whose copy of E + 1 parks at tick 1,000 while the engine still sends
-E - 1 gets the deadline 1,000 plus the hold time, not the time of the
-handback plus the hold time. Copies parked before the engine took the flow
-are not followed, so a gap behind them still gets its deadline from the
-handback.
+At a miss with copies left, the kept deadline goes back if there is one.
+For example, a slow flow whose copy of E + 1 parks at tick 1,000 while the
+engine still sends E - 1 gets the deadline 1,000 plus the hold time, not the
+time of the handback plus the hold time. Without one, every copy left
+parked before the handback, so while no marker is pending the deadline
+counts from the latest park, which ``mark_time`` holds (rounded up to 16
+ticks), and is due at once if that hold has passed. A flow with a pending
+marker, or with a park or a marker change in the handback cycle itself,
+gets a deadline counted from the handback.
 
 A held read costs the engine one cycle: while it waits, the lookup stream
 restarts at the sequence after it, whose answer arrives as the read commits.
@@ -670,7 +673,8 @@ These are the choices the specification and the testbench depend on.
     more, and such a cell counts in ``CNT_NO_WAY``.
 12. A gap that opens while the engine owns its flow keeps the deadline of
     the first copy that parked beyond E during the ownership and that no
-    read has passed.
+    read has passed. Any other gap given back counts from the flow's latest
+    park, unless a marker is pending.
 13. Flows that ask for the busy engine are served in the order in which
     they asked, through a queue of two, so a flow given back waits behind
     the flows that asked while it was drained.
