@@ -1,0 +1,150 @@
+=================================
+Merge rule and egress repairs
+=================================
+
+Faults were found by driving ``hmu_top`` and ``hmu_link`` at their ports
+with legal input. Each got a bench run that fails on the RTL before its
+repair (18f97e4) and, where the repair is made, passes after it. The runs
+are ``+test=`` names of the top bench, and the figures are from the bench's
+own checks at seeds 1 to 3 unless marked.
+
+Trailing duplicates and the stale clock
+=======================================
+
+The trailing plane's copy of a cell already released is a duplicate close
+behind E. The merge pipe counted it as a rejection, so after HOLD_MAX of
+such copies the flow turned stale and learnt the next one. With HOLD_MAX
+at 125 and B 646 cycles behind, the cells that B sent after A's last one
+left a second time. After a pause, a flow relearnt at A's next new cell and
+then dropped B's copy of a cell that A had lost, in time but now behind E.
+
+The compare stage now tells a duplicate close behind E (d >= 64,512) from
+the others. It is no rejection, and a stale flow does not learn it. The
+stale stamp also read as stale for only 2,048 ticks, so a flow whose next
+header came later never recovered. The stamp now counts units of 32 ticks,
+and the sweep keeps a rejecting flow's word marked and moves a stale flow's
+stamp up whenever it passes, so the flow stays stale until its next header.
+Deadlines for HOLD_MAX 2,041 to 2,047 lay up to 514 units ahead, which the
+old test read as passed, and the test now reads a deadline as passed for
+510 units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - run
+     - 18f97e4
+     - 14ee22f
+   * - ``trailing_duplicates``
+     - 23, 32 and 22 cells lost; with HOLD_MAX 125, every sequence from
+       37243 on sent twice (seed 1)
+     - pass
+   * - ``alternating_loss`` (short hold kept through the lead changes)
+     - flow 7's sequence 21566 sent twice, CNT_RELEARN 80 against 0
+     - pass
+   * - ``stale_pause``
+     - the header 4,255 cycles after the first rejection dropped out of
+       window, 3 cells lost
+     - pass
+   * - ``longest_hold``
+     - at HOLD_MAX 2,041, 2,045 and 2,047, 1 to 4 of 4 gaps expired at once
+     - pass
+   * - ``lone_expiry_hold_100``
+     - flow 12's sequence 19080 lost (seed 2)
+     - pass
+
+Egress hold
+===========
+
+With the planes in step at full load, two cut-through cells entered the
+egress in many cycles. The hold rose whenever the count after an edge
+exceeded two of the four places, more often than the one cycle in sixteen
+that the collection trees can lose, and every partition dropped cells in
+``CNT_FULL``. The compare stage now tells the egress which landing registers
+enter at the next edge, and the hold rises only when one of them would find
+its entry holding a cell that stays. While the release engine owns a flow
+the old level holds, since the engine's cell enters only an empty queue.
+
+Two variants failed. A hold from the places alone let ``drain_priority``
+lose cells or count ``CNT_NO_WAY`` at seeds 1 and 5 (of 6), which it does not
+with the level held during drains. Letting the engine's cell go ahead of the
+cut cells did the same with either hold. A ring of four queue entries also
+mended ``planes_in_step``, but synthesized about 10,800 cells larger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - run
+     - 18f97e4
+     - 14ee22f
+   * - ``planes_in_step``
+     - CNT_FULL 378 in 5,400 cycles, 48 good cells dropped by each partition
+     - CNT_FULL 0, ``eg_valid`` low in 63 of 1,000 cycles
+   * - ``drain_priority``, seeds 1 to 6
+     - loses cells or counts CNT_NO_WAY at seeds 1 and 5 with the hold from
+       the places alone (a variant of c39d244)
+     - passes (c39d244, and 14ee22f at seeds 1 to 3 with the bench's new
+       stale model)
+
+Deadline behind an engine pass
+==============================
+
+A gap that the engine found behind copies parked before it took the flow
+got its deadline from the handback, so each further gap of a flow waited a
+whole hold time. While a flow has copies parked and no marker pending,
+``mark_time`` now holds the time of its latest park, and such a gap counts
+from that time. A flow with a pending marker still counts from the
+handback, so ``gap_chain`` (one flow on one plane, whose marker never meets
+a duplicate) fails as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - run
+     - 1a899f4
+     - 14ee22f
+   * - ``park_depth``, one flow over four links (seed 1)
+     - 625 cells lost, 840 left parked for good
+     - 66 lost, the buffer empties
+   * - ``park_depth``, one B link down / plane A down (seeds 1, 2, 3)
+     - 326, 251, 174 / 132, 186, 154 lost
+     - 485, 233, 280 / 164, 213, 129 lost
+   * - ``gap_chain``, 28 gaps on one plane
+     - each gap leaves 896 cycles after the one before, and 25 cells are
+       still parked 2,295 cycles after the flow is disabled
+     - unchanged
+
+Still open
+==========
+
+``gap_chain`` and ``park_depth`` stand in ``tb/pending``. In ``park_depth`` the
+park windows fill at full load with 600 ns of delay, because cells out of
+order break a flow's run of parked copies, so both planes' copies park, and
+flows that wait for the one release engine park every new cell. Telling a
+second copy from the tags, for each plane, costs about 5,000 cells a plane
+(a 64-way row selection of 16 tags of 14 bits, and the compares), against
+3,800 cells left under the synthesized size limit.
+
+Link reset and CNT_GOOD
+=======================
+
+The partition bench (``make link-bench``) sends one good cell and pulses
+``lnk_rst_n`` at offsets 1 to 8 link edges after the cell's last word, at
+LANES 2, 3 and 4. At offset 4 the reset's first edge is the commit's, and
+``link_ebuf`` cleared ``good_event`` there while the write pointer, which
+is not reset, advanced. The cell was delivered and ``CNT_GOOD`` stayed 0, at
+every LANES value. ``good_event`` now loads outside the reset, and every
+offset passes.
+
+Size
+====
+
+The top's free-slot probe in the park buffer took each set's valid bits
+through a 256-way selection. Selecting each bank's row first and then
+rotating the four banks gives the same bits from 64-way selections. The
+synthesized top fell from a mean of 106,136 to 101,998 cells over three
+synthesis seeds, and the repaired RTL of 14ee22f synthesizes to 101,181
+(seed 0), against the limit of 105,000. The RTL of 18f97e4 had given 104,937
+at seed 0 and 105,362 to 105,903 at seeds 1 to 3.
