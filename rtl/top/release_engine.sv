@@ -207,6 +207,7 @@ module release_engine (
   logic [10:0] max_units;
   logic [8:0]  margin_units;
   logic [10:0] measured_units;
+  logic [9:0]  hold_units;
   logic [9:0]  deadline;
   logic        done;
   flow_entry_t returned;
@@ -214,13 +215,11 @@ module release_engine (
   assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
   assign margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
   assign measured_units = {2'd0, state.delay, 2'd0} + {2'd0, margin_units};
+  assign hold_units = ((state.delay == NO_DELAY) || (measured_units > max_units)) ? max_units[9:0]
+                                                                                  : measured_units[9:0];
 
   always_ff @(posedge clk) begin
-    if ((state.delay == NO_DELAY) || (measured_units > max_units)) begin
-      deadline <= now_units + max_units[9:0] + 10'd2;
-    end else begin
-      deadline <= now_units + measured_units[9:0] + 10'd2;
-    end
+    deadline <= now_units + hold_units + 10'd2;
   end
 
   // From the latest park, which mark_time holds while no marker does: its
@@ -230,15 +229,12 @@ module release_engine (
   // the difference shows near 1,024. A park or a marker change in the
   // handback cycle itself is not in the state yet, so then the deadline
   // counts from now.
-  logic [9:0] hold_units;
   logic [9:0] park_units;
   logic [9:0] park_deadline;
   logic [9:0] since_park;
   logic       park_passed;
   logic       park_known;
 
-  assign hold_units = ((state.delay == NO_DELAY) || (measured_units > max_units)) ? max_units[9:0]
-                                                                                  : measured_units[9:0];
   assign park_units = {state.mark_time, 2'b00} + 10'd4;
   assign park_deadline = park_units + hold_units + 10'd1;
   assign since_park = now_units - park_units;
