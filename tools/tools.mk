@@ -13,6 +13,8 @@ SYNTH = $(SYNTH_EXE) tools/synth.tcl
 
 # place and route, through OpenROAD-flow-scripts
 FLOW_HOME ?= /opt/orfs/flow
+# the flow's scripts read it from the environment too
+export FLOW_HOME
 PNR_THREADS ?= 8
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
