@@ -148,6 +148,26 @@ hmu_link
      - 3,587 (71.2%)
      - 23,381
      - hmu_link_signoff
+   * - layout of the link-reset repair, whole sign-off
+     - f07352c
+     - sign-off (electrical failed: 13 slew pins, 357 ps)
+     - +32.4 flow
+     - 0
+     - +9.5 flow
+     - 0
+     - n/a
+     - n/a
+     - hmu_link_signoff
+   * - scan_en tree repaired after timing repair, whole sign-off
+     - 8f01f5e
+     - SIGNOFF PASS
+     - +55.1
+     - 0
+     - +10.4
+     - 0
+     - 3,582 + 936 (71.1%)
+     - 23,159
+     - hmu_link_signoff
 
 hmu_top
 =======
@@ -559,6 +579,17 @@ hmu_top
      - n/a
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - route of the merge repairs (clean-clone CI)
+     - 8f01f5e
+     - final, extracted by the flow
+     - -515.1
+     - -198.7 ns
+     - -234.0
+     - routed
+     - 0
      - n/a
      - n/a
      - top_route

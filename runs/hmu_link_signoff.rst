@@ -228,3 +228,58 @@ drops of 0.696% on VDD and 0.630% on VSS, and 26 of 30 and 17 of 20 mutants
 caught. The DRC deck again ran on 36 of the 77 windows and took the register
 files as their LEF pins. Those windows hold 104 of the 517 M4 to M5 supply
 vias that lie on the files, and none of them has an M4.W.3 marker.
+
+Layout of the repaired RTL (8f01f5e)
+====================================
+
+The link-reset repair of ``link_ebuf`` changed the partition's RTL, so it
+was laid out again in the clean-clone CI run and signed off on that layout.
+The first layout, of f07352c, failed one check::
+
+    FAIL  electrical   11 of 13 items passed, 557 s
+            fail slew/func/SS: 13 pins over; worst rebuffer1568/A 0.357 ns (at most 0.32), rebuffer1567/A 0.357 ns (at most 0.32)
+
+The 13 pins are the loads of ``net1566``, part of the ``scan_en`` tree,
+which timing repair had rebuffered through an INVx1 at (53.3, 30.2) um
+driving 13 loads about 25 um away. Both modes hold ``scan_en`` by case
+analysis, so nothing held that new branch to the slew limit. The tree step
+now repairs the ``scan_en`` tree once more after timing repair, with the
+port free in func (``flow/hmu_link/post_cts.tcl``). On 8f01f5e::
+
+    signoff run signoff/hmu_link.toml -j 3 --record --out build/signoff/hmu_link.whole8
+
+took 28 minutes 55 seconds and ended::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed, 1304 s
+    PASS  gatesim      10 of 10 items passed, 1516 s
+    PASS  drc          3 of 3 items passed, 1531 s
+    PASS  mutants      2 of 2 items passed, 1731 s
+    SIGNOFF PASS hmu_link: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 0aaee97 (layout of ff994c2)
+     - 8f01f5e
+   * - setup at SS / hold at FF
+     - +44.2 / +11.3 ps
+     - +55.1 / +10.4 ps
+   * - worst slew at SS
+     - under 320 ps
+     - 250.4 ps (rebuffer1367/A)
+   * - synthesized / placed cells
+     - 18,310 / 23,381
+     - 18,316 / 23,159
+   * - power, static drop VDD / VSS
+     - 50.07 mW, 0.696% / 0.630%
+     - 49.97 mW, 0.696% / 0.631%
+   * - mutants caught
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+
+``--record`` wrote the new figures to ``runs/signoff.csv``. The layout is in
+``runs/hmu_link_routed_8f01f5e.png``.

@@ -11,7 +11,7 @@ until the gap closes or times out, and releases each flow in order on one
 eight times, and the top level `hmu_top` with its own logic and 48 SRAM
 macros.
 
-![hmu_top placed on its L outline](runs/top_placed_b7f3ca0.png)
+![hmu_top placed on its L outline](runs/top_placed_8f01f5e.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
@@ -19,78 +19,91 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The partition `hmu_link` is signed off. Its whole sign-off run gave SIGNOFF
-PASS on its routed layout (flow ff994c2, RTL 492a5b9) at 768998d, again
-with the bench of 5d7135c, whose register port moved 100 ps off the clock
-edge (26 of 30 and 17 of 20 mutants caught; `--record` wrote the new
-workload cycle count), and again at 0aaee97 on the top RTL of b7f3ca0,
-which its bench reads (28 checks pass, every figure equal to the record).
+PASS on the routed layout of 8f01f5e, whose RTL counts a cell committed as a
+link reset takes effect (27 checks pass; setup +55.1 ps at SS, hold +10.4
+ps at FF, static drop 0.70% on VDD and 0.63% on VSS, 26 of 30 and 17 of 20
+mutants caught; `runs/hmu_link_signoff.rst`). The first layout of that RTL
+had missed the slew limit on 13 pins of the scan_en tree, which timing
+repair had rebuffered, and the flow now repairs that tree once more after
+timing repair.
 
-The top `hmu_top` is not signed off. Its twelve bench runs and the two
-further runs of its sign-off configuration pass through the sign-off
-command, they cover 99.5% of its RTL's lines and 98.2% of its branches, and
-its mutant check catches 28 of 30 mutants and 19 of 20 in control logic (27
-and 18 with the twelve alone, which is what counts at a release; function
-checks on c1f570d). The RTL is frozen at 376e733 and changed at 6ce484d for
-a failing bench run and at b7f3ca0 for the placed timing. On RTL b7f3ca0
-every clock meets setup at placement (core_clk +0.2 ps), and the top routes
-with no router violation, but it misses setup by 504.0 ps, hold by 152.4 ps
-and the clock budgets (`runs/top_route.rst`). Most of the skew lies below
-the trunk taps, which arrive within 25 ps of each other: the region trees
-reach their registers at a mean of 539.7 ps (register region) to 753.1 ps
-(merge region), and the merge core's read-part gates up to 867.5 ps
-(`make clock-groups-top`).
+The top `hmu_top` is not signed off. Its RTL changed at 2bb2fc8 to 1facd61
+for faults seen at its ports: duplicates of the trailing plane made flows
+stale, the stale state lasted only 2,048 ticks, a long `HOLD_MAX` expired a
+new gap at once, the egress held both collection trees too often with the
+planes in step, and a gap that the release engine found behind older
+copies waited a whole hold time from the handback (`runs/merge_repairs.rst`).
+Each has a bench run that fails before the repair. The top bench's twelve
+runs and seven further runs of its sign-off configuration pass through the
+sign-off command, they cover 99.6% of the RTL's lines and 98.3% of its
+branches, and the mutant check catches 29 of 30 mutants and 19 of 20 in
+control logic (28 and 18 with the twelve alone, which is what counts at a
+release; function checks of the clean-clone CI run on 1facd61). Two runs
+still fail and stand in `tb/pending`: `park_depth`, where the park windows
+fill at full load with 600 ns of delay, and `gap_chain`, where a flow with a
+pending marker still waits a hold time at each gap (below). The top
+synthesizes to 101,060 cells against the limit of 105,000, after the park
+buffer's free-slot probe was narrowed (it was 104,937 on 18f97e4).
 
-The top's sign-off command runs on this 47 GB machine, but a whole run does
-not fit in a working session. The command runs one OpenROAD session at a
-time for a routed database of this size (500 MB), and each mode's timing
-audit traces the 3,282 ports twice, the link inputs at about 1.9 s each. A
-whole top run therefore takes about 8 hours. Two whole runs on the route of
-b7f3ca0 were stopped, after 2 hours 51 minutes and 2 hours 57 minutes, and
-a run of the remaining layout checks followed (`runs/top_signoff.rst`).
-Between them, and with the decks run alone, lock, size, structure, design,
-bench, placement, coverage, equiv, rtl, gatesim, mutants, crossings, lvs,
-parasitics, corners, power, grid, macros, routing, levels and goals pass,
-and drc, electrical, slack and ir miss only where `tb/pending` lists them.
-The static drop is 2.40% on VDD and 2.46% on VSS, over the top's 2%, and
-3.10% and 3.09% with the partition's (`make ir-sum`), over the chip's 3%.
-DRC finds one rule, M4.W.3, on the partitions' M4 to M5 vias onto their
-register files' supply bars. The top's decks take the register files nested
-in a partition as empty cells, so that row starts with 'tool:', and the own
-check `make macro-vias` shows all 499 vias of the partition lying on the
-files' bars. Clocks, sdc, constrained and exceptions read the audits and
-have no verdict on the routed top. The early run passes sdc, constrained
-and exceptions on the placed top, and the own clock checks stand in for
-clocks.
+The top was laid out again on the RTL and flow of 8f01f5e, in the
+clean-clone CI run (`runs/top_route.rst`). It routes with no router
+violation, and its routed netlist is proved equal to its synthesized
+netlist and that to the RTL, but by the flow's own extracted timing it
+misses setup by 515.1 ps at SS and hold by 234.0 ps at FF in both modes.
+These misses, which the clock tree gives most of, are open as before.
+The flat timing across the hierarchy, which now derates the partitions'
+register files by 10%, fails on that route: core_clk setup -515.1 ps and
+link clocks down to -305.0 ps at SS, core_clk hold -234.0 ps and cfg_clk
+hold -29.5 ps at FF, scan_clk hold -319.5 ps at SS and -234.0 ps at FF.
+
+The top's whole sign-off run does not fit in a working session here. The
+command runs one OpenROAD session at a time for a routed database of this
+size (500 MB), and each mode's timing audit traces the 3,282 ports twice,
+so a whole top run takes about 8 hours. The last top sign-off runs judged
+the route of b7f3ca0 (`runs/top_signoff.rst`): lock, size, structure,
+design, bench, placement, coverage, equiv, rtl, gatesim, mutants,
+crossings, lvs, parasitics, corners, power, grid, macros, routing, levels
+and goals passed, and drc, electrical, slack and ir missed only where
+`tb/pending` lists them, with the figures given there. The static drop was
+2.40% on VDD and 2.46% on VSS, over the top's 2%, and 3.10% and 3.09% with
+the partition's (`make ir-sum`), over the chip's 3%. DRC found one rule,
+M4.W.3, on the partitions' M4 to M5 vias onto their register files' supply
+bars. The top's decks take the register files nested in a partition as
+empty cells, so that row starts with 'tool:', and the own check `make
+macro-vias` shows all 499 vias of the partition lying on the files' bars.
+Clocks, sdc, constrained and exceptions read the audits and had no verdict
+on the routed top. The early run passes sdc, constrained and exceptions on
+the placed top, and the own clock checks stand in for clocks.
 
 | item | state |
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
-| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run and at b7f3ca0 for the placed timing; the top synthesizes to 104,993 cells at eight threads (b7f3ca0) |
-| testbench | 12 runs in the design and 2 more in the sign-off configuration, all pass through the sign-off command (c1f570d); the workload meets the throughput goal; `make bench` takes about 25 s, the sign-off build 48 s for the twelve against the 40 s aimed at |
+| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0 for the placed timing and at 2bb2fc8 to 1facd61 for faults seen at the ports; the top synthesizes to 101,060 cells at eight threads (1facd61) |
+| testbench | 12 runs in the design and 7 more in the sign-off configuration, all pass through the sign-off command (1facd61); `gap_chain` and `park_depth` fail and are listed; the workload meets the throughput goal; `make bench` takes about 40 s; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
-| `hmu_link` | SIGNOFF PASS (768998d, again on the bench of 5d7135c, and on 0aaee97 with the top RTL of b7f3ca0) |
-| `hmu_top` placed | every clock meets setup at SS with scan flops, clock gates, 5% OCV and the limits' uncertainty; core_clk +0.2 ps (b7f3ca0; it was -52.0 ps on 6ce484d) |
-| `hmu_top` routed | extracted with GDS, 0 router violations; setup -504.0 ps at SS, hold -152.4 ps at FF (b7f3ca0); 7770ca7 gave -432.2 and -208.3 ps on 6ce484d |
+| `hmu_link` | SIGNOFF PASS on the layout of 8f01f5e |
+| `hmu_top` placed | core_clk -108.1 ps at SS at placement (8f01f5e), on the park buffer's read path into the egress output register; every clock met setup at placement on b7f3ca0 (+0.2 ps) |
+| `hmu_top` routed | 0 router violations; by the flow's extracted timing setup -515.1 ps at SS and hold -234.0 ps at FF (8f01f5e); sign-off gave -508.0 and -161.7 ps on the route of b7f3ca0 |
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
 | top clock arrivals by tap and gate | region means 539.7 (register) to 753.1 ps (merge), latest gate 867.5 ps, on the extracted top of b7f3ca0 (`make clock-groups-top`) |
 | top scan shift | passes on the extracted top of b7f3ca0: 40 chains, each flushed after exactly its length |
-| top clock checks | run on the extracted top of b7f3ca0; insertion, skew, region skew, trunk taps and three way-gate enables miss (below) |
-| flat timing across the hierarchy | fails on the extracted top of b7f3ca0: in func at SS core_clk setup -504.0 ps, link clocks setup down to -362.4 ps, cfg_clk hold -76.4 ps; at FF core_clk hold -152.4 ps, link-input hold met (+11.5 ps); in shift scan_clk hold -381.5 ps at SS and -153.5 ps at FF |
-| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; both top proofs pass on the route of b7f3ca0 |
-| top coverage and mutants | coverage 99.5% of lines and 98.2% of branches, 28 of 30 and 19 of 20 mutants caught (27 and 18 by the twelve design runs), through the sign-off command (c1f570d) |
+| top clock checks | run on the extracted top of 8f01f5e; insertion, skew, region skew, trunk taps and two way-gate enables miss (below) |
+| flat timing across the hierarchy | fails on the route of 8f01f5e, with the partitions' register files derated by 10%: in func at SS core_clk setup -515.1 ps, link clocks setup down to -305.0 ps, cfg_clk hold -85.0 ps; at FF core_clk hold -234.0 ps, cfg_clk hold -29.5 ps, link-input hold met (+10.0 ps); in shift scan_clk hold -319.5 ps at SS and -234.0 ps at FF |
+| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; all pass on the layout of 8f01f5e |
+| top coverage and mutants | coverage 99.6% of lines and 98.3% of branches, 29 of 30 and 19 of 20 mutants caught (28 and 18 by the twelve design runs), through the sign-off command (1facd61) |
 | RTL freeze | declared at 376e733 (below) |
 
-Figures below come from the runs named in each row. The partition's layout
-figures come from its flow at ff994c2 on the RTL of 492a5b9, its sign-off from
-768998d. The top's layout figures come from the main build of b7f3ca0
-(`make gds-top`, then `make check-route-top equiv-top clock-checks-top
-flat-timing scan-shift-top slvt-share early check-floorplan` in that build),
-whose flow is that of the last clean-clone CI run (7770ca7), except where a
-row names another run. The top's bench, coverage and mutant results come
-from the sign-off command's function checks on c1f570d (RTL of b7f3ca0),
-and again on 91bd911, the partition's from its function checks on 91bd911.
-Every run's commit is in `runs/README.rst`.
+Figures below come from the runs named in each row. The layout figures of
+both levels come from the clean-clone CI run of 8f01f5e, and the partition's
+sign-off from its whole run on that layout. The top's clock checks and flat
+timing were run on that build (`make clock-checks-top flat-timing`), and the
+sign-off command's lock, size and structure checks too. The top's bench,
+coverage and mutant results come from the function checks of the
+clean-clone CI run of 1facd61, whose RTL is that of 8f01f5e. Figures marked
+b7f3ca0 come from the sign-off runs on that route (`runs/top_signoff.rst`),
+and the top's scan shift and SLVT share were not run again. Every run's
+commit is in `runs/README.rst`.
 
 ## RTL freeze
 
@@ -102,70 +115,57 @@ core's marker rule changed at 6ce484d, because `drain_priority` failed at
 seed 1 once the bench's register-port race was fixed (e2b14d2). At b7f3ca0
 the egress gives the count's part of `drain_block` a flop of its own,
 because the placed timing report put all 207 failing core_clk ends on that
-path; the bench's cycle counts are unchanged.
+path; the bench's cycle counts are unchanged. At 2bb2fc8 to 1facd61 the
+merge rule, the egress hold, the engine's deadline of a gap given back and
+the partition's link-reset count changed for faults seen at the ports, each
+with a bench run that fails before its repair, and the park buffer's
+free-slot probe was narrowed to give that room under the size limit
+(`runs/merge_repairs.rst`).
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +44.2 ps | -504.0 ps, extracted (b7f3ca0); +0.2 ps placed | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +11.3 ps (worst mode) | -152.4 ps in func and in shift, extracted (b7f3ca0) | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -515.1 ps by the flow's extracted timing (8f01f5e); -108.1 ps placed; sign-off gave -508.0 ps on the route of b7f3ca0 | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -234.0 ps in func and in shift by the flow's extracted timing (8f01f5e); sign-off gave -161.7 ps on the route of b7f3ca0 | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 153 to 191 ps inside the partition (budget 195) | 867.5 ps (655.8 ps at FF) | hmu_link_route, own clock checks |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 9.4 ps | 341.4 / up to 135.4 ps | own clock checks |
-| link clock insertion delay / skew | 380 / 60 ps | 226.9 / 9.9 ps | 285.1 to 360.9 / 6.3 ps in func; 722.7 to 1,112.0 ps in shift through the scan muxes | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 342.9 to 367.2 ps, extracted; all 17 taps early | own clock checks, trunk plan |
-| gate enable slack at SS / FF | >= 0 | n/a | -83.0, -49.3 and -69.0 ps on ways 0, 2 and 3 / met | own clock checks |
+| core_clk insertion delay at SS | 650 ps | 189.7 ps inside the partition (budget 195) | 848.3 ps (634.4 ps at FF), route of 8f01f5e | own clock checks |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 13.2 ps | 290.8 / up to 117.5 ps (merge region) | own clock checks |
+| link clock insertion delay / skew | 380 / 60 ps | 216.7 / 6.3 ps | 270.4 to 348.6 / 6.3 ps in func; 773.5 to 1,184.6 ps in shift through the scan muxes | own clock checks |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 355.8 to 377.7 ps, extracted (8f01f5e); 15 of the 17 taps early | own clock checks, trunk plan |
+| gate enable slack at SS / FF | >= 0 | n/a | -58.1 and -66.5 ps on ways 0 and 3 / met (8f01f5e) | own clock checks |
 | SLVT share of cells | <= 28% | 0.9% routed | 13.5% routed (b7f3ca0); 7.4% with the eight partitions | own SLVT check |
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% (VDD), 0.63% (VSS) | 2.40% on VDD and 2.46% on VSS at `u_lkb3` (route of b7f3ca0), over the top's 2%; summed with the partition's, 3.10% and 3.09% against 3% | hmu_link_signoff, top_signoff, `make ir-sum` |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,310 | 104,993 (b7f3ca0) | hmu_link_synth, `make synth-top` |
-| cells as placed and routed | about 260,000 in all | 23,381 | 203,967 besides taps and fill (b7f3ca0) | hmu_link_route, top_route |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 101,060 (1facd61) | hmu_link_signoff, `make synth-top` |
+| cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 203,967 besides taps and fill (b7f3ca0) | hmu_link_signoff, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / 252 markers of M4.W.3 in 837 sampled windows, on the partitions' register-file supply vias, a 'tool:' row (b7f3ca0); `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (768998d; 5d7135c; 0aaee97) | no verdict: a whole top run takes about 8 hours here; the runs on the route of b7f3ca0 passed 21 checks, missed drc (tool row), electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (8f01f5e) | no verdict: a whole top run takes about 8 hours here; the runs on the route of b7f3ca0 passed 21 checks, missed drc (tool row), electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged; size and structure pass on 8f01f5e | hmu_link_signoff, top_signoff |
 
 ## Known weaknesses
 
 These were found by runs outside CI and are open.
 
-- Park windows fill. While many flows wait for the one release engine, their
-  parked copies crowd the four candidate sets of some windows. The drops then
-  follow the merge rule (all 16 candidate ways taken), but the buffer no
-  longer covers the delay that the depth rule sized it for. A flow that parks
-  keeps a run of its parked copies, drops the trailing plane's copy of a
-  cell it holds, and lets the trailing plane's cells before the run cut
-  through without an engine pass. Since 6ce484d a flow that has measured its
-  delay gives a pending marker up for the run. With it `drain_priority`
-  passes at seeds 1 to 3, and among all runs at seeds 2 and 3 only
-  `gap_full_load` at seed 2 drops cells (5). There flow 5 is given back with
-  copies left behind a missing sequence, so it keeps no run, and B's copies
-  park beside A's through its next drain. The windows fill without second
-  copies too. Of seeds 1 to 20, `drain_priority` fails at 1, 3, 5 and 14 on
-  e2b14d2 and only at 5 on 6ce484d, where the runs of six slow flows and five
-  cells of flow 9 fill sets 229 to 232 while those flows wait for the engine,
-  and 9 cells are dropped. A flow whose run is broken, by cells out of
-  order, by a marker pending before its first delay or by an engine pass
-  that leaves copies, still parks both copies. Stopping those in general
-  costs a tag check of about 6,000 cells a plane, beyond the size bar.
-- Out-of-order cells of one plane. In `alternating_loss` with seeds 2 and 3
-  on 2615ac4, two of plane A's cells from different links reached the core
-  swapped, and the stale-relearn rule learned at the later one, so the earlier
-  cell counted as a duplicate. The merge rule relearns at whichever header
-  comes next, so this needs a decision in the specification. Since the
-  bench's register-port timing changed (e2b14d2) these seeds pass, but the
-  case can still arise. With `HOLD_MAX` at 100 beside 32 flows at full load,
-  which go stale between their cells, an early form of `lone_expiry` lost a
-  cell this way at seeds 2, 3, 5 and 6 on the RTL of b7f3ca0 (flow 10,
-  sequence 20758 at seed 2), so the run holds for 400. The case stays in as
-  the run `lone_expiry_hold_100`, which `make bench-stale` runs at seed 2
-  (flow 12's sequence 19080 never leaves); CI runs it against its row in
-  `tb/pending`.
-- Deadline behind an engine pass. In `slow_flow` with seed 3 on 2615ac4, a
-  cell that parked before the engine took its flow kept no deadline of its
-  own, and sequence 102 left late (cycle 4086 against 3865). That seed
-  passes since e2b14d2, and the RTL behind it is unchanged.
+- Park windows fill. At full load with 600 ns of plane delay, cells of one
+  flow that arrive out of order over four links break its run of parked
+  copies, so both planes' copies park, and flows that wait for the one
+  release engine park every new cell. The drops then follow the merge rule
+  (all 16 candidate ways taken), but the buffer no longer covers the delay
+  that the depth rule sized it for. The run `park_depth` shows it (RTL of
+  14ee22f, seed 1): one flow over four links loses 66 cells, one B link down
+  485, plane A down 164, with `CNT_NO_WAY` from 731 to 1,428. `gap_full_load`
+  at seed 2 drops 5 cells the same way. Telling a second copy from the tags
+  costs about 5,000 cells a plane, beyond the 3,800 left under the size
+  limit. The run stands in `tb/pending` as `bench-park_depth`.
+- Deadline behind an engine pass. A gap that the engine finds behind copies
+  parked before it took the flow counts from the flow's latest park, but
+  while a marker is pending (a flow that has met no duplicate yet, such as
+  one on a single plane) it counts from the handback. So in `gap_chain`
+  each further gap of such a flow waits a whole hold time, and after a
+  500-cycle `eg_ready` stall at full load 183 cells never leave (seed 1).
+  The run stands in `tb/pending` as `bench-gap_chain`.
 - Mutants that survive the top's bench (sign-off command's mutant check on
   branch mut at b4c4a1c): the scan clock input of `lkb3`'s clock mux
   inverted, which only shift mode selects and which the RTL, with its chains
@@ -192,10 +192,11 @@ These were found by runs outside CI and are open.
   parked copies uses the marker's fields. Only a flow with no delay yet keeps
   a marker that is pending when it starts to park, so a flow that parks often
   keeps its first delay for as long as it parks.
-- Top clock tree. It gives most of the routed misses: 867.5 ps of
-  insertion, 341.4 ps of skew, region skew up to 135.4 ps, trunk taps 23 to
-  47 ps early, and launch clocks over 100 ps late on the worst setup paths
-  inside plane B's collection (b7f3ca0). The `cfg_clk` mux output and
+- Top clock tree. It gives most of the routed misses: 848.3 ps of
+  insertion, 290.8 ps of skew, region skew up to 117.5 ps and 15 of the 17 taps 20 to 34
+  ps early on the route of 8f01f5e (867.5, 341.4 and 135.4 ps on b7f3ca0,
+  where launch clocks came over 100 ps late on the worst setup paths inside
+  plane B's collection). The `cfg_clk` mux output and
   `scan_clk`'s way to the root muxes get no tree of their own, and hold
   repair in the tree step ends at its buffer limit.
 - Routed setup. The placement's repairs price some long wires far shorter
@@ -212,7 +213,7 @@ These were found by runs outside CI and are open.
 - A whole top sign-off run takes about 8 hours here, because the command
   runs one OpenROAD session at a time for a database of this size and each
   mode's timing audit traces every port twice (`runs/top_signoff.rst`).
-- Sign-off's build runs the top bench's twelve runs in 48 to 52 s (c1f570d and later), over the 40 s aimed at.
+- Sign-off's build runs the top bench's twelve runs in 48 to 52 s (c1f570d and later), over the 40 s aimed at, and its bench check takes 178 s for all 19 runs (1facd61).
 
 ## Building and testing
 
@@ -222,7 +223,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the locked limits, runs the testbench of both levels through the
 sign-off command (design, bench, coverage and mutants), runs the
-`hmu_core` unit bench, takes both levels through detailed routing and
+`hmu_core` unit bench, the partition bench at LANES 2, 3 and 4 and the two
+open top runs against their rows, takes both levels through detailed routing and
 extraction with their routed-layout checks, proves both levels' routed
 netlists equal to their RTL (the top's through its synthesized netlist), runs
 the early sign-off of both levels and the floorplan checks. A failing own check passes
@@ -232,7 +234,7 @@ only where `tb/pending` names it.
 |---|---|
 | `make` | every result from the committed files: the partition to GDS and its views, the top placed |
 | `make signoff` | the above, the project's own checks and the whole sign-off run of both levels |
-| `make bench`, `make core-bench` | the testbench runs and the `hmu_core` unit bench in Verilator |
+| `make bench`, `make core-bench`, `make link-bench` | the testbench runs, the `hmu_core` unit bench and the partition bench in Verilator; `make bench-open-NAME` runs an open run |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
 | `make own-checks` | four-state simulation, SLVT share, scan shift, clock checks, flat timing; `make signoff` adds the IR-drop sum of both levels |
 
