@@ -125,7 +125,8 @@ order break a flow's run of parked copies, so both planes' copies park, and
 flows that wait for the one release engine park every new cell. Telling a
 second copy from the tags, for each plane, costs about 5,000 cells a plane
 (a 64-way row selection of 16 tags of 14 bits, and the compares), against
-3,800 cells left under the synthesized size limit.
+about 3,900 cells left under the synthesized size limit (101,060 at
+1facd61).
 
 Link reset and CNT_GOOD
 =======================

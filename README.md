@@ -157,7 +157,7 @@ These were found by runs outside CI and are open.
   14ee22f, seed 1): one flow over four links loses 66 cells, one B link down
   485, plane A down 164, with `CNT_NO_WAY` from 731 to 1,428. `gap_full_load`
   at seed 2 drops 5 cells the same way. Telling a second copy from the tags
-  costs about 5,000 cells a plane, beyond the 3,800 left under the size
+  costs about 5,000 cells a plane, beyond the 3,900 left under the size
   limit. The run stands in `tb/pending` as `bench-park_depth`.
 - Deadline behind an engine pass. A gap that the engine finds behind copies
   parked before it took the flow counts from the flow's latest park, but
