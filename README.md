@@ -48,9 +48,13 @@ buffer's free-slot probe was narrowed (it was 104,937 on 18f97e4).
 The top was laid out again on the RTL and flow of 8f01f5e, in the
 clean-clone CI run (`runs/top_route.rst`). It routes with no router
 violation, and its routed netlist is proved equal to its synthesized
-netlist and that to the RTL, but by the flow's own extracted timing it
-misses setup by 515.1 ps at SS and hold by 234.0 ps at FF in both modes.
-These misses, which the clock tree gives most of, are open as before.
+netlist and that to the RTL, but the sign-off command's slack check on it
+misses setup by 516.9 ps at SS and hold by 238.7 ps at FF and 265.6 ps at
+SS, in both modes, and its electrical check finds 1,874 pins over the slew
+limit at SS (the flow's own extracted timing gave -515.1 and -234.0 ps).
+These misses, which the clock tree gives most of, are open as before and
+listed in `tb/pending`; the port buffer of `scan_in[38]`, listed before,
+passes now.
 The flat timing across the hierarchy, which now derates the partitions'
 register files by 10%, fails on that route: core_clk setup -515.1 ps and
 link clocks down to -305.0 ps at SS, core_clk hold -234.0 ps and cfg_clk
@@ -64,7 +68,8 @@ the route of b7f3ca0 (`runs/top_signoff.rst`): lock, size, structure,
 design, bench, placement, coverage, equiv, rtl, gatesim, mutants,
 crossings, lvs, parasitics, corners, power, grid, macros, routing, levels
 and goals passed, and drc, electrical, slack and ir missed only where
-`tb/pending` lists them, with the figures given there. The static drop was
+`tb/pending` listed them. Slack and electrical have been judged again on
+the route of 8f01f5e (above). The static drop was
 2.40% on VDD and 2.46% on VSS, over the top's 2%, and 3.10% and 3.09% with
 the partition's (`make ir-sum`), over the chip's 3%. DRC found one rule,
 M4.W.3, on the partitions' M4 to M5 vias onto their register files' supply
@@ -84,7 +89,7 @@ the placed top, and the own clock checks stand in for clocks.
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS on the layout of 8f01f5e |
 | `hmu_top` placed | core_clk -108.1 ps at SS at placement (8f01f5e), on the park buffer's read path into the egress output register; every clock met setup at placement on b7f3ca0 (+0.2 ps) |
-| `hmu_top` routed | 0 router violations; by the flow's extracted timing setup -515.1 ps at SS and hold -234.0 ps at FF (8f01f5e); sign-off gave -508.0 and -161.7 ps on the route of b7f3ca0 |
+| `hmu_top` routed | 0 router violations; sign-off setup -516.9 ps at SS, hold -238.7 ps at FF, 1,874 slew pins at SS (route of 8f01f5e); -508.0 and -161.7 ps on the route of b7f3ca0 |
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
 | top clock arrivals by tap and gate | region means 539.7 (register) to 753.1 ps (merge), latest gate 867.5 ps, on the extracted top of b7f3ca0 (`make clock-groups-top`) |
 | top scan shift | passes on the extracted top of b7f3ca0: 40 chains, each flushed after exactly its length |
@@ -98,7 +103,7 @@ Figures below come from the runs named in each row. The layout figures of
 both levels come from the clean-clone CI run of 8f01f5e, and the partition's
 sign-off from its whole run on that layout. The top's clock checks and flat
 timing were run on that build (`make clock-checks-top flat-timing`), and the
-sign-off command's lock, size and structure checks too. The top's bench,
+sign-off command's lock, size, structure, slack and electrical checks too. The top's bench,
 coverage and mutant results come from the function checks of the
 clean-clone CI run of 1facd61, whose RTL is that of 8f01f5e. Figures marked
 b7f3ca0 come from the sign-off runs on that route (`runs/top_signoff.rst`),
@@ -126,8 +131,8 @@ free-slot probe was narrowed to give that room under the size limit
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -515.1 ps by the flow's extracted timing (8f01f5e); -108.1 ps placed; sign-off gave -508.0 ps on the route of b7f3ca0 | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -234.0 ps in func and in shift by the flow's extracted timing (8f01f5e); sign-off gave -161.7 ps on the route of b7f3ca0 | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -516.9 ps, sign-off (route of 8f01f5e); -108.1 ps placed | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -238.7 ps in func and in shift, sign-off (route of 8f01f5e); -265.6 ps at SS | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
 | core_clk insertion delay at SS | 650 ps | 189.7 ps inside the partition (budget 195) | 848.3 ps (634.4 ps at FF), route of 8f01f5e | own clock checks |
