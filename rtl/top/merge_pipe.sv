@@ -11,8 +11,7 @@ module merge_pipe (
   input  logic               rst_n,
   input  logic               advance,
   input  logic               scan_en,
-  input  logic [9:0]         now_units,      // tm_now in units of four ticks
-  input  logic [9:0]         now_coarse,     // tm_now in units of 32 ticks
+  input  logic [15:0]        now,            // tm_now
   input  logic [11:0]        hold_max,
   input  logic [9:0]         hold_margin,
   output logic               init_done,
@@ -84,13 +83,13 @@ module merge_pipe (
 
   // Flow entry; the release engine keeps the same layout
   typedef struct packed {
-    logic        pending;     // a drain is wanted
+    logic        pending;     // a drain is wanted, or with nothing parked, stale
     logic        rejecting;   // every header rejected since stamp
     logic        marked;      // a delay marker is pending
     logic [6:0]  delay;       // plane-to-plane delay, 16 ticks a unit
-    logic [7:0]  mark_time;   // tm[11:4] of the marker's first copy
-    logic [9:0]  mark_seq;
-    logic [9:0]  stamp;       // tm[11:2] of the gap deadline, or tm[14:5] of the first rejection
+    logic [7:0]  mark_time;   // tm[11:4] of the marker's first copy, or the high bits of stamp
+    logic [9:0]  mark_seq;    // the marker, the run's first copy, or tm[11:2] of the latest park
+    logic [9:0]  stamp;       // low bits of the gap deadline or of the first rejection's tick
     logic [9:0]  parked;
     logic [15:0] expected;
   } flow_entry_t;
@@ -360,53 +359,54 @@ module merge_pipe (
     end
   end
 
-  // Time arithmetic. Deadlines count units of four ticks. A new deadline
-  // lies one unit past now plus the hold time rounded up, which is never
-  // earlier than the exact one. Its sums with now are registered a cycle
-  // early and so take one unit more. The stamp of a first rejection counts
-  // units of 32 ticks, so that a flow stays stale for 16,384 ticks between
-  // two visits of the sweep, which come every 8,500 cycles at most.
+  // Time arithmetic. Deadlines count units of four ticks in 13 bits. A new
+  // deadline lies one unit past now plus the hold time rounded up, which is
+  // never earlier than the exact one. Its sums with now are registered a
+  // cycle early and so take one unit more. A first rejection is stamped to
+  // the tick in 16 bits.
+  logic [9:0]  now_units;
+  logic [12:0] now_deadline;
   logic [10:0] max_units;
   logic [8:0]  margin_units;
-  logic [6:0]  hold_coarse;
-  logic [9:0]  deadline_max;
-  logic [9:0]  deadline_margin;
-  logic [9:0]  stale_limit;
+  logic [12:0] deadline_max;
+  logic [12:0] deadline_margin;
+  logic [15:0] stale_limit;
 
+  assign now_units = now[11:2];
+  assign now_deadline = now[14:2];
   assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
   assign margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
-  assign hold_coarse = hold_max[11:5] + {6'd0, |hold_max[4:0]};
 
+  // The stale limit is now less HOLD_MAX less one as of the next edge, so a
+  // flow reads stale exactly from HOLD_MAX + 1 ticks after its stamp.
   always_ff @(posedge clk) begin
-    deadline_max <= now_units + max_units[9:0] + 10'd2;
-    deadline_margin <= now_units + {1'b0, margin_units} + 10'd2;
-    stale_limit <= now_coarse - {3'd0, hold_coarse} - 10'd1;
+    deadline_max <= now_deadline + {2'd0, max_units} + 13'd2;
+    deadline_margin <= now_deadline + {4'd0, margin_units} + 13'd2;
+    stale_limit <= now - {4'd0, hold_max} - {15'd0, ~advance};
   end
 
-  function automatic logic [9:0] new_deadline(input logic [6:0] delay);
+  function automatic logic [12:0] new_deadline(input logic [6:0] delay);
     logic [10:0] measured;
     measured = {2'd0, delay, 2'd0} + {2'd0, margin_units};
     if ((delay == NO_DELAY) || (measured > max_units)) begin
       new_deadline = deadline_max;
     end else begin
-      new_deadline = deadline_margin + {1'b0, delay, 2'd0};
+      new_deadline = deadline_margin + {4'd0, delay, 2'd0};
     end
   endfunction
 
-  // A deadline is at most 514 units ahead and is seen as passed during the
-  // 510 units from it, so a gap must be checked within 2,040 ticks of expiry.
-  // A stamp is stale from more than HOLD_MAX after it, for 512 units; the
-  // limit is registered a cycle early, which is at most one unit late. The
-  // stale test looks only at bit 9 of the difference, formed from a compare
-  // of the low nine bits, which is shallower than the subtraction.
-  function automatic logic passed(input logic [9:0] deadline);
-    logic [9:0] since;
-    since = now_units - deadline;
-    passed = ~since[9] & ~(&since[8:1]);
+  // A deadline is at most 514 units ahead and reads as passed for the 7,672
+  // units from it (30,688 ticks), which is longer than any sweep pass. A
+  // stamp reads stale for 32,768 ticks from the limit, and the first token
+  // after that makes the flow stale until its next header.
+  function automatic logic passed(input logic [12:0] deadline);
+    logic [12:0] since;
+    since = now_deadline - deadline;
+    passed = ~((&since[12:9]) | (since[12:9] == 4'b1110) & (&since[8:3]));
   endfunction
 
-  function automatic logic stale_since(input logic [9:0] stamp);
-    stale_since = ~(stale_limit[9] ^ stamp[9] ^ (stale_limit[8:0] < stamp[8:0]));
+  function automatic logic stale_since(input logic [15:0] stamp);
+    stale_since = ~(stale_limit[15] ^ stamp[15] ^ (stale_limit[14:0] < stamp[14:0]));
   endfunction
 
   // Compare stage. Each header is classified against every source of its
@@ -484,8 +484,10 @@ module merge_pipe (
         source_behind[i] = c_key[p][15] ^ expected[15] ^ (c_key[p][14:0] < expected[14:0]);
         source_close[i] = lower ? (c_key[p][15:10] == expected[15:10]) : (c_key_high_more[p] == expected[15:10]);
         source_hit[i] = candidate[p][i].marked & (candidate[p][i].mark_seq == c_key[p][9:0]);
-        source_stale[i] = candidate[p][i].rejecting & (candidate[p][i].parked == 10'd0) & stale_since(candidate[p][i].stamp);
-        source_quiet[i] = ~candidate[p][i].pending & (candidate[p][i].parked == 10'd0);
+        source_stale[i] = candidate[p][i].rejecting & (candidate[p][i].parked == 10'd0)
+                          & (candidate[p][i].pending
+                             | stale_since({candidate[p][i].mark_time[5:0], candidate[p][i].stamp}));
+        source_quiet[i] = (candidate[p][i].parked == 10'd0);
       end
     end
 
@@ -518,7 +520,7 @@ module merge_pipe (
       logic [10:0] past;
       run_offset[p] = c_key[p][9:0] - base[p].mark_seq;
       past = {1'b0, run_offset[p]} - {1'b0, base[p].parked};
-      in_run[p] = base[p].rejecting & past[10];
+      in_run[p] = base[p].rejecting & ~base[p].marked & past[10];
       run_next[p] = (past == 11'd0);
     end
   end
@@ -639,15 +641,15 @@ module merge_pipe (
     end
   end
 
-  // A sweep token that finds its flow stale moves the stamp up to the limit,
-  // so that the flow reads stale for another 512 units; without it a stamp
-  // would seem fresh again once the 10-bit difference wraps. The flow's word
-  // stays marked for the sweep while the flow is rejecting.
+  // A sweep token that finds its flow stale sets pending, which keeps the
+  // flow stale until its next header; without it the stamp would seem fresh
+  // again once the 16-bit difference wraps. The flow's word stays marked for
+  // the sweep until then.
   logic [1:0] refresh;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      refresh[p] = c_valid[p] & c_sweep[p] & ~c_same & ~owned[p] & c_enabled[p] & stale[p];
+      refresh[p] = c_valid[p] & c_sweep[p] & ~c_same & ~owned[p] & c_enabled[p] & stale[p] & ~base[p].pending;
     end
   end
 
@@ -664,10 +666,12 @@ module merge_pipe (
     logic        any_relearn;
     logic [9:0]  parked_one;
     logic [9:0]  parked_two;
-    logic [9:0]  gap_deadline;
+    logic [12:0] gap_deadline;
     logic        settled;
     logic        run_keeps;
     logic        cut_before;
+    logic        keeps_marker;
+    logic        gap_opens;
 
     assign parked_one = base[p].parked + 10'd1;
     assign parked_two = base[p].parked + 10'd2;
@@ -682,7 +686,7 @@ module merge_pipe (
       assign cut_before = &run_offset[0];
     end
 
-    assign drain_due[p] = (base[p].parked != 10'd0) & (~base[p].rejecting | cut_before);
+    assign drain_due[p] = (base[p].parked != 10'd0) & (~base[p].rejecting | base[p].marked | cut_before);
 
     always_comb begin
       if ((p == 1) && c_same) begin
@@ -699,6 +703,8 @@ module merge_pipe (
         any_relearn = relearn[p];
       end
       settled = (base[p].parked == 10'd0) & (parks_in == 2'd0);
+      keeps_marker = (base[p].parked != 10'd0) | (base[p].delay == NO_DELAY);
+      gap_opens = (parks_in != 2'd0) & ~cuts_in & (base[p].parked == 10'd0) & ~owned[p];
       if ((p == 1) && c_same) begin
         run_keeps = (parks_in == 2'd0) | ((parks_in == 2'd1) & (placed[0] ? run_next[0] : run_next[1]));
       end else begin
@@ -756,50 +762,70 @@ module merge_pipe (
         end
       end
 
-      // Parked copies, a new gap, a drain wanted, the stale clock
+      // Parked copies, a new gap, a drain wanted, the stale clock. With
+      // nothing parked, pending marks a flow that stays stale until it is
+      // accepted or learns.
       entry_out[p].parked = ({10{parks_in == 2'd0}} & base[p].parked)
                             | ({10{parks_in == 2'd1}} & parked_one)
                             | ({10{parks_in == 2'd2}} & parked_two);
+      if (accepted && (base[p].parked == 10'd0)) begin
+        entry_out[p].pending = 1'b0;
+      end
       if (cuts_in && (drain_due[p] || ((parks_in != 2'd0) && (base[p].parked == 10'd0))) && !owned[p]) begin
         entry_out[p].pending = 1'b1;
       end
-      if ((parks_in != 2'd0) && !cuts_in && (base[p].parked == 10'd0) && !owned[p]) begin
-        entry_out[p].stamp = gap_deadline;
+      if (gap_opens) begin
+        entry_out[p].stamp = gap_deadline[9:0];
       end
       if (accepted) begin
         entry_out[p].rejecting = 1'b0;
       end else if (rejects && (base[p].parked == 10'd0) && !base[p].rejecting) begin
         entry_out[p].rejecting = 1'b1;
-        entry_out[p].stamp = now_coarse;
+        entry_out[p].marked = 1'b0;
+        entry_out[p].stamp = now[9:0];
+        entry_out[p].mark_time = {2'd0, now[15:10]};
       end
       if (refresh[p]) begin
-        entry_out[p].stamp = stale_limit;
+        entry_out[p].pending = 1'b1;
       end
 
       // Run of the parked copies: started by a single first copy, kept by
       // copies that extend it, lost for good to any other copy or a marker.
-      // Without a marker, mark_time holds the time of the latest park, which
+      // Outside a run, mark_seq holds the time of the latest park, which
       // bounds the wait of a gap that the engine finds behind older copies.
-      // A marker cleared with copies parked leaves now there, which is later
-      // than every park.
       // A flow that has measured its delay gives a pending marker up when it
       // starts to park, because without a run both planes' copies park. A
-      // flow with no delay yet keeps it, or it would hold for HOLD_MAX.
-      if (!settled && (base[p].parked == 10'd0) && (base[p].delay != NO_DELAY)) begin
-        entry_out[p].marked = 1'b0;
-      end
+      // flow with no delay yet keeps it, or it would hold for HOLD_MAX, and
+      // its delay field holds the deadline's high bits and the latest park
+      // in units of 128 ticks instead. A marker measured with copies parked
+      // leaves now as the latest park, which is later than every park.
       if (!settled) begin
+        if (!keeps_marker) begin
+          entry_out[p].marked = 1'b0;
+        end
         if (entry_out[p].marked) begin
-          entry_out[p].rejecting = 1'b0;
+          if (parks_in != 2'd0) begin
+            {entry_out[p].rejecting, entry_out[p].delay[3:0]} = now[11:7];
+          end
         end else if (base[p].parked == 10'd0) begin
-          entry_out[p].mark_seq = ((p == 1) && c_same && placed[0]) ? c_seq[0][9:0] : c_seq[p][9:0];
           entry_out[p].rejecting = (parks_in == 2'd1);
         end else begin
           entry_out[p].rejecting = base[p].rejecting & ~base[p].marked & run_keeps;
         end
-        if (((parks_in != 2'd0) || base[p].marked) && !entry_out[p].marked) begin
-          entry_out[p].mark_time = now_units[9:2];
+        if (base[p].marked && !entry_out[p].marked && (base[p].parked != 10'd0)) begin
+          entry_out[p].mark_time = {5'd0, base[p].delay[6:4]};
+          entry_out[p].mark_seq = now_units;
         end
+        if (!entry_out[p].marked && (base[p].parked == 10'd0) && (parks_in == 2'd1)) begin
+          entry_out[p].mark_seq = ((p == 1) && c_same && placed[0]) ? c_seq[0][9:0] : c_seq[p][9:0];
+        end else if (!entry_out[p].marked && (parks_in != 2'd0) && !entry_out[p].rejecting) begin
+          entry_out[p].mark_seq = now_units;
+        end
+      end
+      if (gap_opens && entry_out[p].marked) begin
+        entry_out[p].delay[6:4] = gap_deadline[12:10];
+      end else if (gap_opens) begin
+        entry_out[p].mark_time = {5'd0, gap_deadline[12:10]};
       end
     end
   end
@@ -822,9 +848,10 @@ module merge_pipe (
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       owned_header[p] = enabled_header[p] & owned[p];
-      want_drain[p] = c_valid[p] & ~owned[p] & (base[p].pending | (cuts[p] & drain_due[p]));
+      want_drain[p] = c_valid[p] & ~owned[p]
+                      & ((base[p].pending & (base[p].parked != 10'd0)) | (cuts[p] & drain_due[p]));
       want_search[p] = c_valid[p] & ~owned[p] & ~base[p].pending & ~cuts[p]
-                       & (base[p].parked != 10'd0) & passed(base[p].stamp);
+                       & (base[p].parked != 10'd0) & passed({base[p].marked ? base[p].delay[6:4] : base[p].mark_time[2:0], base[p].stamp});
     end
     write[1] = (enabled_header[1] & ~owned[1]) | refresh[1];
     write[0] = ((enabled_header[0] & ~owned[0]) | refresh[0]) & ~(c_same & write[1]);
@@ -1040,10 +1067,12 @@ module merge_pipe (
   assign offer_head = queue_valid[0] & eng_idle;
 
   // Sweep. A word of 32 flows is marked while any of them may hold parked
-  // copies or be rejecting: a pass over the word clears the mark, and any
-  // result that still shows either marks the word again. Between passes the
-  // words are stepped through one a cycle, and a pass offers one flow a
-  // cycle in an idle entrance slot.
+  // copies or be rejecting and not yet stale: a pass over the word clears the
+  // mark, and any result that still shows either marks the word again.
+  // Between passes the words are stepped through one a cycle, and a pass
+  // offers one flow a cycle in an idle entrance slot. At full load a pass
+  // over every word takes about 8,500 cycles, and at most 16,384 when the
+  // idle slots of both planes fall together.
   logic [31:0] marked;
   logic [31:0] mark_set;
   logic        passing;
@@ -1053,10 +1082,13 @@ module merge_pipe (
   always_comb begin
     mark_set = 32'd0;
     for (int p = 0; p < 2; p++) begin
-      if (advance && w_valid[p] && init_done && ((w_entry[p].parked != 10'd0) || w_entry[p].rejecting)) begin
+      if (advance && w_valid[p] && init_done
+          && ((w_entry[p].parked != 10'd0) || (w_entry[p].rejecting && !w_entry[p].pending))) begin
         mark_set[w_flow[p][9:5]] = 1'b1;
       end
-      if (advance && c_valid[p] && c_sweep[p] && ((base[p].parked != 10'd0) || (base[p].rejecting && c_enabled[p]))) begin
+      if (advance && c_valid[p] && c_sweep[p]
+          && ((base[p].parked != 10'd0)
+              || (base[p].rejecting && c_enabled[p] && !base[p].pending))) begin
         mark_set[c_flow[p][9:5]] = 1'b1;
       end
     end

@@ -7,7 +7,7 @@ module release_engine (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         advance,
-  input  logic [9:0]   now_units,      // tm_now in units of four ticks
+  input  logic [15:0]  now,            // tm_now
   input  logic [11:0]  hold_max,
   input  logic [9:0]   hold_margin,
 
@@ -70,6 +70,10 @@ module release_engine (
   } flow_entry_t;
 
   localparam logic [6:0] NO_DELAY = 7'h7F;
+
+  logic [9:0] now_units;
+
+  assign now_units = now[11:2];
 
   typedef enum logic [1:0] {
     IDLE,
@@ -189,70 +193,140 @@ module release_engine (
     end
     merged.parked = parked_option[own_parks];
     merged.marked = merged.marked & ~clear_marker;
-    if (((own_parks != 2'd0) || current.marked) && !merged.marked) begin
-      merged.mark_time = now_units[9:2];
+
+    // A flow with a marker keeps its latest park and the deadline's high bits
+    // in the delay field, which reads as no delay. Once the marker goes, they
+    // move back, with now as the latest park.
+    if (current.marked && !merged.marked) begin
+      if (!own_measure) begin
+        merged.delay = NO_DELAY;
+      end
+      merged.mark_time = {5'd0, current.delay[6:4]};
+      merged.mark_seq = now_units;
+    end
+    if (merged.marked) begin
+      if (own_parks != 2'd0) begin
+        {merged.rejecting, merged.delay[3:0]} = now[11:7];
+      end else if (merged.parked == 10'd0) begin
+        merged.rejecting = 1'b0;
+        merged.delay = NO_DELAY;
+      end
+    end else begin
+      merged.rejecting = 1'b0;
+      if ((own_parks != 2'd0) || (fresh && started.rejecting)) begin
+        merged.mark_seq = now_units;
+      end
     end
     merged.pending = 1'b0;
-    merged.rejecting = 1'b0;
   end
 
   // Handback: a gap still open gets a new deadline, taken from the delay
-  // before this cycle, and counted from the latest park of the flow when no
-  // marker takes mark_time, since every copy left behind the gap parked by
-  // then. A copy of E parked in this very cycle leaves the flow waiting for
-  // a drain.
-  // Deadlines count units of four ticks, two units past now plus the hold
-  // time rounded up, as in the compare stage, and are prepared a cycle early
-  // from the delay of that cycle.
+  // before this cycle, and counted from the latest park of the flow, which
+  // mark_seq holds, since every copy left behind the gap parked by then. A
+  // flow taken with a run of parked copies reads all of them before a miss,
+  // so its latest park is taken as the start. A copy of E parked in this very
+  // cycle leaves the flow waiting for a drain.
+  // Deadlines count units of four ticks in 13 bits, two units past now plus
+  // the hold time rounded up, as in the compare stage, and are prepared a
+  // cycle early from the delay of that cycle.
+  logic [12:0] now_deadline;
   logic [10:0] max_units;
   logic [8:0]  margin_units;
   logic [10:0] measured_units;
   logic [9:0]  hold_units;
-  logic [9:0]  deadline;
+  logic [12:0] deadline;
   logic        done;
   flow_entry_t returned;
 
+  assign now_deadline = now[14:2];
   assign max_units = {1'b0, hold_max[11:2]} + {10'd0, |hold_max[1:0]};
   assign margin_units = {1'b0, hold_margin[9:2]} + {8'd0, |hold_margin[1:0]};
   assign measured_units = {2'd0, state.delay, 2'd0} + {2'd0, margin_units};
-  assign hold_units = ((state.delay == NO_DELAY) || (measured_units > max_units)) ? max_units[9:0]
+  assign hold_units = ((state.delay == NO_DELAY) || state.marked || (measured_units > max_units)) ? max_units[9:0]
                                                                                   : measured_units[9:0];
 
   always_ff @(posedge clk) begin
-    deadline <= now_units + hold_units + 10'd2;
+    deadline <= now_deadline + {3'd0, hold_units} + 13'd2;
   end
 
-  // From the latest park, which mark_time holds while no marker does: its
-  // time rounded up to a whole unit of 16 ticks, plus the hold time and one
+  // From the latest park: its unit rounded up, plus the hold time and one
   // unit. A gap whose hold has passed already gets now, which reads as
-  // passed. The rounded park time can lie up to a unit ahead of now, which
-  // the difference shows near 1,024. A park or a marker change in the
-  // handback cycle itself is not in the state yet, so then the deadline
-  // counts from now.
-  logic [9:0] park_units;
-  logic [9:0] park_deadline;
-  logic [9:0] since_park;
-  logic       park_passed;
-  logic       park_known;
+  // passed. The rounded park time can lie up to 32 units ahead of now (a
+  // flow with a marker keeps it in units of 128 ticks), which the difference
+  // shows near 1,024. A park in the handback cycle itself is not in the state
+  // yet, so then the deadline counts from now.
+  logic [9:0]  park_units;
+  logic [9:0]  since_park;
+  logic [12:0] park_deadline;
+  logic        park_beyond_now;
+  logic        park_passed;
+  logic        park_known;
+  logic        open_valid;
+  logic [2:0]  left_option;
 
-  assign park_units = {state.mark_time, 2'b00} + 10'd4;
-  assign park_deadline = park_units + hold_units + 10'd1;
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      left_option[k] = (parked_option[k] != 10'd0);
+    end
+  end
+
+  // Parks while the engine owns the flow are kept to the unit, since a flow
+  // with a marker keeps its latest park in the entry only to 128 ticks.
+  logic       own_parked;
+  logic [9:0] own_park_units;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_parked <= 1'b0;
+    end else if (advance) begin
+      if (start) begin
+        own_parked <= 1'b0;
+      end else if (own_parks != 2'd0) begin
+        own_parked <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && (own_parks != 2'd0)) begin
+      own_park_units <= now_units;
+    end
+  end
+
+  always_comb begin
+    if (own_parked) begin
+      park_units = own_park_units + 10'd1;
+    end else if (state.marked) begin
+      park_units = {state.rejecting, state.delay[3:0], 5'b11111} + 10'd1;
+    end else begin
+      park_units = state.mark_seq + 10'd1;
+    end
+  end
   assign since_park = now_units - park_units;
-  assign park_passed = (since_park > hold_units) & (since_park < 10'd1016);
-  assign park_known = ~fresh & ~state.marked & ~merged.marked & (own_parks == 2'd0);
+  assign park_beyond_now = (since_park >= 10'd990);
+  assign park_deadline = now_deadline - {{3{park_beyond_now}}, since_park} + {3'd0, hold_units} + 13'd1;
+  assign park_passed = (since_park > hold_units) & ~park_beyond_now;
+  assign park_known = ~fresh & (own_parks == 2'd0);
 
-  assign done = (mode == DRAIN) & ~work_behind & miss & read_clear & handback_free;
+  // A miss whose gap has waited its hold since the latest park already turns
+  // into a search at once, so a chain of gaps behind old copies expires in a
+  // few cycles a gap rather than a sweep pass each.
+  logic gap_over;
+  logic chain_search;
+
+  assign gap_over = park_known & park_passed & ~open_valid;
+  assign chain_search = (mode == DRAIN) & ~work_behind & miss & gap_over & left_option[own_parks];
+  assign done = (mode == DRAIN) & ~work_behind & miss & read_clear & handback_free & ~chain_search;
 
   // Gap opened during the drain. A copy that parks beyond E while the engine
   // owns the flow may be the first behind a gap that the drain reaches
   // later, so its deadline is kept until a read passes its sequence. The
   // handback then gives the gap that deadline rather than one counted from
   // the handback, which could come a whole drain later.
-  logic       open_valid;
-  logic [9:0] open_seq;
-  logic [9:0] open_stamp;
-  logic [9:0] open_distance;
-  logic       open_passed;
+  logic [9:0]  open_seq;
+  logic [12:0] open_stamp;
+  logic [9:0]  open_distance;
+  logic        open_passed;
 
   assign open_distance = taking_seq[9:0] - open_seq;
   assign open_passed = commit_read & ~open_distance[9];
@@ -278,20 +352,23 @@ module release_engine (
     end
   end
 
-  logic [2:0] left_option;
+  logic [12:0] returned_deadline;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      left_option[k] = (parked_option[k] != 10'd0);
+    if (open_valid) begin
+      returned_deadline = open_stamp;
+    end else if (park_known) begin
+      returned_deadline = park_passed ? now_deadline : park_deadline;
+    end else begin
+      returned_deadline = deadline;
     end
     returned = merged;
     if (left_option[own_parks]) begin
-      if (open_valid) begin
-        returned.stamp = open_stamp;
-      end else if (park_known) begin
-        returned.stamp = park_passed ? now_units : park_deadline;
+      returned.stamp = returned_deadline[9:0];
+      if (merged.marked) begin
+        returned.delay[6:4] = returned_deadline[12:10];
       end else begin
-        returned.stamp = deadline;
+        returned.mark_time = {5'd0, returned_deadline[12:10]};
       end
     end
     returned.pending = own_park_expect;
@@ -354,7 +431,10 @@ module release_engine (
     end
     key_next = origin_step[pick][step];
     key_set_next = origin_set[pick][step];
-    if (fresh && (mode == SEARCH)) begin
+    if (chain_search) begin
+      key_next = origin_step[3][at_key[3] ? 2'd1 : 2'd0];
+      key_set_next = origin_set[3][at_key[3] ? 2'd1 : 2'd0];
+    end else if (fresh && (mode == SEARCH)) begin
       key_next = current.expected;
       key_set_next = origin_set[2][0];
     end else if (fresh) begin
@@ -377,6 +457,8 @@ module release_engine (
         mode <= start_search ? SEARCH : DRAIN;
       end else if (done) begin
         mode <= IDLE;
+      end else if (chain_search) begin
+        mode <= SEARCH;
       end else if ((mode == SEARCH) && hit) begin
         mode <= DRAIN;
       end
@@ -417,6 +499,8 @@ module release_engine (
       end
       if (fresh) begin
         behind <= key_next;
+      end else if (chain_search) begin
+        behind <= asked_seq;
       end else if ((mode == SEARCH) && hit) begin
         behind <= asked_seq;
       end else if (use_behind && usable) begin
@@ -433,7 +517,7 @@ module release_engine (
   assign look_rows = key_rows;
 
   // Events
-  assign ev_expired = advance & start & start_search;
+  assign ev_expired = advance & ((start & start_search) | chain_search);
   assign ev_freed = commit ? (taking_read ? take_copies - 3'd1 : take_copies) : 3'd0;
 
 endmodule
