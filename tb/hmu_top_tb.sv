@@ -404,7 +404,6 @@ module hmu_top_tb;
       flow_jump_ps[f] = now_ps();
       flow_jumped_ps[f] = now_ps();
     end
-    if (!flow_jump[f]) flow_last_ps[f] = now_ps();
     for (int q = 0; q < 2; q++) begin
       if (lose_pending[q][f] > 0) begin
         item.kind[q] = 4'(K_LOST);
@@ -494,10 +493,9 @@ module hmu_top_tb;
   longint flow_ack_ps [FLOWS];
   bit     flow_jump [FLOWS];
   longint flow_jump_ps [FLOWS];
-  longint flow_last_ps [FLOWS];
   longint flow_jumped_ps [FLOWS];
-  longint flow_stop_ps [FLOWS];
   longint flow_reject_ps [FLOWS];
+  int     stale_spread = 2;
   int     relearn_lo = 0;
   int     relearn_hi = 0;
 
@@ -1039,17 +1037,34 @@ module hmu_top_tb;
     eg_prev_data = eg_data;
   endfunction
 
+  // A flow turns stale once more than HOLD_MAX has passed since its first
+  // rejection and relearns at its next header. The merge core times both
+  // headers, and the bench takes their first words at the link ports, so the
+  // two may disagree by the spread of the port-to-core latency alone. The
+  // first rejection comes with the new range's first header, or earlier with
+  // a stray cell.
+  function automatic void check_relearn(int f, int i);
+    longint reject_ps = flow_reject_ps[f] < flow_jump_ps[f] ? flow_reject_ps[f] : flow_jump_ps[f];
+    longint learned_ps = records[i].first_ps;
+    int     missed = -1;
+    for (int n = items.size() - 1; n >= 0 && records[n].gen_ps >= flow_jumped_ps[f]; n--)
+      if (items[n].is_cell && !items[n].stray && items[n].flow == f && owner[n] == n && records[n].first_ps < learned_ps
+          && records[n].first_ps - reject_ps > longint'(hold_max_value + stale_spread) * CORE_PS) missed = n;
+    if (learned_ps - reject_ps <= longint'(hold_max_value - stale_spread) * CORE_PS)
+      fail($sformatf("flow %0d relearned at sequence %0d, whose header came %0d cycles after the first rejection at cycle %0d, within HOLD_MAX (%0d)",
+                     f, items[i].seq, ps_to_cycles(learned_ps - reject_ps), ps_to_cycles(reject_ps), hold_max_value));
+    if (missed >= 0)
+      fail($sformatf("flow %0d relearned only at sequence %0d, %0d cycles after the first rejection at cycle %0d, although sequence %0d came %0d cycles after it, more than HOLD_MAX (%0d) + %0d, and was dropped",
+                     f, items[i].seq, ps_to_cycles(learned_ps - reject_ps), ps_to_cycles(reject_ps), items[missed].seq,
+                     ps_to_cycles(records[missed].first_ps - reject_ps), hold_max_value, stale_spread));
+  endfunction
+
   function automatic void take_cell(cell_t data);
     logic [15:0] field = cell_flow_field(data);
     logic [15:0] seq = cell_seq(data);
     int          f = int'(field[9:0]);
     int          i;
     int          d;
-    int          jump_cycle;
-    int          stop_cycle;
-    int          reject_cycle;
-    int          earliest;
-    int          latest;
     record_t     r;
     egress_hi++;
     if (core_rst_n) egress_lo++;
@@ -1072,21 +1087,8 @@ module hmu_top_tb;
     if (fl_has_last[f]) begin
       d = (int'(seq) - fl_last[f]) & 'hFFFF;
       if (d != 0 && d >= 1024 && flow_jump[f]) begin
-        // Rejections start after the old range stopped, and at the latest
-        // with the new range's first header. The trailing plane's copies of
-        // the old range are no rejections.
         flow_jump[f] = 0;
-        jump_cycle = ps_to_cycles(flow_jump_ps[f]);
-        stop_cycle = ps_to_cycles(flow_stop_ps[f]);
-        reject_cycle = ps_to_cycles(flow_reject_ps[f] < flow_jump_ps[f] ? flow_reject_ps[f] : flow_jump_ps[f]);
-        earliest = stop_cycle + hold_max_value > jump_cycle ? stop_cycle + hold_max_value : jump_cycle;
-        latest = reject_cycle + hold_max_value + 64 + 24 > jump_cycle ? reject_cycle + hold_max_value + 64 + 24 : jump_cycle;
-        if (cycle < earliest)
-          fail($sformatf("flow %0d relearned at cycle %0d, before HOLD_MAX (%0d) had passed since its old sequence stopped at cycle %0d",
-                         f, cycle, hold_max_value, stop_cycle));
-        if (cycle > latest + 400)
-          fail($sformatf("flow %0d relearned at cycle %0d, long after its new sequence started at cycle %0d and HOLD_MAX (%0d) passed",
-                         f, cycle, jump_cycle, hold_max_value));
+        check_relearn(f, i);
       end else if (d == 0 || d >= 1024) begin
         fail($sformatf("flow %0d sequence %0d left after sequence %0d", f, seq, fl_last[f]));
       end
@@ -1356,7 +1358,6 @@ module hmu_top_tb;
     next_seq[f] = (next_seq[f] + delta) & 'hFFFF;
     flow_jump[f] = 1'b1;
     flow_jump_ps[f] = NEVER;
-    flow_stop_ps[f] = flow_last_ps[f];
     flow_reject_ps[f] = NEVER;
     exempt_until[f] = now_ps() + (hold_max_value + plane_lag + 400) * CORE_PS;
     relearn_lo++;
@@ -1581,15 +1582,15 @@ module hmu_top_tb;
     return t;
   endfunction
 
-  // Stale relearn. A flow turns stale more than HOLD_MAX, and at most 64
-  // cycles more, after its first rejection, and a header that is released or
-  // parked resets the clock. A duplicate is a rejection only when it lies more
-  // than 1,024 sequences behind E. It may be one once a first copy 1,024 or
-  // more ahead of it has come, and surely is once such a cell has left. The
-  // flow may relearn at the next first copy after such a duplicate, and cells
-  // before that one whose first copy comes later may then be dropped. Of two
-  // sure duplicates one is surely not the marker. A sequence jump starts a
-  // segment of its own.
+  // Stale relearn. A flow turns stale once more than HOLD_MAX has passed
+  // since its first rejection, as the merge core times it, and a header that
+  // is released or parked resets the clock. A duplicate is a rejection only
+  // when it lies more than 1,024 sequences behind E. It may be one once a
+  // first copy 1,024 or more ahead of it has come, and surely is once such a
+  // cell has left. The flow may relearn at the next first copy after such a
+  // duplicate, and cells before that one whose first copy comes later may
+  // then be dropped. Of two sure duplicates one is surely not the marker. A
+  // sequence jump starts a segment of its own.
   function automatic void find_stale(ref bit skip [int]);
     int      cells [FLOWS][$];
     int      segment [$];
@@ -1674,9 +1675,9 @@ module hmu_top_tb;
           r1 = (d < maybe.size() && maybe[d] < next.first_ps) ? maybe[d] : NEVER;
           r2 = (e + 1 < sure.size() && sure[e + 1] < next.first_ps) ? sure[e + 1] : NEVER;
           hold = int'(next.hold_max);
-          if (r1 == NEVER || longint'(next.first_ps) - r1 <= longint'(hold - 24) * CORE_PS) continue;
+          if (r1 == NEVER || longint'(next.first_ps) - r1 <= longint'(hold - stale_spread) * CORE_PS) continue;
           relearn_hi++;
-          if (r2 != NEVER && longint'(next.first_ps) - r2 > longint'(hold + 64 + 24) * CORE_PS) relearn_lo++;
+          if (r2 != NEVER && longint'(next.first_ps) - r2 > longint'(hold + stale_spread) * CORE_PS) relearn_lo++;
           foreach (segment[m])
             if (segment[m] < order[n] && records[segment[m]].first_ps > next.first_ps) skip[segment[m]] = 1;
         end
@@ -1954,7 +1955,6 @@ module hmu_top_tb;
       next_seq[f] = rng.range(0, 65535);
       flow_en[f] = 1'b0;
       flow_jumped_ps[f] = 0;
-      flow_last_ps[f] = 0;
       flow_reject_ps[f] = NEVER;
     end
     power_up();
@@ -2067,6 +2067,13 @@ module hmu_top_tb;
     for (int i = 0; i < 8; i++) h[i] = f[7 - i];
     h[7:6] = h[7:6] ^ 2'(f >> 8);
     return int'(h);
+  endfunction
+
+  // Port time of the latest cell of flow f that a link has taken
+  function automatic longint last_sent_ps(int f);
+    for (int i = items.size() - 1; i >= 0; i--)
+      if (items[i].is_cell && items[i].flow == f) return records[i].gen_ps;
+    return NEVER;
   endfunction
 
   function automatic void remove_flow(int f);
@@ -2911,6 +2918,10 @@ module hmu_top_tb;
     set_hold(300, 32);
     traffic_flows = flows;
     window_loose = 1;
+
+    // The jumps come at full load, where a header can also wait up to three
+    // cycles in the collection tree behind the plane's other links.
+    stale_spread = 5;
     start_traffic(0, 150);
     wait_cycles(400);
 
@@ -3354,11 +3365,10 @@ module hmu_top_tb;
       wait_cycles(12);
     end
     next_seq[f] = (s + 3) & 'hFFFF;
-    flow_stop_ps[f] = now_ps();
     wait_cycles(20);
     inject_stray(f, 1, 5000);
     while (inject.size() > 0) wait_cycles(1);
-    flow_reject_ps[f] = now_ps();
+    flow_reject_ps[f] = last_sent_ps(f);
     wait_cycles(4255);
 
     s = (next_seq[f] + 5000 + 3000) & 'hFFFF;
