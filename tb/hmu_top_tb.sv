@@ -3426,6 +3426,267 @@ module hmu_top_tb;
     end
   endtask
 
+  // Cells n = from to count - 1 of a train of flow f on plane A alone, cell n
+  // at least n * period cycles after the first at the link ports. The first
+  // sets first_ps.
+  task automatic send_paced(input int f, input int from, input int count, input int period, inout longint first_ps);
+    for (int n = from; n < count; n++) begin
+      if (n > 0) while (now_ps() < first_ps + longint'(n * period) * CORE_PS) wait_cycles(1);
+      inject_cell(f, next_seq[f], K_GOOD, K_LOST);
+      next_seq[f] = (next_seq[f] + 1) & 'hFFFF;
+      while (inject.size() > 0) wait_cycles(1);
+      if (n == 0) first_ps = last_sent_ps(f);
+    end
+  endtask
+
+  // Three cells of flow f in order on plane A alone
+  task automatic send_three(input int f);
+    longint first_ps;
+    for (int n = 0; n < 3; n++) begin
+      send_paced(f, 0, 1, 0, first_ps);
+      wait_cycles(12);
+    end
+  endtask
+
+  // The flow comes back delta sequences on with one header every period
+  // cycles. Its first header is its first rejection.
+  task automatic jump_paced(input int f, input int delta, input int count, input int period);
+    longint first_ps;
+    jump_sequence(f, delta);
+    send_paced(f, 0, 1, period, first_ps);
+    flow_jump_ps[f] = first_ps;
+    flow_jumped_ps[f] = first_ps;
+    send_paced(f, 1, count, period, first_ps);
+  endtask
+
+  // A jumped flow drops out of window every header that comes before it may
+  // relearn, and may drop those that come before it must relearn
+  function automatic void expect_rejected(int f);
+    longint  gap;
+    item_t   item;
+    for (int n = items.size() - 1; n >= 0 && records[n].gen_ps >= flow_jumped_ps[f]; n--) begin
+      item = items[n];
+      if (!item.is_cell || item.stray || item.flow != f || records[n].first_ps == NEVER) continue;
+      gap = records[n].first_ps - flow_jumped_ps[f];
+      if (gap <= longint'(hold_max_value + stale_spread) * CORE_PS) begin
+        window_hi++;
+        item.exempt = 1'b1;
+        items[n] = item;
+      end
+      if (gap <= longint'(hold_max_value - stale_spread) * CORE_PS) window_lo++;
+    end
+  endfunction
+
+  function automatic void check_relearned(int f);
+    if (flow_jump[f])
+      fail($sformatf("flow %0d never relearned after its first rejection at cycle %0d, although its last header came at cycle %0d",
+                     f, ps_to_cycles(flow_jumped_ps[f]), ps_to_cycles(last_sent_ps(f))));
+  endfunction
+
+  // Stale relearn to the tick. At HOLD_MAX 822, 555 and 186 a flow on plane
+  // A alone sends three cells and then comes back out of window with a
+  // header every 25, 17 and 19 cycles, and the first header more than
+  // HOLD_MAX after the first one must be learned. Last, a flow stays silent
+  // after its first rejection for longer than tm_now takes to wrap, beside
+  // full load on both planes, and its next header must be learned.
+  task automatic run_stale_exact();
+    int holds [3] = '{822, 555, 186};
+    int periods [3] = '{25, 17, 19};
+    int counts [3] = '{40, 40, 16};
+    int load [$];
+    int f;
+    longint learn_ps;
+    watchdog_cycles = 100000;
+    setup();
+    idle_max = 1;
+    for (int n = 0; n < 3; n++) begin
+      if (n > 0) next_phase($sformatf("hold_%0d", holds[n]));
+      f = 500 + n;
+      enable_flows('{f});
+      set_hold(holds[n], 32);
+      idle_per_mille = 1000;
+      start_traffic(0, 4);
+      send_three(f);
+      wait_cycles(50);
+      jump_paced(f, rng.range(2000, 30000), counts[n], periods[n]);
+      wait_cycles(200);
+      check_relearned(f);
+      expect_rejected(f);
+    end
+
+    next_phase("silent");
+    f = 503;
+    flow_range(load, 0, 8);
+    enable_flows(load);
+    enable_flows('{f});
+    idle_max = 4;
+    start_pair_traffic(load, 0, 50);
+    wait_cycles(200);
+    send_three(f);
+    wait_cycles(50);
+    jump_paced(f, rng.range(2000, 30000), 1, 0);
+    wait_cycles(70000);
+    send_paced(f, 0, 3, 25, learn_ps);
+    wait_cycles(200);
+    check_relearned(f);
+    expect_rejected(f);
+    delay_min = 1;
+  endtask
+
+  // A pass of the sweep over all 32 words at full load ("Hitless Merge Unit:
+  // Merge Core", section "Times")
+  localparam int SWEEP_PASS = 8500;
+
+  // Latest release of a gap of flow f found only by the sweep: the deadline,
+  // two units of 4 ticks late at most, one pass of the sweep, the search
+  // upward and one release in 16 cycles for each parked cell, with 24 cycles
+  // for the cells to reach the egress
+  function automatic int sweep_bound(int cells);
+    return hold_max_value + 8 + SWEEP_PASS + 1024 + 16 * cells + 24;
+  endfunction
+
+  function automatic bit cells_left(int f, int first, int count);
+    for (int n = 0; n < count; n++)
+      if (records[index_of[{10'(f), 16'(first + n)}]].released_epoch != epoch) return 0;
+    return 1;
+  endfunction
+
+  // Port time of the first of count cells of flow f, where the gap opens
+  function automatic longint open_ps(int f, int first, int count);
+    longint t = NEVER;
+    for (int n = 0; n < count; n++)
+      if (records[index_of[{10'(f), 16'(first + n)}]].first_ps < t) t = records[index_of[{10'(f), 16'(first + n)}]].first_ps;
+    return t;
+  endfunction
+
+  // The parked cells of flow f must leave within sweep_bound of the gap
+  // opening, and after a disable within 20,000 cycles of it. Returns 1 when
+  // the flow failed, and reports it unless quiet is set.
+  function automatic bit judge_parked(int f, int first, int count, int disable_cycle, bit quiet);
+    record_t r;
+    int      open_cycle = ps_to_cycles(open_ps(f, first, count));
+    int      held = 0;
+    int      latest = 0;
+    for (int n = 0; n < count; n++) begin
+      r = records[index_of[{10'(f), 16'(first + n)}]];
+      if (r.released_epoch != epoch) held++;
+      else if (int'(r.release_cycle) > latest) latest = r.release_cycle;
+    end
+    if (held == 0) $display("flow %0d: gap opened at cycle %0d, last parked cell left %0d cycles later", f, open_cycle, latest - open_cycle);
+    if (held > 0) begin
+      if (!quiet)
+        fail($sformatf("flow %0d still holds %0d of its %0d parked cells (sequences %0d to %0d) at cycle %0d, %0d cycles after its gap opened at cycle %0d%s",
+                       f, held, count, first & 'hFFFF, (first + count - 1) & 'hFFFF, cycle, cycle - open_cycle, open_cycle,
+                       disable_cycle >= 0 ? $sformatf(" and %0d after the flow was disabled", cycle - disable_cycle) : ""));
+      return 1;
+    end
+    if (latest > open_cycle + sweep_bound(count)) begin
+      if (!quiet)
+        fail($sformatf("flow %0d released its last parked cell at cycle %0d, %0d cycles after its gap opened at cycle %0d, more than HOLD_MAX (%0d) + %0d",
+                       f, latest, latest - open_cycle, open_cycle, hold_max_value, sweep_bound(count) - hold_max_value));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic disable_flow(input int f);
+    logic [31:0] value;
+    for (int j = 0; j < 32; j++) value[j] = flow_en[32 * (f / 32) + j];
+    value[f % 32] = 1'b0;
+    write_flow_enable(f / 32, value);
+  endtask
+
+  // Gaps that only the sweep can expire, at full load on both planes. In
+  // the first phase 32 flows, one in each word of 32 flows, reject their
+  // last header and then stay silent and stale, so that every word stays
+  // marked. Four flows, one after the other, each park three cells behind a
+  // cell lost on both planes and are disabled 100 cycles later. In the
+  // second phase 32 flows, one in each word, park three cells each the
+  // same way and fall silent.
+  task automatic run_sweep_load();
+    int load [$];
+    int none [$];
+    int stale [$];
+    int tested [$] = '{101, 393, 686, 962};
+    int parked [$];
+    int first [int];
+    int f;
+    int disable_cycle;
+    int open_cycle;
+    int last_open;
+    int late;
+    bit done;
+    watchdog_cycles = 200000;
+    setup();
+    expiry_timing = 0;
+    flow_range(load, 0, 8);
+    for (int w = 0; w < 32; w++) stale.push_back(32 * w + 17);
+    enable_flows(load);
+    enable_flows(stale);
+    enable_flows(tested);
+    start_pair_traffic(none, 0, 50);
+
+    // three cells of each stale flow in order on plane A, then a header 5,000 on
+    for (int n = 0; n < 3; n++)
+      foreach (stale[m]) inject_cell(stale[m], next_seq[stale[m]] + n, K_GOOD, K_LOST);
+    foreach (stale[m]) begin
+      next_seq[stale[m]] = (next_seq[stale[m]] + 3) & 'hFFFF;
+      inject_stray(stale[m], 1, 5000);
+    end
+    while (inject.size() > 0) wait_cycles(1);
+    wait_cycles(100);
+
+    // full load, B 50 cycles behind
+    foreach (load[n]) pair_flows[n % 4].push_back(load[n]);
+    wait_cycles(3000);
+
+    foreach (tested[n]) begin
+      f = tested[n];
+      send_three(f);
+      first[f] = next_seq[f] + 1;
+      inject_cell(f, next_seq[f], K_LOST, K_LOST);
+      for (int m = 1; m < 4; m++) inject_cell(f, next_seq[f] + m, K_GOOD, K_LOST);
+      next_seq[f] = (next_seq[f] + 4) & 'hFFFF;
+      while (inject.size() > 0) wait_cycles(1);
+      wait_cycles(100);
+      disable_flow(f);
+      disable_cycle = cycle;
+      while (!cells_left(f, first[f], 3) && cycle < disable_cycle + 20000) wait_cycles(16);
+      void'(judge_parked(f, first[f], 3, disable_cycle, 0));
+    end
+
+    // every word marked by a flow with parked cells
+    next_phase("all_words");
+    parked.delete();
+    for (int w = 0; w < 32; w++) parked.push_back(32 * w + 23);
+    enable_flows(load);
+    enable_flows(parked);
+    start_pair_traffic(load, 0, 50);
+    wait_cycles(300);
+    for (int n = 0; n < 6; n++)
+      foreach (parked[m]) inject_cell(parked[m], next_seq[parked[m]] + n, n == 2 ? K_LOST : K_GOOD, K_LOST);
+    foreach (parked[m]) begin
+      first[parked[m]] = next_seq[parked[m]] + 3;
+      next_seq[parked[m]] = (next_seq[parked[m]] + 6) & 'hFFFF;
+    end
+    while (inject.size() > 0) wait_cycles(1);
+    wait_cycles(16);
+    last_open = 0;
+    foreach (parked[m]) begin
+      open_cycle = ps_to_cycles(open_ps(parked[m], first[parked[m]], 3));
+      if (open_cycle > last_open) last_open = open_cycle;
+    end
+    do begin
+      wait_cycles(16);
+      done = 1;
+      foreach (parked[m]) if (!cells_left(parked[m], first[parked[m]], 3)) done = 0;
+    end while (!done && cycle < last_open + sweep_bound(3) + 16);
+    late = 0;
+    foreach (parked[m]) late += judge_parked(parked[m], first[parked[m]], 3, -1, late >= 8);
+    if (late > 8) fail($sformatf("%0d of the %0d flows with parked cells failed in all", late, parked.size()));
+    delay_min = 1;
+  endtask
+
   // Peak occupancy against the cells that waited behind the gap
   function automatic void check_peak();
     int     lost = -1;
@@ -3478,6 +3739,8 @@ module hmu_top_tb;
       "trailing_duplicates": run_trailing_duplicates();
       "stale_pause":      run_stale_pause();
       "longest_hold":     run_longest_hold();
+      "sweep_load":       run_sweep_load();
+      "stale_exact":      run_stale_exact();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
