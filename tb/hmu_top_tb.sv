@@ -404,7 +404,6 @@ module hmu_top_tb;
       flow_jump_ps[f] = now_ps();
       flow_jumped_ps[f] = now_ps();
     end
-    if (!flow_jump[f]) flow_last_ps[f] = now_ps();
     for (int q = 0; q < 2; q++) begin
       if (lose_pending[q][f] > 0) begin
         item.kind[q] = 4'(K_LOST);
@@ -494,10 +493,9 @@ module hmu_top_tb;
   longint flow_ack_ps [FLOWS];
   bit     flow_jump [FLOWS];
   longint flow_jump_ps [FLOWS];
-  longint flow_last_ps [FLOWS];
   longint flow_jumped_ps [FLOWS];
-  longint flow_stop_ps [FLOWS];
   longint flow_reject_ps [FLOWS];
+  int     stale_spread = 2;
   int     relearn_lo = 0;
   int     relearn_hi = 0;
 
@@ -1039,17 +1037,34 @@ module hmu_top_tb;
     eg_prev_data = eg_data;
   endfunction
 
+  // A flow turns stale once more than HOLD_MAX has passed since its first
+  // rejection and relearns at its next header. The merge core times both
+  // headers, and the bench takes their first words at the link ports, so the
+  // two may disagree by the spread of the port-to-core latency alone. The
+  // first rejection comes with the new range's first header, or earlier with
+  // a stray cell.
+  function automatic void check_relearn(int f, int i);
+    longint reject_ps = flow_reject_ps[f] < flow_jump_ps[f] ? flow_reject_ps[f] : flow_jump_ps[f];
+    longint learned_ps = records[i].first_ps;
+    int     missed = -1;
+    for (int n = items.size() - 1; n >= 0 && records[n].gen_ps >= flow_jumped_ps[f]; n--)
+      if (items[n].is_cell && !items[n].stray && items[n].flow == f && owner[n] == n && records[n].first_ps < learned_ps
+          && records[n].first_ps - reject_ps > longint'(hold_max_value + stale_spread) * CORE_PS) missed = n;
+    if (learned_ps - reject_ps <= longint'(hold_max_value - stale_spread) * CORE_PS)
+      fail($sformatf("flow %0d relearned at sequence %0d, whose header came %0d cycles after the first rejection at cycle %0d, within HOLD_MAX (%0d)",
+                     f, items[i].seq, ps_to_cycles(learned_ps - reject_ps), ps_to_cycles(reject_ps), hold_max_value));
+    if (missed >= 0)
+      fail($sformatf("flow %0d relearned only at sequence %0d, %0d cycles after the first rejection at cycle %0d, although sequence %0d came %0d cycles after it, more than HOLD_MAX (%0d) + %0d, and was dropped",
+                     f, items[i].seq, ps_to_cycles(learned_ps - reject_ps), ps_to_cycles(reject_ps), items[missed].seq,
+                     ps_to_cycles(records[missed].first_ps - reject_ps), hold_max_value, stale_spread));
+  endfunction
+
   function automatic void take_cell(cell_t data);
     logic [15:0] field = cell_flow_field(data);
     logic [15:0] seq = cell_seq(data);
     int          f = int'(field[9:0]);
     int          i;
     int          d;
-    int          jump_cycle;
-    int          stop_cycle;
-    int          reject_cycle;
-    int          earliest;
-    int          latest;
     record_t     r;
     egress_hi++;
     if (core_rst_n) egress_lo++;
@@ -1072,21 +1087,8 @@ module hmu_top_tb;
     if (fl_has_last[f]) begin
       d = (int'(seq) - fl_last[f]) & 'hFFFF;
       if (d != 0 && d >= 1024 && flow_jump[f]) begin
-        // Rejections start after the old range stopped, and at the latest
-        // with the new range's first header. The trailing plane's copies of
-        // the old range are no rejections.
         flow_jump[f] = 0;
-        jump_cycle = ps_to_cycles(flow_jump_ps[f]);
-        stop_cycle = ps_to_cycles(flow_stop_ps[f]);
-        reject_cycle = ps_to_cycles(flow_reject_ps[f] < flow_jump_ps[f] ? flow_reject_ps[f] : flow_jump_ps[f]);
-        earliest = stop_cycle + hold_max_value > jump_cycle ? stop_cycle + hold_max_value : jump_cycle;
-        latest = reject_cycle + hold_max_value + 64 + 24 > jump_cycle ? reject_cycle + hold_max_value + 64 + 24 : jump_cycle;
-        if (cycle < earliest)
-          fail($sformatf("flow %0d relearned at cycle %0d, before HOLD_MAX (%0d) had passed since its old sequence stopped at cycle %0d",
-                         f, cycle, hold_max_value, stop_cycle));
-        if (cycle > latest + 400)
-          fail($sformatf("flow %0d relearned at cycle %0d, long after its new sequence started at cycle %0d and HOLD_MAX (%0d) passed",
-                         f, cycle, jump_cycle, hold_max_value));
+        check_relearn(f, i);
       end else if (d == 0 || d >= 1024) begin
         fail($sformatf("flow %0d sequence %0d left after sequence %0d", f, seq, fl_last[f]));
       end
@@ -1356,7 +1358,6 @@ module hmu_top_tb;
     next_seq[f] = (next_seq[f] + delta) & 'hFFFF;
     flow_jump[f] = 1'b1;
     flow_jump_ps[f] = NEVER;
-    flow_stop_ps[f] = flow_last_ps[f];
     flow_reject_ps[f] = NEVER;
     exempt_until[f] = now_ps() + (hold_max_value + plane_lag + 400) * CORE_PS;
     relearn_lo++;
@@ -1581,15 +1582,15 @@ module hmu_top_tb;
     return t;
   endfunction
 
-  // Stale relearn. A flow turns stale more than HOLD_MAX, and at most 64
-  // cycles more, after its first rejection, and a header that is released or
-  // parked resets the clock. A duplicate is a rejection only when it lies more
-  // than 1,024 sequences behind E. It may be one once a first copy 1,024 or
-  // more ahead of it has come, and surely is once such a cell has left. The
-  // flow may relearn at the next first copy after such a duplicate, and cells
-  // before that one whose first copy comes later may then be dropped. Of two
-  // sure duplicates one is surely not the marker. A sequence jump starts a
-  // segment of its own.
+  // Stale relearn. A flow turns stale once more than HOLD_MAX has passed
+  // since its first rejection, as the merge core times it, and a header that
+  // is released or parked resets the clock. A duplicate is a rejection only
+  // when it lies more than 1,024 sequences behind E. It may be one once a
+  // first copy 1,024 or more ahead of it has come, and surely is once such a
+  // cell has left. The flow may relearn at the next first copy after such a
+  // duplicate, and cells before that one whose first copy comes later may
+  // then be dropped. Of two sure duplicates one is surely not the marker. A
+  // sequence jump starts a segment of its own.
   function automatic void find_stale(ref bit skip [int]);
     int      cells [FLOWS][$];
     int      segment [$];
@@ -1674,9 +1675,9 @@ module hmu_top_tb;
           r1 = (d < maybe.size() && maybe[d] < next.first_ps) ? maybe[d] : NEVER;
           r2 = (e + 1 < sure.size() && sure[e + 1] < next.first_ps) ? sure[e + 1] : NEVER;
           hold = int'(next.hold_max);
-          if (r1 == NEVER || longint'(next.first_ps) - r1 <= longint'(hold - 24) * CORE_PS) continue;
+          if (r1 == NEVER || longint'(next.first_ps) - r1 <= longint'(hold - stale_spread) * CORE_PS) continue;
           relearn_hi++;
-          if (r2 != NEVER && longint'(next.first_ps) - r2 > longint'(hold + 64 + 24) * CORE_PS) relearn_lo++;
+          if (r2 != NEVER && longint'(next.first_ps) - r2 > longint'(hold + stale_spread) * CORE_PS) relearn_lo++;
           foreach (segment[m])
             if (segment[m] < order[n] && records[segment[m]].first_ps > next.first_ps) skip[segment[m]] = 1;
         end
@@ -1954,7 +1955,6 @@ module hmu_top_tb;
       next_seq[f] = rng.range(0, 65535);
       flow_en[f] = 1'b0;
       flow_jumped_ps[f] = 0;
-      flow_last_ps[f] = 0;
       flow_reject_ps[f] = NEVER;
     end
     power_up();
@@ -2067,6 +2067,13 @@ module hmu_top_tb;
     for (int i = 0; i < 8; i++) h[i] = f[7 - i];
     h[7:6] = h[7:6] ^ 2'(f >> 8);
     return int'(h);
+  endfunction
+
+  // Port time of the latest cell of flow f that a link has taken
+  function automatic longint last_sent_ps(int f);
+    for (int i = items.size() - 1; i >= 0; i--)
+      if (items[i].is_cell && items[i].flow == f) return records[i].gen_ps;
+    return NEVER;
   endfunction
 
   function automatic void remove_flow(int f);
@@ -2911,6 +2918,10 @@ module hmu_top_tb;
     set_hold(300, 32);
     traffic_flows = flows;
     window_loose = 1;
+
+    // The jumps come at full load, where a header can also wait up to three
+    // cycles in the collection tree behind the plane's other links.
+    stale_spread = 5;
     start_traffic(0, 150);
     wait_cycles(400);
 
@@ -3354,11 +3365,10 @@ module hmu_top_tb;
       wait_cycles(12);
     end
     next_seq[f] = (s + 3) & 'hFFFF;
-    flow_stop_ps[f] = now_ps();
     wait_cycles(20);
     inject_stray(f, 1, 5000);
     while (inject.size() > 0) wait_cycles(1);
-    flow_reject_ps[f] = now_ps();
+    flow_reject_ps[f] = last_sent_ps(f);
     wait_cycles(4255);
 
     s = (next_seq[f] + 5000 + 3000) & 'hFFFF;
@@ -3416,6 +3426,267 @@ module hmu_top_tb;
     end
   endtask
 
+  // Cells n = from to count - 1 of a train of flow f on plane A alone, cell n
+  // at least n * period cycles after the first at the link ports. The first
+  // sets first_ps.
+  task automatic send_paced(input int f, input int from, input int count, input int period, inout longint first_ps);
+    for (int n = from; n < count; n++) begin
+      if (n > 0) while (now_ps() < first_ps + longint'(n * period) * CORE_PS) wait_cycles(1);
+      inject_cell(f, next_seq[f], K_GOOD, K_LOST);
+      next_seq[f] = (next_seq[f] + 1) & 'hFFFF;
+      while (inject.size() > 0) wait_cycles(1);
+      if (n == 0) first_ps = last_sent_ps(f);
+    end
+  endtask
+
+  // Three cells of flow f in order on plane A alone
+  task automatic send_three(input int f);
+    longint first_ps;
+    for (int n = 0; n < 3; n++) begin
+      send_paced(f, 0, 1, 0, first_ps);
+      wait_cycles(12);
+    end
+  endtask
+
+  // The flow comes back delta sequences on with one header every period
+  // cycles. Its first header is its first rejection.
+  task automatic jump_paced(input int f, input int delta, input int count, input int period);
+    longint first_ps;
+    jump_sequence(f, delta);
+    send_paced(f, 0, 1, period, first_ps);
+    flow_jump_ps[f] = first_ps;
+    flow_jumped_ps[f] = first_ps;
+    send_paced(f, 1, count, period, first_ps);
+  endtask
+
+  // A jumped flow drops out of window every header that comes before it may
+  // relearn, and may drop those that come before it must relearn
+  function automatic void expect_rejected(int f);
+    longint  gap;
+    item_t   item;
+    for (int n = items.size() - 1; n >= 0 && records[n].gen_ps >= flow_jumped_ps[f]; n--) begin
+      item = items[n];
+      if (!item.is_cell || item.stray || item.flow != f || records[n].first_ps == NEVER) continue;
+      gap = records[n].first_ps - flow_jumped_ps[f];
+      if (gap <= longint'(hold_max_value + stale_spread) * CORE_PS) begin
+        window_hi++;
+        item.exempt = 1'b1;
+        items[n] = item;
+      end
+      if (gap <= longint'(hold_max_value - stale_spread) * CORE_PS) window_lo++;
+    end
+  endfunction
+
+  function automatic void check_relearned(int f);
+    if (flow_jump[f])
+      fail($sformatf("flow %0d never relearned after its first rejection at cycle %0d, although its last header came at cycle %0d",
+                     f, ps_to_cycles(flow_jumped_ps[f]), ps_to_cycles(last_sent_ps(f))));
+  endfunction
+
+  // Stale relearn to the tick. At HOLD_MAX 822, 555 and 186 a flow on plane
+  // A alone sends three cells and then comes back out of window with a
+  // header every 25, 17 and 19 cycles, and the first header more than
+  // HOLD_MAX after the first one must be learned. Last, a flow stays silent
+  // after its first rejection for longer than tm_now takes to wrap, beside
+  // full load on both planes, and its next header must be learned.
+  task automatic run_stale_exact();
+    int holds [3] = '{822, 555, 186};
+    int periods [3] = '{25, 17, 19};
+    int counts [3] = '{40, 40, 16};
+    int load [$];
+    int f;
+    longint learn_ps;
+    watchdog_cycles = 100000;
+    setup();
+    idle_max = 1;
+    for (int n = 0; n < 3; n++) begin
+      if (n > 0) next_phase($sformatf("hold_%0d", holds[n]));
+      f = 500 + n;
+      enable_flows('{f});
+      set_hold(holds[n], 32);
+      idle_per_mille = 1000;
+      start_traffic(0, 4);
+      send_three(f);
+      wait_cycles(50);
+      jump_paced(f, rng.range(2000, 30000), counts[n], periods[n]);
+      wait_cycles(200);
+      check_relearned(f);
+      expect_rejected(f);
+    end
+
+    next_phase("silent");
+    f = 503;
+    flow_range(load, 0, 8);
+    enable_flows(load);
+    enable_flows('{f});
+    idle_max = 4;
+    start_pair_traffic(load, 0, 50);
+    wait_cycles(200);
+    send_three(f);
+    wait_cycles(50);
+    jump_paced(f, rng.range(2000, 30000), 1, 0);
+    wait_cycles(70000);
+    send_paced(f, 0, 3, 25, learn_ps);
+    wait_cycles(200);
+    check_relearned(f);
+    expect_rejected(f);
+    delay_min = 1;
+  endtask
+
+  // A pass of the sweep over all 32 words at full load ("Hitless Merge Unit:
+  // Merge Core", section "Times")
+  localparam int SWEEP_PASS = 8500;
+
+  // Latest release of a gap of flow f found only by the sweep: the deadline,
+  // two units of 4 ticks late at most, one pass of the sweep, the search
+  // upward and one release in 16 cycles for each parked cell, with 24 cycles
+  // for the cells to reach the egress
+  function automatic int sweep_bound(int cells);
+    return hold_max_value + 8 + SWEEP_PASS + 1024 + 16 * cells + 24;
+  endfunction
+
+  function automatic bit cells_left(int f, int first, int count);
+    for (int n = 0; n < count; n++)
+      if (records[index_of[{10'(f), 16'(first + n)}]].released_epoch != epoch) return 0;
+    return 1;
+  endfunction
+
+  // Port time of the first of count cells of flow f, where the gap opens
+  function automatic longint open_ps(int f, int first, int count);
+    longint t = NEVER;
+    for (int n = 0; n < count; n++)
+      if (records[index_of[{10'(f), 16'(first + n)}]].first_ps < t) t = records[index_of[{10'(f), 16'(first + n)}]].first_ps;
+    return t;
+  endfunction
+
+  // The parked cells of flow f must leave within sweep_bound of the gap
+  // opening, and after a disable within 20,000 cycles of it. Returns 1 when
+  // the flow failed, and reports it unless quiet is set.
+  function automatic bit judge_parked(int f, int first, int count, int disable_cycle, bit quiet);
+    record_t r;
+    int      open_cycle = ps_to_cycles(open_ps(f, first, count));
+    int      held = 0;
+    int      latest = 0;
+    for (int n = 0; n < count; n++) begin
+      r = records[index_of[{10'(f), 16'(first + n)}]];
+      if (r.released_epoch != epoch) held++;
+      else if (int'(r.release_cycle) > latest) latest = r.release_cycle;
+    end
+    if (held == 0) $display("flow %0d: gap opened at cycle %0d, last parked cell left %0d cycles later", f, open_cycle, latest - open_cycle);
+    if (held > 0) begin
+      if (!quiet)
+        fail($sformatf("flow %0d still holds %0d of its %0d parked cells (sequences %0d to %0d) at cycle %0d, %0d cycles after its gap opened at cycle %0d%s",
+                       f, held, count, first & 'hFFFF, (first + count - 1) & 'hFFFF, cycle, cycle - open_cycle, open_cycle,
+                       disable_cycle >= 0 ? $sformatf(" and %0d after the flow was disabled", cycle - disable_cycle) : ""));
+      return 1;
+    end
+    if (latest > open_cycle + sweep_bound(count)) begin
+      if (!quiet)
+        fail($sformatf("flow %0d released its last parked cell at cycle %0d, %0d cycles after its gap opened at cycle %0d, more than HOLD_MAX (%0d) + %0d",
+                       f, latest, latest - open_cycle, open_cycle, hold_max_value, sweep_bound(count) - hold_max_value));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic disable_flow(input int f);
+    logic [31:0] value;
+    for (int j = 0; j < 32; j++) value[j] = flow_en[32 * (f / 32) + j];
+    value[f % 32] = 1'b0;
+    write_flow_enable(f / 32, value);
+  endtask
+
+  // Gaps that only the sweep can expire, at full load on both planes. In
+  // the first phase 32 flows, one in each word of 32 flows, reject their
+  // last header and then stay silent and stale, so that every word stays
+  // marked. Four flows, one after the other, each park three cells behind a
+  // cell lost on both planes and are disabled 100 cycles later. In the
+  // second phase 32 flows, one in each word, park three cells each the
+  // same way and fall silent.
+  task automatic run_sweep_load();
+    int load [$];
+    int none [$];
+    int stale [$];
+    int tested [$] = '{101, 393, 686, 962};
+    int parked [$];
+    int first [int];
+    int f;
+    int disable_cycle;
+    int open_cycle;
+    int last_open;
+    int late;
+    bit done;
+    watchdog_cycles = 200000;
+    setup();
+    expiry_timing = 0;
+    flow_range(load, 0, 8);
+    for (int w = 0; w < 32; w++) stale.push_back(32 * w + 17);
+    enable_flows(load);
+    enable_flows(stale);
+    enable_flows(tested);
+    start_pair_traffic(none, 0, 50);
+
+    // three cells of each stale flow in order on plane A, then a header 5,000 on
+    for (int n = 0; n < 3; n++)
+      foreach (stale[m]) inject_cell(stale[m], next_seq[stale[m]] + n, K_GOOD, K_LOST);
+    foreach (stale[m]) begin
+      next_seq[stale[m]] = (next_seq[stale[m]] + 3) & 'hFFFF;
+      inject_stray(stale[m], 1, 5000);
+    end
+    while (inject.size() > 0) wait_cycles(1);
+    wait_cycles(100);
+
+    // full load, B 50 cycles behind
+    foreach (load[n]) pair_flows[n % 4].push_back(load[n]);
+    wait_cycles(3000);
+
+    foreach (tested[n]) begin
+      f = tested[n];
+      send_three(f);
+      first[f] = next_seq[f] + 1;
+      inject_cell(f, next_seq[f], K_LOST, K_LOST);
+      for (int m = 1; m < 4; m++) inject_cell(f, next_seq[f] + m, K_GOOD, K_LOST);
+      next_seq[f] = (next_seq[f] + 4) & 'hFFFF;
+      while (inject.size() > 0) wait_cycles(1);
+      wait_cycles(100);
+      disable_flow(f);
+      disable_cycle = cycle;
+      while (!cells_left(f, first[f], 3) && cycle < disable_cycle + 20000) wait_cycles(16);
+      void'(judge_parked(f, first[f], 3, disable_cycle, 0));
+    end
+
+    // every word marked by a flow with parked cells
+    next_phase("all_words");
+    parked.delete();
+    for (int w = 0; w < 32; w++) parked.push_back(32 * w + 23);
+    enable_flows(load);
+    enable_flows(parked);
+    start_pair_traffic(load, 0, 50);
+    wait_cycles(300);
+    for (int n = 0; n < 6; n++)
+      foreach (parked[m]) inject_cell(parked[m], next_seq[parked[m]] + n, n == 2 ? K_LOST : K_GOOD, K_LOST);
+    foreach (parked[m]) begin
+      first[parked[m]] = next_seq[parked[m]] + 3;
+      next_seq[parked[m]] = (next_seq[parked[m]] + 6) & 'hFFFF;
+    end
+    while (inject.size() > 0) wait_cycles(1);
+    wait_cycles(16);
+    last_open = 0;
+    foreach (parked[m]) begin
+      open_cycle = ps_to_cycles(open_ps(parked[m], first[parked[m]], 3));
+      if (open_cycle > last_open) last_open = open_cycle;
+    end
+    do begin
+      wait_cycles(16);
+      done = 1;
+      foreach (parked[m]) if (!cells_left(parked[m], first[parked[m]], 3)) done = 0;
+    end while (!done && cycle < last_open + sweep_bound(3) + 16);
+    late = 0;
+    foreach (parked[m]) late += judge_parked(parked[m], first[parked[m]], 3, -1, late >= 8);
+    if (late > 8) fail($sformatf("%0d of the %0d flows with parked cells failed in all", late, parked.size()));
+    delay_min = 1;
+  endtask
+
   // Peak occupancy against the cells that waited behind the gap
   function automatic void check_peak();
     int     lost = -1;
@@ -3468,6 +3739,8 @@ module hmu_top_tb;
       "trailing_duplicates": run_trailing_duplicates();
       "stale_pause":      run_stale_pause();
       "longest_hold":     run_longest_hold();
+      "sweep_load":       run_sweep_load();
+      "stale_exact":      run_stale_exact();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
