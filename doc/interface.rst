@@ -454,13 +454,16 @@ the learn state, so its next header is taken as its expected sequence,
 whatever its number. Writing 1 over 1 changes nothing. Writing 0 disables the
 flow, and its later headers are dropped and counted in ``CNT_DISABLED``.
 Cells of the flow that are parked at that time stay and are released in
-order when their gap expires. A flow must stay disabled for at least 20,000
+order when their gap expires. A flow must stay disabled for at least 36,000
 time base ticks before it is enabled again, so that all its parked cells have
-left. That covers the longest hold time (2,047 ticks), the search upward for
-the lowest parked cell (at most 1,024 cycles) and 1,024 cells released in the
-egress slots that cut-through cells leave free (one in 16 cycles at full
-load). With ``eg_ready`` held high, 20,000 core cycles are enough. If the
-flow is enabled earlier, the order of its old and new cells is not defined.
+left. That covers the longest hold time (2,047 ticks), one pass of the sweep
+that finds the expired gap (at most 16,416 cycles at full load), the search
+upward for the lowest parked cell (at most 1,024 cycles) and 1,022 cells
+released in the egress slots that cut-through cells leave free (one in 16
+cycles at full load), 35,839 in all. With ``eg_ready`` held high, 36,000 core
+cycles are enough. A flow with few cells parked empties far sooner, about its
+hold time and one sweep pass after its last park. If the flow is enabled
+earlier, the order of its old and new cells is not defined.
 
 ``HOLD_MAX`` must be between 1 and 2,047. A new ``HOLD_MAX`` or
 ``HOLD_MARGIN`` applies to hold times worked out after the write, and gaps

@@ -132,31 +132,38 @@ bits where 25 are left.
      - meaning
    * - 63
      - pending
-     - A drain is wanted. Set by a cut-through that may leave a parked copy
-       at the new E, cleared when the engine takes the flow.
+     - With copies parked, a drain is wanted. Set by a cut-through that may
+       leave a parked copy at the new E, cleared when the engine takes the
+       flow. With nothing parked, the flow stays stale until its next header.
    * - 62
      - rejecting
-     - With nothing parked, every header since ``stamp`` was rejected. With
-       copies parked, the run flag (see below).
+     - With nothing parked, every header since the first rejection was
+       rejected. With copies parked, the run flag (see below), or with a
+       marker pending, bit 4 of the latest park.
    * - 61
      - marked
      - A delay marker waits for its duplicate.
    * - 60:54
      - delay
      - Plane-to-plane delay in units of 16 ticks, 1 to 126. 127 means none
-       measured yet.
+       measured yet. A flow with copies parked and a marker pending has
+       none, and keeps here the deadline's bits 12:10 (60:58) and bits 3:0
+       of the latest park in units of 128 ticks (``tm_now[11:7]``).
    * - 53:46
      - mark_time
-     - ``cl_time[11:4]`` of the marker's first copy. With copies parked
-       and no marker, ``tm_now[11:4]`` of the latest park.
+     - ``cl_time[11:4]`` of the marker's first copy. With copies parked and
+       no marker, bits 12:10 of the deadline in its low bits. While
+       rejecting, ``tm_now[15:10]`` of the first rejection in its low bits.
    * - 45:36
      - mark_seq
      - Low 10 sequence bits of the marker, or of the first copy of the run.
+       With copies parked outside a run and no marker, ``tm_now[11:2]`` of
+       the latest park.
    * - 35:26
      - stamp
-     - While copies are parked, the deadline of the open gap in units of 4
-       ticks (``tm_now[11:2]``). Otherwise the time of the first rejection
-       in units of 32 ticks (``tm_now[14:5]``).
+     - While copies are parked, bits 9:0 of the deadline of the open gap,
+       which counts units of 4 ticks in 13 bits (``tm_now[14:2]``).
+       While rejecting, ``tm_now[9:0]`` of the first rejection.
    * - 25:16
      - parked
      - Number of parked copies of the flow.
@@ -166,7 +173,9 @@ bits where 25 are left.
 
 The two uses of ``stamp`` never overlap: a gap exists only with copies
 parked, and the stale clock runs only with none. The same holds for
-``rejecting``. After reset every entry is
+``rejecting`` and ``pending``, and a flow gives a pending marker up at its
+first rejection, so the marker's fields are free for the stamp's high bits.
+After reset every entry is
 written to the learn state (delay 127, all else zero) by the init pass, which
 writes flows 0 to 511 with writer 0 and 512 to 1,023 with writer 1 in 512
 cycles.
@@ -213,7 +222,11 @@ slots. At seed 3 the windows from set 97 to 104 still fill for up to 260
 cycles with both copies of flow 63, whose run was broken by cells out of
 order, but no cell aims at them meanwhile. A flow without a delay still
 keeps its marker. It would otherwise measure none while it parks often, and
-hold every gap for ``HOLD_MAX``.
+hold every gap for ``HOLD_MAX``. Its delay field then holds the deadline's
+high bits and its latest park, in units of 128 ticks, and reads as no delay.
+A flow whose cells reach the core out of order, one flow spread over all
+four links of a plane, parks so often that it measures its delay only this
+way.
 
 A second copy is told apart late in the compare cycle, so the park buffer
 still gives it a slot and writes it there, but never sets its valid bit
@@ -225,28 +238,29 @@ that the engine owns always parks.
 Times
 -----
 
-A new deadline is now plus the hold time, rounded up to whole units, plus
-two units. One unit covers the rounding of now and one covers the sums with
-now, which are registered a cycle early, in the merge pipe and in the engine
-alike. A deadline therefore lies at most 514 units ahead (``HOLD_MAX`` of
-2,047). It has passed while ``(now_units - stamp) mod 1024`` is below 510, so
-it is seen from at most two units after the exact time and for 2,040 ticks,
-and a deadline 1 to 514 units ahead reads as open.
+A new deadline is now plus the hold time, rounded up to whole units of 4
+ticks, plus two units. One unit covers the rounding of now and one covers
+the sums with now, which are registered a cycle early, in the merge pipe and
+in the engine alike. A deadline therefore lies at most 514 units ahead
+(``HOLD_MAX`` of 2,047). Deadlines are kept in 13 bits, and one has passed
+while ``(now - deadline) mod 8192`` in units is below 7,672. It is seen from
+at most two units after the exact time and for 30,688 ticks, longer than
+any pass of the sweep, and a deadline 1 to 520 units ahead reads as open.
 
 The hold time is ``HOLD_MAX`` without a delay, and otherwise
 ``16 * delay + HOLD_MARGIN``, at most ``HOLD_MAX``. A measurement stores
 ``(cl_time[11:4] - mark_time) + 1``, so the delay is never below the true one
-and at most 31 ticks above it. A stale flow is one whose ``stamp`` lies more
-than ``HOLD_MAX`` rounded up to 32 ticks, plus one unit of 32 ticks, back.
-The limit is registered a cycle early, so a flow turns stale more than
-``HOLD_MAX`` and at most 64 ticks more after its first rejection, and reads
-stale for 512 units (16,384 ticks) after the limit passes its stamp. To keep
-it stale beyond that, a word of 32 flows stays marked for the sweep while any
-of them is rejecting, and a sweep token that finds its flow stale writes the
-entry back with the stamp moved up to the limit. An entrance slot carries a
-token only when its plane has no header, at most one a cycle, so at full load
-a pass over all 32 words takes about 8,500 cycles, well within the 16,384
-ticks.
+and at most 31 ticks above it.
+
+The first rejection is stamped to the tick in 16 bits. The stale limit, now
+less ``HOLD_MAX`` less one as of the next edge, is registered a cycle early,
+so a flow reads stale from exactly ``HOLD_MAX`` + 1 ticks after its first
+rejection, and for 32,768 ticks from then. The first sweep token that finds
+the flow stale sets ``pending``, which keeps it stale until its next header,
+however long that takes, and its word is then no longer marked for it. An
+entrance slot carries a token only when its plane has no header, at most one
+a cycle, so at full load a pass over all 32 words takes about 8,500 cycles,
+and at most 16,416 when the idle slots of both planes fall together.
 
 Flow flags
 ----------
@@ -474,11 +488,20 @@ At a miss with copies left, the kept deadline goes back if there is one.
 For example, a slow flow whose copy of E + 1 parks at tick 1,000 while the
 engine still sends E - 1 gets the deadline 1,000 plus the hold time, not the
 time of the handback plus the hold time. Without one, every copy left
-parked before the handback, so while no marker is pending the deadline
-counts from the latest park, which ``mark_time`` holds (rounded up to 16
-ticks), and is due at once if that hold has passed. A flow with a pending
-marker, or with a park or a marker change in the handback cycle itself,
-gets a deadline counted from the handback.
+parked before the handback, so the deadline counts from the latest park.
+The engine keeps its own parks to the unit, and otherwise the entry holds
+the latest park, to the unit in ``mark_seq`` or, with a marker pending, to
+128 ticks in the delay field. A flow taken with a run of parked copies reads
+all of them before it misses, so the start of its ownership stands in for
+its latest park. If that hold has passed already, the miss turns into a
+search at once, so a chain of gaps behind copies that parked long ago
+expires a few cycles a gap. A park in the handback cycle itself gives a
+deadline counted from the handback.
+
+The unit keeps no time for each parked copy, so a gap found behind copies
+that parked while an earlier gap was open counts from the flow's latest
+park, not from the park of the copy right after it. Such a gap can wait up
+to the spread of those parks longer than its own hold time.
 
 A held read costs the engine one cycle: while it waits, the lookup stream
 restarts at the sequence after it, whose answer arrives as the read commits.
@@ -543,14 +566,14 @@ Sweep
 
 A flow with copies parked but no header may never check its deadline, and
 a rejecting flow with no header would lose its stale state, so a sweep
-visits both. Every result written with parked copies or with the rejecting
-flag marks the flow's word of 32 flows. The sweep steps over the 32 word
-marks one a cycle. At a marked word it clears the mark and offers a token
-for each of the word's 32 flows in idle entrance slots. A token is read and
-judged like a header. It starts a drain for a waiting flow or a search for
-an expired one, writes a stale flow back with its stamp moved up (see
-"Times"), and marks the word again if the flow still has copies or is
-rejecting. It changes nothing else.
+visits both. Every result written with parked copies, or with the rejecting
+flag of a flow not yet stale for good, marks the flow's word of 32 flows.
+The sweep steps over the 32 word marks one a cycle. At a marked word it
+clears the mark and offers a token for each of the word's 32 flows in idle
+entrance slots. A token is read and judged like a header. It starts a drain
+for a waiting flow or a search for an expired one, sets ``pending`` for a
+stale flow (see "Times"), and marks the word again if the flow still has
+copies or is rejecting and not yet stale for good. It changes nothing else.
 
 While the engine is idle and a flow heads the engine queue, the idle slots
 carry tokens for that flow instead, and the sweep holds its place. A slow
@@ -653,16 +676,17 @@ These are the choices the specification and the testbench depend on.
    absorbed by the take, in place of voiding the answer.
 4. A learning flow learns only with nothing parked and no drain pending.
 5. The stale clock does not run while the engine owns a flow. A stale flow
-   is tested against a limit registered a cycle early, and the sweep keeps
-   it stale until its next header.
+   is tested to the tick against a limit registered a cycle early, and the
+   first sweep token that finds it stale keeps it stale until its next
+   header.
 6. Same-flow headers of one cycle are judged against one entry, A first.
 7. Markers are set only by cut-through releases of a flow with nothing
    parked. Engine releases and searches clear a marker of the same low
    bits.
-8. Deadlines are in units of 4 ticks, rejection stamps in units of 32 ticks,
+8. Deadlines are in units of 4 ticks in 13 bits, rejection stamps in ticks,
    delay and marker time in units of 16 ticks. A deadline is at most two
-   units late, a stale flow at most 64 ticks, and a measured delay at most
-   31 ticks long.
+   units late, a stale flow never late, and a measured delay at most 31
+   ticks long.
 9. A slot freed in the cycle of the probe counts as taken for that cycle.
    B's cell shares A's way through a write queue of one entry, and a read
    whose way is written at its edge is held a cycle.
@@ -674,7 +698,7 @@ These are the choices the specification and the testbench depend on.
 12. A gap that opens while the engine owns its flow keeps the deadline of
     the first copy that parked beyond E during the ownership and that no
     read has passed. Any other gap given back counts from the flow's latest
-    park, unless a marker is pending.
+    park, and one whose hold has passed turns into a search at once.
 13. Flows that ask for the busy engine are served in the order in which
     they asked, through a queue of two, so a flow given back waits behind
     the flows that asked while it was drained.

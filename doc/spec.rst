@@ -278,7 +278,7 @@ the flow table are given in "Hitless Merge Unit: Merge Core".
    Flows that ask for the engine while it is busy are served in the order
    in which they asked, through a queue of two flows, and a flow given back
    never takes the engine ahead of a queued flow. How long a waiting flow
-   waits is free within the 20,000 ticks in which a flow's parked cells
+   waits is free within the 36,000 ticks in which a flow's parked cells
    leave.
 
 ``egress``
@@ -429,9 +429,12 @@ A gap opens when a cell parks with no gap open, with deadline now plus the
 hold time. Deadlines are checked when the flow's next header passes and by a
 sweep of open gaps in idle slots. When a deadline passes with the gap still
 open, the gap expires (``CNT_EXPIRED``), E moves to the lowest parked
-sequence of F, found by lookups upward from E, and release goes on. Since
-the deadline is held in 12 bits and compared modulo 4,096, ``HOLD_MAX`` is
-limited to 2,047.
+sequence of F, found by lookups upward from E, and release goes on. When
+release stops again at a missing sequence with copies of F parked beyond
+it, that gap counts its hold time from the latest park of F, and expires at
+once if that time has passed. ``HOLD_MAX`` is at most 2,047. Deadlines are
+compared modulo 32,768 ticks, so a deadline that the sweep reaches late is
+still seen as passed.
 
 Buffer depth
 ------------

@@ -1046,13 +1046,17 @@ module hmu_top_tb;
   function automatic void check_relearn(int f, int i);
     longint reject_ps = flow_reject_ps[f] < flow_jump_ps[f] ? flow_reject_ps[f] : flow_jump_ps[f];
     longint learned_ps = records[i].first_ps;
+    longint latest_ps = records[i].first_ps;
     int     missed = -1;
+    // either copy may be the header that relearned
+    for (int p = 0; p < 2; p++)
+      if (records[i].copy_ps[p] != NEVER && records[i].copy_ps[p] > latest_ps) latest_ps = records[i].copy_ps[p];
     for (int n = items.size() - 1; n >= 0 && records[n].gen_ps >= flow_jumped_ps[f]; n--)
       if (items[n].is_cell && !items[n].stray && items[n].flow == f && owner[n] == n && records[n].first_ps < learned_ps
           && records[n].first_ps - reject_ps > longint'(hold_max_value + stale_spread) * CORE_PS) missed = n;
-    if (learned_ps - reject_ps <= longint'(hold_max_value - stale_spread) * CORE_PS)
-      fail($sformatf("flow %0d relearned at sequence %0d, whose header came %0d cycles after the first rejection at cycle %0d, within HOLD_MAX (%0d)",
-                     f, items[i].seq, ps_to_cycles(learned_ps - reject_ps), ps_to_cycles(reject_ps), hold_max_value));
+    if (latest_ps - reject_ps <= longint'(hold_max_value - stale_spread) * CORE_PS)
+      fail($sformatf("flow %0d relearned at sequence %0d, whose last header came %0d cycles after the first rejection at cycle %0d, within HOLD_MAX (%0d)",
+                     f, items[i].seq, ps_to_cycles(latest_ps - reject_ps), ps_to_cycles(reject_ps), hold_max_value));
     if (missed >= 0)
       fail($sformatf("flow %0d relearned only at sequence %0d, %0d cycles after the first rejection at cycle %0d, although sequence %0d came %0d cycles after it, more than HOLD_MAX (%0d) + %0d, and was dropped",
                      f, items[i].seq, ps_to_cycles(learned_ps - reject_ps), ps_to_cycles(reject_ps), items[missed].seq,
