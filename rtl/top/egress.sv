@@ -62,12 +62,14 @@ module egress (
 
   // The macro output holds the engine's cell until the next read of any way.
   // That is drain_pending & ~drain_take. The park buffer, the engine and the
-  // merge core read it across the die, so the count's part comes from a flop
-  // of its own, loaded with the next state: a pending cell that cannot enter
-  // for the count. Only the pending flag and the cut bits stay live.
+  // merge core read it across the die, so both of its parts come from flops
+  // of their own, loaded with the next state: a pending cell that cannot
+  // enter for the count, and one that cannot enter for a cut. The cut's part
+  // takes cut_coming, which is exactly the merge core's next cut.
   logic block_stop;
+  logic block_cut;
 
-  assign drain_block = block_stop | (drain_pending & (cut[0] | cut[1]));
+  assign drain_block = block_stop | block_cut;
 
   // Up to the skid: the queue head, else the first cell of this edge. When
   // the first cell can go up at once (queue empty, skid free), only B's
@@ -122,7 +124,7 @@ module egress (
   assign sent = eg_valid & eg_ready;
   assign written = {2'd0, enters} + {2'd0, both};
   assign count_next = count + written - {2'd0, sent};
-  assign hold_next = hold_room | (engine_busy & (count_next > 3'd2));
+  assign hold_next = eg_ready ? hold_after[1] : hold_after[0];
   assign drain_pending_next = (drain_pending & ~drain_take) | drain_read;
   assign queued_next = stays | store;
   assign older_next = (stays == 2'b11) ? older : stays[1];
@@ -130,17 +132,33 @@ module egress (
   // Places at the next edge, from the next state alone: the first cell goes
   // up if the queue is empty and the skid free, a second is stored, and the
   // head leaves its entry while the skid is free.
-  logic       up_next;
-  logic       head_next;
-  logic [1:0] taken_next;
-  logic       hold_room;
+  //
+  // The hold is worked out for both values of eg_ready and chosen by it at
+  // the end, with the cut bits in the last gate of each, because eg_ready
+  // comes late from the west edge and cut_coming late from the merge core.
+  logic [1:0]       skid_after;
+  logic [1:0][2:0]  count_after;
+  logic [1:0]       up_after;
+  logic             head_after;
+  logic [1:0][1:0]  taken_after;
+  logic [1:0]       hold_after;
 
-  assign up_next = (queued_next == 2'b00) & ~skid_valid_next;
-  assign head_next = (queued_next == 2'b11) ? older_next : queued_next[1];
-  assign taken_next[0] = queued_next[0] & ~(~skid_valid_next & ~head_next);
-  assign taken_next[1] = queued_next[1] & ~(~skid_valid_next & head_next);
-  assign hold_room = (cut_coming[0] & ~up_next & taken_next[0])
-                     | (cut_coming[1] & (cut_coming[0] | ~up_next) & taken_next[1]);
+  assign head_after = (queued_next == 2'b11) ? older_next : queued_next[1];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      skid_after[r] = ~(1'(r) | ~eg_valid) & (skid_valid | pop);
+      count_after[r] = count + written - {2'd0, eg_valid & 1'(r)};
+      up_after[r] = (queued_next == 2'b00) & ~skid_after[r];
+      taken_after[r][0] = queued_next[0] & ~(~skid_after[r] & ~head_after);
+      taken_after[r][1] = queued_next[1] & ~(~skid_after[r] & head_after);
+      hold_after[r] = (cut_coming[0] & ~up_after[r] & taken_after[r][0])
+                      | (cut_coming[1] & ~up_after[r] & taken_after[r][1])
+                      | (cut_coming[0] & cut_coming[1] & taken_after[r][1])
+                      | (engine_busy & (count_after[r] > 3'd2));
+    end
+  end
+
   assign skid_valid_next = ~accept & (skid_valid | pop);
   assign eg_valid_next = accept ? (skid_valid | up_valid) : eg_valid;
 
@@ -166,13 +184,16 @@ module egress (
     end
   end
 
-  // block_stop equals drain_pending & (count > 1) at every edge. The hold
-  // (count > 2) needs no term of its own.
+  // block_stop equals drain_pending & (count > 1) and block_cut equals
+  // drain_pending & (cut != 0) at every edge. The hold (count > 2) needs no
+  // term of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_stop <= 1'b0;
+      block_cut <= 1'b0;
     end else begin
       block_stop <= drain_pending_next & (count_next > 3'd1);
+      block_cut <= drain_pending_next & (cut_coming != 2'b00);
     end
   end
 
@@ -229,6 +250,12 @@ module egress (
     assign store_here[0] = take_a & ~straight_up;
     assign store_here[1] = ~hold_copy & cut_here[1] & (cut_here[0] | ~straight_up);
 
+    // The engine's cell goes up only with the queue empty and the skid
+    // free, so this select comes from flops alone
+    logic drain_up;
+
+    assign drain_up = take_drain & straight_up;
+
     // Landing registers of the merge pipeline. They load for every header
     // of the compare stage, cut or not, so their enables come early.
     logic [1:0][255:0] cut_part;
@@ -252,14 +279,17 @@ module egress (
       assign land_cell[p][256*s +: 256] = landed;
     end
 
-    // First cell of this edge
-    logic [255:0] first_part;
+    // First cell of this edge: a cut cell, or the engine's cell at the way
+    // outputs
+    logic [255:0] cut_first;
+    logic [255:0] drain_part;
 
     always_comb begin
-      first_part = ({256{take_a}} & cut_part[0])
-                   | ({256{take_b}} & cut_part[1]);
+      cut_first = ({256{take_a}} & cut_part[0])
+                  | ({256{take_b}} & cut_part[1]);
+      drain_part = '0;
       for (int w = 0; w < 4; w++) begin
-        first_part = first_part | ({256{take_drain & drain_select[s][w]}} & drain_ways[w][256*s +: 256]);
+        drain_part = drain_part | ({256{drain_up & drain_select[s][w]}} & drain_ways[w][256*s +: 256]);
       end
     end
 
@@ -286,13 +316,19 @@ module egress (
       assign queue_part[i] = ~held;
     end
 
+    logic [255:0] up_cut_part;
     logic [255:0] up_part;
 
-    assign up_part = queue_empty ? first_part : queue_part[queue_head];
+    assign up_cut_part = queue_empty ? cut_first : queue_part[queue_head];
+    assign up_part = up_cut_part | drain_part;
 
     // Skid and output registers. The output register holds the cell
     // inverted, so that the port is driven straight from the flops'
-    // inverted outputs.
+    // inverted outputs. The way outputs, which come late from the macros,
+    // enter its input in the last gate. Where drain_up is high the other
+    // term is zero, since no cut is taken and neither the skid nor the queue
+    // holds a cell. The skid loads only while it is free, so drain_up then
+    // equals take_drain wherever the queue is empty.
     logic         skid_clk;
     logic         out_clk;
     logic [255:0] skid_part;
@@ -317,7 +353,7 @@ module egress (
     );
 
     always_ff @(posedge out_clk) begin
-      out_inverted <= ~(skid_copy ? skid_part : up_part);
+      out_inverted <= ~((skid_copy ? skid_part : up_cut_part) | drain_part);
     end
 
     assign eg_data[256*s +: 256] = ~out_inverted;
