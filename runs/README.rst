@@ -593,6 +593,28 @@ hmu_top
      - n/a
      - n/a
      - top_route
+   * - placement of the merge repairs, again
+     - 62c7d4a (RTL of 8f01f5e)
+     - placement
+     - -108.1
+     - -1.9 ns
+     - +25.4 (SS)
+     - n/a
+     - n/a
+     - 135,441
+     - n/a
+     - top_route
+   * - egress's late inputs in last gates
+     - 4054d74
+     - placement
+     - -4.3
+     - -25.2 ps
+     - +22.7 (SS)
+     - n/a
+     - n/a
+     - 135,498
+     - n/a
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

@@ -42,8 +42,12 @@ release; function checks of the clean-clone CI run on 1facd61). Two runs
 still fail and stand in `tb/pending`: `park_depth`, where the park windows
 fill at full load with 600 ns of delay, and `gap_chain`, where a flow with a
 pending marker still waits a hold time at each gap (below). The top
-synthesizes to 101,060 cells against the limit of 105,000, after the park
-buffer's free-slot probe was narrowed (it was 104,937 on 18f97e4).
+synthesizes to 103,205 cells against the limit of 105,000 (4054d74, four
+threads), after the park buffer's free-slot probe was narrowed (it was
+104,937 on 18f97e4). At placement the top misses core_clk by 4.3 ps at 9
+ends, where 8f01f5e missed by 108.1 ps at 153, since the egress takes its
+late inputs in the last gates of its hold, its `drain_block` and its output
+register (4054d74).
 
 The top was laid out again on the RTL and flow of 8f01f5e, in the
 clean-clone CI run (`runs/top_route.rst`). It routes with no router
@@ -84,11 +88,11 @@ the placed top, and the own clock checks stand in for clocks.
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
-| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0 for the placed timing and at 2bb2fc8 to 1facd61 for faults seen at the ports; the top synthesizes to 101,060 cells at eight threads (1facd61) |
+| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0 and 4054d74 for the placed timing and at 2bb2fc8 to 1facd61 for faults seen at the ports; the top synthesizes to 103,205 cells at four threads (4054d74) |
 | testbench | 12 runs in the design and 7 more in the sign-off configuration, all pass through the sign-off command (1facd61); `gap_chain` and `park_depth` fail and are listed; the workload meets the throughput goal; `make bench` takes about 40 s; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS on the layout of 8f01f5e |
-| `hmu_top` placed | core_clk -108.1 ps at SS at placement (8f01f5e), on the park buffer's read path into the egress output register; every clock met setup at placement on b7f3ca0 (+0.2 ps) |
+| `hmu_top` placed | core_clk -4.3 ps at SS at 9 ends (4054d74), from -108.1 ps at 153 ends on 8f01f5e, whose worst path ran from the park buffer's way outputs into the egress output register; every other clock met |
 | `hmu_top` routed | 0 router violations; sign-off setup -516.9 ps at SS, hold -238.7 ps at FF, 1,874 slew pins at SS (route of 8f01f5e); -508.0 and -161.7 ps on the route of b7f3ca0 |
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
 | top clock arrivals by tap and gate | region means 539.7 (register) to 753.1 ps (merge), latest gate 867.5 ps, on the extracted top of b7f3ca0 (`make clock-groups-top`) |
@@ -125,13 +129,17 @@ merge rule, the egress hold, the engine's deadline of a gap given back and
 the partition's link-reset count changed for faults seen at the ports, each
 with a bench run that fails before its repair, and the park buffer's
 free-slot probe was narrowed to give that room under the size limit
-(`runs/merge_repairs.rst`).
+(`runs/merge_repairs.rst`). At 4054d74 the egress's hold is chosen by
+`eg_ready` at its end, the cut part of `drain_block` gets a flop of its own
+and the way outputs enter the output register in its last gate, because the
+placed timing report of 8f01f5e missed core_clk by 108.1 ps on those paths;
+each change equals the old logic at every edge (`runs/top_route.rst`).
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -516.9 ps, sign-off (route of 8f01f5e); -108.1 ps placed | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -516.9 ps, sign-off (route of 8f01f5e); -4.3 ps placed (4054d74) | hmu_link_signoff, top_route |
 | hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -238.7 ps in func and in shift, sign-off (route of 8f01f5e); -265.6 ps at SS | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
@@ -144,7 +152,7 @@ free-slot probe was narrowed to give that room under the size limit
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% (VDD), 0.63% (VSS) | 2.40% on VDD and 2.46% on VSS at `u_lkb3` (route of b7f3ca0), over the top's 2%; summed with the partition's, 3.10% and 3.09% against 3% | hmu_link_signoff, top_signoff, `make ir-sum` |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 101,060 (1facd61) | hmu_link_signoff, `make synth-top` |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 103,205 (4054d74) | hmu_link_signoff, `make synth-top` |
 | cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 203,967 besides taps and fill (b7f3ca0) | hmu_link_signoff, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / 252 markers of M4.W.3 in 837 sampled windows, on the partitions' register-file supply vias, a 'tool:' row (b7f3ca0); `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
 | sign-off | SIGNOFF PASS | PASS (8f01f5e) | no verdict: a whole top run takes about 8 hours here; the runs on the route of b7f3ca0 passed 21 checks, missed drc (tool row), electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged; size and structure pass on 8f01f5e | hmu_link_signoff, top_signoff |
@@ -162,7 +170,7 @@ These were found by runs outside CI and are open.
   14ee22f, seed 1): one flow over four links loses 66 cells, one B link down
   485, plane A down 164, with `CNT_NO_WAY` from 731 to 1,428. `gap_full_load`
   at seed 2 drops 5 cells the same way. Telling a second copy from the tags
-  costs about 5,000 cells a plane, beyond the 3,900 left under the size
+  costs about 5,000 cells a plane, beyond the 1,795 left under the size
   limit. The run stands in `tb/pending` as `bench-park_depth`.
 - Deadline behind an engine pass. A gap that the engine finds behind copies
   parked before it took the flow counts from the flow's latest park, but
