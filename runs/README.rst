@@ -615,6 +615,17 @@ hmu_top
      - 135,498
      - n/a
      - top_route
+   * - route of the egress repair
+     - 4054d74
+     - final, extracted by the flow
+     - -385.3
+     - -120.3 ns
+     - -158.8
+     - routed
+     - 0
+     - n/a
+     - n/a
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

@@ -93,7 +93,7 @@ the placed top, and the own clock checks stand in for clocks.
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
 | `hmu_link` | SIGNOFF PASS on the layout of 8f01f5e |
 | `hmu_top` placed | core_clk -4.3 ps at SS at 9 ends (4054d74), from -108.1 ps at 153 ends on 8f01f5e, whose worst path ran from the park buffer's way outputs into the egress output register; every other clock met |
-| `hmu_top` routed | 0 router violations; sign-off setup -516.9 ps at SS, hold -238.7 ps at FF, 1,874 slew pins at SS (route of 8f01f5e); -508.0 and -161.7 ps on the route of b7f3ca0 |
+| `hmu_top` routed | 0 router violations; sign-off setup -516.9 ps at SS, hold -238.7 ps at FF, 1,874 slew pins at SS (route of 8f01f5e); -508.0 and -161.7 ps on the route of b7f3ca0; the flow's extracted timing on the route of 4054d74 gives setup -385.3 ps at SS and hold -158.8 ps at FF (-229.0 ps at SS), not judged by the sign-off command |
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
 | top clock arrivals by tap and gate | region means 539.7 (register) to 753.1 ps (merge), latest gate 867.5 ps, on the extracted top of b7f3ca0 (`make clock-groups-top`) |
 | top scan shift | passes on the extracted top of b7f3ca0: 40 chains, each flushed after exactly its length |
