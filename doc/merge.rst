@@ -383,10 +383,11 @@ ahead of it for a queued cell, so lookups and the probe see a queued cell
 like any other.
 
 A cell is dropped (``CNT_NO_WAY``) when all 16 slots are taken, or when
-its flow's count is full. Two port cases are left, both rare and both met
-only with a window nearly full: B shares A's way while the queue still
-waits for its own write, or B's only free slots in A's way lie in the bank
-of A's slot.
+its flow's count is full. Three port cases are left, all met only with a
+window nearly full: B shares A's way while the queue still waits for its own
+write, B's only free slots in A's way lie in the bank of A's slot, or a
+cell's only free slots lie in the way of a read that a write has held (see
+"Lookups and takes").
 
 Write queue
 -----------
@@ -440,11 +441,29 @@ The macro output is the only copy of a cell that the engine has read. While
 the egress still holds such a cell, the next read is held back at its access
 edge and repeated at the next one, and parks of its key that settle meanwhile
 join the copies it frees. A read whose way is written at its access edge,
-by a park or by the queue, is held the same way. Parks stay off the way of
-a held read unless they have no other, and a write of that way holds the
-read once more. Holding the read rather than giving up the take saves the
-engine two cycles of lookups, without which a drain in windows with only two
-free ways falls behind the trailing plane. Each way's
+by a park or by the queue, is held the same way. Holding the read rather
+than giving up the take saves the engine two cycles of lookups, without which
+a drain in windows with only two free ways falls behind the trailing plane.
+
+At the edge that repeats a read held by a write, no park takes the read's
+way, and a park whose only free slots lie there is dropped. Only the queue
+may still write that way, since its slot must be written before any read can
+reach it. A read held by the egress alone gets no such edge, because it would
+wait anyway, and parks then only prefer the other ways. Without this rule a
+read could wait as long as parks kept finding that way as their only one.
+That was the case in park_depth with one flow at full load over four links
+and plane A 750 cycles ahead. The flow's parked copies span three laps of the
+256 sets, and the engine frees the slots of the lowest lap in the way that it
+reads next. Plane A's new cells took those slots, and from cycle 2,391 of seed
+1 the engine released one cell in 7 to 13 cycles. Plane B's copies then
+overtook the engine and parked beside A's, the windows filled (``CNT_NO_WAY``
+761) and 66 cells lost both copies. With the rule the engine makes two passes
+instead of 58, its reads are held 144 times instead of 274, no cell is lost
+and the peak occupancy falls from 1,022 to 867. The drain still falls behind
+plane B, at 0.885 cells a cycle, so B's copies still park beside A's and 342
+cells are dropped, each of them a cell whose other copy leaves.
+
+Each way's
 macros are clocked by ``way_clk[w]``. ``way_access[w]`` is the registered
 access of the coming edge, and ``way_busy_d[w]`` says that the way holds
 copies.

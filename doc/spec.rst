@@ -265,7 +265,7 @@ the flow table are given in "Hitless Merge Unit: Merge Core".
    and a read touches only the way that hit. When the only free ways of a
    cell's sets are the read's way or the queue's, the write takes it and
    the read or the queued write waits an edge. "Hitless Merge Unit: Merge
-   Core" gives the two rare port cases in which a cell with a free slot is
+   Core" gives the three port cases in which a cell with a free slot is
    still dropped.
 
 ``release_engine``

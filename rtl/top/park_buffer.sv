@@ -306,8 +306,18 @@ module park_buffer (
 
   assign queue_mask = {4{queue_valid}} & (4'd1 << queue_way);
 
+  // A read held by a write is repeated at the next edge, and parks are kept
+  // off its way for that edge, even a park that has no other way and is then
+  // dropped. Otherwise parks whose only free way is the read way can hold a
+  // drain for tens of cycles, and at full load the trailing plane's copies
+  // then overtake the engine and park beside the leading ones.
+  logic [3:0] read_kept;
+
+  assign read_kept = {4{take_held & ~drain_block}} & (4'd1 << access_read_way);
+
   always_comb begin
-    usable_ways = free_way;
+    usable_ways[0] = free_way[0] & ~read_kept;
+    usable_ways[1] = free_way[1] & ~read_kept;
     a_pick = first_way(prefer(prefer(prefer(usable_ways[0], queue_mask), plan_avoid), only_way(usable_ways[1])));
     b_first = first_way(prefer(prefer(usable_ways[1], queue_mask), plan_avoid));
     b_next = first_way(prefer(prefer(usable_ways[1] & ~b_first, queue_mask), plan_avoid));
