@@ -171,6 +171,7 @@ module hmu_core (
   logic               own_measure;
   logic [6:0]         own_delay;
   logic [1:0]         own_parks;
+  logic               own_dropped;
   logic               own_park_expect;
   logic               own_park_ahead;
   logic [9:0]         own_ahead_seq;
@@ -233,6 +234,7 @@ module hmu_core (
     .own_measure     (own_measure),
     .own_delay       (own_delay),
     .own_parks       (own_parks),
+    .own_dropped     (own_dropped),
     .own_park_expect (own_park_expect),
     .own_park_ahead  (own_park_ahead),
     .own_ahead_seq   (own_ahead_seq),
@@ -344,6 +346,7 @@ module hmu_core (
     .own_measure     (own_measure),
     .own_delay       (own_delay),
     .own_parks       (own_parks),
+    .own_dropped     (own_dropped),
     .own_park_expect (own_park_expect),
     .own_park_ahead  (own_park_ahead),
     .own_ahead_seq   (own_ahead_seq),

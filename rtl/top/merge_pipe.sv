@@ -60,6 +60,7 @@ module merge_pipe (
   output logic               own_measure,
   output logic [6:0]         own_delay,
   output logic [1:0]         own_parks,
+  output logic               own_dropped,      // a copy is dropped for want of a way
   output logic               own_park_expect,
   output logic               own_park_ahead,   // a copy beyond E parks
   output logic [9:0]         own_ahead_seq,
@@ -624,6 +625,7 @@ module merge_pipe (
   logic [1:0] slotted;
   logic [1:0] count_full;
   logic [1:0] repeat_copy;
+  logic [1:0] no_way;
 
   assign count_full[0] = (base[0].parked >= 10'd1022);
   assign count_full[1] = (base[1].parked >= 10'd1022);
@@ -632,6 +634,7 @@ module merge_pipe (
   assign slotted[0] = park[0] & place_a;
   assign slotted[1] = park[1] & (slotted[0] ? place_b_after : place_b_alone);
   assign placed = slotted & ~repeat_copy;
+  assign no_way = park_want & ~repeat_copy & ~slotted;
   assign park_void = slotted & repeat_copy;
   assign park_flow = c_flow;
 
@@ -672,6 +675,7 @@ module merge_pipe (
     logic        cut_before;
     logic        keeps_marker;
     logic        gap_opens;
+    logic        arrives;
 
     assign parked_one = base[p].parked + 10'd1;
     assign parked_two = base[p].parked + 10'd2;
@@ -704,6 +708,7 @@ module merge_pipe (
       end
       settled = (base[p].parked == 10'd0) & (parks_in == 2'd0);
       keeps_marker = (base[p].parked != 10'd0) | (base[p].delay == NO_DELAY);
+      arrives = (parks_in != 2'd0) | (((p == 1) && c_same) ? (|no_way) : no_way[p]);
       gap_opens = (parks_in != 2'd0) & ~cuts_in & (base[p].parked == 10'd0) & ~owned[p];
       if ((p == 1) && c_same) begin
         run_keeps = (parks_in == 2'd0) | ((parks_in == 2'd1) & (placed[0] ? run_next[0] : run_next[1]));
@@ -791,8 +796,9 @@ module merge_pipe (
 
       // Run of the parked copies: started by a single first copy, kept by
       // copies that extend it, lost for good to any other copy or a marker.
-      // Outside a run, mark_seq holds the time of the latest park, which
-      // bounds the wait of a gap that the engine finds behind older copies.
+      // Outside a run, mark_seq holds the time of the latest park, or of a
+      // copy dropped for want of a way, which bounds the wait of a gap that
+      // the engine finds behind older copies.
       // A flow that has measured its delay gives a pending marker up when it
       // starts to park, because without a run both planes' copies park. A
       // flow with no delay yet keeps it, or it would hold for HOLD_MAX, and
@@ -804,7 +810,7 @@ module merge_pipe (
           entry_out[p].marked = 1'b0;
         end
         if (entry_out[p].marked) begin
-          if (parks_in != 2'd0) begin
+          if (arrives) begin
             {entry_out[p].rejecting, entry_out[p].delay[3:0]} = now[11:7];
           end
         end else if (base[p].parked == 10'd0) begin
@@ -818,7 +824,7 @@ module merge_pipe (
         end
         if (!entry_out[p].marked && (base[p].parked == 10'd0) && (parks_in == 2'd1)) begin
           entry_out[p].mark_seq = ((p == 1) && c_same && placed[0]) ? c_seq[0][9:0] : c_seq[p][9:0];
-        end else if (!entry_out[p].marked && (parks_in != 2'd0) && !entry_out[p].rejecting) begin
+        end else if (!entry_out[p].marked && arrives && !entry_out[p].rejecting) begin
           entry_out[p].mark_seq = now_units;
         end
       end
@@ -867,6 +873,7 @@ module merge_pipe (
   assign own_measure = advance & (|own_measured);
   assign own_delay = own_measured[0] ? measured_delay[0] : measured_delay[1];
   assign own_parks = {1'b0, owned_header[0] & placed[0]} + {1'b0, owned_header[1] & placed[1]};
+  assign own_dropped = |(owned_header & no_way);
   assign own_park_ahead = advance & ((owned_header[0] & placed[0] & window[0])
                                      | (owned_header[1] & placed[1] & window[1]));
   assign own_ahead_seq = (owned_header[0] & placed[0] & window[0]) ? c_seq[0][9:0] : c_seq[1][9:0];
@@ -1133,7 +1140,7 @@ module merge_pipe (
     assign ev_disabled[p] = advance & header[p] & ~c_enabled[p];
     assign ev_window[p] = advance & out_of_window[p];
     assign ev_duplicate[p] = advance & (duplicate[p] | repeat_copy[p]);
-    assign ev_no_way[p] = advance & park_want[p] & ~repeat_copy[p] & ~slotted[p];
+    assign ev_no_way[p] = advance & no_way[p];
     assign ev_relearn[p] = advance & relearn[p];
     assign ev_delay[p] = advance & measured[p];
   end

@@ -26,6 +26,7 @@ module release_engine (
   input  logic         own_measure,
   input  logic [6:0]   own_delay,
   input  logic [1:0]   own_parks,
+  input  logic         own_dropped,     // a copy of the flow is dropped for want of a way
   input  logic         own_park_expect,
   input  logic         own_park_ahead,  // a copy beyond E parks in this cycle
   input  logic [9:0]   own_ahead_seq,
@@ -205,7 +206,7 @@ module release_engine (
       merged.mark_seq = now_units;
     end
     if (merged.marked) begin
-      if (own_parks != 2'd0) begin
+      if ((own_parks != 2'd0) || own_dropped) begin
         {merged.rejecting, merged.delay[3:0]} = now[11:7];
       end else if (merged.parked == 10'd0) begin
         merged.rejecting = 1'b0;
@@ -213,7 +214,7 @@ module release_engine (
       end
     end else begin
       merged.rejecting = 1'b0;
-      if ((own_parks != 2'd0) || (fresh && started.rejecting)) begin
+      if ((own_parks != 2'd0) || own_dropped || (fresh && started.rejecting)) begin
         merged.mark_seq = now_units;
       end
     end
@@ -281,14 +282,14 @@ module release_engine (
     end else if (advance) begin
       if (start) begin
         own_parked <= 1'b0;
-      end else if (own_parks != 2'd0) begin
+      end else if ((own_parks != 2'd0) || own_dropped) begin
         own_parked <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && (own_parks != 2'd0)) begin
+    if (advance && ((own_parks != 2'd0) || own_dropped)) begin
       own_park_units <= now_units;
     end
   end
@@ -325,7 +326,7 @@ module release_engine (
                                                                                                   : next_measured[9:0];
 
   always_comb begin
-    if (own_parks != 2'd0) begin
+    if ((own_parks != 2'd0) || own_dropped) begin
       next_park = now_units + 10'd1;
     end else if (own_parked) begin
       next_park = own_park_units + 10'd1;
