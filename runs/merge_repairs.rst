@@ -128,6 +128,73 @@ second copy from the tags, for each plane, costs about 5,000 cells a plane
 about 3,900 cells left under the synthesized size limit (101,060 at
 1facd61).
 
+Sweep, stale stamp and chained gaps
+===================================
+
+Three faults remained or came with the repairs above, each seen at the top's
+ports. The runs fail on 62c7d4a and the figures after are from the RTL of
+this section's last commit, at seeds 1 to 3.
+
+- Words of 32 flows stayed marked for the sweep while any of their flows was
+  rejecting, so 32 silent flows kept every word marked and a pass took about
+  8,200 cycles at full load. With a 10-bit deadline a silent flow's expired
+  gap read as open at nearly the same phase of every pass. Deadlines now have
+  13 bits and read as passed for 30,688 ticks, and a stale flow leaves the
+  sweep once a token has found it stale.
+- The first rejection was stamped in units of 32 ticks, so a flow turned
+  stale 12 to 64 ticks after ``HOLD_MAX``. It is stamped to the tick now, in
+  the fields that a rejecting flow does not use (its marker is given up).
+- A flow with a pending marker counted each gap given back from the
+  handback. Every gap given back now counts from the latest park, which a
+  flow that keeps its marker holds in its delay field, and a miss whose hold
+  has passed turns into a search at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - run
+     - 62c7d4a
+     - after
+   * - ``sweep_load``, four flows disabled at full load
+     - two of four still hold their three cells 20,015 cycles after the
+       disable (seed 1)
+     - pass, each empty 2,092 to 4,868 cycles after its gap opened
+   * - ``sweep_load``, 32 silent gaps, one in each word
+     - 16 of the 32 still parked 10,426 cycles after the gap opened
+     - pass, the last of the 32 empty 8,985 to 9,097 cycles after its gap
+       opened
+   * - ``stale_exact``, relearn after the first rejection at ``HOLD_MAX``
+       822, 555, 186
+     - 875, 612, 228 cycles
+     - pass: each relearns at the first header that comes more than
+       ``HOLD_MAX`` + 2 cycles after it, and stays stale through 70,000
+       silent cycles
+   * - ``gap_chain``, 28 gaps on one plane, flow disabled
+     - 25 cells still parked 2,295 cycles after the disable
+     - all leave; the gaps after the first leave 4 cycles apart, from the
+       latest park plus the hold time
+   * - ``gap_chain``, 500-cycle ``eg_ready`` stall at full load
+     - ``CNT_NO_WAY`` 1,551 / 2,470 / 578, cells never left 183 / 474 / 17
+     - ``CNT_NO_WAY`` 1,817 / 2,719 / 580, cells never left 207 / 560 / 17
+
+The stall phase of ``gap_chain`` is no better. The cells that never leave are
+dropped for want of a way while both planes' copies park, as in
+``park_depth`` (see "Still open"), and gaps that count from the latest park
+expire sooner than from the handback. Copies dropped for want of a way now
+count as parks for that time, which took the phase from 248 / 1,045 / 17
+cells to the figures above. ``check_gaps`` still finds the 28-gap phase late:
+each gap after the first counts from the flow's latest park, up to 142 cycles
+after its own hold time ends, since the unit keeps no time for each parked
+copy.
+
+Two tokens a cycle, one for each idle plane, would halve the sweep's worst
+pass, but ``drain_priority`` then dropped a cell at seed 3, so the sweep
+keeps one token a cycle and the deadline got 13 bits instead of 12. A flow
+without a delay first gave its marker up when it started to park, like every
+other flow, but then the one flow spread over four links in ``park_depth``
+never measured its delay (``CNT_DELAY`` 0), so it keeps the marker as before.
+
 Link reset and CNT_GOOD
 =======================
 

@@ -312,40 +312,45 @@ module release_engine (
   // A miss whose gap has waited its hold since the latest park already turns
   // into a search at once, so a chain of gaps behind old copies expires in a
   // few cycles a gap rather than a sweep pass each.
-  // The hold since the latest park is judged a cycle early from the next
-  // state, which keeps the hold time's arithmetic off the key path.
-  logic [10:0] next_measured;
-  logic [9:0]  next_hold;
-  logic [9:0]  next_park;
-  logic [9:0]  next_since;
+  // The hold since the latest park is judged a cycle early, from the state
+  // before this cycle's updates, which keeps the arithmetic off the paths
+  // from the park decisions and the key. A park, a drop or a marker change
+  // in the cycle before blocks the chain for a cycle instead.
+  logic [10:0] ahead_measured;
+  logic [9:0]  ahead_hold;
+  logic [9:0]  ahead_park;
+  logic [9:0]  ahead_since;
   logic        park_over;
+  logic        arrived;
   logic        chain_search;
 
-  assign next_measured = {2'd0, merged.delay, 2'd0} + {2'd0, margin_units};
-  assign next_hold = ((merged.delay == NO_DELAY) || merged.marked || (next_measured > max_units)) ? max_units[9:0]
-                                                                                                  : next_measured[9:0];
+  assign ahead_measured = {2'd0, current.delay, 2'd0} + {2'd0, margin_units};
+  assign ahead_hold = ((current.delay == NO_DELAY) || current.marked || (ahead_measured > max_units)) ? max_units[9:0]
+                                                                                                    : ahead_measured[9:0];
 
   always_comb begin
-    if ((own_parks != 2'd0) || own_dropped) begin
-      next_park = now_units + 10'd1;
-    end else if (own_parked) begin
-      next_park = own_park_units + 10'd1;
-    end else if (merged.marked) begin
-      next_park = {merged.rejecting, merged.delay[3:0], 5'b11111} + 10'd1;
+    if (own_parked) begin
+      ahead_park = own_park_units + 10'd1;
+    end else if (fresh && started.rejecting) begin
+      ahead_park = now_units + 10'd1;
+    end else if (current.marked) begin
+      ahead_park = {current.rejecting, current.delay[3:0], 5'b11111} + 10'd1;
     end else begin
-      next_park = merged.mark_seq + 10'd1;
+      ahead_park = current.mark_seq + 10'd1;
     end
   end
 
-  assign next_since = now_units - next_park;
+  assign ahead_since = now_units - ahead_park;
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      park_over <= (next_since > next_hold) & (next_since < 10'd990);
+      park_over <= (ahead_since > ahead_hold) & (ahead_since < 10'd990);
+      arrived <= (own_parks != 2'd0) | own_dropped | (current.marked & ~merged.marked);
     end
   end
 
-  assign chain_search = (mode == DRAIN) & ~fresh & ~work_behind & miss & park_over & ~open_valid & left_option[0];
+  assign chain_search = (mode == DRAIN) & ~fresh & ~work_behind & miss & park_over & ~arrived & ~open_valid
+                        & left_option[0];
   assign done = (mode == DRAIN) & ~work_behind & miss & read_clear & handback_free & ~chain_search;
 
   // Gap opened during the drain. A copy that parks beyond E while the engine

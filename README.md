@@ -162,23 +162,28 @@ each change equals the old logic at every edge (`runs/top_route.rst`).
 These were found by runs outside CI and are open.
 
 - Park windows fill. At full load with 600 ns of plane delay, cells of one
-  flow that arrive out of order over four links break its run of parked
-  copies, so both planes' copies park, and flows that wait for the one
-  release engine park every new cell. The drops then follow the merge rule
-  (all 16 candidate ways taken), but the buffer no longer covers the delay
-  that the depth rule sized it for. The run `park_depth` shows it (RTL of
-  14ee22f, seed 1): one flow over four links loses 66 cells, one B link down
-  485, plane A down 164, with `CNT_NO_WAY` from 731 to 1,428. `gap_full_load`
-  at seed 2 drops 5 cells the same way. Telling a second copy from the tags
-  costs about 5,000 cells a plane, beyond the 1,795 left under the size
-  limit. The run stands in `tb/pending` as `bench-park_depth`.
-- Deadline behind an engine pass. A gap that the engine finds behind copies
-  parked before it took the flow counts from the flow's latest park, but
-  while a marker is pending (a flow that has met no duplicate yet, such as
-  one on a single plane) it counts from the handback. So in `gap_chain`
-  each further gap of such a flow waits a whole hold time, and after a
-  500-cycle `eg_ready` stall at full load 183 cells never leave (seed 1).
-  The run stands in `tb/pending` as `bench-gap_chain`.
+  flow that arrive out of order over four links, or whose planes resume at
+  different sequences after losses, break its run of parked copies, so both
+  planes' copies park, and flows that wait for the one release engine park
+  every new cell. The drops then follow the merge rule (all 16 candidate
+  ways taken), but the buffer no longer covers the delay that the depth rule
+  sized it for. In `park_depth` (seed 1) one flow over four links now loses
+  no cell but still drops 342 copies whose twins left, one B link down loses
+  315 cells and plane A down 161. The stall phase of `gap_chain` leaves 207,
+  560 and 17 cells behind at seeds 1 to 3, and `gap_full_load` at seed 2
+  drops 10 copies. Telling a second copy from the tags costs about 5,000
+  cells a plane, beyond the room left under the size limit. Both runs stand
+  in `tb/pending` (`bench-park_depth`, `bench-gap_chain`).
+- Chained gaps. The unit keeps no time for each parked copy, so a gap that
+  release finds behind copies that parked while an earlier gap was open
+  counts from the flow's latest park. Such a gap can wait up to the spread of
+  those parks longer than its own hold time (142 cycles in the 28-gap phase
+  of `gap_chain`, which `check_gaps` reports).
+- The sweep needs idle entrance slots. While `eg_ready` is low in more than
+  one cycle in 16 at full load, the elastic buffers fill and the planes take
+  every entrance slot, so the sweep gets no token. A silent flow's gap or
+  stale state then waits for the stall to end, and one that waits more than
+  30,688 ticks for a token may read as open, or fresh, again.
 - Mutants that survive the top's bench (sign-off command's mutant check on
   branch mut at b4c4a1c): the scan clock input of `lkb3`'s clock mux
   inverted, which only shift mode selects and which the RTL, with its chains
@@ -204,7 +209,8 @@ These were found by runs outside CI and are open.
 - A flow measures no delay while it has copies parked, because the run of
   parked copies uses the marker's fields. Only a flow with no delay yet keeps
   a marker that is pending when it starts to park, so a flow that parks often
-  keeps its first delay for as long as it parks.
+  keeps its first delay for as long as it parks. A flow that starts to reject
+  gives its marker up too.
 - Top clock tree. It gives most of the routed misses: 848.3 ps of
   insertion, 290.8 ps of skew, region skew up to 117.5 ps and 15 of the 17 taps 20 to 34
   ps early on the route of 8f01f5e (867.5, 341.4 and 135.4 ps on b7f3ca0,
