@@ -706,15 +706,6 @@ module park_buffer (
   logic [1:0]      total_added;
   logic [2:0]      total_freed;
 
-  // The total moves only when the core advances, which comes late from the
-  // egress, so its sum is formed without advance and advance picks it last.
-  logic [1:0]      settle_held;
-  logic            free_held;
-  logic [10:0]     total_moved;
-
-  assign settle_held = pend & ~pend_void & ~absorb;
-  assign free_held = access_take & ~revoke;
-
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_added[w] = {1'b0, settle[0] & (pend_way[0] == 2'(w))} + {1'b0, settle[1] & (pend_way[1] == 2'(w))};
@@ -723,16 +714,12 @@ module park_buffer (
         way_freed[w] = way_freed[w] + {2'd0, free_go & access_mask[b][w]};
       end
     end
-    total_added = {1'b0, settle_held[0]} + {1'b0, settle_held[1]};
+    total_added = {1'b0, settle[0]} + {1'b0, settle[1]};
     total_freed = 3'd0;
     for (int w = 0; w < 4; w++) begin
-      for (int b = 0; b < 4; b++) begin
-        total_freed = total_freed + {2'd0, free_held & access_mask[b][w]};
-      end
+      total_freed = total_freed + way_freed[w];
     end
   end
-
-  assign total_moved = total_count + 11'(total_added) - 11'(total_freed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -742,9 +729,7 @@ module park_buffer (
       for (int w = 0; w < 4; w++) begin
         way_count[w] <= way_count[w] + 9'(way_added[w]) - 9'(way_freed[w]);
       end
-      if (advance) begin
-        total_count <= total_moved;
-      end
+      total_count <= total_count + 11'(total_added) - 11'(total_freed);
     end
   end
 
