@@ -3134,6 +3134,40 @@ module hmu_top_tb;
   // long before its turn. Under load a stall drops cells on both planes.
   // Then one flow on plane A alone parks 28 cells within a few hundred
   // cycles, each behind a cell lost on both planes.
+  // One flow on plane A alone with 28 gaps in a row, then disabled. Each gap
+  // after the first is found behind copies that parked while an earlier gap
+  // was open, so it counts from the flow's latest park, and all 28 cells
+  // must leave within one hold time of that park, one search and the
+  // releases.
+  task automatic run_chained_gaps();
+    int f = 300;
+    int e;
+    watchdog_cycles = 50000;
+    setup();
+    enable_flows('{f});
+    idle_per_mille = 1000;
+    start_traffic(0, 0);
+    wait_cycles(100);
+    e = next_seq[f];
+    inject_cell(f, e, K_GOOD, K_LOST);
+    inject_cell(f, e + 1, K_GOOD, K_LOST);
+    e += 2;
+    repeat (28) begin
+      while (inject.size() > 0) wait_cycles(1);
+      wait_cycles(8);
+      inject_cell(f, e, K_LOST, K_LOST);
+      inject_cell(f, e + 1, K_GOOD, K_LOST);
+      e += 2;
+      // only the first gap keeps the hold bound of check_gaps
+      expiry_timing = 0;
+    end
+    next_seq[f] = e & 'hFFFF;
+    while (inject.size() > 0) wait_cycles(1);
+    wait_cycles(200);
+    write_flow_enable(f / 32, 0);
+    check_parked_leave(hold_max_value + 1024 + 16 * 28);
+  endtask
+
   task automatic run_gap_chain();
     int flows [$];
     int lag;
@@ -3738,6 +3772,7 @@ module hmu_top_tb;
       "lone_expiry":      run_lone_expiry();
       "lone_expiry_hold_100": run_lone_expiry(100);
       "gap_chain":        run_gap_chain();
+      "chained_gaps":     run_chained_gaps();
       "planes_in_step":   run_planes_in_step();
       "park_depth":       run_park_depth();
       "trailing_duplicates": run_trailing_duplicates();
