@@ -626,6 +626,50 @@ hmu_top
      - n/a
      - n/a
      - top_route
+   * - placement of the sweep and deadline repairs
+     - 59e7c2c
+     - placement
+     - -212.4
+     - -58.3 ns
+     - +26.8 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - placement of the sweep and deadline repairs
+     - 89a3888
+     - placement
+     - -21.9
+     - -87.2 ps
+     - +23.5 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - hold repair at 35% buffers
+     - 89a3888
+     - tree
+     - n/a
+     - n/a
+     - -219.4 (stopped, RSZ-0060)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - route of the sweep and deadline repairs
+     - 89a3888
+     - final, sign-off slack and electrical
+     - -265.8
+     - -69.4 ns
+     - -188.0
+     - routed
+     - 0
+     - n/a
+     - 196,346
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

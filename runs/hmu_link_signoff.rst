@@ -283,3 +283,17 @@ took 28 minutes 55 seconds and ended::
 
 ``--record`` wrote the new figures to ``runs/signoff.csv``. The layout is in
 ``runs/hmu_link_routed_8f01f5e.png``.
+
+Again at 59e7c2c
+================
+
+The partition was built again from the tree of 59e7c2c, whose partition RTL,
+constraints and flow are those of 8f01f5e, and judged by a whole run::
+
+    signoff run signoff/hmu_link.toml -j 3 --record --out build/signoff/hmu_link.whole9
+
+It passed 27 checks in 28 min (SIGNOFF PASS), with setup +55.1 ps at SS,
+hold +10.4 ps at FF, drop 0.696% on VDD and 0.631% on VSS, and 26 of 30 and
+17 of 20 mutants caught. ``--record`` wrote the same 15 figures as on
+8f01f5e, so ``runs/signoff.csv`` did not change, and the layout picture of
+8f01f5e stands for this build too.

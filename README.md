@@ -11,7 +11,7 @@ until the gap closes or times out, and releases each flow in order on one
 eight times, and the top level `hmu_top` with its own logic and 48 SRAM
 macros.
 
-![hmu_top placed on its L outline](runs/top_placed_8f01f5e.png)
+![hmu_top placed on its L outline](runs/top_placed_89a3888.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
@@ -19,50 +19,54 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The partition `hmu_link` is signed off. Its whole sign-off run gave SIGNOFF
-PASS on the routed layout of 8f01f5e, whose RTL counts a cell committed as a
-link reset takes effect (27 checks pass; setup +55.1 ps at SS, hold +10.4
-ps at FF, static drop 0.70% on VDD and 0.63% on VSS, 26 of 30 and 17 of 20
-mutants caught; `runs/hmu_link_signoff.rst`). The first layout of that RTL
-had missed the slew limit on 13 pins of the scan_en tree, which timing
-repair had rebuffered, and the flow now repairs that tree once more after
-timing repair.
+PASS again on the partition as built at 59e7c2c, whose partition RTL and
+flow are those of 8f01f5e and of 89a3888 (27 checks pass; setup +55.1 ps at SS, hold +10.4 ps at FF,
+static drop 0.70% on VDD and 0.63% on VSS, 26 of 30 and 17 of 20 mutants
+caught; `runs/hmu_link_signoff.rst`). The layout and every recorded figure
+are the same as on 8f01f5e.
 
-The top `hmu_top` is not signed off. Its RTL changed at 2bb2fc8 to 1facd61
-for faults seen at its ports: duplicates of the trailing plane made flows
-stale, the stale state lasted only 2,048 ticks, a long `HOLD_MAX` expired a
-new gap at once, the egress held both collection trees too often with the
-planes in step, and a gap that the release engine found behind older
-copies waited a whole hold time from the handback (`runs/merge_repairs.rst`).
-Each has a bench run that fails before the repair. The top bench's twelve
-runs and seven further runs of its sign-off configuration pass through the
-sign-off command, they cover 99.6% of the RTL's lines and 98.3% of its
-branches, and the mutant check catches 29 of 30 mutants and 19 of 20 in
-control logic (28 and 18 with the twelve alone, which is what counts at a
-release; function checks of the clean-clone CI run on 1facd61). Two runs
-still fail and stand in `tb/pending`: `park_depth`, where the park windows
-fill at full load with 600 ns of delay, and `gap_chain`, where a flow with a
-pending marker still waits a hold time at each gap (below). The top
-synthesizes to 103,205 cells against the limit of 105,000 (4054d74, four
-threads), after the park buffer's free-slot probe was narrowed (it was
-104,937 on 18f97e4). At placement the top misses core_clk by 4.3 ps at 9
-ends, where 8f01f5e missed by 108.1 ps at 153, since the egress takes its
-late inputs in the last gates of its hold, its `drain_block` and its output
-register (4054d74).
+The top `hmu_top` is not signed off. Its RTL changed again at 6c035da to
+89a3888 for faults seen at its ports (`runs/merge_repairs.rst`). A sweep
+pass over words kept marked by silent rejecting flows took so long at full
+load that a silent flow's expired gap could read as open at every visit, a
+flow turned stale up to 64 ticks after `HOLD_MAX`, and a flow with a pending
+marker waited a whole hold time at each gap after the first. Deadlines now
+have 13 bits, the first rejection is stamped to the tick and a token makes a
+stale flow stale for good, and every gap given back counts from the flow's
+latest park. The runs `sweep_load` and `stale_exact`, which fail on 62c7d4a,
+pass at seeds 1 to 3, as do the design's twelve runs and the other nine runs
+of the sign-off configuration. The park buffer now keeps parks off the way
+of a read that a write has held, so the one flow over four links of
+`park_depth` loses no cell. The park windows still fill at full load with
+600 ns of delay, so `park_depth` and `gap_chain` fail and stand in
+`tb/pending` (known weaknesses). The top synthesizes to 103,976 cells,
+103,754 of them logic cells against the limit of 105,000 (89a3888).
 
-The top was laid out again on the RTL and flow of 8f01f5e, in the
-clean-clone CI run (`runs/top_route.rst`). It routes with no router
-violation, and its routed netlist is proved equal to its synthesized
-netlist and that to the RTL, but the sign-off command's slack check on it
-misses setup by 516.9 ps at SS and hold by 238.7 ps at FF and 265.6 ps at
-SS, in both modes, and its electrical check finds 1,874 pins over the slew
-limit at SS (the flow's own extracted timing gave -515.1 and -234.0 ps).
-These misses, which the clock tree gives most of, are open as before and
-listed in `tb/pending`; the port buffer of `scan_in[38]`, listed before,
-passes now.
-The flat timing across the hierarchy, which now derates the partitions'
-register files by 10%, fails on that route: core_clk setup -515.1 ps and
-link clocks down to -305.0 ps at SS, core_clk hold -234.0 ps and cfg_clk
-hold -29.5 ps at FF, scan_clk hold -319.5 ps at SS and -234.0 ps at FF.
+The top was laid out again on the RTL and flow of 89a3888
+(`runs/top_route.rst`). At placement core_clk misses by 21.9 ps at 10 ends,
+all on the stale limit's path through the compare stage's stale test into
+the egress hold, where 8f01f5e missed by 108.1 ps at 153 ends and the RTL of
+b7f3ca0, placed with today's flow and views, by 22.5 ps at 60. The top
+routes with no router violation. The sign-off command's slack and
+electrical checks on that route (`--only slack,electrical`) find setup
+-265.8 ps at SS (1,828 ends), against -516.9 ps on 8f01f5e and -508.0 ps on
+b7f3ca0, and 311 pins over the slew limit at SS, against 1,874 and 1,468.
+Hold misses by 188.0 ps at FF and 233.8 ps at SS, output setup by 53.4 ps
+(`scan_out[11]`), and `scan_in[38]` has lost its port buffer again. These
+are worse than on b7f3ca0 (-161.7, -158.0 and -45.6 ps) and stand in
+`tb/pending` as before. The tree step's hold repair stops at its buffer
+limit, this time before it reaches the link data inputs, and the clock
+tree's 220 ps between region means sets the rest (known weaknesses).
+Raising the repair's buffer limit to 35% inserted 67,766 buffers, left hold
+at -219.4 ps and stopped the flow, so the limit stays.
+The flat timing across the hierarchy, which derates the partitions'
+register files by 10%, fails on that route: in func at SS core_clk setup
+-264.7 ps, link clocks setup down to -203.1 ps (lka3) and cfg_clk hold
+-83.3 ps, at FF core_clk hold -179.3 ps and cfg_clk hold -28.2 ps, and in
+shift scan_clk hold -232.3 ps at SS and -179.3 ps at FF. Flat, the link data
+inputs meet hold (+10.0 ps at FF, +28.5 ps at SS), so their misses in the
+flow's and the sign-off command's timing come from the hold times that the
+partition's views state at its pins.
 
 The top's whole sign-off run does not fit in a working session here. The
 command runs one OpenROAD session at a time for a routed database of this
@@ -73,7 +77,8 @@ design, bench, placement, coverage, equiv, rtl, gatesim, mutants,
 crossings, lvs, parasitics, corners, power, grid, macros, routing, levels
 and goals passed, and drc, electrical, slack and ir missed only where
 `tb/pending` listed them. Slack and electrical have been judged again on
-the route of 8f01f5e (above). The static drop was
+the route of 89a3888 (above), and lock, size, structure, design, bench,
+coverage and mutants on its RTL. The static drop was
 2.40% on VDD and 2.46% on VSS, over the top's 2%, and 3.10% and 3.09% with
 the partition's (`make ir-sum`), over the chip's 3%. DRC found one rule,
 M4.W.3, on the partitions' M4 to M5 vias onto their register files' supply
@@ -88,31 +93,30 @@ the placed top, and the own clock checks stand in for clocks.
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
-| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0 and 4054d74 for the placed timing and at 2bb2fc8 to 1facd61 for faults seen at the ports; the top synthesizes to 103,205 cells at four threads (4054d74) |
-| testbench | 12 runs in the design and 7 more in the sign-off configuration, all pass through the sign-off command (1facd61); `gap_chain` and `park_depth` fail and are listed; the workload meets the throughput goal; `make bench` takes about 40 s; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
+| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0, 4054d74, be6303f and 59e7c2c for the placed timing and at 2bb2fc8 to 1facd61 and 6c035da to 89a3888 for faults seen at the ports; the top synthesizes to 103,750 logic cells (89a3888) |
+| testbench | 12 runs in the design and 10 more in the sign-off configuration, all pass through the sign-off command (89a3888); `gap_chain` and `park_depth` fail and are listed; the workload meets the throughput goal; `make bench` takes about 40 s; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
-| `hmu_link` | SIGNOFF PASS on the layout of 8f01f5e |
-| `hmu_top` placed | core_clk -4.3 ps at SS at 9 ends (4054d74), from -108.1 ps at 153 ends on 8f01f5e, whose worst path ran from the park buffer's way outputs into the egress output register; every other clock met |
-| `hmu_top` routed | 0 router violations; sign-off setup -516.9 ps at SS, hold -238.7 ps at FF, 1,874 slew pins at SS (route of 8f01f5e); -508.0 and -161.7 ps on the route of b7f3ca0; the flow's extracted timing on the route of 4054d74 gives setup -385.3 ps at SS and hold -158.8 ps at FF (-229.0 ps at SS), not judged by the sign-off command |
+| `hmu_link` | SIGNOFF PASS on the layout built at 59e7c2c (partition RTL and flow of 8f01f5e) |
+| `hmu_top` placed | core_clk -21.9 ps at SS at 10 ends (89a3888), on the stale limit's path into the egress hold; every other clock met |
+| `hmu_top` routed | 0 router violations; sign-off setup -265.8 ps at SS, hold -188.0 ps at FF and -233.8 ps at SS, 311 slew pins at SS (route of 89a3888); -508.0 and -161.7 ps on the route of b7f3ca0 |
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
 | top clock arrivals by tap and gate | region means 539.7 (register) to 753.1 ps (merge), latest gate 867.5 ps, on the extracted top of b7f3ca0 (`make clock-groups-top`) |
 | top scan shift | passes on the extracted top of b7f3ca0: 40 chains, each flushed after exactly its length |
-| top clock checks | run on the extracted top of 8f01f5e; insertion, skew, region skew, trunk taps and two way-gate enables miss (below) |
-| flat timing across the hierarchy | fails on the route of 8f01f5e, with the partitions' register files derated by 10%: in func at SS core_clk setup -515.1 ps, link clocks setup down to -305.0 ps, cfg_clk hold -85.0 ps; at FF core_clk hold -234.0 ps, cfg_clk hold -29.5 ps, link-input hold met (+10.0 ps); in shift scan_clk hold -319.5 ps at SS and -234.0 ps at FF |
-| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; all pass on the layout of 8f01f5e |
-| top coverage and mutants | coverage 99.6% of lines and 98.3% of branches, 29 of 30 and 19 of 20 mutants caught (28 and 18 by the twelve design runs), through the sign-off command (1facd61) |
+| top clock checks | run on the extracted top of 89a3888; insertion, skew, region skew, all trunk taps and three way-gate enables miss (below) |
+| flat timing across the hierarchy | fails on the route of 89a3888, with the partitions' register files derated by 10%: in func at SS core_clk setup -264.7 ps, link clocks setup down to -203.1 ps, cfg_clk hold -83.3 ps; at FF core_clk hold -179.3 ps, cfg_clk hold -28.2 ps, link-input hold met (+10.0 ps); in shift scan_clk hold -232.3 ps at SS and -179.3 ps at FF |
+| equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; the partition's sign-off run passed equiv on the layout built at 59e7c2c, and the top's proofs run in the clean-clone CI run of the landed commit |
+| top coverage and mutants | coverage 99.4% of lines and 98.2% of branches, 28 of 30 and 19 of 20 mutants caught (27 and 18 by the twelve design runs), through the sign-off command (89a3888) |
 | RTL freeze | declared at 376e733 (below) |
 
 Figures below come from the runs named in each row. The layout figures of
-both levels come from the clean-clone CI run of 8f01f5e, and the partition's
-sign-off from its whole run on that layout. The top's clock checks and flat
-timing were run on that build (`make clock-checks-top flat-timing`), and the
-sign-off command's lock, size, structure, slack and electrical checks too. The top's bench,
-coverage and mutant results come from the function checks of the
-clean-clone CI run of 1facd61, whose RTL is that of 8f01f5e. Figures marked
-b7f3ca0 come from the sign-off runs on that route (`runs/top_signoff.rst`),
-and the top's scan shift and SLVT share were not run again. Every run's
-commit is in `runs/README.rst`.
+the top come from the build of 89a3888 in this tree (`make all`, eight
+threads), on which the sign-off command ran `--only slack,electrical` and
+`--only lock,size,structure,design,bench,coverage,mutants`, and the own
+clock checks and flat timing ran (`make clock-checks-top flat-timing`). The
+partition's figures come from its whole sign-off run on the same build.
+Figures marked b7f3ca0 come from the sign-off runs on that route
+(`runs/top_signoff.rst`), and the top's scan shift, SLVT share, IR drop and
+DRC were not run again. Every run's commit is in `runs/README.rst`.
 
 ## RTL freeze
 
@@ -133,29 +137,36 @@ free-slot probe was narrowed to give that room under the size limit
 `eg_ready` at its end, the cut part of `drain_block` gets a flop of its own
 and the way outputs enter the output register in its last gate, because the
 placed timing report of 8f01f5e missed core_clk by 108.1 ps on those paths;
-each change equals the old logic at every edge (`runs/top_route.rst`).
+each change equals the old logic at every edge (`runs/top_route.rst`). At
+6c035da to 89a3888 the flow entry's deadline, stale stamp and latest park,
+the sweep's marks and the engine's handback changed for faults seen at the
+ports, each with a bench run that fails before its repair, and the park
+buffer keeps parks off the way of a held read, for `park_depth`'s one-flow
+phase (`runs/merge_repairs.rst`). At be6303f and 59e7c2c the engine judges a
+chained gap's hold a cycle early, because placement put the hold time's
+arithmetic and the park decisions on its key path.
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -516.9 ps, sign-off (route of 8f01f5e); -4.3 ps placed (4054d74) | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -238.7 ps in func and in shift, sign-off (route of 8f01f5e); -265.6 ps at SS | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -265.8 ps, sign-off (route of 89a3888); -21.9 ps placed | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -188.0 ps in func and in shift, sign-off (route of 89a3888); -233.8 ps at SS | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 189.7 ps inside the partition (budget 195) | 848.3 ps (634.4 ps at FF), route of 8f01f5e | own clock checks |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 13.2 ps | 290.8 / up to 117.5 ps (merge region) | own clock checks |
+| core_clk insertion delay at SS | 650 ps | 189.7 ps inside the partition (budget 195) | 851.7 ps, route of 89a3888 | own clock checks |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 13.2 ps | 324.4 / up to 109.6 ps at SS (collection A), 265.9 / up to 119.5 ps at FF (merge), route of 89a3888 | own clock checks |
 | link clock insertion delay / skew | 380 / 60 ps | 216.7 / 6.3 ps | 270.4 to 348.6 / 6.3 ps in func; 773.5 to 1,184.6 ps in shift through the scan muxes | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 355.8 to 377.7 ps, extracted (8f01f5e); 15 of the 17 taps early | own clock checks, trunk plan |
-| gate enable slack at SS / FF | >= 0 | n/a | -58.1 and -66.5 ps on ways 0 and 3 / met (8f01f5e) | own clock checks |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 349.7 to 366.8 ps, extracted (89a3888); all 17 taps early | own clock checks, trunk plan |
+| gate enable slack at SS / FF | >= 0 | n/a | -143.8, -38.1 and -96.5 ps on ways 0, 2 and 3 / met (89a3888) | own clock checks |
 | SLVT share of cells | <= 28% | 0.9% routed | 13.5% routed (b7f3ca0); 7.4% with the eight partitions | own SLVT check |
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% (VDD), 0.63% (VSS) | 2.40% on VDD and 2.46% on VSS at `u_lkb3` (route of b7f3ca0), over the top's 2%; summed with the partition's, 3.10% and 3.09% against 3% | hmu_link_signoff, top_signoff, `make ir-sum` |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 103,205 (4054d74) | hmu_link_signoff, `make synth-top` |
-| cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 203,967 besides taps and fill (b7f3ca0) | hmu_link_signoff, top_route |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 103,750 besides buffers and ties, 103,976 in all (89a3888) | hmu_link_signoff, sign-off size check |
+| cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 196,346 besides taps, fill and decap (89a3888) | hmu_link_signoff, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / 252 markers of M4.W.3 in 837 sampled windows, on the partitions' register-file supply vias, a 'tool:' row (b7f3ca0); `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (8f01f5e) | no verdict: a whole top run takes about 8 hours here; the runs on the route of b7f3ca0 passed 21 checks, missed drc (tool row), electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged; size and structure pass on 8f01f5e | hmu_link_signoff, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (built at 59e7c2c, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; on the route of 89a3888 lock, size, structure, design, bench, coverage and mutants pass, and slack and electrical miss only where listed; the runs on the route of b7f3ca0 passed 21 checks, missed drc (tool row), electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
 
 ## Known weaknesses
 
