@@ -3134,16 +3134,11 @@ module hmu_top_tb;
   // long before its turn. Under load a stall drops cells on both planes.
   // Then one flow on plane A alone parks 28 cells within a few hundred
   // cycles, each behind a cell lost on both planes.
-  // One flow on plane A alone with 28 gaps in a row, then disabled. Each gap
-  // after the first is found behind copies that parked while an earlier gap
-  // was open, so it counts from the flow's latest park, and all 28 cells
-  // must leave within one hold time of that park, one search and the
-  // releases.
-  task automatic run_chained_gaps();
-    int f = 300;
+  // One flow on plane A alone: two cells, then 28 times a cell lost on both
+  // planes followed by one sent, and the flow disabled. With first_only set,
+  // only the first gap keeps the hold bound of check_gaps.
+  task automatic send_gap_chain(input int f, input bit first_only);
     int e;
-    watchdog_cycles = 50000;
-    setup();
     enable_flows('{f});
     idle_per_mille = 1000;
     start_traffic(0, 0);
@@ -3158,13 +3153,22 @@ module hmu_top_tb;
       inject_cell(f, e, K_LOST, K_LOST);
       inject_cell(f, e + 1, K_GOOD, K_LOST);
       e += 2;
-      // only the first gap keeps the hold bound of check_gaps
-      expiry_timing = 0;
+      if (first_only) expiry_timing = 0;
     end
     next_seq[f] = e & 'hFFFF;
     while (inject.size() > 0) wait_cycles(1);
     wait_cycles(200);
     write_flow_enable(f / 32, 0);
+  endtask
+
+  // Each gap after the first is found behind copies that parked while an
+  // earlier gap was open, so it counts from the flow's latest park, and all
+  // 28 cells must leave within one hold time of that park, one search and
+  // the releases.
+  task automatic run_chained_gaps();
+    watchdog_cycles = 50000;
+    setup();
+    send_gap_chain(300, 1);
     check_parked_leave(hold_max_value + 1024 + 16 * 28);
   endtask
 
@@ -3201,28 +3205,10 @@ module hmu_top_tb;
     // one flow on plane A alone, which holds for HOLD_MAX
     next_phase("");
     delay_min = 0;
-    enable_flows('{f});
-    idle_per_mille = 1000;
-    start_traffic(0, 0);
-    wait_cycles(100);
-    e = next_seq[f];
-    inject_cell(f, e, K_GOOD, K_LOST);
-    inject_cell(f, e + 1, K_GOOD, K_LOST);
-    e += 2;
-    repeat (28) begin
-      while (inject.size() > 0) wait_cycles(1);
-      wait_cycles(8);
-      inject_cell(f, e, K_LOST, K_LOST);
-      inject_cell(f, e + 1, K_GOOD, K_LOST);
-      e += 2;
-    end
-    next_seq[f] = e & 'hFFFF;
-    while (inject.size() > 0) wait_cycles(1);
-    wait_cycles(200);
+    send_gap_chain(f, 0);
 
     // Once disabled, the flow's 28 parked cells must leave within its hold
     // time, one search and one release in 16 cycles each.
-    write_flow_enable(f / 32, 0);
     check_parked_leave(hold_max_value + 1024 + 16 * 28);
   endtask
 
