@@ -222,20 +222,24 @@ These were found by runs outside CI and are open.
   a marker that is pending when it starts to park, so a flow that parks often
   keeps its first delay for as long as it parks. A flow that starts to reject
   gives its marker up too.
-- Top clock tree. It gives most of the routed misses: 848.3 ps of
-  insertion, 290.8 ps of skew, region skew up to 117.5 ps and 15 of the 17 taps 20 to 34
-  ps early on the route of 8f01f5e (867.5, 341.4 and 135.4 ps on b7f3ca0,
-  where launch clocks came over 100 ps late on the worst setup paths inside
-  plane B's collection). The `cfg_clk` mux output and
+- Top clock tree. It gives most of the routed misses: 851.7 ps of
+  insertion, 324.4 ps of skew, region skew up to 109.6 ps and all 17 taps 23
+  to 40 ps early on the route of 89a3888 (867.5, 341.4 and 135.4 ps on
+  b7f3ca0, where launch clocks came over 100 ps late on the worst setup
+  paths inside plane B's collection). The region means lie about 220 ps
+  apart, which sets hold across regions. The `cfg_clk` mux output and
   `scan_clk`'s way to the root muxes get no tree of their own, and hold
-  repair in the tree step ends at its buffer limit.
+  repair in the tree step ends at its buffer limit, which a larger limit
+  does not mend (`runs/top_route.rst`).
 - Routed setup. The placement's repairs price some long wires far shorter
   than the router builds them, and no repair runs after global routing, so
   `SDFHx1` and `INVx1` drivers reach 300 to 430 ps of slew on plane B's
   collection paths. Repair on global-route parasitics fixed most of it
   there, but detailed routing then did not converge (`runs/top_route.rst`).
-- Link-input hold at the top (65.9 to 75.0 ps at FF) is met in flat timing
-  (+11.5 ps), so the partition's timing view is pessimistic there.
+- Link-input hold at the top (down to -115.3 ps at SS on the route of
+  89a3888, where the tree step's hold repair stopped before those inputs) is
+  met in flat timing (+28.5 ps at SS, +10.0 ps at FF), so the partition's
+  timing view is pessimistic there.
 - The top's static IR drop is 2.40% on VDD and 2.46% on VSS (route of
   b7f3ca0), over the top's 2% share, worst at `u_lkb3`, with each net fed
   over its 76 M7 pin shapes. The grid over the partitions needs more straps
@@ -243,7 +247,8 @@ These were found by runs outside CI and are open.
 - A whole top sign-off run takes about 8 hours here, because the command
   runs one OpenROAD session at a time for a database of this size and each
   mode's timing audit traces every port twice (`runs/top_signoff.rst`).
-- Sign-off's build runs the top bench's twelve runs in 48 to 52 s (c1f570d and later), over the 40 s aimed at, and its bench check takes 178 s for all 19 runs (1facd61).
+- Sign-off's build runs the top bench's twelve runs in 48 to 52 s (c1f570d and later), over the 40 s aimed at, and its bench check took 672 s for all 22 runs (89a3888); `sweep_load` and `stale_exact` alone simulate about 70,000 and 80,000 cycles.
+- Placement's repair swings with small RTL changes: three nearly equal RTLs placed at -45.0, -92.0 and -212.4 ps (`runs/top_route.rst`).
 
 ## Building and testing
 
