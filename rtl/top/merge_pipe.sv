@@ -812,6 +812,8 @@ module merge_pipe (
         if (entry_out[p].marked) begin
           if (arrives) begin
             {entry_out[p].rejecting, entry_out[p].delay[3:0]} = now[11:7];
+          end else begin
+            entry_out[p].rejecting = base[p].rejecting;
           end
         end else if (base[p].parked == 10'd0) begin
           entry_out[p].rejecting = (parks_in == 2'd1);

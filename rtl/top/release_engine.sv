@@ -214,7 +214,7 @@ module release_engine (
       end
     end else begin
       merged.rejecting = 1'b0;
-      if ((own_parks != 2'd0) || own_dropped || (fresh && started.rejecting)) begin
+      if ((own_parks != 2'd0) || own_dropped || (fresh && started.rejecting && !started.marked)) begin
         merged.mark_seq = now_units;
       end
     end
@@ -331,7 +331,7 @@ module release_engine (
   always_comb begin
     if (own_parked) begin
       ahead_park = own_park_units + 10'd1;
-    end else if (fresh && started.rejecting) begin
+    end else if (fresh && started.rejecting && !started.marked) begin
       ahead_park = now_units + 10'd1;
     end else if (current.marked) begin
       ahead_park = {current.rejecting, current.delay[3:0], 5'b11111} + 10'd1;
