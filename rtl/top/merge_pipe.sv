@@ -457,6 +457,7 @@ module merge_pipe (
   logic [1:0] taken;
   logic [1:0][7:0] elapsed;
   logic [1:0][6:0] measured_delay;
+  logic            same_seq;
 
   // With d = s - E, a header is near when d < 1,024, close behind when
   // d >= 64,512 and behind when d[15] is set. Near and close behind are told
@@ -502,8 +503,15 @@ module merge_pipe (
     assign window[p] = ~at_expect[p] & near;
     assign reject_class[p] = ~near & ~close_behind[p] & ~(behind[p] & marker_hit[p]);
     assign taken[p] = owned[p] & at_expect[p] & eng_taking;
-    assign elapsed[p] = c_time[p][11:4] - base[p].mark_time;
-    assign measured_delay[p] = (elapsed[p] > 8'd125) ? 7'd126 : 7'(elapsed[p] + 8'd1);
+    // B's copy of A's cell counts from A's time. A second copy stamped up to
+    // 32 units before the first one measures the least delay.
+    if (p == 1) begin : g_elapsed_b
+      assign elapsed[p] = c_time[p][11:4] - (same_seq ? c_time[0][11:4] : base[p].mark_time);
+    end else begin : g_elapsed_a
+      assign elapsed[p] = c_time[p][11:4] - base[p].mark_time;
+    end
+    assign measured_delay[p] = (elapsed[p] >= 8'd224) ? 7'd1
+                               : (elapsed[p] > 8'd125) ? 7'd126 : 7'(elapsed[p] + 8'd1);
   end
 
   // Run of parked copies. While a flow has copies parked and no marker
@@ -557,13 +565,18 @@ module merge_pipe (
   logic        pair_at;
   logic        pair_window;
   logic        pair_behind;
-  logic        same_seq;
 
   assign pair_distance = c_seq[1] - c_seq[0] - 16'd1;
   assign pair_at = (pair_distance == 16'd0);
   assign pair_window = ~pair_at & (pair_distance[15:10] == 6'd0);
   assign pair_behind = pair_distance[15];
   assign same_seq = a_leads_pair & (c_seq[1] == c_seq[0]);
+
+  // A's cut of a pair sets the marker when none is pending and nothing is
+  // parked, and renews its time when it has the marker's sequence
+  logic pair_marks;
+
+  assign pair_marks = (base[1].marked ? (base[1].mark_seq == c_seq[0][9:0]) : (base[1].parked == 10'd0));
 
   // Outcome of each header. A flow owned by the engine, or waiting for it,
   // parks every cell from E on, E included, so no copy is left behind; a
@@ -600,11 +613,13 @@ module merge_pipe (
     end
 
     // B's copy of A's cell takes A's class, so it is a duplicate whenever A
-    // is accepted and rejected with A otherwise
+    // is accepted and rejected with A otherwise. When A's cut sets the marker
+    // or renews its time, B's copy measures the delay at once, since no later
+    // copy of that sequence will come.
     if (same_seq) begin
       cut_now[1] = 1'b0;
       park_want[1] = 1'b0;
-      measured[1] = 1'b0;
+      measured[1] = enabled_header[1] & cut_now[0] & pair_marks;
       duplicate[1] = enabled_header[1] & (cut_now[0] | park_want[0] | duplicate[0] | measured[0]);
       rejected[1] = rejected[0];
       out_of_window[1] = out_of_window[0];
