@@ -961,6 +961,36 @@ module merge_pipe (
     end
   end
 
+  // A token's join that finds the queue full, or a token of B refused beside
+  // A's refused header, is lost. The sweep then goes back to that flow, so
+  // a flow found expired waits for room in the queue rather than for the
+  // next pass.
+  logic       join_token;
+  logic       token_skipped;
+  logic [9:0] skipped_flow;
+  logic       join_lost;
+  logic       rewind;
+  logic [9:0] rewind_flow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_skipped <= 1'b0;
+    end else if (advance) begin
+      token_skipped <= refused[0] & refused[1] & c_sweep[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      join_token <= refused[0] ? c_sweep[0] : c_sweep[1];
+      skipped_flow <= c_flow[1];
+    end
+  end
+
+  assign join_lost = join_valid & ~(|slot);
+  assign rewind = advance & ((join_lost & join_token) | token_skipped);
+  assign rewind_flow = token_skipped ? skipped_flow : join_flow;
+
   always_ff @(posedge clk) begin
     if (advance) begin
       join_flow <= refused[0] ? c_flow[0] : c_flow[1];
@@ -1125,12 +1155,18 @@ module merge_pipe (
       pass_word <= 5'd0;
       pass_index <= 5'd0;
     end else begin
-      if (advance && !passing && marked[pass_word]) begin
+      if (rewind) begin
+        marked <= marked | ({31'd0, passing} << pass_word) | mark_set;
+      end else if (advance && !passing && marked[pass_word]) begin
         marked <= (marked & ~(32'd1 << pass_word)) | mark_set;
       end else begin
         marked <= marked | mark_set;
       end
-      if (advance) begin
+      if (rewind) begin
+        passing <= 1'b1;
+        pass_word <= rewind_flow[9:5];
+        pass_index <= rewind_flow[4:0];
+      end else if (advance) begin
         if (!passing) begin
           if (marked[pass_word]) begin
             passing <= 1'b1;
