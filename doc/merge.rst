@@ -206,27 +206,14 @@ and its copies of 102 to 105, which arrive while the flow waits for the
 engine, are duplicates. The park buffer then holds four cells instead of
 eight, and the flow takes one engine pass instead of two.
 
-A flow whose plane-to-plane delay is longer than the time between its cells
-nearly always has a marker pending, so the run would often be lost to it.
-In drain_priority at seed 1, when plane A came back over every flow, 24 of
-the 68 flows that started to park had a marker pending. Before the marker
-gave way they kept no run, parked both planes' copies and asked for the
-engine at every trailing cut-through. With it, 6 flows keep no run and the
-second copies parked in that run fall from 40 to 29. At seed 3 the flows
-without a run fall from 25 to 3 and the second copies from 54 to 38.
-drain_priority then passes at seeds 1 to 3 (RTL 6ce484d), but with little
-margin. The drop at seed 1 was in a window of single copies, the runs of
-seven slow flows and five cells of flow 9 in sets 64 to 71. With the change
-the engine takes those flows in another order and that window keeps 2 free
-slots. At seed 3 the windows from set 97 to 104 still fill for up to 260
-cycles with both copies of flow 63, whose run was broken by cells out of
-order, but no cell aims at them meanwhile. A flow without a delay still
-keeps its marker. It would otherwise measure none while it parks often, and
-hold every gap for ``HOLD_MAX``. Its delay field then holds the deadline's
-high bits and its latest park, in units of 128 ticks, and reads as no delay.
-A flow whose cells reach the core out of order, one flow spread over all
-four links of a plane, parks so often that it measures its delay only this
-way.
+The marker gives way because a flow whose plane-to-plane delay is longer
+than the time between its cells nearly always has one pending, and would
+seldom keep a run. A flow without a delay keeps its marker, since it would
+otherwise measure none while it parks often and hold every gap for
+``HOLD_MAX``. Its delay field then holds the deadline's high bits and its
+latest park, in units of 128 ticks, and reads as no delay. A flow whose
+cells reach the core out of order, one flow spread over all four links of a
+plane, parks so often that it measures its delay only this way.
 
 A second copy is told apart late in the compare cycle, so the park buffer
 still gives it a slot and writes it there, but never sets its valid bit
@@ -465,17 +452,6 @@ may still write that way, since its slot must be written before any read can
 reach it. A read held by the egress alone gets no such edge, because it would
 wait anyway, and parks then only prefer the other ways. Without this rule a
 read could wait as long as parks kept finding that way as their only one.
-That was the case in park_depth with one flow at full load over four links
-and plane A 750 cycles ahead. The flow's parked copies span three laps of the
-256 sets, and the engine frees the slots of the lowest lap in the way that it
-reads next. Plane A's new cells took those slots, and from cycle 2,391 of seed
-1 the engine released one cell in 7 to 13 cycles. Plane B's copies then
-overtook the engine and parked beside A's, the windows filled (``CNT_NO_WAY``
-761) and 66 cells lost both copies. With the rule the engine makes two passes
-instead of 58, its reads are held 144 times instead of 274, no cell is lost
-and the peak occupancy falls from 1,022 to 867. The drain still falls behind
-plane B, at 0.885 cells a cycle, so B's copies still park beside A's and 342
-cells are dropped, each of them a cell whose other copy leaves.
 
 Each way's
 macros are clocked by ``way_clk[w]``. ``way_access[w]`` is the registered
@@ -550,35 +526,9 @@ at the next edge, so the join register is searched along with the queue.
 When the queue is empty, the first flow that asks takes the engine. A flow that is given back and asks again therefore waits behind the
 flows that asked while it was drained.
 
-The queue has two places because deeper queues did worse in the
-drain_priority run. With four or eight places, the flow that carries most of
-the load was drained only after every queued slow flow, and its own copies
-filled the sets along its sequence range meanwhile. The table gives the cells dropped for want
-of a way in that run at its default seed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - engine service
-     - ``CNT_NO_WAY``
-   * - first flow to ask, 6-cycle pause for a flow given back
-     - 22
-   * - queue of two
-     - 18
-   * - queue of four
-     - 34
-   * - queue of eight
-     - 37
-
-The queue was not the limit. Counted in that run, the engine made 87
-passes, 62 of which read five cells or more and 10 read none or one, and it
-was busy 2,244 of the 3,887 cycles between its first start and its last
-handback. The full windows held both planes' copies of the same cells of a
-few slow flows, whose sets overlapped while those flows waited their turn.
-The run of parked copies (see "Flow entry") removes the second copies and
-the engine pass of the first trailing-plane cut of each flow, and with it
-drain_priority dropped no cell at its default seed (RTL 376e733).
+The queue is kept at two places because a deeper one drains the flow that
+carries most of the load only after every queued slow flow, while its own
+copies fill the sets along its sequence range.
 
 Sweep
 -----
@@ -624,10 +574,8 @@ hold rises when such a cell would find its entry holding a cell that stays
 past that edge, so with the planes in step, when two cut-through cells come
 in many cycles, the trees stop only as often as the four places are truly
 full. While the engine owns a flow, the hold also rises with the count after
-the next edge above two, as two more cells could then fill the places. The
-engine's cell enters only an empty queue, and without this it found the
-queue empty too seldom in drain_priority, which then dropped cells for want
-of a way.
+the next edge above two, as two more cells could then fill the places. This
+keeps the count low during a drain, so that the engine's cell finds room.
 
 The engine's cell enters only in a cycle without a cut-through and with the
 count at one or less, so it always goes straight up. It is taken from the way
@@ -643,8 +591,8 @@ multiplexers, and each bank has one ``clock_gate`` per 256-bit slice (bytes
 its own copies of the flops behind its gate enables and its multiplexer
 selects, so a gated group is about 256 flops and can be placed next to the
 slice of logic that it feeds. With one gate per bank, the 1,024 flops of a
-bank spread over the die, and the tree below the gate reached their far
-ends about 450 ps after the other registers.
+bank spread over the die, and the deep tree below the gate clocks the distant
+flops hundreds of picoseconds after the other registers.
 
 .. list-table::
    :header-rows: 1

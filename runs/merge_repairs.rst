@@ -4,9 +4,98 @@ Merge rule and egress repairs
 
 Faults were found by driving ``hmu_top`` and ``hmu_link`` at their ports
 with legal input. Each got a bench run that fails on the RTL before its
-repair (18f97e4) and, where the repair is made, passes after it. The runs
-are ``+test=`` names of the top bench, and the figures are from the bench's
-own checks at seeds 1 to 3 unless marked.
+repair and, where the repair is made, passes after it. Each table names the
+commits of its figures. The runs are ``+test=`` names of the top bench, and
+the figures are from the bench's own checks at seeds 1 to 3 unless marked.
+The default seed is 1.
+
+Engine queue
+============
+
+In ``drain_priority`` a long drain runs beside cut-through traffic, and plane
+A later comes back over every flow at once. The flow that carries most of the
+load took the engine back at its next header after every handback, so slow
+flows waited until their trailing copies parked beside the leading ones. A
+first repair made a flow given back while another flow asked wait 6 cycles
+before it could take the engine again (6c7586f). The merge pipe now serves
+refused flows in the order in which they asked, through a queue of two
+(6a11ed2). Queues of four and eight places did worse and were not kept,
+because the flow that carries most of the load was drained only after every
+queued slow flow, and its own copies filled the sets along its sequence range
+meanwhile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - engine service, ``drain_priority`` at seed 1
+     - RTL
+     - ``CNT_NO_WAY``
+   * - first flow to ask, 6-cycle pause for a flow given back
+     - 6c7586f
+     - 22
+   * - queue of two
+     - 6a11ed2
+     - 18
+   * - queue of four
+     - not kept
+     - 34
+   * - queue of eight
+     - not kept
+     - 37
+
+The queue was not the limit. With the queue of two the engine made 87 passes
+in that run, 62 of which read five cells or more and 10 read none or one, and
+it was busy 2,244 of the 3,887 cycles between its first start and its last
+handback. The full windows held both planes' copies of the same cells of a
+few slow flows, whose sets overlapped while those flows waited their turn.
+The run of parked copies (2447771) drops the second copies and saves the
+engine pass of the first trailing-plane cut of each flow. With it
+``drain_priority`` dropped no cell at seed 1 and 1 cell at seed 3 (RTL
+376e733), where it had counted ``CNT_NO_WAY`` 34 and lost a cell before.
+
+Marker given up for the run
+===========================
+
+Once the bench drove its register port 100 ps after each ``cfg_clk`` edge
+(e2b14d2), ``drain_priority`` failed at seed 1 with ``CNT_NO_WAY`` 1 at cycle
+5,153. When plane A came back over every flow, 24 of the 68 flows that started
+to park had a marker pending. They kept no run, parked both planes' copies
+and asked for the engine at every trailing cut-through. A flow that has
+measured its delay now gives a pending marker up when it starts to park
+(6ce484d). A flow without a delay keeps it, so that it still measures one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``drain_priority``
+     - e2b14d2
+     - 6ce484d
+   * - flows that start to park without a run, seed 1
+     - 24 of 68
+     - 6
+   * - second copies parked, seed 1
+     - 40
+     - 29
+   * - flows without a run, seed 3
+     - 25
+     - 3
+   * - second copies parked, seed 3
+     - 54
+     - 38
+   * - result, seeds 1 and 3
+     - ``CNT_NO_WAY`` 1 at seed 1, and at seed 3 ``CNT_NO_WAY`` 6 and flow
+       2's sequence 8740 lost
+     - pass at seeds 1 to 3
+
+The margin is small. The drop at seed 1 was in a window of single copies,
+the runs of seven slow flows and five cells of flow 9 in sets 64 to 71. With
+the change the engine takes those flows in another order, and that window
+keeps 2 free slots. At seed 3 the windows from set 97 to 104 still fill for
+up to 260 cycles with both copies of flow 63, whose run was broken by cells
+out of order, but no cell aims at them meanwhile. ``gap_full_load`` still
+failed at seed 2 on 6ce484d (``CNT_NO_WAY`` 5, as before).
 
 Trailing duplicates and the stale clock
 =======================================
@@ -194,6 +283,47 @@ keeps one token a cycle and the deadline got 13 bits instead of 12. A flow
 without a delay first gave its marker up when it started to park, like every
 other flow, but then the one flow spread over four links in ``park_depth``
 never measured its delay (``CNT_DELAY`` 0), so it keeps the marker as before.
+
+Reads held by a write
+=====================
+
+In the first phase of ``park_depth`` one flow runs at full load over four
+links with plane A 750 cycles ahead. The flow's parked copies span three laps
+of the 256 sets, and the engine frees the slots of the lowest lap in the way
+that it reads next. Plane A's new cells took those slots, each such write
+held the engine's read once more, and from cycle 2,391 of seed 1 the engine
+released one cell in 7 to 13 cycles. Plane B's copies then overtook the
+engine and parked beside A's, the windows filled and 66 cells lost both
+copies. At the edge that repeats a read held by a write, parks now keep off
+the read's way, and a park whose only free slots lie there is dropped
+(09ef4c9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``park_depth``, one flow over four links (seed 1)
+     - 62c7d4a
+     - 09ef4c9
+   * - engine passes
+     - 58
+     - 2
+   * - reads held
+     - 274
+     - 144
+   * - cells lost
+     - 66
+     - 0
+   * - ``CNT_NO_WAY``
+     - 761
+     - 342
+   * - peak occupancy
+     - 1,022
+     - 867
+
+The drain still falls behind plane B, at 0.885 cells a cycle, so B's copies
+still park beside A's and 342 cells are dropped, each of them a cell whose
+other copy leaves. ``park_depth`` stays open (see "Still open").
 
 Link reset and CNT_GOOD
 =======================
