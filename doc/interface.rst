@@ -461,8 +461,11 @@ that finds the expired gap (at most 16,416 cycles at full load), the search
 upward for the lowest parked cell (at most 1,024 cycles) and 1,022 cells
 released in the egress slots that cut-through cells leave free (one in 16
 cycles at full load), 35,839 in all. With ``eg_ready`` held high, 36,000 core
-cycles are enough. A flow with few cells parked empties far sooner, about its
-hold time and one sweep pass after its last park. If the flow is enabled
+cycles are enough. When several disabled flows need the engine, the sweep
+waits at each one until the engine's queue has room, so their releases share
+the 1,022 cells and each is started within the pass that finds it. A flow
+with few cells parked empties far sooner, about its hold time and one sweep
+pass after its last park. If the flow is enabled
 earlier, the order of its old and new cells is not defined.
 
 ``HOLD_MAX`` must be between 1 and 2,047. A new ``HOLD_MAX`` or

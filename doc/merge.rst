@@ -237,7 +237,8 @@ any pass of the sweep, and a deadline 1 to 520 units ahead reads as open.
 The hold time is ``HOLD_MAX`` without a delay, and otherwise
 ``16 * delay + HOLD_MARGIN``, at most ``HOLD_MAX``. A measurement stores
 ``(cl_time[11:4] - mark_time) + 1``, so the delay is never below the true one
-and at most 31 ticks above it.
+and at most 31 ticks above it. A second copy stamped up to 32 units before
+the marker's first copy, as the planes' port-to-core spread allows, stores 1.
 
 The first rejection is stamped to the tick in 16 bits. The stale limit, now
 less ``HOLD_MAX`` less one as of the next edge, is registered a cycle early,
@@ -331,7 +332,9 @@ details are ours.
   run while the engine owns the flow.
 * When both planes carry one flow in a cycle, A is judged first. B's copy of
   A's cell is a duplicate if A was accepted and is rejected with A
-  otherwise. When A learns, B is judged against A's sequence plus one.
+  otherwise. When A learns, B is judged against A's sequence plus one. When
+  A's cut sets the marker or renews its time, B's copy of that cell measures
+  the delay from A's cell time, since no later copy of the sequence comes.
 * Markers are set and replaced by cut-through releases only, and a new
   marker only while the flow has nothing parked, since the run uses the
   marker's fields. A marker that is pending when the flow starts to park
@@ -517,12 +520,16 @@ in the merge pipe.
 
 A header or token that asks for the engine while it is busy, or while
 another flow heads the queue, puts its flow at the tail, unless the flow is
-queued already or the queue is full. While the queue holds a flow, only its
-head can start the engine, and every other flow that asks is refused and
-queued in turn. The head leaves the queue when it reaches the compare stage
-with the engine idle, whether it then starts or no longer needs the engine.
-A refused flow is written into a join register first and enters the queue
-at the next edge, so the join register is searched along with the queue.
+queued already. While the queue holds a flow, only its head can start the
+engine, and every other flow that asks is refused and queued in turn. The
+head leaves the queue when it reaches the compare stage with the engine
+idle, whether it then starts or no longer needs the engine. A refused flow
+is written into a join register first and enters the queue at the next
+edge, so the join register is searched along with the queue. The join
+register takes one flow a cycle, A's before B's, and a join that finds both
+places taken is lost. A header whose join is lost asks again at its flow's
+next header, and a token whose join is lost sends the sweep back to its
+flow (see "Sweep").
 When the queue is empty, the first flow that asks takes the engine. A flow that is given back and asks again therefore waits behind the
 flows that asked while it was drained.
 
@@ -543,6 +550,12 @@ entrance slots. A token is read and judged like a header. It starts a drain
 for a waiting flow or a search for an expired one, sets ``pending`` for a
 stale flow (see "Times"), and marks the word again if the flow still has
 copies or is rejecting and not yet stale for good. It changes nothing else.
+
+A token whose request for the engine is lost moves the sweep back to the
+token's flow, which is offered again in the next idle slots, and the word
+that the sweep was passing stays marked. The sweep therefore waits at a
+flow that needs the engine until the queue has room, and an expired flow is
+started within the pass that finds it, however many flows ask ahead of it.
 
 While the engine is idle and a flow heads the engine queue, the idle slots
 carry tokens for that flow instead, and the sweep holds its place. A slow
@@ -649,7 +662,8 @@ These are the choices the specification and the testbench depend on.
 6. Same-flow headers of one cycle are judged against one entry, A first.
 7. Markers are set only by cut-through releases of a flow with nothing
    parked. Engine releases and searches clear a marker of the same low
-   bits.
+   bits. B's copy judged beside A's release of the same cell measures the
+   delay.
 8. Deadlines are in units of 4 ticks in 13 bits, rejection stamps in ticks,
    delay and marker time in units of 16 ticks. A deadline is at most two
    units late, a stale flow never late, and a measured delay at most 31
@@ -668,7 +682,8 @@ These are the choices the specification and the testbench depend on.
     park, and one whose hold has passed turns into a search at once.
 13. Flows that ask for the busy engine are served in the order in which
     they asked, through a queue of two, so a flow given back waits behind
-    the flows that asked while it was drained.
+    the flows that asked while it was drained. A sweep token whose request
+    is lost sends the sweep back to its flow.
 14. A flow that parks with no marker pending keeps a run of its parked
     copies. A copy inside the run is dropped as a duplicate, and a
     cut-through asks for a drain only when the run starts right after it.

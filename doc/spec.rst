@@ -403,8 +403,9 @@ The rule rests on these decisions:
    marker whose duplicate was lost would otherwise be matched 1,024
    sequences later against an old time, and the 12-bit difference could give
    a far too short hold time. A copy judged in the same cycle as the release
-   that set the marker measures no delay, so with the planes in step (both
-   copies of every cell judged in one cycle) the hold stays ``HOLD_MAX``.
+   that sets the marker, or renews its time, measures the delay from that
+   release's time, so the planes in step (both copies of a cell judged in one
+   cycle) measure the least delay rather than none.
 
 Times are ticks of ``tm_now``. A cell's time is its ``cl_time`` stamp, taken
 by its partition from the same ``tm_now``, so times of the two planes compare
