@@ -3711,6 +3711,70 @@ module hmu_top_tb;
     delay_min = 1;
   endtask
 
+  // A cell of flow f on link pair j, sent by the leading plane at its next
+  // free word and by the trailing plane the pair's lag later
+  function automatic void send_on_pair(int j, int f, int seq, int kind_a, int kind_b);
+    item_t item;
+    item = '0;
+    item.is_cell = 1'b1;
+    item.flow = 10'(f);
+    item.seq = 16'(seq & 'hFFFF);
+    item.kind[0] = 4'(kind_a);
+    item.kind[1] = 4'(kind_b);
+    add_item(item, make_cell(16'(f), item.seq, salt));
+    pair_items[j].push_back(items.size() - 1);
+  endfunction
+
+  // Twelve flows on link pair 0 with B 300 cycles behind, one trial each,
+  // 683 cycles apart so that the latest parks fall at every sixth of the
+  // time base's 4,096-tick turn. A sends E, E + 2, E + 3, E + 5 and E + 6 20
+  // cycles apart in sequence time, B sends only E + 1 and E + 4, and B's
+  // copy of E, the flow's marker, never comes. B's E + 1 starts the drain,
+  // which must wait at E + 4 for B's copy, 260 cycles after the latest park
+  // and well within HOLD_MAX.
+  task automatic run_marker_chain();
+    localparam int TRIALS = 12;
+    localparam int SPACING = 683;
+    int flows [$];
+    int none [$];
+    int kinds [7][2] = '{'{K_GOOD, K_LOST}, '{K_LOST, K_GOOD}, '{K_GOOD, K_LOST}, '{K_GOOD, K_LOST},
+                         '{K_LOST, K_GOOD}, '{K_GOOD, K_LOST}, '{K_GOOD, K_LOST}};
+    int first [TRIALS];
+    int f;
+    int left;
+    longint start_ps;
+    watchdog_cycles = 14000;
+    setup();
+    set_hold(1000, 32);
+    flow_range(flows, 600, TRIALS);
+    enable_flows(flows);
+    start_pair_traffic(none, 0, 300);
+    wait_cycles(rng.range(100, 100 + SPACING));
+
+    for (int n = 0; n < TRIALS; n++) begin
+      f = flows[n];
+      first[n] = next_seq[f];
+      start_ps = now_ps();
+      for (int c = 0; c < 7; c++) begin
+        while (now_ps() < start_ps + longint'(20 * c) * CORE_PS) wait_cycles(1);
+        send_on_pair(0, f, first[n] + c, kinds[c][0], kinds[c][1]);
+      end
+      next_seq[f] = (first[n] + 7) & 'hFFFF;
+      while (now_ps() < start_ps + longint'(SPACING) * CORE_PS) wait_cycles(1);
+    end
+    wait_cycles(200);
+
+    // which trials kept every cell
+    for (int n = 0; n < TRIALS; n++) begin
+      left = 0;
+      for (int c = 0; c < 7; c++)
+        if (records[index_of[{10'(flows[n]), 16'((first[n] + c) & 'hFFFF)}]].released_epoch == epoch) left++;
+      $display("trial %0d flow %0d: %0d of 7 cells left, E + 6 at the A port at cycle %0d", n, flows[n], left,
+               ps_to_cycles(records[index_of[{10'(flows[n]), 16'((first[n] + 6) & 'hFFFF)}]].first_ps));
+    end
+    expect_reg(REG_CNT_EXPIRED, 0, "CNT_EXPIRED");
+  endtask
+
   // Peak occupancy against the cells that waited behind the gap
   function automatic void check_peak();
     int     lost = -1;
@@ -3766,6 +3830,7 @@ module hmu_top_tb;
       "longest_hold":     run_longest_hold();
       "sweep_load":       run_sweep_load();
       "stale_exact":      run_stale_exact();
+      "marker_chain":     run_marker_chain();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
