@@ -280,6 +280,7 @@ module hmu_top_tb;
   int          idle_per_mille = 0;
   int          idle_max = 4;
   int          loss_per_mille = 0;
+  int          both_loss_per_mille = 0;
   bit          loss_alternate = 0;
   int          loss_plane = 0;
   int          gap_per_mille = 0;
@@ -411,6 +412,10 @@ module hmu_top_tb;
       end
       if (now_ps() < lose_stretch_until[q][f]) item.kind[q] = 4'(K_LOST);
       if (f == lose_flow[q] && ((int'(item.seq) - lose_from[q]) & 'hFFFF) <= ((lose_to[q] - lose_from[q]) & 'hFFFF)) item.kind[q] = 4'(K_LOST);
+    end
+    if (both_loss_per_mille > 0 && item.kind == '0 && rng.chance(both_loss_per_mille)) begin
+      item.kind[0] = 4'(K_LOST);
+      item.kind[1] = 4'(K_LOST);
     end
     if (loss_per_mille > 0 && item.kind == '0 && rng.chance(loss_per_mille)) begin
       p = loss_alternate ? loss_plane : rng.range(0, 1);
@@ -3775,6 +3780,25 @@ module hmu_top_tb;
     expect_reg(REG_CNT_EXPIRED, 0, "CNT_EXPIRED");
   endtask
 
+  // The planes in step as in planes_in_step, 32 flows at full load, and
+  // cells lost on both planes at random. The copies of a cell are judged in
+  // one cycle, so no flow measures a delay and every gap holds for HOLD_MAX.
+  // Several flows drain at a time, so the engine queue may hold an expired
+  // gap past the bound of check_gaps.
+  task automatic run_step_no_delay();
+    int flows [$];
+    watchdog_cycles = 28000;
+    for (int k = 0; k < LINKS; k++) link_period_fs[k] = k < 4 ? 853419 : 853248;
+    setup();
+    expiry_timing = 0;
+    flow_range(flows, 0, 32);
+    enable_flows(flows);
+    both_loss_per_mille = 2;
+    start_pair_traffic(flows, 0, 0);
+    wait_cycles(21000);
+    report_losses = 1;
+  endtask
+
   // Peak occupancy against the cells that waited behind the gap
   function automatic void check_peak();
     int     lost = -1;
@@ -3831,6 +3855,7 @@ module hmu_top_tb;
       "sweep_load":       run_sweep_load();
       "stale_exact":      run_stale_exact();
       "marker_chain":     run_marker_chain();
+      "step_no_delay":    run_step_no_delay();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
