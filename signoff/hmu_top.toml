@@ -112,4 +112,4 @@ files = ["tb/hmu_tb_pkg.sv", "tb/hmu_top_tb.sv"]
 plusargs = ["+test=last_way", "+test=lone_expiry", "+test=trailing_duplicates", "+test=stale_pause",
             "+test=longest_hold", "+test=planes_in_step", "+test=lone_expiry_hold_100",
             "+test=sweep_load", "+test=stale_exact", "+test=chained_gaps", "+test=marker_chain",
-            "+test=step_no_delay +seed=3"]
+            "+test=step_no_delay +seed=3", "+test=queue_full_sweep +seed=11"]

@@ -3780,6 +3780,106 @@ module hmu_top_tb;
     expect_reg(REG_CNT_EXPIRED, 0, "CNT_EXPIRED");
   endtask
 
+  // Twelve disabled flows in each of the 32 words, each with a gap that only
+  // the sweep can expire at HOLD_MAX 2,047 and two cells parked behind it,
+  // while 8 flows cut through at full load with the planes in step. Every
+  // set holds three of the 768 parked cells. The sweep then finds up to
+  // twelve expired gaps in one word while the engine is busy, and each flow
+  // must still be empty 36,000 cycles after its disable ("Hitless Merge
+  // Unit: Interface", section "Top registers").
+  task automatic run_queue_full_sweep();
+    localparam int WORDS = 32;
+    localparam int PER_WORD = 12;
+    localparam int BOUND = 36000;
+    int load [$];
+    int none [$];
+    int parked [$];
+    int first [int];
+    int sent_cycle [WORDS];
+    int disable_cycle [WORDS];
+    int sent_words = 0;
+    logic [31:0] value;
+    int f;
+    int late = 0;
+    int slowest = 0;
+    int latest;
+    watchdog_cycles = 3000 + BOUND + 12000;
+    for (int k = 0; k < LINKS; k++) link_period_fs[k] = k < 4 ? 853419 : 853248;
+    setup();
+    set_hold(2047, 32);
+    expiry_timing = 0;
+    flow_range(load, 0, 8);
+    for (int w = 0; w < WORDS; w++) flow_range(parked, 32 * w + 32 - PER_WORD, PER_WORD);
+    enable_flows(load);
+    enable_flows(parked);
+    foreach (parked[m]) begin
+      f = parked[m];
+      next_seq[f] = (next_seq[f] & 'hFF00) | ((2 * m - 2 - park_hash(f)) & 'hFF);
+      first[f] = next_seq[f] + 2;
+    end
+    start_pair_traffic(none, 0, 0);
+    wait_cycles(rng.range(0, 1000));
+
+    fork
+      // E, then E + 1 lost on both planes, then E + 2 and E + 3 on A alone,
+      // one word after the other, and then the load
+      for (int w = 0; w < WORDS; w++) begin
+        for (int n = 0; n < 4; n++)
+          for (int j = 0; j < PER_WORD; j++) begin
+            f = parked[PER_WORD * w + j];
+            inject_cell(f, next_seq[f] + n, n == 1 ? K_LOST : K_GOOD, K_LOST);
+          end
+        for (int j = 0; j < PER_WORD; j++) begin
+          f = parked[PER_WORD * w + j];
+          next_seq[f] = (next_seq[f] + 4) & 'hFFFF;
+        end
+        while (inject.size() > 0) wait_cycles(1);
+        sent_cycle[w] = cycle;
+        sent_words++;
+        if (w == WORDS - 1) foreach (load[n]) pair_flows[n % 4].push_back(load[n]);
+      end
+
+      // each word disabled once its cells are in
+      for (int w = 0; w < WORDS; w++) begin
+        while (sent_words <= w || cycle < sent_cycle[w] + 40) wait_cycles(1);
+        for (int j = 0; j < 32; j++) value[j] = flow_en[32 * w + j];
+        for (int j = 32 - PER_WORD; j < 32; j++) value[j] = 1'b0;
+        write_flow_enable(w, value);
+        disable_cycle[w] = ps_to_cycles(flow_ack_ps[32 * w + 31]);
+      end
+    join
+
+    for (int w = 0; w < WORDS; w++) begin
+      while (cycle < disable_cycle[w] + 20000) wait_cycles(16);
+      for (int j = 0; j < PER_WORD; j++) begin
+        f = parked[PER_WORD * w + j];
+        if (!cells_left(f, first[f], 2)) late++;
+      end
+    end
+    $display("%0d of the %0d disabled flows hold parked cells 20,000 cycles after their disable", late, parked.size());
+    late = 0;
+    for (int w = 0; w < WORDS; w++) begin
+      while (cycle < disable_cycle[w] + BOUND) wait_cycles(16);
+      for (int j = 0; j < PER_WORD; j++) begin
+        f = parked[PER_WORD * w + j];
+        if (!cells_left(f, first[f], 2)) begin
+          late++;
+          if (late <= 4)
+            fail($sformatf("flow %0d still holds parked cells (sequences %0d and %0d) at cycle %0d, %0d cycles after its disable at cycle %0d",
+                           f, first[f] & 'hFFFF, (first[f] + 1) & 'hFFFF, cycle, cycle - disable_cycle[w], disable_cycle[w]));
+        end else begin
+          latest = 0;
+          for (int n = 0; n < 2; n++)
+            if (int'(records[index_of[{10'(f), 16'((first[f] + n) & 'hFFFF)}]].release_cycle) > latest)
+              latest = records[index_of[{10'(f), 16'((first[f] + n) & 'hFFFF)}]].release_cycle;
+          if (latest - disable_cycle[w] > slowest) slowest = latest - disable_cycle[w];
+        end
+      end
+    end
+    $display("slowest flow that emptied in time: %0d cycles after its disable", slowest);
+    if (late > 0) fail($sformatf("%0d of the %0d disabled flows still held parked cells %0d cycles after their disable", late, parked.size(), BOUND));
+  endtask
+
   // The planes in step as in planes_in_step, 32 flows at full load, and
   // cells lost on both planes at random. The copies of a cell are judged in
   // one cycle, so no flow measures a delay and every gap holds for HOLD_MAX.
@@ -3856,6 +3956,7 @@ module hmu_top_tb;
       "stale_exact":      run_stale_exact();
       "marker_chain":     run_marker_chain();
       "step_no_delay":    run_step_no_delay();
+      "queue_full_sweep": run_queue_full_sweep();
       default:            fail($sformatf("unknown run %s", test_name));
     endcase
     finish_checks(all_partitions);
