@@ -325,6 +325,71 @@ The drain still falls behind plane B, at 0.885 cells a cycle, so B's copies
 still park beside A's and 342 cells are dropped, each of them a cell whose
 other copy leaves. ``park_depth`` stays open (see "Still open").
 
+Marker park time, same-cycle delay and lost queue joins
+=======================================================
+
+Three more faults were seen at the top's ports on 995d9ee. The runs fail on
+that RTL and pass after 83d5cb8, whose three commits are one repair each.
+
+- A flow with copies parked and a marker pending keeps its latest park in
+  the rejecting bit and delay bits 3:0, in units of 128 ticks. The compare
+  stage cleared rejecting at every accepted header, so the trailing plane's
+  cut-through of a lost cell dropped bit 4 of that time. The engine then
+  read the latest park 2,048 ticks early, and the next miss turned into an
+  expiry search at once. The field now stays as it was when such a flow
+  neither parks nor drops a copy (13e8e05).
+- With the planes in step both copies of a cell often reach the compare
+  stage in one cycle. A's cut-through set the marker, and B's copy, judged
+  against the same entry, was a plain duplicate, so no copy was left to
+  measure the delay. Such a flow kept ``HOLD_MAX`` and its marker, and
+  parked both planes' copies behind a cell lost on both planes. B's copy
+  now measures the delay from A's cell time, and a second copy stamped
+  before the first measures one unit (b2a5452).
+- A flow found expired by a sweep token joins the engine queue of two. A
+  join that found both places taken was dropped, and so was a token of B
+  refused beside a refused header of A, so the flow waited for the next
+  pass, 8,000 to 16,000 cycles at full load. The sweep now goes back to the
+  flow of a lost token (83d5cb8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - run
+     - 995d9ee
+     - 83d5cb8
+   * - ``marker_chain``, twelve trials of one flow that keeps its marker,
+       lag 300, ``HOLD_MAX`` 1,000
+     - 6 of 12 trials lose E + 4, ``CNT_EXPIRED`` 6 (seeds 1 to 3)
+     - pass, 84 of 84 cells leave in order (seeds 1 to 3)
+   * - ``step_no_delay``, 32 flows in step, cells lost on both planes
+     - seed 3: ``CNT_NO_WAY`` 42, peak occupancy 236, 20 cells lost; seeds
+       1 and 2 pass
+     - pass at seeds 1, 2, 3 and 11; seed 3: ``CNT_NO_WAY`` 0, peak
+       occupancy 6, ``CNT_EXPIRED`` 31
+   * - ``queue_full_sweep``, 384 disabled flows beside full load in step
+     - seed 11: 108 flows hold cells 20,000 cycles after the disable, one
+       36,006 cycles after it; seeds 1 to 10 and 12 pass
+     - pass at seeds 1 to 12; 27 to 43 flows hold cells at 20,000 cycles,
+       the slowest empties 25,548 to 27,378 cycles after the disable (seeds
+       1, 2, 3, 11)
+
+``queue_full_sweep`` fails on 995d9ee at one seed of twelve, by 6 cycles,
+because a pass here takes about 10,000 cycles against the 16,416 of the
+worst case. After the repair the slowest flow waits for the engine's 768
+releases in the egress slots that the cut-through leaves, one in 16 cycles.
+``step_no_delay`` does not hold each gap to ``HOLD_MAX`` plus a margin,
+because expired gaps also wait behind other flows' drains, which the
+interface leaves free.
+
+On 83d5cb8 the twelve design runs and the thirteen others of the sign-off
+configuration pass at seeds 1 to 3, except ``gap_full_load`` at seed 2
+(``CNT_NO_WAY`` 10, as on 89a3888). ``gap_chain`` loses 207, 572 and 17
+cells at seeds 1 to 3 (207, 560 and 17 before), and ``park_depth`` at seed 1
+drops 342 copies in its first phase and loses 405 cells with one B link down
+and 143 with plane A down (315 and 161 before). Both stay open (see "Still
+open").
+
 Link reset and CNT_GOOD
 =======================
 
