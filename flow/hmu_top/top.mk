@@ -3,9 +3,9 @@
 TOP_CONFIG = flow/hmu_top/config.mk
 TOP_HOOKS = $(addprefix flow/hmu_top/,floorplan.tcl outline.tcl macros.tcl pins.tcl pdn.tcl pin_access.tcl) \
 	flow/hmu_link/scan_swap.tcl
-TOP_PLACE_HOOKS = $(addprefix flow/hmu_top/,anchors.tcl post_place.tcl scan_stitch.tcl place_repair.tcl) \
+TOP_PLACE_HOOKS = $(addprefix flow/hmu_top/,anchors.tcl post_place.tcl scan_stitch.tcl regions.tcl place_repair.tcl) \
 	flow/common/scan_chains.tcl tools/layout_rules.tcl
-TOP_TREE_HOOKS = $(addprefix flow/hmu_top/,cts.tcl trunk.tcl post_cts.tcl modes.tcl)
+TOP_TREE_HOOKS = $(addprefix flow/hmu_top/,cts.tcl trunk.tcl regions.tcl post_cts.tcl modes.tcl)
 TOP_DIR = $(BUILD)/top
 TOP_RESULTS = $(TOP_DIR)/orfs/results/asap7/hmu_top/base
 TOP_REPORTS = $(TOP_DIR)/orfs/reports/asap7/hmu_top/base

@@ -261,13 +261,8 @@ foreach w {0 1 2 3} {
 # The rest of the root's loads go to five regions by their place in the
 # hierarchy. Each region's tap stands at the centre of its sinks and drives
 # them through a tap buffer, under which the tree builder makes the region tree.
-set regions {
-  collection_a {^u_core\.g_plane\[0\]\.u_collect\.}
-  collection_b {^u_core\.g_plane\[1\]\.u_collect\.}
-  register     {^u_core\.u_regs\.}
-  egress       {^u_core\.u_egress\.}
-  merge        {}
-}
+source [file join [file dirname [info script]] regions.tcl]
+set regions $::tap_regions
 set tap_pins {}
 foreach tap $taps {
   lappend tap_pins {*}[lindex $tap 3]
