@@ -193,17 +193,40 @@ foreach inst [find_insts {^u_clocks\.(part_en|way_busy)\[[0-9]\]}] {
   lappend delay_groups [list ${name}_clock_delay [list $pin] [list $pin] $landing_clocks]
 }
 
+# register block's word gates
+# The flow words load the table's learn registers directly, and those are
+# clocked about 250 ps after them. The block's ungated registers, whose paths
+# into the table's address decode have little setup slack, stay early, and
+# only the word gates are held back, by as much as the word writes' hold (67
+# ps at FF) and the words' read into core_rdata (99 ps of setup at SS) allow.
+# A group with an offset and no pins to meet aims that far past its own first
+# arrival.
+set word_delay 90.0
+foreach gate [find_insts {^u_core\.u_regs\.g_flow_word\[[0-9]+\]\.u_word_gate\.u_icg$}] {
+  set name [string map {. _ [ _ ] _} [string map {\\ {}} [$gate getName]]]
+  set pin [$gate findITerm CLK]
+  lappend delay_groups [list ${name}_clock_delay [list $pin] [list $pin] {} $word_delay]
+}
+
 # Each round adds as many buffers as the lead asks at the delay per buffer
 # measured so far, 25 ps to start with, and no chain grows past 16.
 foreach group $delay_groups {
-  lassign $group name pins measured aim
+  lassign $group name pins measured aim offset
   lassign [pin_centre [lindex $pins 0]] x y
   set step 25.0
   set added 0
   set previous ""
+  set fixed ""
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
-    set target [mean [lmap pin $aim { latest_arrival $pin }]]
+    if {$offset ne ""} {
+      if {$fixed eq ""} {
+        set fixed [expr {[mean [lmap pin $measured { latest_arrival $pin }]] + $offset}]
+      }
+      set target $fixed
+    } else {
+      set target [mean [lmap pin $aim { latest_arrival $pin }]]
+    }
     set lead [expr {$target - [mean [lmap pin $measured { latest_arrival $pin }]]}]
     if {$previous ne "" && $previous - $lead > 5.0} {
       set step [expr {($previous - $lead) / $count}]

@@ -48,13 +48,18 @@ proc clock_root {inst} {
 # by that difference, so every chain runs through the regions from the latest
 # tree to the earliest. The enable registers of the partition and way gates
 # hang on the gates' taps, behind delay chains, and come between the
-# collections and the register block.
-set region_order {merge egress collection_b collection_a gates register}
+# collections and the register block. The tree step holds the register
+# block's word gates back by about 90 ps, so the flow words come ahead of the
+# block's ungated registers.
+set region_order {merge egress collection_b collection_a gates words register}
 
 proc core_region {load} {
   set name [string map {\\ {}} [$load getName]]
   if {[regexp {^u_clocks\.(part_en|way_busy)\[} $name]} {
     return gates
+  }
+  if {[regexp {^u_core\.u_regs\.g_flow_word\[[0-9]+\]\.u_word_gate\.} $name]} {
+    return words
   }
   foreach {region pattern} $::tap_regions {
     if {$pattern eq "" || [regexp $pattern $name]} {
