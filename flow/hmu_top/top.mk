@@ -137,7 +137,7 @@ $(TOP_DIR)/equiv_synth.pass: $(TOP_NETLIST) $(TOP_RTL) tools/eqcheck.sh
 	touch $@
 
 # trial trunk on the placed top, timed at the slow corner
-$(TOP_DIR)/trunk.rpt: $(TOP_DIR)/placed.def flow/hmu_top/trunk.tcl flow/hmu_top/trunk_trial.tcl
+$(TOP_DIR)/trunk.rpt: $(TOP_DIR)/placed.def flow/hmu_top/trunk.tcl flow/hmu_top/regions.tcl flow/hmu_top/trunk_trial.tcl
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb SDC_FILE=$(TOP_SDC) LIB_FILES="$(TOP_LIBS)" \
 	TRUNK_DEF=$(TOP_DIR)/trunk.def TRUNK_REPORT=$@ \
 	$(PNR) flow/hmu_top/trunk_trial.tcl > $(TOP_DIR)/trunk.log 2>&1
