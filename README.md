@@ -144,7 +144,13 @@ ports, each with a bench run that fails before its repair, and the park
 buffer keeps parks off the way of a held read, for `park_depth`'s one-flow
 phase (`runs/merge_repairs.rst`). At be6303f and 59e7c2c the engine judges a
 chained gap's hold a cycle early, because placement put the hold time's
-arithmetic and the park decisions on its key path.
+arithmetic and the park decisions on its key path. At 13e8e05 to 83d5cb8 a
+flow with a pending marker keeps its latest park through an accepted
+header, B's copy judged beside A's release of the same cell measures the
+delay, and the sweep goes back to a flow whose request for the engine was
+lost, for faults seen at the ports, each with a bench run that fails before
+its repair (`marker_chain`, `step_no_delay`, `queue_full_sweep`;
+`runs/merge_repairs.rst`).
 
 ## Targets and results
 
@@ -178,11 +184,11 @@ These were found by runs outside CI and are open.
   planes' copies park, and flows that wait for the one release engine park
   every new cell. The drops then follow the merge rule (all 16 candidate
   ways taken), but the buffer no longer covers the delay that the depth rule
-  sized it for. In `park_depth` (seed 1) one flow over four links now loses
-  no cell but still drops 342 copies whose twins left, one B link down loses
-  315 cells and plane A down 161. The stall phase of `gap_chain` leaves 207,
-  560 and 17 cells behind at seeds 1 to 3, and `gap_full_load` at seed 2
-  drops 10 copies. Telling a second copy from the tags costs about 5,000
+  sized it for. In `park_depth` (seed 1, RTL 83d5cb8) one flow over four
+  links loses no cell but drops 342 copies whose twins left, one B link down
+  loses 405 cells and plane A down 143. The stall phase of `gap_chain` leaves
+  207, 572 and 17 cells behind at seeds 1 to 3, and `gap_full_load` at seed
+  2 drops 10 copies. Telling a second copy from the tags costs about 5,000
   cells a plane, beyond the room left under the size limit. Both runs stand
   in `tb/pending` (`bench-park_depth`, `bench-gap_chain`).
 - Chained gaps. The unit keeps no time for each parked copy, so a gap that
