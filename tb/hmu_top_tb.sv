@@ -3881,10 +3881,9 @@ module hmu_top_tb;
   endtask
 
   // The planes in step as in planes_in_step, 32 flows at full load, and
-  // cells lost on both planes at random. The copies of a cell are judged in
-  // one cycle, so no flow measures a delay and every gap holds for HOLD_MAX.
-  // Several flows drain at a time, so the engine queue may hold an expired
-  // gap past the bound of check_gaps.
+  // cells lost on both planes at random. Both copies of most cells are
+  // judged in one cycle. Several flows drain at a time, so the engine queue
+  // may hold an expired gap past the bound of check_gaps.
   task automatic run_step_no_delay();
     int flows [$];
     watchdog_cycles = 28000;
