@@ -168,6 +168,16 @@ hmu_link
      - 3,582 + 936 (71.1%)
      - 23,159
      - hmu_link_signoff
+   * - whole sign-off again with the top RTL of 83d5cb8 that its bench reads
+     - cc92397
+     - SIGNOFF PASS
+     - +55.1
+     - 0
+     - +10.4
+     - 0
+     - 3,582 + 936 (71.1%)
+     - 23,159
+     - hmu_link_signoff
 
 hmu_top
 =======
@@ -669,6 +679,50 @@ hmu_top
      - 0
      - n/a
      - 196,346
+     - top_route
+   * - scan chains from the latest clock region to the earliest, scan input buffers
+     - flow 1803078 on RTL 89a3888
+     - tree
+     - -170.1
+     - n/a
+     - -124.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - and the flow-word gates held back 90 ps, routed
+     - flow eb91aa4 on RTL 89a3888
+     - final, flow's extraction
+     - -330.7
+     - n/a
+     - -108.9
+     - routed
+     - 0
+     - n/a
+     - n/a
+     - top_route
+   * - placement of the marker, delay and queue repairs
+     - 01732f3
+     - placement
+     - -38.0
+     - -791.7 ps
+     - +21.8 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_route
+   * - route of the marker, delay and queue repairs
+     - 01732f3
+     - final, sign-off slack and electrical
+     - -459.1
+     - -125.0 ns
+     - -127.1
+     - routed
+     - 0
+     - n/a
+     - 199,082
      - top_route
 
 The first top runs used a stand-in abstract of the partition written from its

@@ -297,3 +297,18 @@ hold +10.4 ps at FF, drop 0.696% on VDD and 0.631% on VSS, and 26 of 30 and
 17 of 20 mutants caught. ``--record`` wrote the same 15 figures as on
 8f01f5e, so ``runs/signoff.csv`` did not change, and the layout picture of
 8f01f5e stands for this build too.
+
+Again at cc92397
+================
+
+The partition's bench runs inside the top's testbench, so the top RTL of
+83d5cb8 and the bench of cc92397 gave it new inputs, while its own RTL,
+constraints and layout stayed those of 8f01f5e. A whole run judged it again::
+
+    signoff run signoff/hmu_link.toml -j 3 --record --out build/signoff/hmu_link.whole10
+
+It passed 27 checks in 27 min (SIGNOFF PASS), with setup +55.1 ps at SS,
+hold +10.4 ps at FF, drop 0.696% on VDD and 0.631% on VSS, and 26 of 30 and
+17 of 20 mutants caught. ``--record`` wrote the same 15 figures again. The
+commits after cc92397 change the bench's comments, the top's flow and the
+documents only.
