@@ -11,7 +11,7 @@ until the gap closes or times out, and releases each flow in order on one
 eight times, and the top level `hmu_top` with its own logic and 48 SRAM
 macros.
 
-![hmu_top placed on its L outline](runs/top_placed_89a3888.png)
+![hmu_top placed on its L outline](runs/top_placed_01732f3.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
@@ -19,54 +19,53 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The partition `hmu_link` is signed off. Its whole sign-off run gave SIGNOFF
-PASS again on the partition as built at 59e7c2c, whose partition RTL and
-flow are those of 8f01f5e and of 89a3888 (27 checks pass; setup +55.1 ps at SS, hold +10.4 ps at FF,
-static drop 0.70% on VDD and 0.63% on VSS, 26 of 30 and 17 of 20 mutants
-caught; `runs/hmu_link_signoff.rst`). The layout and every recorded figure
-are the same as on 8f01f5e.
+PASS again at cc92397, with the top RTL of 83d5cb8 that its bench reads and
+the partition RTL, flow and layout of 8f01f5e (27 checks pass; setup +55.1 ps
+at SS, hold +10.4 ps at FF, static drop 0.70% on VDD and 0.63% on VSS, 26 of
+30 and 17 of 20 mutants caught; `runs/hmu_link_signoff.rst`).
 
-The top `hmu_top` is not signed off. Its RTL changed again at 6c035da to
-89a3888 for faults seen at its ports (`runs/merge_repairs.rst`). A sweep
-pass over words kept marked by silent rejecting flows took so long at full
-load that a silent flow's expired gap could read as open at every visit, a
-flow turned stale up to 64 ticks after `HOLD_MAX`, and a flow with a pending
-marker waited a whole hold time at each gap after the first. Deadlines now
-have 13 bits, the first rejection is stamped to the tick and a token makes a
-stale flow stale for good, and every gap given back counts from the flow's
-latest park. The runs `sweep_load` and `stale_exact`, which fail on 62c7d4a,
-pass at seeds 1 to 3, as do the design's twelve runs and the other nine runs
-of the sign-off configuration. The park buffer now keeps parks off the way
-of a read that a write has held, so the one flow over four links of
-`park_depth` loses no cell. The park windows still fill at full load with
-600 ns of delay, so `park_depth` and `gap_chain` fail and stand in
-`tb/pending` (known weaknesses). The top synthesizes to 103,976 cells,
-103,754 of them logic cells against the limit of 105,000 (89a3888).
+The top `hmu_top` is not signed off. Its RTL changed again at 13e8e05 to
+83d5cb8 for faults seen at its ports (`runs/merge_repairs.rst`). A flow that
+keeps its delay marker lost the high bit of its latest park at the trailing
+plane's cut-through, so a gap behind its drained copies expired at once. A
+copy judged in the same cycle as the release that set the marker measured no
+delay, so flows with the planes in step held every gap for `HOLD_MAX` and
+parked both copies. A flow that the sweep found expired while the engine's
+queue was full waited for the sweep's next pass. The runs `marker_chain`,
+`step_no_delay` and `queue_full_sweep`, which fail on 995d9ee, pass, as do the
+design's twelve runs and the other ten runs of the sign-off configuration at
+seeds 1 to 3, except `gap_full_load` at seed 2. The park windows still fill at
+full load with 600 ns of delay, so `park_depth` and `gap_chain` fail and stand
+in `tb/pending` (known weaknesses). The top synthesizes to 103,969 cells,
+103,590 of them logic cells against the limit of 105,000 (83d5cb8).
 
-The top was laid out again on the RTL and flow of 89a3888
-(`runs/top_route.rst`). At placement core_clk misses by 21.9 ps at 10 ends,
-all on the stale limit's path through the compare stage's stale test into
-the egress hold, where 8f01f5e missed by 108.1 ps at 153 ends and the RTL of
-b7f3ca0, placed with today's flow and views, by 22.5 ps at 60. The top
-routes with no router violation. The sign-off command's slack and
-electrical checks on that route (`--only slack,electrical`) find setup
--265.8 ps at SS (1,828 ends), against -516.9 ps on 8f01f5e and -508.0 ps on
-b7f3ca0, and 311 pins over the slew limit at SS, against 1,874 and 1,468.
-Hold misses by 188.0 ps at FF and 233.8 ps at SS, output setup by 53.4 ps
-(`scan_out[11]`), and `scan_in[38]` has lost its port buffer again. These
-are worse than on b7f3ca0 (-161.7, -158.0 and -45.6 ps) and stand in
-`tb/pending` as before. The tree step's hold repair stops at its buffer
-limit, this time before it reaches the link data inputs, and the clock
-tree's 220 ps between region means sets the rest (known weaknesses).
-Raising the repair's buffer limit to 35% inserted 67,766 buffers, left hold
-at -219.4 ps and stopped the flow, so the limit stays.
+The top was laid out again on the RTL of 83d5cb8 with the flow of 01732f3
+(`runs/top_route.rst`). Its scan chains now run through the clock regions
+from the latest tree to the earliest, every top scan input gets a port
+buffer, and the register block's flow-word gates are clocked 90 ps later, so
+that no shift hop and no word write runs from an early region tree into a
+late one. At placement core_clk misses by 38.0 ps at 44 ends, on the egress's
+late inputs. The top routes with no router violation. The sign-off command's
+slack and electrical checks on that route (`--only slack,electrical`) find
+hold -127.1 ps at FF and -124.6 ps at SS (-188.0 and -233.8 ps on 89a3888,
+-161.7 and -158.0 ps on b7f3ca0), and the port-buffer check passes. Setup
+misses by 459.1 ps at SS (2,152 ends) on a plane B collection path whose
+repair inverters were sized for wires that the router takes round the
+channel south of `u_lkb2` and `u_lkb3`, against -265.8 ps on 89a3888 and
+-508.0 ps on b7f3ca0. 699 pins are over the slew limit at SS (311 and 1,468),
+and output setup misses by 54.2 ps at `scan_out[19]` (-53.4 and -45.6 ps).
+These stand in `tb/pending`. The tree step's hold repair still stops at its
+buffer limit, and the register region's tree still reaches its registers
+about 150 ps before the merge region's (route of eb91aa4; known weaknesses).
 The flat timing across the hierarchy, which derates the partitions'
 register files by 10%, fails on that route: in func at SS core_clk setup
--264.7 ps, link clocks setup down to -203.1 ps (lka3) and cfg_clk hold
--83.3 ps, at FF core_clk hold -179.3 ps and cfg_clk hold -28.2 ps, and in
-shift scan_clk hold -232.3 ps at SS and -179.3 ps at FF. Flat, the link data
-inputs meet hold (+10.0 ps at FF, +28.5 ps at SS), so their misses in the
-flow's and the sign-off command's timing come from the hold times that the
-partition's views state at its pins.
+-447.4 ps, link clocks setup down to -255.6 ps (lkb2) and cfg_clk hold
+-83.5 ps, at FF core_clk hold -126.6 ps and cfg_clk hold -27.5 ps, and in
+shift scan_clk hold -330.5 ps at SS and -128.9 ps at FF. The worst shift
+hold is inside `u_lkb2`, into a synchronizer's first stage, whose link
+clock comes through the scan clock's unbalanced way to the link mux (1,086
+ps against 252 ps to the core mux). Flat, the link data inputs meet hold
+(+10.0 ps at FF, +28.5 ps at SS).
 
 The top's whole sign-off run does not fit in a working session here. The
 command runs one OpenROAD session at a time for a routed database of this
@@ -77,8 +76,9 @@ design, bench, placement, coverage, equiv, rtl, gatesim, mutants,
 crossings, lvs, parasitics, corners, power, grid, macros, routing, levels
 and goals passed, and drc, electrical, slack and ir missed only where
 `tb/pending` listed them. Slack and electrical have been judged again on
-the route of 89a3888 (above), and lock, size, structure, design, bench,
-coverage and mutants on its RTL. The static drop was
+the route of 01732f3 (above), and lock, size, structure, design, bench,
+coverage and mutants on the RTL and bench of 425741c. The static drop on
+b7f3ca0 was
 2.40% on VDD and 2.46% on VSS, over the top's 2%, and 3.10% and 3.09% with
 the partition's (`make ir-sum`), over the chip's 3%. DRC found one rule,
 M4.W.3, on the partitions' M4 to M5 vias onto their register files' supply
@@ -93,30 +93,32 @@ the placed top, and the own clock checks stand in for clocks.
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
-| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0, 4054d74, be6303f and 59e7c2c for the placed timing and at 2bb2fc8 to 1facd61 and 6c035da to 89a3888 for faults seen at the ports; the top synthesizes to 103,750 logic cells (89a3888) |
-| testbench | 12 runs in the design and 10 more in the sign-off configuration, all pass through the sign-off command (89a3888); `gap_chain` and `park_depth` fail and are listed; the workload meets the throughput goal; `make bench` takes about 40 s; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
+| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0, 4054d74, be6303f and 59e7c2c for the placed timing and at 2bb2fc8 to 1facd61, 6c035da to 89a3888 and 13e8e05 to 83d5cb8 for faults seen at the ports; the top synthesizes to 103,590 logic cells (83d5cb8) |
+| testbench | 12 runs in the design and 13 more in the sign-off configuration, all pass (`make bench` on cc92397, whose bench differs from the landed one in a comment); the twelve pass through the sign-off command (425741c); `gap_chain` and `park_depth` fail and are listed; the workload meets the throughput goal; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
-| `hmu_link` | SIGNOFF PASS on the layout built at 59e7c2c (partition RTL and flow of 8f01f5e) |
-| `hmu_top` placed | core_clk -21.9 ps at SS at 10 ends (89a3888), on the stale limit's path into the egress hold; every other clock met |
-| `hmu_top` routed | 0 router violations; sign-off setup -265.8 ps at SS, hold -188.0 ps at FF and -233.8 ps at SS, 311 slew pins at SS (route of 89a3888); -508.0 and -161.7 ps on the route of b7f3ca0 |
+| `hmu_link` | SIGNOFF PASS at cc92397 (partition RTL, flow and layout of 8f01f5e) |
+| `hmu_top` placed | core_clk -38.0 ps at SS at 44 ends (01732f3), on the egress's late inputs; every other clock met |
+| `hmu_top` routed | 0 router violations; sign-off setup -459.1 ps at SS, hold -127.1 ps at FF and -124.6 ps at SS, 699 slew pins at SS, output setup -54.2 ps, port buffers met (route of 01732f3); -265.8 / -188.0 / -233.8 ps on 89a3888 and -508.0 / -161.7 / -158.0 ps on b7f3ca0 |
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
 | top clock arrivals by tap and gate | region means 539.7 (register) to 753.1 ps (merge), latest gate 867.5 ps, on the extracted top of b7f3ca0 (`make clock-groups-top`) |
-| top scan shift | passes on the extracted top of b7f3ca0: 40 chains, each flushed after exactly its length |
-| top clock checks | run on the extracted top of 89a3888; insertion, skew, region skew, all trunk taps and three way-gate enables miss (below) |
-| flat timing across the hierarchy | fails on the route of 89a3888, with the partitions' register files derated by 10%: in func at SS core_clk setup -264.7 ps, link clocks setup down to -203.1 ps, cfg_clk hold -83.3 ps; at FF core_clk hold -179.3 ps, cfg_clk hold -28.2 ps, link-input hold met (+10.0 ps); in shift scan_clk hold -232.3 ps at SS and -179.3 ps at FF |
+| top scan shift | passes on the extracted top of 01732f3: 40 chains, each flushed after exactly its length |
+| top clock checks | run on the extracted top of 01732f3; insertion, skew, region skew, all trunk taps and three way-gate enables miss (below) |
+| flat timing across the hierarchy | fails on the route of 01732f3, with the partitions' register files derated by 10%: in func at SS core_clk setup -447.4 ps, link clocks setup down to -255.6 ps, cfg_clk hold -83.5 ps; at FF core_clk hold -126.6 ps, cfg_clk hold -27.5 ps, link-input hold met (+10.0 ps); in shift scan_clk hold -330.5 ps at SS and -128.9 ps at FF |
 | equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; the partition's sign-off run passed equiv on the layout built at 59e7c2c, and the top's proofs run in the clean-clone CI run of the landed commit |
-| top coverage and mutants | coverage 99.4% of lines and 98.2% of branches, 28 of 30 and 19 of 20 mutants caught (27 and 18 by the twelve design runs), through the sign-off command (89a3888) |
+| top coverage and mutants | coverage 99.5% of lines and 98.3% of branches, 28 of 30 and 19 of 20 mutants caught (27 and 18 by the twelve design runs), through the sign-off command (425741c) |
 | RTL freeze | declared at 376e733 (below) |
 
 Figures below come from the runs named in each row. The layout figures of
-the top come from the build of 89a3888 in this tree (`make all`, eight
-threads), on which the sign-off command ran `--only slack,electrical` and
-`--only lock,size,structure,design,bench,coverage,mutants`, and the own
-clock checks and flat timing ran (`make clock-checks-top flat-timing`). The
-partition's figures come from its whole sign-off run on the same build.
-Figures marked b7f3ca0 come from the sign-off runs on that route
-(`runs/top_signoff.rst`), and the top's scan shift, SLVT share, IR drop and
-DRC were not run again. Every run's commit is in `runs/README.rst`.
+the top come from the build of 01732f3 in this tree (`make all`, eight
+threads; the commits after it change only the bench's comments, the
+documents and `tb/pending`), on which the sign-off command ran `--only
+slack,electrical`, and the own scan shift, SLVT share, clock checks and flat
+timing ran. The sign-off command's function checks (`--only
+lock,size,structure,design,bench,coverage,mutants`) ran on 425741c, whose
+RTL is that of 83d5cb8, and the partition's whole run on cc92397. Figures
+marked b7f3ca0 come from the sign-off runs on that route
+(`runs/top_signoff.rst`), and the top's IR drop and DRC were not run again.
+Every run's commit is in `runs/README.rst`.
 
 ## RTL freeze
 
@@ -156,23 +158,23 @@ its repair (`marker_chain`, `step_no_delay`, `queue_full_sweep`;
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -265.8 ps, sign-off (route of 89a3888); -21.9 ps placed | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -188.0 ps in func and in shift, sign-off (route of 89a3888); -233.8 ps at SS | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -459.1 ps, sign-off (route of 01732f3); -38.0 ps placed; -265.8 ps on 89a3888 | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -127.1 ps in func and -128.8 ps in shift, sign-off (route of 01732f3); -124.6 ps at SS | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 189.7 ps inside the partition (budget 195) | 851.7 ps, route of 89a3888 | own clock checks |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 13.2 ps | 324.4 / up to 109.6 ps at SS (collection A), 265.9 / up to 119.5 ps at FF (merge), route of 89a3888 | own clock checks |
+| core_clk insertion delay at SS | 650 ps | 189.7 ps inside the partition (budget 195) | 863.7 ps, route of 01732f3 | own clock checks |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 13.2 ps | 330.3 / up to 166.4 ps at SS (egress), 279.4 / up to 149.7 ps at FF (egress), route of 01732f3 | own clock checks |
 | link clock insertion delay / skew | 380 / 60 ps | 216.7 / 6.3 ps | 270.4 to 348.6 / 6.3 ps in func; 773.5 to 1,184.6 ps in shift through the scan muxes | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 349.7 to 366.8 ps, extracted (89a3888); all 17 taps early | own clock checks, trunk plan |
-| gate enable slack at SS / FF | >= 0 | n/a | -143.8, -38.1 and -96.5 ps on ways 0, 2 and 3 / met (89a3888) | own clock checks |
-| SLVT share of cells | <= 28% | 0.9% routed | 13.5% routed (b7f3ca0); 7.4% with the eight partitions | own SLVT check |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 342.9 to 365.1 ps, extracted (01732f3); all 17 taps early | own clock checks, trunk plan |
+| gate enable slack at SS / FF | >= 0 | n/a | -33.7, -36.1 and -72.1 ps on ways 0, 2 and 3 / met (01732f3) | own clock checks |
+| SLVT share of cells | <= 28% | 0.9% routed | 16.6% routed (01732f3); 8.9% with the eight partitions | own SLVT check |
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% (VDD), 0.63% (VSS) | 2.40% on VDD and 2.46% on VSS at `u_lkb3` (route of b7f3ca0), over the top's 2%; summed with the partition's, 3.10% and 3.09% against 3% | hmu_link_signoff, top_signoff, `make ir-sum` |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
-| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 103,750 besides buffers and ties, 103,976 in all (89a3888) | hmu_link_signoff, sign-off size check |
-| cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 196,346 besides taps, fill and decap (89a3888) | hmu_link_signoff, top_route |
+| synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 103,590 besides buffers and ties, 103,969 in all (83d5cb8) | hmu_link_signoff, sign-off size check |
+| cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 199,082 besides taps, fill and decap (01732f3) | hmu_link_signoff, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / 252 markers of M4.W.3 in 837 sampled windows, on the partitions' register-file supply vias, a 'tool:' row (b7f3ca0); `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (built at 59e7c2c, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; on the route of 89a3888 lock, size, structure, design, bench, coverage and mutants pass, and slack and electrical miss only where listed; the runs on the route of b7f3ca0 passed 21 checks, missed drc (tool row), electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (cc92397, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; on the RTL of 83d5cb8 lock, size, structure, design, bench, coverage and mutants pass, and on the route of 01732f3 slack and electrical miss only where listed; the runs on the route of b7f3ca0 passed 21 checks, missed drc (tool row), electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
 
 ## Known weaknesses
 
@@ -200,7 +202,13 @@ These were found by runs outside CI and are open.
   one cycle in 16 at full load, the elastic buffers fill and the planes take
   every entrance slot, so the sweep gets no token. A silent flow's gap or
   stale state then waits for the stall to end, and one that waits more than
-  30,688 ticks for a token may read as open, or fresh, again.
+  30,688 ticks for a token may read as open, or fresh, again. The sweep also
+  waits at a flow whose request for the engine finds the queue full, so
+  while the engine is busy the other words wait for their visit.
+- Two of the new runs show their fault narrowly. `queue_full_sweep` fails on
+  995d9ee at one seed of twelve, by 6 cycles, since a sweep pass in that run
+  takes about 10,000 cycles against the worst case of 16,416, and
+  `step_no_delay` fails there only at seed 3 of seeds 1 to 3.
 - Mutants that survive the top's bench (sign-off command's mutant check on
   branch mut at b4c4a1c): the scan clock input of `lkb3`'s clock mux
   inverted, which only shift mode selects and which the RTL, with its chains
@@ -228,23 +236,30 @@ These were found by runs outside CI and are open.
   a marker that is pending when it starts to park, so a flow that parks often
   keeps its first delay for as long as it parks. A flow that starts to reject
   gives its marker up too.
-- Top clock tree. It gives most of the routed misses: 851.7 ps of
-  insertion, 324.4 ps of skew, region skew up to 109.6 ps and all 17 taps 23
-  to 40 ps early on the route of 89a3888 (867.5, 341.4 and 135.4 ps on
-  b7f3ca0, where launch clocks came over 100 ps late on the worst setup
-  paths inside plane B's collection). The region means lie about 220 ps
-  apart, which sets hold across regions. The `cfg_clk` mux output and
+- Top clock tree. It gives most of the routed misses: 863.7 ps of
+  insertion, 330.3 ps of skew, region skew up to 166.4 ps and all 17 taps 25
+  to 47 ps early on the route of 01732f3 (867.5, 341.4 and 135.4 ps on
+  b7f3ca0). Inside plane B's collection the worst setup path's capture
+  clock comes 101 ps before its launch clock. The register region's
+  registers arrive at 522 to 639 ps against 728 to 806 ps in the merge
+  region (route of eb91aa4 on 89a3888, `make clock-groups-top`). The scan
+  chains now run from the late regions to the early ones and the flow-word
+  gates are held back, so no shift hop or word write crosses from an early
+  tree into a late one, but data paths between the regions still do, and
+  the flow-word gates widen the register region's skew. The `cfg_clk` mux output and
   `scan_clk`'s way to the root muxes get no tree of their own, and hold
   repair in the tree step ends at its buffer limit, which a larger limit
   does not mend (`runs/top_route.rst`).
 - Routed setup. The placement's repairs price some long wires far shorter
   than the router builds them, and no repair runs after global routing, so
   `SDFHx1` and `INVx1` drivers reach 300 to 430 ps of slew on plane B's
-  collection paths. Repair on global-route parasitics fixed most of it
+  collection paths (-459.1 ps at SS on the route of 01732f3, where the
+  router takes their wires round the channel south of `u_lkb2` and
+  `u_lkb3`). The figure moves with the route by tens of picoseconds. Repair on global-route parasitics fixed most of it
   there, but detailed routing then did not converge (`runs/top_route.rst`).
-- Link-input hold at the top (down to -115.3 ps at SS on the route of
-  89a3888, where the tree step's hold repair stopped before those inputs) is
-  met in flat timing (+28.5 ps at SS, +10.0 ps at FF), so the partition's
+- Link-input hold at the top (down to -131.1 ps in shift at SS on the route
+  of 01732f3, where the tree step's hold repair stopped before those inputs)
+  is met in flat timing (+28.5 ps at SS, +10.0 ps at FF), so the partition's
   timing view is pessimistic there.
 - The top's static IR drop is 2.40% on VDD and 2.46% on VSS (route of
   b7f3ca0), over the top's 2% share, worst at `u_lkb3`, with each net fed
@@ -253,7 +268,7 @@ These were found by runs outside CI and are open.
 - A whole top sign-off run takes about 8 hours here, because the command
   runs one OpenROAD session at a time for a database of this size and each
   mode's timing audit traces every port twice (`runs/top_signoff.rst`).
-- Sign-off's build runs the top bench's twelve runs in 48 to 52 s (c1f570d and later), over the 40 s aimed at, and its bench check took 672 s for all 22 runs (89a3888); `sweep_load` and `stale_exact` alone simulate about 70,000 and 80,000 cycles.
+- Sign-off's build runs the top bench's twelve runs in 48 to 52 s (c1f570d and later), over the 40 s aimed at, and its bench check took 779 s (425741c); `sweep_load` and `stale_exact` alone simulate about 70,000 and 80,000 cycles.
 - Placement's repair swings with small RTL changes: three nearly equal RTLs placed at -45.0, -92.0 and -212.4 ps (`runs/top_route.rst`).
 
 ## Building and testing
