@@ -13,7 +13,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: all lock function early check-floorplan flow-ci core-bench-listed bench-open-listed ci signoff own-checks clean
+.PHONY: all lock function early check-floorplan flow-ci core-bench-listed bench-open-listed ci signoff signoff-link signoff-top ir-sum-listed own-checks clean
 
 # every result from committed files
 all: gds-link abstract-link gds-top pictures-top
@@ -53,13 +53,41 @@ bench-open-listed:
 
 ci: function core-bench-listed bench-open-listed link-bench flow-ci early check-floorplan
 
-# whole sign-off and the project's own checks
-own-checks: four-state slvt-share scan-shift clock-checks flat-timing macro-vias check-scripts-fail
+# the project's own checks, each held to the pending list
+OWN_CHECKS := four-state slvt-share scan-shift-link scan-shift-top clock-checks-link clock-checks-top \
+	flat-timing macro-vias check-scripts-fail
 
-signoff: all own-checks
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  sh scripts/listed.sh $$check $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	exit $$failed
+
+# whole sign-off of each level
+signoff-link: gds-link abstract-link
 	signoff run signoff/hmu_link.toml --out $(BUILD)/signoff/hmu_link
+
+signoff-top: all
 	signoff run signoff/hmu_top.toml --out $(BUILD)/signoff/hmu_top
-	$(MAKE) --no-print-directory ir-sum
+
+ir-sum-listed:
+	sh scripts/listed.sh ir-sum $(MAKE) --no-print-directory ir-sum
+
+# The partition is signed off first. Every later step runs whatever an earlier
+# one found, once the top is built, and the last line names the steps that failed.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-link || failed=" signoff-link"; \
+	if $(MAKE) --no-print-directory all; then \
+	  for step in own-checks signoff-top ir-sum-listed; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  done; \
+	else \
+	  failed="$$failed all (own checks and the top's sign-off not run)"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed, or failed only where tb/pending lists it"
 
 clean:
 	rm -rf $(BUILD)/*

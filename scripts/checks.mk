@@ -230,5 +230,8 @@ check-scripts-fail:
 	$(call expect_fail,macro-vias,"vias reach beyond the supply pins",sh -c '$(PYTHON) \
 		tests/cases/check_macro_vias_bad.py $(CHECK_CASES)/macro_vias_bad.gds && $(PYTHON) scripts/check_macro_vias.py \
 		--gds $(CHECK_CASES)/macro_vias_bad.gds --lef $(LINK_MACRO_LEFS) --macro fakeregfile_64x64') \
-	echo "check-scripts-fail: $$passed of 8 cases failed as expected"; \
-	test $$passed -eq 8
+	$(call expect_fail,listed,"ir-sum could not run",env PENDING_FILE=tests/cases/check_listed_pending sh \
+		scripts/listed.sh ir-sum $(PYTHON) scripts/ir_sum.py --report hmu_link=$(CHECK_CASES)/none.json \
+		--report hmu_top=$(CHECK_CASES)/none.json) \
+	echo "check-scripts-fail: $$passed of 9 cases failed as expected"; \
+	test $$passed -eq 9

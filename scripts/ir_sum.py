@@ -46,7 +46,7 @@ def main():
                 raise ValueError(f"--report {entry} is not LEVEL=PATH")
             levels[level] = rail_drops(path)
     except (OSError, ValueError, json.JSONDecodeError) as error:
-        print(f"FAIL ir sum: {error}")
+        print(f"FAIL ir sum: no verdict, {error}")
         return 1
 
     failed = False

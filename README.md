@@ -289,10 +289,10 @@ only where `tb/pending` names it.
 | target | what it does |
 |---|---|
 | `make` | every result from the committed files: the partition to GDS and its views, the top placed |
-| `make signoff` | the above, the project's own checks and the whole sign-off run of both levels |
+| `make signoff` | the partition's whole sign-off run, then the above, the project's own checks, the top's whole sign-off run and the IR-drop sum of both levels; each step runs whatever an earlier one found, and the last line names every step that failed |
 | `make bench`, `make core-bench`, `make link-bench` | the testbench runs, the `hmu_core` unit bench and the partition bench in Verilator; `make bench-open-NAME` runs an open run |
 | `make model` | the Murphi models of the merge protocol (outside CI) |
-| `make own-checks` | four-state simulation, SLVT share, scan shift, clock checks, flat timing; `make signoff` adds the IR-drop sum of both levels |
+| `make own-checks` | four-state simulation, SLVT share, scan shift, clock checks, flat timing, the register files' supply vias and each check on its bad input; a check that misses is OPEN where `tb/pending` names it and fails elsewhere, and one that cannot run fails |
 
 The project needs the installed sign-off command `signoff`, which judges every
 level; only its SIGNOFF PASS counts as signed off. The synthesis, layout,
