@@ -178,6 +178,16 @@ hmu_link
      - 3,582 + 936 (71.1%)
      - 23,159
      - hmu_link_signoff
+   * - whole sign-off through make signoff-link, new build from an empty tree
+     - b649a4f
+     - SIGNOFF PASS
+     - +55.1
+     - 0
+     - +10.4
+     - 0
+     - 3,582 + 936 (71.1%)
+     - 23,159
+     - hmu_link_signoff
 
 hmu_top
 =======

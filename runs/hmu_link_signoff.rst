@@ -312,3 +312,23 @@ hold +10.4 ps at FF, drop 0.696% on VDD and 0.631% on VSS, and 26 of 30 and
 17 of 20 mutants caught. ``--record`` wrote the same 15 figures again. The
 commits after cc92397 change the bench's comments, the top's flow and the
 documents only.
+
+Through make signoff-link at b649a4f
+====================================
+
+A new build from an empty ``build/`` (``make all``, eight threads, 27 min for
+both levels) gave the partition a layout with the figures of 8f01f5e. The whole run was
+made twice on it, first by hand on the tree of 8261422, then at b649a4f as
+``make signoff`` makes it::
+
+    make signoff-link      # signoff run signoff/hmu_link.toml --out build/signoff/hmu_link
+
+Each passed 28 checks in 12 min (SIGNOFF PASS), the record check among them,
+which holds the run's 17 figures to ``runs/signoff.csv``::
+
+    PASS  ir           2 of 2 items passed, 743 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hmu_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Setup is +55.1 ps at SS, hold +10.4 ps at FF, drop 0.696% on VDD and 0.631%
+on VSS, and 26 of 30 and 17 of 20 mutants are caught, as before.

@@ -18,11 +18,12 @@ The specification is `doc/spec.rst`, the ports and registers are in
 
 ## Status
 
-The partition `hmu_link` is signed off. Its whole sign-off run gave SIGNOFF
-PASS again at cc92397, with the top RTL of 83d5cb8 that its bench reads and
-the partition RTL, flow and layout of 8f01f5e (27 checks pass; setup +55.1 ps
+The partition `hmu_link` is signed off. `make signoff-link` gave SIGNOFF
+PASS again at b649a4f, with the partition RTL, flow and layout of 8f01f5e and
+the top RTL of 83d5cb8 that its bench reads (28 checks pass; setup +55.1 ps
 at SS, hold +10.4 ps at FF, static drop 0.70% on VDD and 0.63% on VSS, 26 of
-30 and 17 of 20 mutants caught; `runs/hmu_link_signoff.rst`).
+30 and 17 of 20 mutants caught; `runs/hmu_link_signoff.rst`). Its figures
+equal those in `runs/signoff.csv`.
 
 The top `hmu_top` is not signed off. Its RTL changed again at 13e8e05 to
 83d5cb8 for faults seen at its ports (`runs/merge_repairs.rst`). A flow that
@@ -96,7 +97,7 @@ the placed top, and the own clock checks stand in for clocks.
 | RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0, 4054d74, be6303f and 59e7c2c for the placed timing and at 2bb2fc8 to 1facd61, 6c035da to 89a3888 and 13e8e05 to 83d5cb8 for faults seen at the ports; the top synthesizes to 103,590 logic cells (83d5cb8) |
 | testbench | 12 runs in the design and 13 more in the sign-off configuration, all pass (`make bench` on cc92397, whose bench differs from the landed one in a comment); the twelve pass through the sign-off command (425741c); `gap_chain` and `park_depth` fail and are listed; the workload meets the throughput goal; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
-| `hmu_link` | SIGNOFF PASS at cc92397 (partition RTL, flow and layout of 8f01f5e) |
+| `hmu_link` | SIGNOFF PASS at b649a4f through `make signoff-link` (partition RTL, flow and layout of 8f01f5e) |
 | `hmu_top` placed | core_clk -38.0 ps at SS at 44 ends (01732f3), on the egress's late inputs; every other clock met |
 | `hmu_top` routed | 0 router violations; sign-off setup -459.1 ps at SS, hold -127.1 ps at FF and -124.6 ps at SS, 699 slew pins at SS, output setup -54.2 ps, port buffers met (route of 01732f3); -265.8 / -188.0 / -233.8 ps on 89a3888 and -508.0 / -161.7 / -158.0 ps on b7f3ca0 |
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
