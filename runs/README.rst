@@ -734,6 +734,17 @@ hmu_top
      - n/a
      - 199,082
      - top_route
+   * - new build from an empty tree, whole sign-off stopped in its first audit
+     - b649a4f
+     - final, 23 sign-off checks
+     - -459.1
+     - -125.0 ns
+     - -127.1
+     - routed
+     - 202 (M4.W.3, tool row)
+     - n/a
+     - 199,082
+     - top_signoff
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

@@ -691,3 +691,67 @@ Its first try failed to read the top's report, because the script took the
 IR check's "open" status (failing items that the pending list names) for a
 check that had not run. It now reads an open check's drops too, and still
 fails on its bad case.
+
+Whole run on the route of 01732f3, as make signoff makes it
+===========================================================
+
+The build of b649a4f started from an empty ``build/``. Its flow and RTL are
+those of 01732f3, and the placement, route, flow timing (-447.4 ps at SS),
+clock checks and flat timing came out with the figures of 01732f3. The
+partition's whole run passed first (``runs/hmu_link_signoff.rst``), then the
+top's whole run was started with the command that ``make signoff-top``
+gives, at eight cores::
+
+    signoff run signoff/hmu_top.toml -j 8 --out build/signoff/hmu_top
+
+It ran from 15:16 to 18:24 UTC and was stopped in its first timing audit
+(func at SS), so that the session could end with its landing checks. By
+then it had judged 23 checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, size, design, structure, equiv, bench, rtl, coverage, gatesim,
+       mutants, placement, lvs, grid, parasitics, corners, power, crossings
+     - pass
+     - bench 25 of 25 (961 s), gatesim 24 of 24, lines 98.8% and branches
+       97.6% by the design's own runs, mutants 90.0% in both draws by the
+       design's own runs
+   * - drc
+     - open
+     - M4.W.3 only, 202 markers in 837 of 4,182 windows, the 'tool:' row
+   * - electrical
+     - open
+     - 699 pins over the slew limit at SS, 87 at TT, 84 at FF, in both modes,
+       worst the register block's ``cfg_rdata`` clock pins at 686.7 ps
+   * - slack
+     - open
+     - setup -459.1 ps at SS, output setup -54.2 ps, hold -124.6 ps at SS,
+       each to the tenth of a picosecond as the run of slack and electrical
+       on 01732f3 gave it
+
+The DRC lines::
+
+    OPEN  drc          3 of 4 items passed, 8700 s
+            fail rule/M4.W.3: 202 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (336.89, 465.65) in hmu_top, ...
+            note: the deck ran on 837 of the die's 4182 windows; --seed draws others
+
+Not reached in this run: the four audit-based checks (clocks, sdc,
+constrained, exceptions), routing, macros, ir, levels and goals. The first
+audit had run 6 minutes when the run was stopped, 2 hours 20 minutes after
+the start in the run on b7f3ca0 and 3 hours 8 minutes here, where the decks
+ran beside the timing sessions. The IR-drop sum was therefore not run on
+this route.
+
+The own checks ran on the same build through ``make own-checks``. Four-state,
+SLVT share, scan shift of both levels (40 chains at the top), the
+partition's clock checks, macro vias and the nine bad-input cases pass. The
+top's clock checks and flat timing fail as ``tb/pending`` lists them, with
+the figures of 01732f3; the clock checks' row now names every miss in both
+modes, including the link clocks' insertion in shift (980.5 to 1,302.7 ps at
+SS against 380 ps), which comes from ``scan_clk`` reaching the eight link
+muxes through chains of 9 to 11 repair cells.

@@ -68,27 +68,39 @@ clock comes through the scan clock's unbalanced way to the link mux (1,086
 ps against 252 ps to the core mux). Flat, the link data inputs meet hold
 (+10.0 ps at FF, +28.5 ps at SS).
 
+`make signoff` signs off the partition first, then builds both levels, runs
+the project's own checks against `tb/pending`, the top's whole sign-off run
+and the IR-drop sum, and names in its last line every step that failed. A
+check that misses where `tb/pending` lists it prints OPEN and lets the run go
+on, as the sign-off command's SIGNOFF OPEN does. Its steps were run one by one
+on a new build of b649a4f, whose layout of both levels has the figures of
+01732f3 and 8f01f5e: `make all` (27 min), `make own-checks` (four-state, SLVT
+share, scan shift of both levels, the partition's clock checks, macro vias
+and the checks on their bad inputs pass; the top's clock checks and flat
+timing are OPEN with the figures in `tb/pending`), `make signoff-link`
+(SIGNOFF PASS in 12 min) and the top's whole run, which was stopped after
+3 hours 8 minutes, so `make signoff` itself was not run to its end.
+
 The top's whole sign-off run does not fit in a working session here. The
 command runs one OpenROAD session at a time for a routed database of this
-size (500 MB), and each mode's timing audit traces the 3,282 ports twice,
-so a whole top run takes about 8 hours. The last top sign-off runs judged
-the route of b7f3ca0 (`runs/top_signoff.rst`): lock, size, structure,
-design, bench, placement, coverage, equiv, rtl, gatesim, mutants,
-crossings, lvs, parasitics, corners, power, grid, macros, routing, levels
-and goals passed, and drc, electrical, slack and ir missed only where
-`tb/pending` listed them. Slack and electrical have been judged again on
-the route of 01732f3 (above), and lock, size, structure, design, bench,
-coverage and mutants on the RTL and bench of 425741c. The static drop on
-b7f3ca0 was
-2.40% on VDD and 2.46% on VSS, over the top's 2%, and 3.10% and 3.09% with
-the partition's (`make ir-sum`), over the chip's 3%. DRC found one rule,
+size (500 MB), and each mode's timing audit traces the 3,282 ports twice.
+On the route of 01732f3 (b649a4f, `runs/top_signoff.rst`) the run judged
+lock, size, design, structure, equiv, bench, rtl, coverage, gatesim,
+mutants, placement, lvs, grid, parasitics, corners, power and crossings as
+passing, and drc, electrical and slack as open on the listed items with the
+listed figures, before it was stopped in its first audit. Routing, macros,
+ir, levels and goals passed or were open as listed on the route of b7f3ca0,
+and were not reached on 01732f3. The static drop on b7f3ca0 was 2.40% on
+VDD and 2.46% on VSS, over the top's 2%, and 3.10% and 3.09% with the
+partition's (`make ir-sum`), over the chip's 3%. DRC finds one rule,
 M4.W.3, on the partitions' M4 to M5 vias onto their register files' supply
-bars. The top's decks take the register files nested in a partition as
-empty cells, so that row starts with 'tool:', and the own check `make
-macro-vias` shows all 499 vias of the partition lying on the files' bars.
-Clocks, sdc, constrained and exceptions read the audits and had no verdict
-on the routed top. The early run passes sdc, constrained and exceptions on
-the placed top, and the own clock checks stand in for clocks.
+bars (202 markers on 01732f3). The top's decks take the register files
+nested in a partition as empty cells, so that row starts with 'tool:', and
+the own check `make macro-vias` shows all 499 vias of the partition lying
+on the files' bars. Clocks, sdc, constrained and exceptions read the audits
+and have had no verdict on any routed top. The early run passes sdc,
+constrained and exceptions on the placed top, and the own clock checks
+stand in for clocks.
 
 | item | state |
 |---|---|
@@ -103,22 +115,25 @@ the placed top, and the own clock checks stand in for clocks.
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
 | top clock arrivals by tap and gate | region means 539.7 (register) to 753.1 ps (merge), latest gate 867.5 ps, on the extracted top of b7f3ca0 (`make clock-groups-top`) |
 | top scan shift | passes on the extracted top of 01732f3: 40 chains, each flushed after exactly its length |
-| top clock checks | run on the extracted top of 01732f3; insertion, skew, region skew, all trunk taps and three way-gate enables miss (below) |
+| top clock checks | run on the extracted top of 01732f3 and again on b649a4f with the same figures; insertion, skew, region skew, all trunk taps, three way-gate enables and, in shift, the link clocks' insertion through the scan muxes miss (`tb/pending`) |
 | flat timing across the hierarchy | fails on the route of 01732f3, with the partitions' register files derated by 10%: in func at SS core_clk setup -447.4 ps, link clocks setup down to -255.6 ps, cfg_clk hold -83.5 ps; at FF core_clk hold -126.6 ps, cfg_clk hold -27.5 ps, link-input hold met (+10.0 ps); in shift scan_clk hold -330.5 ps at SS and -128.9 ps at FF |
 | equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; the partition's sign-off run passed equiv on the layout built at 59e7c2c, and the top's proofs run in the clean-clone CI run of the landed commit |
 | top coverage and mutants | coverage 99.5% of lines and 98.3% of branches, 28 of 30 and 19 of 20 mutants caught (27 and 18 by the twelve design runs), through the sign-off command (425741c) |
 | RTL freeze | declared at 376e733 (below) |
 
 Figures below come from the runs named in each row. The layout figures of
-the top come from the build of 01732f3 in this tree (`make all`, eight
-threads; the commits after it change only the bench's comments, the
-documents and `tb/pending`), on which the sign-off command ran `--only
-slack,electrical`, and the own scan shift, SLVT share, clock checks and flat
-timing ran. The sign-off command's function checks (`--only
-lock,size,structure,design,bench,coverage,mutants`) ran on 425741c, whose
-RTL is that of 83d5cb8, and the partition's whole run on cc92397. Figures
-marked b7f3ca0 come from the sign-off runs on that route
-(`runs/top_signoff.rst`), and the top's IR drop and DRC were not run again.
+the top come from the build of 01732f3 (`make all`, eight threads), on which
+the sign-off command ran `--only slack,electrical`, and the own scan shift,
+SLVT share, clock checks and flat timing ran. A new build of b649a4f, whose
+flow and RTL are those of 01732f3 (the commits between change the make
+targets of the sign-off, the own checks' runner, the bench's comments, the
+documents and `tb/pending`), gave the same layout figures in every own check
+and in the top's whole run, which judged drc anew (202 markers of M4.W.3).
+The partition's whole run is that of b649a4f. The sign-off command's
+function checks (`--only lock,size,structure,design,bench,coverage,mutants`)
+ran on 425741c, whose RTL is that of 83d5cb8, and passed again in the whole
+run at b649a4f. Figures marked b7f3ca0 come from the sign-off runs on that
+route (`runs/top_signoff.rst`), and the top's IR drop was not run again.
 Every run's commit is in `runs/README.rst`.
 
 ## RTL freeze
@@ -175,7 +190,7 @@ its repair (`marker_chain`, `step_no_delay`, `queue_full_sweep`;
 | synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 103,590 besides buffers and ties, 103,969 in all (83d5cb8) | hmu_link_signoff, sign-off size check |
 | cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 199,082 besides taps, fill and decap (01732f3) | hmu_link_signoff, top_route |
 | router and deck violations | 0 | 0 / 0 | 0 / 252 markers of M4.W.3 in 837 sampled windows, on the partitions' register-file supply vias, a 'tool:' row (b7f3ca0); `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (cc92397, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; on the RTL of 83d5cb8 lock, size, structure, design, bench, coverage and mutants pass, and on the route of 01732f3 slack and electrical miss only where listed; the runs on the route of b7f3ca0 passed 21 checks, missed drc (tool row), electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (b649a4f, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; the run on the route of 01732f3 (b649a4f) passed 17 checks and missed drc (tool row), electrical and slack only where listed before it was stopped in its first audit; the runs on the route of b7f3ca0 passed 21 checks, missed drc, electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
 
 ## Known weaknesses
 
@@ -248,7 +263,10 @@ These were found by runs outside CI and are open.
   gates are held back, so no shift hop or word write crosses from an early
   tree into a late one, but data paths between the regions still do, and
   the flow-word gates widen the register region's skew. The `cfg_clk` mux output and
-  `scan_clk`'s way to the root muxes get no tree of their own, and hold
+  `scan_clk`'s way to the root muxes get no tree of their own: `scan_clk`
+  reaches the eight link muxes through chains of 9 to 11 repair cells
+  (`BUFx2`, `INVx2`, `INVx1`), so in shift the link clocks reach the
+  partitions at 980.5 to 1,302.7 ps at SS against 380 ps. Hold
   repair in the tree step ends at its buffer limit, which a larger limit
   does not mend (`runs/top_route.rst`).
 - Routed setup. The placement's repairs price some long wires far shorter
@@ -269,6 +287,8 @@ These were found by runs outside CI and are open.
 - A whole top sign-off run takes about 8 hours here, because the command
   runs one OpenROAD session at a time for a database of this size and each
   mode's timing audit traces every port twice (`runs/top_signoff.rst`).
+  `make signoff` therefore takes about 9 hours, and has not been run to its
+  end in one piece.
 - Sign-off's build runs the top bench's twelve runs in 48 to 52 s (c1f570d and later), over the 40 s aimed at, and its bench check took 779 s (425741c); `sweep_load` and `stale_exact` alone simulate about 70,000 and 80,000 cycles.
 - Placement's repair swings with small RTL changes: three nearly equal RTLs placed at -45.0, -92.0 and -212.4 ps (`runs/top_route.rst`).
 
