@@ -111,9 +111,11 @@ set register_start [expr {$corner - 20.0 - [llength $register]}]
 pin_row $register {M5 M7} horizontal $south $register_start 1.0
 
 # scan chains
-# Plane A's chains (0 to 15) come in west of the register port, under plane A,
-# and plane B's and the top's own (16 to 39) east of core_clk, so that no chain
-# crosses the die to reach its partition.
+# Plane A's chains (0 to 15) come in west of the register port, under plane A.
+# Each plane B partition's four chains come in right below its own scan pins,
+# those of the inner row 10 um west of the outer row's, and the top's own (32
+# to 39) east of core_clk, so that no chain crosses the die to reach its
+# partition.
 proc chain_pins {first last} {
   set names {}
   foreach in [bits scan_in $first $last] out [bits scan_out $first $last] {
@@ -123,4 +125,10 @@ proc chain_pins {first last} {
 }
 set plane_a [chain_pins 0 15]
 pin_row $plane_a {M5 M7} horizontal $south [expr {$register_start - 10.0 - [llength $plane_a]}] 1.0
-pin_row [chain_pins 16 39] {M5 M7} horizontal $south [expr {$corner + 18.0}] 1.0
+foreach link {lkb0 lkb1 lkb2 lkb3} k {4 5 6 7} inner {1 1 0 0} {
+  set scan_pin [[$block findInst u_$link] findITerm {scan_in[0]}]
+  set x [expr {[lindex [$scan_pin getAvgXY] 1] / double($dbu)}]
+  set names [chain_pins [expr {4 * $k}] [expr {4 * $k + 3}]]
+  pin_row $names {M5 M7} horizontal $south [expr {$x - 4.0 - 10.0 * $inner}] 1.0
+}
+pin_row [chain_pins 32 39] {M5 M7} horizontal $south [expr {$corner + 18.0}] 1.0
