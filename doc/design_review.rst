@@ -169,8 +169,10 @@ are the ``+test=`` names of the top-level testbench.
        hold.
      - serious
      - Each chain stays within one clock domain, so no chain crosses
-       between the two clocks. The partition's shift constraints put one
-       ``scan_clk`` on both ports.
+       between the two clocks. Both ports take ``scan_clk`` from the core
+       trunk, the link port through its root mux at a tap of its own and a
+       delay chain that levels it with the core port. The partition's shift
+       constraints put one ``scan_clk`` on both ports.
      - own script: flat timing in shift mode at SS and FF
    * - S6
      - A marker whose duplicate was lost is matched 1,024 sequences later

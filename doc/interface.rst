@@ -164,7 +164,7 @@ Ports of hmu_top
      - 1
      - in
      - static
-     - 1 in shift mode, selects ``scan_clk`` at every clock root
+     - 1 in shift mode, puts ``scan_clk`` on every clock root
    * - ``scan_in``
      - 40
      - in
@@ -868,8 +868,8 @@ Modes and scan
 ==============
 
 The unit has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
-``shift``, both are 1, a clock mux at each clock root selects ``scan_clk``
-for every register, and the reset synchronizers pass their reset inputs
+``shift``, both are 1, the clock muxes at the clock roots put ``scan_clk``
+on every register, and the reset synchronizers pass their reset inputs
 straight through. Chains 4k to 4k+3 belong to partition k, in the order
 ``u_lka0`` to ``u_lka3``, ``u_lkb0`` to ``u_lkb3``, and chains 32 to 39 are
 the top's own. Each chain shifts in at ``scan_in[i]`` and out at

@@ -104,7 +104,9 @@ Modes
 The unit has two modes. In ``func`` the functional clocks run, and
 ``test_mode`` and ``scan_en`` are 0. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1, and a ``clock_mux`` at each clock root in ``hmu_top``
-selects ``scan_clk``, so that ``scan_clk`` drives every register. A
+switches, so that ``scan_clk`` drives every register. The core root's mux
+selects ``scan_clk``, and the cfg and link roots' muxes select the core
+root, so that ``scan_clk`` reaches them through the core clock trunk. A
 partition sees only its two functional clock ports, and its shift-mode
 constraints put one ``scan_clk`` on both of them.
 
@@ -629,7 +631,10 @@ packed into about 200 um of the west edge (1,026 pins, one every 0.195 um),
 from north to south as ``eg_data[0]`` to ``eg_data[511]``, ``eg_valid``,
 ``eg_ready``, ``eg_data[512]`` to ``eg_data[1023]``, which is the mapper's
 order. The register port, ``core_clk``, ``cfg_clk``, ``scan_clk``, the
-core and cfg resets and the scan ports are on the south edge.
+core and cfg resets and the scan ports are on the south edge. The scan
+ports of plane A's partitions stand west of the register port, those of each
+plane B partition right below its own scan pins, and the top's own east of
+``core_clk``, so that each chain's ports are near its registers.
 
 Outline
 -------
@@ -731,10 +736,14 @@ the top's. Until stitching, the RTL passes the scan ports through and ties
 the outputs to 0. Clock gates take ``scan_en`` on their test enable, and the
 reset synchronizers pass the reset inputs through in ``test_mode``.
 
-In ``shift`` both clock ports of a partition get ``scan_clk``, but at
-different times, because the top delivers them through different trees.
-Each chain stays within one clock domain, so no chain crosses between them
-and no lock-up latch is needed. Chains 4k and 4k+1 are on partition
+In ``shift`` both clock ports of a partition get ``scan_clk`` from the core
+trunk, the core port through the partition's gate and the link port through
+its root mux, which stands at a trunk tap of its own. A short chain of clock
+buffers in front of the mux's scan input makes up for the gate's longer
+delay, so the two ports get ``scan_clk`` at nearly the same time (within
+12 ps in the tree step). Each chain stays
+within one clock domain, so no chain crosses between them and no lock-up
+latch is needed. Chains 4k and 4k+1 are on partition
 k's core clock and 4k+2 and 4k+3 on its link clock, and the top's chains 32
 to 38 are on ``core_clk`` and 39 on ``cfg_clk``. Shift-mode hold across the
 whole hierarchy, including the functional crossings between the two trees,

@@ -6,9 +6,10 @@ Core clock trunk plan
 corner of the L. The root mux ``u_clocks.u_mux_core`` stands at the pin and
 drives only the first trunk buffer beside it. From there a tree of placed
 buffers runs on M6 and M7, at twice the spacing of those layers, to
-seventeen taps: the twelve regional clock gates and the five ungated regions of
-the top's own logic. Each tap gets the same planned latency, and the region
-trees below the taps are built by the tree builder, one tap net at a time.
+twenty-six taps: the twelve regional clock gates, the five ungated regions of
+the top's own logic and the scan inputs of the cfg and link root muxes. Each
+tap gets the same planned latency, and the region trees below the taps are
+built by the tree builder, one tap net at a time.
 
 The trunk buffers are SLVT ``BUFx16f``. On the first outline (850 x 531 um, with
 a stand-in for the top's logic) RVT buffers of the same size reached the taps at
@@ -26,6 +27,15 @@ The enable register of each gate and the cells between it and the gate's enable
 pin stand beside the gate and hang on the gate's own tap. An ungated region's
 tap is a buffer at the centre of that region's registers, counting those behind
 its clock gates, so its place follows the placement.
+
+In shift mode the core root carries ``scan_clk``, and the cfg and link root
+muxes pass it on from their scan inputs, so each scan input is a tap of its
+own where its mux stands. A partition's gate and its short wire take longer
+than a link mux, so the mux's scan input gets a chain of clock buffers that
+brings the partition's ``lnk_clk`` pin level with its ``core_clk`` pin in
+shift mode, and the tap is the chain's first buffer. The scan taps came with
+the routed top of this flow and have no trial figure. Their places below are
+those of one build, since the muxes follow their partitions' pins.
 
 The planned latency is 390 ps at every tap: the latest rising arrival at SS
 (0.63 V, 100 C) with the 5% late derate, from the ``core_clk`` port with its
@@ -145,6 +155,60 @@ so the plan is the middle of that range.
      - 374.3
      - 390
      - 393.0
+   * - scan, cfg root
+     - u_clocks.u_mux_cfg.u_mux/B1
+     - 388.9
+     - 2.3
+     - 390
+     - none
+   * - scan, lka0 root
+     - lka0_scan_clock_delay1/A
+     - 483.4
+     - 499.1
+     - 390
+     - none
+   * - scan, lka1 root
+     - lka1_scan_clock_delay1/A
+     - 486.8
+     - 414.9
+     - 390
+     - none
+   * - scan, lka2 root
+     - lka2_scan_clock_delay1/A
+     - 358.8
+     - 508.3
+     - 390
+     - none
+   * - scan, lka3 root
+     - lka3_scan_clock_delay1/A
+     - 368.0
+     - 421.6
+     - 390
+     - none
+   * - scan, lkb0 root
+     - lkb0_scan_clock_delay1/A
+     - 809.9
+     - 268.8
+     - 390
+     - none
+   * - scan, lkb1 root
+     - lkb1_scan_clock_delay1/A
+     - 687.2
+     - 279.0
+     - 390
+     - none
+   * - scan, lkb2 root
+     - lkb2_scan_clock_delay1/A
+     - 813.9
+     - 181.6
+     - 390
+     - none
+   * - scan, lkb3 root
+     - lkb3_scan_clock_delay1/A
+     - 696.4
+     - 170.0
+     - 390
+     - none
 
 The trial figures come from placement estimates on the placed top (M6 and M7
 values with the double-width rule, no leaf trees yet), with the partition as an

@@ -101,6 +101,14 @@ foreach net $tap_nets {
   clock_tree_synthesis -clk_nets [list [$net getName]] -max_skew 60
 }
 
+# cfg_clk tree
+# The register port's registers hang on the cfg_clk mux, which drove them at
+# up to 660 ps of slew without a tree, and that slew raised their hold time to
+# 90 ps.
+set cfg_net [[[find_inst {u_clocks\.u_mux_cfg\.u_mux$}] findITerm Y] getNet]
+puts "cts: tree on [$cfg_net getName]"
+clock_tree_synthesis -clk_nets [list [$cfg_net getName]] -max_skew 20
+
 proc latest_arrival {iterm} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set arrival [get_property $pin arrival_max_rise]
@@ -200,12 +208,29 @@ foreach inst [find_insts {^u_clocks\.(part_en|way_busy)\[[0-9]\]}] {
 # only the word gates are held back, by as much as the word writes' hold (67
 # ps at FF) and the words' read into core_rdata (99 ps of setup at SS) allow.
 # A group with an offset and no pins to meet aims that far past its own first
-# arrival.
+# arrival, and one with both aims that far past the pins it meets.
 set word_delay 90.0
 foreach gate [find_insts {^u_core\.u_regs\.g_flow_word\[[0-9]+\]\.u_word_gate\.u_icg$}] {
   set name [string map {. _ [ _ ] _} [string map {\\ {}} [$gate getName]]]
   set pin [$gate findITerm CLK]
   lappend delay_groups [list ${name}_clock_delay [list $pin] [list $pin] {} $word_delay]
+}
+
+# link muxes in shift mode
+# In test mode a link mux passes the core root from its own trunk tap, and its
+# partition's gate passes the same root from another, so both clock ports of
+# the partition meet scan_clk from equal taps. The gate and its short wire
+# take longer than the mux, which put the lnk_clk pin up to 80 ps ahead of the
+# core_clk pin and broke hold into the link-to-core synchronizers. A chain in
+# front of each mux's scan input brings the lnk_clk pin level with the
+# core_clk pin. The mux's own delay is read on its functional input, since
+# the flow times only func mode.
+foreach partition [find_insts {^u_lk[ab][0-3]$}] {
+  set link [string range [$partition getName] 2 end]
+  set mux [find_inst "u_clocks\\.u_mux_${link}\\.u_mux$"]
+  set mux_delay [expr {[latest_arrival [$partition findITerm lnk_clk]] - [latest_arrival [$mux findITerm A1]]}]
+  lappend delay_groups [list ${link}_scan_clock_delay [list [$mux findITerm B1]] [list [$mux findITerm B1]] \
+    [list [$partition findITerm core_clk]] [expr {-$mux_delay}]]
 }
 
 # Each round adds as many buffers as the lead asks at the delay per buffer
@@ -219,7 +244,9 @@ foreach group $delay_groups {
   set fixed ""
   for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -placement
-    if {$offset ne ""} {
+    if {$offset ne "" && [llength $aim]} {
+      set target [expr {[mean [lmap pin $aim { latest_arrival $pin }]] + $offset}]
+    } elseif {$offset ne ""} {
       if {$fixed eq ""} {
         set fixed [expr {[mean [lmap pin $measured { latest_arrival $pin }]] + $offset}]
       }

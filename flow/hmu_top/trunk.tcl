@@ -156,9 +156,54 @@ set root_net [[$root_mux findITerm Y] getNet]
 set root_x $port_x
 set root_y $port_y
 
+# scan_clk
+# It reaches only the root mux. Placement left a chain of repair buffers on it
+# from wherever the mux stood then, so the chain is taken out, and the port
+# buffer drives the mux's scan input from beside the pin.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_buffer ""
+foreach iterm [$scan_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set scan_buffer [$iterm getInst]
+  }
+}
+if {$scan_buffer eq "" || ![string match BUF* [[$scan_buffer getMaster] getName]]} {
+  error "scan_clk has no port buffer"
+}
+set scan_pin [$root_mux findITerm B1]
+$scan_pin disconnect
+set scan_net [[$scan_buffer findITerm Y] getNet]
+set chain {}
+set nets [list $scan_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      error "scan_clk reaches [$inst getName] besides the root mux"
+    }
+    lappend chain $inst
+    lappend nets [[$inst findITerm Y] getNet]
+  }
+}
+foreach inst $chain {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+$scan_pin connect $scan_net
+$scan_buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set scan_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+place_near $scan_buffer [expr {([microns [$scan_box xMin]] + $port_x) / 2.0}] [expr {$port_y + 2.0}]
+lappend clock_cells $scan_buffer
+puts "trunk: [llength $chain] repair cells taken off scan_clk"
+
 # link clock muxes
 # Each stands just outside its partition's lnk_clk pin, so that the link clock
-# meets the partition within its 60 ps.
+# meets the partition within its 60 ps. They and the cfg_clk mux are SLVT
+# cells too, since in shift mode each adds its delay to a trunk tap.
 foreach partition [find_insts {^u_lk[ab][0-3]$}] {
   set link [string range [$partition getName] 2 end]
   lassign [pin_centre [$partition findITerm lnk_clk]] x y
@@ -172,6 +217,10 @@ foreach partition [find_insts {^u_lk[ab][0-3]$}] {
     place_near $inst $x $y
     lappend clock_cells $inst
   }
+}
+
+foreach mux [find_insts {^u_clocks\.u_mux_(cfg|lk[ab][0-3])\.u_mux$}] {
+  $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
 }
 
 # cfg_clk mux at its pin
@@ -255,6 +304,18 @@ foreach w {0 1 2 3} {
   }
   set enable_clock [enable_clock_input $enable [expr {$x + 1.0}] [expr {$y + 1.0}]]
   lappend taps [list way$w $x $y [list [$gate findITerm CLK] $enable_clock]]
+}
+
+# scan taps
+# In test mode the cfg and link root muxes pass the core root on, so each
+# mux's scan input is a tap of its own, where the mux stands. It then meets
+# scan_clk when the partition gates do, and a partition's two clock ports
+# get it at nearly the same time in shift mode.
+foreach mux [find_insts {^u_clocks\.u_mux_(cfg|lk[ab][0-3])\.u_mux$}] {
+  regexp {u_mux_([a-z0-9]+)} [$mux getName] -> root
+  set pin [$mux findITerm B1]
+  lassign [pin_centre $pin] x y
+  lappend taps [list scan_$root $x $y [list $pin]]
 }
 
 # ungated taps

@@ -17,6 +17,9 @@ module hmu_clocks (
 );
 
   // Root muxes
+  // In test mode the cfg and link roots take the core root rather than
+  // scan_clk itself, so that scan_clk reaches both clock ports of a partition
+  // through the core trunk, at nearly the same time.
   clock_mux u_mux_core (
     .clk0    (core_clk),
     .clk1    (scan_clk),
@@ -26,63 +29,63 @@ module hmu_clocks (
 
   clock_mux u_mux_cfg (
     .clk0    (cfg_clk),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (cfg_clk_root)
   );
 
   clock_mux u_mux_lka0 (
     .clk0    (lk_clk[0]),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (lk_clk_root[0])
   );
 
   clock_mux u_mux_lka1 (
     .clk0    (lk_clk[1]),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (lk_clk_root[1])
   );
 
   clock_mux u_mux_lka2 (
     .clk0    (lk_clk[2]),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (lk_clk_root[2])
   );
 
   clock_mux u_mux_lka3 (
     .clk0    (lk_clk[3]),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (lk_clk_root[3])
   );
 
   clock_mux u_mux_lkb0 (
     .clk0    (lk_clk[4]),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (lk_clk_root[4])
   );
 
   clock_mux u_mux_lkb1 (
     .clk0    (lk_clk[5]),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (lk_clk_root[5])
   );
 
   clock_mux u_mux_lkb2 (
     .clk0    (lk_clk[6]),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (lk_clk_root[6])
   );
 
   clock_mux u_mux_lkb3 (
     .clk0    (lk_clk[7]),
-    .clk1    (scan_clk),
+    .clk1    (core_clk_root),
     .sel     (test_mode),
     .clk_out (lk_clk_root[7])
   );
