@@ -68,7 +68,7 @@ bench: $(TB_BUILD)/top/Vhmu_top_tb
 	exit $$failed
 
 # Runs that still fail, each listed in the pending list as bench-NAME
-OPEN_RUNS := gap_chain park_depth
+OPEN_RUNS := gap_chain park_depth park_lag
 
 bench-open-%: $(TB_BUILD)/top/Vhmu_top_tb
 	@$< +test=$* > $(TB_BUILD)/open_$*.log 2>&1; \

@@ -3184,6 +3184,8 @@ module hmu_top_tb;
     int e;
     watchdog_cycles = 50000;
     setup();
+    report_losses = 1;
+    phase_name = "stall";
 
     // 6 to 12 flows at full load, each on one link pair
     flow_range(flows, 0, rng.range(6, 12));
@@ -3208,7 +3210,7 @@ module hmu_top_tb;
     delay_min = 1;
 
     // one flow on plane A alone, which holds for HOLD_MAX
-    next_phase("");
+    next_phase("chain");
     delay_min = 0;
     send_gap_chain(f, 0);
 
@@ -3294,6 +3296,46 @@ module hmu_top_tb;
     wait_cycles(down);
     for (int n = 0; n < 4; n++) set_link_up(n, 1);
     wait_cycles(2000);
+  endtask
+
+  // Two more cases of 600 ns at load: one flow over all four links of each
+  // plane whose leading plane loses one cell and stays 750 cycles ahead for
+  // 6,000 cycles, and 13 flows at 59% load with B 557 cycles ahead and one B
+  // link down. Idle items of 1 to 4 words between cells give the load, so 526
+  // idle items in 1,000 make 59% of the link words.
+  task automatic run_park_lag();
+    int flows [$];
+    int down;
+    int k;
+    watchdog_cycles = 80000;
+    setup();
+    report_losses = 1;
+    delay_min = 1;
+
+    // one flow, A 750 ahead, one cell lost on A
+    phase_name = "long_lag";
+    enable_flows('{5});
+    traffic_flows = '{5};
+    start_traffic(0, 750);
+    wait_cycles(150);
+    lose_pending[0][5] = 1;
+    wait_cycles(6000);
+
+    // 13 flows at 59% load, B 557 ahead, one B link down
+    next_phase("light_link_down");
+    flow_range(flows, 0, 13);
+    enable_flows(flows);
+    traffic_flows = flows;
+    idle_per_mille = 526;
+    start_traffic(1, 557);
+    wait_cycles(700);
+    k = 4 + rng.range(0, 3);
+    down = rng.range(1000, 3000);
+    $display("link %0d down for %0d cycles", k, down);
+    set_link_up(k, 0);
+    wait_cycles(down);
+    set_link_up(k, 1);
+    wait_cycles(1500);
   endtask
 
   // A flow whose leading plane falls silent sees only the trailing plane's
@@ -3948,6 +3990,7 @@ module hmu_top_tb;
       "chained_gaps":     run_chained_gaps();
       "planes_in_step":   run_planes_in_step();
       "park_depth":       run_park_depth();
+      "park_lag":         run_park_lag();
       "trailing_duplicates": run_trailing_duplicates();
       "stale_pause":      run_stale_pause();
       "longest_hold":     run_longest_hold();
