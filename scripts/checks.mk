@@ -90,11 +90,13 @@ $(SCAN_SHIFT)/hmu_top.v: $(wildcard $(TOP_LAYOUT)) scripts/write_netlist.tcl
 	@echo "scan shift: hmu_top from $(TOP_LAYOUT)"
 	$(call layout_netlist,$(TOP_LAYOUT),$(TOP_CHECK_LEFS))
 
+# The simulator's build of the whole top's netlist (386,000 cells) takes about
+# 20 minutes when other runs share the machine, so this check gets an hour.
 $(SCAN_SHIFT)/hmu_top.pass: $(SCAN_SHIFT)/hmu_top.v $(SCAN_SHIFT)/hmu_link.v scripts/scan_shift.py \
 		scripts/verilog_netlist.py scripts/sequential_cells.v
-	scripts/run_check.sh "scan shift hmu_top" $@.log \
+	TIME_LIMIT=3900 scripts/run_check.sh "scan shift hmu_top" $@.log \
 		$(PYTHON) scripts/scan_shift.py --top hmu_top --netlist $< --netlist $(SCAN_SHIFT)/hmu_link.v \
-		--out $(SCAN_SHIFT)/hmu_top --simulator verilator --clock scan_clk \
+		--out $(SCAN_SHIFT)/hmu_top --simulator verilator --clock scan_clk --time-limit 3600 \
 		$(addprefix --high ,$(TOP_RESETS)) --threads $(CHECK_THREADS)
 	cp $@.log $@
 
