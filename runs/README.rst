@@ -745,6 +745,28 @@ hmu_top
      - n/a
      - 199,082
      - top_signoff
+   * - scan clock from the core trunk, first route (link pins ahead of core pins in shift)
+     - 3a4175e and the RTL and trunk of fa76049, without the link muxes' delay chains
+     - final, own clock checks and flat timing
+     - -381.9 (flat)
+     - n/a
+     - -161.3 (flat)
+     - routed
+     - 0
+     - n/a
+     - n/a
+     - top_route
+   * - scan clock from the core trunk, link muxes levelled
+     - fa76049
+     - final, sign-off slack and electrical
+     - -441.2
+     - -107.8 ns
+     - -105.9
+     - routed
+     - 0
+     - n/a
+     - 201,021
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the

@@ -11,7 +11,7 @@ until the gap closes or times out, and releases each flow in order on one
 eight times, and the top level `hmu_top` with its own logic and 48 SRAM
 macros.
 
-![hmu_top placed on its L outline](runs/top_placed_01732f3.png)
+![hmu_top placed on its L outline](runs/top_placed_fa76049.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
@@ -19,8 +19,8 @@ The specification is `doc/spec.rst`, the ports and registers are in
 ## Status
 
 The partition `hmu_link` is signed off. `make signoff-link` gave SIGNOFF
-PASS again at b649a4f, with the partition RTL, flow and layout of 8f01f5e and
-the top RTL of 83d5cb8 that its bench reads (28 checks pass; setup +55.1 ps
+PASS again on the build of fa76049, with the partition RTL, flow and layout
+of 8f01f5e and the top RTL of fa76049 that its bench reads (28 checks pass; setup +55.1 ps
 at SS, hold +10.4 ps at FF, static drop 0.70% on VDD and 0.63% on VSS, 26 of
 30 and 17 of 20 mutants caught; `runs/hmu_link_signoff.rst`). Its figures
 equal those in `runs/signoff.csv`.
@@ -36,50 +36,53 @@ queue was full waited for the sweep's next pass. The runs `marker_chain`,
 `step_no_delay` and `queue_full_sweep`, which fail on 995d9ee, pass, as do the
 design's twelve runs and the other ten runs of the sign-off configuration at
 seeds 1 to 3, except `gap_full_load` at seed 2. The park windows still fill at
-full load with 600 ns of delay, so `park_depth` and `gap_chain` fail and stand
-in `tb/pending` (known weaknesses). The top synthesizes to 103,969 cells,
-103,590 of them logic cells against the limit of 105,000 (83d5cb8).
+full load with 600 ns of delay, so `park_depth`, `gap_chain` and
+`park_lag` fail and stand in `tb/pending` (known weaknesses). At fa76049 the
+cfg and link root muxes take the core root on their test input, which
+changes only shift mode. The top synthesizes to 103,969 cells, 103,590 of
+them logic cells against the limit of 105,000 (83d5cb8).
 
-The top was laid out again on the RTL of 83d5cb8 with the flow of 01732f3
-(`runs/top_route.rst`). Its scan chains now run through the clock regions
-from the latest tree to the earliest, every top scan input gets a port
-buffer, and the register block's flow-word gates are clocked 90 ps later, so
-that no shift hop and no word write runs from an early region tree into a
-late one. At placement core_clk misses by 38.0 ps at 44 ends, on the egress's
-late inputs. The top routes with no router violation. The sign-off command's
-slack and electrical checks on that route (`--only slack,electrical`) find
-hold -127.1 ps at FF and -124.6 ps at SS (-188.0 and -233.8 ps on 89a3888,
--161.7 and -158.0 ps on b7f3ca0), and the port-buffer check passes. Setup
-misses by 459.1 ps at SS (2,152 ends) on a plane B collection path whose
-repair inverters were sized for wires that the router takes round the
-channel south of `u_lkb2` and `u_lkb3`, against -265.8 ps on 89a3888 and
--508.0 ps on b7f3ca0. 699 pins are over the slew limit at SS (311 and 1,468),
-and output setup misses by 54.2 ps at `scan_out[19]` (-53.4 and -45.6 ps).
-These stand in `tb/pending`. The tree step's hold repair still stops at its
-buffer limit, and the register region's tree still reaches its registers
-about 150 ps before the merge region's (route of eb91aa4; known weaknesses).
-The flat timing across the hierarchy, which derates the partitions'
-register files by 10%, fails on that route: in func at SS core_clk setup
--447.4 ps, link clocks setup down to -255.6 ps (lkb2) and cfg_clk hold
--83.5 ps, at FF core_clk hold -126.6 ps and cfg_clk hold -27.5 ps, and in
-shift scan_clk hold -330.5 ps at SS and -128.9 ps at FF. The worst shift
-hold is inside `u_lkb2`, into a synchronizer's first stage, whose link
-clock comes through the scan clock's unbalanced way to the link mux (1,086
-ps against 252 ps to the core mux). Flat, the link data inputs meet hold
-(+10.0 ps at FF, +28.5 ps at SS).
+The top was laid out again on the RTL of 83d5cb8 with the clock and pin
+changes of fa76049 and 3a4175e (`runs/top_route.rst`). In shift mode
+`scan_clk` now passes the core root's mux and then the core trunk, whose
+taps include the scan inputs of the cfg and link root muxes, so both clock
+ports of a partition get it from equal taps, and a short chain of clock
+buffers in front of each link mux levels the link port with the core port.
+The cfg_clk mux's output has a tree of its own, and plane B's scan ports
+stand below their own partitions. At placement core_clk misses by 50.4 ps,
+on the egress's late inputs. The top routes with no router violation. The
+sign-off command's slack and electrical checks on that route
+(`--only slack,electrical`) find setup -441.2 ps at SS (2,809 ends) on the
+plane B collection path of earlier routes, hold -105.9 ps at FF and
+-101.3 ps at SS, 505 pins over the slew limit at SS, output setup -32.4 ps
+at `scan_out[11]`, and two `cfg_addr` ports whose first inverter pair the
+tree step's timing repair remapped into logic, so they meet logic with no
+port buffer (-459.1 ps, -127.1 ps, -124.6 ps, 699 pins, -54.2 ps and every
+port buffered on the route of 01732f3). These stand in `tb/pending`.
+The tree step's hold repair still stops at its buffer limit, and the
+register region's tree reaches its registers about 160 ps before the merge
+region's (region means 638.7 and 799.1 ps, `make clock-groups-top`). The
+flat timing across the hierarchy, which derates the partitions' register
+files by 10%, fails on that route: in func at SS core_clk setup -442.5 ps
+and hold -87.6 ps, and link clocks setup down to -282.4 ps (lkb3) on the
+link data ports' repair inverters; at FF core_clk hold -102.5 ps; in shift
+scan_clk hold -101.4 ps at SS and -107.2 ps at FF. cfg_clk and the link
+data inputs meet hold flat.
 
 `make signoff` signs off the partition first, then builds both levels, runs
 the project's own checks against `tb/pending`, the top's whole sign-off run
 and the IR-drop sum, and names in its last line every step that failed. A
 check that misses where `tb/pending` lists it prints OPEN and lets the run go
-on, as the sign-off command's SIGNOFF OPEN does. Its steps were run one by one
-on a new build of b649a4f, whose layout of both levels has the figures of
-01732f3 and 8f01f5e: `make all` (27 min), `make own-checks` (four-state, SLVT
-share, scan shift of both levels, the partition's clock checks, macro vias
-and the checks on their bad inputs pass; the top's clock checks and flat
-timing are OPEN with the figures in `tb/pending`), `make signoff-link`
-(SIGNOFF PASS in 12 min) and the top's whole run, which was stopped after
-3 hours 8 minutes, so `make signoff` itself was not run to its end.
+on, as the sign-off command's SIGNOFF OPEN does. Its steps were last run one
+by one on the build of fa76049 (uncommitted then, with the same flow and
+RTL): `make all`, the own checks (four-state, SLVT share, scan shift of
+both levels, the partition's clock checks, macro vias and the checks on
+their bad inputs pass; the top's clock checks and flat timing fail with the
+figures in `tb/pending`; the top's scan shift passed by hand with an hour,
+after timing out twice at 20 minutes while other runs shared the machine,
+which led to 214e450) and `make signoff-link` (SIGNOFF PASS). The top's
+whole run was not started on this route, so `make signoff` has not been run
+to its end.
 
 The top's whole sign-off run does not fit in a working session here. The
 command runs one OpenROAD session at a time for a routed database of this
@@ -106,34 +109,33 @@ stand in for clocks.
 |---|---|
 | specification, interface, review table, integration notes | written (`doc/`) |
 | Murphi models of the merge protocol | pass, every counterexample a bench case (`doc/models.rst`, `make model` on f7b70cb, one fault run passing on its rerun) |
-| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0, 4054d74, be6303f and 59e7c2c for the placed timing and at 2bb2fc8 to 1facd61, 6c035da to 89a3888 and 13e8e05 to 83d5cb8 for faults seen at the ports; the top synthesizes to 103,590 logic cells (83d5cb8) |
-| testbench | 12 runs in the design and 13 more in the sign-off configuration, all pass (`make bench` on cc92397, whose bench differs from the landed one in a comment); the twelve pass through the sign-off command (425741c); `gap_chain` and `park_depth` fail and are listed; the workload meets the throughput goal; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
+| RTL of both levels | complete, frozen at 376e733 and changed at 6ce484d for a failing bench run, at b7f3ca0, 4054d74, be6303f and 59e7c2c for the placed timing, at 2bb2fc8 to 1facd61, 6c035da to 89a3888 and 13e8e05 to 83d5cb8 for faults seen at the ports, and at fa76049 for the shift-mode link clocks; the top synthesizes to 103,590 logic cells (83d5cb8) |
+| testbench | 12 runs in the design and 13 more in the sign-off configuration, all pass through the sign-off command (clean-clone CI run of 348f66f); `gap_chain`, `park_depth` and `park_lag` fail and are listed; the workload meets the throughput goal; the partition bench `make link-bench` passes at LANES 2, 3 and 4 |
 | `hmu_core` unit bench | passes, every cut-through probe takes 6 cycles |
-| `hmu_link` | SIGNOFF PASS at b649a4f through `make signoff-link` (partition RTL, flow and layout of 8f01f5e) |
-| `hmu_top` placed | core_clk -38.0 ps at SS at 44 ends (01732f3), on the egress's late inputs; every other clock met |
-| `hmu_top` routed | 0 router violations; sign-off setup -459.1 ps at SS, hold -127.1 ps at FF and -124.6 ps at SS, 699 slew pins at SS, output setup -54.2 ps, port buffers met (route of 01732f3); -265.8 / -188.0 / -233.8 ps on 89a3888 and -508.0 / -161.7 / -158.0 ps on b7f3ca0 |
+| `hmu_link` | SIGNOFF PASS on the build of fa76049 through `make signoff-link` (partition RTL, flow and layout of 8f01f5e) |
+| `hmu_top` placed | core_clk -50.4 ps at SS at 197 ends (fa76049), on the egress's late inputs; every other clock met |
+| `hmu_top` routed | 0 router violations; sign-off setup -441.2 ps at SS, hold -105.9 ps at FF and -101.3 ps at SS, 505 slew pins at SS, output setup -32.4 ps, two `cfg_addr` ports without a port buffer (route of fa76049); -459.1 / -127.1 / -124.6 ps and every port buffered on 01732f3 |
 | top crossings | pass through the sign-off command on the route of b7f3ca0 (whole run) |
-| top clock arrivals by tap and gate | region means 539.7 (register) to 753.1 ps (merge), latest gate 867.5 ps, on the extracted top of b7f3ca0 (`make clock-groups-top`) |
-| top scan shift | passes on the extracted top of 01732f3: 40 chains, each flushed after exactly its length |
-| top clock checks | run on the extracted top of 01732f3 and again on b649a4f with the same figures; insertion, skew, region skew, all trunk taps, three way-gate enables and, in shift, the link clocks' insertion through the scan muxes miss (`tb/pending`) |
-| flat timing across the hierarchy | fails on the route of 01732f3, with the partitions' register files derated by 10%: in func at SS core_clk setup -447.4 ps, link clocks setup down to -255.6 ps, cfg_clk hold -83.5 ps; at FF core_clk hold -126.6 ps, cfg_clk hold -27.5 ps, link-input hold met (+10.0 ps); in shift scan_clk hold -330.5 ps at SS and -128.9 ps at FF |
+| top clock arrivals by tap and gate | region means 638.7 (register) to 799.1 ps (merge), latest register 868.5 ps, on the extracted top of fa76049 (`make clock-groups-top`) |
+| top scan shift | passes on the extracted top of fa76049: 40 chains, each flushed after exactly its length (run by hand with an hour's limit) |
+| top clock checks | run on the extracted top of fa76049; insertion, skew, region skew, 20 of 26 trunk taps, three way-gate enables and, in shift, the link clocks' insertion through the core trunk miss (`tb/pending`) |
+| flat timing across the hierarchy | fails on the route of fa76049, with the partitions' register files derated by 10%: in func at SS core_clk setup -442.5 ps and hold -87.6 ps, link clocks setup down to -282.4 ps; at FF core_clk hold -102.5 ps; cfg_clk and link-input hold met; in shift scan_clk hold -101.4 ps at SS and -107.2 ps at FF |
 | equivalence | CI proves the partition's routed netlist against its RTL, and the top's routed netlist against its synthesized netlist after proving that against the RTL; the partition's sign-off run passed equiv on the layout built at 59e7c2c, and the top's proofs run in the clean-clone CI run of the landed commit |
-| top coverage and mutants | coverage 99.5% of lines and 98.3% of branches, 28 of 30 and 19 of 20 mutants caught (27 and 18 by the twelve design runs), through the sign-off command (425741c) |
+| top coverage and mutants | coverage 99.5% of lines and 98.3% of branches, 28 of 30 and 19 of 20 mutants caught, through the sign-off command (clean-clone CI run of 348f66f) |
 | RTL freeze | declared at 376e733 (below) |
 
 Figures below come from the runs named in each row. The layout figures of
-the top come from the build of 01732f3 (`make all`, eight threads), on which
-the sign-off command ran `--only slack,electrical`, and the own scan shift,
-SLVT share, clock checks and flat timing ran. A new build of b649a4f, whose
-flow and RTL are those of 01732f3 (the commits between change the make
-targets of the sign-off, the own checks' runner, the bench's comments, the
-documents and `tb/pending`), gave the same layout figures in every own check
-and in the top's whole run, which judged drc anew (202 markers of M4.W.3).
-The partition's whole run is that of b649a4f. The sign-off command's
-function checks (`--only lock,size,structure,design,bench,coverage,mutants`)
-ran on 425741c, whose RTL is that of 83d5cb8, and passed again in the whole
-run at b649a4f. Figures marked b7f3ca0 come from the sign-off runs on that
-route (`runs/top_signoff.rst`), and the top's IR drop was not run again.
+the top come from a build of fa76049 (`make all`, eight threads; the flow
+and RTL were uncommitted then and are those of fa76049), on which the
+sign-off command ran `--only slack,electrical`, and the own scan shift,
+SLVT share, clock checks, clock groups and flat timing ran. Drc, ir,
+routing and the other layout checks of a whole run were not run on it:
+their figures are those of the route of 01732f3 (drc, at b649a4f) and of
+b7f3ca0 (`runs/top_signoff.rst`). The partition's whole run is that of the
+same build. The sign-off command's function checks (`--only
+lock,design,bench,coverage,mutants`) ran in the clean-clone CI run of
+348f66f, whose RTL is that of fa76049.
+
 Every run's commit is in `runs/README.rst`.
 
 ## RTL freeze
@@ -168,29 +170,32 @@ header, B's copy judged beside A's release of the same cell measures the
 delay, and the sweep goes back to a flow whose request for the engine was
 lost, for faults seen at the ports, each with a bench run that fails before
 its repair (`marker_chain`, `step_no_delay`, `queue_full_sweep`;
-`runs/merge_repairs.rst`).
+`runs/merge_repairs.rst`). At fa76049 the cfg and link root muxes take the
+core root on their test input in place of `scan_clk`, because the top's
+clock checks put the link clocks at up to 1,302.7 ps in shift, with
+`scan_clk` carried to the muxes by repair cells; in func nothing changes.
 
 ## Targets and results
 
 | target | limit | `hmu_link` | `hmu_top` | run |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -459.1 ps, sign-off (route of 01732f3); -38.0 ps placed; -265.8 ps on 89a3888 | hmu_link_signoff, top_route |
-| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -127.1 ps in func and -128.8 ps in shift, sign-off (route of 01732f3); -124.6 ps at SS | hmu_link_signoff, top_route |
+| setup at SS, 5% OCV, 24 ps uncertainty | >= 0 | +55.1 ps | -441.2 ps, sign-off (route of fa76049); -50.4 ps placed; -459.1 ps on 01732f3 | hmu_link_signoff, top_route |
+| hold at FF, 8 ps uncertainty | >= 0 | +10.4 ps (worst mode) | -105.9 ps in func and in shift, sign-off (route of fa76049); -101.3 ps at SS | hmu_link_signoff, top_route |
 | throughput of the workload run | >= 937 cells in 1,000 cycles | 938 | 938 | hmu_link_signoff (bench), `make bench` |
 | cut-through latency | <= 6 core cycles | n/a | 6 | `make core-bench` |
-| core_clk insertion delay at SS | 650 ps | 189.7 ps inside the partition (budget 195) | 863.7 ps, route of 01732f3 | own clock checks |
-| core_clk skew, block-wide / in a region | 120 / 60 ps | 13.2 ps | 330.3 / up to 166.4 ps at SS (egress), 279.4 / up to 149.7 ps at FF (egress), route of 01732f3 | own clock checks |
-| link clock insertion delay / skew | 380 / 60 ps | 216.7 / 6.3 ps | 270.4 to 348.6 / 6.3 ps in func; 773.5 to 1,184.6 ps in shift through the scan muxes | own clock checks |
-| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 342.9 to 365.1 ps, extracted (01732f3); all 17 taps early | own clock checks, trunk plan |
-| gate enable slack at SS / FF | >= 0 | n/a | -33.7, -36.1 and -72.1 ps on ways 0, 2 and 3 / met (01732f3) | own clock checks |
-| SLVT share of cells | <= 28% | 0.9% routed | 16.6% routed (01732f3); 8.9% with the eight partitions | own SLVT check |
+| core_clk insertion delay at SS | 650 ps | 189.7 ps inside the partition (budget 195) | 868.5 ps in func and 884.4 ps in shift, route of fa76049 | own clock checks |
+| core_clk skew, block-wide / in a region | 120 / 60 ps | 13.2 ps | 326.0 / up to 125.8 ps at SS (register), 278.6 / up to 98.5 ps at FF (merge), route of fa76049 | own clock checks |
+| link clock insertion delay / skew | 380 / 60 ps | 216.7 / 6.3 ps | 252.5 to 317.8 / 6.3 ps in func and 659.2 to 697.2 ps in shift through the core trunk, at SS, route of fa76049 | own clock checks |
+| trunk latency to each regional gate | within 15 ps of the plan (390 ps) | n/a | 343.3 to 384.2 ps, extracted (fa76049); 20 of the 26 taps early | own clock checks, trunk plan |
+| gate enable slack at SS / FF | >= 0 | n/a | -21.1, -7.7 and -35.2 ps on ways 0, 2 and 3 / met (fa76049) | own clock checks |
+| SLVT share of cells | <= 28% | 0.9% routed | 17.1% routed (fa76049); 9.2% with the eight partitions | own SLVT check |
 | static IR drop | 1% partition, 2% top, 3% summed | 0.70% (VDD), 0.63% (VSS) | 2.40% on VDD and 2.46% on VSS at `u_lkb3` (route of b7f3ca0), over the top's 2%; summed with the partition's, 3.10% and 3.09% against 3% | hmu_link_signoff, top_signoff, `make ir-sum` |
 | partition utilization | 64% | 64.0% at the floorplan, 71.2% routed | n/a | hmu_link_place, hmu_link_route |
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
 | synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 103,590 besides buffers and ties, 103,969 in all (83d5cb8) | hmu_link_signoff, sign-off size check |
-| cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 199,082 besides taps, fill and decap (01732f3) | hmu_link_signoff, top_route |
-| router and deck violations | 0 | 0 / 0 | 0 / 252 markers of M4.W.3 in 837 sampled windows, on the partitions' register-file supply vias, a 'tool:' row (b7f3ca0); `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (b649a4f, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; the run on the route of 01732f3 (b649a4f) passed 17 checks and missed drc (tool row), electrical and slack only where listed before it was stopped in its first audit; the runs on the route of b7f3ca0 passed 21 checks, missed drc, electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
+| cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 201,021 besides taps, fill and decap (fa76049); 386,293 with the eight partitions | hmu_link_signoff, own SLVT check |
+| router and deck violations | 0 | 0 / 0 | 0 (fa76049) / 202 markers of M4.W.3 in 837 sampled windows on the route of 01732f3, on the partitions' register-file supply vias, a 'tool:' row; `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (build of fa76049, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; on the route of fa76049 only slack and electrical were run (open on listed rows); the run on the route of 01732f3 (b649a4f) passed 17 checks and missed drc (tool row), electrical and slack only where listed before it was stopped in its first audit; the runs on the route of b7f3ca0 passed 21 checks, missed drc, electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
 
 ## Known weaknesses
 
@@ -206,9 +211,15 @@ These were found by runs outside CI and are open.
   links loses no cell but drops 342 copies whose twins left, one B link down
   loses 405 cells and plane A down 143. The stall phase of `gap_chain` leaves
   207, 572 and 17 cells behind at seeds 1 to 3, and `gap_full_load` at seed
-  2 drops 10 copies. Telling a second copy from the tags costs about 5,000
-  cells a plane, beyond the room left under the size limit. Both runs stand
-  in `tb/pending` (`bench-park_depth`, `bench-gap_chain`).
+  2 drops 10 copies. `park_lag` keeps one flow over four links 750 cycles
+  behind for 6,000 cycles after a loss on A and loses 3,499 cells (seed 1).
+  Telling a second copy from the tags costs about 5,000 cells a plane,
+  beyond the room left under the size limit. Letting the trailing plane's
+  headers cut through at the engine's expected sequence while the engine
+  owns the flow was tried on a branch and changed nothing: the trailing
+  copies arrive ahead of the engine, not at it, and a third of them arrive
+  behind a higher sequence of their flow. The three runs stand in
+  `tb/pending` (`bench-park_depth`, `bench-gap_chain`, `bench-park_lag`).
 - Chained gaps. The unit keeps no time for each parked copy, so a gap that
   release finds behind copies that parked while an earlier gap was open
   counts from the flow's latest park. Such a gap can wait up to the spread of
@@ -252,34 +263,38 @@ These were found by runs outside CI and are open.
   a marker that is pending when it starts to park, so a flow that parks often
   keeps its first delay for as long as it parks. A flow that starts to reject
   gives its marker up too.
-- Top clock tree. It gives most of the routed misses: 863.7 ps of
-  insertion, 330.3 ps of skew, region skew up to 166.4 ps and all 17 taps 25
-  to 47 ps early on the route of 01732f3 (867.5, 341.4 and 135.4 ps on
-  b7f3ca0). Inside plane B's collection the worst setup path's capture
-  clock comes 101 ps before its launch clock. The register region's
-  registers arrive at 522 to 639 ps against 728 to 806 ps in the merge
-  region (route of eb91aa4 on 89a3888, `make clock-groups-top`). The scan
-  chains now run from the late regions to the early ones and the flow-word
-  gates are held back, so no shift hop or word write crosses from an early
-  tree into a late one, but data paths between the regions still do, and
-  the flow-word gates widen the register region's skew. The `cfg_clk` mux output and
-  `scan_clk`'s way to the root muxes get no tree of their own: `scan_clk`
-  reaches the eight link muxes through chains of 9 to 11 repair cells
-  (`BUFx2`, `INVx2`, `INVx1`), so in shift the link clocks reach the
-  partitions at 980.5 to 1,302.7 ps at SS against 380 ps. Hold
-  repair in the tree step ends at its buffer limit, which a larger limit
-  does not mend (`runs/top_route.rst`).
+- Top clock tree. It gives most of the routed misses: 868.5 ps of
+  insertion, 326.0 ps of skew, region skew up to 125.8 ps and 20 of the 26
+  taps early (343.3 to 384.2 ps against 390 +/- 15) on the route of
+  fa76049. The register region's
+  registers arrive at 542 to 668 ps against 779 to 869 ps in the merge
+  region (`make clock-groups-top`), so hold from the register block into
+  the engine misses by 105.9 ps at FF, and hold repair in the tree step ends
+  at its buffer limit, which a larger limit does not mend
+  (`runs/top_route.rst`). The scan chains run from the late regions to the
+  early ones and the flow-word gates are held back, so no shift hop or word
+  write crosses from an early tree into a late one, but data paths between
+  the regions still do. In shift the link clocks reach the partitions at
+  659.2 to 697.2 ps at SS against 380 ps, since the trunk, the link mux and
+  its delay chain come ahead of the partition's own tree, and the core
+  root's latest register at 884.4 ps, 15.9 ps behind func because of
+  `scan_clk`'s port buffer.
 - Routed setup. The placement's repairs price some long wires far shorter
   than the router builds them, and no repair runs after global routing, so
   `SDFHx1` and `INVx1` drivers reach 300 to 430 ps of slew on plane B's
-  collection paths (-459.1 ps at SS on the route of 01732f3, where the
+  collection paths (-441.2 ps at SS on the route of fa76049, where the
   router takes their wires round the channel south of `u_lkb2` and
-  `u_lkb3`). The figure moves with the route by tens of picoseconds. Repair on global-route parasitics fixed most of it
+  `u_lkb3`). The link data ports reach their partitions through chains of
+  `INVx1` repair inverters, so flat link-clock setup misses by up to 282.4 ps
+  (`lkb3`) against 255.6 ps on 01732f3. The figure moves with the route by tens of picoseconds. Repair on global-route parasitics fixed most of it
   there, but detailed routing then did not converge (`runs/top_route.rst`).
-- Link-input hold at the top (down to -131.1 ps in shift at SS on the route
-  of 01732f3, where the tree step's hold repair stopped before those inputs)
-  is met in flat timing (+28.5 ps at SS, +10.0 ps at FF), so the partition's
-  timing view is pessimistic there.
+- Link-input hold at the top (down to -101.3 ps at SS on the route of
+  fa76049) is met in flat timing, so the partition's timing view is
+  pessimistic there.
+- Port buffers. The timing repair after the tree step remapped the first
+  inverter pair of `cfg_addr[0]` and `cfg_addr[8]` into `AO22` gates, so
+  those ports meet logic with no buffer (route of fa76049). The flow keeps
+  no port buffer out of that repair.
 - The top's static IR drop is 2.40% on VDD and 2.46% on VSS (route of
   b7f3ca0), over the top's 2% share, worst at `u_lkb3`, with each net fed
   over its 76 M7 pin shapes. The grid over the partitions needs more straps
