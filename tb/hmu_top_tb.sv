@@ -3242,6 +3242,40 @@ module hmu_top_tb;
     report_losses = 1;
   endtask
 
+  // One flow over all four links of each plane, A 750 cycles ahead, one
+  // cell lost on A
+  task automatic phase_lone_flow(string name, int hold_cycles);
+    phase_name = name;
+    enable_flows('{5});
+    traffic_flows = '{5};
+    start_traffic(0, 750);
+    wait_cycles(150);
+    lose_pending[0][5] = 1;
+    wait_cycles(hold_cycles);
+  endtask
+
+  // Flows spread over the four links of each plane, B ahead, one B link down
+  // for 1,000 to 3,000 cycles
+  task automatic phase_link_down(string name, int count, int idle, int lag, int settle);
+    int flows [$];
+    int down;
+    int k;
+    next_phase(name);
+    flow_range(flows, 0, count);
+    enable_flows(flows);
+    traffic_flows = flows;
+    idle_per_mille = idle;
+    start_traffic(1, lag);
+    wait_cycles(settle);
+    k = 4 + rng.range(0, 3);
+    down = rng.range(1000, 3000);
+    $display("link %0d down for %0d cycles", k, down);
+    set_link_up(k, 0);
+    wait_cycles(down);
+    set_link_up(k, 1);
+    wait_cycles(1500);
+  endtask
+
   // The park buffer against 600 ns of delay at full load: one flow over all
   // four links of each plane, 17 flows with one link of the leading plane
   // down, and 64 flows on single link pairs with the leading plane down for
@@ -3250,36 +3284,15 @@ module hmu_top_tb;
     int flows [$];
     int lag;
     int down;
-    int k;
     watchdog_cycles = 80000;
     setup();
     report_losses = 1;
     delay_min = 1;
 
-    // one flow, A 750 ahead, one cell lost on A
-    phase_name = "one_flow";
-    enable_flows('{5});
-    traffic_flows = '{5};
-    start_traffic(0, 750);
-    wait_cycles(150);
-    lose_pending[0][5] = 1;
-    wait_cycles(2000);
+    phase_lone_flow("one_flow", 2000);
 
-    // 17 flows at 92% load, B 304 ahead, one B link down
-    next_phase("link_down");
-    flow_range(flows, 0, 17);
-    enable_flows(flows);
-    traffic_flows = flows;
-    idle_per_mille = 122;
-    start_traffic(1, 304);
-    wait_cycles(400);
-    k = 4 + rng.range(0, 3);
-    down = rng.range(1000, 3000);
-    $display("link %0d down for %0d cycles", k, down);
-    set_link_up(k, 0);
-    wait_cycles(down);
-    set_link_up(k, 1);
-    wait_cycles(1500);
+    // 17 flows at 92% load, B 304 ahead
+    phase_link_down("link_down", 17, 122, 304, 400);
 
     // 64 flows, A 700 to 750 ahead, plane A down for 500 to 3,000 cycles
     // longer than that
@@ -3304,38 +3317,14 @@ module hmu_top_tb;
   // link down. Idle items of 1 to 4 words between cells give the load, so 526
   // idle items in 1,000 make 59% of the link words.
   task automatic run_park_lag();
-    int flows [$];
-    int down;
-    int k;
     watchdog_cycles = 80000;
     setup();
     report_losses = 1;
     delay_min = 1;
+    phase_lone_flow("long_lag", 6000);
 
-    // one flow, A 750 ahead, one cell lost on A
-    phase_name = "long_lag";
-    enable_flows('{5});
-    traffic_flows = '{5};
-    start_traffic(0, 750);
-    wait_cycles(150);
-    lose_pending[0][5] = 1;
-    wait_cycles(6000);
-
-    // 13 flows at 59% load, B 557 ahead, one B link down
-    next_phase("light_link_down");
-    flow_range(flows, 0, 13);
-    enable_flows(flows);
-    traffic_flows = flows;
-    idle_per_mille = 526;
-    start_traffic(1, 557);
-    wait_cycles(700);
-    k = 4 + rng.range(0, 3);
-    down = rng.range(1000, 3000);
-    $display("link %0d down for %0d cycles", k, down);
-    set_link_up(k, 0);
-    wait_cycles(down);
-    set_link_up(k, 1);
-    wait_cycles(1500);
+    // 13 flows at 59% load, B 557 ahead
+    phase_link_down("light_link_down", 13, 526, 557, 700);
   endtask
 
   // A flow whose leading plane falls silent sees only the trailing plane's
