@@ -315,7 +315,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the locked limits, runs the testbench of both levels through the
 sign-off command (design, bench, coverage and mutants), runs the
-`hmu_core` unit bench, the partition bench at LANES 2, 3 and 4 and the two
+`hmu_core` unit bench, the partition bench at LANES 2, 3 and 4 and the three
 open top runs against their rows, takes both levels through detailed routing and
 extraction with their routed-layout checks, proves both levels' routed
 netlists equal to their RTL (the top's through its synthesized netlist), runs
