@@ -97,7 +97,7 @@ and were not reached on 01732f3. The static drop on b7f3ca0 was 2.40% on
 VDD and 2.46% on VSS, over the top's 2%, and 3.10% and 3.09% with the
 partition's (`make ir-sum`), over the chip's 3%. DRC finds one rule,
 M4.W.3, on the partitions' M4 to M5 vias onto their register files' supply
-bars (202 markers on 01732f3). The top's decks take the register files
+bars (202 markers on 01732f3, 226 on fa76049 in a run of drc alone). The top's decks take the register files
 nested in a partition as empty cells, so that row starts with 'tool:', and
 the own check `make macro-vias` shows all 499 vias of the partition lying
 on the files' bars. Clocks, sdc, constrained and exceptions read the audits
@@ -128,10 +128,11 @@ Figures below come from the runs named in each row. The layout figures of
 the top come from a build of fa76049 (`make all`, eight threads; the flow
 and RTL were uncommitted then and are those of fa76049), on which the
 sign-off command ran `--only slack,electrical`, and the own scan shift,
-SLVT share, clock checks, clock groups and flat timing ran. Drc, ir,
+SLVT share, clock checks, clock groups and flat timing ran, and the
+sign-off command ran `--only drc` (226 markers of M4.W.3, 79 min). Ir,
 routing and the other layout checks of a whole run were not run on it:
-their figures are those of the route of 01732f3 (drc, at b649a4f) and of
-b7f3ca0 (`runs/top_signoff.rst`). The partition's whole run is that of the
+their figures are those of the route of 01732f3 and of b7f3ca0
+(`runs/top_signoff.rst`). The partition's whole run is that of the
 same build. The sign-off command's function checks (`--only
 lock,design,bench,coverage,mutants`) ran in the clean-clone CI run of
 348f66f, whose RTL is that of fa76049.
@@ -194,8 +195,8 @@ clock checks put the link clocks at up to 1,302.7 ps in shift, with
 | top channels | 12 um | n/a | 12 um to the edges, checked; 12 um between partitions as placed, not checked | own floorplan check |
 | synthesized cells | 1.5 x planned (84,000 / 105,000) | 18,316 (8f01f5e) | 103,590 besides buffers and ties, 103,969 in all (83d5cb8) | hmu_link_signoff, sign-off size check |
 | cells as placed and routed | about 260,000 in all | 23,159 (8f01f5e) | 201,021 besides taps, fill and decap (fa76049); 386,293 with the eight partitions | hmu_link_signoff, own SLVT check |
-| router and deck violations | 0 | 0 / 0 | 0 (fa76049) / 202 markers of M4.W.3 in 837 sampled windows on the route of 01732f3, on the partitions' register-file supply vias, a 'tool:' row; `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
-| sign-off | SIGNOFF PASS | PASS (build of fa76049, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; on the route of fa76049 only slack and electrical were run (open on listed rows); the run on the route of 01732f3 (b649a4f) passed 17 checks and missed drc (tool row), electrical and slack only where listed before it was stopped in its first audit; the runs on the route of b7f3ca0 passed 21 checks, missed drc, electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
+| router and deck violations | 0 | 0 / 0 | 0 / 226 markers of M4.W.3 in 837 sampled windows, on the partitions' register-file supply vias, a 'tool:' row (route of fa76049, `signoff run --only drc`); `make macro-vias` puts all 499 such vias of the partition on the files' bars | hmu_link_signoff, top_route, top_signoff |
+| sign-off | SIGNOFF PASS | PASS (build of fa76049, partition as on 8f01f5e) | no verdict: a whole top run takes about 8 hours here; on the route of fa76049 only slack, electrical and drc were run (open on listed rows, with electrical's new port-buffer row); the run on the route of 01732f3 (b649a4f) passed 17 checks and missed drc (tool row), electrical and slack only where listed before it was stopped in its first audit; the runs on the route of b7f3ca0 passed 21 checks, missed drc, electrical, slack and ir only where listed, and left clocks, sdc, constrained and exceptions unjudged | hmu_link_signoff, top_route, top_signoff |
 
 ## Known weaknesses
 
