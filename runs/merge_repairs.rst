@@ -208,14 +208,82 @@ a duplicate) fails as before.
 Still open
 ==========
 
-``gap_chain`` and ``park_depth`` stand in ``tb/pending``. In ``park_depth`` the
+``gap_chain``, ``park_depth`` and ``park_lag`` stand in ``tb/pending``. In ``park_depth`` the
 park windows fill at full load with 600 ns of delay, because cells out of
 order break a flow's run of parked copies, so both planes' copies park, and
 flows that wait for the one release engine park every new cell. Telling a
 second copy from the tags, for each plane, costs about 5,000 cells a plane
 (a 64-way row selection of 16 tags of 14 bits, and the compares), against
-about 3,900 cells left under the synthesized size limit (101,060 at
-1facd61).
+about 1,400 cells left under the synthesized size limit (103,590 logic
+cells at 83d5cb8).
+
+Park window trial
+-----------------
+
+A trial on 46c3e7d went after the first of these causes. It was measured
+at seeds 1 to 3 and not landed. Its RTL change and the monitor that counts
+parks and reads in windows of 250 cycles are the patch
+``runs/park_windows_trial.patch`` (``git apply`` on 46c3e7d, with
+``tb/park_monitor.sv`` compiled after the bench files).
+
+- The run of parked copies keeps a tail of five places past its first
+  missing sequence. At the compare stage no cell of ``park_lag``,
+  ``park_depth`` or ``gap_chain`` came more than three places behind the
+  highest sequence of its flow and plane (seed 1).
+- The engine keeps the run while it drains. A read moves the run's start on,
+  and a read that empties its first part starts it again at the tail's
+  first copy.
+- A void park writes no macro, so a second copy never holds a read back.
+- A flow without a delay gives its marker up when it starts to park.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - run, cells lost at seeds 1, 2 and 3
+     - 46c3e7d
+     - trial
+   * - ``park_lag``, one flow, lag 750
+     - 3,499, 3,499, 3,499
+     - 2,848, 2,848, 2,848
+   * - ``park_lag``, 13 flows, one B link down
+     - 11, 2, 99
+     - 62, 0, 2
+   * - ``park_depth``, 17 flows, one B link down
+     - 405, 197, 168
+     - 405, 182, 131
+   * - ``park_depth``, plane A down
+     - 143, 152, 136
+     - 120, 141, 122
+   * - ``gap_chain``, ``eg_ready`` stall
+     - 207, 572, 17
+     - 146, 572, 265
+   * - ``drain_priority`` (a design run)
+     - pass, pass, pass
+     - fails at seed 1 (``CNT_NO_WAY`` 1)
+
+Without the marker change the one-flow and 13-flow rows stay as on
+46c3e7d and the others are as in the trial column.
+
+The one-flow case at seed 1 shows what stands behind the run. Once B's copy
+of the lost cell came, B's copies were void parks (186 to 217 a window) and
+A's 234 parks a window extended the run. The engine made a lookup in 249
+cycles of each window, read 233 cells and was held 8 times by a park
+writing its way, each hold costing two lookups. It therefore kept pace with
+A's arrivals and never worked off the backlog, and 768 cells of the one
+flow stayed parked. At that occupancy a window of four sets had no free
+slot now and then, and the first copy dropped for want of a way (cycle
+3,098) left a hole that broke the run, after which both planes parked
+again. On 46c3e7d the same windows show 449 to 468 parks, none void, and
+152 to 213 reads with 18 to 37 holds.
+
+So the windows at full load also need an engine that reads clearly faster
+than 15 cells in 16 cycles while one flow parks a cell every cycle, and a
+placement that holds the depth rule's 771 cells of one flow. With a hole in
+every fourth cell of each flow (one B link down) each engine pass costs
+about 6 cycles besides its reads (on 46c3e7d, ``park_lag`` at seed 1, 14
+to 16 passes a window of 250 cycles for about 7.5 reads each), which the
+trial does not change. All three are changes of the park and release plan.
 
 Sweep, stale stamp and chained gaps
 ===================================
