@@ -767,6 +767,28 @@ hmu_top
      - n/a
      - 201,021
      - top_route
+   * - port cells kept out of the repair, scan_clk without a port buffer, link lines buffered at the pin (run B, not landed)
+     - 46c3e7d with the first three commits of ``top_flow_trial.patch``
+     - final, own clock checks and flat timing
+     - -426.7 (flat)
+     - -202.5 ns (flat)
+     - -119.3 (flat, SS)
+     - routed
+     - 0
+     - n/a
+     - n/a
+     - top_route
+   * - as run B, way enables buffered (run C, not landed)
+     - 46c3e7d with ``top_flow_trial.patch``
+     - final, own clock checks and flat timing
+     - -456.5 (flat)
+     - -169.0 ns (flat)
+     - -118.0 (flat, SS)
+     - routed
+     - 0
+     - n/a
+     - n/a
+     - top_route
 
 The first top runs used a stand-in abstract of the partition written from its
 placed database (never committed). From the run "placed, scan flops" on, the
