@@ -137,6 +137,11 @@ same build. The sign-off command's function checks (`--only
 lock,design,bench,coverage,mutants`) ran in the clean-clone CI run of
 348f66f, whose RTL is that of fa76049.
 
+Two later routes with flow changes (runs B and C on 46c3e7d) and an RTL
+trial for the park windows were measured and not landed; their figures are
+only in `runs/top_route.rst` and `runs/merge_repairs.rst`, and their changes
+are the patches there.
+
 Every run's commit is in `runs/README.rst`.
 
 ## RTL freeze
@@ -215,12 +220,18 @@ These were found by runs outside CI and are open.
   2 drops 10 copies. `park_lag` keeps one flow over four links 750 cycles
   behind for 6,000 cycles after a loss on A and loses 3,499 cells (seed 1).
   Telling a second copy from the tags costs about 5,000 cells a plane,
-  beyond the room left under the size limit. Letting the trailing plane's
-  headers cut through at the engine's expected sequence while the engine
-  owns the flow was tried on a branch and changed nothing: the trailing
-  copies arrive ahead of the engine, not at it, and a third of them arrive
-  behind a higher sequence of their flow. The three runs stand in
-  `tb/pending` (`bench-park_depth`, `bench-gap_chain`, `bench-park_lag`).
+  beyond the room left under the size limit. A trial that keeps the run
+  through cells out of order and through the engine's drain, and lets void
+  parks write nothing, turned the trailing copies into void parks, but with
+  one flow at full load the engine then reads only as fast as the leading
+  plane parks (233 cells in 250 cycles against 234), the 768 parked cells of
+  that flow overflow a window now and then, and the first such drop breaks
+  the run again (`runs/merge_repairs.rst`, "Park window trial"; not landed,
+  since other runs lost more cells). The windows need an engine that reads
+  clearly faster than the arrivals, placement that holds 771 cells of one
+  flow, and engine passes without their 6 cycles of overhead, which are
+  changes of the plan. The three runs stand in `tb/pending`
+  (`bench-park_depth`, `bench-gap_chain`, `bench-park_lag`).
 - Chained gaps. The unit keeps no time for each parked copy, so a gap that
   release finds behind copies that parked while an earlier gap was open
   counts from the flow's latest park. Such a gap can wait up to the spread of
@@ -279,7 +290,9 @@ These were found by runs outside CI and are open.
   659.2 to 697.2 ps at SS against 380 ps, since the trunk, the link mux and
   its delay chain come ahead of the partition's own tree, and the core
   root's latest register at 884.4 ps, 15.9 ps behind func because of
-  `scan_clk`'s port buffer.
+  `scan_clk`'s port buffer, the only buffer on a clock port (without it,
+  shift equalled func in the routes of `runs/top_route.rst` that were not
+  landed).
 - Routed setup. The placement's repairs price some long wires far shorter
   than the router builds them, and no repair runs after global routing, so
   `SDFHx1` and `INVx1` drivers reach 300 to 430 ps of slew on plane B's
@@ -287,15 +300,20 @@ These were found by runs outside CI and are open.
   router takes their wires round the channel south of `u_lkb2` and
   `u_lkb3`). The link data ports reach their partitions through chains of
   `INVx1` repair inverters, so flat link-clock setup misses by up to 282.4 ps
-  (`lkb3`) against 255.6 ps on 01732f3. The figure moves with the route by tens of picoseconds. Repair on global-route parasitics fixed most of it
-  there, but detailed routing then did not converge (`runs/top_route.rst`).
+  (`lkb3`) against 255.6 ps on 01732f3. The chains come from the tree step's
+  hold repair, which the partition's timing view asks for about 60 ps of
+  hold at every link data pin. One buffer at each pin met link setup and
+  hold in flat timing in two later routes, which were not landed because
+  other clock and hold figures got worse (`runs/top_route.rst`, "Port cells,
+  scan_clk and link lines").
 - Link-input hold at the top (down to -101.3 ps at SS on the route of
   fa76049) is met in flat timing, so the partition's timing view is
   pessimistic there.
 - Port buffers. The timing repair after the tree step remapped the first
   inverter pair of `cfg_addr[0]` and `cfg_addr[8]` into `AO22` gates, so
   those ports meet logic with no buffer (route of fa76049). The flow keeps
-  no port buffer out of that repair.
+  no port buffer out of that repair. Keeping them out mended it in the two
+  routes above, which were not landed.
 - The top's static IR drop is 2.40% on VDD and 2.46% on VSS (route of
   b7f3ca0), over the top's 2% share, worst at `u_lkb3`, with each net fed
   over its 76 M7 pin shapes. The grid over the partitions needs more straps
